@@ -188,7 +188,8 @@ Frame format
 Every frame on the MAC client starts with two header beats. A data frame
 continues with its TLPs, each starting on a beat boundary, so the last beat of
 every TLP may carry unused dwords, which are zero. A frame is at most 94 beats
-(1,500 bytes) before padding. A frame shorter than 60 bytes is padded with zero
+with at most 1,500 bytes before padding, so a 94-beat frame carries at most
+12 bytes in its last beat. A frame shorter than 60 bytes is padded with zero
 bytes to 60 bytes, so ACK, NAK and restart frames are four beats on the line, the
 last one with 12 valid bytes. ``mac_tx_tkeep`` is all ones except on the last
 beat, where it covers the last TLP's valid dwords, or the padding.
@@ -259,7 +260,7 @@ offset  name                 mode reset        fields
 0x008   LOCAL_MAC_LO         RW   0            [31:0] bytes 2 to 5 of the local MAC address
 0x00C   LOCAL_MAC_HI         RW   0            [15:0] bytes 0 and 1 of the local MAC address
 0x010   ETHERTYPE            RW   0x88B5       [15:0]
-0x014   ACK_DELAY            RW   256          [15:0] core cycles from an accepted frame to an ACK-only frame
+0x014   ACK_DELAY            RW   1024         [15:0] core cycles from an accepted frame to an ACK-only frame
 0x018   RETX_TIMEOUT         RW   4096         [14:0] core cycles without ACK progress before a replay
 0x01C   DOWN_LIMIT           RW   8            [3:0] consecutive expiries that declare a peer down
 0x020   PAGE_CAP             RW   64           [7:0] pages of the pool that one peer may hold

@@ -11,7 +11,8 @@ from the peers are checked, acknowledged and unpacked, and their TLPs leave to
 the switch port in PCI Express order. The ports, the frame format and the
 registers are given in the interface document (doc/interface.rst).
 
-PEERS is 32. The design accepts 16 to 32.
+PEERS is 32. The design accepts 16 to 32 peers, because the receive side gives
+every peer at least one of its 32 non-posted slots.
 
 Units and data flow
 -------------------
@@ -64,8 +65,11 @@ stream, such a TLP holds every peer.
 Frames
 ~~~~~~
 
-Each peer has one open frame, which the framer extends TLP by TLP. A frame closes
-when its TLPs fill 92 beats, when a TLP would not fit, or when the pacer grants
+Each peer has one open frame, which the framer extends TLP by TLP. A frame is at
+most 1,500 bytes on the line before padding: its two header beats, its full TLP
+beats and the valid bytes of its last beat. It therefore holds at most 92 TLP
+beats, and at 92 the last beat carries at most 12 bytes. A frame closes when its
+TLPs reach that size, when a TLP would not fit, or when the pacer grants
 the peer and the peer has no other closed frame waiting. A frame takes its
 sequence number when it closes. A ring of 16 start addresses per peer, indexed by
 sequence number modulo 16, gives any frame's start in one lookup. While a peer
@@ -88,8 +92,8 @@ outside the pool. The switch port reaches it on the non-posted credits that the
 interface document describes. An entry is copied into its peer's open frame once
 the peer's credit allows, oldest first for each peer, and its credit returns to
 the switch port when the copy ends. Posted TLPs and completions therefore pass
-parked non-posted TLPs, and a non-posted TLP never follows a posted TLP that
-arrived after it.
+parked non-posted TLPs, and a non-posted TLP never passes a posted TLP that
+arrived before it.
 
 The credit is end to end. A receiver grants each peer a number of non-posted TLPs
 (NP_LIMIT in every header, a count modulo 4,096). The sender counts the
@@ -184,7 +188,9 @@ Crossing
 ~~~~~~~~
 
 The MAC receive inputs are registered on mac_clk and written into an 8-deep FIFO
-with Gray-coded pointers. Its core side reads one beat every core cycle that the
+with Gray-coded pointers. After a reset of either side of the crossing ends, the
+mac side drops every beat up to and including the next ``mac_rx_tlast``, so that
+the tail of a frame cut by the reset is never taken for a frame of its own. Its core side reads one beat every core cycle that the
 FIFO is not empty and never stalls, so the mac side needs no backpressure: the
 core clock is faster than the mac clock.
 
@@ -287,7 +293,7 @@ stops within 16 cycles of its last work:
 region pending work
 ====== =====================================================================
 T      TLP input valid, table writes, grants, replay events, ACK and NAK
-       events, frames to send, frames open or not acknowledged
+       events, frames to send, frames open or not acknowledged, ACKs pending
 R      pool reads or writes requested or in flight, beats to send, frames not
        acknowledged
 X      RX crossing not empty, frames in progress, queue entries waiting,
@@ -314,7 +320,8 @@ reset alone  effect
 core         All traffic state is cleared and in-flight TLPs and frames are lost. The
              peer table and the CSR keep their contents. The divider stops, so
              cfg_clk stops low and restarts in phase. The reset is synchronized into
-             the mac domain, which ends a frame that it has started with
+             the mac domain directly from ``core_rst_n``, and the mac side ends a
+             frame that it has started with
              ``mac_tx_tlast`` and ``mac_tx_tuser`` high and flushes both crossings
              before the first frame after the reset. RESTART_NUMBER advances by one
              when the reset ends, and the restart handshake runs with every enabled
@@ -341,7 +348,9 @@ the peer's DATA frames without a NAK and counts them in INFLIGHT_DROPPED.
 A side that receives a restart frame with a number other than the last one it
 answered for that peer restarts its own state for the peer: both directions start
 at sequence 0, frames and parked TLPs for the peer are dropped and counted in
-INFLIGHT_DROPPED, and the number is recorded. With the recorded number it only
+INFLIGHT_DROPPED, and the number is recorded. A side that is itself waiting for
+that peer's restart answer records the number but drops nothing, because its
+state for the peer is already fresh and none of its frames has been sent. With the recorded number it only
 answers again. Either way it then sends one restart answer with the received
 number, ahead of any data frame to that peer. A core reset forgets the recorded
 numbers, so the first restart frame after it always restarts the peer's state.
@@ -359,3 +368,354 @@ Modes
 mux ``teb_clock_mux`` at the root of each domain selects scan_clk, the divider is
 bypassed, and every clock gate is held open through its test enable. The shift
 constraints define scan_clk alone.
+
+Floorplan
+---------
+
+Outline and layers
+~~~~~~~~~~~~~~~~~~
+
+The block is an L. The MAC/PCS hard macro fills a notch in the northeast corner,
+40% of the width by 45% of the height, and the core is the bounding box less the
+notch. The trial outline is 190 x 180 um, with the notch from x = 114 to 190 um
+and y = 99 to 180 um. The notch is a placement and routing blockage on every
+layer. It is left open in the LEF abstract, so that the MAC macro can be placed
+in it. Signals are routed on M1 to M7, and M8 and M9 carry the chip's power. LVT
+is the main threshold flavour. SLVT is used only where timing needs it, for at
+most 28% of the cells, because of the chip's leakage budget.
+
+Regions
+~~~~~~~
+
+The regions follow the data flow between the switch port on the west edge and
+the MAC on the notch's two inner edges. TLPs enter in the lower part of the west
+edge, cross region T eastward, are stored in the pool under the notch and leave
+through the TX crossing at the notch's inner corner. Frames enter on the notch's
+west edge, cross region X westward and leave as TLPs in the upper part of the
+west edge.
+
+====== ================================================== ============================================
+region contents                                           place at the trial outline
+====== ================================================== ============================================
+T      classifier, framer, parking buffer, peer-state     middle band of the west part, y = 45 to
+       pipeline and macro 0, sender                       99 um, from the west edge to the TX crossing
+R      pool macros, bank mux, output and transport        under the notch, from x = 87 um to the east
+       registers, TX crossing                             edge, with the crossing at the inner corner
+X      RX crossing, deframer, payload macros, ordering    north of y = 99 um and west of the notch
+       queues, egress
+P      pacer, peer-state macro 1, CSR, clock control      the southwest, below T and west of the pool
+====== ================================================== ============================================
+
+The classifier sits at the west edge next to the ingress pins, and the framer
+east of it toward the pool. The sender sits at T's east end beside the TX
+crossing, into which it writes the header beats. The RX crossing lies against
+the notch's west edge next to the receive pins, the deframer west of it, the
+payload macros between the deframer and egress, and egress at the west edge next
+to the egress pins. The pacer and the CSR sit next to the AXI4-Lite pins on the
+south edge.
+
+Macro placement
+~~~~~~~~~~~~~~~
+
+Every macro has its signal pins on its west edge, on M4, and blocks M1 to M4
+only, so M5 to M7 run over it. Macros are placed in pairs mirrored about a
+vertical axis, so that the pins of both face one shared channel. The backs of
+neighbouring pairs abut, and edges toward the outline sit flush with it.
+
+=================== ===== ============== ===================== ==============================================
+macro               count size (um)      use                   place
+=================== ===== ============== ===================== ==============================================
+fakeram_256x64      8     16.72 x 42.00  pool, 4 banks of 2    two rows of four under the notch, flush with
+                                                               the south and east edges
+fakeregfile_128x64  4     8.36 x 33.60   RX payload, 2 banks   one row of four in X, between the deframer
+                                         of 2                  and egress
+fakeregfile_64x64   2     8.36 x 28.00   peer state, TX and    one pair at the boundary of T and P, between
+                                         pacer                 the sender and the pacer
+=================== ===== ============== ===================== ==============================================
+
+Each pool pair holds one bank, the low and high halves of its 128-bit word. The
+bank's address and controls reach both macros from the channel, and its 128 read
+bits leave the channel together. The channels run north into a mouth at least
+12 um deep between the north row and the notch's south edge. The bank mux and
+the pool output register sit at the channels' mouths. The transport register
+stands between them and the TX crossing at the inner corner, so the read data
+turn toward the crossing as soon as they leave the banks. Write data from the
+framer reach the banks over the macros on M5 to M7.
+
+A channel is 18 um wide. Its pin access and hold buffers need about 6 um, and
+the rest keeps the rows in it long enough to take tap cells. A row of the pool
+is therefore 4 x 16.72 + 2 x 18 = 102.9 um wide and reaches 27 um west of the
+notch. The two rows are 42 um tall, with 1 um between them.
+
+Sizes and margins
+-----------------
+
+Instances and PEERS
+~~~~~~~~~~~~~~~~~~~
+
+The estimate for 32 peers, made before synthesis, is:
+
+================================================================= ========= =================
+part                                                              instances grows with PEERS
+================================================================= ========= =================
+peer tables (windows, bus ranges, addresses), classifier compares 11,000    yes
+frame rings, page links, framer and sender                        12,000    yes
+pacer (next-send compare, grant, timers, rate pipeline)           6,000     yes
+crossings, 8 deep in flops                                        5,000     no
+deframer, ordering queues, egress                                 7,500     no
+retransmit store control and read path, CSR, clock control        5,000     no
+buffers, clock tree, hold and repair                              12,000    in part
+total                                                             58,500
+================================================================= ========= =================
+
+The total is 8,500 above the planned 50,000. If the first three rows, 29,000
+instances, grow in proportion to PEERS, at 906 instances a peer, 50,000 comes at
+32 - 8,500 / 906 = 22.6 peers. Because PEERS may not go below 16, 50,000 needs
+at least 8,500 / 16 = 531 instances for each peer removed, so at least
+32 x 531 = 17,000 of the estimate must grow with PEERS. The receive side splits its 32 non-posted
+slots as 32 / PEERS a peer, so a PEERS that does not divide 32 leaves slots
+unused. PEERS is chosen from the first placement's count and recorded in
+``runs/``.
+
+Retransmit pool
+~~~~~~~~~~~~~~~
+
+The pool covers a round trip of 1.3 us at 100 Gb/s, which is
+1.3 us x 100 Gb/s = 130,000 bits = 16,250 bytes. The nearest size in whole
+macros is 16 KiB, 8 macros of 256 x 64 bits, which is 1,024 beats of 16 bytes
+or 128 pages of 8 beats. It exceeds the need by 134 bytes, which the line sends
+in 10.7 ns, or 12 core cycles. The replay start takes 10 of them (Replay budget
+below), so no other step may add to the round trip.
+
+The 16,384 bytes last 16,384 / 12.5 GB/s = 1.311 us on the line. That time runs
+from a beat's write into the pool to the ACK that frees it, so it holds more
+than the network round trip. It also holds the wait of a full frame of 1,504
+bytes for the line (120 ns) and the peer's ACK delay when no data frame comes
+back, up to the reset value of ACK_DELAY, 256 cycles (228 ns). One peer alone
+therefore keeps the line full only up to a network round trip of
+1.311 - 0.120 - 0.228 = 0.963 us. Page granularity costs more when many peers
+are active. A peer with frames in the pool can leave up to 7 beats unused in its
+oldest page and 7 in its open page, so 32 active peers can leave
+32 x 14 = 448 beats idle and only 576 beats (9.2 KB) for frames.
+
+Frames
+~~~~~~
+
+A frame of 1,500 bytes is 1,500 / 16 = 93.75 beats, so a full frame is 94 beats,
+2 header beats and 92 TLP beats. 94 full beats are 1,504 bytes, which is within
+the Ethernet maximum of 1,514 bytes before the FCS. At 805.66 MHz a beat takes
+1.241 ns and a full frame 94 x 1.241 = 116.7 ns. The MAC client stream carries
+128 bits x 805.66 MHz = 103.1 Gb/s, more than the 100 Gb/s line, and the MAC's
+``mac_tx_tready`` takes up the difference.
+
+Pacer
+~~~~~
+
+The send interval counts sixteenths of a core cycle per beat. The line takes
+1,125 / 805.66 = 1.396 core cycles per beat, which is 22.3 sixteenths, so the
+reset value of PACE_MIN_INTERVAL, 22, lets one peer fill the line with 1.6% to
+spare. The largest interval, 4,095, is 255.9 core cycles per beat, or 0.56 Gb/s.
+A full frame at that interval moves the next send 4,095 x 94 / 16 = 24,058
+cycles ahead. That is 8,710 cycles inside the 2^15 = 32,768 cycles within which
+a compare modulo 2^16 is unambiguous.
+
+The 16-bit timestamp wraps every 2^16 x 0.889 ns = 58.3 us, so a TS is echoed
+only while it has been held less than 2^15 cycles (29.1 us), and no round trip
+longer than that can be measured. The reset value of PACE_TARGET, 1,463 cycles,
+is 1.3 us. The reset value of RETX_TIMEOUT, 4,096 cycles or 3.64 us, is 2.8
+round trips of 1.3 us.
+
+Replay budget
+~~~~~~~~~~~~~
+
+The 10 core cycles of the replay start (Replay) are 8.9 ns. They count for a
+NAK from the good last beat of its frame, when it takes effect, and for an
+expiry from its register in the pacer. Without contention the steps are:
+
+===== =====================================================================================
+cycle step
+===== =====================================================================================
+0     NAK registered in the deframer at its frame's last beat, or expiry registered in the
+      pacer
+1     event registered at the sender's boundary
+2     ring lookup of the peer and the sequence number modulo 16 gives the start address
+3     the replay wins the bank arbitration and its address is registered at the macro
+4     macro read, bank mux and pool output register
+5     transport register near the TX crossing
+6     first header beat built from the descriptor and written into the TX crossing
+===== =====================================================================================
+
+That leaves 3 of the 10 cycles. Regions T and R stay enabled while a peer has
+frames that are not acknowledged, so a replay never waits for a clock gate.
+
+Receive crossing depth
+~~~~~~~~~~~~~~~~~~~~~~
+
+The mac side writes at most one beat every 1.241 ns, and the core side reads one
+every 0.889 ns while the FIFO is not empty, 1.396 times as fast. The FIFO
+therefore holds only the beats written while the first of them travels to its
+read. That takes at most one core cycle to the first synchronizer edge, one to
+the second, one for region X's enable when X is stopped and one for the read,
+4 x 0.889 = 3.6 ns, and one more cycle when the synchronizer resolves late,
+4.4 ns in all. The mac side writes 4.4 / 1.241 = 3.6 beats in that time, so at
+most 4 entries are in use and 4 of the 8 are spare.
+
+Utilization and outline
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The outline follows from the placed standard cell area A at a utilization of 54%
+of the area that the notch, the macros and their halos leave free. With width W
+and height H the L covers W x H - 0.40 W x 0.45 H = 0.82 W H. The macros with a
+1 um halo take M = 8 x 18.72 x 44.0 + 4 x 10.36 x 35.6 + 2 x 10.36 x 30.0 =
+8,686 um2. So
+
+  W x H = (A / 0.54 + M) / 0.82
+
+with the aspect W / H = 190 / 180 of the trial outline. A is the synthesized
+cell area with the scan flops counted, plus the buffers, clock tree and repair
+that placement adds. Two floors hold whatever A is. The pool, the gap between
+its rows and its mouth need 42 + 1 + 42 + 12 = 97 um under the notch, so
+0.55 H >= 97 um and H >= 177 um. The MAC pins need a notch at least 68.3 um wide
+(integration notes, MAC pin order), so 0.40 W >= 68.3 um and W >= 171 um.
+
+The trial outline rests on an estimate. 19,000 scan flops of 1.35 x 0.27 =
+0.365 um2 take 6,930 um2, and the other 31,000 of 50,000 instances at about
+0.11 um2 take 3,400 um2, about 10,330 um2 in all. The formula gives back the
+trial outline for A = 0.54 x (34,200 - 6,156 - 8,686) = 10,450 um2. At the
+estimate's 58,500 instances A is about 11,270 um2 and the outline about
+195 x 185 um.
+
+=========================== ==================== ==========================
+quantity                    trial outline        RTL freeze
+=========================== ==================== ==========================
+placed cell area A          10,450 um2, estimate not yet synthesized
+macros with halos M         8,686 um2            8,686 um2
+outline W x H               190 x 180 um         not yet synthesized
+notch                       76 x 81 um           not yet synthesized
+free area                   19,358 um2           not yet synthesized
+=========================== ==================== ==========================
+
+ACK-only line cost
+~~~~~~~~~~~~~~~~~~
+
+An ACK-only frame is 32 bytes of header and 28 bytes of padding, 4 beats on the
+line. A peer gets at most one each ACK_DELAY, and only after a data frame from it
+has been accepted or has arrived again. At the reset value of 256 cycles, which
+is 256 / 1.396 = 183.3 beats of line time, that is 4 / 183.3 = 2.2% of the
+transmit line for each peer, and 70% for 32 peers that send to this side and
+receive nothing from it. The bound is reached only when each of the 32 peers
+sends a frame every 228 ns, which the receive line allows only for frames of
+183.3 / 32 = 5.7 beats on average. When the peers send full frames, there is at
+most one ACK-only frame for each 94-beat frame received, 4 / 94 = 4.3% of the
+line. Restart frames, sent every ACK_DELAY to a peer that has not answered, cost
+the same.
+
+Buffers and hold at macro pins
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The macros' inputs need about 50 ps of hold at every corner. There are 1,068 of
+them, with the write masks tied: 74 on each pool macro (8 address, 64 data, chip
+and write enable), 80 on each payload macro (7 + 7 address, 64 data, 2 enables)
+and 78 on each peer-state macro (6 + 6 address, 64 data, 2 enables). At about
+five hold buffers an input they take 5,300 buffers. Shift-mode hold adds about
+5,200 and the clock tree about 1,000, and the 12,000 instances budgeted for
+buffers cover these 11,500. The 148 x 5 = 740 hold buffers of a pool pair stand
+in its channel next to the pins that they serve.
+
+Power and IR drop
+-----------------
+
+The grid has rails on M1 and M2 along the rows, straps on M5 and M6 over the
+whole core and over the macros, whose supply pins are on M4, and straps on M7
+that carry the current up to the chip's M8 and M9 straps. The block owns the M8
+and M9 straps over its footprint, and they stop at the notch. The grid's widths
+and pitches are set from the first IR run and recorded with it in ``runs/``.
+
+The analysis feeds each rail only at its bumps. They stand on a 50 um grid for
+each rail, the VSS grid offset by 25 um from the VDD grid in both directions,
+and each bump is a source region of its 20 um pad on the M9 straps under it.
+Sources along every strap would hide the real drop, and point sources would
+overstate it. The limit of 2.5% per rail is the block's alone, because no chip
+grid lies between the bumps and the block (integration notes, Supply).
+
+The block's estimated 1.6 W/mm2 gives 1.6 x 0.0280 = 45 mW at the trial outline,
+64 mA per rail at 0.7 V and 5.8 mA for each of the 11 bumps of a rail. No cell
+lies farther than 25 x 1.41 = 35 um, half the diagonal of the bump grid, from a
+bump of each rail. The macros draw the powers that the requirements give:
+
+=================== ===== ============== ========
+macro               count power each     total
+=================== ===== ============== ========
+fakeram_256x64      8     1.5 mW         12.0 mW
+fakeregfile_128x64  4     1.0 mW         4.0 mW
+fakeregfile_64x64   2     0.6 mW         1.2 mW
+=================== ===== ============== ========
+
+The pool's 12 mW falls on its 103 x 85 um, under three or four bumps of each
+rail. At the typical supply of 0.7 V the limit is 17.5 mV. No IR run has been
+made yet, so these figures are estimates.
+
+Clock trunk plan
+----------------
+
+The core_clk trunk starts at the port on the west edge, passes the scan clock
+mux at the root and runs to four region taps. Each tap drives a gated branch
+through its region's clock gate and an ungated branch through an always-enabled
+gate of the same cell, so that both branches have the same insertion. Region P
+has the ungated branch alone. Macro clock pins are sinks of their region's tree
+like the flops. The taps sit where their regions' sinks gather:
+
+==== ================================================== ===========================================
+tap  place at the trial outline                         sinks
+==== ================================================== ===========================================
+R    near the pool macros, in the mouth between the     pool macros, bank mux, output and transport
+     two channels, about (138, 92) um                   registers, core side of the TX crossing
+T    middle of the TX logic, about (45, 72) um          classifier, framer, parking buffer,
+                                                        peer-state pipeline and macro 0, sender
+X    in the RX region north of the pool, about          core side of the RX crossing, deframer,
+     (55, 140) um                                       payload macros, ordering, egress
+P    near the pacer and CSR in the southwest, about     pacer, peer-state macro 1, core side of the
+     (30, 25) um                                        CSR, divider
+==== ================================================== ===========================================
+
+From the port at about (0, 99) um the path to R is the longest, about 145 um,
+against 72 to 104 um for the others. The trunk reaches every tap south or west of
+the notch and never has to wrap it, because the pool lies under the notch and the
+payload macros west of it. All four taps are planned at the same latency, and the
+shorter paths get delay buffers to match R.
+
+================================================ ================== =====================
+quantity at SS                                   plan               limit
+================================================ ================== =====================
+tap latency, from the port to the tap's gate     150 ps at each tap routed within 20 ps
+below a tap, to every flop and macro clock pin   at most 180 ps
+insertion at every flop and macro clock pin      at most 330 ps     350 ps
+skew inside one region, gated or not             at most 60 ps
+skew across all regions, gated or not            at most 80 ps      80 ps
+================================================ ================== =====================
+
+The 20 ps between the planned 330 ps and the limit of 350 ps is the deviation
+allowed at a tap. A gate enable is launched on the ungated branch at the leaf
+latency and captured at its gate at the tap latency. Its path therefore keeps
+888.9 - 180 - 27 - 42 = 640 ps, where 42 ps is the gate's setup time at SS. With
+the 5% derate on both clock paths, 888.9 + 0.95 x 150 - 1.05 x 330 - 27 - 42 =
+616 ps remain.
+
+cfg_clk leaves the divider at tap P. With the tap's 150 ps, about 40 ps through
+the divider and 140 ps of its own tree to the CSR, it reaches its flops at about
+the same 330 ps as core_clk, within its limit of 420 ps and well within 80 ps of
+core_clk at the crossing flops. mac_clk enters at the notch's inner corner and
+has its own tree to the mac halves of both crossings, which sit at that corner,
+planned within 350 ps of insertion and 80 ps of skew.
+
+The routed latency of each tap is added to this table from every routed run, and
+``tests/tap_latency`` holds it within 20 ps of the plan:
+
+==== ============ ================
+tap  planned      routed
+==== ============ ================
+R    150 ps       not yet routed
+T    150 ps       not yet routed
+X    150 ps       not yet routed
+P    150 ps       not yet routed
+==== ============ ================
