@@ -157,10 +157,17 @@ frame of L beats sent to peer p, the pacer sets
 
   next_send(p) = now + (interval(p) x L) / 16
 
+Every grant that the sender takes is answered by one sent report, with L = 0
+when no frame left, and the peer becomes eligible again only after that report.
+After a core reset every peer is eligible, and a rate entry not written since the
+reset reads as PACE_INIT_INTERVAL and PACE_TARGET. The next-send time counts from
+``now`` in the cycle of the sent report and uses the interval stored at that time,
+so an RTT update still in the rate pipeline applies from the next report.
+
 Each accepted frame with ECHO_VALID gives a round-trip sample
 rtt = now - ECHO. The pacer updates
 
-  srtt = srtt + (rtt - srtt) / 8
+  srtt = (7 x srtt + rtt) / 8, rounded down
 
 and then, with the new srtt, increases the rate by an additive step when
 srtt is at most PACE_TARGET, and decreases it in proportion to the excess delay
@@ -210,13 +217,14 @@ ahead of expected (a gap)       dropped, counted in RX_OUT_OF_ORDER, NAK sent on
                                 for each gap
 ============================== ==================================================
 
-For a candidate frame the deframer reserves queue space for the whole frame from
-its header, before it writes the first TLP. The frame is refused, counted in
-RX_REFUSED and answered with a NAK, when its posted or completion TLPs may not fit:
-P_COUNT or CPL_COUNT above the free descriptors of their queue, or LENGTH - 2 above
-the free beats of the posted or completion region where that class is present.
-Non-posted space is never short, because the peer sends non-posted TLPs only on
-credit.
+For a candidate frame the deframer checks queue space TLP by TLP, as it writes
+each TLP, against the space that egress has freed by then. The frame is refused,
+counted in RX_REFUSED and answered with a NAK at its last beat, when one of its
+posted or completion TLPs found no beats or no descriptor free in its region.
+Because the frame before it drains at one beat a cycle while the next arrives at
+no more than 0.72 beats a cycle, a region of 96 beats takes full frames back to
+back. Non-posted space is never short, because the peer sends non-posted TLPs
+only on credit.
 
 The TLPs of an accepted frame are written into the payload macros as they arrive,
 at write positions that are tentative until the frame's last beat. Nothing of the
@@ -329,7 +337,9 @@ core         All traffic state is cleared and in-flight TLPs and frames are lost
 mac          Both crossings are flushed on both sides. The core side sees the reset
              through a synchronizer, stops sending, and recovers the frames in
              flight by go-back-N after the reset ends. RX beats that arrive during
-             the reset are lost.
+             the reset are lost. A frame that the core side has
+             started to pass on is ended by one beat with ``last`` and
+             ``user`` high, so the deframer discards it.
 cfg          The AXI4-Lite slave and the global registers return to their reset
              values. The peer table, counters and traffic in the core domain go
              on, with the global registers' reset values.
