@@ -1,0 +1,21 @@
+module teb_clock_mux (
+  input  logic clk_0,
+  input  logic clk_1,
+  input  logic select,
+  output logic clk_out
+);
+
+  logic select_n;
+
+  assign select_n = ~select;
+
+  // the kit has no mux cell; select is static in each mode, so the and-or cell cannot glitch
+  AO22x2_ASAP7_75t_L u_cell (
+    .A1 (clk_0),
+    .A2 (select_n),
+    .B1 (clk_1),
+    .B2 (select),
+    .Y  (clk_out)
+  );
+
+endmodule
