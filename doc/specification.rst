@@ -99,8 +99,19 @@ The credit is end to end. A receiver grants each peer a number of non-posted TLP
 (NP_LIMIT in every header, a count modulo 4,096). The sender counts the
 non-posted TLPs that it has framed for the peer, and frames another only while
 that count differs from the last NP_LIMIT received. The receiver raises the limit
-by one each time one of the peer's non-posted TLPs leaves its egress. After a
-restart both counts start at zero and the limit at the receiver's share.
+by one each time one of the peer's non-posted TLPs leaves its egress, and makes
+the ACK to that peer pending, so that the raised limit is sent. After a restart
+both counts start at zero. The receiver keeps the entries of its ordering queues
+through a restart of the peer, so the limit then starts at the share less the
+slots that the peer's earlier non-posted TLPs still hold.
+
+The frame that carries a raised NP_LIMIT can be lost, and nothing else would
+resend it while the sender waits. A sender whose oldest parked non-posted TLP has
+waited RETX_TIMEOUT cycles without credit therefore sends a credit request, an
+ACK-only frame with NP_COUNT 1, and repeats it every RETX_TIMEOUT cycles while
+the TLP waits. The receiver answers a credit request by making its ACK pending.
+Its cost on the line is one frame of 4 beats per RETX_TIMEOUT for each blocked
+peer.
 
 Sending
 ~~~~~~~
@@ -127,7 +138,10 @@ Replay
 A cumulative ACK moves the peer's window base to its value when the value lies in
 the window (from window base to next sequence), and frees every page behind the
 new oldest frame. An ACK or NAK outside the window is ignored and counted in
-RX_ACK_IGNORED. A NAK with sequence s first acknowledges everything below s,
+RX_ACK_IGNORED. An ACK that moves the window base past the send sequence also
+sets the send sequence to the new base. A running side takes ACK and NP_LIMIT
+from every frame that ends without error, duplicates, frames out of order and
+refused frames included. A NAK with sequence s first acknowledges everything below s,
 then sets the send sequence to s and starts the replay. A retransmit timer expiry
 sets the send sequence to the window base and starts the replay. The first
 replayed frame is not paced, and the frames after it are paced as usual. From a
@@ -217,6 +231,9 @@ ahead of expected (a gap)       dropped, counted in RX_OUT_OF_ORDER, NAK sent on
                                 for each gap
 ============================== ==================================================
 
+A sequence number 1 to 2,047 ahead of the expected one is a gap, and any other
+that is not the expected one is a duplicate.
+
 For a candidate frame the deframer checks queue space TLP by TLP, as it writes
 each TLP, against the space that egress has freed by then. The frame is refused,
 counted in RX_REFUSED and answered with a NAK at its last beat, when one of its
@@ -225,6 +242,14 @@ Because the frame before it drains at one beat a cycle while the next arrives at
 no more than 0.72 beats a cycle, a region of 96 beats takes full frames back to
 back. Non-posted space is never short, because the peer sends non-posted TLPs
 only on credit.
+
+Room is checked beat by beat. Each posted or completion beat needs a beat free at
+the start of its cycle, and the first beat of each TLP needs a free descriptor. A
+beat that egress reads counts as free from the next cycle. Once a beat finds no
+room, the rest of the frame is not written. A non-posted TLP that finds no free
+slot in its peer's share refuses the frame too, which only a peer that overruns
+its credit can cause. A bad FCS or a bad header takes precedence over a refusal,
+and sends no NAK. A frame cut by a reset counts as a bad FCS.
 
 The TLPs of an accepted frame are written into the payload macros as they arrive,
 at write positions that are tentative until the frame's last beat. Nothing of the
@@ -362,7 +387,12 @@ INFLIGHT_DROPPED, and the number is recorded. A side that is itself waiting for
 that peer's restart answer records the number but drops nothing, because its
 state for the peer is already fresh and none of its frames has been sent. With the recorded number it only
 answers again. Either way it then sends one restart answer with the received
-number, ahead of any data frame to that peer. A core reset forgets the recorded
+number, ahead of any data frame to that peer. A side that waits for its own restart answer ignores every frame from the peer
+but restart frames and the matching restart answer. It takes ACK and NP_LIMIT
+only from that answer, never from the peer's restart frames, which may be stale,
+and it sends no DATA frame and frames no non-posted TLP until then. A repeated
+restart answer that arrives while running is taken as an ACK-only frame.
+A core reset forgets the recorded
 numbers, so the first restart frame after it always restarts the peer's state.
 A repeated restart frame therefore restarts the peer only once, and a real second
 reset, which carries a new number, restarts it again.
