@@ -471,7 +471,7 @@ def register_lines():
         (REG_RW, 0x008, 0, 0xFFFF_FFFF),
         (REG_RW, 0x00C, 0, 0x0000_FFFF),
         (REG_RW, 0x010, ETHERTYPE, 0x0000_FFFF),
-        (REG_RW, 0x014, 256, 0x0000_FFFF),
+        (REG_RW, 0x014, 1024, 0x0000_FFFF),
         (REG_RW, 0x018, 4096, 0x0000_7FFF),
         (REG_RW, 0x01C, 8, 0x0000_000F),
         (REG_RW, 0x020, 64, 0x0000_00FF),
