@@ -245,8 +245,9 @@ write with any byte strobe low writes nothing and answers SLVERR. A read of an
 unmapped address returns zero with SLVERR, and a write to an unmapped or
 read-only address changes nothing and answers SLVERR. Global registers are in the
 cfg domain and return to their reset values with cfg_rst_n. Peer table entries
-are in the core domain, keep their values through a cfg reset and return to zero
-with core_rst_n. Counters are in the core domain, count up to 65,535 and stop
+are in the core domain, keep their values through a reset of either domain alone,
+and return to zero when core_rst_n and cfg_rst_n are asserted together, as at
+power-on. Counters are in the core domain, count up to 65,535 and stop
 there, and are cleared to zero by any write.
 
 Global registers

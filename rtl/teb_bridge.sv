@@ -81,6 +81,7 @@ module teb_bridge
   logic rst_x;
   logic rst_p;
   logic rst_cfg;
+  logic rst_cfg_core;
   logic rst_mac;
   logic work_t;
   logic work_r;
@@ -182,6 +183,7 @@ module teb_bridge
     .rst_x           (rst_x),
     .rst_p           (rst_p),
     .rst_cfg         (rst_cfg),
+    .rst_cfg_core    (rst_cfg_core),
     .rst_mac         (rst_mac)
   );
 
@@ -226,7 +228,7 @@ module teb_bridge
     .clk_r_free       (clk_r_free),
     .rst_t            (rst_t),
     .rst_r            (rst_r),
-    .rst_cfg          (rst_cfg),
+    .rst_cfg          (rst_cfg_core),
     .gate_open_t      (gate_open_t),
     .gate_open_r      (gate_open_r),
     .cfg              (cfg),

@@ -28,6 +28,7 @@ module teb_clock_control (
   output logic rst_x,
   output logic rst_p,
   output logic rst_cfg,
+  output logic rst_cfg_core,
   output logic rst_mac
 );
 
@@ -182,6 +183,16 @@ module teb_clock_control (
   always_ff @(posedge mac_clk_root) begin
     rst_mac_q <= ~mac_rst_sync_n;
   end
+
+  // The cfg reset as the core domain sees it. It is taken from the pin and not from the
+  // cfg domain, because cfg_clk stops during a core reset and the peer table clears only
+  // when both resets are seen together.
+  teb_sync u_sync_cfg_reset (
+    .clk (clk_p),
+    .rst (1'b0),
+    .d   (~cfg_rst_n),
+    .q   (rst_cfg_core)
+  );
 
   assign rst_t = rst_t_q;
   assign rst_r = rst_r_q;

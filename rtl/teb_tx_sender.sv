@@ -1,0 +1,1470 @@
+module teb_tx_sender
+  import teb_pkg::*;
+(
+  input  logic                   clk_t,
+  input  logic                   clk_t_free,
+  input  logic                   rst_t,
+  input  logic                   rst_cfg,
+  input  logic                   gate_open_t,
+  input  config_t                cfg,
+  input  logic [TS_W-1:0]        now,
+
+  // pacer
+  output logic [PEERS-1:0]       peer_ready,
+  output logic [PEERS-1:0]       peer_unacked,
+  input  logic                   grant_valid,
+  input  logic [PEER_W-1:0]      grant_peer,
+  output logic                   grant_ready,
+  output logic                   sent_valid,
+  output logic [PEER_W-1:0]      sent_peer,
+  output logic [LENGTH_W-1:0]    sent_beats,
+  output logic                   progress_valid,
+  output logic [PEER_W-1:0]      progress_peer,
+  input  logic                   expiry_valid,
+  input  logic [PEER_W-1:0]      expiry_peer,
+  output logic                   pace_reset_valid,
+  output logic [PEER_W-1:0]      pace_reset_peer,
+
+  // receive side
+  input  logic                   rx_event_valid,
+  input  rx_event_t              rx_event,
+  output logic [PEER_W-1:0]      hdr_peer,
+  input  logic [SEQ_W-1:0]       hdr_ack,
+  input  logic [SEQ_W-1:0]       hdr_np_limit,
+  input  logic                   hdr_echo_valid,
+  input  logic [TS_W-1:0]        hdr_echo,
+
+  // peer table
+  input  logic [PEERS-1:0]       peer_enable,
+  input  logic [PEERS*48-1:0]    peer_mac,
+  input  logic [PEERS*6-1:0]     peer_remote_index,
+  input  logic                   control_valid,
+  input  logic [PEER_W-1:0]      control_peer,
+  input  logic                   control_restart,
+  input  logic                   control_disable,
+
+  output logic [PEERS-1:0]       peer_restarting,
+  output logic [PEERS-1:0]       peer_down,
+  output logic [RESTART_W-1:0]   restart_number,
+
+  // peer state events and results
+  output logic                   state_rx_valid,
+  output logic                   state_rx_nak,
+  output logic [PEER_W-1:0]      state_rx_peer,
+  output logic [SEQ_W-1:0]       state_rx_ack,
+  output logic                   state_rx_fast,
+  output logic                   state_send_valid,
+  output logic                   state_send_expiry,
+  output logic [PEER_W-1:0]      state_send_peer,
+  output logic                   state_send_fast,
+  output logic [3:0]             state_send_index,
+  input  logic                   state_send_ready,
+  input  logic                   result_valid,
+  input  logic                   result_ack,
+  input  logic                   result_nak,
+  input  logic                   result_expiry,
+  input  logic                   result_send,
+  input  logic                   result_reset,
+  input  logic [PEER_W-1:0]      result_peer,
+  input  logic                   result_ok,
+  input  logic [SEQ_W-1:0]       result_seq,
+  input  logic                   result_moved,
+  input  logic                   result_first,
+  input  logic                   result_replay,
+  input  logic                   result_fast,
+  input  logic                   result_pending,
+  input  logic [4:0]             result_dropped,
+  input  logic [PEERS*4-1:0]     head,
+  input  logic [PEERS*4-1:0]     closed,
+  input  logic [PEERS*4-1:0]     sent,
+
+  // framer
+  input  logic [PEERS-1:0]       open_frame,
+  output logic                   close_valid,
+  output logic [PEER_W-1:0]      close_peer,
+  input  logic                   close_done,
+  input  logic                   close_made,
+  output logic                   drop_valid,
+  output logic [PEER_W-1:0]      drop_peer,
+  input  logic                   drop_done,
+  output logic                   limit_valid,
+  output logic [PEER_W-1:0]      limit_peer,
+  output logic [SEQ_W-1:0]       limit_value,
+  output logic [PEERS-1:0]       peer_hold,
+  output logic [PEERS-1:0]       peer_busy,
+  output logic                   ring_read_valid,
+  output logic [PEER_W-1:0]      ring_read_peer,
+  output logic [3:0]             ring_read_index,
+  input  logic [POOL_ADDR_W-1:0] ring_read_addr,
+  output logic                   link_read_valid,
+  output logic [PAGE_W-1:0]      link_read_page,
+  input  logic [PAGE_W-1:0]      link_read_next,
+
+  // pool reads
+  output logic                   pool_read_valid,
+  output logic [POOL_ADDR_W-1:0] pool_read_addr,
+  output logic [1:0]             pool_read_tag,
+  input  logic                   pool_beat_valid,
+  input  logic [BEAT_W-1:0]      pool_beat_data,
+  input  logic [1:0]             pool_beat_tag,
+
+  // TX crossing
+  output logic                   txq_valid,
+  input  logic                   txq_ready,
+  output logic [BEAT_W-1:0]      txq_data,
+  output logic [KEEP_W-1:0]      txq_keep,
+  output logic                   txq_last,
+
+  output logic                   count_sent,
+  output logic                   count_replayed,
+  output logic                   count_ack_ignored,
+  output logic                   count_inflight_dropped,
+  output logic                   busy
+);
+
+  localparam int DATA_DEPTH = 2;
+  localparam int JOB_DEPTH = 4;
+  localparam int JOB_PTR_W = 2;
+  localparam int BUFFER_DEPTH = 8;
+  localparam int BUFFER_PTR_W = 3;
+
+  localparam logic [1:0] CONTROL_RESTART = 2'd0;
+  localparam logic [1:0] CONTROL_ANSWER = 2'd1;
+  localparam logic [1:0] CONTROL_NAK = 2'd2;
+  localparam logic [1:0] CONTROL_ACK = 2'd3;
+
+  function automatic logic [PEER_W-1:0] lowest_index(input logic [PEERS-1:0] bits);
+    logic [PEER_W-1:0] index;
+    index = '0;
+    for (int p = PEERS - 1; p >= 0; p--) begin
+      if (bits[p]) begin
+        index = PEER_W'(p);
+      end
+    end
+    return index;
+  endfunction
+
+  function automatic logic [47:0] byte_reverse(input logic [47:0] value);
+    logic [47:0] reversed;
+    for (int b = 0; b < 6; b++) begin
+      reversed[b*8 +: 8] = value[(5-b)*8 +: 8];
+    end
+    return reversed;
+  endfunction
+
+  function automatic logic [KEEP_W-1:0] dword_keep(input logic [DWEN_W-1:0] dwen);
+    logic [KEEP_W-1:0] keep;
+    for (int d = 0; d < 4; d++) begin
+      keep[d*4 +: 4] = {4{dwen[d]}};
+    end
+    return keep;
+  endfunction
+
+  // a descriptor read from a page freed under a late replay is kept within a frame
+  function automatic logic [6:0] descriptor_beats_of(input logic [6:0] beats);
+    if (beats == '0) begin
+      return 7'd1;
+    end else if (beats > 7'(FRAME_TLP_BEATS_MAX)) begin
+      return 7'(FRAME_TLP_BEATS_MAX);
+    end
+    return beats;
+  endfunction
+
+  // event capture on the free clock
+  logic rx_capture_valid;
+  rx_event_t rx_capture;
+  logic expiry_capture_valid;
+  logic [PEER_W-1:0] expiry_capture_peer;
+  logic grant_capture_valid;
+  logic [PEER_W-1:0] grant_capture_peer;
+
+  always_ff @(posedge clk_t_free) begin
+    if (rst_t) begin
+      rx_capture_valid <= 1'b0;
+      expiry_capture_valid <= 1'b0;
+      grant_capture_valid <= 1'b0;
+    end else begin
+      rx_capture_valid <= rx_event_valid;
+      expiry_capture_valid <= expiry_valid;
+      grant_capture_valid <= grant_valid && grant_ready;
+    end
+  end
+
+  always_ff @(posedge clk_t_free) begin
+    if (rx_event_valid) begin
+      rx_capture <= rx_event;
+    end
+    if (expiry_valid) begin
+      expiry_capture_peer <= expiry_peer;
+    end
+    if (grant_valid && grant_ready) begin
+      grant_capture_peer <= grant_peer;
+    end
+  end
+
+  // restart number survives a core reset
+  logic reset_last;
+  logic reset_end;
+  logic software_restart;
+
+  always_ff @(posedge clk_t_free) begin
+    reset_last <= rst_t;
+  end
+
+  assign reset_end = reset_last && !rst_t;
+
+  always_ff @(posedge clk_t_free) begin
+    if (rst_cfg) begin
+      restart_number <= '0;
+    end else begin
+      restart_number <= restart_number + RESTART_W'(reset_end) + RESTART_W'(software_restart && gate_open_t);
+    end
+  end
+
+  // per-peer state
+  logic [PEERS-1:0] restarting;
+  logic [PEERS-1:0] down;
+  logic [PEERS-1:0] block;
+  logic [PEERS-1:0] drop_request;
+  logic [PEERS-1:0] answer_pending;
+  logic [PEERS-1:0] ack_pending;
+  logic [PEERS-1:0] nak_pending;
+  logic [PEERS-1:0] replay_pending;
+  logic [PEERS-1:0] expiry_pending;
+  logic [PEERS-1:0] timer_due;
+  logic [PEERS-1:0] zero_report;
+  logic [RESTART_W-1:0] answer_number [PEERS];
+  logic [TS_W-1:0] deadline [PEERS];
+  logic [3:0] expiry_count [PEERS];
+
+  assign peer_restarting = restarting;
+  assign peer_down = down;
+  assign peer_hold = drop_request | block;
+
+  // receive event
+  rx_event_t rx;
+  logic [PEER_W-1:0] rx_peer;
+  logic rx_usable;
+  logic rx_running;
+  logic rx_restart_match;
+
+  assign rx = rx_capture;
+  assign rx_peer = rx.peer;
+  assign rx_usable = rx_capture_valid && peer_enable[rx_peer] && !down[rx_peer];
+  assign rx_running = rx_usable && rx.ack_valid && !rx.restart_new && !restarting[rx_peer]
+                   && !block[rx_peer] && !drop_request[rx_peer];
+  assign rx_restart_match = rx.restart_number == restart_number;
+
+  // a restarting side takes ACK and NP_LIMIT only from the matching restart answer
+  logic rx_answer;
+
+  assign rx_answer = rx_usable && rx.restart_ack && restarting[rx_peer] && rx_restart_match
+                  && !block[rx_peer] && !drop_request[rx_peer];
+
+  // expiry event
+  logic [PEER_W-1:0] expiry_peer_now;
+  logic expiry_usable;
+  logic [3:0] expiry_count_next;
+  logic expiry_down;
+
+  assign expiry_peer_now = expiry_capture_peer;
+  assign expiry_usable = expiry_capture_valid && peer_enable[expiry_peer_now] && !down[expiry_peer_now]
+                      && !restarting[expiry_peer_now] && !block[expiry_peer_now] && !drop_request[expiry_peer_now];
+  assign expiry_count_next = expiry_count[expiry_peer_now] + 1'b1;
+  assign expiry_down = expiry_usable && cfg.down_limit != '0 && expiry_count_next >= cfg.down_limit;
+
+  // issuer and job queue status used by the fast replay
+  logic issue_active;
+  logic [PEER_W-1:0] issue_peer;
+  logic [JOB_PTR_W:0] job_count;
+  logic spec_outstanding;
+  logic fast_room;
+
+  assign fast_room = !issue_active && job_count != (JOB_PTR_W + 1)'(JOB_DEPTH) && !spec_outstanding;
+
+  // port A carries the acknowledgement of every running receive event
+  logic rx_fast;
+
+  assign rx_fast = rx_running && rx.nak && fast_room;
+  assign state_rx_valid = rx_running || rx_answer;
+  assign state_rx_nak = rx.nak && rx_running;
+  assign state_rx_peer = rx_peer;
+  assign state_rx_ack = rx.ack;
+  assign state_rx_fast = rx_fast;
+
+  // port B: expiries, then replays still pending, then grants
+  logic expiry_now;
+  logic expiry_fast;
+  logic expiry_pick_valid;
+  logic [PEER_W-1:0] expiry_pick_peer;
+  logic replay_pick_valid;
+  logic [PEER_W-1:0] replay_pick_peer;
+  logic expiry_pick_now;
+  logic replay_pick_now;
+  logic grant_send_now;
+  logic [1:0] send_flight_valid;
+  logic [PEER_W-1:0] send_flight_peer [2];
+  logic [DATA_DEPTH:0] data_count;
+  logic data_room;
+  logic [PEER_W-1:0] grant_active_peer;
+  logic grant_send_wanted;
+
+  assign expiry_now = expiry_usable && !expiry_down;
+  assign expiry_fast = expiry_now && !rx_fast && fast_room && !rx_running && !(rx_capture_valid && rx.nak);
+
+  // a send takes a data queue place from its issue on
+  assign data_room = 32'(data_count) + 32'(send_flight_valid[0]) + 32'(send_flight_valid[1]) < DATA_DEPTH;
+
+  always_comb begin
+    expiry_pick_now = 1'b0;
+    replay_pick_now = 1'b0;
+    grant_send_now = 1'b0;
+    state_send_valid = 1'b0;
+    state_send_expiry = 1'b0;
+    state_send_peer = expiry_peer_now;
+    state_send_fast = 1'b0;
+    state_send_index = head[expiry_peer_now*4 +: 4];
+    if (expiry_now) begin
+      state_send_valid = 1'b1;
+      state_send_expiry = 1'b1;
+      state_send_fast = expiry_fast;
+    end else if (expiry_pick_valid && expiry_pending[expiry_pick_peer]) begin
+      expiry_pick_now = 1'b1;
+      state_send_valid = 1'b1;
+      state_send_expiry = 1'b1;
+      state_send_peer = expiry_pick_peer;
+    end else if (replay_pick_valid && replay_pending[replay_pick_peer] && data_room) begin
+      replay_pick_now = 1'b1;
+      state_send_valid = 1'b1;
+      state_send_peer = replay_pick_peer;
+    end else if (grant_send_wanted && data_room) begin
+      grant_send_now = 1'b1;
+      state_send_valid = 1'b1;
+      state_send_peer = grant_active_peer;
+    end
+  end
+
+  logic send_taken;
+  logic expiry_taken;
+
+  assign send_taken = state_send_valid && state_send_ready && !state_send_expiry;
+  assign expiry_taken = expiry_now && state_send_ready;
+
+  always_ff @(posedge clk_t) begin
+    if (rst_t) begin
+      expiry_pick_valid <= 1'b0;
+      replay_pick_valid <= 1'b0;
+    end else begin
+      expiry_pick_valid <= expiry_pending != '0;
+      replay_pick_valid <= replay_pending != '0;
+    end
+  end
+
+  always_ff @(posedge clk_t) begin
+    expiry_pick_peer <= lowest_index(expiry_pending);
+    replay_pick_peer <= lowest_index(replay_pending);
+  end
+
+  // sends in flight through the peer-state pipeline, with the grant flag of each
+  logic [1:0] send_flight_grant;
+
+  always_ff @(posedge clk_t) begin
+    if (rst_t) begin
+      send_flight_valid <= '0;
+      send_flight_grant <= '0;
+    end else begin
+      send_flight_valid <= {send_flight_valid[0], send_taken};
+      send_flight_grant <= {send_flight_grant[0], send_taken && grant_send_now};
+    end
+  end
+
+  always_ff @(posedge clk_t) begin
+    send_flight_peer[0] <= state_send_peer;
+    send_flight_peer[1] <= send_flight_peer[0];
+  end
+
+  // grant handling
+  typedef enum logic [1:0] {
+    GRANT_IDLE,
+    GRANT_DECIDE,
+    GRANT_CLOSE,
+    GRANT_SEND
+  } grant_state_e;
+
+  grant_state_e grant_state;
+  logic [PEER_W-1:0] grant_p;
+  logic grant_usable;
+  logic grant_unsent;
+  logic grant_flight;
+  logic grant_closable;
+  logic grant_drop;
+
+  assign grant_p = grant_active_peer;
+  assign grant_usable = peer_enable[grant_p] && !restarting[grant_p] && !down[grant_p] && !peer_hold[grant_p];
+  assign grant_unsent = closed[grant_p*4 +: 4] != sent[grant_p*4 +: 4];
+  assign grant_flight = (send_flight_valid[0] && send_flight_peer[0] == grant_p)
+                     || (send_flight_valid[1] && send_flight_peer[1] == grant_p);
+  assign grant_closable = open_frame[grant_p] && closed[grant_p*4 +: 4] != 4'd15;
+  assign grant_send_wanted = grant_state == GRANT_SEND
+                          || (grant_state == GRANT_DECIDE && grant_usable && !grant_flight && grant_unsent);
+  assign grant_drop = (grant_state == GRANT_DECIDE && !grant_flight
+                       && (!grant_usable || (!grant_unsent && !grant_closable)))
+                   || (grant_state == GRANT_CLOSE && close_done && !close_made);
+
+  always_ff @(posedge clk_t) begin
+    if (rst_t) begin
+      grant_state <= GRANT_IDLE;
+      close_valid <= 1'b0;
+    end else begin
+      case (grant_state)
+        GRANT_IDLE: begin
+          if (grant_capture_valid) begin
+            grant_state <= GRANT_DECIDE;
+          end
+        end
+        GRANT_DECIDE: begin
+          if (grant_send_now && state_send_ready) begin
+            grant_state <= GRANT_IDLE;
+          end else if (grant_drop) begin
+            grant_state <= GRANT_IDLE;
+          end else if (grant_usable && !grant_flight && !grant_unsent && grant_closable) begin
+            grant_state <= GRANT_CLOSE;
+            close_valid <= 1'b1;
+          end
+        end
+        GRANT_CLOSE: begin
+          if (close_done) begin
+            close_valid <= 1'b0;
+            grant_state <= close_made ? GRANT_SEND : GRANT_IDLE;
+          end
+        end
+        default: begin
+          if (grant_send_now && state_send_ready) begin
+            grant_state <= GRANT_IDLE;
+          end
+        end
+      endcase
+    end
+  end
+
+  always_ff @(posedge clk_t) begin
+    if (grant_capture_valid && grant_state == GRANT_IDLE) begin
+      grant_active_peer <= grant_capture_peer;
+    end
+  end
+
+  assign close_peer = grant_active_peer;
+
+  // a grant is offered only while its send has a data queue place
+  always_ff @(posedge clk_t) begin
+    if (rst_t) begin
+      grant_ready <= 1'b0;
+    end else begin
+      grant_ready <= !(grant_valid && grant_ready)
+                  && !grant_capture_valid
+                  && (grant_state == GRANT_IDLE || (grant_state == GRANT_DECIDE && grant_drop))
+                  && data_room;
+    end
+  end
+
+  // data jobs from sends
+  logic [PEER_W-1:0] data_peer [DATA_DEPTH];
+  logic [SEQ_W-1:0] data_seq [DATA_DEPTH];
+  logic [DATA_DEPTH-1:0] data_replay;
+  logic [DATA_DEPTH-1:0] data_granted;
+  logic data_push;
+  logic data_pop;
+  logic data_head_keep;
+  logic result_granted;
+
+  assign result_granted = send_flight_grant[1];
+  assign data_push = result_valid && result_send && result_ok
+                  && peer_enable[result_peer] && !peer_hold[result_peer];
+
+  always_ff @(posedge clk_t) begin
+    if (rst_t) begin
+      data_count <= '0;
+    end else begin
+      data_count <= data_count + (DATA_DEPTH + 1)'(data_push) - (DATA_DEPTH + 1)'(data_pop);
+    end
+  end
+
+  // the queue shifts toward entry 0
+  always_ff @(posedge clk_t) begin
+    if (data_pop) begin
+      data_peer[0] <= data_peer[1];
+      data_seq[0] <= data_seq[1];
+      data_replay[0] <= data_replay[1];
+      data_granted[0] <= data_granted[1];
+    end
+    if (data_push) begin
+      if (data_count == '0 || (data_count == (DATA_DEPTH + 1)'(1) && data_pop)) begin
+        data_peer[0] <= result_peer;
+        data_seq[0] <= result_seq;
+        data_replay[0] <= result_replay;
+        data_granted[0] <= result_granted;
+      end else begin
+        data_peer[1] <= result_peer;
+        data_seq[1] <= result_seq;
+        data_replay[1] <= result_replay;
+        data_granted[1] <= result_granted;
+      end
+    end
+  end
+
+  assign data_head_keep = peer_enable[data_peer[0]] && !peer_hold[data_peer[0]];
+
+  // control frame candidate
+  logic [PEERS-1:0] restart_request;
+  logic [PEERS-1:0] answer_request;
+  logic [PEERS-1:0] nak_request;
+  logic [PEERS-1:0] ack_request;
+  logic candidate_valid;
+  logic [1:0] candidate_kind;
+  logic [PEER_W-1:0] candidate_peer;
+  logic candidate_taken;
+
+  always_comb begin
+    restart_request = restarting & timer_due & peer_enable;
+    answer_request = answer_pending & peer_enable;
+    nak_request = nak_pending & peer_enable & ~restarting & ~down;
+    ack_request = ack_pending & timer_due & peer_enable & ~restarting & ~down;
+  end
+
+  always_ff @(posedge clk_t) begin
+    if (rst_t || candidate_taken) begin
+      candidate_valid <= 1'b0;
+    end else begin
+      candidate_valid <= (restart_request | answer_request | nak_request | ack_request) != '0;
+    end
+  end
+
+  always_ff @(posedge clk_t) begin
+    if ((restart_request | answer_request) != '0) begin
+      candidate_peer <= lowest_index(restart_request | answer_request);
+      candidate_kind <= answer_request[lowest_index(restart_request | answer_request)] ? CONTROL_ANSWER : CONTROL_RESTART;
+    end else if (nak_request != '0) begin
+      candidate_peer <= lowest_index(nak_request);
+      candidate_kind <= CONTROL_NAK;
+    end else begin
+      candidate_peer <= lowest_index(ack_request);
+      candidate_kind <= CONTROL_ACK;
+    end
+  end
+
+  // jobs toward the output, in send order
+  logic job_data [JOB_DEPTH];
+  logic [PEER_W-1:0] job_peer [JOB_DEPTH];
+  logic [SEQ_W-1:0] job_seq [JOB_DEPTH];
+  logic [3:0] job_flags [JOB_DEPTH];
+  logic [RESTART_W-1:0] job_number [JOB_DEPTH];
+  logic [JOB_DEPTH-1:0] job_replay;
+  logic [JOB_DEPTH-1:0] job_spec;
+  logic [JOB_DEPTH-1:0] job_cancelled;
+  logic [JOB_PTR_W-1:0] job_write_ptr;
+  logic [JOB_PTR_W-1:0] job_read_ptr;
+  logic [JOB_PTR_W-1:0] spec_slot;
+  logic job_push;
+  logic job_pop;
+  logic job_room;
+
+  // start of the next job
+  logic start_fast;
+  logic start_control;
+  logic start_data;
+  logic start_ack;
+  logic discard_data;
+  logic [PEER_W-1:0] start_peer;
+  logic [3:0] start_index;
+  logic start_issue;
+
+  assign job_room = job_count != (JOB_PTR_W + 1)'(JOB_DEPTH);
+  assign start_fast = rx_fast || (expiry_fast && expiry_taken);
+  assign discard_data = data_count != '0 && !data_head_keep;
+
+  // The ring lookup address is chosen from registers only: a captured NAK or expiry claims it, and a data
+  // job waits that cycle even when the replay does not start.
+  logic ring_claim_rx;
+  logic ring_claim_expiry;
+
+  assign ring_claim_rx = rx_capture_valid && rx.nak;
+  assign ring_claim_expiry = expiry_capture_valid;
+
+  always_comb begin
+    start_control = 1'b0;
+    start_data = 1'b0;
+    start_ack = 1'b0;
+    if (!start_fast && job_room) begin
+      if (candidate_valid && candidate_kind != CONTROL_ACK) begin
+        start_control = 1'b1;
+      end else if (data_count != '0 && data_head_keep && !issue_active && !ring_claim_rx && !ring_claim_expiry) begin
+        start_data = 1'b1;
+      end else if (candidate_valid && candidate_kind == CONTROL_ACK && data_count == '0) begin
+        start_ack = 1'b1;
+      end
+    end
+  end
+
+  assign candidate_taken = start_control || start_ack;
+  assign data_pop = start_data || discard_data;
+  assign job_push = start_fast || start_control || start_data || start_ack;
+  assign start_issue = start_fast || start_data;
+
+  always_comb begin
+    if (ring_claim_rx) begin
+      start_peer = rx_peer;
+      start_index = rx.ack[3:0];
+    end else if (ring_claim_expiry) begin
+      start_peer = expiry_peer_now;
+      start_index = head[expiry_peer_now*4 +: 4];
+    end else begin
+      start_peer = data_peer[0];
+      start_index = data_seq[0][3:0];
+    end
+  end
+
+  // the page walker may use the ring port whenever the sender cannot start a job from it
+  assign ring_read_valid = ring_claim_rx || ring_claim_expiry || (data_count != '0 && !issue_active);
+  assign ring_read_peer = start_peer;
+  assign ring_read_index = start_index;
+
+  // the fast replay's own result comes back two cycles after its event
+  logic [1:0] spec_flight;
+  logic spec_result;
+
+  always_ff @(posedge clk_t) begin
+    if (rst_t) begin
+      spec_flight <= '0;
+    end else begin
+      spec_flight <= {spec_flight[0], start_fast};
+    end
+  end
+
+  assign spec_result = result_valid && spec_flight[1];
+
+  always_ff @(posedge clk_t) begin
+    if (rst_t) begin
+      job_write_ptr <= '0;
+      job_read_ptr <= '0;
+      job_count <= '0;
+      spec_outstanding <= 1'b0;
+    end else begin
+      job_write_ptr <= job_write_ptr + JOB_PTR_W'(job_push);
+      job_read_ptr <= job_read_ptr + JOB_PTR_W'(job_pop);
+      job_count <= job_count + (JOB_PTR_W + 1)'(job_push) - (JOB_PTR_W + 1)'(job_pop);
+      if (start_fast) begin
+        spec_outstanding <= 1'b1;
+      end else if (spec_result) begin
+        spec_outstanding <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk_t) begin
+    if (job_push) begin
+      job_data[job_write_ptr] <= start_issue;
+      job_peer[job_write_ptr] <= start_issue ? start_peer : candidate_peer;
+      job_seq[job_write_ptr] <= start_data ? data_seq[0] : rx.ack;
+      job_replay[job_write_ptr] <= start_data && data_replay[0];
+      job_spec[job_write_ptr] <= start_fast;
+      job_cancelled[job_write_ptr] <= 1'b0;
+      if (start_issue) begin
+        job_flags[job_write_ptr] <= 4'b1000;
+        job_number[job_write_ptr] <= restart_number;
+      end else begin
+        case (candidate_kind)
+          CONTROL_RESTART: begin
+            job_flags[job_write_ptr] <= 4'b0010;
+            job_number[job_write_ptr] <= restart_number;
+          end
+          CONTROL_ANSWER: begin
+            job_flags[job_write_ptr] <= 4'b0100;
+            job_number[job_write_ptr] <= answer_number[candidate_peer];
+          end
+          CONTROL_NAK: begin
+            job_flags[job_write_ptr] <= 4'b0001;
+            job_number[job_write_ptr] <= restart_number;
+          end
+          default: begin
+            job_flags[job_write_ptr] <= 4'b0000;
+            job_number[job_write_ptr] <= restart_number;
+          end
+        endcase
+      end
+    end
+    if (start_fast) begin
+      spec_slot <= job_write_ptr;
+    end
+    if (spec_result) begin
+      job_spec[spec_slot] <= 1'b0;
+      job_cancelled[spec_slot] <= !result_fast;
+      job_seq[spec_slot] <= result_seq;
+      job_replay[spec_slot] <= result_replay;
+    end
+  end
+
+  // pool read issue, following the chain one beat a cycle
+  logic [1:0] issue_tag;
+  logic issue_first_pending;
+  logic [6:0] issue_count;
+  logic issue_known;
+  logic [6:0] issue_total;
+  logic issue_stop;
+  logic [3:0] credits;
+  logic credit_return;
+  logic [1:0] credit_returns;
+  logic issue_now;
+  logic issue_cancel;
+  logic [6:0] descriptor_beats;
+  logic [1:0] job_tag_of_spec;
+
+  // the link port is held for the issuer while its address sits on the last beat of a page
+  assign link_read_valid = issue_active && pool_read_addr[2:0] == 3'd7;
+  assign link_read_page = pool_read_addr[POOL_ADDR_W-1:3];
+  assign issue_stop = issue_known && issue_count >= issue_total;
+  assign issue_cancel = spec_result && !result_fast && issue_active && issue_tag == job_tag_of_spec;
+  assign issue_now = issue_active && !issue_stop && !issue_cancel && credits != '0 && !start_issue;
+
+  // descriptor length, kept within a frame
+  assign descriptor_beats = descriptor_beats_of(pool_beat_data[6:0]);
+
+  always_ff @(posedge clk_t) begin
+    if (start_fast) begin
+      job_tag_of_spec <= issue_tag + 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk_t) begin
+    if (rst_t) begin
+      issue_active <= 1'b0;
+      issue_tag <= '0;
+      pool_read_valid <= 1'b0;
+      issue_first_pending <= 1'b0;
+      issue_known <= 1'b0;
+    end else begin
+      if (start_issue) begin
+        issue_active <= 1'b1;
+        issue_tag <= issue_tag + 1'b1;
+        issue_known <= 1'b0;
+        pool_read_valid <= credits != '0;
+        issue_first_pending <= credits == '0;
+      end else if (issue_active && (issue_stop || issue_cancel)) begin
+        issue_active <= 1'b0;
+        pool_read_valid <= 1'b0;
+      end else if (issue_now) begin
+        pool_read_valid <= 1'b1;
+        issue_first_pending <= 1'b0;
+      end else begin
+        pool_read_valid <= 1'b0;
+      end
+
+      if (issue_active && !issue_known && beat_first && pool_beat_tag == issue_tag) begin
+        issue_known <= 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk_t) begin
+    if (start_issue) begin
+      issue_peer <= start_peer;
+      pool_read_addr <= ring_read_addr;
+      pool_read_tag <= issue_tag + 1'b1;
+      issue_count <= 7'(credits != '0);
+    end else if (issue_now) begin
+      if (!issue_first_pending) begin
+        pool_read_addr <= pool_read_addr[2:0] == 3'd7 ? {link_read_next, 3'd0} : pool_read_addr + 1'b1;
+      end
+      issue_count <= issue_count + 1'b1;
+    end
+    if (issue_active && !issue_known && beat_first && pool_beat_tag == issue_tag) begin
+      issue_total <= descriptor_beats + 1'b1;
+    end
+  end
+
+  // Beats are sorted out where they arrive: the first beat of a new tag is a descriptor and tells how many
+  // beats follow, beats read past the frame's end are dropped, and so are all beats of a cancelled replay.
+  logic beat_first;
+  logic beat_keep;
+  logic beat_drop;
+  logic input_started;
+  logic [1:0] input_tag;
+  logic [6:0] input_remaining;
+  logic cancel_valid;
+  logic [1:0] cancel_tag;
+  logic beat_cancelled;
+
+  assign beat_cancelled = cancel_valid && pool_beat_tag == cancel_tag;
+  assign beat_first = pool_beat_valid && !beat_cancelled && (!input_started || pool_beat_tag != input_tag);
+  assign beat_keep = beat_first || (pool_beat_valid && !beat_cancelled && input_remaining != '0 && !beat_first);
+  assign beat_drop = pool_beat_valid && !beat_keep;
+
+  always_ff @(posedge clk_t) begin
+    if (rst_t) begin
+      input_started <= 1'b0;
+      cancel_valid <= 1'b0;
+    end else begin
+      if (beat_first) begin
+        input_started <= 1'b1;
+      end
+      if (issue_cancel) begin
+        cancel_valid <= 1'b1;
+      end else if (pool_beat_valid && pool_beat_tag == cancel_tag + 1'b1) begin
+        cancel_valid <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk_t) begin
+    if (beat_first) begin
+      input_tag <= pool_beat_tag;
+      input_remaining <= descriptor_beats;
+    end else if (beat_keep) begin
+      input_remaining <= input_remaining - 1'b1;
+    end
+    if (issue_cancel) begin
+      cancel_tag <= issue_tag;
+    end
+  end
+
+  // beat buffer between the pool and the output, with credits for every read in flight
+  logic [BEAT_W-1:0] buffer_data [BUFFER_DEPTH];
+  logic [BUFFER_PTR_W-1:0] buffer_write_ptr;
+  logic [BUFFER_PTR_W-1:0] buffer_read_ptr;
+  logic [BUFFER_PTR_W:0] buffer_count;
+  logic buffer_pop;
+  logic buffer_head_valid;
+  logic [BEAT_W-1:0] buffer_head;
+  logic issued;
+
+  logic buffer_empty;
+  logic buffer_bypass;
+  logic buffer_write;
+
+  // an empty buffer passes the arriving beat straight to the output
+  assign issued = (start_issue && credits != '0) || issue_now;
+  assign buffer_empty = buffer_count == '0;
+  assign buffer_head_valid = !buffer_empty || beat_keep;
+  assign buffer_head = buffer_empty ? pool_beat_data : buffer_data[buffer_read_ptr];
+  assign buffer_bypass = buffer_empty && buffer_pop;
+  assign buffer_write = beat_keep && !buffer_bypass;
+  assign credit_return = buffer_pop;
+  assign credit_returns = 2'(credit_return) + 2'(beat_drop);
+
+  always_ff @(posedge clk_t) begin
+    if (rst_t) begin
+      buffer_write_ptr <= '0;
+      buffer_read_ptr <= '0;
+      buffer_count <= '0;
+      credits <= 4'(BUFFER_DEPTH);
+    end else begin
+      if (buffer_write) begin
+        buffer_write_ptr <= buffer_write_ptr == BUFFER_PTR_W'(BUFFER_DEPTH - 1) ? '0 : buffer_write_ptr + 1'b1;
+      end
+      if (buffer_pop && !buffer_bypass) begin
+        buffer_read_ptr <= buffer_read_ptr == BUFFER_PTR_W'(BUFFER_DEPTH - 1) ? '0 : buffer_read_ptr + 1'b1;
+      end
+      buffer_count <= buffer_count + (BUFFER_PTR_W + 1)'(buffer_write) - (BUFFER_PTR_W + 1)'(buffer_pop && !buffer_bypass);
+      credits <= credits - 4'(issued) + 4'(credit_returns);
+    end
+  end
+
+  always_ff @(posedge clk_t) begin
+    if (buffer_write) begin
+      buffer_data[buffer_write_ptr] <= pool_beat_data;
+    end
+  end
+
+  // header lookups, two cycles ahead of the header
+  logic job_head_valid;
+  logic [JOB_PTR_W-1:0] job_next_ptr;
+  logic [PEER_W-1:0] lookup_target;
+  logic lookup_loaded;
+  logic [PEER_W-1:0] lookup_peer;
+  logic [47:0] lookup_mac;
+  logic [5:0] lookup_index;
+  logic [SEQ_W-1:0] lookup_ack;
+  logic [SEQ_W-1:0] lookup_np_limit;
+  logic lookup_echo_valid;
+  logic [TS_W-1:0] lookup_echo;
+
+  typedef enum logic [1:0] {
+    PHASE_HEADER0,
+    PHASE_HEADER1,
+    PHASE_BODY,
+    PHASE_PAD
+  } phase_e;
+
+  phase_e phase;
+
+  assign job_head_valid = job_count != '0;
+  assign job_next_ptr = job_read_ptr + 1'b1;
+  // the lookup stays on the head job until its second header beat has left, whatever the crossing stalls
+  assign lookup_target = (phase == PHASE_HEADER0 || phase == PHASE_HEADER1 || job_count < (JOB_PTR_W + 1)'(2))
+                       ? job_peer[job_read_ptr] : job_peer[job_next_ptr];
+
+  always_ff @(posedge clk_t) begin
+    if (rst_t) begin
+      lookup_loaded <= 1'b0;
+    end else begin
+      lookup_loaded <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk_t) begin
+    hdr_peer <= lookup_target;
+    lookup_peer <= hdr_peer;
+    lookup_mac <= peer_mac[hdr_peer*48 +: 48];
+    lookup_index <= peer_remote_index[hdr_peer*6 +: 6];
+    lookup_ack <= hdr_ack;
+    lookup_np_limit <= hdr_np_limit;
+    lookup_echo_valid <= hdr_echo_valid;
+    lookup_echo <= hdr_echo;
+  end
+
+  // output stage
+  logic [6:0] frame_beats;
+  logic [COUNT_W-1:0] frame_posted;
+  logic [COUNT_W-1:0] frame_nonposted;
+  logic [COUNT_W-1:0] frame_completion;
+  logic [DWEN_W-1:0] frame_last_dwen;
+  logic [6:0] body_count;
+  logic out_free;
+  logic head_data;
+  logic [PEER_W-1:0] head_peer;
+  logic head_ready;
+  logic beat_ok;
+  logic emit;
+  logic [BEAT_W-1:0] emit_data;
+  logic [KEEP_W-1:0] emit_keep;
+  logic emit_last;
+  logic job_done;
+  logic job_skip;
+  logic header1;
+  eth_header_t header0_fields;
+  link_header_t header1_fields;
+
+  assign out_free = !txq_valid || txq_ready;
+  assign head_data = job_data[job_read_ptr];
+  assign head_peer = job_peer[job_read_ptr];
+  assign head_ready = lookup_loaded && lookup_peer == head_peer && hdr_peer == head_peer;
+  assign beat_ok = buffer_head_valid;
+  assign job_skip = job_head_valid && job_cancelled[job_read_ptr] && !job_spec[job_read_ptr];
+
+  always_comb begin
+    header0_fields.peer_index = {2'b00, lookup_index};
+    header0_fields.version = FRAME_VERSION;
+    header0_fields.flags = job_flags[job_read_ptr];
+    header0_fields.ethertype = {cfg.ethertype[7:0], cfg.ethertype[15:8]};
+    header0_fields.source = byte_reverse(cfg.local_mac);
+    header0_fields.destination = byte_reverse(lookup_mac);
+
+    header1_fields.zero = '0;
+    header1_fields.restart_number = job_number[job_read_ptr];
+    header1_fields.cpl_count = head_data ? frame_completion : '0;
+    header1_fields.np_count = head_data ? frame_nonposted : '0;
+    header1_fields.p_count = head_data ? frame_posted : '0;
+    header1_fields.length = head_data ? frame_beats + 7'd2 : 7'd2;
+    header1_fields.echo_valid = lookup_echo_valid;
+    header1_fields.echo = lookup_echo;
+    header1_fields.ts = now;
+    header1_fields.np_limit = lookup_np_limit;
+    header1_fields.ack = lookup_ack;
+    header1_fields.seq = head_data ? job_seq[job_read_ptr] : '0;
+  end
+
+  always_comb begin
+    emit = 1'b0;
+    emit_data = '0;
+    emit_keep = '1;
+    emit_last = 1'b0;
+    job_done = 1'b0;
+    header1 = 1'b0;
+    buffer_pop = 1'b0;
+    if (job_head_valid && !job_skip && !job_spec[job_read_ptr] && out_free) begin
+      case (phase)
+        PHASE_HEADER0: begin
+          if (head_ready && (!head_data || beat_ok)) begin
+            emit = 1'b1;
+            emit_data = header0_fields;
+          end
+        end
+        PHASE_HEADER1: begin
+          if (lookup_peer == head_peer) begin
+            emit = 1'b1;
+            emit_data = header1_fields;
+            header1 = 1'b1;
+            buffer_pop = head_data;
+          end
+        end
+        PHASE_BODY: begin
+          if (beat_ok) begin
+            emit = 1'b1;
+            emit_data = buffer_head;
+            buffer_pop = 1'b1;
+            if (body_count + 1'b1 == frame_beats && frame_beats != 7'd1) begin
+              emit_last = 1'b1;
+              job_done = 1'b1;
+              emit_keep = dword_keep(frame_last_dwen);
+              if (frame_beats == 7'd2) begin
+                emit_keep = emit_keep | 16'h0fff;
+              end
+            end
+          end
+        end
+        default: begin
+          emit = 1'b1;
+          emit_last = body_count != '0 || head_data;
+          emit_keep = emit_last ? 16'h0fff : 16'hffff;
+          job_done = emit_last;
+        end
+      endcase
+    end
+  end
+
+  assign job_pop = job_done || job_skip;
+
+  always_ff @(posedge clk_t) begin
+    if (rst_t) begin
+      phase <= PHASE_HEADER0;
+      txq_valid <= 1'b0;
+    end else begin
+      if (out_free) begin
+        txq_valid <= emit;
+      end
+      if (emit) begin
+        case (phase)
+          PHASE_HEADER0: phase <= PHASE_HEADER1;
+          PHASE_HEADER1: phase <= (head_data && frame_beats != '0) ? PHASE_BODY : PHASE_PAD;
+          PHASE_BODY: begin
+            if (job_done) begin
+              phase <= PHASE_HEADER0;
+            end else if (body_count + 1'b1 == frame_beats) begin
+              phase <= PHASE_PAD;
+            end
+          end
+          default: begin
+            if (job_done) begin
+              phase <= PHASE_HEADER0;
+            end
+          end
+        endcase
+      end
+    end
+  end
+
+  always_ff @(posedge clk_t) begin
+    if (out_free && emit) begin
+      txq_data <= emit_data;
+      txq_keep <= emit_keep;
+      txq_last <= emit_last;
+    end
+    if (emit && phase == PHASE_HEADER0 && head_data) begin
+      frame_beats <= descriptor_beats_of(buffer_head[6:0]);
+      frame_posted <= buffer_head[11:7];
+      frame_nonposted <= buffer_head[16:12];
+      frame_completion <= buffer_head[21:17];
+      frame_last_dwen <= buffer_head[25:22];
+    end
+    if (emit && phase == PHASE_HEADER1) begin
+      body_count <= '0;
+    end else if (emit && (phase == PHASE_BODY || phase == PHASE_PAD)) begin
+      body_count <= body_count + 1'b1;
+    end
+  end
+
+
+  // reports to the pacer
+  logic data_header;
+  logic [PEER_W-1:0] zero_peer;
+
+  assign data_header = header1 && head_data;
+  assign zero_peer = lowest_index(zero_report);
+
+  always_ff @(posedge clk_t) begin
+    if (rst_t) begin
+      sent_valid <= 1'b0;
+      count_sent <= 1'b0;
+      count_replayed <= 1'b0;
+    end else begin
+      sent_valid <= data_header || zero_report != '0;
+      count_sent <= data_header;
+      count_replayed <= data_header && job_replay[job_read_ptr];
+    end
+  end
+
+  always_ff @(posedge clk_t) begin
+    if (data_header) begin
+      sent_peer <= head_peer;
+      sent_beats <= frame_beats + 7'd2 < 7'(FRAME_BEATS_MIN) ? 7'(FRAME_BEATS_MIN) : frame_beats + 7'd2;
+    end else begin
+      sent_peer <= zero_peer;
+      sent_beats <= '0;
+    end
+  end
+
+  always_ff @(posedge clk_t) begin
+    if (rst_t) begin
+      progress_valid <= 1'b0;
+      pace_reset_valid <= 1'b0;
+      count_ack_ignored <= 1'b0;
+    end else begin
+      progress_valid <= result_valid && (result_moved || result_first) && (result_ok || result_expiry);
+      pace_reset_valid <= result_valid && result_reset;
+      count_ack_ignored <= result_valid && (result_ack || result_nak) && !result_ok;
+    end
+  end
+
+  always_ff @(posedge clk_t) begin
+    progress_peer <= result_peer;
+    pace_reset_peer <= result_peer;
+  end
+
+  // frames dropped by a restart, a disable or a peer going down, one count a cycle
+  logic [5:0] dropped_pending;
+
+  always_ff @(posedge clk_t) begin
+    if (rst_t) begin
+      dropped_pending <= '0;
+      count_inflight_dropped <= 1'b0;
+    end else begin
+      dropped_pending <= dropped_pending
+                       + ((result_valid && result_reset) ? 6'(result_dropped) : 6'd0)
+                       - 6'(dropped_pending != '0);
+      count_inflight_dropped <= dropped_pending != '0;
+    end
+  end
+
+  // peer drops, one at a time
+  typedef enum logic [1:0] {
+    DROP_IDLE,
+    DROP_WAIT,
+    DROP_FRAMER,
+    DROP_RESET
+  } drop_state_e;
+
+  drop_state_e drop_state;
+  logic [PEER_W-1:0] drop_current;
+  logic drop_jobs_clear;
+  logic drop_start;
+
+  always_comb begin
+    drop_jobs_clear = !(issue_active && issue_peer == drop_current);
+    for (int d = 0; d < DATA_DEPTH; d++) begin
+      if (32'(data_count) > d && data_peer[d] == drop_current) begin
+        drop_jobs_clear = 1'b0;
+      end
+    end
+  end
+
+  assign drop_start = drop_state == DROP_IDLE && drop_request != '0;
+  assign drop_valid = drop_state == DROP_FRAMER;
+  assign drop_peer = drop_current;
+
+  always_ff @(posedge clk_t) begin
+    if (rst_t) begin
+      drop_state <= DROP_IDLE;
+    end else begin
+      case (drop_state)
+        DROP_IDLE: begin
+          if (drop_start) begin
+            drop_state <= DROP_WAIT;
+          end
+        end
+        DROP_WAIT: begin
+          if (drop_jobs_clear) begin
+            drop_state <= DROP_FRAMER;
+          end
+        end
+        DROP_FRAMER: begin
+          if (drop_done) begin
+            drop_state <= DROP_RESET;
+          end
+        end
+        default: begin
+          if (result_valid && result_reset && result_peer == drop_current) begin
+            drop_state <= DROP_IDLE;
+          end
+        end
+      endcase
+    end
+  end
+
+  always_ff @(posedge clk_t) begin
+    if (drop_start) begin
+      drop_current <= lowest_index(drop_request);
+    end
+  end
+
+  // pages still read for these peers
+  always_comb begin
+    peer_busy = '0;
+    if (issue_active) begin
+      peer_busy[issue_peer] = 1'b1;
+    end
+    for (int d = 0; d < DATA_DEPTH; d++) begin
+      if (32'(data_count) > d) begin
+        peer_busy[data_peer[d]] = 1'b1;
+      end
+    end
+  end
+
+  // software restart
+  logic control_start;
+
+  assign control_start = control_valid && control_restart;
+  assign software_restart = control_start;
+
+  // the first cycle after a core reset starts the handshake with every enabled peer
+  logic reset_seen;
+  logic reset_restart;
+
+  always_ff @(posedge clk_t) begin
+    reset_seen <= rst_t;
+  end
+
+  assign reset_restart = reset_seen && !rst_t;
+
+  // per-peer updates
+  logic [PEERS-1:0] timer_reached;
+
+  always_comb begin
+    for (int p = 0; p < PEERS; p++) begin
+      timer_reached[p] = now == deadline[p];
+    end
+  end
+
+  always_ff @(posedge clk_t) begin
+    if (rst_t) begin
+      restarting <= '0;
+      down <= '0;
+      block <= '0;
+      drop_request <= '0;
+      answer_pending <= '0;
+      ack_pending <= '0;
+      nak_pending <= '0;
+      replay_pending <= '0;
+      expiry_pending <= '0;
+      timer_due <= '0;
+      zero_report <= '0;
+      for (int p = 0; p < PEERS; p++) begin
+        expiry_count[p] <= '0;
+      end
+    end else begin
+      for (int p = 0; p < PEERS; p++) begin
+        // timers
+        if ((ack_pending[p] || restarting[p]) && timer_reached[p]) begin
+          timer_due[p] <= 1'b1;
+        end
+
+        // receive events
+        if (rx_capture_valid && rx_peer == PEER_W'(p) && peer_enable[p]) begin
+          if (rx.restart_ack && restarting[p] && rx_restart_match) begin
+            restarting[p] <= 1'b0;
+            timer_due[p] <= 1'b0;
+          end
+          if (rx.restart && !down[p]) begin
+            answer_pending[p] <= 1'b1;
+          end
+          // a side waiting for its own answer is fresh already and drops nothing
+          if (rx.restart_new && !down[p] && !restarting[p]) begin
+            drop_request[p] <= 1'b1;
+            ack_pending[p] <= 1'b0;
+            nak_pending[p] <= 1'b0;
+            replay_pending[p] <= 1'b0;
+            expiry_pending[p] <= 1'b0;
+            expiry_count[p] <= '0;
+          end
+        end
+        if (rx_running && rx_peer == PEER_W'(p)) begin
+          if ((rx.data_accepted || rx.duplicate) && !ack_pending[p]) begin
+            ack_pending[p] <= 1'b1;
+            timer_due[p] <= cfg.ack_delay == '0;
+          end
+          if (rx.send_nak) begin
+            nak_pending[p] <= 1'b1;
+          end
+        end
+
+        // expiries
+        if (expiry_usable && expiry_peer_now == PEER_W'(p)) begin
+          if (expiry_down) begin
+            down[p] <= 1'b1;
+            drop_request[p] <= 1'b1;
+            ack_pending[p] <= 1'b0;
+            nak_pending[p] <= 1'b0;
+            replay_pending[p] <= 1'b0;
+            expiry_pending[p] <= 1'b0;
+            timer_due[p] <= 1'b0;
+          end else begin
+            expiry_count[p] <= expiry_count_next;
+            if (!expiry_taken) begin
+              expiry_pending[p] <= 1'b1;
+            end
+          end
+        end
+        if (expiry_pick_now && state_send_ready && expiry_pick_peer == PEER_W'(p)) begin
+          expiry_pending[p] <= 1'b0;
+        end
+        if (replay_pick_now && state_send_ready && replay_pick_peer == PEER_W'(p)) begin
+          replay_pending[p] <= 1'b0;
+        end
+
+        // peer-state results
+        if (result_valid && result_peer == PEER_W'(p)) begin
+          if ((result_ack || result_nak) && result_moved) begin
+            expiry_count[p] <= '0;
+          end
+          if ((result_nak || result_expiry) && result_pending && !peer_hold[p]) begin
+            replay_pending[p] <= 1'b1;
+          end
+          if (result_send && result_granted && !data_push) begin
+            zero_report[p] <= 1'b1;
+          end
+          if (result_reset && drop_state == DROP_RESET && drop_current == PEER_W'(p)) begin
+            block[p] <= 1'b0;
+          end
+        end
+
+        // control frames taken
+        if (candidate_taken && candidate_peer == PEER_W'(p)) begin
+          case (candidate_kind)
+            CONTROL_ANSWER: answer_pending[p] <= 1'b0;
+            CONTROL_NAK: nak_pending[p] <= 1'b0;
+            CONTROL_RESTART: timer_due[p] <= cfg.ack_delay == '0;
+            default: begin
+              ack_pending[p] <= 1'b0;
+              timer_due[p] <= 1'b0;
+            end
+          endcase
+        end
+
+        // a data frame carries the acknowledgement
+        if (data_header && head_peer == PEER_W'(p) && !restarting[p]) begin
+          ack_pending[p] <= 1'b0;
+          timer_due[p] <= 1'b0;
+        end
+
+        // grants that send nothing still report, so the pacer arms the peer again
+        if (grant_drop && grant_active_peer == PEER_W'(p)) begin
+          zero_report[p] <= 1'b1;
+        end
+        if (discard_data && data_granted[0] && data_peer[0] == PEER_W'(p)) begin
+          zero_report[p] <= 1'b1;
+        end
+        if (!data_header && zero_report != '0 && zero_peer == PEER_W'(p)) begin
+          zero_report[p] <= 1'b0;
+        end
+
+        // drops
+        if (drop_start && lowest_index(drop_request) == PEER_W'(p)) begin
+          block[p] <= 1'b1;
+          drop_request[p] <= 1'b0;
+        end
+
+        if (reset_restart && peer_enable[p]) begin
+          restarting[p] <= 1'b1;
+          timer_due[p] <= 1'b1;
+        end
+
+        // software control
+        if (control_valid && control_peer == PEER_W'(p)) begin
+          if (control_restart) begin
+            restarting[p] <= 1'b1;
+            down[p] <= 1'b0;
+            drop_request[p] <= 1'b1;
+            timer_due[p] <= 1'b1;
+            ack_pending[p] <= 1'b0;
+            nak_pending[p] <= 1'b0;
+            replay_pending[p] <= 1'b0;
+            expiry_pending[p] <= 1'b0;
+            expiry_count[p] <= '0;
+          end
+          if (control_disable) begin
+            restarting[p] <= 1'b0;
+            drop_request[p] <= 1'b1;
+            answer_pending[p] <= 1'b0;
+            ack_pending[p] <= 1'b0;
+            nak_pending[p] <= 1'b0;
+            replay_pending[p] <= 1'b0;
+            expiry_pending[p] <= 1'b0;
+            timer_due[p] <= 1'b0;
+          end
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk_t) begin
+    for (int p = 0; p < PEERS; p++) begin
+      if (rx_capture_valid && rx_peer == PEER_W'(p) && rx.restart) begin
+        answer_number[p] <= rx.restart_number;
+      end
+      if (rx_running && rx_peer == PEER_W'(p) && (rx.data_accepted || rx.duplicate) && !ack_pending[p]) begin
+        deadline[p] <= now + cfg.ack_delay;
+      end
+      if (candidate_taken && candidate_peer == PEER_W'(p) && candidate_kind == CONTROL_RESTART) begin
+        deadline[p] <= now + cfg.ack_delay;
+      end
+    end
+  end
+
+  // credit limit toward the framer
+  always_ff @(posedge clk_t) begin
+    if (rst_t) begin
+      limit_valid <= 1'b0;
+    end else begin
+      limit_valid <= rx_running || rx_answer;
+    end
+  end
+
+  always_ff @(posedge clk_t) begin
+    limit_peer <= rx_peer;
+    limit_value <= rx.np_limit;
+  end
+
+  // pacer view
+  always_ff @(posedge clk_t) begin
+    if (rst_t) begin
+      peer_ready <= '0;
+      peer_unacked <= '0;
+    end else begin
+      for (int p = 0; p < PEERS; p++) begin
+        peer_ready[p] <= peer_enable[p] && !restarting[p] && !down[p] && !peer_hold[p]
+                      && (closed[p*4 +: 4] != sent[p*4 +: 4] || (open_frame[p] && closed[p*4 +: 4] != 4'd15));
+        peer_unacked[p] <= sent[p*4 +: 4] != '0;
+      end
+    end
+  end
+
+  assign busy = rx_capture_valid
+             || expiry_capture_valid
+             || grant_capture_valid
+             || restarting != '0
+             || block != '0
+             || drop_request != '0
+             || answer_pending != '0
+             || ack_pending != '0
+             || nak_pending != '0
+             || replay_pending != '0
+             || expiry_pending != '0
+             || zero_report != '0
+             || grant_state != GRANT_IDLE
+             || send_flight_valid != '0
+             || data_count != '0
+             || job_count != '0
+             || issue_active
+             || pool_read_valid
+             || credits != 4'(BUFFER_DEPTH)
+             || txq_valid
+             || sent_valid
+             || progress_valid
+             || pace_reset_valid
+             || limit_valid
+             || dropped_pending != '0
+             || count_sent
+             || count_replayed
+             || count_ack_ignored
+             || count_inflight_dropped
+             || drop_state != DROP_IDLE;
+
+endmodule

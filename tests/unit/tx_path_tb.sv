@@ -1,0 +1,1303 @@
+module tx_path_tb;
+  import teb_pkg::*;
+
+  localparam int TEST_PEERS = PEERS;
+  localparam logic [47:0] LOCAL_MAC = 48'h02_aa_bb_cc_dd_ee;
+
+  typedef struct {
+    logic [BEAT_W-1:0] data;
+    logic sop;
+    logic eop;
+    logic [DWEN_W-1:0] dwen;
+  } input_beat_t;
+
+  typedef struct {
+    int due;
+    rx_event_t event_fields;
+  } scheduled_event_t;
+
+  logic clk = 1'b0;
+  int cycle = 0;
+  string test_name;
+  int seed;
+  int errors = 0;
+  int active_peers = 4;
+
+  always #1 clk = ~clk;
+
+  always @(posedge clk) begin
+    cycle <= cycle + 1;
+  end
+
+  // design under test
+  logic rst_t = 1'b1;
+  logic rst_cfg = 1'b1;
+  config_t cfg;
+  logic [TS_W-1:0] now = '0;
+  logic tlp_in_valid = 1'b0;
+  logic tlp_in_ready;
+  logic [BEAT_W-1:0] tlp_in_data = '0;
+  logic tlp_in_sop = 1'b0;
+  logic tlp_in_eop = 1'b0;
+  logic [DWEN_W-1:0] tlp_in_dwen = '0;
+  logic tlp_in_np_credit;
+  logic tbl_wr_en = 1'b0;
+  logic [PEER_W-1:0] tbl_peer = '0;
+  logic [2:0] tbl_field = '0;
+  logic [31:0] tbl_wdata = '0;
+  logic [31:0] tbl_rdata;
+  logic [PEERS-1:0] peer_ready;
+  logic [PEERS-1:0] peer_unacked;
+  logic grant_valid;
+  logic [PEER_W-1:0] grant_peer;
+  logic model_grant_valid = 1'b0;
+  logic [PEER_W-1:0] model_grant_peer = '0;
+  logic grant_ready;
+  logic sent_valid;
+  logic [PEER_W-1:0] sent_peer;
+  logic [LENGTH_W-1:0] sent_beats;
+  logic progress_valid;
+  logic [PEER_W-1:0] progress_peer;
+  logic expiry_valid = 1'b0;
+  logic [PEER_W-1:0] expiry_peer = '0;
+  logic pace_reset_valid;
+  logic [PEER_W-1:0] pace_reset_peer;
+  logic rx_event_valid = 1'b0;
+  rx_event_t rx_event;
+  logic [PEER_W-1:0] hdr_peer;
+  logic [SEQ_W-1:0] hdr_ack;
+  logic [SEQ_W-1:0] hdr_np_limit;
+  logic hdr_echo_valid;
+  logic [TS_W-1:0] hdr_echo;
+  logic [PEERS-1:0] peer_enable;
+  logic [PEERS*48-1:0] peer_mac;
+  logic [PEERS-1:0] peer_restarting;
+  logic [PEERS-1:0] peer_down;
+  logic [RESTART_W-1:0] restart_number;
+  logic txq_valid;
+  logic txq_ready;
+  logic [BEAT_W-1:0] txq_data;
+  logic [KEEP_W-1:0] txq_keep;
+  logic txq_last;
+  logic [COUNTERS-1:0] count_inc;
+  logic busy_t;
+  logic busy_r;
+
+  // regional clock gates: the enable follows the work a cycle ahead and is held 8 cycles after it
+  logic gating = 1'b0;
+  logic work_t;
+  logic work_r;
+  logic enable_t = 1'b1;
+  logic enable_r = 1'b1;
+  int hold_t = 0;
+  int hold_r = 0;
+  logic latch_t = 1'b1;
+  logic latch_r = 1'b1;
+  logic clk_t;
+  logic clk_r;
+  int stopped_cycles = 0;
+
+  assign work_t = busy_t || tlp_in_valid || tbl_wr_en || grant_valid || expiry_valid || rx_event_valid;
+  assign work_r = busy_r || work_t;
+
+  always @(posedge clk) begin
+    enable_t <= !gating || rst_t || work_t || hold_t != 0;
+    enable_r <= !gating || rst_t || work_r || hold_r != 0;
+    hold_t <= work_t ? 8 : (hold_t != 0 ? hold_t - 1 : 0);
+    hold_r <= work_r ? 8 : (hold_r != 0 ? hold_r - 1 : 0);
+    stopped_cycles <= enable_t ? 0 : stopped_cycles + 1;
+  end
+
+  always @(negedge clk) begin
+    latch_t <= enable_t;
+    latch_r <= enable_r;
+  end
+
+  assign clk_t = clk && latch_t;
+  assign clk_r = clk && latch_r;
+
+  teb_tx_path dut (
+    .clk_t            (clk_t),
+    .clk_t_free       (clk),
+    .clk_r            (clk_r),
+    .clk_r_free       (clk),
+    .rst_t            (rst_t),
+    .rst_r            (rst_t),
+    .rst_cfg          (rst_cfg),
+    .gate_open_t      (enable_t),
+    .gate_open_r      (enable_r),
+    .cfg              (cfg),
+    .now              (now),
+    .tlp_in_valid     (tlp_in_valid),
+    .tlp_in_ready     (tlp_in_ready),
+    .tlp_in_data      (tlp_in_data),
+    .tlp_in_sop       (tlp_in_sop),
+    .tlp_in_eop       (tlp_in_eop),
+    .tlp_in_dwen      (tlp_in_dwen),
+    .tlp_in_np_credit (tlp_in_np_credit),
+    .tbl_wr_en        (tbl_wr_en),
+    .tbl_peer         (tbl_peer),
+    .tbl_field        (tbl_field),
+    .tbl_wdata        (tbl_wdata),
+    .tbl_rdata        (tbl_rdata),
+    .peer_ready       (peer_ready),
+    .peer_unacked     (peer_unacked),
+    .grant_valid      (grant_valid),
+    .grant_peer       (grant_peer),
+    .grant_ready      (grant_ready),
+    .sent_valid       (sent_valid),
+    .sent_peer        (sent_peer),
+    .sent_beats       (sent_beats),
+    .progress_valid   (progress_valid),
+    .progress_peer    (progress_peer),
+    .expiry_valid     (expiry_valid),
+    .expiry_peer      (expiry_peer),
+    .pace_reset_valid (pace_reset_valid),
+    .pace_reset_peer  (pace_reset_peer),
+    .rx_event_valid   (rx_event_valid),
+    .rx_event         (rx_event),
+    .hdr_peer         (hdr_peer),
+    .hdr_ack          (hdr_ack),
+    .hdr_np_limit     (hdr_np_limit),
+    .hdr_echo_valid   (hdr_echo_valid),
+    .hdr_echo         (hdr_echo),
+    .peer_enable      (peer_enable),
+    .peer_mac         (peer_mac),
+    .peer_restarting  (peer_restarting),
+    .peer_down        (peer_down),
+    .restart_number   (restart_number),
+    .txq_valid        (txq_valid),
+    .txq_ready        (txq_ready),
+    .txq_data         (txq_data),
+    .txq_keep         (txq_keep),
+    .txq_last         (txq_last),
+    .count_inc        (count_inc),
+    .busy_t           (busy_t),
+    .busy_r           (busy_r)
+  );
+
+  always @(posedge clk) begin
+    now <= now + 1'b1;
+  end
+
+  // crossing ready, always, at random, or as an 8-deep FIFO drained at the mac clock's rate
+  int ready_percent = 100;
+  logic mac_rate = 1'b0;
+  int crossing_count = 0;
+  int mac_credit = 0;
+  int mac_slots = 0;
+  int mac_busy = 0;
+  logic mac_window = 1'b0;
+
+  always @(posedge clk) begin
+    automatic int count = crossing_count;
+    if (mac_rate) begin
+      if (txq_valid && txq_ready) begin
+        count++;
+      end
+      mac_credit = mac_credit + 80566;
+      if (mac_credit >= 112500) begin
+        mac_credit = mac_credit - 112500;
+        if (mac_window) begin
+          mac_slots++;
+          if (count > 0) begin
+            mac_busy++;
+          end
+        end
+        if (count > 0) begin
+          count--;
+        end
+      end
+      crossing_count = count;
+      txq_ready <= count < 7;
+    end else begin
+      txq_ready <= $urandom_range(0, 99) < ready_percent;
+    end
+  end
+
+  function automatic logic [47:0] peer_address(input int peer);
+    return 48'h02_00_00_00_10_00 + 48'(peer);
+  endfunction
+
+  // receive model: expected sequence and acknowledgement per peer
+  logic [SEQ_W-1:0] rx_expected [PEERS];
+  logic [PEERS-1:0] ack_hold = '0;
+  int ack_latency = 40;
+  logic [SEQ_W-1:0] np_grant [PEERS];
+
+  // the lookup answers a value unique to the peer, so a header built with another peer's lookup shows
+  assign hdr_ack = rx_expected[hdr_peer] + 12'd100 * 12'(hdr_peer);
+  assign hdr_np_limit = 12'd7;
+  assign hdr_echo_valid = 1'b0;
+  assign hdr_echo = '0;
+
+  scheduled_event_t event_queue [$];
+  int events_sent = 0;
+
+  task automatic schedule_event(input int delay, input rx_event_t fields);
+    scheduled_event_t entry;
+    entry.due = cycle + delay;
+    entry.event_fields = fields;
+    event_queue.push_back(entry);
+  endtask
+
+  function automatic rx_event_t ack_event(input int peer, input logic [SEQ_W-1:0] ack);
+    rx_event_t fields;
+    fields = '0;
+    fields.peer = PEER_W'(peer);
+    fields.ack_valid = 1'b1;
+    fields.ack = ack;
+    fields.np_limit = np_grant[peer];
+    return fields;
+  endfunction
+
+  always @(posedge clk) begin
+    rx_event_valid <= 1'b0;
+    if (event_queue.size() > 0 && event_queue[0].due <= cycle) begin
+      rx_event_valid <= 1'b1;
+      rx_event <= event_queue[0].event_fields;
+      event_queue.delete(0);
+      events_sent++;
+    end
+  end
+
+  // the project's pacer instead of the grant model below
+  logic use_pacer = 1'b0;
+  logic pacer_grant_valid;
+  logic [PEER_W-1:0] pacer_grant_peer;
+  logic pacer_expiry_valid;
+  logic [PEER_W-1:0] pacer_expiry_peer;
+  logic [TS_W-1:0] pacer_now;
+  logic [COUNTERS-1:0] pacer_count_inc;
+
+  teb_pacer u_pacer (
+    .clk_p            (clk),
+    .rst_p            (rst_t),
+    .cfg              (cfg),
+    .now              (pacer_now),
+    .peer_ready       (use_pacer ? peer_ready : '0),
+    .peer_unacked     (use_pacer ? peer_unacked : '0),
+    .grant_valid      (pacer_grant_valid),
+    .grant_peer       (pacer_grant_peer),
+    .grant_ready      (use_pacer && grant_ready),
+    .sent_valid       (use_pacer && sent_valid),
+    .sent_peer        (sent_peer),
+    .sent_beats       (sent_beats),
+    .progress_valid   (use_pacer && progress_valid),
+    .progress_peer    (progress_peer),
+    .expiry_valid     (pacer_expiry_valid),
+    .expiry_peer      (pacer_expiry_peer),
+    .pace_reset_valid (use_pacer && pace_reset_valid),
+    .pace_reset_peer  (pace_reset_peer),
+    .rtt_valid        (1'b0),
+    .rtt_peer         ('0),
+    .rtt_echo         ('0),
+    .count_inc        (pacer_count_inc)
+  );
+
+  // grant model: one grant at a time, a granted peer waits for its sent report
+  logic [PEERS-1:0] armed = '1;
+  int grant_pointer = 0;
+  int grants_taken = 0;
+  int zero_reports = 0;
+  logic grants_enabled = 1'b1;
+
+  always @(posedge clk) begin
+    automatic logic [PEERS-1:0] armed_next = armed;
+    if (sent_valid) begin
+      armed_next[sent_peer] = 1'b1;
+      if (sent_beats == '0) begin
+        zero_reports++;
+      end
+    end
+    if (pace_reset_valid) begin
+      armed_next[pace_reset_peer] = 1'b1;
+    end
+    if (rst_t) begin
+      armed_next = '1;
+      model_grant_valid <= 1'b0;
+    end else if (grant_valid && grant_ready) begin
+      armed_next[grant_peer] = 1'b0;
+      model_grant_valid <= 1'b0;
+      grants_taken++;
+    end else if (!model_grant_valid && grants_enabled && !use_pacer) begin
+      for (int step = 0; step < PEERS; step++) begin
+        automatic int p = (grant_pointer + step) % PEERS;
+        if (peer_ready[p] && armed[p] && !model_grant_valid) begin
+          model_grant_valid <= 1'b1;
+          model_grant_peer <= PEER_W'(p);
+          grant_pointer = (p + 1) % PEERS;
+          break;
+        end
+      end
+    end
+    armed <= armed_next;
+  end
+
+  assign grant_valid = use_pacer ? pacer_grant_valid : model_grant_valid;
+  assign grant_peer = use_pacer ? pacer_grant_peer : model_grant_peer;
+
+  // switch port driver
+  input_beat_t send_queue [$];
+  logic input_paused = 1'b0;
+  int credits_returned = 0;
+
+  always @(posedge clk) begin
+    if (tlp_in_valid && tlp_in_ready) begin
+      send_queue.delete(0);
+    end
+    if (send_queue.size() > 0 && !input_paused) begin
+      tlp_in_valid <= 1'b1;
+      tlp_in_data <= send_queue[0].data;
+      tlp_in_sop <= send_queue[0].sop;
+      tlp_in_eop <= send_queue[0].eop;
+      tlp_in_dwen <= send_queue[0].dwen;
+    end else begin
+      tlp_in_valid <= 1'b0;
+    end
+    if (tlp_in_np_credit) begin
+      credits_returned++;
+    end
+  end
+
+  // TLPs expected in frames, per peer and ordering class
+  logic [BEAT_W-1:0] expected_beats [TEST_PEERS][2][$];
+  int tlps_queued = 0;
+  int tag_counter = 0;
+
+  function automatic logic [BEAT_W-1:0] mask_beat(input logic [BEAT_W-1:0] data, input logic [DWEN_W-1:0] dwen);
+    logic [BEAT_W-1:0] masked;
+    for (int d = 0; d < 4; d++) begin
+      masked[d*32 +: 32] = dwen[d] ? data[d*32 +: 32] : 32'd0;
+    end
+    return masked;
+  endfunction
+
+  // a TLP of the given type, with payload_dwords of data, toward the peer's window
+  task automatic queue_tlp(input int peer, input int payload_dwords, input logic nonposted,
+                           input logic expect_framed, input int bad_length);
+    queue_tlp_at(peer, 32'h0800_0000 * (peer + 1) + 32'(tag_counter * 64), payload_dwords, nonposted,
+                 expect_framed, bad_length);
+  endtask
+
+  task automatic queue_tlp_at(input int peer, input logic [31:0] address, input int payload_dwords,
+                              input logic nonposted, input logic expect_framed, input int bad_length);
+    logic [31:0] dwords [$];
+    logic [31:0] header0;
+    int total;
+    int beats;
+    if (nonposted) begin
+      header0 = {3'b000, 5'b00000, 14'd0, 10'(payload_dwords)};
+    end else begin
+      header0 = {3'b010, 5'b00000, 14'd0, 10'(payload_dwords)};
+    end
+    dwords.push_back(header0);
+    dwords.push_back({16'h0100, 8'(tag_counter), 8'hff});
+    dwords.push_back({address[31:2], 2'b00});
+    tag_counter++;
+    if (!nonposted) begin
+      for (int d = 0; d < payload_dwords + bad_length; d++) begin
+        dwords.push_back($urandom);
+      end
+    end
+    total = dwords.size();
+    beats = (total + 3) / 4;
+    for (int b = 0; b < beats; b++) begin
+      input_beat_t beat;
+      beat.data = '0;
+      beat.dwen = '0;
+      for (int d = 0; d < 4; d++) begin
+        if (b * 4 + d < total) begin
+          beat.data[d*32 +: 32] = dwords[b*4 + d];
+          beat.dwen[d] = 1'b1;
+        end else begin
+          beat.data[d*32 +: 32] = $urandom;
+        end
+      end
+      beat.sop = b == 0;
+      beat.eop = b == beats - 1;
+      send_queue.push_back(beat);
+      if (expect_framed) begin
+        expected_beats[peer][nonposted].push_back(mask_beat(beat.data, beat.dwen));
+      end
+    end
+    if (expect_framed) begin
+      tlps_queued++;
+    end
+  endtask
+
+  // frames leaving on the TX crossing
+  logic [BEAT_W-1:0] frame_beats [$];
+  logic [KEEP_W-1:0] frame_keeps [$];
+  logic [BEAT_W-1:0] history [$];
+  int history_start [int];
+  int history_length [int];
+  int data_frames = 0;
+  int replayed_frames = 0;
+  int restart_frames = 0;
+  int ack_frames = 0;
+  int nak_frames = 0;
+  int answer_frames = 0;
+  logic [RESTART_W-1:0] last_restart_number;
+  logic [RESTART_W-1:0] last_answer_number;
+  logic answer_restarts = 1'b1;
+  int np_seen = 0;
+  int max_length = 0;
+
+  // a restart starts the peer's sequence space again
+  logic [PEERS-1:0] ack_seen = '0;
+  logic [SEQ_W-1:0] last_ack [PEERS];
+
+  task automatic forget_peer(input int peer);
+    ack_seen[peer] = 1'b0;
+    for (int q = 0; q < 4096; q++) begin
+      if (history_start.exists(peer * 4096 + q)) begin
+        history_start.delete(peer * 4096 + q);
+        history_length.delete(peer * 4096 + q);
+      end
+    end
+    rx_expected[peer] = '0;
+  endtask
+  int tlps_seen = 0;
+  int beats_out = 0;
+  int first_beat_cycle = -1;
+  int last_frame_seq = -1;
+  int last_frame_peer = -1;
+  logic check_replay_content = 1'b1;
+
+  logic frames_checked = 1'b1;
+
+  always @(posedge clk) begin
+    if (rst_t) begin
+      frame_beats.delete();
+      frame_keeps.delete();
+    end else if (txq_valid && txq_ready && !frames_checked) begin
+      beats_out++;
+      if (txq_last) begin
+        frame_beats.delete();
+        frame_keeps.delete();
+      end
+    end else if (txq_valid && txq_ready) begin
+      beats_out++;
+      if (frame_beats.size() == 0) begin
+        first_beat_cycle = cycle;
+      end
+      frame_beats.push_back(txq_data);
+      frame_keeps.push_back(txq_keep);
+      if (txq_last) begin
+        check_frame();
+        frame_beats.delete();
+        frame_keeps.delete();
+      end
+    end
+  end
+
+  task automatic fail(input string message);
+    $display("%0d: error: %s", cycle, message);
+    errors++;
+  endtask
+
+  task automatic check_frame();
+    logic [BEAT_W-1:0] header0;
+    logic [BEAT_W-1:0] header1;
+    logic [3:0] flags;
+    int peer;
+    int length;
+    int seq;
+    int beats;
+    logic [47:0] destination;
+    header0 = frame_beats[0];
+    header1 = frame_beats[1];
+    beats = frame_beats.size();
+    flags = header0[115:112];
+    peer = int'(header0[127:120]);
+    length = int'(header1[75:69]);
+    seq = int'(header1[11:0]);
+    for (int b = 0; b < 6; b++) begin
+      destination[(5-b)*8 +: 8] = header0[b*8 +: 8];
+    end
+    if (peer >= TEST_PEERS) begin
+      fail($sformatf("frame to unknown peer index %0d", peer));
+      return;
+    end
+    if (destination != peer_address(peer)) begin
+      fail($sformatf("destination %h for peer %0d", destination, peer));
+    end
+    if (header0[111:96] != 16'hb588 || header0[119:116] != 4'd1) begin
+      fail("ethertype or version");
+    end
+    if (beats < 4) begin
+      fail($sformatf("frame of %0d beats", beats));
+    end
+    for (int b = 0; b < beats - 1; b++) begin
+      if (frame_keeps[b] != '1) begin
+        fail("keep beats_before the last beat");
+      end
+    end
+    last_frame_peer = peer;
+    if (!flags[FLAG_DATA]) begin
+      if (length != 2 || beats != 4 || frame_keeps[3] != 16'h0fff) begin
+        fail($sformatf("control frame length %0d beats %0d keep %h", length, beats, frame_keeps[3]));
+      end
+      if (flags[FLAG_RESTART]) begin
+        rx_event_t fields;
+        restart_frames++;
+        last_restart_number = header1[98:91];
+        fields = '0;
+        fields.peer = PEER_W'(peer);
+        fields.restart_ack = 1'b1;
+        fields.restart_number = header1[98:91];
+        forget_peer(peer);
+        if (answer_restarts) begin
+          schedule_event(20, fields);
+        end
+      end else if (flags[FLAG_RESTART_ACK]) begin
+        answer_frames++;
+        last_answer_number = header1[98:91];
+        forget_peer(peer);
+      end else if (flags[FLAG_NAK]) begin
+        nak_frames++;
+      end else if (flags == 4'd0) begin
+        ack_frames++;
+      end
+      return;
+    end
+
+    // every header carries the acknowledgement of the peer's direction as it stood when it was built
+    // the lookup precedes the header by two cycles, so the value checked a frame earlier may still show
+    begin
+      logic [SEQ_W-1:0] ack_now;
+      ack_now = rx_expected[peer] + 12'd100 * 12'(peer);
+      if (header1[23:12] != ack_now && header1[23:12] != ack_now - 1'b1) begin
+        fail($sformatf("frame to peer %0d carries ACK %0d, expected %0d", peer, header1[23:12], ack_now));
+      end
+      if (ack_seen[peer] && header1[23:12] - last_ack[peer] > 12'd2048) begin
+        fail($sformatf("ACK to peer %0d went back from %0d to %0d", peer, last_ack[peer], header1[23:12]));
+      end
+      ack_seen[peer] = 1'b1;
+      last_ack[peer] = header1[23:12];
+    end
+
+    // data frame
+    data_frames++;
+    last_frame_seq = seq;
+    if (length - 2 != beats - 2 && !(length < 4 && beats == 4)) begin
+      fail($sformatf("data frame length %0d with %0d beats", length, beats));
+    end
+    if (history_start.exists(peer * 4096 + seq)) begin
+      int start;
+      replayed_frames++;
+      start = history_start[peer * 4096 + seq];
+      if (check_replay_content) begin
+        if (history_length[peer * 4096 + seq] != length) begin
+          fail($sformatf("replay of peer %0d seq %0d changed length", peer, seq));
+        end else begin
+          for (int b = 2; b < length; b++) begin
+            if (history[start + b - 2] != frame_beats[b]) begin
+              fail($sformatf("replay of peer %0d seq %0d differs at beat %0d", peer, seq, b));
+            end
+          end
+        end
+      end
+    end else begin
+      if (seq != int'(rx_expected[peer])) begin
+        fail($sformatf("peer %0d new frame seq %0d, expected %0d", peer, seq, rx_expected[peer]));
+      end
+      history_start[peer * 4096 + seq] = history.size();
+      history_length[peer * 4096 + seq] = length;
+      for (int b = 2; b < length; b++) begin
+        history.push_back(frame_beats[b]);
+      end
+      check_tlps(peer, length, header1);
+      np_seen += int'(header1[85:81]);
+      np_grant[peer] = np_grant[peer] + 12'(header1[85:81]);
+      if (length > max_length) begin
+        max_length = length;
+      end
+    end
+    if (seq == int'(rx_expected[peer])) begin
+      rx_expected[peer] = rx_expected[peer] + 1'b1;
+      if (!ack_hold[peer]) begin
+        schedule_event(ack_latency, ack_event(peer, rx_expected[peer]));
+      end
+    end
+  endtask
+
+  // TLPs of a new frame against the queues, class by class
+  task automatic check_tlps(input int peer, input int length, input logic [BEAT_W-1:0] header1);
+    int b;
+    int posted;
+    int nonposted;
+    int completion;
+    logic [DWEN_W-1:0] last_dwen;
+    b = 2;
+    posted = 0;
+    nonposted = 0;
+    completion = 0;
+    last_dwen = '1;
+    while (b < length) begin
+      logic [31:0] header0;
+      int total;
+      int tlp_beats;
+      int cls;
+      header0 = frame_beats[b][31:0];
+      total = (header0[29] ? 4 : 3) + (header0[30] ? (header0[9:0] == 0 ? 1024 : int'(header0[9:0])) : 0);
+      tlp_beats = (total + 3) / 4;
+      cls = header0[30] ? 0 : 1;
+      if (cls == 0) begin
+        posted++;
+      end else begin
+        nonposted++;
+      end
+      last_dwen = (total % 4 == 0) ? 4'hf : 4'((1 << (total % 4)) - 1);
+      for (int t = 0; t < tlp_beats; t++) begin
+        if (expected_beats[peer][cls].size() == 0) begin
+          fail($sformatf("peer %0d frame carries an unexpected TLP", peer));
+          return;
+        end
+        if (b + t >= length || expected_beats[peer][cls][0] != frame_beats[b + t]) begin
+          fail($sformatf("peer %0d TLP beat %0d differs", peer, t));
+        end
+        void'(expected_beats[peer][cls].pop_front());
+      end
+      tlps_seen++;
+      b = b + tlp_beats;
+    end
+    if (int'(header1[80:76]) != posted || int'(header1[85:81]) != nonposted || int'(header1[90:86]) != completion) begin
+      fail($sformatf("class counts %0d %0d %0d, found %0d %0d %0d", header1[80:76], header1[85:81], header1[90:86],
+                     posted, nonposted, completion));
+    end
+    begin
+      logic [KEEP_W-1:0] want;
+      for (int d = 0; d < 4; d++) begin
+        want[d*4 +: 4] = {4{last_dwen[d]}};
+      end
+      if (length == 3) begin
+        want = '1;
+      end else if (length == 4) begin
+        want = want | 16'h0fff;
+      end
+      if (frame_keeps[length - 1] != want) begin
+        fail($sformatf("last keep %h, expected %h", frame_keeps[length - 1], want));
+      end
+    end
+  endtask
+
+  // optional trace of the pool and the crossing
+  logic trace = 1'b0;
+
+  always @(posedge clk) begin
+    if (trace) begin
+      if (dut.pool_write_valid && dut.pool_write_ready) begin
+        $display("%0d: pool write %0d = %h", cycle, dut.pool_write_addr, dut.pool_write_data);
+      end
+      if (dut.pool_read_valid) begin
+        $display("%0d: pool read %0d tag %0d", cycle, dut.pool_read_addr, dut.pool_read_tag);
+      end
+      if (dut.pool_beat_valid) begin
+        $display("%0d: pool beat %h tag %0d", cycle, dut.pool_beat_data, dut.pool_beat_tag);
+      end
+      if (txq_valid && txq_ready) begin
+        $display("%0d: txq %h keep %h last %0d", cycle, txq_data, txq_keep, txq_last);
+      end
+      if (tlp_in_valid && tlp_in_ready) begin
+        $display("%0d: tlp in %h sop %0d eop %0d dwen %h", cycle, tlp_in_data, tlp_in_sop, tlp_in_eop, tlp_in_dwen);
+      end
+      $display("%0d: writer %s op %s peer %0d close %0d/%0d(%0d) event %0d/%0d grant %s engine %s %0d", cycle,
+               dut.u_framer.state.name(), dut.u_framer.operation.name(), dut.u_framer.current_peer,
+               dut.u_framer.close_valid, dut.u_framer.close_done, dut.u_framer.close_peer, dut.u_framer.event_valid,
+               dut.u_framer.event_ready, dut.u_sender.grant_state.name(), dut.u_framer.engine_state.name(),
+               dut.u_framer.engine_peer);
+    end
+  end
+
+  // counter pulses
+  int counts [COUNTERS];
+
+  always @(posedge clk) begin
+    for (int c = 0; c < COUNTERS; c++) begin
+      if (count_inc[c]) begin
+        counts[c]++;
+      end
+    end
+  end
+
+  task automatic table_write(input int peer, input logic [2:0] field, input logic [31:0] data);
+    @(posedge clk);
+    tbl_wr_en <= 1'b1;
+    tbl_peer <= PEER_W'(peer);
+    tbl_field <= field;
+    tbl_wdata <= data;
+    @(posedge clk);
+    tbl_wr_en <= 1'b0;
+  endtask
+
+  task automatic setup_peer(input int peer);
+    logic [47:0] address;
+    logic [31:0] base;
+    address = peer_address(peer);
+    base = 32'h0800_0000 * (peer + 1);
+    table_write(peer, FIELD_MAC_LO, address[31:0]);
+    table_write(peer, FIELD_MAC_HI, {16'd0, address[47:32]});
+    table_write(peer, FIELD_WIN_BASE_LO, base);
+    table_write(peer, FIELD_WIN_BASE_HI, 32'd0);
+    table_write(peer, FIELD_WIN_LIMIT_LO, base + 32'h07ff_f000);
+    table_write(peer, FIELD_WIN_LIMIT_HI, 32'd0);
+    table_write(peer, FIELD_CTRL, {18'd0, 6'(peer), 7'd0, 1'b1});
+  endtask
+
+  task automatic wait_cycles(input int count);
+    repeat (count) @(posedge clk);
+  endtask
+
+  task automatic wait_idle(input int limit);
+    int quiet;
+    quiet = 0;
+    for (int c = 0; c < limit && quiet < 40; c++) begin
+      @(posedge clk);
+      if (send_queue.size() == 0 && event_queue.size() == 0 && !txq_valid && !dut.u_sender.issue_active
+          && dut.u_sender.job_count == '0) begin
+        quiet++;
+      end else begin
+        quiet = 0;
+      end
+    end
+  endtask
+
+  // first replayed beat after a NAK or an expiry presented at the boundary, both cycles counted
+  int presented_edge = -1;
+  int written_edge = -1;
+  int watch_beats = -1;
+
+  always @(posedge clk) begin
+    if ((rx_event_valid && rx_event.nak) || expiry_valid) begin
+      presented_edge <= cycle;
+      watch_beats <= beats_out;
+    end
+    if (txq_valid && txq_ready && watch_beats == beats_out && presented_edge >= 0 && written_edge < 0) begin
+      written_edge <= cycle;
+      if (txq_data[115:112] != 4'b1000) begin
+        fail("first replayed beat is not a data header");
+      end
+    end
+  end
+
+  task automatic measure_replay(input logic use_expiry, input int peer, input logic [SEQ_W-1:0] from, output int latency);
+    rx_event_t fields;
+    presented_edge = -1;
+    written_edge = -1;
+    if (use_expiry) begin
+      @(posedge clk);
+      expiry_valid <= 1'b1;
+      expiry_peer <= PEER_W'(peer);
+      @(posedge clk);
+      expiry_valid <= 1'b0;
+    end else begin
+      fields = '0;
+      fields.peer = PEER_W'(peer);
+      fields.ack_valid = 1'b1;
+      fields.nak = 1'b1;
+      fields.ack = from;
+      fields.np_limit = np_grant[peer];
+      schedule_event(0, fields);
+    end
+    wait_cycles(40);
+    latency = (written_edge < 0 || presented_edge < 0) ? -1 : written_edge - presented_edge + 1;
+  endtask
+
+  int expected_counts [COUNTERS];
+  int latency_nak;
+  int latency_expiry;
+  int stream_beats;
+  int stream_cycles;
+  real stream_rate;
+
+  initial begin
+    if (!$value$plusargs("test=%s", test_name)) begin
+      test_name = "basic";
+    end
+    if (!$value$plusargs("seed=%d", seed)) begin
+      seed = 1;
+    end
+    void'($urandom(seed));
+    trace = $test$plusargs("trace");
+    gating = $test$plusargs("gated");
+    for (int p = 0; p < PEERS; p++) begin
+      rx_expected[p] = '0;
+      np_grant[p] = 12'd4;
+    end
+
+    cfg = '0;
+    cfg.local_mac = LOCAL_MAC;
+    cfg.ethertype = 16'h88b5;
+    cfg.ack_delay = 16'd64;
+    cfg.retx_timeout = 15'd4096;
+    cfg.down_limit = 4'd8;
+    cfg.page_cap = 8'd64;
+
+    wait_cycles(4);
+    rst_cfg <= 1'b0;
+    wait_cycles(2);
+    rst_t <= 1'b0;
+    wait_cycles(4);
+
+    if (test_name == "peers" || test_name == "workload") begin
+      active_peers = 31;
+    end
+    if (test_name == "workload") begin
+      use_pacer = 1'b1;
+      mac_rate = 1'b1;
+      cfg.pace_min_interval = 12'd22;
+      cfg.pace_max_interval = 12'd4095;
+      cfg.pace_init_interval = 12'd22;
+      cfg.pace_target = 16'd1463;
+      cfg.pace_step = 12'd3;
+      cfg.pace_shift = 4'd1;
+      cfg.retx_timeout = 15'd4096;
+    end
+    if (test_name == "pagecap") begin
+      cfg.page_cap = 8'd4;
+    end
+    if (test_name == "stall") begin
+      ready_percent = 40;
+    end
+    for (int p = 0; p < active_peers; p++) begin
+      setup_peer(p);
+    end
+    wait_cycles(200 + 20 * active_peers);
+    if (peer_restarting != '0) begin
+      fail($sformatf("peers still restarting: %h", peer_restarting));
+    end
+
+    case (test_name)
+      "basic": begin
+        for (int t = 0; t < 300; t++) begin
+          queue_tlp($urandom_range(0, active_peers - 1), $urandom_range(1, 64), 1'b0, 1'b1, 0);
+        end
+        wait_idle(40000);
+      end
+
+      "replay": begin
+        ack_hold[0] = 1'b1;
+        for (int t = 0; t < 3; t++) begin
+          queue_tlp(0, 16 * (t + 1), 1'b0, 1'b1, 0);
+          wait_idle(2000);
+        end
+        measure_replay(1'b0, 0, 12'd0, latency_nak);
+        $display("FIGURE tx_replay_nak_cycles %0d", latency_nak);
+        wait_idle(2000);
+        measure_replay(1'b1, 0, 12'd0, latency_expiry);
+        $display("FIGURE tx_replay_expiry_cycles %0d", latency_expiry);
+        wait_idle(2000);
+        if (latency_nak < 0 || latency_nak > 10) begin
+          fail($sformatf("replay after a NAK took %0d cycles", latency_nak));
+        end
+        if (latency_expiry < 0 || latency_expiry > 10) begin
+          fail($sformatf("replay after an expiry took %0d cycles", latency_expiry));
+        end
+        if (replayed_frames < 2) begin
+          fail($sformatf("%0d frames replayed", replayed_frames));
+        end
+        ack_hold[0] = 1'b0;
+        schedule_event(1, ack_event(0, rx_expected[0]));
+        wait_idle(2000);
+      end
+
+      "stream": begin
+        ack_latency = 300;
+        for (int t = 0; t < 1200; t++) begin
+          queue_tlp(t % active_peers, 64, 1'b0, 1'b1, 0);
+        end
+        wait_cycles(3000);
+        stream_beats = beats_out;
+        stream_cycles = cycle;
+        wait_cycles(8000);
+        stream_rate = real'(beats_out - stream_beats) / real'(cycle - stream_cycles);
+        $display("FIGURE tx_stream_beats_per_cycle %0.3f", stream_rate);
+        if (stream_rate < 0.72) begin
+          fail($sformatf("streaming %0.3f beats per cycle", stream_rate));
+        end
+        wait_idle(40000);
+      end
+
+      // frames wait for grants, then leave back to back: the sender alone sets the rate
+      "burst": begin
+        grants_enabled = 1'b0;
+        for (int t = 0; t < 48; t++) begin
+          queue_tlp(t % active_peers, $urandom_range(8, 64), 1'b0, 1'b1, 0);
+        end
+        wait_cycles(1500);
+        stream_beats = beats_out;
+        stream_cycles = cycle;
+        grants_enabled = 1'b1;
+        wait_cycles(300);
+        stream_rate = real'(beats_out - stream_beats) / 300.0;
+        $display("FIGURE tx_burst_beats_per_cycle %0.3f", stream_rate);
+        if (stream_rate < 0.9) begin
+          fail($sformatf("burst %0.3f beats per cycle", stream_rate));
+        end
+        wait_idle(20000);
+      end
+
+      // the top-level workload's mix through the project's pacer, drained at the mac rate
+      "workload": begin
+        ack_latency = 350;
+        for (int t = 0; t < 1100; t++) begin
+          automatic int lengths [7] = '{64, 64, 64, 64, 60, 48, 32};
+          queue_tlp($urandom_range(0, active_peers - 1), lengths[$urandom_range(0, 6)], 1'b0, 1'b1, 0);
+        end
+        wait_cycles(3000);
+        mac_window = 1'b1;
+        stream_beats = beats_out;
+        stream_cycles = cycle;
+        wait_cycles(12000);
+        mac_window = 1'b0;
+        $display("FIGURE tx_workload_line_permille %0d", mac_slots == 0 ? 0 : (mac_busy * 1000) / mac_slots);
+        $display("FIGURE tx_workload_beats_per_cycle %0.3f", real'(beats_out - stream_beats) / real'(cycle - stream_cycles));
+        wait_idle(60000);
+      end
+
+      // a core reset in mid-traffic loses everything but the restart number, a cfg reset only clears that number
+      "reset": begin
+        int number_before;
+        frames_checked = 1'b0;
+        for (int t = 0; t < 40; t++) begin
+          queue_tlp(t % active_peers, 32, 1'b0, 1'b0, 0);
+        end
+        wait_cycles(300);
+        number_before = int'(restart_number);
+        @(posedge clk);
+        rst_t <= 1'b1;
+        repeat (4) begin
+          @(posedge clk);
+          if (tlp_in_ready) begin
+            fail("tlp_in_ready during the core reset");
+          end
+        end
+        send_queue.delete();
+        event_queue.delete();
+        rst_t <= 1'b0;
+        for (int p = 0; p < active_peers; p++) begin
+          forget_peer(p);
+          expected_beats[p][0].delete();
+          expected_beats[p][1].delete();
+        end
+        frames_checked = 1'b1;
+        @(posedge clk);
+        queue_tlp(0, 8, 1'b0, 1'b1, 0);
+        wait_cycles(3);
+        if (int'(restart_number) != number_before + 1) begin
+          fail($sformatf("restart number %0d after the core reset, %0d before", restart_number, number_before));
+        end
+        if (peer_enable != PEERS'((64'd1 << active_peers) - 1) || dut.u_framer.free_count != 8'(POOL_PAGES)) begin
+          fail("peer table lost or pool not cleared by the core reset");
+        end
+        if (peer_restarting != peer_enable) begin
+          fail($sformatf("enabled peers %h, restarting %h after the core reset", peer_enable, peer_restarting));
+        end
+        wait_cycles(300);
+        for (int t = 0; t < 40; t++) begin
+          queue_tlp(t % active_peers, 32, 1'b0, 1'b1, 0);
+        end
+        wait_cycles(100);
+        @(posedge clk);
+        rst_cfg <= 1'b1;
+        wait_cycles(3);
+        rst_cfg <= 1'b0;
+        wait_cycles(2);
+        if (restart_number != '0) begin
+          fail("restart number kept through the cfg reset");
+        end
+        wait_idle(20000);
+        for (int c = 0; c < COUNTERS; c++) begin
+          if (c != CNT_TLP_UNMATCHED && c != CNT_FRAMES_SENT && c != CNT_FRAMES_REPLAYED) begin
+            expected_counts[c] = counts[c];
+          end
+        end
+        replayed_frames = counts[CNT_FRAMES_REPLAYED];
+        data_frames = counts[CNT_FRAMES_SENT];
+      end
+
+      "stall": begin
+        for (int t = 0; t < 200; t++) begin
+          queue_tlp($urandom_range(0, active_peers - 1), $urandom_range(1, 64), 1'b0, 1'b1, 0);
+        end
+        wait_idle(60000);
+      end
+
+      "peers": begin
+        for (int t = 0; t < 400; t++) begin
+          queue_tlp($urandom_range(0, active_peers - 1), $urandom_range(1, 64), 1'b0, 1'b1, 0);
+        end
+        wait_idle(60000);
+      end
+
+      // frames close by size while no grant comes
+      "pack": begin
+        grants_enabled = 1'b0;
+        for (int t = 0; t < 40; t++) begin
+          queue_tlp(0, 16, 1'b0, 1'b1, 0);
+        end
+        wait_cycles(600);
+        if (dut.closed[3:0] != 4'd2) begin
+          fail($sformatf("%0d frames closed by size", dut.closed[3:0]));
+        end
+        grants_enabled = 1'b1;
+        wait_idle(20000);
+        if (max_length != 92) begin
+          fail($sformatf("longest frame %0d beats", max_length));
+        end
+      end
+
+      // 15 frames wait for their acknowledgement and the 16th grows to full size
+      "window": begin
+        ack_hold[0] = 1'b1;
+        for (int t = 0; t < 60; t++) begin
+          queue_tlp(0, 1, 1'b0, 1'b1, 0);
+          wait_cycles(30);
+        end
+        for (int t = 0; t < 100; t++) begin
+          queue_tlp(0, 1, 1'b0, 1'b1, 0);
+        end
+        wait_cycles(2000);
+        if (dut.closed[3:0] != 4'd15 || !dut.u_framer.open_valid[0] || dut.u_framer.open_posted[0] != 5'd31) begin
+          fail($sformatf("window: %0d closed, open %0d with %0d beats", dut.closed[3:0], dut.u_framer.open_valid[0],
+                         dut.u_framer.open_beats[0]));
+        end
+        if (send_queue.size() == 0) begin
+          fail("the TLP beyond the window was taken");
+        end
+        ack_hold[0] = 1'b0;
+        schedule_event(1, ack_event(0, rx_expected[0]));
+        wait_idle(40000);
+        if (max_length != 33) begin
+          fail($sformatf("longest frame %0d beats", max_length));
+        end
+      end
+
+      // a peer at its page cap holds the input until acknowledgements free pages
+      "pagecap": begin
+        ack_hold[0] = 1'b1;
+        for (int t = 0; t < 6; t++) begin
+          queue_tlp(0, 64, 1'b0, 1'b1, 0);
+        end
+        queue_tlp(1, 64, 1'b0, 1'b1, 0);
+        wait_cycles(1500);
+        if (dut.u_framer.page_count[0] > 8'd4) begin
+          fail($sformatf("peer 0 holds %0d pages", dut.u_framer.page_count[0]));
+        end
+        if (send_queue.size() == 0) begin
+          fail("the input did not wait for pages");
+        end
+        ack_hold[0] = 1'b0;
+        schedule_event(1, ack_event(0, rx_expected[0]));
+        wait_idle(40000);
+      end
+
+      "drops": begin
+        for (int t = 0; t < 10; t++) begin
+          queue_tlp(t % 2, 8, 1'b0, 1'b1, 0);
+          queue_tlp_at(0, 32'hf000_0000, 4, 1'b0, 1'b0, 0);
+          queue_tlp(1, 16, 1'b0, 1'b0, 1);
+          queue_tlp(0, 70, 1'b0, 1'b0, 0);
+        end
+        expected_counts[CNT_TLP_UNMATCHED] = 10;
+        expected_counts[CNT_TLP_MALFORMED] = 20;
+        wait_idle(20000);
+      end
+
+      // non-posted TLPs wait in the parking buffer for the peer's credit
+      "np": begin
+        for (int t = 0; t < 120; t++) begin
+          automatic int peer = $urandom_range(0, active_peers - 1);
+          if ($urandom_range(0, 2) == 0) begin
+            queue_tlp(peer, $urandom_range(1, 16), 1'b1, 1'b1, 0);
+          end else begin
+            queue_tlp(peer, $urandom_range(1, 64), 1'b0, 1'b1, 0);
+          end
+        end
+        wait_idle(40000);
+        if (credits_returned != np_seen) begin
+          fail($sformatf("%0d credits returned for %0d non-posted TLPs", credits_returned, np_seen));
+        end
+      end
+
+      // a peer that never acknowledges goes down after DOWN_LIMIT expiries
+      "down": begin
+        ack_hold[1] = 1'b1;
+        for (int t = 0; t < 3; t++) begin
+          queue_tlp(1, 8, 1'b0, 1'b1, 0);
+          wait_cycles(100);
+        end
+        for (int t = 0; t < 8; t++) begin
+          @(posedge clk);
+          expiry_valid <= 1'b1;
+          expiry_peer <= PEER_W'(1);
+          @(posedge clk);
+          expiry_valid <= 1'b0;
+          wait_cycles(100);
+        end
+        if (!peer_down[1]) begin
+          fail("peer 1 not down");
+        end
+        expected_counts[CNT_INFLIGHT_DROPPED] = 3;
+        for (int t = 0; t < 4; t++) begin
+          queue_tlp(1, 8, 1'b0, 1'b0, 0);
+          queue_tlp(0, 8, 1'b0, 1'b1, 0);
+        end
+        expected_counts[CNT_TLP_DROPPED_DOWN] = 4;
+        wait_idle(20000);
+        ack_hold[1] = 1'b0;
+        table_write(1, FIELD_CTRL, {15'd0, 1'b1, 2'd0, 6'd1, 7'd0, 1'b1});
+        wait_cycles(200);
+        if (peer_down[1] || peer_restarting[1]) begin
+          fail("peer 1 not running after its restart");
+        end
+        for (int t = 0; t < 4; t++) begin
+          queue_tlp(1, 8, 1'b0, 1'b1, 0);
+        end
+        wait_idle(20000);
+      end
+
+      // software restart of a peer with frames not acknowledged
+      "restart": begin
+        ack_hold[2] = 1'b1;
+        for (int t = 0; t < 4; t++) begin
+          queue_tlp(2, 8, 1'b0, 1'b1, 0);
+          wait_cycles(100);
+        end
+        answer_restarts = 1'b0;
+        table_write(2, FIELD_CTRL, {15'd0, 1'b1, 2'd0, 6'd2, 7'd0, 1'b1});
+        expected_counts[CNT_INFLIGHT_DROPPED] = 4;
+        wait_cycles(300);
+        if (!peer_restarting[2] || restart_frames < active_peers + 2) begin
+          fail($sformatf("restart frames %0d, restarting %0d", restart_frames, peer_restarting[2]));
+        end
+        if (restart_number != RESTART_W'(active_peers + 2) || last_restart_number != restart_number) begin
+          fail($sformatf("restart number %0d, frame carried %0d", restart_number, last_restart_number));
+        end
+        queue_tlp(2, 8, 1'b0, 1'b1, 0);
+        wait_cycles(100);
+        answer_restarts = 1'b1;
+        ack_hold[2] = 1'b0;
+        wait_idle(20000);
+        if (peer_restarting[2]) begin
+          fail("peer 2 still restarting");
+        end
+      end
+
+      // the remote side restarts, this side answers once and starts at sequence 0
+      "remote": begin
+        rx_event_t fields;
+        ack_hold[3] = 1'b1;
+        for (int t = 0; t < 3; t++) begin
+          queue_tlp(3, 8, 1'b0, 1'b1, 0);
+          wait_cycles(100);
+        end
+        fields = '0;
+        fields.peer = PEER_W'(3);
+        fields.restart = 1'b1;
+        fields.restart_new = 1'b1;
+        fields.restart_number = 8'd77;
+        schedule_event(1, fields);
+        expected_counts[CNT_INFLIGHT_DROPPED] = 3;
+        wait_cycles(200);
+        if (answer_frames != 1 || last_answer_number != 8'd77) begin
+          fail($sformatf("%0d answers, number %0d", answer_frames, last_answer_number));
+        end
+        ack_hold[3] = 1'b0;
+        for (int t = 0; t < 3; t++) begin
+          queue_tlp(3, 8, 1'b0, 1'b1, 0);
+        end
+        wait_idle(20000);
+      end
+
+      // ACK-only frames after ACK_DELAY, and NAK frames
+      "control": begin
+        rx_event_t fields;
+        fields = '0;
+        fields.peer = PEER_W'(1);
+        fields.ack_valid = 1'b1;
+        fields.data_accepted = 1'b1;
+        fields.np_limit = np_grant[1];
+        schedule_event(1, fields);
+        wait_cycles(40);
+        if (ack_frames != 0) begin
+          fail("ACK-only frame before ACK_DELAY");
+        end
+        wait_cycles(60);
+        if (ack_frames != 1) begin
+          fail($sformatf("%0d ACK-only frames", ack_frames));
+        end
+        fields.send_nak = 1'b1;
+        fields.data_accepted = 1'b0;
+        schedule_event(1, fields);
+        wait_cycles(40);
+        if (nak_frames != 1) begin
+          fail($sformatf("%0d NAK frames", nak_frames));
+        end
+        fields.send_nak = 1'b0;
+        fields.data_accepted = 1'b1;
+        schedule_event(1, fields);
+        wait_cycles(10);
+        queue_tlp(1, 8, 1'b0, 1'b1, 0);
+        wait_cycles(200);
+        if (ack_frames != 1) begin
+          fail("ACK-only frame although a data frame carried the acknowledgement");
+        end
+        wait_idle(2000);
+      end
+
+      default: begin
+        fail({"unknown test ", test_name});
+      end
+    endcase
+
+    // everything sent, acknowledged and freed
+    for (int p = 0; p < TEST_PEERS; p++) begin
+      for (int c = 0; c < 2; c++) begin
+        if (expected_beats[p][c].size() != 0) begin
+          fail($sformatf("peer %0d class %0d: %0d beats never framed", p, c, expected_beats[p][c].size()));
+        end
+      end
+    end
+    wait_cycles(300);
+    if (dut.u_framer.free_count < 8'(POOL_PAGES - active_peers)) begin
+      fail($sformatf("%0d pages free at the end", dut.u_framer.free_count));
+    end
+    if (counts[CNT_FRAMES_SENT] != data_frames) begin
+      fail($sformatf("FRAMES_SENT %0d, frames seen %0d", counts[CNT_FRAMES_SENT], data_frames));
+    end
+    if (counts[CNT_FRAMES_REPLAYED] != replayed_frames) begin
+      fail($sformatf("FRAMES_REPLAYED %0d, replays seen %0d", counts[CNT_FRAMES_REPLAYED], replayed_frames));
+    end
+    for (int c = 0; c < COUNTERS; c++) begin
+      if (counts[c] != expected_counts[c] && c != CNT_FRAMES_SENT && c != CNT_FRAMES_REPLAYED) begin
+        fail($sformatf("counter %0d counted %0d, expected %0d", c, counts[c], expected_counts[c]));
+      end
+    end
+    if (busy_t || busy_r) begin
+      fail("busy at the end");
+    end
+    if (gating && stopped_cycles == 0) begin
+      fail("region T did not stop at the end");
+    end
+    $display("end state: restarting %h down %h enable %h closed %h sent %h open %h", peer_restarting, peer_down,
+             peer_enable, dut.closed[31:0], dut.sent[31:0], dut.u_framer.open_valid);
+    $display("%s: %0d TLPs, %0d data frames, %0d replayed, %0d restart, %0d ack, %0d grants, %0d zero reports, %0d cycles",
+             test_name, tlps_seen, data_frames, replayed_frames, restart_frames, ack_frames, grants_taken, zero_reports, cycle);
+    if (errors == 0 && tlps_seen == tlps_queued) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL (%0d errors, %0d of %0d TLPs)", errors, tlps_seen, tlps_queued);
+    end
+    $finish;
+  end
+
+  initial begin
+    #2000000;
+    $display("BENCH FAIL (time-out)");
+    $finish;
+  end
+
+endmodule

@@ -1,0 +1,51 @@
+#!/usr/bin/env bash
+# Builds the transmit path unit bench with Verilator and runs its tests, each with several seeds.
+# Usage: tests/unit/tx_run.sh [test names...]; default all. Outputs go to build/tx/.
+set -u
+cd "$(dirname "$0")/../.."
+
+out=build/tx
+mkdir -p "$out"
+sources="rtl/teb_pkg.sv rtl/macro_models/fakeram_256x64.sv rtl/macro_models/fakeregfile_64x64.sv
+  rtl/teb_sram_sp_256x64.sv rtl/teb_sram_2p_64x64.sv rtl/teb_retx_store.sv rtl/teb_tx_peer_state.sv
+  rtl/teb_tx_classify.sv rtl/teb_tx_framer.sv rtl/teb_tx_sender.sv rtl/teb_tx_path.sv rtl/teb_pacer.sv"
+
+tests=("$@")
+if [ ${#tests[@]} -eq 0 ]; then
+  tests=(basic replay stream burst workload stall peers pack window pagecap drops np down restart remote control reset)
+fi
+seeds="1 2 3"
+gated_tests=" basic replay stall np down restart remote control reset "
+
+rm -rf "$out/obj"
+if ! verilator --binary --timing --assert -Wno-fatal -Wno-lint -Wno-style --timescale 1ps/1ps \
+    -j 4 -Mdir "$out/obj" --top-module tx_path_tb $sources tests/unit/tx_path_tb.sv > "$out/build.log" 2>&1; then
+  echo "tx_path: build failed, see $out/build.log"
+  echo "0 passed, 1 failed"
+  exit 1
+fi
+
+passed=0
+failed=0
+for test in "${tests[@]}"; do
+  modes="free"
+  if [[ "$gated_tests" == *" $test "* ]]; then
+    modes="free gated"
+  fi
+  for mode in $modes; do
+    for seed in $seeds; do
+      log="$out/$test.$mode.$seed.log"
+      timeout 300 "$out/obj/Vtx_path_tb" "+test=$test" "+seed=$seed" "+$mode" > "$log" 2>&1
+      if [ "$(tail -n 1 < <(grep -E 'BENCH (PASS|FAIL)' "$log"))" = "BENCH PASS" ] && ! grep -qE '%Error|BENCH FAIL' "$log"; then
+        echo "$test $mode seed $seed: pass $(grep -h '^FIGURE' "$log" | tr '\n' ' ')"
+        passed=$((passed + 1))
+      else
+        echo "$test $mode seed $seed: FAIL, see $log"
+        failed=$((failed + 1))
+      fi
+    done
+  done
+done
+
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
