@@ -329,7 +329,6 @@ module teb_bridge
     .peer_enable        (peer_enable),
     .peer_mac           (peer_mac),
     .peer_restarting    (peer_restarting),
-    .local_mac          (cfg.local_mac),
     .rx_event_valid     (rx_event_valid),
     .rx_event           (rx_event),
     .rtt_valid          (rtt_valid),

@@ -75,7 +75,8 @@ package teb_pkg;
     CLASS_NONE = 2'd3
   } tlp_class_e;
 
-  // receive events toward the transmit side, one per cycle
+  // receive events toward the transmit side, one per cycle; duplicate asks for an ACK,
+  // for a duplicate frame, a credit request or a non-posted TLP that left egress
   typedef struct packed {
     logic [PEER_W-1:0] peer;
     logic data_accepted;

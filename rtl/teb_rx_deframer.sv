@@ -6,7 +6,6 @@ module teb_rx_deframer
   input  logic                   rst_x,
   input  logic                   gate_open_x,
   input  logic [15:0]            ethertype,
-  input  logic [47:0]            local_mac,
   input  logic [TS_W-1:0]        now,
 
   input  logic                   rxq_valid,
@@ -31,8 +30,8 @@ module teb_rx_deframer
   output logic                   restart_valid,
   output logic [PEER_W-1:0]      restart_peer,
 
-  output logic                   rx_event_valid,
-  output rx_event_t              rx_event,
+  output logic                   event_valid,
+  output rx_event_t              event_fields,
   output logic                   rtt_valid,
   output logic [PEER_W-1:0]      rtt_peer,
   output logic [TS_W-1:0]        rtt_echo,
@@ -110,8 +109,7 @@ module teb_rx_deframer
   assign eth_peer = eth.peer_index[PEER_W-1:0];
   assign eth_index_ok = eth.peer_index < 8'(PEERS) && peer_enable[eth_peer];
   assign eth_fields_ok = {eth.ethertype[7:0], eth.ethertype[15:8]} == ethertype
-                      && eth.version == FRAME_VERSION
-                      && wire_address(eth.destination) == local_mac;
+                      && eth.version == FRAME_VERSION;
   assign eth_source_ok = wire_address(eth.source) == peer_mac[48 * eth_peer +: 48];
 
   always_ff @(posedge clk_x) begin
@@ -203,15 +201,22 @@ module teb_rx_deframer
   logic h2_restarting;
   logic h2_restart_new;
   logic h2_ok;
+  logic h2_credit_request;
   logic counts_zero;
   logic counts_ok;
+  logic credit_request;
   logic length_ok;
 
+  // a credit request is an ACK-only frame with NP_COUNT 1
   assign counts_zero = h1_p_count == '0 && h1_np_count == '0 && h1_cpl_count == '0;
   assign counts_ok = !counts_zero
                   && 7'(h1_p_count) + 7'(h1_np_count) + 7'(h1_cpl_count) <= h1_length - 7'd2;
+  assign credit_request = h1_flags == 4'd0
+                       && h1_p_count == '0
+                       && h1_np_count == COUNT_W'(1)
+                       && h1_cpl_count == '0;
   assign length_ok = h1_data ? (h1_length >= 7'd3 && h1_length <= 7'(FRAME_BEATS_MAX) && counts_ok)
-                             : (h1_length == 7'd2 && counts_zero);
+                             : (h1_length == 7'd2 && (counts_zero || credit_request));
 
   always_ff @(posedge clk_x) begin
     if (rst_x) begin
@@ -229,6 +234,7 @@ module teb_rx_deframer
       h2_restart_new <= h1_flags[FLAG_RESTART]
                      && (!restart_seen[h1_peer] || restart_record[h1_peer] != h1_restart_number);
       h2_ok <= h1_eth_ok && length_ok;
+      h2_credit_request <= credit_request;
     end
   end
 
@@ -443,6 +449,8 @@ module teb_rx_deframer
   logic out_of_order;
   logic send_nak;
   logic restart_flags;
+  logic restart_repeated;
+  logic ack_wanted;
   logic emit;
   logic record_echo;
   logic [PEERS-1:0] verdict_peer;
@@ -457,8 +465,10 @@ module teb_rx_deframer
   assign out_of_order = good && h1_data && !data_dropped && f_ahead;
   assign send_nak = refuse || (out_of_order && !h2_nak_sent);
   assign restart_flags = h1_flags[FLAG_RESTART] || h1_flags[FLAG_RESTART_ACK];
+  assign restart_repeated = h1_flags[FLAG_RESTART] && !h2_restart_new;
+  assign ack_wanted = duplicate || (good && running && h2_credit_request);
   assign emit = good && (running || restart_flags);
-  assign record_echo = verdict && good && running && !h2_restart_new;
+  assign record_echo = verdict && good && running && !h1_flags[FLAG_RESTART];
   assign verdict_peer = PEERS'(1) << h1_peer;
 
   assign frame_end = verdict;
@@ -587,7 +597,6 @@ module teb_rx_deframer
 
   always_ff @(posedge clk_x) begin
     if (rst_x) begin
-      rx_event_valid <= 1'b0;
       rtt_valid <= 1'b0;
       counted_accepted <= 1'b0;
       counted_bad_fcs <= 1'b0;
@@ -597,8 +606,7 @@ module teb_rx_deframer
       counted_bad_header <= 1'b0;
       counted_dropped <= 1'b0;
     end else begin
-      rx_event_valid <= verdict && emit;
-      rtt_valid <= verdict && good && running && h1_echo_valid;
+      rtt_valid <= verdict && good && running && !restart_repeated && h1_echo_valid;
       counted_accepted <= verdict && accept;
       counted_bad_fcs <= verdict && c_user;
       counted_duplicate <= verdict && duplicate;
@@ -620,23 +628,27 @@ module teb_rx_deframer
     count_inc[CNT_INFLIGHT_DROPPED] = counted_dropped;
   end
 
-  // the event fields load every cycle and are read only with their valid
   always_ff @(posedge clk_x) begin
-    rx_event.peer <= h1_peer;
-    rx_event.data_accepted <= accept;
-    rx_event.duplicate <= duplicate;
-    rx_event.send_nak <= send_nak;
-    rx_event.ack_valid <= running;
-    rx_event.nak <= running && h1_flags[FLAG_NAK];
-    rx_event.ack <= h1_ack;
-    rx_event.np_limit <= h1_np_limit;
-    rx_event.restart <= h1_flags[FLAG_RESTART];
-    rx_event.restart_new <= h2_restart_new;
-    rx_event.restart_ack <= h1_flags[FLAG_RESTART_ACK];
-    rx_event.restart_number <= h1_restart_number;
     rtt_peer <= h1_peer;
     rtt_echo <= h1_echo;
   end
+
+  // frame event, registered in the receive path together with egress requests
+  // A repeated restart frame may carry an old ACK and NP_LIMIT, so it only asks
+  // for another answer. duplicate asks the transmit side to make the ACK pending.
+  assign event_valid = verdict && emit;
+  assign event_fields.peer = h1_peer;
+  assign event_fields.data_accepted = accept;
+  assign event_fields.duplicate = ack_wanted;
+  assign event_fields.send_nak = send_nak;
+  assign event_fields.ack_valid = running && !restart_repeated;
+  assign event_fields.nak = running && h1_flags[FLAG_NAK];
+  assign event_fields.ack = h1_ack;
+  assign event_fields.np_limit = h1_np_limit;
+  assign event_fields.restart = h1_flags[FLAG_RESTART];
+  assign event_fields.restart_new = h2_restart_new;
+  assign event_fields.restart_ack = h1_flags[FLAG_RESTART_ACK];
+  assign event_fields.restart_number = h1_restart_number;
 
   assign busy = a_valid
              || b_valid
@@ -644,7 +656,6 @@ module teb_rx_deframer
              || beat_count != '0
              || h1_loaded
              || h2_loaded
-             || rx_event_valid
              || rtt_valid
              || count_inc != '0
              || |(peer_restarting & state_moved);

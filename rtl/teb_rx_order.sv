@@ -20,6 +20,8 @@ module teb_rx_order
   input  logic [PEERS-1:0]       peer_restarting,
   input  logic [PEER_W-1:0]      hdr_peer,
   output logic [SEQ_W-1:0]       hdr_np_limit,
+  output logic                   np_leave_valid,
+  output logic [PEER_W-1:0]      np_leave_peer,
 
   output logic                   tlp_out_valid,
   output logic [BEAT_W-1:0]      tlp_out_data,
@@ -636,10 +638,22 @@ module teb_rx_order
   end
 
   // non-posted credit limit per peer
+  // A TLP leaves the count at the cycle after its last beat, when its slot
+  // frees too, so a restart sees each slot either held or returned. After a
+  // restart the limit starts at the share less the slots still held.
+  localparam int HELD_W = $clog2(SHARE + 1);
+
+  function automatic logic [SEQ_W-1:0] restart_limit(input logic [SHARE-1:0] held);
+    logic [HELD_W-1:0] count;
+    count = '0;
+    for (int j = 0; j < SHARE; j++) begin
+      count = count + HELD_W'(held[j]);
+    end
+    restart_limit = SEQ_W'(SHARE) - SEQ_W'(count);
+  endfunction
+
   logic [SEQ_W-1:0] np_limit [PEERS];
   logic [PEERS-1:0] np_limit_moved;
-  logic np_leave_valid;
-  logic [PEER_W-1:0] np_leave_peer;
   logic [SEQ_W-1:0] np_limit_next;
 
   assign np_limit_next = np_limit[np_leave_peer] + SEQ_W'(1);
@@ -653,13 +667,13 @@ module teb_rx_order
         np_limit[p] <= SEQ_W'(SHARE);
       end
     end else begin
-      np_leave_valid <= pick_np;
-      if (pick_np) begin
-        np_leave_peer <= PEER_W'(np_first.slot / SHARE);
+      np_leave_valid <= issue_np_end;
+      if (issue_np_end) begin
+        np_leave_peer <= PEER_W'(issue_slot / SHARE);
       end
       for (int p = 0; p < PEERS; p++) begin
         if (peer_restarting[p] || (restart_valid && restart_peer == PEER_W'(p))) begin
-          np_limit[p] <= SEQ_W'(SHARE);
+          np_limit[p] <= restart_limit(slot_busy[p * SHARE +: SHARE]);
           np_limit_moved[p] <= 1'b0;
         end else if (np_leave_valid && np_leave_peer == PEER_W'(p)) begin
           np_limit[p] <= np_limit_next;
@@ -669,9 +683,12 @@ module teb_rx_order
     end
   end
 
-  // The lookup gives the share as soon as a peer restarts. The limit itself is
-  // reset when the region next runs, which the busy term below forces.
-  assign hdr_np_limit = peer_restarting[hdr_peer] ? SEQ_W'(SHARE) : np_limit[hdr_peer];
+  // The lookup gives the restart limit as soon as a peer restarts. The limit
+  // itself is set when the region next runs, which the busy term below forces.
+  logic [SHARE-1:0] hdr_held;
+
+  assign hdr_held = slot_busy[hdr_peer * SHARE +: SHARE];
+  assign hdr_np_limit = peer_restarting[hdr_peer] ? restart_limit(hdr_held) : np_limit[hdr_peer];
 
   assign busy = posted_head != posted_tail
              || cpl_head != cpl_tail

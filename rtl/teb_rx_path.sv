@@ -26,7 +26,6 @@ module teb_rx_path
   input  logic [PEERS-1:0]       peer_enable,
   input  logic [PEERS*48-1:0]    peer_mac,
   input  logic [PEERS-1:0]       peer_restarting,
-  input  logic [47:0]            local_mac,
 
   output logic                   rx_event_valid,
   output rx_event_t              rx_event,
@@ -55,6 +54,10 @@ module teb_rx_path
   logic frame_commit;
   logic restart_valid;
   logic [PEER_W-1:0] restart_peer;
+  logic frame_event_valid;
+  rx_event_t frame_event;
+  logic np_leave_valid;
+  logic [PEER_W-1:0] np_leave_peer;
   logic deframer_busy;
   logic order_busy;
 
@@ -64,7 +67,6 @@ module teb_rx_path
     .rst_x             (rst_x),
     .gate_open_x       (gate_open_x),
     .ethertype         (cfg.ethertype),
-    .local_mac         (local_mac),
     .now               (now),
     .rxq_valid         (rxq_valid),
     .rxq_data          (rxq_data),
@@ -84,8 +86,8 @@ module teb_rx_path
     .frame_commit      (frame_commit),
     .restart_valid     (restart_valid),
     .restart_peer      (restart_peer),
-    .rx_event_valid    (rx_event_valid),
-    .rx_event          (rx_event),
+    .event_valid       (frame_event_valid),
+    .event_fields      (frame_event),
     .rtt_valid         (rtt_valid),
     .rtt_peer          (rtt_peer),
     .rtt_echo          (rtt_echo),
@@ -115,6 +117,8 @@ module teb_rx_path
     .peer_restarting    (peer_restarting),
     .hdr_peer           (hdr_peer),
     .hdr_np_limit       (hdr_np_limit),
+    .np_leave_valid     (np_leave_valid),
+    .np_leave_peer      (np_leave_peer),
     .tlp_out_valid      (tlp_out_valid),
     .tlp_out_data       (tlp_out_data),
     .tlp_out_sop        (tlp_out_sop),
@@ -126,6 +130,57 @@ module teb_rx_path
     .busy               (order_busy)
   );
 
-  assign busy_x = deframer_busy || order_busy;
+  // ACK requests from egress
+  // A non-posted TLP that leaves raises its peer's NP_LIMIT, so the ACK to
+  // that peer becomes pending to carry it. The request waits in a bit per peer
+  // until a scan reaches it in a cycle without a frame event, because both
+  // can fall into one cycle. The scan takes at most PEERS cycles, which is
+  // short against ACK_DELAY.
+  logic [PEERS-1:0] ack_request;
+  logic [PEER_W-1:0] scan_peer;
+  logic request_issue;
+  rx_event_t request_event;
+
+  assign request_issue = !frame_event_valid && ack_request[scan_peer];
+
+  always_comb begin
+    request_event = '0;
+    request_event.peer = scan_peer;
+    request_event.duplicate = 1'b1;
+  end
+
+  always_ff @(posedge clk_x) begin
+    if (rst_x) begin
+      ack_request <= '0;
+      scan_peer <= '0;
+    end else begin
+      for (int p = 0; p < PEERS; p++) begin
+        if (np_leave_valid && np_leave_peer == PEER_W'(p)) begin
+          ack_request[p] <= 1'b1;
+        end else if (request_issue && scan_peer == PEER_W'(p)) begin
+          ack_request[p] <= 1'b0;
+        end
+      end
+      scan_peer <= scan_peer == PEER_W'(PEERS - 1) ? '0 : scan_peer + PEER_W'(1);
+    end
+  end
+
+  // event register toward the transmit side
+  always_ff @(posedge clk_x) begin
+    if (rst_x) begin
+      rx_event_valid <= 1'b0;
+    end else begin
+      rx_event_valid <= frame_event_valid || request_issue;
+    end
+  end
+
+  always_ff @(posedge clk_x) begin
+    rx_event <= frame_event_valid ? frame_event : request_event;
+  end
+
+  assign busy_x = deframer_busy
+               || order_busy
+               || ack_request != '0
+               || rx_event_valid;
 
 endmodule

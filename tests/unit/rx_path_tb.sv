@@ -36,6 +36,7 @@ module rx_path_tb;
     bit bad_header;
     bit may_refuse;
     bit must_refuse;
+    bit credit_request;
     tlp_t tlps [$];
   } frame_t;
 
@@ -44,6 +45,7 @@ module rx_path_tb;
     int cls;
     int dwords;
     int posted_before;
+    int peer;
   } expect_t;
 
   logic clk = 1'b0;
@@ -152,6 +154,9 @@ module rx_path_tb;
   logic [TS_W-1:0] arrival_of [PEERS];
   int ts_of [PEERS];
   bit echo_expected [PEERS];
+  int ack_request_due [PEERS];
+  longint ack_request_since [PEERS];
+  int ack_requests_seen = 0;
 
   // regional gate as the clock control builds it: the enable register samples
   // the work at an edge, is held 8 cycles, and the gated clock pulses at the
@@ -275,6 +280,7 @@ module rx_path_tb;
     f.bad_header = 1'b0;
     f.may_refuse = 1'b0;
     f.must_refuse = 1'b0;
+    f.credit_request = 1'b0;
     return f;
   endfunction
 
@@ -313,6 +319,9 @@ module rx_path_tb;
         1: np_count++;
         default: cpl_count++;
       endcase
+    end
+    if (f.credit_request) begin
+      np_count = 1;
     end
     source = mac_of(f.peer);
     destination = LOCAL_MAC;
@@ -505,6 +514,7 @@ module rx_path_tb;
         e.cls = f.tlps[i].cls;
         e.dwords = f.tlps[i].dwords;
         e.posted_before = posted_accepted;
+        e.peer = f.peer;
         case (e.cls)
           0: expected_posted.push_back(e);
           1: expected_np.push_back(e);
@@ -537,6 +547,7 @@ module rx_path_tb;
       bit restart_new;
       bit emit;
       bit running;
+      bit repeated;
       void'(sent_last_edge.pop_front());
       f = pending.pop_front();
       want = judge(f, send_nak, restart_new);
@@ -551,6 +562,7 @@ module rx_path_tb;
       apply(f, want);
       running = !peer_restarting[f.peer];
       emit = !(want inside {OUT_BAD_FCS, OUT_BAD_HEADER}) && (running || f.flags[1] || f.flags[2]);
+      repeated = f.flags[1] && !restart_new;
       check(count_inc[CNT_RX_ACCEPTED] == (want == OUT_ACCEPT), $sformatf("accepted count, frame seq %0d peer %0d want %s", f.seq, f.peer, want.name()));
       check(count_inc[CNT_RX_DUPLICATE] == (want == OUT_DUPLICATE), "duplicate count");
       check(count_inc[CNT_RX_OUT_OF_ORDER] == (want == OUT_OUT_OF_ORDER), "out of order count");
@@ -562,9 +574,9 @@ module rx_path_tb;
       if (rx_event_valid && emit) begin
         check(rx_event.peer == PEER_W'(f.peer), "event peer");
         check(rx_event.data_accepted == (want == OUT_ACCEPT), "event data_accepted");
-        check(rx_event.duplicate == (want == OUT_DUPLICATE), "event duplicate");
+        check(rx_event.duplicate == (want == OUT_DUPLICATE || (running && f.credit_request)), "event duplicate");
         check(rx_event.send_nak == send_nak, $sformatf("event send_nak, want %0d", send_nak));
-        check(rx_event.ack_valid == running, "event ack_valid");
+        check(rx_event.ack_valid == (running && !repeated), "event ack_valid");
         check(rx_event.nak == (running && f.flags[0]), "event nak");
         check(rx_event.ack == SEQ_W'(f.ack), "event ack");
         check(rx_event.np_limit == SEQ_W'(f.np_limit), "event np_limit");
@@ -573,12 +585,24 @@ module rx_path_tb;
         check(rx_event.restart_ack == f.flags[2], "event restart_ack");
         check(rx_event.restart_number == RESTART_W'(f.restart_number), "event restart number");
       end
-      check(rtt_valid == (emit && running && f.echo_valid), "rtt valid");
+      check(rtt_valid == (emit && running && !repeated && f.echo_valid), "rtt valid");
       if (rtt_valid) begin
         check(rtt_peer == PEER_W'(f.peer) && rtt_echo == TS_W'(f.echo), "rtt fields");
       end
     end else begin
-      check(!rx_event_valid && !rtt_valid && count_inc == '0, "no verdict output between verdicts");
+      check(!rtt_valid && count_inc == '0, "no verdict output between verdicts");
+      if (rx_event_valid) begin
+        check(rx_event.duplicate && !rx_event.ack_valid && !rx_event.data_accepted && !rx_event.send_nak
+              && !rx_event.nak && !rx_event.restart && !rx_event.restart_new && !rx_event.restart_ack,
+              "an event between verdicts is an ACK request");
+        check(ack_request_due[rx_event.peer] > 0, $sformatf("ACK request for peer %0d after a non-posted TLP left", rx_event.peer));
+        if (ack_request_due[rx_event.peer] > 0) begin
+          check(edges - ack_request_since[rx_event.peer] <= PEERS + 4,
+                $sformatf("ACK request %0d cycles after the non-posted TLP left", edges - ack_request_since[rx_event.peer]));
+          ack_request_due[rx_event.peer] = 0;
+        end
+        ack_requests_seen++;
+      end
     end
   end
 
@@ -643,6 +667,10 @@ module rx_path_tb;
             end
           end
           check(tlp_out_dwen == ((e.dwords % 4 == 0) ? 4'hf : 4'((1 << (e.dwords % 4)) - 1)), "last dwen");
+          if (out_class == 1 && ack_request_due[e.peer] == 0) begin
+            ack_request_due[e.peer] = 1;
+            ack_request_since[e.peer] = edges;
+          end
           if (out_class == 0) begin
             posted_out++;
           end else begin
@@ -829,6 +857,9 @@ module rx_path_tb;
 
       // header checks
       for (int c = 1; c <= 6; c++) begin
+        if (c == 3) begin
+          continue;
+        end
         f = new_frame(4, 0);
         f.tlps = '{posted(6), posted(2)};
         f.bad_header = 1'b1;
@@ -845,9 +876,26 @@ module rx_path_tb;
       drain();
       check_lookup(4, 0, RX_NP_SLOTS_PER_PEER);
 
-      // control frames: ACK, NAK
+      // the destination address is not checked
+      seq_of[4] = 0;
+      f = new_frame(4, 0);
+      f.tlps = '{posted(6)};
+      send_frame(f, 3);
+      seq_of[4]++;
+      drain();
+      check_lookup(4, 1, RX_NP_SLOTS_PER_PEER);
+
+      // control frames: ACK, NAK, credit request, and a credit request count
+      // on a NAK, which is a bad header
       send_frame(control_frame(5, 4'b0000, 17, 0));
       send_frame(control_frame(5, 4'b0001, 12, 0));
+      f = control_frame(5, 4'b0000, 17, 0);
+      f.credit_request = 1'b1;
+      send_frame(f);
+      f = control_frame(5, 4'b0001, 12, 0);
+      f.credit_request = 1'b1;
+      f.bad_header = 1'b1;
+      send_frame(f);
       drain();
     end
 
@@ -988,6 +1036,37 @@ module rx_path_tb;
       send_data(11, '{posted(2)});
       drain();
       check_lookup(11, 1, RX_NP_SLOTS_PER_PEER);
+
+      // a non-posted TLP still queued at a restart of its peer keeps its slot,
+      // so the limit starts at the share less one and rises when it leaves
+      use_up(1);
+      send_data(1, '{make_tlp(1, 0, 1'b0)});
+      wait_edges(100);
+      check_lookup(1, 1, RX_NP_SLOTS_PER_PEER);
+      send_frame(control_frame(1, 4'b0010, 0, 9));
+      wait_edges(100);
+      check_lookup(1, 0, RX_NP_SLOTS_PER_PEER - 1);
+      credit_open[1] = 1'b1;
+      drain();
+      check_lookup(1, 0, RX_NP_SLOTS_PER_PEER);
+      seq_of[1] = 0;
+
+      // the same while this side waits for its own restart answer, with the
+      // TLP leaving before the answer, so that it is not counted twice
+      use_up(1);
+      send_data(2, '{make_tlp(1, 0, 1'b0)});
+      wait_edges(100);
+      peer_restarting[2] = 1'b1;
+      check_lookup(2, 0, RX_NP_SLOTS_PER_PEER - 1);
+      wait_edges(4);
+      check_lookup(2, 0, RX_NP_SLOTS_PER_PEER - 1);
+      credit_open[1] = 1'b1;
+      wait_edges(100);
+      check_lookup(2, 0, RX_NP_SLOTS_PER_PEER);
+      peer_restarting[2] = 1'b0;
+      drain();
+      check_lookup(2, 0, RX_NP_SLOTS_PER_PEER);
+      seq_of[2] = 0;
     end
 
     if (test_name == "all" || test_name == "echo") begin
@@ -1081,6 +1160,10 @@ module rx_path_tb;
     for (int c = 0; c < 3; c++) begin
       check(expected_size(c) == 0, $sformatf("every expected TLP of class %0d left", c));
     end
+    for (int p = 0; p < PEERS; p++) begin
+      check(ack_request_due[p] == 0, $sformatf("ACK request of peer %0d issued", p));
+    end
+    $display("FIGURE rx_unit_ack_requests %0d", ack_requests_seen);
     $display("%0d passed, %0d failed", checks - errors, errors);
     if (errors != 0) begin
       $error("rx_path_tb: %0d checks failed", errors);
