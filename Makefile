@@ -1,0 +1,111 @@
+include tools/tools.mk
+
+FLOW_DIR = build/flow
+STAMPS = $(FLOW_DIR)/stamps
+export FLOW_DIR
+
+# RTL as design.json lists it; kit cells and macros come from their libraries
+DESIGN_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))" 2>/dev/null)
+SYNTHESIS_FILES ?= $(filter-out rtl/cell_models/% rtl/macro_models/%,$(DESIGN_FILES))
+
+COMMON_INPUTS = flow/settings.tcl tools/tools.mk
+LAYOUT_INPUTS = $(COMMON_INPUTS) flow/common.tcl constraints/func.sdc $(wildcard tools/hooks/*.tcl)
+SYNTH_INPUTS = $(COMMON_INPUTS) $(SYNTHESIS_FILES) constraints/func.sdc tools/synth.tcl
+FLOORPLAN_INPUTS = $(LAYOUT_INPUTS) $(FLOW_DIR)/1_synth.v flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/power_grid.tcl
+SCAN_SWAP_INPUTS = $(LAYOUT_INPUTS) $(FLOW_DIR)/2_floorplan.odb flow/scan_swap.tcl
+GLOBAL_PLACE_INPUTS = $(LAYOUT_INPUTS) $(FLOW_DIR)/3_scan_swap.odb flow/global_place.tcl
+SCAN_STITCH_INPUTS = $(LAYOUT_INPUTS) $(FLOW_DIR)/4_global_place.odb flow/scan_stitch.tcl
+PLACE_INPUTS = $(LAYOUT_INPUTS) $(FLOW_DIR)/5_scan_stitch.odb flow/place.tcl
+CTS_INPUTS = $(LAYOUT_INPUTS) $(FLOW_DIR)/6_place.odb flow/corners.tcl flow/cts.tcl
+ROUTE_INPUTS = $(LAYOUT_INPUTS) $(FLOW_DIR)/7_cts.odb flow/corners.tcl flow/route.tcl
+ECO_INPUTS = $(LAYOUT_INPUTS) $(FLOW_DIR)/9_route.odb flow/corners.tcl flow/eco.tcl
+FINISH_INPUTS = $(LAYOUT_INPUTS) $(FLOW_DIR)/10_eco.odb flow/finish.tcl
+EQUIVALENCE_INPUTS = $(COMMON_INPUTS) $(SYNTHESIS_FILES) $(FLOW_DIR)/1_synth.v $(FLOW_DIR)/6_place.v tools/equivalence.sh
+
+.PHONY: all synth floorplan place cts route finish check-floorplan equivalence model bench early ci FORCE
+all: place
+
+synth: $(FLOW_DIR)/1_synth.v
+floorplan: $(FLOW_DIR)/2_floorplan.odb
+place: $(FLOW_DIR)/6_place.odb
+cts: $(FLOW_DIR)/7_cts.odb
+route: $(FLOW_DIR)/9_route.odb
+finish: $(FLOW_DIR)/11_final.odb
+
+# A stage reruns when the sum of its inputs' contents changes: each stamp is rewritten only then, and make
+# judges the stage by the stamp's date.
+$(STAMPS)/%: FORCE
+	@mkdir -p $(STAMPS) $(FLOW_DIR)/logs $(FLOW_DIR)/reports
+	@TOOL_VERSIONS="$(TOOL_VERSIONS)" scripts/stamp $@ $($(subst -,_,$*)_INPUTS)
+
+$(FLOW_DIR)/1_synth.v: $(STAMPS)/SYNTH
+	@test -n "$(SYNTHESIS_FILES)" || { echo "design.json names no RTL"; exit 1; }
+	$(run_synthesis)
+
+$(FLOW_DIR)/2_floorplan.odb: $(STAMPS)/FLOORPLAN
+	$(call run_layout,flow/floorplan.tcl,2_floorplan)
+
+$(FLOW_DIR)/3_scan_swap.odb: $(STAMPS)/SCAN_SWAP
+	$(call run_layout,flow/scan_swap.tcl,3_scan_swap)
+
+$(FLOW_DIR)/4_global_place.odb: $(STAMPS)/GLOBAL_PLACE
+	$(call run_layout,flow/global_place.tcl,4_global_place)
+
+$(FLOW_DIR)/5_scan_stitch.odb: $(STAMPS)/SCAN_STITCH
+	$(call run_layout,flow/scan_stitch.tcl,5_scan_stitch)
+
+$(FLOW_DIR)/6_place.odb: $(STAMPS)/PLACE
+	$(call run_layout,flow/place.tcl,6_place)
+
+$(STAMPS)/FLOORPLAN: $(FLOW_DIR)/1_synth.v
+$(STAMPS)/SCAN_SWAP: $(FLOW_DIR)/2_floorplan.odb
+$(STAMPS)/GLOBAL_PLACE: $(FLOW_DIR)/3_scan_swap.odb
+$(STAMPS)/SCAN_STITCH: $(FLOW_DIR)/4_global_place.odb
+$(STAMPS)/PLACE: $(FLOW_DIR)/5_scan_stitch.odb
+$(STAMPS)/CTS: $(FLOW_DIR)/6_place.odb
+$(STAMPS)/ROUTE: $(FLOW_DIR)/7_cts.odb
+$(STAMPS)/ECO: $(FLOW_DIR)/9_route.odb
+$(STAMPS)/FINISH: $(FLOW_DIR)/10_eco.odb
+$(STAMPS)/EQUIVALENCE: $(FLOW_DIR)/6_place.odb
+
+$(FLOW_DIR)/7_cts.odb: $(STAMPS)/CTS
+	$(call run_layout,flow/cts.tcl,7_cts)
+
+$(FLOW_DIR)/9_route.odb: $(STAMPS)/ROUTE
+	$(call run_layout,flow/route.tcl,9_route)
+
+$(FLOW_DIR)/10_eco.odb: $(STAMPS)/ECO
+	$(call run_layout,flow/eco.tcl,10_eco)
+
+$(FLOW_DIR)/11_final.odb: $(STAMPS)/FINISH
+	$(call run_layout,flow/finish.tcl,11_final)
+
+$(FLOW_DIR)/1_synth_stages: $(FLOW_DIR)/1_synth.v
+$(FLOW_DIR)/2_floorplan.def: $(FLOW_DIR)/2_floorplan.odb
+$(FLOW_DIR)/3_scan_swap.def: $(FLOW_DIR)/3_scan_swap.odb
+$(FLOW_DIR)/4_global_place.def: $(FLOW_DIR)/4_global_place.odb
+$(FLOW_DIR)/5_scan_stitch.def $(FLOW_DIR)/5_scan_chains.tsv: $(FLOW_DIR)/5_scan_stitch.odb
+$(FLOW_DIR)/6_place.def $(FLOW_DIR)/6_place.v: $(FLOW_DIR)/6_place.odb
+$(FLOW_DIR)/11_final.def $(FLOW_DIR)/11_final.gds $(FLOW_DIR)/11_final.v: $(FLOW_DIR)/11_final.odb
+
+# own check of the placed design against the floorplan and scan targets
+check-floorplan: $(FLOW_DIR)/6_place.odb
+	openroad -no_splash -no_init -threads $(FLOW_THREADS) -exit scripts/check_floorplan.tcl
+
+equivalence: $(FLOW_DIR)/equivalence/passed
+
+$(FLOW_DIR)/equivalence/passed: $(STAMPS)/EQUIVALENCE
+	$(run_equivalence)
+	touch $@
+
+model:
+	bash model/run.sh
+
+bench:
+	signoff run signoff/teb_bridge.toml --only design,bench
+
+early: $(FLOW_DIR)/6_place.odb
+	signoff run signoff/teb_bridge.toml --early $(FLOW_DIR)/6_place.def
+
+ci:
+	bash .ci/run

@@ -1,0 +1,210 @@
+set flow_dir $::env(FLOW_DIR)
+set report_dir $flow_dir/reports
+
+proc read_kit_views {corner} {
+  global tech_lef platform_dir liberty_dir flavours cell_groups macro_masters
+  read_lef $tech_lef
+  foreach flavour $flavours {
+    set tag [string map {VT {}} $flavour]
+    read_lef $platform_dir/lef/asap7sc7p5t_28_${tag}_1x_220121a.lef
+  }
+  foreach master $macro_masters {
+    read_lef $platform_dir/lef/$master.lef
+  }
+  read_kit_liberty $corner
+}
+
+proc read_kit_liberty {corner} {
+  global liberty_dir flavours cell_groups macro_masters layout_dont_use
+  foreach flavour $flavours {
+    foreach group $cell_groups {
+      read_liberty [lindex [lsort [glob $liberty_dir/asap7sc7p5t_${group}_${flavour}_${corner}_nldm_*.lib*]] 0]
+    }
+  }
+  # fakeram and fakeregfile come with one typical view, which serves every corner
+  foreach master $macro_masters {
+    read_liberty $liberty_dir/$master.lib
+  }
+  set_dont_use $layout_dont_use
+}
+
+proc set_wire_values {} {
+  global platform_dir m8_resistance m9_resistance signal_layers clock_layers
+  source $platform_dir/setRC.tcl
+  # The kit's clock wire value is for M1 to M3; the tree runs on M5.
+  set_wire_rc -clock -layer M5
+  set_layer_rc -layer M8 -resistance $m8_resistance
+  set_layer_rc -layer M9 -resistance $m9_resistance
+  set_routing_layers -signal $signal_layers -clock $clock_layers
+}
+
+proc open_stage {name} {
+  global flow_dir synth_corner
+  read_kit_liberty $synth_corner
+  read_db $flow_dir/$name.odb
+  read_constraints constraints/func.sdc
+  set_wire_values
+}
+
+# Every query of the constraints must find something: while they are read, a query that finds nothing
+# stops the stage instead of leaving a constraint that does nothing.
+proc read_constraints {file} {
+  set queries {get_ports get_pins get_cells get_nets get_clocks get_lib_cells}
+  foreach query $queries {
+    rename $query strict_$query
+    proc $query {args} [format {
+      set found [strict_%s {*}$args]
+      if {![llength $found] && "-quiet" ni $args} {
+        error "%s $args matches nothing"
+      }
+      return $found
+    } $query $query]
+  }
+  set failed [catch {read_sdc $file} message]
+  foreach query $queries {
+    rename $query {}
+    rename strict_$query $query
+  }
+  if {$failed} {
+    stage_error "$file: $message"
+  }
+}
+
+proc save_stage {name} {
+  global flow_dir
+  write_db $flow_dir/$name.odb
+  write_def $flow_dir/$name.def
+}
+
+proc stage_error {message} {
+  puts "ERROR: $message"
+  exit 1
+}
+
+proc microns {value} {
+  expr {double($value) / [[ord::get_db_block] getDbUnitsPerMicron]}
+}
+
+proc dbu {value} {
+  expr {round($value * [[ord::get_db_block] getDbUnitsPerMicron])}
+}
+
+proc macro_instances {master_name} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq $master_name} {
+      lappend found $inst
+    }
+  }
+  lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $found
+}
+
+# constraints that match nothing, endpoints that nothing times
+proc check_constraints {} {
+  set unconstrained [with_output_to_variable text {check_setup -unconstrained_endpoints -verbose}]
+  if {[string trim $text] ne ""} {
+    puts $text
+    stage_error "constraints leave endpoints untimed"
+  }
+}
+
+# every supply pin on its net, and with legal rows each supply in one piece
+proc check_supplies {placed} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    foreach iterm [$inst getITerms] {
+      set type [[$iterm getMTerm] getSigType]
+      if {$type in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+        stage_error "[$inst getName]/[[$iterm getMTerm] getName] is on no supply net"
+      }
+    }
+  }
+  if {!$placed} return
+  foreach net {VDD VSS} {
+    if {[catch {check_power_grid -net $net} message]} {
+      stage_error "supply $net is not in one piece: $message"
+    }
+  }
+}
+
+# every macro fixed inside the die, on the grid, and clear of the notch and of each other
+proc check_macros {} {
+  set block [ord::get_db_block]
+  set notch [find_notch]
+  set die [$block getDieArea]
+  set macros {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    set name [$inst getName]
+    if {![$inst isFixed]} {
+      stage_error "macro $name is not fixed"
+    }
+    if {[$box xMin] < [$die xMin] || [$box yMin] < [$die yMin] || [$box xMax] > [$die xMax] || [$box yMax] > [$die yMax]} {
+      stage_error "macro $name leaves the die"
+    }
+    if {[$box xMax] > [lindex $notch 0] && [$box yMax] > [lindex $notch 1]} {
+      stage_error "macro $name enters the notch"
+    }
+    set grid [[ord::get_db_tech] getManufacturingGrid]
+    if {[$box xMin] % $grid || [$box yMin] % $grid} {
+      stage_error "macro $name is off the manufacturing grid"
+    }
+    foreach {other other_box} $macros {
+      if {[$box xMin] < [$other_box xMax] && [$other_box xMin] < [$box xMax] && [$box yMin] < [$other_box yMax] && [$other_box yMin] < [$box yMax]} {
+        stage_error "macros $name and $other overlap"
+      }
+    }
+    lappend macros $name $box
+  }
+}
+
+# the notch corner in database units, from the blockage that the floorplan made
+proc find_notch {} {
+  set block [ord::get_db_block]
+  set die [$block getDieArea]
+  foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    if {[$box xMax] == [$die xMax] && [$box yMax] == [$die yMax]} {
+      return [list [$box xMin] [$box yMin]]
+    }
+  }
+  stage_error "no notch blockage in the floorplan"
+}
+
+# tool settings that OpenROAD lacks stand in tools/hooks, one file a stage
+proc run_hooks {stage} {
+  if {[file exists tools/hooks/$stage.tcl]} {
+    uplevel #0 [list source tools/hooks/$stage.tcl]
+  }
+}
+
+# setup slack of each clock, and the worst paths, at the slow corner with derates and uncertainty
+proc report_stage_timing {stage} {
+  global report_dir
+  set summary [open $report_dir/${stage}_timing.txt w]
+  puts $summary [format "%-12s %10s %12s %10s" clock "WNS (ps)" "TNS (ps)" failing]
+  foreach clock [all_clocks] {
+    set name [get_name $clock]
+    set paths [find_timing_paths -path_group $name -path_delay max -group_path_count 100000 -endpoint_path_count 1]
+    set worst 1e30
+    set total 0.0
+    set failing 0
+    foreach path $paths {
+      set slack [get_property $path slack]
+      if {$slack < 0} {
+        set total [expr {$total + $slack}]
+        incr failing
+      }
+      set worst [expr {min($worst, $slack)}]
+    }
+    if {![llength $paths]} {
+      puts $summary [format "%-12s %10s %12s %10s" $name - - -]
+      continue
+    }
+    puts $summary [format "%-12s %10.1f %12.1f %10d" $name $worst $total $failing]
+  }
+  close $summary
+  report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 1 > $report_dir/${stage}_paths.txt
+  report_checks -path_delay min -group_path_count 2 -digits 1 >> $report_dir/${stage}_paths.txt
+  puts [exec cat $report_dir/${stage}_timing.txt]
+}

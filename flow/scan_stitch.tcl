@@ -1,0 +1,190 @@
+source flow/settings.tcl
+source flow/common.tcl
+
+open_stage 4_global_place
+set block [ord::get_db_block]
+
+proc location {inst} {
+  set box [$inst getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+proc port_net {name} {
+  set bterm [[ord::get_db_block] findBTerm $name]
+  if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+    stage_error "no net on port $name"
+  }
+  $bterm getNet
+}
+
+proc new_buffer {name location} {
+  global scan_buffer
+  set buffer [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster $scan_buffer] $name]
+  $buffer setLocation {*}$location
+  $buffer setPlacementStatus PLACED
+  return $buffer
+}
+
+# scan flops by clock domain
+# A synchronizer's second stage travels with its first stage, right behind it, so that the first stage
+# feeds its own second stage alone and no chain ends on it.
+set domains {}
+set follower {}
+foreach clock [lsort -unique $scan_chain_clocks] {
+  foreach cell [all_registers -clock $clock -cells] {
+    set inst [sta::sta_to_db_inst $cell]
+    if {[$inst findITerm SI] eq "NULL"} continue
+    dict lappend domains $clock $inst
+  }
+}
+dict for {clock members} $domains {
+  set leaders {}
+  foreach inst $members {
+    set name [$inst getName]
+    if {[string match *stage2_q* $name]} continue
+    if {[string match $synchronizer_first_stage $name]} {
+      set second [$block findInst [string map {stage1_q stage2_q} $name]]
+      if {$second eq "NULL" || $second ni $members} {
+        stage_error "synchronizer stage $name has no second stage in $clock"
+      }
+      dict set follower $inst $second
+    }
+    lappend leaders $inst
+  }
+  dict set domains $clock $leaders
+}
+foreach clock [lsort -unique $scan_chain_clocks] {
+  if {![dict exists $domains $clock]} {
+    stage_error "no scan flops on $clock"
+  }
+}
+
+# chain order
+# The flops of a domain are cut into one strip of equal count per chain, west to east, and each strip is
+# walked in bands of band_height from south to north, turning at each band.
+set band_height [dbu 10.0]
+set chains {}
+dict for {clock leaders} $domains {
+  set indices [lsearch -all $scan_chain_clocks $clock]
+  set sorted [lsort -integer -command {apply {{a b} {expr {[lindex [location $a] 0] - [lindex [location $b] 0]}}}} $leaders]
+  set count [llength $indices]
+  set total [llength $sorted]
+  foreach index $indices strip [lsearch -all $indices *] {
+    set first [expr {$strip * $total / $count}]
+    set last [expr {($strip + 1) * $total / $count - 1}]
+    set keyed {}
+    foreach inst [lrange $sorted $first $last] {
+      lassign [location $inst] x y
+      set band [expr {$y / $band_height}]
+      lappend keyed [list $band [expr {$band % 2 ? -$x : $x}] $inst]
+    }
+    set order {}
+    foreach entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
+      set inst [lindex $entry 2]
+      lappend order $inst
+      if {[dict exists $follower $inst]} {
+        lappend order [dict get $follower $inst]
+      }
+    }
+    dict set chains $index $order
+  }
+}
+
+# stitching
+# scan_in feeds the first SI and each QN the next SI. The RTL ties scan_out low; the tie goes, and the port
+# joins the last QN net, where the repair stage buffers it like every other port.
+set listing [open $flow_dir/5_scan_chains.tsv w]
+puts $listing "chain\tclock\tposition\tflop"
+foreach index [lsort -integer [dict keys $chains]] {
+  set order [dict get $chains $index]
+  set clock [lindex $scan_chain_clocks $index]
+  set previous [port_net "scan_in\[$index\]"]
+  set position 0
+  foreach inst $order {
+    set si [$inst findITerm SI]
+    $si disconnect
+    $si connect $previous
+    set previous [[$inst findITerm QN] getNet]
+    puts $listing "$index\t$clock\t$position\t[$inst getName]"
+    incr position
+  }
+  set out_port [$block findBTerm "scan_out\[$index\]"]
+  set out_net [$out_port getNet]
+  foreach iterm [$out_net getITerms] {
+    set tie [$iterm getInst]
+    $iterm disconnect
+    set used 0
+    foreach other [$tie getITerms] {
+      if {[$other getSigType] ni {POWER GROUND} && [$other getNet] ne "NULL"} {
+        set used 1
+      }
+    }
+    if {!$used} {
+      odb::dbInst_destroy $tie
+    }
+  }
+  $out_port disconnect
+  odb::dbNet_destroy $out_net
+  $out_port connect $previous
+  puts "chain $index on $clock: [llength $order] flops"
+}
+close $listing
+
+# scan_en tree
+# Loads are taken in chain order, so that each group of scan_enable_fanout is local. Each level gets one
+# buffer per group at the group's centre, up to a single root buffer at the port. scan_en is constant in
+# both modes, so timing repair would only merge the tree's nets; the tree is kept as built.
+set scan_enable [port_net scan_en]
+set loads {}
+dict for {index order} $chains {
+  foreach inst $order {
+    lappend loads [$inst findITerm SE]
+  }
+}
+# The clock gates' test enables stay on the port's own net, since their cells are kept as the RTL places them.
+foreach iterm [$scan_enable getITerms] {
+  if {$iterm ni $loads && ![[$iterm getInst] isDoNotTouch]} {
+    lappend loads $iterm
+  }
+}
+set level 0
+set tree {}
+while {[llength $loads] > 1} {
+  set drivers {}
+  for {set start 0} {$start < [llength $loads]} {incr start $scan_enable_fanout} {
+    set group [lrange $loads $start [expr {$start + $scan_enable_fanout - 1}]]
+    set x 0
+    set y 0
+    foreach iterm $group {
+      lassign [location [$iterm getInst]] load_x load_y
+      incr x $load_x
+      incr y $load_y
+    }
+    set name scan_en_${level}_[llength $drivers]
+    set buffer [new_buffer ${name}_buffer [list [expr {$x / [llength $group]}] [expr {$y / [llength $group]}]]]
+    set net [odb::dbNet_create $block $name]
+    lappend tree $buffer $net
+    foreach iterm $group {
+      $iterm disconnect
+      $iterm connect $net
+    }
+    [$buffer findITerm Y] connect $net
+    lappend drivers [$buffer findITerm A]
+  }
+  set loads $drivers
+  incr level
+}
+foreach iterm $loads {
+  $iterm disconnect
+  $iterm connect $scan_enable
+}
+foreach object $tree {
+  $object setDoNotTouch 1
+}
+puts "scan_en tree of $level levels"
+
+global_connect
+check_constraints
+check_supplies 0
+check_macros
+save_stage 5_scan_stitch

@@ -1,0 +1,96 @@
+# platform
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+set liberty_dir $platform_dir/lib/NLDM
+set tech_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+set cell_groups {INVBUF SIMPLE AO OA SEQ}
+set macro_masters {fakeram_256x64 fakeregfile_128x64 fakeregfile_64x64}
+set site asap7sc7p5t
+set row_height 0.270
+set site_width 0.054
+set flow_threads 8
+
+# synthesis
+# LVT is the main flavour and gives the flops and clock cells. SLVT is allowed where the slow corner needs
+# it, up to 28% of the cells.
+set synth_corner SS
+set flavours {LVT SLVT}
+set slvt_share_max 0.28
+# The kit's bar on the smallest sizes eases routing. Scan flops and clock gates come only from the
+# netlist's own wrappers and the scan swap, and DFFHQx4 has no scan twin.
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+# Layout may size the scan flops once they are in.
+set layout_dont_use {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4*}
+set memory_bits_max 65536
+
+# floorplan outline
+# The trial outline of 190 x 180 um fixes the aspect. The MAC/PCS notch takes the northeast corner. The
+# outline and the notch's inner corner lie on a grid of whole rows, sites and M3 and M4 pitches.
+set die_aspect [expr {180.0 / 190.0}]
+set outline_grid 2.16
+set notch_width_share 0.40
+set notch_height_share 0.45
+set target_utilization 0.54
+# Cell area that placement adds to the synthesized netlist. The floorplan counts the scan flops and the
+# scan_en tree exactly from the netlist, and one tap every tap_distance of row. Timing repair and port
+# buffers added 5.2% of the synthesized standard cell area at the first placement of the full RTL; 6%
+# leaves a little room. The clock tree and hold buffers come after placement, on top of the 54%.
+set repair_growth 0.06
+set scan_enable_fanout 24
+
+# macro keep-outs
+# fakeram and fakeregfile pins lie on their west edge (M4). Pin edges face a shared channel that holds the
+# hold buffers (about five for each input) and the read wiring; 18 um leaves row pieces of at least 14 um,
+# which still get taps. Back edges abut, and edges toward the outline sit flush. The pool's channel mouths
+# keep 15 um below the notch for the two 64-bit read muxes and the TX crossing.
+set macro_channel 18.0
+set macro_row_halo 1.0
+set short_row 14.0
+set pool_mouth 15.0
+
+# pins
+# Pins on west edges run on M4, those on south edges on M3, where no power strap runs, at 9 M4 and 12 M3
+# pitches. The first MAC pin of each notch edge sits one outline grid from the inner corner.
+set pin_layer_vertical_edge M4
+set pin_layer_horizontal_edge M3
+set pin_pitch 0.432
+set pin_depth 0.192
+set mac_pin_offset 2.16
+
+# taps
+set tap_cell TAPCELL_ASAP7_75t_L
+set tap_distance 25
+
+# power grid
+# Rails on M1 and M2 follow the rows. M5 and M6 spread current over the cells, M7 to M9 carry it down
+# from the bumps. The cut pitches between M6 and M7 and between M8 and M9 keep the via spacing that the
+# kit's DRC deck asks for. M8 and M9 get the resistance of the extraction rules, which the platform lacks.
+set rail_width 0.018
+set m5_strap {-width 0.120 -spacing 0.072 -pitch 5.40 -offset 0.300}
+set m6_strap {-width 0.288 -spacing 0.096 -pitch 5.40 -offset 0.513}
+set m7_strap {-width 0.544 -spacing 0.288 -pitch 10.80 -offset 2.000}
+set m8_strap {-width 1.600 -spacing 1.600 -pitch 12.80 -offset 3.200}
+set m9_strap {-width 1.600 -spacing 1.600 -pitch 12.80 -offset 3.200}
+set m6_m7_cut_pitch {0.34 0.08}
+set m8_m9_cut_pitch 0.114
+set m8_resistance 8.4e-3
+set m9_resistance 8.9e-3
+
+# routing layers
+set signal_layers M2-M7
+set clock_layers M4-M7
+
+# scan
+# Chains 0 to 5 run on core_clk, chain 6 on mac_clk and chain 7 on cfg_clk. The flops swap to the scan
+# flop of the same drive, which has the same QN output.
+set scan_chain_clocks {core_clk core_clk core_clk core_clk core_clk core_clk mac_clk cfg_clk}
+set scan_flop_map {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
+set scan_buffer BUFx4_ASAP7_75t_L
+set synchronizer_first_stage *stage1_q*
+
+# global placement
+set place_density 0.62
+set place_seed 1
+
+# repair and detailed placement
+set repair_setup_margin 0
+set max_wire_length 200

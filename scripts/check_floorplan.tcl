@@ -1,0 +1,426 @@
+source flow/settings.tcl
+
+set flow_dir [expr {[info exists ::env(FLOW_DIR)] ? $::env(FLOW_DIR) : "build/flow"}]
+set def_file [expr {[info exists ::env(CHECK_DEF)] ? $::env(CHECK_DEF) : "$flow_dir/6_place.def"}]
+set passed 0
+set failed 0
+
+proc verdict {ok text} {
+  global passed failed
+  if {$ok} {
+    puts "pass: $text"
+    incr passed
+  } else {
+    puts "FAIL: $text"
+    incr failed
+  }
+}
+
+proc microns {value} {
+  expr {double($value) / [[ord::get_db_block] getDbUnitsPerMicron]}
+}
+
+# views
+suppress_message STA 1212
+read_lef $tech_lef
+foreach flavour $flavours {
+  read_lef $platform_dir/lef/asap7sc7p5t_28_[string map {VT {}} $flavour]_1x_220121a.lef
+}
+foreach master $macro_masters {
+  read_lef $platform_dir/lef/$master.lef
+}
+foreach flavour $flavours {
+  foreach group $cell_groups {
+    read_liberty [lindex [lsort [glob $liberty_dir/asap7sc7p5t_${group}_${flavour}_${synth_corner}_nldm_*.lib*]] 0]
+  }
+}
+foreach master $macro_masters {
+  read_liberty $liberty_dir/$master.lib
+}
+read_def $def_file
+read_sdc constraints/func.sdc
+set block [ord::get_db_block]
+set die [$block getDieArea]
+set width [microns [$die xMax]]
+set height [microns [$die yMax]]
+
+# outline and notch
+set notch {}
+foreach blockage [$block getBlockages] {
+  set box [$blockage getBBox]
+  if {[$box xMax] == [$die xMax] && [$box yMax] == [$die yMax]} {
+    set notch [list [microns [$box xMin]] [microns [$box yMin]]]
+  }
+}
+verdict [expr {[llength $notch] == 2}] "a placement blockage fills the northeast notch"
+lassign $notch notch_x notch_y
+set notch_width [expr {$width - $notch_x}]
+set notch_height [expr {$height - $notch_y}]
+verdict [expr {abs($notch_width - $notch_width_share * $width) <= $outline_grid / 2}] \
+  [format "notch width %.3f um is %.1f%% of the die width" $notch_width [expr {100 * $notch_width / $width}]]
+verdict [expr {abs($notch_height - $notch_height_share * $height) <= $outline_grid / 2}] \
+  [format "notch height %.3f um is %.1f%% of the die height" $notch_height [expr {100 * $notch_height / $height}]]
+set covered {}
+foreach obstruction [$block getObstructions] {
+  set box [$obstruction getBBox]
+  if {[microns [$box xMin]] == $notch_x && [microns [$box yMin]] - $notch_y <= $row_height && [$box xMax] == [$die xMax] && [$box yMax] == [$die yMax]} {
+    lappend covered [[$box getTechLayer] getName]
+  }
+}
+set open_layers {}
+foreach layer [[ord::get_db_tech] getLayers] {
+  if {[$layer getType] eq "ROUTING" && [$layer getName] ni $covered} {
+    lappend open_layers [$layer getName]
+  }
+}
+verdict [expr {![llength $open_layers]}] "the notch is obstructed on every routing layer (open: $open_layers)"
+set rows_in_notch 0
+set row_area 0.0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[microns [$box xMax]] > $notch_x && [microns [$box yMax]] > $notch_y} {
+    incr rows_in_notch
+  }
+  set row_area [expr {$row_area + [microns [$box dx]] * [microns [$box dy]]}]
+}
+verdict [expr {$rows_in_notch == 0}] "no row enters the notch ($rows_in_notch do)"
+
+# cells
+set cell_area 0.0
+set cells 0
+set slvt 0
+set in_notch {}
+set macros {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock]} {
+    lappend macros $inst
+    continue
+  }
+  set box [$inst getBBox]
+  set cell_area [expr {$cell_area + [microns [$box getDX]] * [microns [$box getDY]]}]
+  if {[microns [$box xMax]] > $notch_x && [microns [$box yMax]] > $notch_y} {
+    lappend in_notch [$inst getName]
+  }
+  if {[$master getType] eq "CORE_WELLTAP"} continue
+  incr cells
+  if {[string match *_SL [$master getName]]} {
+    incr slvt
+  }
+}
+verdict [expr {![llength $in_notch]}] "no cell in the notch ([llength $in_notch] are)"
+
+# utilization of the free area, which is the area of the rows: the core less notch, macros and halos
+set utilization [expr {$cell_area / $row_area}]
+verdict [expr {abs($utilization - $target_utilization) <= 0.02}] \
+  [format "utilization %.1f%% of %.0f um2 of rows, target %.0f%% within 2 points" [expr {100 * $utilization}] $row_area [expr {100 * $target_utilization}]]
+set share [expr {double($slvt) / $cells}]
+verdict [expr {$share <= $slvt_share_max}] [format "SLVT %d of %d cells, %.1f%%, at most %.0f%%" $slvt $cells [expr {100 * $share}] [expr {100 * $slvt_share_max}]]
+
+# macros, their keep-outs and the channels at their pins
+# A macro's pins lie on its west edge in R0 and MX, on its east edge in MY and R180.
+proc pin_side {inst} {
+  expr {[$inst getOrient] in {R0 MX} ? "west" : "east"}
+}
+set crowded {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  foreach macro $macros {
+    set keep [$macro getBBox]
+    set halo [expr {round($macro_row_halo * [$block getDbUnitsPerMicron])}]
+    if {[$box xMax] > [$keep xMin] - $halo && [$box xMin] < [$keep xMax] + $halo && [$box yMax] > [$keep yMin] - $halo && [$box yMin] < [$keep yMax] + $halo} {
+      lappend crowded [$inst getName]
+    }
+  }
+}
+verdict [expr {![llength $crowded]}] "no cell inside a macro's halo of $macro_row_halo um ([llength $crowded] are)"
+foreach macro $macros {
+  set box [$macro getBBox]
+  set side [pin_side $macro]
+  set edge [microns [expr {$side eq "west" ? [$box xMin] : [$box xMax]}]]
+  set gap [expr {$side eq "west" ? $edge : $width - $edge}]
+  set facing ""
+  foreach other $macros {
+    if {$other eq $macro} continue
+    set other_box [$other getBBox]
+    if {[$other_box yMax] <= [$box yMin] || [$other_box yMin] >= [$box yMax]} continue
+    set distance [expr {$side eq "west" ? $edge - [microns [$other_box xMax]] : [microns [$other_box xMin]] - $edge}]
+    if {$distance >= 0 && $distance < $gap} {
+      set gap $distance
+      set facing $other
+    }
+  }
+  set name [$macro getName]
+  set ok [expr {$gap >= $macro_channel - 0.001}]
+  if {$facing ne ""} {
+    set ok [expr {$ok && [pin_side $facing] ne $side}]
+  }
+  verdict $ok [format "%s (%s) has a channel of %.2f um at its %s pins%s" $name [$macro getOrient] $gap $side \
+    [expr {$facing eq "" ? "" : ", shared with the mirrored [$facing getName]"}]]
+}
+
+# pool: two rows of four flush with the south and east edges, lo halves on the west channel
+set pool {}
+foreach macro $macros {
+  if {[[$macro getMaster] getName] eq "fakeram_256x64" && [regexp {u_bank(\d)_(lo|hi)} [$macro getName] -> bank half]} {
+    dict set pool $half$bank $macro
+  }
+}
+set pool_west [tcl::mathfunc::min {*}[lmap macro [dict values $pool] {microns [[$macro getBBox] xMin]}]]
+verdict [expr {[dict size $pool] == 8}] "the pool has 8 macros named by bank and half"
+if {[dict size $pool] == 8} {
+  set bottom [lsort -unique [lmap key {lo2 lo3 hi2 hi3} {[[dict get $pool $key] getBBox] yMin}]]
+  set top [lsort -unique [lmap key {lo0 lo1 hi0 hi1} {[[dict get $pool $key] getBBox] yMin}]]
+  set below [microns [lindex $bottom 0]]
+  verdict [expr {[llength $bottom] == 1 && [llength $top] == 1 && ($below == 0 || $below >= $short_row + $macro_row_halo)}] \
+    [format "pool rows: banks 2 and 3 on one row %.2f um above the south edge, banks 0 and 1 on one row above them" $below]
+  set east [microns [[[dict get $pool hi1] getBBox] xMax]]
+  verdict [expr {$width - $east < $site_width + 0.001}] [format "pool flush with the east edge (%.3f um short)" [expr {$width - $east}]]
+  set mouth [expr {$notch_y - [microns [[[dict get $pool lo0] getBBox] yMax]]}]
+  verdict [expr {abs($mouth - $pool_mouth) < $row_height || ($below == 0 && $mouth >= $pool_mouth)}] [format "channel mouths face the TX crossing %.2f um below the notch" $mouth]
+  set lo_east [tcl::mathfunc::max {*}[lmap key {lo0 lo1 lo2 lo3} {[[dict get $pool $key] getBBox] xMax}]]
+  set hi_west [tcl::mathfunc::min {*}[lmap key {hi0 hi1 hi2 hi3} {[[dict get $pool $key] getBBox] xMin}]]
+  set orients [lmap key {lo0 lo1 lo2 lo3 hi0 hi1 hi2 hi3} {[dict get $pool $key] getOrient}]
+  verdict [expr {$lo_east <= $hi_west && $orients eq {MY R0 MY R0 MY R0 MY R0}}] "lo halves west of hi halves, banks 0 and 2 mirrored toward banks 1 and 3 ($orients)"
+}
+
+# pins by edge
+proc pin_box {name} {
+  set bterm [[ord::get_db_block] findBTerm $name]
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  list [microns [$box xMin]] [microns [$box yMin]] [microns [$box xMax]] [microns [$box yMax]] [[lindex [[lindex [$bterm getBPins] 0] getBoxes] 0] getTechLayer]
+}
+proc check_pins {pattern label test} {
+  set names {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    if {[string match $pattern [$bterm getName]]} {
+      lappend names [$bterm getName]
+    }
+  }
+  set wrong {}
+  foreach name $names {
+    lassign [pin_box $name] x0 y0 x1 y1
+    if {![apply [list {x0 y0 x1 y1} $test] $x0 $y0 $x1 $y1]} {
+      lappend wrong $name
+    }
+  }
+  verdict [expr {[llength $names] && ![llength $wrong]}] "[llength $names] pins $pattern $label ([llength $wrong] elsewhere[expr {[llength $wrong] ? ", such as [lindex $wrong 0]" : ""}])"
+}
+set rows_above [list tlp_out_valid tlp_out_sop tlp_out_eop tlp_out_dwen* tlp_out_data*]
+set rows_below [list tlp_out_credit_* tlp_in_*]
+check_pins core_clk "on the west edge at region T's north boundary" "expr {\$x0 == 0 && abs((\$y0 + \$y1) / 2 - $notch_y) < $pin_pitch}"
+check_pins core_rst_n "on the west edge at region T's north boundary" "expr {\$x0 == 0 && abs((\$y0 + \$y1) / 2 - $notch_y) < $pin_pitch}"
+foreach pattern $rows_above {
+  check_pins $pattern "on the west edge above the core clock" "expr {\$x0 == 0 && \$y0 > $notch_y}"
+}
+foreach pattern $rows_below {
+  check_pins $pattern "on the west edge below the core clock" "expr {\$x0 == 0 && \$y1 < $notch_y}"
+}
+foreach pattern {csr_* cfg_* scan_*} {
+  check_pins $pattern "on the south edge, west half, short of the pool" "expr {\$y0 == 0 && \$x1 < min($width / 2, $pool_west)}"
+}
+
+# MAC pins by position: pin k at mac_pin_offset + k pitches from the notch's inner corner
+proc bus_order {patterns} {
+  set names {}
+  foreach pattern $patterns {
+    set keyed {}
+    foreach bterm [[ord::get_db_block] getBTerms] {
+      set name [$bterm getName]
+      if {![string match $pattern $name]} continue
+      if {![regexp {\[(\d+)\]$} $name -> bit]} {
+        set bit -1
+      }
+      lappend keyed [list $bit $name]
+    }
+    foreach entry [lsort -integer -index 0 $keyed] {
+      lappend names [lindex $entry 1]
+    }
+  }
+  return $names
+}
+foreach {edge patterns} {
+  west {mac_rst_n mac_rx_tvalid mac_rx_tlast mac_rx_tuser mac_rx_tkeep* mac_rx_tdata*}
+  south {mac_clk mac_tx_tvalid mac_tx_tready mac_tx_tlast mac_tx_tuser mac_tx_tkeep* mac_tx_tdata*}
+} {
+  set names [bus_order $patterns]
+  set misplaced {}
+  set index 0
+  foreach name $names {
+    lassign [pin_box $name] x0 y0 x1 y1
+    set expected [expr {$mac_pin_offset + $index * $pin_pitch}]
+    if {$edge eq "west"} {
+      set ok [expr {abs($x1 - $notch_x) < 0.5 && abs(($y0 + $y1) / 2 - $notch_y - $expected) < 0.05}]
+    } else {
+      set ok [expr {abs($y1 - $notch_y) < 0.5 && abs(($x0 + $x1) / 2 - $notch_x - $expected) < 0.05}]
+    }
+    if {!$ok} {
+      lappend misplaced $name
+    }
+    incr index
+  }
+  verdict [expr {[llength $names] && ![llength $misplaced]}] \
+    "[llength $names] MAC pins on the notch's $edge edge in order from [lindex $names 0] at the inner corner ([llength $misplaced] misplaced[expr {[llength $misplaced] ? ", such as [lindex $misplaced 0]" : ""}])"
+}
+
+# routing layers
+set top_signal [lindex [split $signal_layers -] 1]
+set top_clock [lindex [split $clock_layers -] 1]
+verdict [expr {$top_signal in {M2 M3 M4 M5 M6 M7} && $top_clock in {M2 M3 M4 M5 M6 M7}}] "signal and clock routing end at $top_signal and $top_clock, at most M7"
+set high_pins {}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} continue
+  set layer [[[lindex [[lindex [$bterm getBPins] 0] getBoxes] 0] getTechLayer] getName]
+  if {$layer ni {M1 M2 M3 M4 M5 M6 M7}} {
+    lappend high_pins [$bterm getName]
+  }
+}
+verdict [expr {![llength $high_pins]}] "every signal pin on M7 or below ([llength $high_pins] above)"
+set high_wires 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} continue
+  set wire [$net getWire]
+  if {$wire eq "NULL"} continue
+  foreach shape [$wire getShapes] {
+    if {[[$shape getTechLayer] getName] in {M8 M9}} {
+      incr high_wires
+    }
+  }
+}
+verdict [expr {$high_wires == 0}] "no signal wire on M8 or M9 ($high_wires shapes)"
+foreach supply {VDD VSS} {
+  set layers {}
+  foreach swire [[$block findNet $supply] getSWires] {
+    foreach shape [$swire getWires] {
+      if {![$shape isVia]} {
+        lappend layers [[$shape getTechLayer] getName]
+      }
+    }
+  }
+  verdict [expr {"M8" in $layers && "M9" in $layers}] "$supply has straps on M8 and M9"
+}
+
+# scan chains
+# Each chain is traced from its scan_in port through buffers and inverters to the next SI, until it
+# reaches its scan_out port.
+proc domain_of {clock} {
+  set found {}
+  foreach cell [all_registers -clock $clock -cells] {
+    dict set found [[sta::sta_to_db_inst $cell] getName] 1
+  }
+  return $found
+}
+proc next_loads {net} {
+  set found {}
+  set pending [list $net]
+  while {[llength $pending]} {
+    set pending [lassign $pending current]
+    foreach bterm [$current getBTerms] {
+      if {[string match scan_out* [$bterm getName]]} {
+        lappend found [list port [$bterm getName]]
+      }
+    }
+    foreach iterm [$current getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set pin [[$iterm getMTerm] getName]
+      set master [[$inst getMaster] getName]
+      if {$pin eq "SI"} {
+        lappend found [list flop $inst]
+      } elseif {[regexp {^(BUF|INV|HB)} $master]} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend pending [$output getNet]
+          }
+        }
+      }
+    }
+  }
+  return $found
+}
+set domains {}
+foreach clock [lsort -unique $scan_chain_clocks] {
+  dict set domains $clock [domain_of $clock]
+}
+set chained {}
+for {set index 0} {$index < [llength $scan_chain_clocks]} {incr index} {
+  set clock [lindex $scan_chain_clocks $index]
+  set bterm [$block findBTerm "scan_in\[$index\]"]
+  set net [expr {$bterm eq "NULL" ? "NULL" : [$bterm getNet]}]
+  set length 0
+  set foreign {}
+  set broken ""
+  set ending ""
+  set previous ""
+  set order_faults {}
+  while {$net ne "NULL"} {
+    set loads [next_loads $net]
+    if {[llength $loads] != 1} {
+      set broken "[llength $loads] scan loads after [expr {$previous eq "" ? "scan_in" : [$previous getName]}]"
+      break
+    }
+    lassign [lindex $loads 0] kind target
+    if {$kind eq "port"} {
+      set ending $target
+      break
+    }
+    set name [$target getName]
+    if {[dict exists $chained $name]} {
+      set broken "$name twice"
+      break
+    }
+    dict set chained $name $index
+    if {![dict exists [dict get $domains $clock] $name]} {
+      lappend foreign $name
+    }
+    if {$previous ne "" && [string match $synchronizer_first_stage [$previous getName]] && $name ne [string map {stage1_q stage2_q} [$previous getName]]} {
+      lappend order_faults [$previous getName]
+    }
+    set previous $target
+    incr length
+    set net [[$target findITerm QN] getNet]
+  }
+  set last [expr {$previous eq "" ? "" : [$previous getName]}]
+  verdict [expr {$broken eq "" && $ending eq "scan_out\[$index\]"}] "chain $index runs from scan_in\[$index\] to [expr {$ending eq "" ? "nowhere" : $ending}] through $length flops $broken"
+  verdict [expr {![llength $foreign]}] "chain $index stays on $clock ([llength $foreign] flops of other clocks)"
+  verdict [expr {![string match $synchronizer_first_stage $last] && ![llength $order_faults]}] "chain $index ends on $last, and each synchronizer first stage is followed by its second"
+}
+set unchained {}
+foreach inst [$block getInsts] {
+  if {[$inst findITerm SI] ne "NULL" && ![dict exists $chained [$inst getName]]} {
+    lappend unchained [$inst getName]
+  }
+}
+verdict [expr {![llength $unchained]}] "every scan flop is on a chain ([llength $unchained] are not)"
+
+# scan_en reaches every SE through buffers alone, scan_enable_fanout loads at most a net
+set scan_enable [[$block findBTerm scan_en] getNet]
+set reached {}
+set widest 0
+set pending [list $scan_enable]
+while {[llength $pending]} {
+  set pending [lassign $pending net]
+  set widest [expr {max($widest, [llength [$net getITerms]])}]
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[[$iterm getMTerm] getName] eq "SE"} {
+      dict set reached [$inst getName] 1
+    } elseif {[regexp {^BUF} [[$inst getMaster] getName]] && [$iterm isInputSignal]} {
+      lappend pending [[$inst findITerm Y] getNet]
+    }
+  }
+}
+set missing 0
+foreach inst [$block getInsts] {
+  if {[$inst findITerm SI] ne "NULL" && ![dict exists $reached [$inst getName]]} {
+    incr missing
+  }
+}
+verdict [expr {$missing == 0}] "scan_en reaches every scan flop through buffers ($missing do not)"
+verdict [expr {$widest <= $scan_enable_fanout + 1}] "scan_en tree nets drive at most $widest pins"
+
+puts "$passed passed, $failed failed"
+if {$failed} {
+  exit 1
+}
