@@ -93,7 +93,7 @@ module teb_retx_store
     macro_tag <= issue_tag;
   end
 
-  // macros, mirrored in pairs on the floorplan
+  // bank macros, low and high halves of each beat
   logic [63:0] rdata_lo [BANKS];
   logic [63:0] rdata_hi [BANKS];
 

@@ -72,6 +72,7 @@ module teb_tx_framer
   input  logic [PEER_W-1:0]      result_peer,
 
   output logic [PEERS-1:0]       open_frame,
+  output logic [PEERS-1:0]       credit_blocked,
   output logic                   count_unmatched,
   output logic                   count_malformed,
   output logic                   count_dropped_down,
@@ -82,7 +83,6 @@ module teb_tx_framer
   localparam int FIFO_DEPTH = 6;
   localparam int FIFO_PTR_W = 3;
   localparam int PARK_W = 4;
-  localparam int NP_SHARE = RX_NP_SLOTS_PER_PEER;
 
   function automatic logic [BEAT_W-1:0] dword_mask(input logic [DWEN_W-1:0] dwen);
     logic [BEAT_W-1:0] mask;
@@ -214,15 +214,17 @@ module teb_tx_framer
   assign ring_read_addr = ring[ring_peer][ring_index];
 
   // frames closed but not yet seen in the peer-state copies
-  logic [1:0] flight_valid;
-  logic [PEER_W-1:0] flight_peer [2];
+  logic [2:0] flight_valid;
+  logic [PEER_W-1:0] flight_peer [3];
 
   function automatic logic [4:0] closed_effective(input logic [PEER_W-1:0] peer,
                                                   input logic [PEERS*4-1:0] copies,
-                                                  input logic [1:0] valid,
+                                                  input logic [2:0] valid,
                                                   input logic [PEER_W-1:0] peer0,
-                                                  input logic [PEER_W-1:0] peer1);
-    return 5'(copies[peer*4 +: 4]) + 5'(valid[0] && peer0 == peer) + 5'(valid[1] && peer1 == peer);
+                                                  input logic [PEER_W-1:0] peer1,
+                                                  input logic [PEER_W-1:0] peer2);
+    return 5'(copies[peer*4 +: 4]) + 5'(valid[0] && peer0 == peer) + 5'(valid[1] && peer1 == peer)
+         + 5'(valid[2] && peer2 == peer);
   endfunction
 
   // free page candidate, registered, so no page is taken in the cycle after another
@@ -273,6 +275,17 @@ module teb_tx_framer
       if (!park_used[e]) begin
         park_free_entry = PARK_W'(e);
         park_free_found = 1'b1;
+      end
+    end
+  end
+
+  // peers whose oldest parked TLP waits for credit, toward the sender's credit requests
+  always_ff @(posedge clk_t) begin
+    if (rst_t) begin
+      credit_blocked <= '0;
+    end else begin
+      for (int p = 0; p < PEERS; p++) begin
+        credit_blocked[p] <= list_valid[p] && np_sent[p] == np_limit[p];
       end
     end
   end
@@ -399,7 +412,7 @@ module teb_tx_framer
   end
 
   assign class_full = class_count == '1;
-  assign check_closed = closed_effective(current_peer, closed, flight_valid, flight_peer[0], flight_peer[1]);
+  assign check_closed = closed_effective(current_peer, closed, flight_valid, flight_peer[0], flight_peer[1], flight_peer[2]);
   assign need_close = current_open && ((8'(current_beats) + 8'(tlp_beats)) > 8'(FRAME_TLP_BEATS_MAX) || class_full);
   assign can_close = check_closed < 5'd15;
   assign opening = !current_open || need_close;
@@ -511,7 +524,7 @@ module teb_tx_framer
   assign rollback_frees = rollback ? rollback_count + 2'(allocate) : 2'd0;
 
   // closing after the last TLP of a full frame
-  assign close_now = closed_effective(current_peer, closed, flight_valid, flight_peer[0], flight_peer[1]) < 5'd15;
+  assign close_now = closed_effective(current_peer, closed, flight_valid, flight_peer[0], flight_peer[1], flight_peer[2]) < 5'd15;
   assign close_after = tlp_end && !rollback && frame_full && close_now;
 
   always_comb begin
@@ -535,11 +548,15 @@ module teb_tx_framer
       next_completion = '0;
     end
 
-    // the reserved descriptor beat counts as written
+    // the reserved descriptor beat counts as written, and the frame starts empty
     if (open_take) begin
       next_start = position;
       next_write = position + 1'b1;
       next_open = 1'b1;
+      next_beats = '0;
+      next_posted = '0;
+      next_nonposted = '0;
+      next_completion = '0;
     end
 
     if (take_position) begin
@@ -589,13 +606,14 @@ module teb_tx_framer
   logic wait_input;
   logic wait_parked;
 
-  // everything but the end of the TLP is known early, so the last beat only gates the chain
+  // everything but the end of the TLP is known early, so the last beat only gates the chain; a parked TLP
+  // starts from idle only, where the entry just copied is no longer valid
   logic choice_input;
   logic choice_parked;
   logic choice_close;
   logic chain_ok;
 
-  assign chain_ok = state == WRITER_BEATS && !(drop_valid && !drop_done)
+  assign chain_ok = state == WRITER_BEATS && !(drop_valid && !drop_done) && !(park_pick_current && !wait_parked)
                  && (choice_input || choice_parked || choice_close)
                  && ((operation == OPERATION_INPUT && head_malformed) || !(frame_full && close_now));
   assign chain = tlp_end && chain_ok;
@@ -625,8 +643,7 @@ module teb_tx_framer
                           && park_valid[park_pick_entry]
                           && list_valid[park_pick_peer]
                           && list_head[park_pick_peer] == park_pick_entry
-                          && !peer_hold[park_pick_peer]
-                          && !(state == WRITER_BEATS && operation == OPERATION_PARKED && tlp_entry == park_pick_entry);
+                          && !peer_hold[park_pick_peer];
 
   // the writer closes only the frame of the peer in its working copy, the engine all others
   logic writer_close_request;
@@ -641,7 +658,7 @@ module teb_tx_framer
     if (writer_close_request) begin
       choice_close = 1'b1;
       choose_peer = close_peer;
-    end else if (park_pick_current && !wait_parked && !(park_deferred && candidate_valid && !wait_input)
+    end else if (state == WRITER_IDLE && park_pick_current && !wait_parked && !(park_deferred && candidate_valid && !wait_input)
                  && !(engine_busy && park_pick_peer == engine_peer)) begin
       choice_parked = 1'b1;
       choose_peer = park_pick_peer;
@@ -672,7 +689,7 @@ module teb_tx_framer
   logic close_possible;
 
   assign close_possible = (copy_valid && close_peer == current_peer ? current_open : open_valid[close_peer])
-                       && closed_effective(close_peer, closed, flight_valid, flight_peer[0], flight_peer[1]) < 5'd15;
+                       && closed_effective(close_peer, closed, flight_valid, flight_peer[0], flight_peer[1], flight_peer[2]) < 5'd15;
 
   // a drop is taken in idle only, and then names the peer itself
   logic [PEER_W-1:0] select_peer;
@@ -817,7 +834,7 @@ module teb_tx_framer
   assign engine_take = engine_state == ENGINE_IDLE && close_valid && !close_done && !writer_close_request
                     && !((choose_any || choose_drop) && select_peer == close_peer);
   assign engine_closable = open_valid[close_peer]
-                        && closed_effective(close_peer, closed, flight_valid, flight_peer[0], flight_peer[1]) < 5'd15;
+                        && closed_effective(close_peer, closed, flight_valid, flight_peer[0], flight_peer[1], flight_peer[2]) < 5'd15;
 
   always_ff @(posedge clk_t) begin
     if (rst_t) begin
@@ -1121,13 +1138,14 @@ module teb_tx_framer
     if (rst_t) begin
       flight_valid <= '0;
     end else begin
-      flight_valid <= {flight_valid[0], close_taken || engine_taken};
+      flight_valid <= {flight_valid[1:0], close_taken || engine_taken};
     end
   end
 
   always_ff @(posedge clk_t) begin
     flight_peer[0] <= close_taken ? current_peer : engine_peer;
     flight_peer[1] <= flight_peer[0];
+    flight_peer[2] <= flight_peer[1];
   end
 
   // per-peer arrays, written through from the working copy
@@ -1141,7 +1159,7 @@ module teb_tx_framer
       for (int p = 0; p < PEERS; p++) begin
         next_slot[p] <= '0;
         np_sent[p] <= '0;
-        np_limit[p] <= SEQ_W'(NP_SHARE);
+        np_limit[p] <= '0;
       end
     end else begin
       if (write_back) begin
@@ -1178,7 +1196,7 @@ module teb_tx_framer
         open_valid[current_peer] <= 1'b0;
         next_slot[current_peer] <= '0;
         np_sent[current_peer] <= '0;
-        np_limit[current_peer] <= SEQ_W'(NP_SHARE);
+        np_limit[current_peer] <= '0;
       end
     end
   end
@@ -1304,6 +1322,7 @@ module teb_tx_framer
       walk_blocked[p] = (state != WRITER_IDLE && current_peer == PEER_W'(p))
                      || (flight_valid[0] && flight_peer[0] == PEER_W'(p))
                      || (flight_valid[1] && flight_peer[1] == PEER_W'(p))
+                     || (flight_valid[2] && flight_peer[2] == PEER_W'(p))
                      || (engine_busy && engine_peer == PEER_W'(p))
                      || peer_busy[p]
                      || peer_hold[p];
@@ -1386,7 +1405,10 @@ module teb_tx_framer
       walk_peer <= '0;
       free_pending <= '0;
     end else begin
-      if (!walk_valid || walk_done || walk_blocked[walk_peer]) begin
+      // a new acknowledgement of the peer being walked starts its walk again on the newer state
+      if (result_valid && result_moved && walk_valid && result_peer == walk_peer) begin
+        walk_valid <= 1'b0;
+      end else if (!walk_valid || walk_done || walk_blocked[walk_peer]) begin
         walk_valid <= walk_candidates != '0;
         walk_peer <= walk_lowest;
       end

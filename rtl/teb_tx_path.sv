@@ -90,6 +90,7 @@ module teb_tx_path
 
   // framer and sender
   logic [PEERS-1:0] open_frame;
+  logic [PEERS-1:0] credit_blocked;
   logic close_valid;
   logic [PEER_W-1:0] close_peer;
   logic close_done;
@@ -268,6 +269,7 @@ module teb_tx_path
     .result_moved       (result_moved),
     .result_peer        (result_peer),
     .open_frame         (open_frame),
+    .credit_blocked     (credit_blocked),
     .count_unmatched    (count_unmatched),
     .count_malformed    (count_malformed),
     .count_dropped_down (count_dropped_down),
@@ -384,6 +386,7 @@ module teb_tx_path
     .closed                 (closed),
     .sent                   (sent),
     .open_frame             (open_frame),
+    .credit_blocked         (credit_blocked),
     .close_valid            (close_valid),
     .close_peer             (close_peer),
     .close_done             (close_done),

@@ -313,16 +313,16 @@ module teb_tx_peer_state
     older_state <= update_state;
   end
 
-  // copies modulo 16
+  // copies modulo 16, from the registered update, so they follow the macro three cycles after an event
   always_ff @(posedge clk_t) begin
     if (rst_t) begin
       head <= '0;
       closed <= '0;
       sent <= '0;
-    end else if (read_valid) begin
-      head[read_peer*4 +: 4] <= base_new[3:0];
-      closed[read_peer*4 +: 4] <= next_new[3:0] - base_new[3:0];
-      sent[read_peer*4 +: 4] <= send_new[3:0] - base_new[3:0];
+    end else if (update_valid) begin
+      head[update_peer*4 +: 4] <= update_state[3:0];
+      closed[update_peer*4 +: 4] <= update_state[SEQ_W+3:SEQ_W] - update_state[3:0];
+      sent[update_peer*4 +: 4] <= update_state[2*SEQ_W+3:2*SEQ_W] - update_state[3:0];
     end
   end
 

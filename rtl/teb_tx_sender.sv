@@ -80,6 +80,7 @@ module teb_tx_sender
 
   // framer
   input  logic [PEERS-1:0]       open_frame,
+  input  logic [PEERS-1:0]       credit_blocked,
   output logic                   close_valid,
   output logic [PEER_W-1:0]      close_peer,
   input  logic                   close_done,
@@ -255,6 +256,12 @@ module teb_tx_sender
                    && !block[rx_peer] && !drop_request[rx_peer];
   assign rx_restart_match = rx.restart_number == restart_number;
 
+  // an event that makes the ACK pending need not carry a header of its own
+  logic ack_request_now;
+
+  assign ack_request_now = rx_usable && (rx.data_accepted || rx.duplicate) && !rx.restart_new && !restarting[rx_peer]
+                        && !block[rx_peer] && !drop_request[rx_peer];
+
   // a restarting side takes ACK and NP_LIMIT only from the matching restart answer
   logic rx_answer;
 
@@ -302,8 +309,8 @@ module teb_tx_sender
   logic expiry_pick_now;
   logic replay_pick_now;
   logic grant_send_now;
-  logic [1:0] send_flight_valid;
-  logic [PEER_W-1:0] send_flight_peer [2];
+  logic [2:0] send_flight_valid;
+  logic [PEER_W-1:0] send_flight_peer [3];
   logic [DATA_DEPTH:0] data_count;
   logic data_room;
   logic [PEER_W-1:0] grant_active_peer;
@@ -365,7 +372,8 @@ module teb_tx_sender
     replay_pick_peer <= lowest_index(replay_pending);
   end
 
-  // sends in flight through the peer-state pipeline, with the grant flag of each
+  // sends in flight through the peer-state pipeline, with the grant flag of each; the result comes after
+  // two cycles and the copies after three
   logic [1:0] send_flight_grant;
 
   always_ff @(posedge clk_t) begin
@@ -373,7 +381,7 @@ module teb_tx_sender
       send_flight_valid <= '0;
       send_flight_grant <= '0;
     end else begin
-      send_flight_valid <= {send_flight_valid[0], send_taken};
+      send_flight_valid <= {send_flight_valid[1:0], send_taken};
       send_flight_grant <= {send_flight_grant[0], send_taken && grant_send_now};
     end
   end
@@ -381,6 +389,7 @@ module teb_tx_sender
   always_ff @(posedge clk_t) begin
     send_flight_peer[0] <= state_send_peer;
     send_flight_peer[1] <= send_flight_peer[0];
+    send_flight_peer[2] <= send_flight_peer[1];
   end
 
   // grant handling
@@ -403,7 +412,8 @@ module teb_tx_sender
   assign grant_usable = peer_enable[grant_p] && !restarting[grant_p] && !down[grant_p] && !peer_hold[grant_p];
   assign grant_unsent = closed[grant_p*4 +: 4] != sent[grant_p*4 +: 4];
   assign grant_flight = (send_flight_valid[0] && send_flight_peer[0] == grant_p)
-                     || (send_flight_valid[1] && send_flight_peer[1] == grant_p);
+                     || (send_flight_valid[1] && send_flight_peer[1] == grant_p)
+                     || (send_flight_valid[2] && send_flight_peer[2] == grant_p);
   assign grant_closable = open_frame[grant_p] && closed[grant_p*4 +: 4] != 4'd15;
   assign grant_send_wanted = grant_state == GRANT_SEND
                           || (grant_state == GRANT_DECIDE && grant_usable && !grant_flight && grant_unsent);
@@ -514,6 +524,36 @@ module teb_tx_sender
 
   assign data_head_keep = peer_enable[data_peer[0]] && !peer_hold[data_peer[0]];
 
+  // Credit requests: a peer whose oldest parked TLP waits for credit counts quarter-RETX_TIMEOUT ticks, and
+  // asks after five of them, so the first request goes out between 1 and 1.25 RETX_TIMEOUT and the next
+  // ones every RETX_TIMEOUT.
+  logic [14:0] tick_count;
+  logic tick;
+  logic [2:0] credit_age [PEERS];
+  logic [PEERS-1:0] credit_pending;
+
+  assign tick = tick_count >= 15'(cfg.retx_timeout[14:2]);
+
+  always_ff @(posedge clk_t) begin
+    if (rst_t || tick) begin
+      tick_count <= '0;
+    end else begin
+      tick_count <= tick_count + 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk_t) begin
+    for (int p = 0; p < PEERS; p++) begin
+      if (rst_t || !credit_blocked[p] || restarting[p] || down[p]) begin
+        credit_age[p] <= '0;
+      end else if (tick && credit_age[p] == 3'd4) begin
+        credit_age[p] <= 3'd1;
+      end else if (tick) begin
+        credit_age[p] <= credit_age[p] + 1'b1;
+      end
+    end
+  end
+
   // control frame candidate
   logic [PEERS-1:0] restart_request;
   logic [PEERS-1:0] answer_request;
@@ -528,7 +568,7 @@ module teb_tx_sender
     restart_request = restarting & timer_due & peer_enable;
     answer_request = answer_pending & peer_enable;
     nak_request = nak_pending & peer_enable & ~restarting & ~down;
-    ack_request = ack_pending & timer_due & peer_enable & ~restarting & ~down;
+    ack_request = ((ack_pending & timer_due) | credit_pending) & peer_enable & ~restarting & ~down;
   end
 
   always_ff @(posedge clk_t) begin
@@ -561,6 +601,7 @@ module teb_tx_sender
   logic [JOB_DEPTH-1:0] job_replay;
   logic [JOB_DEPTH-1:0] job_spec;
   logic [JOB_DEPTH-1:0] job_cancelled;
+  logic [JOB_DEPTH-1:0] job_credit;
   logic [JOB_PTR_W-1:0] job_write_ptr;
   logic [JOB_PTR_W-1:0] job_read_ptr;
   logic [JOB_PTR_W-1:0] spec_slot;
@@ -590,14 +631,15 @@ module teb_tx_sender
   assign ring_claim_rx = rx_capture_valid && rx.nak;
   assign ring_claim_expiry = expiry_capture_valid;
 
+  // other jobs yield to a captured NAK or expiry whether or not it takes the fast path
   always_comb begin
     start_control = 1'b0;
     start_data = 1'b0;
     start_ack = 1'b0;
-    if (!start_fast && job_room) begin
+    if (!ring_claim_rx && !ring_claim_expiry && job_room) begin
       if (candidate_valid && candidate_kind != CONTROL_ACK) begin
         start_control = 1'b1;
-      end else if (data_count != '0 && data_head_keep && !issue_active && !ring_claim_rx && !ring_claim_expiry) begin
+      end else if (data_count != '0 && data_head_keep && !issue_active) begin
         start_data = 1'b1;
       end else if (candidate_valid && candidate_kind == CONTROL_ACK && data_count == '0) begin
         start_ack = 1'b1;
@@ -668,6 +710,7 @@ module teb_tx_sender
       job_replay[job_write_ptr] <= start_data && data_replay[0];
       job_spec[job_write_ptr] <= start_fast;
       job_cancelled[job_write_ptr] <= 1'b0;
+      job_credit[job_write_ptr] <= !start_issue && candidate_kind == CONTROL_ACK && credit_pending[candidate_peer];
       if (start_issue) begin
         job_flags[job_write_ptr] <= 4'b1000;
         job_number[job_write_ptr] <= restart_number;
@@ -842,7 +885,6 @@ module teb_tx_sender
 
   // an empty buffer passes the arriving beat straight to the output
   assign issued = (start_issue && credits != '0) || issue_now;
-  assign buffer_empty = buffer_count == '0;
   assign buffer_head_valid = !buffer_empty || beat_keep;
   assign buffer_head = buffer_empty ? pool_beat_data : buffer_data[buffer_read_ptr];
   assign buffer_bypass = buffer_empty && buffer_pop;
@@ -850,20 +892,27 @@ module teb_tx_sender
   assign credit_return = buffer_pop;
   assign credit_returns = 2'(credit_return) + 2'(beat_drop);
 
+  // the empty flag selects 128 bits of the bypass, so it is a register of its own
+  logic [BUFFER_PTR_W:0] buffer_count_next;
+
+  assign buffer_count_next = buffer_count + (BUFFER_PTR_W + 1)'(buffer_write) - (BUFFER_PTR_W + 1)'(buffer_pop && !buffer_bypass);
+
   always_ff @(posedge clk_t) begin
     if (rst_t) begin
       buffer_write_ptr <= '0;
       buffer_read_ptr <= '0;
       buffer_count <= '0;
+      buffer_empty <= 1'b1;
       credits <= 4'(BUFFER_DEPTH);
     end else begin
+      buffer_empty <= buffer_count_next == '0;
       if (buffer_write) begin
         buffer_write_ptr <= buffer_write_ptr == BUFFER_PTR_W'(BUFFER_DEPTH - 1) ? '0 : buffer_write_ptr + 1'b1;
       end
       if (buffer_pop && !buffer_bypass) begin
         buffer_read_ptr <= buffer_read_ptr == BUFFER_PTR_W'(BUFFER_DEPTH - 1) ? '0 : buffer_read_ptr + 1'b1;
       end
-      buffer_count <= buffer_count + (BUFFER_PTR_W + 1)'(buffer_write) - (BUFFER_PTR_W + 1)'(buffer_pop && !buffer_bypass);
+      buffer_count <= buffer_count_next;
       credits <= credits - 4'(issued) + 4'(credit_returns);
     end
   end
@@ -961,7 +1010,7 @@ module teb_tx_sender
     header1_fields.zero = '0;
     header1_fields.restart_number = job_number[job_read_ptr];
     header1_fields.cpl_count = head_data ? frame_completion : '0;
-    header1_fields.np_count = head_data ? frame_nonposted : '0;
+    header1_fields.np_count = head_data ? frame_nonposted : COUNT_W'(job_credit[job_read_ptr]);
     header1_fields.p_count = head_data ? frame_posted : '0;
     header1_fields.length = head_data ? frame_beats + 7'd2 : 7'd2;
     header1_fields.echo_valid = lookup_echo_valid;
@@ -1246,6 +1295,7 @@ module teb_tx_sender
       expiry_pending <= '0;
       timer_due <= '0;
       zero_report <= '0;
+      credit_pending <= '0;
       for (int p = 0; p < PEERS; p++) begin
         expiry_count[p] <= '0;
       end
@@ -1275,14 +1325,12 @@ module teb_tx_sender
             expiry_count[p] <= '0;
           end
         end
-        if (rx_running && rx_peer == PEER_W'(p)) begin
-          if ((rx.data_accepted || rx.duplicate) && !ack_pending[p]) begin
-            ack_pending[p] <= 1'b1;
-            timer_due[p] <= cfg.ack_delay == '0;
-          end
-          if (rx.send_nak) begin
-            nak_pending[p] <= 1'b1;
-          end
+        if (ack_request_now && rx_peer == PEER_W'(p) && !ack_pending[p]) begin
+          ack_pending[p] <= 1'b1;
+          timer_due[p] <= cfg.ack_delay == '0;
+        end
+        if (rx_running && rx_peer == PEER_W'(p) && rx.send_nak) begin
+          nak_pending[p] <= 1'b1;
         end
 
         // expiries
@@ -1334,8 +1382,16 @@ module teb_tx_sender
             default: begin
               ack_pending[p] <= 1'b0;
               timer_due[p] <= 1'b0;
+              credit_pending[p] <= 1'b0;
             end
           endcase
+        end
+
+        if (credit_blocked[p] && !restarting[p] && !down[p] && tick && credit_age[p] == 3'd4) begin
+          credit_pending[p] <= 1'b1;
+        end
+        if (!credit_blocked[p] || restarting[p] || down[p]) begin
+          credit_pending[p] <= 1'b0;
         end
 
         // a data frame carries the acknowledgement
@@ -1399,7 +1455,7 @@ module teb_tx_sender
       if (rx_capture_valid && rx_peer == PEER_W'(p) && rx.restart) begin
         answer_number[p] <= rx.restart_number;
       end
-      if (rx_running && rx_peer == PEER_W'(p) && (rx.data_accepted || rx.duplicate) && !ack_pending[p]) begin
+      if (ack_request_now && rx_peer == PEER_W'(p) && !ack_pending[p]) begin
         deadline[p] <= now + cfg.ack_delay;
       end
       if (candidate_taken && candidate_peer == PEER_W'(p) && candidate_kind == CONTROL_RESTART) begin

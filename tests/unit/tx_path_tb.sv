@@ -438,6 +438,7 @@ module tx_path_tb;
   int ack_frames = 0;
   int nak_frames = 0;
   int answer_frames = 0;
+  int credit_requests = 0;
   logic [RESTART_W-1:0] last_restart_number;
   logic [RESTART_W-1:0] last_answer_number;
   logic answer_restarts = 1'b1;
@@ -557,6 +558,9 @@ module tx_path_tb;
         forget_peer(peer);
       end else if (flags[FLAG_NAK]) begin
         nak_frames++;
+      end else if (flags == 4'd0 && header1[85:81] == 5'd1) begin
+        credit_requests++;
+        schedule_event(20, ack_event(peer, rx_expected[peer]));
       end else if (flags == 4'd0) begin
         ack_frames++;
       end
@@ -861,6 +865,9 @@ module tx_path_tb;
     if (test_name == "stall") begin
       ready_percent = 40;
     end
+    if (test_name == "credit" || test_name == "np") begin
+      cfg.retx_timeout = 15'd600;
+    end
     for (int p = 0; p < active_peers; p++) begin
       setup_peer(p);
     end
@@ -953,6 +960,9 @@ module tx_path_tb;
         wait_cycles(12000);
         mac_window = 1'b0;
         $display("FIGURE tx_workload_line_permille %0d", mac_slots == 0 ? 0 : (mac_busy * 1000) / mac_slots);
+        if (mac_slots == 0 || (mac_busy * 1000) / mac_slots < 990) begin
+          fail($sformatf("mac line busy %0d of %0d slots", mac_busy, mac_slots));
+        end
         $display("FIGURE tx_workload_beats_per_cycle %0.3f", real'(beats_out - stream_beats) / real'(cycle - stream_cycles));
         wait_idle(60000);
       end
@@ -1122,6 +1132,18 @@ module tx_path_tb;
         end
       end
 
+      // non-posted TLPs alone: no header brings a limit, so the sender asks for credit
+      "credit": begin
+        for (int t = 0; t < 6; t++) begin
+          queue_tlp(2, 1, 1'b1, 1'b1, 0);
+        end
+        wait_cycles(2000);
+        wait_idle(6000);
+        if (credit_requests == 0) begin
+          fail("no credit request");
+        end
+      end
+
       // a peer that never acknowledges goes down after DOWN_LIMIT expiries
       "down": begin
         ack_hold[1] = 1'b1;
@@ -1184,6 +1206,23 @@ module tx_path_tb;
         if (peer_restarting[2]) begin
           fail("peer 2 still restarting");
         end
+      end
+
+      // a restart drops a non-empty open frame, and the next frame starts with fresh counts
+      "dropopen": begin
+        grants_enabled = 1'b0;
+        for (int t = 0; t < 3; t++) begin
+          queue_tlp(2, 8, 1'b0, 1'b0, 0);
+        end
+        wait_cycles(300);
+        table_write(2, FIELD_CTRL, {15'd0, 1'b1, 2'd0, 6'd2, 7'd0, 1'b1});
+        expected_counts[CNT_INFLIGHT_DROPPED] = 1;
+        wait_cycles(300);
+        grants_enabled = 1'b1;
+        for (int t = 0; t < 3; t++) begin
+          queue_tlp(2, 8, 1'b0, 1'b1, 0);
+        end
+        wait_idle(20000);
       end
 
       // the remote side restarts, this side answers once and starts at sequence 0
