@@ -1,0 +1,72 @@
+source flow/settings.tcl
+source flow/common.tcl
+source flow/corners.tcl
+
+# ROUTE_STEP global routes the tree's database and stops, so that the global route is judged first;
+# detailed goes on from the saved global route; both does the two in one session.
+set route_step [expr {[info exists ::env(ROUTE_STEP)] ? $::env(ROUTE_STEP) : "both"}]
+if {$route_step ni {global detailed both}} {
+  stage_error "ROUTE_STEP is $route_step, not global, detailed or both"
+}
+
+read_corner_views
+read_db $flow_dir/[expr {$route_step eq "detailed" ? "8_global_route" : "7_cts"}].odb
+set_wire_values
+set ::clock_tree_built 1
+read_constraints constraints/func.sdc
+set_propagated_clock [all_clocks]
+run_hooks route
+
+# global route
+# Each layer keeps a quarter of its tracks for pin access and detailed routing, as the kit's flow does.
+set layer_adjustment 0.25
+if {$route_step ne "detailed"} {
+  set_global_routing_layer_adjustment $signal_layers $layer_adjustment
+  global_route -allow_congestion
+  estimate_parasitics -global_routing
+  report_stage_timing 8_global_route_before_repair
+
+  # repair on the global routes
+  repair_design
+  repair_timing -setup -setup_margin $repair_setup_margin
+  repair_timing -hold -hold_margin 5
+  detailed_placement
+  check_placement -verbose
+
+  # The repaired design is routed again whole, which takes seconds and leaves fewer tracks over than an
+  # incremental update. That route is judged and kept: the congestion report lists each gcell edge over its
+  # capacity, and the stage fails on any.
+  file delete $report_dir/8_global_route_congestion.rpt
+  global_route -allow_congestion -verbose -congestion_report_file $report_dir/8_global_route_congestion.rpt
+  set overflow 0
+  if {[file exists $report_dir/8_global_route_congestion.rpt]} {
+    set overflow [regexp -all -line {^violation type} [exec cat $report_dir/8_global_route_congestion.rpt]]
+  }
+  puts "global route overflow: $overflow gcell edges"
+  estimate_parasitics -global_routing
+  report_stage_timing 8_global_route
+  global_connect
+  save_stage 8_global_route
+  exec env QT_QPA_PLATFORM=offscreen FINISH_PICTURE=8_global_route openroad -no_splash -no_init -exit flow/finish.tcl >@ stdout 2>@ stderr
+  if {$overflow} {
+    stage_error "global route leaves $overflow gcell edges over capacity, see $report_dir/8_global_route_congestion.rpt"
+  }
+  if {$route_step eq "global"} {
+    exit
+  }
+}
+
+# detailed route
+set layers [split $signal_layers -]
+detailed_route -output_drc $report_dir/9_route_drc.rpt -bottom_routing_layer [lindex $layers 0] \
+  -top_routing_layer [lindex $layers 1] -verbose 1
+# ASAP7's technology LEF has no antenna rules, so this check finds nothing; it runs to show that.
+check_antennas -report_file $report_dir/9_route_antennas.rpt
+global_connect
+save_stage 9_route
+
+# timing on extracted wires, after the save, since extraction drops the router's patches
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $flow_dir/9_route.spef
+read_spef $flow_dir/9_route.spef
+report_stage_timing 9_route
