@@ -66,17 +66,16 @@ tree of their own.
 Divider and synchronizer
 ------------------------
 
-The specification hangs the cfg_clk divider at tap P. Its register, the
-inverter and buffer behind it and the cfg_clk mux take 142 ps at SS, and the
-cfg_clk tree 94 ps, so behind tap P's 150 ps cfg_clk would reach its registers
-near 386 ps, some 50 ps after core_clk and within 35 ps of its limit of 420 ps.
-The divider therefore has a chain of its own from the root mux without
-padding, D in the stage's report, and stands with the cfg_clk mux where the
-cfg_clk registers gather. cfg_clk then lands within a few ps of core_clk. The
-divider's output drives only the cfg_clk path, and a buffer takes its other
-loads, its own next state and the scan chain, whose long wire would slow
-cfg_clk. The forwarded port cfg_clk_out has a buffer of its own beside the
-mux.
+The plan hung the cfg_clk divider at tap P. Its register, the inverter and
+buffer behind it and the cfg_clk mux take 142 ps at SS, and the cfg_clk tree
+94 ps, so behind tap P's 150 ps cfg_clk would reach its registers near 386 ps,
+some 50 ps after core_clk and within 35 ps of its limit of 420 ps. The divider
+therefore has a chain of its own from the root mux without padding, D in the
+stage's report, and stands with the cfg_clk mux where the cfg_clk registers
+gather. cfg_clk then lands within a few ps of core_clk. The divider's output
+drives only the cfg_clk path, and a buffer takes its other loads, its own next
+state and the scan chain, whose long wire would slow cfg_clk. The forwarded port
+cfg_clk_out has a buffer of its own beside the mux.
 
 The core reset synchronizer is the root's only other load. It gets a buffer
 from tap P's net and is delayed to the registers' latency like a tree.

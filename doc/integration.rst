@@ -12,33 +12,45 @@ Outline
 -------
 
 The outline is the bounding box less a notch in the northeast corner, 40% of the
-width by 45% of the height, which the MAC/PCS macro fills. The trial outline is
-about 190 x 180 um with a notch of 76 x 81 um. The final outline is set from the
-synthesized area at RTL freeze, as the specification derives in Sizes and
+width by 45% of the height, which the MAC/PCS macro fills. The outline is not
+frozen. The trial outline, which the floorplan stage derives from the
+synthesized area at 16 peers and gives in its outline report, is
+233.28 x 218.16 um with the notch's inner corner at (140.40, 120.96) um, so the
+notch is 92.88 x 97.20 um (``runs/``, record 002). The final outline is set from
+the synthesized area at RTL freeze, as the specification derives in Sizes and
 margins, and joins the locked limits then. Its width and height and the notch's
 inner corner lie on a 2.16 um grid, which is a whole number of rows (0.27 um),
-sites (0.054 um), M3 tracks (0.036 um) and M4 tracks (0.048 um), so that the pin
-positions below fall on tracks.
+sites (0.054 um), M3 tracks (0.036 um) and M4 tracks (0.048 um).
 
-The block has no shape of any layer in the notch. Its LEF abstract gives the
-bounding box as the size and leaves the notch free of obstructions and pins, so
-the MAC macro can be placed in it. The chip's M8 and M9 straps over the notch
-belong to the MAC, not to this block.
+The block's core is the whole die box. The notch is a placement blockage and an
+obstruction on every routing layer, so the block places and routes nothing in
+it. On M1 and M2 the obstruction starts three rail widths (0.054 um) above the
+notch's south edge, so that the rail shared with the last row below keeps its
+full width, and half of that rail, 9 nm, lies inside the notch. The LEF abstract
+is to give the bounding box as the size and leave the notch free of
+obstructions and pins, so the MAC macro can be placed in it. The chip's M8 and
+M9 straps over the notch belong to the MAC, not to this block.
 
 Pins
 ----
 
 Pins on west edges are on M4 and pins on south edges on M3, where no power strap
-runs. All pins are at a pitch of 0.432 um, which is 9 M4 tracks and 12 M3
-tracks. Within each group the control pins come first, nearest the clock pins,
-and buses follow in ascending bit order away from them.
+runs. Likewise the notch's west edge has its pins on M4 and its south edge on
+M3. All pins are 0.192 um deep and at a pitch of 0.432 um, which is 9 M4 tracks
+and 12 M3 tracks. Each pin's centre lies on the routing track nearest its place
+in the row, at most 12 nm from it. Pins on the outline touch the die edge. Pins
+on the notch stand two track pitches of their layer back from the notch's edge,
+0.096 um on M4 and 0.072 um on M3, as the pin check asks of pins beside an
+obstruction. Within each group the control pins come first, nearest the clock
+pins, and buses follow in ascending bit order away from them.
 
 ============================= ===================================================================
 edge                          pins, in order
 ============================= ===================================================================
 west, upper part              ``tlp_out_valid``, ``tlp_out_sop``, ``tlp_out_eop``,
                               ``tlp_out_dwen``, ``tlp_out_data``, running north
-west, middle                  ``core_clk``, ``core_rst_n``
+west, middle                  ``core_clk`` above, ``core_rst_n`` below the height of the notch's
+                              south edge
 west, lower part              ``tlp_out_credit_p``, ``tlp_out_credit_np``, ``tlp_out_credit_cpl``,
                               ``tlp_in_valid``, ``tlp_in_ready``, ``tlp_in_sop``, ``tlp_in_eop``,
                               ``tlp_in_np_credit``, ``tlp_in_dwen``, ``tlp_in_data``, running south
@@ -46,22 +58,30 @@ notch west edge               ``mac_rst_n`` at the inner corner, then the MAC re
 notch south edge              ``mac_clk`` at the inner corner, then the MAC transmit pins
 south, west half              ``cfg_clk_out``, ``cfg_rst_n``, the AXI4-Lite channels AW, W, B, AR
                               and R, then ``scan_clk``, ``scan_mode``, ``scan_en``, ``scan_in``,
-                              ``scan_out``, running east
+                              ``scan_out``, running east from 2.16 um
 ============================= ===================================================================
 
 ``core_clk`` and ``core_rst_n`` sit where the west edge meets region T's north
-boundary, between the egress pins of region X above and the ingress pins of
-region T below. The three egress credit inputs sit at the top of the lower part,
-nearest region X, which counts them.
+boundary, half a pitch above and below the height of the notch's south edge
+(120.96 um at the trial outline). The egress pins of region X start one and a
+half pitches above that height and run north, and the ingress pins of region T
+start one and a half pitches below it and run south. The three egress credit
+inputs sit at the top of the lower part, nearest region X, which counts them.
+The south row of 127 pins ends at 56.6 um, within the west half and short of
+the pool, which the floorplan stage checks.
 
 MAC pin order
 ~~~~~~~~~~~~~
 
 The MAC pins are placed by position, so that the MAC macro's abutting pins match
-them one for one. Pin k of an edge has its centre 2.16 + 0.432 k um from the
-notch's inner corner, on M4 along the notch's west edge (counting north) and on
-M3 along its south edge (counting east). The MAC macro carries the same pin at
-the same position on its own edge.
+them one for one. Pin k of an edge has its place 2.16 + 0.432 k um from the
+notch's inner corner, along the notch's west edge counting north and along its
+south edge counting east. Its centre lies on the nearest track, which is
+2.172 + 0.432 k um north of the corner on M4 and 2.169 + 0.432 k um east of it
+on M3, since the corner lies on the 2.16 um grid. The MAC macro carries the same
+pin at the same position along its own edge. The block's pin ends two track
+pitches short of the notch's edge, so the connection to the MAC's pin crosses
+that gap on the pin's layer.
 
 =========== ========================================= =========== ==========================================
 west edge   pin                                       south edge  pin
@@ -77,7 +97,7 @@ west edge   pin                                       south edge  pin
 
 The last pin lies 66.1 um from the corner, so the notch must be at least 68.3 um
 wide and tall, which holds for any width of 171 um or more and any height of
-152 um or more.
+152 um or more. The trial outline's notch is 92.88 x 97.20 um.
 
 Clocks and resets
 -----------------
@@ -131,11 +151,12 @@ that.
 
 For the IR analysis the bumps of each rail are taken on a 50 um grid, with the
 VSS grid offset by 25 um in both directions from the VDD grid, and each bump
-feeds the M9 straps inside a 20 um square pad centred on it. At the trial
-outline about 11 bumps of each rail lie over the block. No chip grid lies
-between these bumps and the block, so the drops of two levels do not add, and
-the whole limit of 2.5% per rail belongs to the block. The package's drop ahead
-of the bumps is outside that limit.
+feeds the M9 straps inside a 20 um square pad centred on it. With the VDD bumps
+at 25 + 50 k um in x and y, as ``scripts/bump_sources.tcl`` places them, the
+pads of 14 VDD bumps and 12 VSS bumps lie wholly over the trial outline. No chip
+grid lies between these bumps and the block, so the drops of two levels do not
+add, and the whole limit of 2.5% per rail belongs to the block. The package's
+drop ahead of the bumps is outside that limit.
 
 Timing at the ports
 -------------------
@@ -159,13 +180,16 @@ test           every port in  scan_clk      3 ns (30%)     3 ns (30%)    6.7 ns
 ============== ============== ============= ============== ============= ===========
 
 The AXI4-Lite budget counts from cfg_clk_out. The delay from the divider to that
-port is part of the Liberty views.
+port is part of the Liberty views. The reset inputs have no budget. Each is
+timed from a zero input delay on its own clock and bounded to one core period,
+because it is asserted asynchronously and released through its synchronizer.
 
 Hand-off views
 --------------
 
-``make handoff`` builds every view from the last routed database into
-``build/handoff/``, which is outside the checkout and never committed.
+The views are to be built from the last routed database into
+``build/handoff/``, which is outside the checkout and never committed. The
+Makefile has no target for them yet, and no routed database exists.
 
 ===================== ============================ ===========================================================
 view                  file                         contents

@@ -125,8 +125,10 @@ scan_in[7:0]        in     scan chain inputs
 scan_out[7:0]       out    scan chain outputs
 =================== ====== =======================================================
 
-In the RTL the chains are not yet stitched, so ``scan_out`` is driven low and
-``scan_in`` is not read. In functional use scan_mode and scan_en are tied low.
+The chains are stitched after placement, so in the RTL ``scan_out`` is driven
+low and ``scan_in`` is not read. Chains 0 to 5 run on core_clk, chain 6 on
+mac_clk and chain 7 on cfg_clk. In functional use scan_mode and scan_en are
+tied low.
 
 Switch port transfers
 ---------------------
@@ -135,7 +137,9 @@ A TLP is carried in consecutive beats from the beat with ``sop`` to the beat wit
 ``eop``. Dword n of the TLP sits in bits 32m+31 to 32m of beat n/4, where m is n
 modulo 4, with the bit numbering of the PCI Express Base Specification (Fmt in
 bits 31 to 29 of dword 0). ``dwen`` marks the valid dwords of each beat. It is
-all ones on every beat but the last, and contiguous from bit 0 on the last.
+all ones on every beat but the last, and contiguous from bit 0 on the last. A
+beat without ``sop`` outside a TLP is dropped, and a beat with ``sop`` inside a
+TLP is taken as a data beat of that TLP.
 
 The ingress accepts TLPs of up to 17 beats, a 4DW header with 256 bytes of
 payload. A TLP is malformed, and dropped and counted in TLP_MALFORMED, when its
@@ -155,9 +159,10 @@ for the peer's credit.
 The egress sends a TLP only while it holds a credit of the TLP's class. It starts
 each class with no credit after a core reset. The switch port returns credits one
 at a time with ``tlp_out_credit_p``, ``tlp_out_credit_np`` and
-``tlp_out_credit_cpl``, its initial credits included. At most 255 credits of one
-class may be outstanding. A returned credit is usable from the second cycle after
-its pulse. Once started, a TLP leaves in consecutive cycles.
+``tlp_out_credit_cpl``, its initial credits included. The egress counts at most
+255 credits of each class, and a credit returned while it holds 255 is lost. A
+returned credit is usable from the second cycle after its pulse. Once started, a
+TLP leaves in consecutive cycles.
 
 TLP classes and routing
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -192,7 +197,9 @@ with at most 1,500 bytes before padding, so a 94-beat frame carries at most
 12 bytes in its last beat. A frame shorter than 60 bytes is padded with zero
 bytes to 60 bytes, so ACK, NAK and restart frames are four beats on the line, the
 last one with 12 valid bytes. ``mac_tx_tkeep`` is all ones except on the last
-beat, where it covers the last TLP's valid dwords, or the padding.
+beat, where it covers the last TLP's valid dwords, or the padding. A frame that a
+core reset cuts ends with an abort beat, which has ``mac_tx_tlast`` and
+``mac_tx_tuser`` high, ``mac_tx_tkeep`` all ones and zero data.
 
 Header beat 0 holds bytes 0 to 15:
 
@@ -222,33 +229,61 @@ bits      field
 80:76     P_COUNT, posted TLPs in the frame
 85:81     NP_COUNT, non-posted TLPs in the frame
 90:86     CPL_COUNT, completion TLPs in the frame
-98:91     RESTART_NUMBER
+98:91     RESTART_NUMBER, the sender's, or in a RESTART_ACK frame the number answered
 127:99    zero
 ========= ====================================================================
 
 A NAK frame carries in ACK the sequence number from which the receiver asks for a
 replay. ACK, NAK and restart frames have LENGTH 2 and no DATA flag, take no
-sequence number and are never stored or replayed. Every header carries a valid
-ACK, NP_LIMIT, TS and ECHO, whatever its flags.
+sequence number and are never stored or replayed. A credit request is an
+ACK-only frame with NP_COUNT 1. Every header carries a valid ACK, NP_LIMIT, TS
+and ECHO, whatever its flags, with the values that the specification gives
+while a peer's state restarts (Restart handshake).
 
 A receiver checks, in this order: the EtherType and version, the peer index below
 PEERS and enabled, the source address equal to that peer's MAC address, LENGTH
 between 2 and 94 and no larger than the beats received, and the TLP counts against
-LENGTH. A frame that fails is dropped and counted in RX_BAD_HEADER. Bytes beyond
-LENGTH are padding and are discarded.
+LENGTH:
+
+============================== =======================================================
+frame                          LENGTH and counts
+============================== =======================================================
+DATA flag set                  LENGTH at least 3, P_COUNT + NP_COUNT + CPL_COUNT from 1
+                               to LENGTH - 2
+credit request                 no flag set, LENGTH 2, NP_COUNT 1, P_COUNT and
+                               CPL_COUNT 0
+any other                      LENGTH 2, every count 0
+============================== =======================================================
+
+The destination address is not checked, because the MAC filters on it. While a
+DATA frame's TLPs are unpacked, the frame fails too when it has:
+
+- a TLP of a type that has no class (TLP classes and routing),
+- a TLP whose length field is 0 or above 64 dwords,
+- a non-posted TLP longer than 2 beats,
+- more TLPs of a class than the header's count,
+- a TLP that runs past LENGTH,
+- counts that differ from the TLPs found at the frame's end.
+
+A frame that fails is dropped and counted in RX_BAD_HEADER. Bytes beyond LENGTH
+are padding and are discarded.
 
 Registers
 ---------
 
-The AXI4-Lite slave decodes a 4 KiB space. Accesses take whole words, and a
-write with any byte strobe low writes nothing and answers SLVERR. A read of an
-unmapped address returns zero with SLVERR, and a write to an unmapped or
-read-only address changes nothing and answers SLVERR. Global registers are in the
-cfg domain and return to their reset values with cfg_rst_n. Peer table entries
-are in the core domain, keep their values through a reset of either domain alone,
-and return to zero when core_rst_n and cfg_rst_n are asserted together, as at
-power-on. Counters are in the core domain, count up to 65,535 and stop
-there, and are cleared to zero by any write.
+The AXI4-Lite slave decodes a 4 KiB space and serves one access at a time. A
+write is served once both its address and its data have been received. Accesses
+take whole words, and a write with any byte strobe low writes nothing and answers
+SLVERR at every address. A read of an unmapped address returns zero with SLVERR,
+and a write to an unmapped or read-only address changes nothing and answers
+SLVERR. Global registers are in the cfg domain and return to their reset values
+with cfg_rst_n. Peer table entries are in the core domain, keep their values
+through a reset of either domain alone, and return to zero when core_rst_n and
+cfg_rst_n are asserted together, as at power-on. Counters are in the core domain
+and return to zero with core_rst_n. They count up to 65,535 and stop there, and
+are cleared to zero by any write with all strobes high. A read takes the count a
+few core cycles before its answer, so a counter that is counting may read one
+off the count at the answer.
 
 Global registers
 ~~~~~~~~~~~~~~~~
@@ -257,26 +292,28 @@ Global registers
 offset  name                 mode reset        fields
 ======= ==================== ==== ============ ===================================================
 0x000   ID                   RO   0x54454201   block identifier and version
-0x004   CONFIG               RO   PEERS        [7:0] number of peer entries
+0x004   CONFIG               RO   16           [7:0] number of peer entries, PEERS
 0x008   LOCAL_MAC_LO         RW   0            [31:0] bytes 2 to 5 of the local MAC address
 0x00C   LOCAL_MAC_HI         RW   0            [15:0] bytes 0 and 1 of the local MAC address
 0x010   ETHERTYPE            RW   0x88B5       [15:0]
 0x014   ACK_DELAY            RW   1024         [15:0] core cycles from an accepted frame to an ACK-only frame
 0x018   RETX_TIMEOUT         RW   4096         [14:0] core cycles without ACK progress before a replay
-0x01C   DOWN_LIMIT           RW   8            [3:0] consecutive expiries that declare a peer down
+0x01C   DOWN_LIMIT           RW   8            [3:0] consecutive expiries that declare a peer down, 0 never
 0x020   PAGE_CAP             RW   64           [7:0] pages of the pool that one peer may hold
 0x024   PACE_TARGET          RW   1463         [15:0] target round trip in core cycles
 0x028   PACE_STEP            RW   0x00030001   [11:0] additive step, [19:16] decrease shift
 0x02C   PACE_MIN_INTERVAL    RW   22           [11:0] least send interval, 1/16 core cycle per beat
 0x030   PACE_MAX_INTERVAL    RW   4095         [11:0] largest send interval
 0x034   PACE_INIT_INTERVAL   RW   22           [11:0] send interval after a restart
-0x040   PEER_DOWN            RO   0            bit p: peer p is down
-0x044   PEER_RESTARTING      RO   0            bit p: peer p waits for its restart answer
+0x040   PEER_DOWN            RO   0            [15:0] bit p: peer p is down
+0x044   PEER_RESTARTING      RO   0            [15:0] bit p: peer p waits for its restart answer
 0x048   RESTART_NUMBER       RO   0            [7:0] restart number of this side
 ======= ==================== ==== ============ ===================================================
 
 The local MAC address is byte 0 in LOCAL_MAC_HI[15:8] down to byte 5 in
-LOCAL_MAC_LO[7:0], the order in which the address is written.
+LOCAL_MAC_LO[7:0], the order in which the address is written. Because the
+receiver does not check the destination address, frames are still received
+while LOCAL_MAC holds its reset value after a cfg reset.
 
 Counters
 ~~~~~~~~
@@ -291,20 +328,21 @@ offset  name                   counts
 0x060   FRAMES_REPLAYED        data frames sent again after a NAK or an expiry
 0x064   TIMER_EXPIRIES         retransmit timer expiries
 0x068   RX_ACCEPTED            data frames accepted
-0x06C   RX_BAD_FCS             frames ending with mac_rx_tuser
+0x06C   RX_BAD_FCS             frames ending with mac_rx_tuser, or cut by a reset
 0x070   RX_DUPLICATE           data frames with a sequence number already accepted
 0x074   RX_OUT_OF_ORDER        data frames with a sequence number beyond the expected one
 0x078   RX_REFUSED             data frames refused for lack of queue space
 0x07C   RX_ACK_IGNORED         ACKs and NAKs outside the peer's window
 0x080   RX_BAD_HEADER          frames failing the header checks
-0x084   INFLIGHT_DROPPED       frames dropped by a restart or by a peer going down
+0x084   INFLIGHT_DROPPED       data frames dropped by a restart or by a peer going down
 0x088   RTT_DROPPED            round-trip samples lost while the rate pipeline was busy
 ======= ====================== ==========================================================
 
 Peer table
 ~~~~~~~~~~
 
-Entry p occupies the 32 bytes from 0x400 + 32p. Its words are:
+Entry p of the 16 peers occupies the 32 bytes from 0x400 + 32p, and the
+addresses from 0x600 up are unmapped. Its words are:
 
 ======= ================ ==== ========================================================
 offset  name             mode fields
@@ -320,12 +358,14 @@ offset  name             mode fields
 ======= ================ ==== ========================================================
 
 A window holds every address from its base to the last byte of its limit's 4 KiB
-page. An entry whose limit is below its base matches no address. Entries beyond
-PEERS are unmapped.
+page. An entry whose limit is below its base matches no address. A read of an
+entry returns the fields above and zero in every other bit, so CTRL.RESTART
+reads 0.
 
 Writing CTRL with ENABLE going from 0 to 1, or with RESTART set, starts the
-restart handshake with that peer. Writing ENABLE to 0 drops the peer's frames and
-TLPs, counted in INFLIGHT_DROPPED, and stops all traffic to and from it.
+restart handshake with that peer. Writing ENABLE to 0 drops the peer's frames,
+counted in INFLIGHT_DROPPED, and its parked TLPs, and stops all traffic to and
+from it.
 
 Requests that meet
 ------------------
@@ -338,14 +378,16 @@ TLP and a table write to its peer entry      a TLP whose first beat is accepted 
                                              new entry; an earlier one sees the old entry
 ACK and NAK for one peer in one frame        the ACK frees frames first, the NAK then replays
                                              from its sequence number
-two events for one peer in one cycle         cannot occur: the deframer delivers one header
-                                             per cycle
-replay and a pacer grant for one peer        the replay wins; the grant is returned unused
-                                             and the peer keeps its eligible bit
+two events for one peer in one cycle         cannot occur: the receive side delivers one
+                                             event per cycle, the events of received frames
+                                             ahead of the ACK requests of non-posted egress
+replay and a pacer grant for one peer        the replay's first frame goes first, and the
+                                             grant is used for the peer's next frame
 credit return and an egress beat             both take effect; a credit returned in the same
                                              cycle as a TLP starts is usable from the second
                                              cycle after its pulse
 counter increment and a CSR write            the write wins and clears the counter
 two CSR writes on AXI4-Lite                  served in order of their address handshakes
 write and read on AXI4-Lite together         the write is served first
+read while a write waits for its response    the read is served
 ============================================ =================================================

@@ -11,8 +11,9 @@ from the peers are checked, acknowledged and unpacked, and their TLPs leave to
 the switch port in PCI Express order. The ports, the frame format and the
 registers are given in the interface document (doc/interface.rst).
 
-PEERS is 32. The design accepts 16 to 32 peers, because the receive side gives
-every peer at least one of its 32 non-posted slots.
+PEERS is 16, chosen from the first synthesis as the section on sizes derives.
+The design accepts 16 to 32 peers, because the receive side gives every peer at
+least one of its 32 non-posted slots.
 
 Units and data flow
 -------------------
@@ -54,13 +55,23 @@ sits in bank a modulo 4 at row a / 4, so four consecutive beats lie in four bank
 A free list holds the pages that no peer uses. Each peer lays its frames end to
 end in its own chain of pages, linked by a next-page table, so a frame may cross
 page boundaries and a small frame wastes no page. A frame in the pool is one
-descriptor beat, which holds the frame's TLP beat count, its class counts and the
-valid dwords of its last beat, followed by the frame's TLP beats.
+descriptor beat followed by the frame's TLP beats. The descriptor holds:
+
+====== ==========================================
+bits   field
+====== ==========================================
+6:0    TLP beats of the frame
+11:7   posted TLPs
+16:12  non-posted TLPs
+21:17  completions
+25:22  valid dwords of the frame's last beat
+====== ==========================================
 
 A peer may hold at most PAGE_CAP pages. A posted or completion TLP whose frame
 needs a page that the peer cannot take, because it is at its cap or the free list
 is empty, holds ``tlp_in_ready`` low until space frees. Because the input is one
-stream, such a TLP holds every peer.
+stream, such a TLP holds every peer. A peer that holds no frame gives its partly
+used last page back to the free list.
 
 Frames
 ~~~~~~
@@ -69,7 +80,8 @@ Each peer has one open frame, which the framer extends TLP by TLP. A frame is at
 most 1,500 bytes on the line before padding: its two header beats, its full TLP
 beats and the valid bytes of its last beat. It therefore holds at most 92 TLP
 beats, and at 92 the last beat carries at most 12 bytes. A frame closes when its
-TLPs reach that size, when a TLP would not fit, or when the pacer grants
+TLPs reach that size, when a TLP would not fit, when it holds 31 TLPs of one
+class, the most that the header's 5-bit counts carry, or when the pacer grants
 the peer and the peer has no other closed frame waiting. A frame takes its
 sequence number when it closes. A ring of 16 start addresses per peer, indexed by
 sequence number modulo 16, gives any frame's start in one lookup. While a peer
@@ -77,12 +89,24 @@ has 15 closed frames that are not acknowledged, its open frame stays open and
 grows to its full size. A TLP that would need a 16th closed frame waits at the
 input.
 
-The TX peer state of each peer is held in macro 0 of the peer-state pair: window
-base (the oldest unacknowledged sequence number), next sequence (the number that
-the next frame to close will take), send sequence (the next frame to send) and
-flags. It is updated by a read-modify-write pipeline that takes one event a cycle
-and forwards the newest value to an event for the same peer that follows within
-the pipeline's depth.
+The TX peer state of each peer is one word of macro 0 of the peer-state pair:
+
+====== ======================================================================
+bits   field
+====== ======================================================================
+11:0   window base, the oldest unacknowledged sequence number
+23:12  next sequence, the number that the next frame to close will take
+35:24  send sequence, the next frame to send
+47:36  highest sequence number sent, plus one
+63:48  zero
+====== ======================================================================
+
+A data frame sent with a sequence number behind the highest sent plus one is a
+replay and counts in FRAMES_REPLAYED. The word is updated by a read-modify-write
+pipeline that takes one event a cycle and forwards the newest value to an event
+for the same peer that follows within the pipeline's depth. The ring head (window
+base modulo 16), the count of closed frames and the count of sent frames are
+kept modulo 16 in flops.
 
 Non-posted TLPs and credits
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -91,27 +115,33 @@ Every non-posted TLP first enters a parking buffer of 16 entries of 2 beats,
 outside the pool. The switch port reaches it on the non-posted credits that the
 interface document describes. An entry is copied into its peer's open frame once
 the peer's credit allows, oldest first for each peer, and its credit returns to
-the switch port when the copy ends. Posted TLPs and completions therefore pass
-parked non-posted TLPs, and a non-posted TLP never passes a posted TLP that
-arrived before it.
+the switch port when the copy ends, or when the entry is dropped with its peer.
+Posted TLPs and completions therefore pass parked non-posted TLPs, and a
+non-posted TLP never passes a posted TLP that arrived before it.
 
-The credit is end to end. A receiver grants each peer a number of non-posted TLPs
-(NP_LIMIT in every header, a count modulo 4,096). The sender counts the
+The credit is end to end. A receiver grants each peer a number of non-posted
+TLPs (NP_LIMIT in every header, a count modulo 4,096). The sender counts the
 non-posted TLPs that it has framed for the peer, and frames another only while
-that count differs from the last NP_LIMIT received. The receiver raises the limit
-by one each time one of the peer's non-posted TLPs leaves its egress, and makes
-the ACK to that peer pending, so that the raised limit is sent. After a restart
-both counts start at zero. The receiver keeps the entries of its ordering queues
+that count differs from the last NP_LIMIT received. The receiver raises the
+limit by one each time one of the peer's non-posted TLPs leaves its egress, in
+the cycle after the TLP's last beat, and makes the ACK to that peer pending, so
+that the raised limit is sent. The request for that ACK waits in a bit of the
+peer until the receive side can pass it to the transmit side, within 32 cycles,
+because events of received frames go first. It travels as the event of a
+duplicate frame, which only makes the ACK pending. After a reset or a restart
+both counts start at zero, and the sender frames no non-posted TLP until a
+header brings a limit. The receiver keeps the entries of its ordering queues
 through a restart of the peer, so the limit then starts at the share less the
 slots that the peer's earlier non-posted TLPs still hold.
 
 The frame that carries a raised NP_LIMIT can be lost, and nothing else would
-resend it while the sender waits. A sender whose oldest parked non-posted TLP has
-waited RETX_TIMEOUT cycles without credit therefore sends a credit request, an
-ACK-only frame with NP_COUNT 1, and repeats it every RETX_TIMEOUT cycles while
-the TLP waits. The receiver answers a credit request by making its ACK pending.
-Its cost on the line is one frame of 4 beats per RETX_TIMEOUT for each blocked
-peer.
+resend it while the sender waits. A sender whose oldest parked non-posted TLP
+waits without credit therefore sends a credit request, an ACK-only frame with
+NP_COUNT 1. The first leaves 1 to 1.25 times RETX_TIMEOUT after the TLP began to
+wait, because the wait is counted in quarters of RETX_TIMEOUT, and the next ones
+every RETX_TIMEOUT cycles while the TLP waits. The receiver answers a credit
+request by making its ACK pending. Its cost on the line is one frame of 4 beats
+per RETX_TIMEOUT for each blocked peer.
 
 Sending
 ~~~~~~~
@@ -126,36 +156,45 @@ timestamp echo. A data frame to a peer clears that peer's pending ACK.
 ACK-only frames
 ~~~~~~~~~~~~~~~
 
-A peer's ACK becomes pending when a data frame from it is accepted or arrives as a
-duplicate. When no data frame to that peer leaves within ACK_DELAY cycles, an
-ACK-only frame is sent. Its cost on the transmit line is one frame of 4 beats for
-each peer that receives data, at most once each ACK_DELAY. With the default of
-1,024 cycles and 32 peers that receive but never send, this is 17% of the line.
+A peer's ACK becomes pending when a data frame from it is accepted or arrives as
+a duplicate, when one of its non-posted TLPs leaves the egress and when it sends
+a credit request. A pending ACK keeps region T enabled. When no data frame to
+that peer leaves within ACK_DELAY cycles, an ACK-only frame is sent. Its cost on
+the transmit line is one frame of 4 beats for each peer that receives data, at
+most once each ACK_DELAY. With the default of 1,024 cycles and 16 peers that
+receive but never send, this is 8.7% of the line.
 
 Replay
 ~~~~~~
 
-A cumulative ACK moves the peer's window base to its value when the value lies in
-the window (from window base to next sequence), and frees every page behind the
-new oldest frame. An ACK or NAK outside the window is ignored and counted in
+A cumulative ACK moves the peer's window base to its value when the value lies
+in the window (from window base to next sequence), and frees every page behind
+the new oldest frame. An ACK or NAK outside the window is ignored and counted in
 RX_ACK_IGNORED. An ACK that moves the window base past the send sequence also
 sets the send sequence to the new base. A running side takes ACK and NP_LIMIT
 from every frame that ends without error, duplicates, frames out of order and
-refused frames included. A NAK with sequence s first acknowledges everything below s,
-then sets the send sequence to s and starts the replay. A retransmit timer expiry
-sets the send sequence to the window base and starts the replay. The first
-replayed frame is not paced, and the frames after it are paced as usual. From a
-NAK decoded after the RX crossing, or from the expiry registered in the pacer, the
-first replayed beat is written into the TX crossing FIFO within 10 core cycles
-when nothing contends. A replay waits for a frame that is being sent to end.
+refused frames included. A NAK with sequence s first acknowledges everything
+below s, then sets the send sequence to s and starts the replay. A retransmit
+timer expiry sets the send sequence to the window base and starts the replay.
+The first replayed frame is not paced, and the frames after it are paced as
+usual. A pacer grant that meets the replay of the same peer is used for the
+peer's next frame. From a NAK decoded after the RX crossing, or from the expiry
+registered in the pacer, the first replayed beat is written into the TX crossing
+FIFO within 10 core cycles when nothing contends. A replay waits for a frame
+that is being sent to end.
 
 The timer of a peer runs while it has frames that are not acknowledged. It starts
-when the first of them is sent and restarts at every ACK that moves the window
-base and at every expiry. It expires after RETX_TIMEOUT cycles. After DOWN_LIMIT
-consecutive expiries without progress the peer is down: its chain is freed, its
-frames are dropped and counted in INFLIGHT_DROPPED, its later TLPs are dropped and
-counted in TLP_DROPPED_DOWN, and its PEER_DOWN bit is set until software restarts
-it through CTRL.RESTART.
+when the first of them becomes unacknowledged and restarts at every ACK that
+moves the window base and at every expiry. The pacer checks one peer's timer a
+cycle, so a timer expires between RETX_TIMEOUT and RETX_TIMEOUT + PEERS - 1
+cycles after its start. An ACK that moves the window base in the cycle of an
+expiry or the cycle before does not cancel that expiry, and an expiry can still
+come up to 3 cycles after the last frame is acknowledged. Every expiry counts in
+TIMER_EXPIRIES. After DOWN_LIMIT consecutive expiries without progress the peer
+is down: its chain is freed, its frames are dropped and counted in
+INFLIGHT_DROPPED, its parked and later TLPs are dropped, the later ones counted
+in TLP_DROPPED_DOWN, and its PEER_DOWN bit is set until software restarts it
+through CTRL.RESTART.
 
 Pacing
 ~~~~~~
@@ -171,15 +210,17 @@ frame of L beats sent to peer p, the pacer sets
 
   next_send(p) = now + (interval(p) x L) / 16
 
-Every grant that the sender takes is answered by one sent report, with L = 0
-when no frame left, and the peer becomes eligible again only after that report.
-After a core reset every peer is eligible, and a rate entry not written since the
-reset reads as PACE_INIT_INTERVAL and PACE_TARGET. The next-send time counts from
-``now`` in the cycle of the sent report and uses the interval stored at that time,
-so an RTT update still in the rate pipeline applies from the next report.
+L counts the frame's beats on the line, header and padding included, so it is at
+least 4. Every grant that the sender takes is answered by one sent report, with
+L = 0 when no frame left, and the peer becomes eligible again only after that
+report. After a core reset every peer is eligible, and a rate entry not written
+since the reset reads as PACE_INIT_INTERVAL and PACE_TARGET. The next-send time
+counts from ``now`` in the cycle of the sent report, is written 4 cycles later,
+and uses the interval stored at the report, so an RTT update still in the rate
+pipeline applies from the next report.
 
-Each accepted frame with ECHO_VALID gives a round-trip sample
-rtt = now - ECHO. The pacer updates
+Every frame that records a TS for the echo (Deframing) and carries ECHO_VALID
+gives a round-trip sample rtt = now - ECHO. The pacer updates
 
   srtt = (7 x srtt + rtt) / 8, rounded down
 
@@ -190,17 +231,36 @@ otherwise:
   interval = interval - STEP                           if srtt <= PACE_TARGET
   interval = interval + (srtt - PACE_TARGET) >> SHIFT  otherwise
 
-The interval is kept between PACE_MIN_INTERVAL and PACE_MAX_INTERVAL. The
-largest interval, 4,095, times a full frame of 94 beats is 24,058 cycles, so
-every next-send time stays within 2^15 cycles of ``now`` and the compare never
-wraps. A sample that arrives while the rate pipeline is busy with another waits
-in a queue of 4, and is dropped and counted in RTT_DROPPED when the queue is
-full.
+The interval is kept between PACE_MIN_INTERVAL and PACE_MAX_INTERVAL, and is
+PACE_MIN_INTERVAL when the minimum is set above the maximum. The largest
+interval, 4,095, times a full frame of 94 beats is 24,058 cycles, so every
+next-send time stays within 2^15 cycles of ``now`` and the compare never wraps.
+A sample that arrives while the rate pipeline is busy with another waits in a
+queue of 4. It is dropped and counted in RTT_DROPPED whenever the queue holds 4,
+even when one sample leaves the queue in that cycle.
+
+A restart of a peer's state also resets its rate entry, which then reads as
+after a core reset. It discards the peer's samples that are inside the rate
+pipeline, while its samples still in the queue apply afterwards, from the reset
+values.
 
 The echo that a header carries is the last TS received from the peer, advanced by
 the cycles that it was held here, so that the peer measures the network round
-trip and not the wait for a reverse frame. A TS held for 2^15 cycles or more is
-not echoed (ECHO_VALID low).
+trip and not the wait for a reverse frame. The hold counts from the TS's
+arrival (Deframing). A TS held for 2^15 cycles or more is not echoed (ECHO_VALID
+low). This holds too for a TS whose hold has already reached 2^15 cycles when
+its frame's last beat arrives.
+
+Transmit crossing
+~~~~~~~~~~~~~~~~~
+
+The sender writes the frames' beats into an 8-deep FIFO with Gray-coded
+pointers, whose mac side loads them into the registered MAC transmit outputs. A
+frame counts as started once a beat other than its last has been loaded into the
+output register. When the mac side learns of a core reset, it closes a started
+frame with one abort beat (interface document, Frame format). A frame whose
+first beat is loaded just as the mac side learns of the reset can therefore
+leave as that one beat and the abort beat.
 
 Receive path
 ------------
@@ -209,11 +269,20 @@ Crossing
 ~~~~~~~~
 
 The MAC receive inputs are registered on mac_clk and written into an 8-deep FIFO
-with Gray-coded pointers. After a reset of either side of the crossing ends, the
-mac side drops every beat up to and including the next ``mac_rx_tlast``, so that
-the tail of a frame cut by the reset is never taken for a frame of its own. Its core side reads one beat every core cycle that the
-FIFO is not empty and never stalls, so the mac side needs no backpressure: the
-core clock is faster than the mac clock.
+with Gray-coded pointers. The core side reads one beat every core cycle that the
+FIFO is not empty and never stalls, so the mac side needs no backpressure,
+because the core clock is faster than the mac clock. The FIFO cannot overflow
+for any mac_clk period down to 900 ps against the core_clk period of 888.9 ps.
+
+The mac side takes a frame whole from its first beat or drops it to its last
+beat. A frame whose first beat arrives while either side is in reset, or in the
+few cycles of the handshake that restarts the crossing after a reset, is dropped
+whole. The tail of a frame cut by a core reset is therefore never taken for a
+frame of its own. After a mac reset the first beat is taken as the start of a
+frame, since the MAC starts again at a frame boundary. A frame that the core
+side has started to pass on when the mac side resets is closed with one beat
+with ``last`` and ``user`` high, all bytes kept and zero data, so the deframer
+counts it in RX_BAD_FCS.
 
 Deframing
 ~~~~~~~~~
@@ -238,10 +307,11 @@ For a candidate frame the deframer checks queue space TLP by TLP, as it writes
 each TLP, against the space that egress has freed by then. The frame is refused,
 counted in RX_REFUSED and answered with a NAK at its last beat, when one of its
 posted or completion TLPs found no beats or no descriptor free in its region.
-Because the frame before it drains at one beat a cycle while the next arrives at
-no more than 0.72 beats a cycle, a region of 96 beats takes full frames back to
-back. Non-posted space is never short, because the peer sends non-posted TLPs
-only on credit.
+That NAK also stands for the gap that the peer's following frames find, so the
+gap gets no NAK of its own. Because the frame before it drains at one beat a
+cycle while the next arrives at no more than 0.72 beats a cycle, a region of 96
+beats takes full frames back to back. Non-posted space is never short, because
+the peer sends non-posted TLPs only on credit.
 
 Room is checked beat by beat. Each posted or completion beat needs a beat free at
 the start of its cycle, and the first beat of each TLP needs a free descriptor. A
@@ -258,9 +328,13 @@ restart flags. The frame takes effect only when its last beat carries no error
 (``mac_rx_tuser`` low) and the beats received cover LENGTH. Otherwise the
 tentative writes are discarded, the frame is counted in RX_BAD_FCS or
 RX_BAD_HEADER, and no NAK is sent, because the header cannot be trusted. The
-peer's timer then replays the frame. A frame that takes effect advances the
-expected sequence by one, makes the ACK pending, and records the TS and its
-arrival time for the echo.
+peer's timer then replays the frame. A DATA frame that takes effect advances the
+expected sequence by one and makes the ACK pending.
+
+Every frame from a peer whose state is running that ends without error records
+its TS for the echo, with the cycle in which its header beat 1 was registered as
+its arrival time. This holds for accepted, duplicate, out-of-order and refused
+DATA frames and for ACK-only frames alike. Restart frames record no TS.
 
 Ordering and egress
 ~~~~~~~~~~~~~~~~~~~
@@ -270,7 +344,9 @@ regions: posted TLPs in beats 0 to 95, completions in 96 to 191, and non-posted
 TLPs in 192 to 255 as 32 slots of 2 beats, 32 / PEERS slots for each peer. The
 receiver's non-posted share of a peer is its number of slots. The posted and
 completion regions are circular, and each has a queue of 32 descriptors. The
-non-posted TLPs are queued in arrival order by slot.
+non-posted TLPs are queued in arrival order by slot. Posted and completion
+beats free as egress reads each of them, and a non-posted slot frees in the
+cycle after its TLP's last beat leaves the egress.
 
 Every non-posted and completion entry records how many posted TLPs had arrived
 before it. Egress follows the PCI Express ordering rules for the default
@@ -297,9 +373,20 @@ scan_clk     port               10 ns      300 ps, 8 ps      every scan flop, in
 ============ ================== ========== ================= ===============================
 
 cfg_clk is made by the divider ``teb_clock_div2`` and forwarded unchanged to
-``cfg_clk_out``. core_clk and cfg_clk are related and timed both ways. mac_clk is
-asynchronous to both, and every crossing to or from it is a synchronizer or a
-FIFO with Gray-coded pointers.
+``cfg_clk_out``. The divider flop drives a BUFx4 cell (``u_cell``), on whose
+output cfg_clk is defined, and cfg_clk then passes a third root mux for scan.
+core_clk and cfg_clk are related and timed both ways. mac_clk is asynchronous to
+both, and every crossing to or from it is a synchronizer or a FIFO with
+Gray-coded pointers. The reset inputs carry no budget. Each has a zero input
+delay on its own clock and a bound of one core period. ``cfg_clk_out`` is timed
+as cfg_clk data with a zero output delay, so that the path from the divider to
+the port has an end.
+
+The CSR passes each table access and counter access to the core domain as a
+request held for one cfg_clk cycle, on which the core side acts once. The table
+address and write data (``tbl_peer``, ``tbl_field``, ``tbl_wdata``) are
+core-domain registers that hold their values until the next table access, and
+the read answer is taken 3 core cycles after the address is loaded.
 
 Regions and clock gates
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -328,14 +415,19 @@ region pending work
 T      TLP input valid, table writes, grants, replay events, ACK and NAK
        events, frames to send, frames open or not acknowledged, ACKs pending
 R      pool reads or writes requested or in flight, beats to send, frames not
-       acknowledged
+       acknowledged, and all of T's pending work
 X      RX crossing not empty, frames in progress, queue entries waiting,
        credit returns, ACK or NAK to send
 ====== =====================================================================
 
 Every clock gate of a domain is held open while that domain is in reset, so that
-the synchronous resets act. ``tlp_in_ready`` is asserted only while region T's
-gate is open.
+the synchronous resets act. A gate opens as soon as the core reset synchronizer's
+output asserts, one cycle before the region's reset register, so the gated flops
+see at least two edges of their reset. The hold-off of 8 cycles is reloaded in
+every cycle of the reset, so the gates stay open for 8 cycles after it. The
+always-enabled gates have their enable tied high and, like the regional gates,
+their test enable on scan_en. ``tlp_in_ready`` is asserted only while region
+T's gate is open.
 
 Resets
 ~~~~~~
@@ -351,14 +443,16 @@ while either side of the RX crossing is in reset are dropped.
 reset alone  effect
 ============ =======================================================================
 core         All traffic state is cleared and in-flight TLPs and frames are lost. The
-             peer table and the CSR keep their contents. The divider stops, so
-             cfg_clk stops low and restarts in phase. The reset is synchronized into
-             the mac domain directly from ``core_rst_n``, and the mac side ends a
-             frame that it has started with
-             ``mac_tx_tlast`` and ``mac_tx_tuser`` high and flushes both crossings
-             before the first frame after the reset. RESTART_NUMBER advances by one
-             when the reset ends, and the restart handshake runs with every enabled
-             peer.
+             peer table and the global registers keep their contents, and the
+             counters return to zero. The divider stops, so cfg_clk stops low and
+             restarts in phase. The core side of each crossing raises a hold level
+             toward the mac side in the first cycle of the reset and clears its
+             pointer only after that. The mac side sees the level through a
+             synchronizer as deep as the pointer's, so it stops before the cleared
+             pointer reaches it. It then ends a frame that it has started with an
+             abort beat (Transmit crossing) and flushes both crossings before the
+             first frame after the reset. RESTART_NUMBER advances by one when the
+             reset ends, and the restart handshake runs with every enabled peer.
 mac          Both crossings are flushed on both sides. The core side sees the reset
              through a synchronizer, stops sending, and recovers the frames in
              flight by go-back-N after the reset ends. RX beats that arrive during
@@ -370,32 +464,45 @@ cfg          The AXI4-Lite slave and the global registers return to their reset
              on, with the global registers' reset values.
 ============ =======================================================================
 
+The core domain sees the cfg reset through a synchronizer from the
+``cfg_rst_n`` pin, because cfg_clk stops during a core reset. When both resets
+are asserted together, as at power-on, the peer table returns to zero too.
+
 Restart handshake
 ~~~~~~~~~~~~~~~~~
 
 Each side has an 8-bit RESTART_NUMBER that survives a core reset. It is cleared
 by cfg_rst_n and advances by one at the end of every core reset and at every
-software restart of a peer. A restarting side sends restart frames (RESTART flag,
-its RESTART_NUMBER) to the peer every ACK_DELAY cycles until it receives a restart
-answer (RESTART_ACK flag) that carries the same number. While it waits, it drops
-the peer's DATA frames without a NAK and counts them in INFLIGHT_DROPPED.
+software restart of a peer. A restarting side sends restart frames to the peer
+every ACK_DELAY cycles until it receives a restart answer (RESTART_ACK flag) that
+carries the same number. A restart frame has the RESTART flag and the side's
+RESTART_NUMBER, one number for all peers. While it waits, the side drops the
+peer's DATA frames without a NAK and counts them in INFLIGHT_DROPPED.
 
 A side that receives a restart frame with a number other than the last one it
 answered for that peer restarts its own state for the peer: both directions start
-at sequence 0, frames and parked TLPs for the peer are dropped and counted in
-INFLIGHT_DROPPED, and the number is recorded. A side that is itself waiting for
-that peer's restart answer records the number but drops nothing, because its
-state for the peer is already fresh and none of its frames has been sent. With the recorded number it only
-answers again. Either way it then sends one restart answer with the received
-number, ahead of any data frame to that peer. A side that waits for its own restart answer ignores every frame from the peer
-but restart frames and the matching restart answer. It takes ACK and NP_LIMIT
-only from that answer, never from the peer's restart frames, which may be stale,
-and it sends no DATA frame and frames no non-posted TLP until then. A repeated
-restart answer that arrives while running is taken as an ACK-only frame.
-A core reset forgets the recorded
-numbers, so the first restart frame after it always restarts the peer's state.
-A repeated restart frame therefore restarts the peer only once, and a real second
-reset, which carries a new number, restarts it again.
+at sequence 0, its frames and parked TLPs for the peer are dropped, the frames
+counted in INFLIGHT_DROPPED, and the number is recorded. A side that is itself
+waiting for that peer's restart answer records the number but drops nothing,
+because its state for the peer is already fresh and none of its frames has been
+sent. A frame with both the DATA and the RESTART flag and a new number restarts
+the peer's state in the same way, and its data are dropped and counted in
+INFLIGHT_DROPPED. A restart frame with the recorded number only asks for another
+answer. Its ACK, NP_LIMIT and TS are not taken, and it gives no round-trip
+sample. Either way the side then sends one restart answer, which carries the
+received number, ahead of any data frame to that peer.
+
+While the state for a peer restarts, the headers built for that peer carry ACK 0,
+ECHO_VALID low and an NP_LIMIT of the share less the slots that the peer's
+earlier non-posted TLPs still hold. A side that waits for its own restart answer
+ignores every frame from the peer but restart frames and the matching restart
+answer. It takes ACK and NP_LIMIT only from that answer, never from the peer's
+restart frames, which may be stale, and it sends no DATA frame and frames no
+non-posted TLP until then. A repeated restart answer that arrives while running
+is taken as an ACK-only frame. A core reset forgets the recorded numbers, so the
+first restart frame after it always restarts the peer's state. A repeated
+restart frame therefore restarts the peer only once, and a real second reset,
+which carries a new number, restarts it again.
 
 A side whose core and cfg domains are reset together starts again at number 0,
 which the peer may have recorded. Software then restarts the peer's entry on the
@@ -409,6 +516,26 @@ mux ``teb_clock_mux`` at the root of each domain selects scan_clk, the divider i
 bypassed, and every clock gate is held open through its test enable. The shift
 constraints define scan_clk alone.
 
+The kit has no multiplexer cell, so each root mux is an AO22x2 cell with its
+select inverted in the RTL. The select is static in each mode, so the cell cannot
+glitch. In scan mode the reset synchronizers are held released, because
+scan_mode blocks their asynchronous clear, and the resets then come from the
+region reset registers that the chains load.
+
+The flops become scan flops after the floorplan and are stitched after
+placement into 8 chains, each in one clock domain:
+
+========= ==========
+chains    clock
+========= ==========
+0 to 5    core_clk
+6         mac_clk
+7         cfg_clk
+========= ==========
+
+The first stage of a synchronizer is always followed by its second stage in its
+chain.
+
 Floorplan
 ---------
 
@@ -416,13 +543,22 @@ Outline and layers
 ~~~~~~~~~~~~~~~~~~
 
 The block is an L. The MAC/PCS hard macro fills a notch in the northeast corner,
-40% of the width by 45% of the height, and the core is the bounding box less the
-notch. The trial outline is 190 x 180 um, with the notch from x = 114 to 190 um
-and y = 99 to 180 um. The notch is a placement and routing blockage on every
-layer. It is left open in the LEF abstract, so that the MAC macro can be placed
-in it. Signals are routed on M1 to M7, and M8 and M9 carry the chip's power. LVT
-is the main threshold flavour. SLVT is used only where timing needs it, for at
-most 28% of the cells, because of the chip's leakage budget.
+40% of the width by 45% of the height. The core is the whole die box, and the
+notch is a placement blockage and an obstruction on every routing layer. It is
+left open in the LEF abstract, so that the MAC macro can be placed in it. The
+outline and the notch's inner corner lie on a 2.16 um grid. The pins stand at a
+pitch of 0.432 um with their centres on the nearest routing track, and those on
+the notch's edges two track pitches back from them (integration notes, Pins).
+
+The plan's outline of 190 x 180 um fixed the aspect ratio. The outline follows
+from the synthesized area (Utilization and outline). The trial outline at 16
+peers is 233.28 x 218.16 um with the notch's inner corner at (140.40, 120.96) um,
+and the final one is set at RTL freeze.
+
+Signals are routed on M2 to M7, with M1 left to cell pins and rails, and clocks
+on M4 to M7. M8 and M9 carry the chip's power. LVT is the main threshold flavour.
+SLVT is used only where timing needs it, for at most 28% of the cells, because
+of the chip's leakage budget.
 
 Regions
 ~~~~~~~
@@ -435,14 +571,16 @@ west edge, cross region X westward and leave as TLPs in the upper part of the
 west edge.
 
 ====== ================================================== ============================================
-region contents                                           place at the trial outline
+region contents                                           place
 ====== ================================================== ============================================
-T      classifier, framer, parking buffer, peer-state     middle band of the west part, y = 45 to
-       pipeline and macro 0, sender                       99 um, from the west edge to the TX crossing
-R      pool macros, bank mux, output and transport        under the notch, from x = 87 um to the east
-       registers, TX crossing                             edge, with the crossing at the inner corner
-X      RX crossing, deframer, payload macros, ordering    north of y = 99 um and west of the notch
-       queues, egress
+T      classifier, framer, parking buffer, peer-state     middle band of the west part, up to the
+       pipeline and macro 0, sender                       notch's south edge, from the west edge to the
+                                                          TX crossing
+R      pool macros, bank mux, output and transport        under the notch, from the pool's west edge to
+       registers, TX crossing                             the east edge, with the crossing at the inner
+                                                          corner
+X      RX crossing, deframer, payload macros, ordering    north of the notch's south edge and west of
+       queues, egress                                     the notch
 P      pacer, peer-state macro 1, CSR, clock control      the southwest, below T and west of the pool
 ====== ================================================== ============================================
 
@@ -466,26 +604,28 @@ neighbouring pairs abut, and edges toward the outline sit flush with it.
 macro               count size (um)      use                   place
 =================== ===== ============== ===================== ==============================================
 fakeram_256x64      8     16.72 x 42.00  pool, 4 banks of 2    two rows of four under the notch, flush with
-                                                               the south and east edges
+                                                               the east edge, mouths 15 um below the notch
 fakeregfile_128x64  4     8.36 x 33.60   RX payload, 2 banks   one row of four in X, between the deframer
                                          of 2                  and egress
 fakeregfile_64x64   2     8.36 x 28.00   peer state, TX and    one pair at the boundary of T and P, between
                                          pacer                 the sender and the pacer
 =================== ===== ============== ===================== ==============================================
 
-Each pool pair holds one bank, the low and high halves of its 128-bit word. The
-bank's address and controls reach both macros from the channel, and its 128 read
-bits leave the channel together. The channels run north into a mouth at least
-12 um deep between the north row and the notch's south edge. The bank mux and
-the pool output register sit at the channels' mouths. The transport register
-stands between them and the TX crossing at the inner corner, so the read data
-turn toward the crossing as soon as they leave the banks. Write data from the
-framer reach the banks over the macros on M5 to M7.
+Each bank is a low and a high macro, the two halves of its 128-bit word. The low
+halves of all four banks face the west channel and the high halves the east one,
+so each channel's mouth holds one complete 4:1 read mux of 64 bits, and a bank's
+address and controls reach both channels. The channels run north into a mouth 15
+um deep between the north row and the notch's south edge. The pool moves down to
+the south edge only when the rows left below it would be too short for tap
+cells. The bank mux and the pool output register sit at the channels' mouths.
+The transport register stands between them and the TX crossing at the inner
+corner, so the read data turn toward the crossing as soon as they leave the
+banks. Write data from the framer reach the banks over the macros on M5 to M7.
 
 A channel is 18 um wide. Its pin access and hold buffers need about 6 um, and
 the rest keeps the rows in it long enough to take tap cells. A row of the pool
-is therefore 4 x 16.72 + 2 x 18 = 102.9 um wide and reaches 27 um west of the
-notch. The two rows are 42 um tall, with 1 um between them.
+is therefore 4 x 16.72 + 2 x 18 = 102.9 um wide and reaches 10 um west of the
+notch at the trial outline. The two rows are 42 um tall and abut.
 
 Sizes and margins
 -----------------
@@ -508,14 +648,17 @@ buffers, clock tree, hold and repair                              12,000    in p
 total                                                             58,500
 ================================================================= ========= =================
 
-The total is 8,500 above the planned 50,000. If the first three rows, 29,000
-instances, grow in proportion to PEERS, at 906 instances a peer, 50,000 comes at
-32 - 8,500 / 906 = 22.6 peers. Because PEERS may not go below 16, 50,000 needs
-at least 8,500 / 16 = 531 instances for each peer removed, so at least
-32 x 531 = 17,000 of the estimate must grow with PEERS. The receive side splits its 32 non-posted
-slots as 32 / PEERS a peer, so a PEERS that does not divide 32 leaves slots
-unused. PEERS is chosen from the first placement's count and recorded in
-``runs/``.
+The total is 8,500 above the planned 50,000. The first synthesis of the full RTL
+at 32 peers gave 142,851 cells with 35,177 registers, nearly three times the
+plan. Almost all of the per-peer state lives in flops, as the plan puts it, and
+every flop brings an output inverter and an enable multiplexer, because the
+kit's scan flop has an inverted output alone and no enable. PEERS is therefore
+set to 16, the smallest accepted value, which comes nearest 50,000. The
+synthesis at 16 peers gave 100,458 cells with 25,501 registers (``runs/``,
+record 002). Each peer takes about 620 registers (ring, windows, addresses,
+credits, echo, timers), and about 15,500 do not grow with PEERS (parking buffer,
+crossings, queues, pipelines). The receive side gives each peer 2 non-posted
+slots.
 
 Retransmit pool
 ~~~~~~~~~~~~~~~
@@ -529,14 +672,15 @@ below), so no other step may add to the round trip.
 
 The 16,384 bytes last 16,384 / 12.5 GB/s = 1.311 us on the line. That time runs
 from a beat's write into the pool to the ACK that frees it, so it holds more
-than the network round trip. It also holds the wait of a full frame of 1,504
+than the network round trip. It also holds the wait of a full frame of 1,500
 bytes for the line (120 ns) and the peer's ACK delay when no data frame comes
-back, up to the reset value of ACK_DELAY, 256 cycles (228 ns). One peer alone
-therefore keeps the line full only up to a network round trip of
-1.311 - 0.120 - 0.228 = 0.963 us. Page granularity costs more when many peers
-are active. A peer with frames in the pool can leave up to 7 beats unused in its
-oldest page and 7 in its open page, so 32 active peers can leave
-32 x 14 = 448 beats idle and only 576 beats (9.2 KB) for frames.
+back, up to the reset value of ACK_DELAY, 1,024 cycles (910 ns). One peer alone
+with no reverse traffic therefore keeps the line full only up to a network round
+trip of 1.311 - 0.120 - 0.910 = 0.281 us. With reverse data frames the ACK rides
+on them and the bound is 1.311 - 0.120 = 1.191 us. Page granularity costs more
+when many peers are active. A peer with frames in the pool can leave up to 7
+beats unused in its oldest page and 7 in its open page, so 16 active peers can
+leave 16 x 14 = 224 beats idle and 800 beats (12.8 KB) for frames.
 
 Frames
 ~~~~~~
@@ -586,7 +730,13 @@ cycle step
 ===== =====================================================================================
 
 That leaves 3 of the 10 cycles. Regions T and R stay enabled while a peer has
-frames that are not acknowledged, so a replay never waits for a clock gate.
+frames that are not acknowledged, so a replay never waits for a clock gate. The
+ring lookup of cycle 2 is speculative. It takes the NAK's sequence number, or
+the ring head for an expiry, before the peer-state pipeline has judged the
+event, and the pipeline's result two cycles later confirms the replay or cancels
+it. ``tests/replay_latency`` measured 7 core cycles for a NAK and for an expiry,
+from the event at the sender's boundary to the first beat written into the TX
+crossing (its record in ``tests/replay_latency/README.rst``).
 
 Receive crossing depth
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -611,43 +761,46 @@ and height H the L covers W x H - 0.40 W x 0.45 H = 0.82 W H. The macros with a
 
   W x H = (A / 0.54 + M) / 0.82
 
-with the aspect W / H = 190 / 180 of the trial outline. A is the synthesized
+with the aspect W / H = 190 / 180 of the plan's outline. A is the synthesized
 cell area with the scan flops counted, plus the buffers, clock tree and repair
-that placement adds. Two floors hold whatever A is. The pool, the gap between
-its rows and its mouth need 42 + 1 + 42 + 12 = 97 um under the notch, so
-0.55 H >= 97 um and H >= 177 um. The MAC pins need a notch at least 68.3 um wide
+that placement adds. Two floors hold whatever A is. The pool's two rows and its
+mouth need 42 + 42 + 15 = 99 um under the notch, so 0.55 H >= 99 um and
+H >= 180 um. The MAC pins need a notch at least 68.3 um wide
 (integration notes, MAC pin order), so 0.40 W >= 68.3 um and W >= 171 um.
 
-The trial outline rests on an estimate. 19,000 scan flops of 1.35 x 0.27 =
+The plan's outline rested on an estimate. 19,000 scan flops of 1.35 x 0.27 =
 0.365 um2 take 6,930 um2, and the other 31,000 of 50,000 instances at about
-0.11 um2 take 3,400 um2, about 10,330 um2 in all. The formula gives back the
-trial outline for A = 0.54 x (34,200 - 6,156 - 8,686) = 10,450 um2. At the
-estimate's 58,500 instances A is about 11,270 um2 and the outline about
-195 x 185 um.
+0.11 um2 take 3,400 um2, about 10,330 um2 in all. The formula gives back that
+outline for A = 0.54 x (34,200 - 6,156 - 8,686) = 10,450 um2.
 
-=========================== ==================== ==========================
-quantity                    trial outline        RTL freeze
-=========================== ==================== ==========================
-placed cell area A          10,450 um2, estimate not yet synthesized
-macros with halos M         8,686 um2            8,686 um2
-outline W x H               190 x 180 um         not yet synthesized
-notch                       76 x 81 um           not yet synthesized
-free area                   19,358 um2           not yet synthesized
-=========================== ==================== ==========================
+The floorplan stage computes A from the synthesized netlist at 16 peers and
+writes it in its outline report. The netlist's 14,918 um2 of standard cells
+grow by 1,859 um2 when the flops become scan flops, by 113 um2 for the scan_en
+tree and by 6% (895 um2) for timing repair, so A = 17,785 um2. The formula then
+gives 50,757 um2. The stage sizes the box again from the rows that the macros
+leave, and lays out 233.28 x 218.16 um = 50,892 um2, the trial outline.
+
+=========================== ==================== ======================== ===============
+quantity                    plan                 trial outline, 16 peers  RTL freeze
+=========================== ==================== ======================== ===============
+placed cell area A          10,450 um2, estimate 17,785 um2               not yet frozen
+macros with halos M         8,686 um2            8,686 um2                8,686 um2
+outline W x H               190 x 180 um         233.28 x 218.16 um       not yet frozen
+notch                       76 x 81 um           92.88 x 97.20 um         not yet frozen
+free area                   19,358 um2           33,606 um2 of rows       not yet frozen
+=========================== ==================== ======================== ===============
 
 ACK-only line cost
 ~~~~~~~~~~~~~~~~~~
 
 An ACK-only frame is 32 bytes of header and 28 bytes of padding, 4 beats on the
 line. A peer gets at most one each ACK_DELAY, and only after a data frame from it
-has been accepted or has arrived again. At the reset value of 256 cycles, which
-is 256 / 1.396 = 183.3 beats of line time, that is 4 / 183.3 = 2.2% of the
-transmit line for each peer, and 70% for 32 peers that send to this side and
-receive nothing from it. The bound is reached only when each of the 32 peers
-sends a frame every 228 ns, which the receive line allows only for frames of
-183.3 / 32 = 5.7 beats on average. When the peers send full frames, there is at
-most one ACK-only frame for each 94-beat frame received, 4 / 94 = 4.3% of the
-line. Restart frames, sent every ACK_DELAY to a peer that has not answered, cost
+has been accepted or has arrived again. At the reset value of 1,024 cycles, which
+is 1,024 / 1.396 = 733.5 beats of line time, that is 4 / 733.5 = 0.55% of the
+transmit line for each peer, and 8.7% for 16 peers that send to this side and
+receive nothing from it. When the peers send full frames, there is at most one
+ACK-only frame for each 94-beat frame received, 4 / 94 = 4.3% of the line.
+Restart frames, sent every ACK_DELAY to a peer that has not answered, cost
 the same.
 
 Buffers and hold at macro pins
@@ -660,7 +813,8 @@ and 78 on each peer-state macro (6 + 6 address, 64 data, 2 enables). At about
 five hold buffers an input they take 5,300 buffers. Shift-mode hold adds about
 5,200 and the clock tree about 1,000, and the 12,000 instances budgeted for
 buffers cover these 11,500. The 148 x 5 = 740 hold buffers of a pool pair stand
-in its channel next to the pins that they serve.
+in its channel next to the pins that they serve. The clock tree run at 16 peers
+added 5,059 hold buffers (``runs/``, record 003).
 
 Power and IR drop
 -----------------
@@ -678,10 +832,12 @@ Sources along every strap would hide the real drop, and point sources would
 overstate it. The limit of 2.5% per rail is the block's alone, because no chip
 grid lies between the bumps and the block (integration notes, Supply).
 
-The block's estimated 1.6 W/mm2 gives 1.6 x 0.0280 = 45 mW at the trial outline,
-64 mA per rail at 0.7 V and 5.8 mA for each of the 11 bumps of a rail. No cell
-lies farther than 25 x 1.41 = 35 um, half the diagonal of the bump grid, from a
-bump of each rail. The macros draw the powers that the requirements give:
+The L of the trial outline covers 50,892 - 92.88 x 97.20 = 41,864 um2. The
+block's estimated 1.6 W/mm2 gives 1.6 x 0.0419 = 67 mW, 96 mA per rail at 0.7 V.
+Counting only the pads that lie wholly over the block, 14 VDD bumps carry 6.9 mA
+each and 12 VSS bumps 8.0 mA each. No cell lies farther than 25 x 1.41 = 35 um,
+half the diagonal of the bump grid, from a bump of each rail. The macros draw
+the powers that the requirements give:
 
 =================== ===== ============== ========
 macro               count power each     total
@@ -691,7 +847,7 @@ fakeregfile_128x64  4     1.0 mW         4.0 mW
 fakeregfile_64x64   2     0.6 mW         1.2 mW
 =================== ===== ============== ========
 
-The pool's 12 mW falls on its 103 x 85 um, under three or four bumps of each
+The pool's 12 mW falls on its 103 x 84 um, under two to four bumps of each
 rail. At the typical supply of 0.7 V the limit is 17.5 mV. No IR run has been
 made yet, so these figures are estimates.
 
@@ -703,26 +859,37 @@ mux at the root and runs to four region taps. Each tap drives a gated branch
 through its region's clock gate and an ungated branch through an always-enabled
 gate of the same cell, so that both branches have the same insertion. Region P
 has the ungated branch alone. Macro clock pins are sinks of their region's tree
-like the flops. The taps sit where their regions' sinks gather:
+like the flops. Each tap stands at the centroid of its sinks, on the nearest
+place clear of the macros, their halos and the notch, so the taps move with the
+placement. The places below come from the clock tree run at the trial outline
+(``runs/``, record 003):
 
-==== ================================================== ===========================================
-tap  place at the trial outline                         sinks
-==== ================================================== ===========================================
-R    near the pool macros, in the mouth between the     pool macros, bank mux, output and transport
-     two channels, about (138, 92) um                   registers, core side of the TX crossing
-T    middle of the TX logic, about (45, 72) um          classifier, framer, parking buffer,
-                                                        peer-state pipeline and macro 0, sender
-X    in the RX region north of the pool, about          core side of the RX crossing, deframer,
-     (55, 140) um                                       payload macros, ordering, egress
-P    near the pacer and CSR in the southwest, about     pacer, peer-state macro 1, core side of the
-     (30, 25) um                                        CSR, divider
-==== ================================================== ===========================================
+==== ===================================== ===========================================
+tap  place                                 sinks
+==== ===================================== ===========================================
+R    (162, 102) um, north of the pool      pool macros, bank mux, output and transport
+                                           registers, core side of the TX crossing
+T    (76, 86) um, middle of the TX logic   classifier, framer, parking buffer,
+                                           peer-state pipeline and macro 0, sender
+X    (109, 169) um, in the RX region       core side of the RX crossing, deframer,
+                                           payload macros, ordering, egress
+P    (103, 56) um, in the south            pacer, peer-state macro 1, core side of the
+                                           CSR
+==== ===================================== ===========================================
 
-From the port at about (0, 99) um the path to R is the longest, about 145 um,
-against 72 to 104 um for the others. The trunk reaches every tap south or west of
-the notch and never has to wrap it, because the pool lies under the notch and the
-payload macros west of it. All four taps are planned at the same latency, and the
-shorter paths get delay buffers to match R.
+From the port at (0, 121) um the straight line to R is the longest, about
+163 um, against 84 to 122 um for the others. The trunk reaches every tap south
+or west of the notch and never has to wrap it, because the pool lies under the
+notch and the payload macros west of it. Each tap gets a chain of BUFx16f
+buffers from the root mux, one every 100 um along the line, and its nets are
+routed at twice the width and spacing of their layer. All four taps are planned
+at the same latency, and padding buffers at the earlier taps bring each to
+150 ps within 3 ps.
+
+Below each gate the tree builder makes the region's tree from SLVT BUFx12,
+BUFx16f and BUFx24 cells with up to 64 sinks on a leaf. Every core_clk tree,
+gated or free, is then delayed at its root to the mean latency of the latest
+one. Each macro gets a clock buffer of its own beside it, on its region's tree.
 
 ================================================ ================== =====================
 quantity at SS                                   plan               limit
@@ -741,15 +908,21 @@ latency and captured at its gate at the tap latency. Its path therefore keeps
 the 5% derate on both clock paths, 888.9 + 0.95 x 150 - 1.05 x 330 - 27 - 42 =
 616 ps remain.
 
-cfg_clk leaves the divider at tap P. With the tap's 150 ps, about 40 ps through
-the divider and 140 ps of its own tree to the CSR, it reaches its flops at about
-the same 330 ps as core_clk, within its limit of 420 ps and well within 80 ps of
-core_clk at the crossing flops. mac_clk enters at the notch's inner corner and
+The tree run at the trial outline gave tap latencies of 149.4 to 151.2 ps,
+core_clk insertion of 325.9 to 347.7 ps and 21.8 ps of skew over all regions
+(``runs/``, record 003). Region T's gate and tree take about 185 ps, more than the
+180 ps planned below a tap, so the insertion limit held by 2.3 ps.
+
+The cfg_clk divider hangs on a chain of its own from the root mux, without
+padding, and stands with the cfg_clk mux where the cfg_clk registers gather.
+Behind tap P, cfg_clk would reach its flops about 50 ps after core_clk. On its
+own chain it lands within a few ps of core_clk at the crossing flops, and within
+its limit of 420 ps. mac_clk enters at the notch's inner corner and
 has its own tree to the mac halves of both crossings, which sit at that corner,
 planned within 350 ps of insertion and 80 ps of skew.
 
 The routed latency of each tap is added to this table from every routed run, and
-``tests/tap_latency`` holds it within 20 ps of the plan:
+``scripts/clock_report.tcl`` holds it within 20 ps of the plan:
 
 ==== ============ ================
 tap  planned      routed

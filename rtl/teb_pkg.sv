@@ -1,7 +1,7 @@
 package teb_pkg;
 
   // sizes
-  localparam int PEERS = 32;
+  localparam int PEERS = 16;
   localparam int PEER_W = $clog2(PEERS);
   localparam int INDEX_W = 6;
   localparam int SEQ_W = 12;
