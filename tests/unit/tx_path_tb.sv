@@ -846,7 +846,7 @@ module tx_path_tb;
     wait_cycles(4);
 
     if (test_name == "peers" || test_name == "workload") begin
-      active_peers = 31;
+      active_peers = PEERS - 1;
     end
     if (test_name == "workload") begin
       use_pacer = 1'b1;
