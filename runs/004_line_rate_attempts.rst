@@ -13,6 +13,7 @@ design                            tx_line_rate      notes
 16 peers, RTL as committed        996               50 idle of 14,889 mac cycles
 pages freed behind an open frame  993               reverted
 frame open merged into first beat 993               reverted, 43 ps worse timing
+ACK_DELAY reset value 256         997               not adopted
 ================================= ================= =====================
 
 A trace of the 16-peer run shows why the line idles. The pool runs nearly full:
@@ -31,7 +32,11 @@ only when the TLP being written ends.
 
 Freeing pages sooner did not shorten those gaps, and merging the frame-open step
 into the first data beat did not change the ingress stalls, since the pool and
-not the framer limits the line. Both were taken back. The cause that remains is
+not the framer limits the line. Both were taken back. A third attempt shortened the ACK cadence itself, with
+ACK_DELAY reset to 256 cycles in place of 1,024, in a scratch copy. It gained one
+per mille, because most ACKs already ride on data frames before the delay runs
+out, and it would cost up to four times the ACK-only line share, so it was not
+adopted. The cause that remains is
 the time from a grant to the close of an open frame, together with the pool's
 margin: the specification sizes the pool for the round trip with 134 bytes to
 spare, while descriptors and partly used pages take more than that. The goal
