@@ -18,6 +18,10 @@ run_synthesis = $(SYNTHESIS) tools/synth.tcl $(FLOW_DIR) constraints/func.sdc $(
 run_layout = FLOW_DIR=$(FLOW_DIR) $(LAYOUT) -threads $(FLOW_THREADS) -no_splash -no_init -exit $(1) \
 	> $(FLOW_DIR)/logs/$(2).log 2>&1 || $(call show_log,$(FLOW_DIR)/logs/$(2).log)
 
+# clock report of the final stage, one session a corner
+run_clock_report = CLOCK_STAGE=11_final FLOW_DIR=$(FLOW_DIR) $(LAYOUT) -threads $(FLOW_THREADS) -no_splash -no_init -exit \
+	scripts/clock_report.tcl
+
 # equivalence of the placed netlist with the RTL, in the build folder's real path
 run_equivalence = EQUIVALENCE_THREADS=$(EQUIVALENCE_THREADS) EQUIVALENCE_WALL_S=$(EQUIVALENCE_WALL_S) \
 	tools/equivalence.sh $(FLOW_DIR) $(FLOW_DIR)/6_place.v $(SYNTHESIS_FILES) \
