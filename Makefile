@@ -1,6 +1,10 @@
 include tools/tools.mk
 
+# a stage that fails leaves no database for the next to take
+.DELETE_ON_ERROR:
+
 FLOW_DIR = build/flow
+SIGNOFF_JOBS = 2
 STAMPS = $(FLOW_DIR)/stamps
 export FLOW_DIR
 
@@ -17,19 +21,24 @@ GLOBAL_PLACE_INPUTS = $(LAYOUT_INPUTS) $(FLOW_DIR)/3_scan_swap.odb flow/global_p
 SCAN_STITCH_INPUTS = $(LAYOUT_INPUTS) $(FLOW_DIR)/4_global_place.odb flow/scan_stitch.tcl
 PLACE_INPUTS = $(LAYOUT_INPUTS) $(FLOW_DIR)/5_scan_stitch.odb flow/place.tcl
 CTS_INPUTS = $(LAYOUT_INPUTS) $(FLOW_DIR)/6_place.odb flow/corners.tcl flow/cts.tcl
-ROUTE_INPUTS = $(LAYOUT_INPUTS) $(FLOW_DIR)/7_cts.odb flow/corners.tcl flow/route.tcl
+GLOBAL_ROUTE_INPUTS = $(LAYOUT_INPUTS) $(FLOW_DIR)/7_cts.odb flow/corners.tcl flow/route.tcl flow/finish.tcl
+ROUTE_INPUTS = $(LAYOUT_INPUTS) $(FLOW_DIR)/8_global_route.odb flow/corners.tcl flow/route.tcl
 ECO_INPUTS = $(LAYOUT_INPUTS) $(FLOW_DIR)/9_route.odb flow/corners.tcl flow/eco.tcl
-FINISH_INPUTS = $(LAYOUT_INPUTS) $(FLOW_DIR)/10_eco.odb flow/finish.tcl
+FINISH_INPUTS = $(LAYOUT_INPUTS) $(FLOW_DIR)/10_eco.odb flow/corners.tcl flow/finish.tcl
+VIEWS_INPUTS = $(LAYOUT_INPUTS) $(FLOW_DIR)/11_final.odb flow/views.tcl $(wildcard constraints/*.sdc)
 EQUIVALENCE_INPUTS = $(COMMON_INPUTS) $(SYNTHESIS_FILES) $(FLOW_DIR)/1_synth.v $(FLOW_DIR)/6_place.v tools/equivalence.sh
 
-.PHONY: all synth floorplan place cts route finish check-floorplan equivalence model bench early ci FORCE
-all: place
+.PHONY: all synth floorplan place cts global-route route eco finish views clock-report check-floorplan check-final \
+	scan-shift equivalence model bench early signoff ci FORCE
+all: views
 
 synth: $(FLOW_DIR)/1_synth.v
 floorplan: $(FLOW_DIR)/2_floorplan.odb
 place: $(FLOW_DIR)/6_place.odb
 cts: $(FLOW_DIR)/7_cts.odb
+global-route: $(FLOW_DIR)/8_global_route.odb
 route: $(FLOW_DIR)/9_route.odb
+eco: $(FLOW_DIR)/10_eco.odb
 finish: $(FLOW_DIR)/11_final.odb
 
 # A stage reruns when the sum of its inputs' contents changes: each stamp is rewritten only then, and make
@@ -63,16 +72,21 @@ $(STAMPS)/GLOBAL_PLACE: $(FLOW_DIR)/3_scan_swap.odb
 $(STAMPS)/SCAN_STITCH: $(FLOW_DIR)/4_global_place.odb
 $(STAMPS)/PLACE: $(FLOW_DIR)/5_scan_stitch.odb
 $(STAMPS)/CTS: $(FLOW_DIR)/6_place.odb
-$(STAMPS)/ROUTE: $(FLOW_DIR)/7_cts.odb
+$(STAMPS)/GLOBAL_ROUTE: $(FLOW_DIR)/7_cts.odb
+$(STAMPS)/ROUTE: $(FLOW_DIR)/8_global_route.odb
 $(STAMPS)/ECO: $(FLOW_DIR)/9_route.odb
 $(STAMPS)/FINISH: $(FLOW_DIR)/10_eco.odb
+$(STAMPS)/VIEWS: $(FLOW_DIR)/11_final.odb
 $(STAMPS)/EQUIVALENCE: $(FLOW_DIR)/6_place.odb
 
 $(FLOW_DIR)/7_cts.odb: $(STAMPS)/CTS
 	$(call run_layout,flow/cts.tcl,7_cts)
 
+$(FLOW_DIR)/8_global_route.odb: $(STAMPS)/GLOBAL_ROUTE
+	ROUTE_STEP=global $(call run_layout,flow/route.tcl,8_global_route)
+
 $(FLOW_DIR)/9_route.odb: $(STAMPS)/ROUTE
-	$(call run_layout,flow/route.tcl,9_route)
+	ROUTE_STEP=detailed $(call run_layout,flow/route.tcl,9_route)
 
 $(FLOW_DIR)/10_eco.odb: $(STAMPS)/ECO
 	$(call run_layout,flow/eco.tcl,10_eco)
@@ -80,17 +94,43 @@ $(FLOW_DIR)/10_eco.odb: $(STAMPS)/ECO
 $(FLOW_DIR)/11_final.odb: $(STAMPS)/FINISH
 	$(call run_layout,flow/finish.tcl,11_final)
 
+# hand-off views: abstract, timing models and parasitics per corner, netlist and constraints by mode
+VIEWS_DIR = $(FLOW_DIR)/views
+views: $(VIEWS_DIR)/teb_bridge.lef $(FLOW_DIR)/11_final.gds
+
+$(VIEWS_DIR)/teb_bridge.lef: $(STAMPS)/VIEWS
+	$(call run_layout,flow/views.tcl,12_views)
+
+$(VIEWS_DIR)/teb_bridge.v $(VIEWS_DIR)/teb_bridge_func.sdc $(VIEWS_DIR)/teb_bridge_shift.sdc \
+  $(foreach corner,SS TT FF,$(VIEWS_DIR)/teb_bridge_$(corner).lib $(VIEWS_DIR)/teb_bridge_$(corner).spef): $(VIEWS_DIR)/teb_bridge.lef
+
 $(FLOW_DIR)/1_synth_stages: $(FLOW_DIR)/1_synth.v
 $(FLOW_DIR)/2_floorplan.def: $(FLOW_DIR)/2_floorplan.odb
 $(FLOW_DIR)/3_scan_swap.def: $(FLOW_DIR)/3_scan_swap.odb
 $(FLOW_DIR)/4_global_place.def: $(FLOW_DIR)/4_global_place.odb
 $(FLOW_DIR)/5_scan_stitch.def $(FLOW_DIR)/5_scan_chains.tsv: $(FLOW_DIR)/5_scan_stitch.odb
 $(FLOW_DIR)/6_place.def $(FLOW_DIR)/6_place.v: $(FLOW_DIR)/6_place.odb
+$(FLOW_DIR)/7_cts.def: $(FLOW_DIR)/7_cts.odb
+$(FLOW_DIR)/8_global_route.def: $(FLOW_DIR)/8_global_route.odb
+$(FLOW_DIR)/9_route.def: $(FLOW_DIR)/9_route.odb
+$(FLOW_DIR)/10_eco.def: $(FLOW_DIR)/10_eco.odb
 $(FLOW_DIR)/11_final.def $(FLOW_DIR)/11_final.gds $(FLOW_DIR)/11_final.v: $(FLOW_DIR)/11_final.odb
 
-# own check of the placed design against the floorplan and scan targets
+# clock targets of the routed design at SS, TT and FF; fails on a miss
+clock-report: $(FLOW_DIR)/11_final.odb
+	$(run_clock_report)
+
+# own check of the placed design against the floorplan and scan targets, and the same of the final one
 check-floorplan: $(FLOW_DIR)/6_place.odb
 	openroad -no_splash -no_init -threads $(FLOW_THREADS) -exit scripts/check_floorplan.tcl
+
+check-final: $(FLOW_DIR)/11_final.odb
+	CHECK_DEF=$(FLOW_DIR)/11_final.def openroad -no_splash -no_init -threads $(FLOW_THREADS) -exit scripts/check_floorplan.tcl
+
+# scan shift through every chain; SCAN_NETLIST=$(FLOW_DIR)/6_place.v runs the placed netlist
+SCAN_NETLIST ?= $(FLOW_DIR)/11_final.v
+scan-shift: $(SCAN_NETLIST) $(FLOW_DIR)/5_scan_chains.tsv
+	tests/scan_shift/run.sh --listing $(FLOW_DIR)/5_scan_chains.tsv $(SCAN_NETLIST)
 
 equivalence: $(FLOW_DIR)/equivalence/passed
 
@@ -106,6 +146,16 @@ bench:
 
 early: $(FLOW_DIR)/6_place.odb
 	signoff run signoff/teb_bridge.toml --early $(FLOW_DIR)/6_place.def
+
+# the whole sign-off of the final layout with the project's own checks; every part runs, and any failure
+# fails the target
+signoff: views
+	@failed=0; \
+	$(MAKE) clock-report || failed=1; \
+	$(MAKE) check-final || failed=1; \
+	$(MAKE) scan-shift || failed=1; \
+	signoff run signoff/teb_bridge.toml -j $(SIGNOFF_JOBS) --out build/signoff/full || failed=1; \
+	exit $$failed
 
 ci:
 	bash .ci/run

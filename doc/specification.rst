@@ -596,19 +596,22 @@ Macro placement
 ~~~~~~~~~~~~~~~
 
 Every macro has its signal pins on its west edge, on M4, and blocks M1 to M4
-only, so M5 to M7 run over it. Macros are placed in pairs mirrored about a
-vertical axis, so that the pins of both face one shared channel. The backs of
-neighbouring pairs abut, and edges toward the outline sit flush with it.
+only, so M5 to M7 run over it. Macros that talk to the same logic are mirrored
+about a vertical axis, so that the pins of both face one shared channel of
+18 um. Rows keep 1 um from every macro edge and 3 um from a pin edge, which
+leaves the router room for the wires into the pins. Edges toward the outline sit
+flush with it, and the pool's origins and the other macros' pins sit on the M4
+tracks.
 
 =================== ===== ============== ===================== ==============================================
 macro               count size (um)      use                   place
 =================== ===== ============== ===================== ==============================================
 fakeram_256x64      8     16.72 x 42.00  pool, 4 banks of 2    two rows of four under the notch, flush with
                                                                the east edge, mouths 15 um below the notch
-fakeregfile_128x64  4     8.36 x 33.60   RX payload, 2 banks   one row of four in X, between the deframer
-                                         of 2                  and egress
-fakeregfile_64x64   2     8.36 x 28.00   peer state, TX and    one pair at the boundary of T and P, between
-                                         pacer                 the sender and the pacer
+fakeregfile_128x64  4     8.36 x 33.60   RX payload, 2 banks   two pairs one above the other in X, all pins
+                                         of 2                  on one channel between the deframer and egress
+fakeregfile_64x64   2     8.36 x 28.00   peer state, TX and    one above the other in P, both mirrored, pins
+                                         pacer                 east toward the pacer and the TX pipeline
 =================== ===== ============== ===================== ==============================================
 
 Each bank is a low and a high macro, the two halves of its 128-bit word. The low

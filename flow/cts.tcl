@@ -189,7 +189,8 @@ proc new_cell {master_name name x y} {
   return $inst
 }
 
-# Trunk nets are twice as wide, for half the resistance, and twice as far from their neighbours.
+# Trunk nets are twice as wide, for half the resistance, and twice as far from their neighbours. The nets
+# that the stage makes end in _net, since a net may not share its name with a cell in the netlist.
 create_ndr -name clock_trunk -width *2 -spacing *2
 proc new_trunk_net {name} {
   set net [odb::dbNet_create [ord::get_db_block] $name]
@@ -357,14 +358,14 @@ foreach pin [net_loads [driven_net $divider]] {
 }
 if {[llength $divider_loads]} {
   insert_buffer -load_pins $divider_loads -buffer_cell BUFx2_ASAP7_75t_L -location $divider_place \
-    -buffer_name clock_divider_loads -net_name clock_divider_loads
+    -buffer_name clock_divider_loads -net_name clock_divider_loads_net
 }
 
 # The forwarded clock's port may hang on the cfg_clk mux itself. A buffer beside the mux then drives the
 # port's long wire, so that the mux sees the tree alone.
 if {[get_full_name [get_nets -of_objects [get_ports cfg_clk_out]]] eq [get_full_name $cfg_net]} {
   insert_buffer -load_pins [get_ports cfg_clk_out] -buffer_cell BUFx8_ASAP7_75t_L -location $divider_place \
-    -buffer_name clock_forward -net_name clock_forward
+    -buffer_name clock_forward -net_name clock_forward_net
   set cfg_net [driven_net $cfg_mux]
 }
 
@@ -389,7 +390,7 @@ foreach {tap place} [concat $tap_places [list D $divider_place]] {
     set share [expr {double($stage) / $segments}]
     set buffer [new_cell $trunk_buffer clock_trunk_${tap}_$stage [expr {$x0 + $share * ($x1 - $x0)}] [expr {$y0 + $share * ($y1 - $y0)}]]
     [$buffer findITerm A] connect $previous
-    set previous [new_trunk_net clock_trunk_${tap}_$stage]
+    set previous [new_trunk_net clock_trunk_${tap}_${stage}_net]
     [$buffer findITerm Y] connect $previous
     lappend chain $buffer
   }
@@ -415,7 +416,7 @@ set synchronizer_net {}
 if {[llength $synchronizer]} {
   set buffer [new_cell $pad_buffer clock_root_sinks {*}[centroid $synchronizer]]
   [$buffer findITerm A] connect [tap_net P]
-  set net [odb::dbNet_create $block clock_root_sinks]
+  set net [odb::dbNet_create $block clock_root_sinks_net]
   $net setSigType CLOCK
   [$buffer findITerm Y] connect $net
   foreach pin $synchronizer {
@@ -447,7 +448,7 @@ proc insert_pad {tap} {
   set net [tap_net $tap]
   set name clock_trunk_${tap}_[llength $chain]
   set pad [new_cell $pad_buffer $name {*}[dict get $tap_places $tap]]
-  set padded_net [new_trunk_net $name]
+  set padded_net [new_trunk_net ${name}_net]
   foreach iterm [$net getITerms] {
     if {[$iterm isInputSignal]} {
       $iterm disconnect
@@ -534,7 +535,7 @@ dict for {gate_name pins} $macro_groups {
   set driver [new_cell BUFx16f_ASAP7_75t_SL clock_macros_$name {*}[cell_center [get_cells $gate_name]]]
   set root_buffer [get_cells -of_objects [lindex [net_loads [lindex [dict get $trees $name] 1]] 0]]
   [$driver findITerm A] connect [sta::sta_to_db_net [driven_net $root_buffer]]
-  set group_net [odb::dbNet_create $block clock_macros_$name]
+  set group_net [odb::dbNet_create $block clock_macros_${name}_net]
   $group_net setSigType CLOCK
   [$driver findITerm Y] connect $group_net
   set macros {}
@@ -546,7 +547,7 @@ dict for {gate_name pins} $macro_groups {
     set box [[sta::sta_to_db_pin [lindex $macro_clock_pins 0]] getBBox]
     set buffer [new_cell BUFx16f_ASAP7_75t_SL clock_macros_${name}_$index [microns [$box xMin]] [microns [$box yMin]]]
     [$buffer findITerm A] connect $group_net
-    set net [odb::dbNet_create $block clock_macros_${name}_$index]
+    set net [odb::dbNet_create $block clock_macros_${name}_${index}_net]
     $net setSigType CLOCK
     [$buffer findITerm Y] connect $net
     foreach pin $macro_clock_pins {
@@ -555,7 +556,7 @@ dict for {gate_name pins} $macro_groups {
     lappend macro_buffers [list $buffer $macro_clock_pins]
     incr index
   }
-  dict set trees "$name macros" [list core_clk [get_nets clock_macros_$name]]
+  dict set trees "$name macros" [list core_clk [get_nets clock_macros_${name}_net]]
 }
 detailed_placement
 estimate_parasitics -placement
@@ -591,7 +592,7 @@ proc delay_root {name tree target} {
     set driver [net_driver $net]
     lassign [cell_center $driver] x y
     set buffer [insert_buffer -net [get_full_name [get_nets -of_objects [output_pin $driver]]] -buffer_cell BUFx4_ASAP7_75t_SL \
-      -location [list $x $y] -buffer_name clock_balance_$name -net_name clock_balance_$name]
+      -location [list $x $y] -buffer_name clock_balance_$name -net_name clock_balance_${name}_net]
     set inst [sta::sta_to_db_inst $buffer]
     estimate_parasitics -placement
     set best {}

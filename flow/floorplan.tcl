@@ -29,6 +29,7 @@ foreach inst [$block getInsts] {
   if {[$master isBlock]} {
     set macro_area [expr {$macro_area + $width * $height}]
     set halo_area [expr {$halo_area + ($width + 2 * $macro_row_halo) * ($height + 2 * $macro_row_halo) - $width * $height}]
+    set halo_area [expr {$halo_area + $macro_pin_keepout * ($height + 2 * $macro_row_halo)}]
     continue
   }
   set standard_area [expr {$standard_area + $width * $height}]
@@ -62,18 +63,59 @@ set free_area [expr {$placed_area / ($target_utilization - $tap_share)}]
 set notch_share [expr {$notch_width_share * $notch_height_share}]
 set box_area [expr {($free_area + $macro_area + $halo_area) / (1.0 - $notch_share)}]
 
+# pin edge keep-outs
+# Rows that reach into the strip beside a macro's pin edge are shortened to leave it, so that no cell, tap
+# or end cap stands there.
+proc keep_pin_edges_clear {} {
+  global block macro_row_halo macro_pin_keepout
+  set clearance [dbu [expr {$macro_row_halo + $macro_pin_keepout}]]
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    set bottom [expr {[$box yMin] - [dbu $macro_row_halo]}]
+    set top [expr {[$box yMax] + [dbu $macro_row_halo]}]
+    set pins_west [expr {[$inst getOrient] in {R0 MX}}]
+    foreach row [$block getRows] {
+      set row_box [$row getBBox]
+      if {[$row_box yMax] <= $bottom || [$row_box yMin] >= $top} continue
+      set spacing [$row getSpacing]
+      lassign [$row getOrigin] x y
+      set sites [$row getSiteCount]
+      if {$pins_west} {
+        set limit [expr {[$box xMin] - $clearance}]
+        if {[$row_box xMax] <= $limit || [$row_box xMin] >= [$box xMin]} continue
+        set sites [expr {($limit - $x) / $spacing}]
+      } else {
+        set limit [expr {[$box xMax] + $clearance}]
+        if {[$row_box xMin] >= $limit || [$row_box xMax] <= [$box xMax]} continue
+        set skipped [expr {($limit - $x + $spacing - 1) / $spacing}]
+        set x [expr {$x + $skipped * $spacing}]
+        set sites [expr {$sites - $skipped}]
+      }
+      set name [$row getName]
+      set row_site [$row getSite]
+      set orient [$row getOrient]
+      odb::dbRow_destroy $row
+      if {$sites > 0} {
+        odb::dbRow_create $block $name $row_site $x $y $orient HORIZONTAL $sites $spacing
+      }
+    }
+  }
+}
+
 # die, core and rows
 # The core is the whole box; the notch loses its rows. The first box counts each macro's halo in full,
 # but abutting and flush macros lose less, so the box is sized again from the rows that are left. Of the
 # outlines tried, the smallest whose rows hold the free area is kept.
 proc lay_out {width height} {
   global die_width die_height notch_x notch_y notch site outline_grid notch_width_share notch_height_share
-  global macro_row_halo block
+  global macro_row_halo block platform_dir
   set die_width $width
   set die_height $height
   set notch_x [expr {$outline_grid * round((1.0 - $notch_width_share) * $die_width / $outline_grid)}]
   set notch_y [expr {$outline_grid * round((1.0 - $notch_height_share) * $die_height / $outline_grid)}]
   initialize_floorplan -die_area [list 0 0 $die_width $die_height] -core_area [list 0 0 $die_width $die_height] -site $site
+  source $platform_dir/openRoad/make_tracks.tcl
   set notch [list [dbu $notch_x] [dbu $notch_y]]
   foreach row [$block getRows] {
     set box [$row getBBox]
@@ -89,6 +131,7 @@ proc lay_out {width height} {
   }
   uplevel #0 source flow/macros.tcl
   cut_rows -halo_width_x $macro_row_halo -halo_width_y $macro_row_halo
+  keep_pin_edges_clear
   set row_area 0.0
   foreach row [$block getRows] {
     set box [$row getBBox]
@@ -133,7 +176,6 @@ foreach {label value} [list \
   puts $outline [format "%-36s %12.3f" $label $value]
 }
 close $outline
-source $platform_dir/openRoad/make_tracks.tcl
 
 # notch blockage
 odb::dbBlockage_create $block {*}$notch [dbu $die_width] [dbu $die_height]

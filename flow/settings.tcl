@@ -44,6 +44,9 @@ set scan_enable_fanout 24
 # keep 15 um below the notch for the two 64-bit read muxes and the TX crossing.
 set macro_channel 18.0
 set macro_row_halo 1.0
+# Cells keep a further strip clear on each macro's pin edge, for the wires that reach its pins on M4. Without
+# it, the pacer's rate memory left six M6 edges beside its pins one track over capacity at global route.
+set macro_pin_keepout 2.0
 set short_row 14.0
 set pool_mouth 15.0
 
@@ -88,7 +91,10 @@ set scan_buffer BUFx4_ASAP7_75t_L
 set synchronizer_first_stage *stage1_q*
 
 # global placement
-set place_density 0.62
+# The cells take 52% of the rows once placement has sized them. A target density of 0.62 let the framer's
+# strip under the pool and the logic west of the peer-state macros pack denser than the rest, and global
+# routing left edges one track over capacity there; 0.57 evens them out.
+set place_density 0.57
 set place_seed 1
 
 # repair and detailed placement

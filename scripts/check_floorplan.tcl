@@ -97,6 +97,8 @@ foreach inst [$block getInsts] {
     lappend macros $inst
     continue
   }
+  # fillers of the final stage only fill what is left
+  if {[$master getType] eq "CORE_SPACER"} continue
   set box [$inst getBBox]
   set cell_area [expr {$cell_area + [microns [$box getDX]] * [microns [$box getDY]]}]
   if {[microns [$box xMax]] > $notch_x && [microns [$box yMax]] > $notch_y} {
@@ -150,6 +152,10 @@ foreach macro $macros {
       set gap $distance
       set facing $other
     }
+  }
+  # A macro more than two channels away faces open rows, not a shared channel.
+  if {$gap >= 2 * $macro_channel} {
+    set facing ""
   }
   set name [$macro getName]
   set ok [expr {$gap >= $macro_channel - 0.001}]

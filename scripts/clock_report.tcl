@@ -215,12 +215,14 @@ if {$corner eq "SS"} {
 verdict [expr {$core_max - $core_min <= $core_skew_max}] [format "core_clk skew over all regions %.1f, limit %.0f" [expr {$core_max - $core_min}] $core_skew_max]
 verdict [expr {$mac_max - $mac_min <= $mac_skew_max}] [format "mac_clk skew %.1f, limit %.0f" [expr {$mac_max - $mac_min}] $mac_skew_max]
 
-# The crossing flops are the ends of every timed path between core_clk and cfg_clk.
+# The crossing flops are the ends of every timed path between core_clk and cfg_clk. A path from an input
+# port, such as cfg_rst_n with its cfg_clk budget, has no flop at its start and is left out.
 set crossing {}
 foreach {from to} {core_clk cfg_clk cfg_clk core_clk} {
   foreach path [find_timing_paths -from [get_clocks $from] -to [get_clocks $to] -path_delay max -group_path_count 100000 -endpoint_path_count 1] {
     set start [get_property $path startpoint]
     set end [get_property $path endpoint]
+    if {[llength [get_ports -quiet [get_full_name $start]]]} continue
     if {[get_property $start direction] eq "output"} {
       set start [get_pins -of_objects [get_cells -of_objects $start] -filter "lib_pin_name == CLK"]
     }
