@@ -2,8 +2,8 @@ Design review
 =============
 
 The plan of ``teb_bridge`` was reviewed against the requirements before any
-design work. Each reviewer worked concrete cases through the plan step by step
-and kept only the faults that a case could show. Rows 1 to 10 are the findings
+design work. The review worked concrete cases through the plan step by step and
+kept only the faults that a case could show. Rows 1 to 10 are the findings
 of that review, and rows a to f those of a second reading of the plan. Rows g to
 k are counterexamples that the protocol model ``model/link.m`` found while it was
 written, and each has a case file in ``tests/cases`` that describes it as a

@@ -58,7 +58,8 @@ notch west edge               ``mac_rst_n`` at the inner corner, then the MAC re
 notch south edge              ``mac_clk`` at the inner corner, then the MAC transmit pins
 south, west half              ``cfg_clk_out``, ``cfg_rst_n``, the AXI4-Lite channels AW, W, B, AR
                               and R, then ``scan_clk``, ``scan_mode``, ``scan_en``, ``scan_in``,
-                              ``scan_out``, running east from 2.16 um
+                              ``scan_out``, running east from 2.16 um beyond the pin keep-out of
+                              the peer-state macros in the south-west corner (13.5 um)
 ============================= ===================================================================
 
 ``core_clk`` and ``core_rst_n`` sit where the west edge meets region T's north

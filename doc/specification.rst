@@ -607,7 +607,7 @@ tracks.
 macro               count size (um)      use                   place
 =================== ===== ============== ===================== ==============================================
 fakeram_256x64      8     16.72 x 42.00  pool, 4 banks of 2    two rows of four under the notch, flush with
-                                                               the east edge, mouths 15 um below the notch
+                                                               the east and south edges, mouths north
 fakeregfile_128x64  4     8.36 x 33.60   RX payload, 2 banks   two pairs one above the other in X, all pins
                                          of 2                  on one channel between the deframer and egress
 fakeregfile_64x64   2     8.36 x 28.00   peer state, TX and    one above the other in P, both mirrored, pins
@@ -617,10 +617,11 @@ fakeregfile_64x64   2     8.36 x 28.00   peer state, TX and    one above the oth
 Each bank is a low and a high macro, the two halves of its 128-bit word. The low
 halves of all four banks face the west channel and the high halves the east one,
 so each channel's mouth holds one complete 4:1 read mux of 64 bits, and a bank's
-address and controls reach both channels. The channels run north into a mouth 15
-um deep between the north row and the notch's south edge. The pool moves down to
-the south edge only when the rows left below it would be too short for tap
-cells. The bank mux and the pool output register sit at the channels' mouths.
+address and controls reach both channels. The pool stands on the south edge,
+and the channels run north into a mouth at least 15 um deep between the north
+row and the notch's south edge. A strip of logic under the pool would be a
+pocket whose wires leave only westward, and global routing overflowed there.
+The bank mux and the pool output register sit at the channels' mouths.
 The transport register stands between them and the TX crossing at the inner
 corner, so the read data turn toward the crossing as soon as they leave the
 banks. Write data from the framer reach the banks over the macros on M5 to M7.

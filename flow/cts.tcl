@@ -431,7 +431,7 @@ estimate_parasitics -placement
 # trunk latency
 # Every tap is brought to the planned latency at its gates' clock pins. A tap that comes early gets padding
 # buffers at its gates; the sizes of its buffers, from the tap back, then trim it.
-set tap_latency 150.0
+set tap_latency 140.0
 set tap_tolerance 3.0
 set pad_step 25.0
 set trim_sizes {BUFx2 BUFx3 BUFx4 BUFx5 BUFx6f BUFx8 BUFx10 BUFx12 BUFx12f BUFx16f BUFx24}
@@ -521,8 +521,9 @@ if {[llength $synchronizer_net]} {
 
 # macros on their region's trees
 # The macros of a gate, each clock pin some 25 fF, get a buffer for each macro beside its pins and one
-# driver beside the gate. That driver hangs on the output of the tree's root buffer, since the gate itself
-# is too weak for another load. The balancing below delays it to the registers' latency.
+# driver halfway between the gate and the macros, which splits a wire of up to 180 um. The driver hangs on
+# the output of the tree's root buffer, since the gate itself is too weak for another load. The balancing
+# below delays it to the registers' latency.
 set tree_sizes {BUFx2 BUFx3 BUFx4 BUFx5 BUFx6f BUFx8 BUFx12 BUFx16f BUFx24}
 set macro_groups {}
 foreach entry $macro_pins {
@@ -532,7 +533,9 @@ foreach entry $macro_pins {
 set macro_buffers {}
 dict for {gate_name pins} $macro_groups {
   set name [string map {u_clock_control. {} .u_cell {}} $gate_name]
-  set driver [new_cell BUFx16f_ASAP7_75t_SL clock_macros_$name {*}[cell_center [get_cells $gate_name]]]
+  lassign [cell_center [get_cells $gate_name]] gate_x gate_y
+  lassign [centroid $pins] macro_x macro_y
+  set driver [new_cell BUFx16f_ASAP7_75t_SL clock_macros_$name [expr {($gate_x + $macro_x) / 2}] [expr {($gate_y + $macro_y) / 2}]]
   set root_buffer [get_cells -of_objects [lindex [net_loads [lindex [dict get $trees $name] 1]] 0]]
   [$driver findITerm A] connect [sta::sta_to_db_net [driven_net $root_buffer]]
   set group_net [odb::dbNet_create $block clock_macros_${name}_net]
@@ -563,9 +566,12 @@ estimate_parasitics -placement
 
 # balance
 # The tree builder balances each tree alone. Every core_clk tree, gated or not, and the synchronizer are
-# brought to the latest one by delay buffers at their roots, and cfg_clk to the same latency when it comes
-# earlier.
+# brought near the latest one by delay buffers at their roots, and cfg_clk to the same latency when it
+# comes earlier. They aim balance_offset below it: aimed at the latest tree itself, the padded trees came
+# out of routing 4 to 8 ps later than it at SS, and their last flops passed the 350 ps insertion limit,
+# while skew used 20 of its 80 ps.
 set balance_tolerance 5.0
+set balance_offset 10.0
 set means {}
 dict for {name tree} $trees {
   lassign $tree clock net
@@ -577,6 +583,7 @@ dict for {name tree} $trees {
     set core_target [expr {max($core_target, [dict get $means $name])}]
   }
 }
+set core_target [expr {$core_target - $balance_offset}]
 
 proc tree_mean {tree} {
   lassign $tree clock net
@@ -652,6 +659,83 @@ report_tap_latencies $report_dir/7_cts_taps.txt
 report_tree_latencies $report_dir/7_cts_trees.txt
 report_stage_timing 7_cts
 report_design_area > $report_dir/7_cts_area.txt
+
+# scan_clk
+# In shift mode the three root muxes pass scan_clk. The cfg_clk mux sits behind the divider and the mac_clk
+# tree is short, so scan_clk would reach their flops up to 400 ps before the core's, and every path
+# between the domains, the memories' inputs and the ports would miss hold. Each of those two muxes takes
+# scan_clk through a chain of delay buffers of its own, until its flops meet the core's in shift mode
+# as they do in the functional one. The functional constraints go here, and the shift mode's are read.
+set mode_flops [dict create core {} cfg [sample [tree_sinks $cfg_net]] mac [sample [tree_sinks $mac_net]]]
+dict for {name tree} $trees {
+  if {[lindex $tree 0] eq "core_clk" && ![string match *macros $name]} {
+    dict set mode_flops core [concat [dict get $mode_flops core] [sample [tree_sinks [lindex $tree 1]]]]
+  }
+}
+set mode_flops [dict map {domain pins} $mode_flops {lmap pin $pins {get_full_name $pin}}]
+set scan_muxes [dict create cfg [get_full_name $cfg_mux] mac [get_full_name $mac_mux]]
+set_mode shift
+read_constraints constraints/shift.sdc
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+proc shift_mean {domain} {
+  global mode_flops
+  mean_latency scan_clk [get_pins [dict get $mode_flops $domain]]
+}
+
+# the mux input that scan_clk reaches through buffers alone
+proc scan_input {mux} {
+  foreach pin [get_pins -of_objects [get_cells $mux] -filter "direction == input"] {
+    set net [get_nets -of_objects $pin]
+    while {1} {
+      if {[llength [get_ports -quiet -of_objects $net]] && [get_full_name [get_ports -of_objects $net]] eq "scan_clk"} {
+        return [get_full_name $pin]
+      }
+      set driver [get_cells -quiet -of_objects [get_pins -quiet -of_objects $net -filter "direction == output"]]
+      if {![llength $driver] || ![is_repeater $driver]} break
+      set net [get_nets -of_objects [get_pins -of_objects $driver -filter "direction == input"]]
+    }
+  }
+  stage_error "scan_clk reaches no input of $mux"
+}
+
+set scan_delay_buffer BUFx2_ASAP7_75t_L
+set scan_tolerance 10.0
+set scan_report [open $report_dir/7_cts_scan_clock.txt w]
+puts $scan_report [format "%-6s %14s %14s %8s" domain "before ps" "after ps" buffers]
+set core_mean [shift_mean core]
+puts $scan_report [format "%-6s %14.1f %14.1f %8d" core $core_mean $core_mean 0]
+set scan_cells {}
+dict for {domain mux} $scan_muxes {
+  set pin [scan_input $mux]
+  set before [shift_mean $domain]
+  set mean $before
+  set count 0
+  while {$mean < $core_mean - $scan_tolerance} {
+    lassign [cell_center [get_cells $mux]] x y
+    set name scan_clock_${domain}_$count
+    unset_dont_touch [get_cells $mux]
+    lappend scan_cells [insert_buffer -load_pins [get_pins $pin] -buffer_cell $scan_delay_buffer -location [free_spot $x $y] \
+      -buffer_name $name -net_name ${name}_net]
+    set_dont_touch [get_cells $mux]
+    estimate_parasitics -placement
+    set mean [shift_mean $domain]
+    incr count
+    if {$count > 60} {
+      stage_error "scan_clk to the $domain mux needs more than 60 delay buffers"
+    }
+  }
+  puts $scan_report [format "%-6s %14.1f %14.1f %8d" $domain $before $mean $count]
+}
+close $scan_report
+puts [exec cat $report_dir/7_cts_scan_clock.txt]
+if {[llength $scan_cells]} {
+  set_dont_touch $scan_cells
+}
+detailed_placement
+check_placement -verbose
+
 global_connect
 check_supplies 1
 check_macros

@@ -93,7 +93,7 @@ proc snap {value step} {
 }
 
 # pool, region R
-# Two rows of four, flush with the east edge, with the channels' mouths pool_mouth below the notch, where
+# Two rows of four, flush with the east and south edges, with the channels' mouths toward the notch, where
 # the TX crossing sits. Bank b of beat address a mod 4 has a lo and a hi half. The lo halves of all four
 # banks face the west channel and the hi halves the east one, so each mouth holds one complete 4:1 read
 # mux of 64 bits. Where the rows left under the pool would be too short for taps, it sits flush with the
@@ -113,12 +113,11 @@ set pool_height [microns [[[dict get $pool lo0] getMaster] getHeight]]
 # pins at one macro's edge ran into the other's supply shapes, and no row fits between them.
 set pool_width [expr {[pair_width [dict get $pool lo0] [dict get $pool lo1]] + $macro_row_halo + [pair_width [dict get $pool hi0] [dict get $pool hi1]]}]
 set pool_master [[dict get $pool lo0] getMaster]
-set upper_y [on_pin_tracks $pool_master MY y [expr {$notch_y - $pool_mouth - $pool_height}] down]
-set pool_y [on_pin_tracks $pool_master MY y [expr {$upper_y - $macro_row_halo - $pool_height}] down]
-if {$pool_y < $short_row + $macro_row_halo} {
-  set pool_y 0.0
-  set upper_y [on_pin_tracks $pool_master MY y [expr {$pool_height + $macro_row_halo}] up]
-}
+# The pool stands on the south edge, its pins on tracks, and its channels open north toward the TX
+# crossing. With the pool 15 um below the notch, the framer's logic filled the 21 um strip under it, a
+# pocket whose wires can leave only westward, and every global route left M6 edges there over capacity.
+set pool_y [on_pin_tracks $pool_master MY y 0.0 up]
+set upper_y [on_pin_tracks $pool_master MY y [expr {$pool_y + $pool_height + $macro_row_halo}] up]
 if {$notch_y - $pool_height - $upper_y < $pool_mouth} {
   stage_error "the pool leaves less than $pool_mouth um below the notch"
 }
@@ -163,9 +162,11 @@ place_pair $third $fourth $payload_x $lower_y
 
 # peer state, region P
 # The pacer's rate macro and the TX peer-state macro stand one above the other in the south-west
-# quarter, both mirrored so that their pins face east, where the pacer, the CSR and the TX peer-state
-# pipeline sit. As a facing pair, the TX pipeline's wires crossed the TX macro on M6 beyond its capacity.
-# The TX macro is on top, nearer the framer.
+# corner, flush with the west and south edges, both mirrored so that their pins face east, where the
+# pacer, the CSR and the TX peer-state pipeline sit. As a facing pair, the TX pipeline's wires crossed
+# the TX macro on M6 beyond its capacity. Standing inside the quarter, the stack was a wall of 57 um that
+# the wires of the logic west of it crossed on M6, up to 26 edges over capacity. The TX macro is on top,
+# nearer the framer, and the stack ends below the TLP ingress pins.
 set peer_state [macro_instances fakeregfile_64x64]
 if {[llength $peer_state] != 2} {
   stage_error "found [llength $peer_state] peer-state macros, not 2"
@@ -183,8 +184,8 @@ if {$pacer_state eq "" || $tx_state eq ""} {
 }
 set state_width [microns [[$tx_state getMaster] getWidth]]
 set state_height [microns [[$tx_state getMaster] getHeight]]
-set state_x [on_pin_tracks [$tx_state getMaster] MY x [expr {($die_width / 2 - $state_width - $macro_channel) / 2}] up]
-set state_y [expr {($notch_y - 2 * $state_height - $macro_row_halo) / 2}]
+set state_x [on_pin_tracks [$tx_state getMaster] MY x 0.0 up]
+set state_y 0.0
 foreach inst [list $pacer_state $tx_state] {
   set y [on_pin_tracks [$inst getMaster] MY y $state_y up]
   $inst setPlacementStatus PLACED
@@ -192,3 +193,4 @@ foreach inst [list $pacer_state $tx_state] {
   $inst setPlacementStatus FIRM
   set state_y [expr {$y + $state_height + $macro_row_halo}]
 }
+set state_top [expr {$state_y - $macro_row_halo}]

@@ -85,14 +85,20 @@ place_pin_row [ports_in_order {mac_clk mac_tx_tvalid mac_tx_tready mac_tx_tlast 
   $horizontal north $notch_y [expr {$notch_x + $mac_pin_offset}] east
 
 # AXI4-Lite, forwarded clock and test port, west half of the south edge
+# The row starts east of the peer-state macros in the corner and their pin keep-out.
+set south_start [expr {$state_x + $state_width + $macro_row_halo + $macro_pin_keepout + $mac_pin_offset}]
 place_pin_row [ports_in_order {cfg_clk_out cfg_rst_n csr_awvalid csr_awready csr_awaddr* csr_wvalid csr_wready csr_wdata* csr_wstrb* csr_bvalid csr_bready csr_bresp* csr_arvalid csr_arready csr_araddr* csr_rvalid csr_rready csr_rdata* csr_rresp* scan_clk scan_mode scan_en scan_in* scan_out*}] \
-  $horizontal south 0 $mac_pin_offset east
+  $horizontal south 0 $south_start east
 
 # every port placed, and the south row short of the pool
 foreach bterm [$block getBTerms] {
   if {[$bterm getFirstPinPlacementStatus] eq "NONE"} {
     stage_error "port [$bterm getName] has no place in the pin plan"
   }
+}
+set lowest_west [[lindex [[$block findBTerm [lindex [ports_in_order {tlp_in_data*}] end]] getBPins] 0] getBBox]
+if {[microns [$lowest_west yMin]] < $state_top + $macro_row_halo} {
+  stage_error "the TLP ingress pins reach down to the peer-state macros"
 }
 set last_south [[lindex [[$block findBTerm scan_out\[7\]] getBPins] 0] getBBox]
 if {[microns [$last_south xMax]] > min($die_width / 2, $pool_x)} {

@@ -11,6 +11,20 @@ buffer_ports
 repair_design -max_wire_length $max_wire_length
 repair_timing -setup -setup_margin $repair_setup_margin
 
+# Every port keeps its buffer. Setup repair after the clock tree took out ten of the CSR write data
+# buffers, which left those ports on logic.
+set port_buffers {}
+foreach port [get_ports *] {
+  foreach pin [get_pins -quiet -of_objects [get_nets -quiet -of_objects $port]] {
+    set cell [get_cells -of_objects $pin]
+    if {[string match BUF* [get_property $cell ref_name]] && [regexp {^(input|output)[0-9]+$} [get_full_name $cell]]} {
+      lappend port_buffers $cell
+    }
+  }
+}
+set_dont_touch $port_buffers
+puts "port buffers kept: [llength $port_buffers]"
+
 # legal rows
 detailed_placement
 check_placement -verbose

@@ -38,12 +38,6 @@ if {$route_step ne "detailed"} {
   detailed_placement
   check_placement -verbose
 
-  # The specification asks for no edge over capacity. Three placements, each with a fix for the hot spots
-  # that the one before showed, left at best one M6 edge in the framer's strip under the pool one track
-  # over (capacity 20, usage 21), which detailed routing clears. That one edge stays an open item, and any
-  # more stop the stage.
-  set overflow_allowed 1
-
   # The repaired design is routed again whole, which takes seconds and leaves fewer tracks over than an
   # incremental update. That route is judged and kept: the congestion report lists each gcell edge over its
   # capacity, and the stage fails on any. The rounds get a bound, since without one the router ends them
@@ -60,7 +54,7 @@ if {$route_step ne "detailed"} {
   global_connect
   save_stage 8_global_route
   exec env QT_QPA_PLATFORM=offscreen FINISH_PICTURE=8_global_route openroad -no_splash -no_init -exit flow/finish.tcl >@ stdout 2>@ stderr
-  if {$overflow > $overflow_allowed} {
+  if {$overflow} {
     stage_error "global route leaves $overflow gcell edges over capacity, see $report_dir/8_global_route_congestion.rpt"
   }
   if {$route_step eq "global"} {

@@ -17,9 +17,8 @@ proc port_net {name} {
   $bterm getNet
 }
 
-proc new_buffer {name location} {
-  global scan_buffer
-  set buffer [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster $scan_buffer] $name]
+proc new_buffer {name location master} {
+  set buffer [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster $master] $name]
   $buffer setLocation {*}$location
   $buffer setPlacementStatus PLACED
   return $buffer
@@ -161,7 +160,8 @@ while {[llength $loads] > 1} {
       incr y $load_y
     }
     set name scan_en_${level}_[llength $drivers]
-    set buffer [new_buffer ${name}_buffer [list [expr {$x / [llength $group]}] [expr {$y / [llength $group]}]]]
+    set buffer [new_buffer ${name}_buffer [list [expr {$x / [llength $group]}] [expr {$y / [llength $group]}]] \
+      [lindex $scan_buffers [expr {min($level, [llength $scan_buffers] - 1)}]]]
     set net [odb::dbNet_create $block $name]
     lappend tree $buffer $net
     foreach iterm $group {

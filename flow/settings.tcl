@@ -41,7 +41,7 @@ set scan_enable_fanout 24
 # fakeram and fakeregfile pins lie on their west edge (M4). Pin edges face a shared channel that holds the
 # hold buffers (about five for each input) and the read wiring; 18 um leaves row pieces of at least 14 um,
 # which still get taps. Back edges abut, and edges toward the outline sit flush. The pool's channel mouths
-# keep 15 um below the notch for the two 64-bit read muxes and the TX crossing.
+# keep at least 15 um below the notch for the two 64-bit read muxes and the TX crossing.
 set macro_channel 18.0
 set macro_row_halo 1.0
 # Cells keep a further strip clear on each macro's pin edge, for the wires that reach its pins on M4. Without
@@ -87,7 +87,10 @@ set clock_layers M4-M7
 # flop of the same drive, which has the same QN output.
 set scan_chain_clocks {core_clk core_clk core_clk core_clk core_clk core_clk mac_clk cfg_clk}
 set scan_flop_map {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
-set scan_buffer BUFx4_ASAP7_75t_L
+# scan_en tree buffers by level from the flops up. Each level's groups spread wider, and with BUFx4 at
+# every level the inputs of the second level saw 0.37 ns of slew at SS, over the kit's 0.32 ns.
+set scan_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set scan_buffer [lindex $scan_buffers 0]
 set synchronizer_first_stage *stage1_q*
 
 # global placement

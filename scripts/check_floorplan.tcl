@@ -179,12 +179,12 @@ if {[dict size $pool] == 8} {
   set bottom [lsort -unique [lmap key {lo2 lo3 hi2 hi3} {[[dict get $pool $key] getBBox] yMin}]]
   set top [lsort -unique [lmap key {lo0 lo1 hi0 hi1} {[[dict get $pool $key] getBBox] yMin}]]
   set below [microns [lindex $bottom 0]]
-  verdict [expr {[llength $bottom] == 1 && [llength $top] == 1 && ($below == 0 || $below >= $short_row + $macro_row_halo)}] \
-    [format "pool rows: banks 2 and 3 on one row %.2f um above the south edge, banks 0 and 1 on one row above them" $below]
+  verdict [expr {[llength $bottom] == 1 && [llength $top] == 1 && $below < $row_height}] \
+    [format "pool rows: banks 2 and 3 on one row %.3f um above the south edge, banks 0 and 1 on one row above them" $below]
   set east [microns [[[dict get $pool hi1] getBBox] xMax]]
   verdict [expr {$width - $east < $site_width + 0.001}] [format "pool flush with the east edge (%.3f um short)" [expr {$width - $east}]]
   set mouth [expr {$notch_y - [microns [[[dict get $pool lo0] getBBox] yMax]]}]
-  verdict [expr {abs($mouth - $pool_mouth) < $row_height || ($below == 0 && $mouth >= $pool_mouth)}] [format "channel mouths face the TX crossing %.2f um below the notch" $mouth]
+  verdict [expr {$mouth >= $pool_mouth}] [format "channel mouths face the TX crossing %.2f um below the notch, at least %.0f" $mouth $pool_mouth]
   set lo_east [tcl::mathfunc::max {*}[lmap key {lo0 lo1 lo2 lo3} {[[dict get $pool $key] getBBox] xMax}]]
   set hi_west [tcl::mathfunc::min {*}[lmap key {hi0 hi1 hi2 hi3} {[[dict get $pool $key] getBBox] xMin}]]
   set orients [lmap key {lo0 lo1 lo2 lo3 hi0 hi1 hi2 hi3} {[dict get $pool $key] getOrient}]
@@ -283,17 +283,20 @@ foreach bterm [$block getBTerms] {
   }
 }
 verdict [expr {![llength $high_pins]}] "every signal pin on M7 or below ([llength $high_pins] above)"
+# wires of signal nets, read from the DEF's NETS section
 set high_wires 0
-foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND}} continue
-  set wire [$net getWire]
-  if {$wire eq "NULL"} continue
-  foreach shape [$wire getShapes] {
-    if {[[$shape getTechLayer] getName] in {M8 M9}} {
-      incr high_wires
-    }
+set in_nets 0
+set def [open $def_file]
+while {[gets $def line] >= 0} {
+  if {[regexp {^NETS } $line]} {
+    set in_nets 1
+  } elseif {[regexp {^END NETS} $line]} {
+    break
+  } elseif {$in_nets} {
+    incr high_wires [regexp -all {(?:ROUTED|NEW) M[89] } $line]
   }
 }
+close $def
 verdict [expr {$high_wires == 0}] "no signal wire on M8 or M9 ($high_wires shapes)"
 foreach supply {VDD VSS} {
   set layers {}

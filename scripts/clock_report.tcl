@@ -9,7 +9,7 @@ set kit_corners {SS TT FF}
 set report_file $report_dir/clock_report.txt
 
 # targets of the specification, in ps
-set tap_plan 150.0
+set tap_plan 140.0
 set tap_allowance 20.0
 set core_insertion_max 350.0
 set core_skew_max 80.0

@@ -96,23 +96,16 @@ sources.VDD = [
   ["M9", 32.000, 65.000], ["M9", 32.000, 69.000], ["M9", 32.000, 73.000], ["M9", 32.000, 77.000], ["M9", 32.000, 81.000], ["M9", 32.000, 85.000], ["M9", 19.200, 65.000], ["M9", 19.200, 69.000], ["M9", 19.200, 73.000], ["M9", 19.200, 77.000], ["M9", 19.200, 81.000], ["M9", 19.200, 85.000],
   ["M9", 32.000, 115.000], ["M9", 32.000, 119.000], ["M9", 32.000, 123.000], ["M9", 32.000, 127.000], ["M9", 32.000, 131.000], ["M9", 32.000, 135.000], ["M9", 19.200, 115.000], ["M9", 19.200, 119.000], ["M9", 19.200, 123.000], ["M9", 19.200, 127.000], ["M9", 19.200, 131.000], ["M9", 19.200, 135.000],
   ["M9", 32.000, 165.000], ["M9", 32.000, 169.000], ["M9", 32.000, 173.000], ["M9", 32.000, 177.000], ["M9", 32.000, 181.000], ["M9", 32.000, 185.000], ["M9", 19.200, 165.000], ["M9", 19.200, 169.000], ["M9", 19.200, 173.000], ["M9", 19.200, 177.000], ["M9", 19.200, 181.000], ["M9", 19.200, 185.000],
-  ["M9", 32.000, 215.000], ["M9", 32.000, 219.000], ["M9", 32.000, 223.000], ["M9", 32.000, 227.000], ["M9", 32.000, 231.000], ["M9", 32.000, 235.000], ["M9", 19.200, 215.000], ["M9", 19.200, 219.000], ["M9", 19.200, 223.000], ["M9", 19.200, 227.000], ["M9", 19.200, 231.000], ["M9", 19.200, 235.000],
   ["M9", 83.200, 15.000], ["M9", 83.200, 19.000], ["M9", 83.200, 23.000], ["M9", 83.200, 27.000], ["M9", 83.200, 31.000], ["M9", 83.200, 35.000], ["M9", 70.400, 15.000], ["M9", 70.400, 19.000], ["M9", 70.400, 23.000], ["M9", 70.400, 27.000], ["M9", 70.400, 31.000], ["M9", 70.400, 35.000],
   ["M9", 83.200, 65.000], ["M9", 83.200, 69.000], ["M9", 83.200, 73.000], ["M9", 83.200, 77.000], ["M9", 83.200, 81.000], ["M9", 83.200, 85.000], ["M9", 70.400, 65.000], ["M9", 70.400, 69.000], ["M9", 70.400, 73.000], ["M9", 70.400, 77.000], ["M9", 70.400, 81.000], ["M9", 70.400, 85.000],
   ["M9", 83.200, 115.000], ["M9", 83.200, 119.000], ["M9", 83.200, 123.000], ["M9", 83.200, 127.000], ["M9", 83.200, 131.000], ["M9", 83.200, 135.000], ["M9", 70.400, 115.000], ["M9", 70.400, 119.000], ["M9", 70.400, 123.000], ["M9", 70.400, 127.000], ["M9", 70.400, 131.000], ["M9", 70.400, 135.000],
   ["M9", 83.200, 165.000], ["M9", 83.200, 169.000], ["M9", 83.200, 173.000], ["M9", 83.200, 177.000], ["M9", 83.200, 181.000], ["M9", 83.200, 185.000], ["M9", 70.400, 165.000], ["M9", 70.400, 169.000], ["M9", 70.400, 173.000], ["M9", 70.400, 177.000], ["M9", 70.400, 181.000], ["M9", 70.400, 185.000],
-  ["M9", 83.200, 215.000], ["M9", 83.200, 219.000], ["M9", 83.200, 223.000], ["M9", 83.200, 227.000], ["M9", 83.200, 231.000], ["M9", 83.200, 235.000], ["M9", 70.400, 215.000], ["M9", 70.400, 219.000], ["M9", 70.400, 223.000], ["M9", 70.400, 227.000], ["M9", 70.400, 231.000], ["M9", 70.400, 235.000],
   ["M9", 134.400, 15.000], ["M9", 134.400, 19.000], ["M9", 134.400, 23.000], ["M9", 134.400, 27.000], ["M9", 134.400, 31.000], ["M9", 134.400, 35.000], ["M9", 121.600, 15.000], ["M9", 121.600, 19.000], ["M9", 121.600, 23.000], ["M9", 121.600, 27.000], ["M9", 121.600, 31.000], ["M9", 121.600, 35.000],
   ["M9", 134.400, 65.000], ["M9", 134.400, 69.000], ["M9", 134.400, 73.000], ["M9", 134.400, 77.000], ["M9", 134.400, 81.000], ["M9", 134.400, 85.000], ["M9", 121.600, 65.000], ["M9", 121.600, 69.000], ["M9", 121.600, 73.000], ["M9", 121.600, 77.000], ["M9", 121.600, 81.000], ["M9", 121.600, 85.000],
   ["M9", 134.400, 115.000], ["M9", 134.400, 119.000], ["M9", 134.400, 123.000], ["M9", 134.400, 127.000], ["M9", 134.400, 131.000], ["M9", 134.400, 135.000], ["M9", 121.600, 115.000], ["M9", 121.600, 119.000], ["M9", 121.600, 123.000], ["M9", 121.600, 127.000], ["M9", 121.600, 131.000], ["M9", 121.600, 135.000],
   ["M9", 134.400, 165.000], ["M9", 134.400, 169.000], ["M9", 134.400, 173.000], ["M9", 134.400, 177.000], ["M9", 134.400, 181.000], ["M9", 134.400, 185.000], ["M9", 121.600, 165.000], ["M9", 121.600, 169.000], ["M9", 121.600, 173.000], ["M9", 121.600, 177.000], ["M9", 121.600, 181.000], ["M9", 121.600, 185.000],
-  ["M9", 134.400, 215.000], ["M9", 134.400, 219.000], ["M9", 134.400, 223.000], ["M9", 134.400, 227.000], ["M9", 134.400, 231.000], ["M9", 134.400, 235.000], ["M9", 121.600, 215.000], ["M9", 121.600, 219.000], ["M9", 121.600, 223.000], ["M9", 121.600, 227.000], ["M9", 121.600, 231.000], ["M9", 121.600, 235.000],
   ["M9", 172.800, 15.000], ["M9", 172.800, 19.000], ["M9", 172.800, 23.000], ["M9", 172.800, 27.000], ["M9", 172.800, 31.000], ["M9", 172.800, 35.000],
   ["M9", 172.800, 65.000], ["M9", 172.800, 69.000], ["M9", 172.800, 73.000], ["M9", 172.800, 77.000], ["M9", 172.800, 81.000], ["M9", 172.800, 85.000],
-  ["M9", 172.800, 115.000], ["M9", 172.800, 119.000], ["M9", 172.800, 123.000], ["M9", 172.800, 127.000], ["M9", 172.800, 131.000], ["M9", 172.800, 135.000],
-  ["M9", 224.000, 15.000], ["M9", 224.000, 19.000], ["M9", 224.000, 23.000], ["M9", 224.000, 27.000], ["M9", 224.000, 31.000], ["M9", 224.000, 35.000],
-  ["M9", 224.000, 65.000], ["M9", 224.000, 69.000], ["M9", 224.000, 73.000], ["M9", 224.000, 77.000], ["M9", 224.000, 81.000], ["M9", 224.000, 85.000],
-  ["M9", 224.000, 115.000], ["M9", 224.000, 119.000], ["M9", 224.000, 123.000], ["M9", 224.000, 127.000], ["M9", 224.000, 131.000], ["M9", 224.000, 135.000],
 ]
 sources.VSS = [
   ["M9", 54.400, 40.000], ["M9", 54.400, 44.000], ["M9", 54.400, 48.000], ["M9", 54.400, 52.000], ["M9", 54.400, 56.000], ["M9", 54.400, 60.000], ["M9", 41.600, 40.000], ["M9", 41.600, 44.000], ["M9", 41.600, 48.000], ["M9", 41.600, 52.000], ["M9", 41.600, 56.000], ["M9", 41.600, 60.000],
@@ -127,6 +120,4 @@ sources.VSS = [
   ["M9", 156.800, 90.000], ["M9", 156.800, 94.000], ["M9", 156.800, 98.000], ["M9", 156.800, 102.000], ["M9", 156.800, 106.000], ["M9", 156.800, 110.000], ["M9", 144.000, 90.000], ["M9", 144.000, 94.000], ["M9", 144.000, 98.000], ["M9", 144.000, 102.000], ["M9", 144.000, 106.000], ["M9", 144.000, 110.000],
   ["M9", 208.000, 40.000], ["M9", 208.000, 44.000], ["M9", 208.000, 48.000], ["M9", 208.000, 52.000], ["M9", 208.000, 56.000], ["M9", 208.000, 60.000], ["M9", 195.200, 40.000], ["M9", 195.200, 44.000], ["M9", 195.200, 48.000], ["M9", 195.200, 52.000], ["M9", 195.200, 56.000], ["M9", 195.200, 60.000],
   ["M9", 208.000, 90.000], ["M9", 208.000, 94.000], ["M9", 208.000, 98.000], ["M9", 208.000, 102.000], ["M9", 208.000, 106.000], ["M9", 208.000, 110.000], ["M9", 195.200, 90.000], ["M9", 195.200, 94.000], ["M9", 195.200, 98.000], ["M9", 195.200, 102.000], ["M9", 195.200, 106.000], ["M9", 195.200, 110.000],
-  ["M9", 259.200, 40.000], ["M9", 259.200, 44.000], ["M9", 259.200, 48.000], ["M9", 259.200, 52.000], ["M9", 259.200, 56.000], ["M9", 259.200, 60.000], ["M9", 246.400, 40.000], ["M9", 246.400, 44.000], ["M9", 246.400, 48.000], ["M9", 246.400, 52.000], ["M9", 246.400, 56.000], ["M9", 246.400, 60.000],
-  ["M9", 259.200, 90.000], ["M9", 259.200, 94.000], ["M9", 259.200, 98.000], ["M9", 259.200, 102.000], ["M9", 259.200, 106.000], ["M9", 259.200, 110.000], ["M9", 246.400, 90.000], ["M9", 246.400, 94.000], ["M9", 246.400, 98.000], ["M9", 246.400, 102.000], ["M9", 246.400, 106.000], ["M9", 246.400, 110.000],
 ]
