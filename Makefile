@@ -28,7 +28,7 @@ FINISH_INPUTS = $(LAYOUT_INPUTS) $(FLOW_DIR)/10_eco.odb flow/corners.tcl flow/fi
 VIEWS_INPUTS = $(LAYOUT_INPUTS) $(FLOW_DIR)/11_final.odb flow/views.tcl $(wildcard constraints/*.sdc)
 EQUIVALENCE_INPUTS = $(COMMON_INPUTS) $(SYNTHESIS_FILES) $(FLOW_DIR)/1_synth.v $(FLOW_DIR)/6_place.v tools/equivalence.sh
 
-.PHONY: all synth floorplan place cts global-route route eco finish views clock-report check-floorplan check-final \
+.PHONY: all synth floorplan place cts global-route route eco finish views clock-report layout-picture check-floorplan check-final \
 	scan-shift equivalence model bench early signoff ci FORCE
 all: views
 
@@ -119,6 +119,10 @@ $(FLOW_DIR)/11_final.def $(FLOW_DIR)/11_final.gds $(FLOW_DIR)/11_final.v: $(FLOW
 # clock targets of the routed design at SS, TT and FF; fails on a miss
 clock-report: $(FLOW_DIR)/11_final.odb
 	$(run_clock_report)
+
+# the README's picture, doc/layout.png, drawn from the final layout
+layout-picture: $(FLOW_DIR)/11_final.odb
+	QT_QPA_PLATFORM=offscreen openroad -no_splash -no_init -exit scripts/layout_picture.tcl
 
 # own check of the placed design against the floorplan and scan targets, and the same of the final one
 check-floorplan: $(FLOW_DIR)/6_place.odb

@@ -29,16 +29,22 @@ midway between the early and the late arrival, as the port budgets count it.
 ====  ==================== ============ ======= ================ ============
 tap   gates                place (um)   planned after the tree   routed
 ====  ==================== ============ ======= ================ ============
-R     u_gate_r, u_free_r   162, 102     150 ps  151.2 ps         not routed
-T     u_gate_t, u_free_t   76, 86       150 ps  149.5 ps         not routed
-X     u_gate_x, u_free_x   109, 169     150 ps  149.8 ps         not routed
-P     u_free_p             103, 56      150 ps  149.4 ps         not routed
+R     u_gate_r, u_free_r   192, 88      140 ps  143.7 ps         144.2 ps
+T     u_gate_t, u_free_t   70, 93       140 ps  140.6 ps         141.5 ps
+X     u_gate_x, u_free_x   119, 162     140 ps  139.3 ps         139.6 ps
+P     u_free_p             83, 115      140 ps  139.4 ps         137.9 ps
 ====  ==================== ============ ======= ================ ============
 
 The places and the latencies after the tree come from ``flow/cts.tcl`` on the
-placed database of 100,458 cells and a 233.28 x 218.16 um die, with
-parasitics estimated from the placement. No routed figure exists yet, for the
-reasons under Open points.
+placed database of a 233.28 x 222.48 um die, with parasitics estimated from the
+placement. The routed latencies are those of ``make clock-report`` on the final
+database with parasitics extracted by the flow, run 006 in ``runs/``. Every tap
+lies within 5 ps of the plan, and the specification allows 20.
+
+The plan was 150 ps until the first routed database. There the padded trees
+came out of routing some 5 ps later than the estimate, and the last flops of
+region P and T reached 352 to 356 ps against the limit of 350 ps. Taps at
+140 ps leave the registers 12 ps of margin.
 
 Below the taps
 --------------
@@ -52,16 +58,17 @@ The options that OpenROAD's command lacks, such as the bound on skew, come
 from the stage's hook.
 
 The tree builder balances each tree alone. Afterwards every core_clk tree,
-gated or free, is brought to the mean latency of the latest one by delay
-buffers at its root, so that a region's enable registers on its free branch
-see the same clock as the region's registers. cfg_clk is delayed the same
-way when it comes earlier than core_clk.
+gated or free, is brought to within 10 to 15 ps below the mean latency of the
+latest one by delay buffers at its root, so that a region's enable registers
+on its free branch see nearly the same clock as the region's registers.
+cfg_clk is delayed the same way when it comes earlier than core_clk. Aimed at
+the latest tree itself, the padded trees ended later than it after routing.
 
 Each macro's clock pins get a buffer beside the macro. The buffers of one
-gate hang on a driver next to the gate, fed from the output of the tree's root
-buffer, and that driver is delayed to the registers' latency like a tree. The
-macros thus sit on their region's tree at the registers' latency and not on a
-tree of their own.
+gate hang on a driver halfway between the gate and its macros, fed from the
+output of the tree's root buffer, and that driver is delayed to the registers'
+latency like a tree. The macros thus sit on their region's tree at the
+registers' latency and not on a tree of their own.
 
 Divider and synchronizer
 ------------------------
@@ -80,40 +87,42 @@ cfg_clk_out has a buffer of its own beside the mux.
 The core reset synchronizer is the root's only other load. It gets a buffer
 from tap P's net and is delayed to the registers' latency like a tree.
 
-Results after the tree
-----------------------
+scan_clk
+--------
 
-All figures are at SS, midway between early and late arrival, from the same
-run as the tap table.
+In shift mode each root mux passes scan_clk. The cfg_clk mux then skips the
+divider's chain and the mac_clk tree is short, so scan_clk reached the cfg_clk
+flops 345 ps and the mac_clk flops 200 ps before the core's. Every path between
+the domains, into the memories and to the ports missed hold in shift mode, and
+repairing those paths in shift mode cost the functional mode 128 ps of setup.
+The scan_clk inputs of the cfg_clk and mac_clk muxes therefore take their own
+chains of BUFx2 delay buffers, 19 and 11 of them, until their flops' mean
+latency in shift mode lies within 10 ps of the core's. The functional clocks do
+not pass these chains. ``reports/7_cts_scan_clock.txt`` gives the means before
+and after.
 
-================================== ============ ============= ==========
-quantity                           limit        after the     routed
-                                                tree
-================================== ============ ============= ==========
-core_clk insertion, all registers  350 ps       325.9 to      not routed
-and macros                                      347.7 ps
-core_clk skew over all regions     80 ps        21.8 ps       not routed
-cfg_clk insertion                  420 ps       354.0 to      not routed
-                                                357.8 ps
-mac_clk insertion                  350 ps       143.5 to      not routed
-                                                148.9 ps
-mac_clk skew                       80 ps        5.4 ps        not routed
-divider register                   none         119.6 ps      not routed
-================================== ============ ============= ==========
+Results
+-------
+
+All figures are midway between early and late arrival, from run 006: after the
+tree at SS on estimated parasitics, routed at SS, TT and FF on extracted ones.
+
+================================== ============ ========== ========== ========== ==========
+quantity                           limit        after the  routed SS  routed TT  routed FF
+                                                tree, SS
+================================== ============ ========== ========== ========== ==========
+core_clk insertion, all registers  350 ps       342.8 ps   337.8 ps   258.2 ps   217.2 ps
+and macros, latest
+core_clk skew over all regions     80 ps        19.9 ps    20.2 ps    18.9 ps    22.5 ps
+cfg_clk insertion, latest          420 ps       327.9 ps   327.4 ps   241.8 ps   193.6 ps
+cfg_clk to core_clk at the         80 ps                   10.6 ps    19.0 ps    25.9 ps
+crossing flops
+mac_clk insertion, latest          350 ps       150.2 ps   147.5 ps   114.0 ps   96.4 ps
+mac_clk skew                       80 ps        2.8 ps     4.3 ps     3.9 ps     4.2 ps
+divider register                   none         113.9 ps   112.6 ps   83.3 ps    66.7 ps
+================================== ============ ========== ========== ========== ==========
 
 The divider register is left out of core_clk's insertion and skew, since it
-runs at its chain's latency by design.
-
-Open points
------------
-
-The global route of that run leaves 11 gcell edges over capacity, ten of them
-on M6 in the channel between the two peer-state macros, so detailed routing
-was not run. The macros also stand off the M4 track grid: their origins lie 6
-to 30 nm from a multiple of 48 nm, and the router then finds no access point
-for their pins.
-
-On the earlier netlist of 138,705 cells, with some 25,000 registers below T's
-gate spread over most of the die, the same script gave T's gate and tree about
-210 ps and core_clk insertion of 350 to 378 ps. The insertion limit held on
-the present netlist, with 17,012 registers below that gate, by 2.3 ps.
+runs at its chain's latency by design. The clock-pin slew reaches 43 ps at TT
+against the 60 ps that sign-off allows, and each gate's enable meets setup at
+SS by more than 420 ps.
