@@ -89,7 +89,8 @@
       "+test=idle",
       "+test=one_peer",
       "+test=dead_peer",
-      "+test=frames"
+      "+test=frames",
+      "+test=pacing"
     ]
   },
   "spec": "doc/specification.rst",

@@ -28,6 +28,8 @@ HIGH = PEERS // 2
 OVERLAP = HIGH - 2
 # this peer's bus range spans the buses of peers 6 to itself, which keep their own
 SPAN = PEERS - 2
+# peers that never answer in the dead-peer run
+DEAD = (2, PEERS - 3, PEERS - 2)
 LOCAL_MAC = 0x025442_0000FE
 ETHERTYPE = 0x88B5
 TLP_BEATS_MAX = 17
@@ -383,14 +385,19 @@ def run_dead_peer(rng):
     for index in range(240):
         if index % 6 == 0 and index < 120:
             tlps.append(memory_write(peer_address(2, rng), 32, phase=1, intent=NEVER))
+        elif index % 6 == 3 and index < 120:
+            peer = DEAD[1] if index % 12 == 3 else DEAD[2]
+            tlps.append(memory_write(peer_address(peer, rng), 32, phase=1, intent=NEVER))
         else:
             tlps.append(mixed(rng.choice(others), rng, phase=1))
     for index in range(60):
         if index % 4 == 0:
-            tlps.append(memory_write(peer_address(2, rng), 8, phase=2))
+            tlps.append(memory_write(peer_address(DEAD[(index // 4) % 3], rng), 8, phase=2))
         else:
             tlps.append(mixed(rng.choice(others), rng, phase=2))
-    tlps += [memory_write(peer_address(2, rng), 16, phase=3) for _ in range(6)]
+    tlps += [memory_write(peer_address(DEAD[index % 3], rng), 16, phase=3) for index in range(6)]
+    # 4 one frame to peer 5 whose first three copies are lost
+    tlps.append(memory_write(peer_address(5, rng), 16, phase=4))
     return tlps
 
 
@@ -409,6 +416,13 @@ def run_frames(rng):
     return tlps
 
 
+def run_pacing(rng):
+    # 1 a stream to one peer at its initial interval, 2 the same stream after the backoff
+    tlps = [memory_write(peer_address(HIGH + 2, rng), 64, phase=1) for _ in range(100)]
+    tlps += [memory_write(peer_address(HIGH + 2, rng), 64, phase=2) for _ in range(65)]
+    return tlps
+
+
 RUNS = {
     "workload": run_workload,
     "reset_core": run_reset_core,
@@ -421,10 +435,11 @@ RUNS = {
     "one_peer": run_one_peer,
     "dead_peer": run_dead_peer,
     "frames": run_frames,
+    "pacing": run_pacing,
 }
 
-# peer 2 of the dead-peer run is down in phase 2, and restarted before phase 3
-DOWN_IN = {"dead_peer": (2, 2)}
+# the dead peers of the dead-peer run are down in phase 2, and restarted before phase 3
+DOWN_IN = {"dead_peer": (DEAD, 2)}
 
 
 def expected_outcome(run, tlp):
@@ -434,7 +449,7 @@ def expected_outcome(run, tlp):
     if kind == NO_CLASS or peer is None:
         return kind, NO_PEER, UNMATCHED
     down = DOWN_IN.get(run)
-    if down and peer == down[0] and tlp.phase == down[1]:
+    if down and peer in down[0] and tlp.phase == down[1]:
         return kind, peer, DROPPED_DOWN
     return kind, peer, tlp.intent
 
