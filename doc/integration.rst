@@ -188,24 +188,34 @@ because it is asserted asynchronously and released through its synchronizer.
 Hand-off views
 --------------
 
-The views are to be built from the last routed database into
-``build/handoff/``, which is outside the checkout and never committed. The
-Makefile has no target for them yet, and no routed database exists.
+``make views`` builds the views from the final routed database into
+``build/flow/views/``, outside the checkout and never committed, and the GDS is
+``build/flow/11_final.gds``. Each timing model and each parasitics file is
+written in a session of its own corner, so that a fast view never takes slow
+delays. The timing models are written from the functional constraints without
+their driving cells, since a driving cell on the clock port would be counted
+into every arc.
 
-===================== ============================ ===========================================================
-view                  file                         contents
-===================== ============================ ===========================================================
-layout                ``teb_bridge.gds``           the routed block
-abstract              ``teb_bridge.lef``           bounding box, pins and obstructions, with the notch
-                                                   left open
-timing, slow          ``teb_bridge_ss.lib``        SS, 0.63 V, 100 C
-timing, fast          ``teb_bridge_ff.lib``        FF, 0.77 V, 0 C
-constraints, func     ``teb_bridge_func.sdc``      core_clk, cfg_clk, cfg_clk_out and mac_clk with the budgets
-                                                   above
-constraints, shift    ``teb_bridge_shift.sdc``     scan_clk alone
-netlist               ``teb_bridge.v``             the routed netlist
-parasitics            ``teb_bridge.spef``          extracted from the routed layout
-===================== ============================ ===========================================================
+===================== ================================ ===========================================================
+view                  file                             contents
+===================== ================================ ===========================================================
+layout                ``11_final.gds``                 the routed block, the SRAMs as empty cells
+abstract              ``teb_bridge.lef``               bounding box, pins on M3 and M4 and obstructions, with the
+                                                       notch left open
+timing                ``teb_bridge_SS.lib``,           SS, TT and FF
+                      ``teb_bridge_TT.lib``,
+                      ``teb_bridge_FF.lib``
+constraints, func     ``teb_bridge_func.sdc``          core_clk, cfg_clk, cfg_clk_out and mac_clk with the budgets
+                                                       above, written on the final database
+constraints, shift    ``teb_bridge_shift.sdc``         scan_clk alone
+netlist               ``teb_bridge.v``                 the routed netlist
+parasitics            ``teb_bridge_SS.spef``,          extracted from the routed layout with the kit's one set of
+                      ``teb_bridge_TT.spef``,          extraction rules, so the three differ only in rounding
+                      ``teb_bridge_FF.spef``
+===================== ================================ ===========================================================
+
+The timing models leave out the exceptions that end at a clock, which the
+timing model writer drops, so they can be tighter than the block.
 
 The SRAM macros have typical timing views only, so the Liberty figures that
 rest on them are estimates. The clock trunk plan with its routed tap latencies
