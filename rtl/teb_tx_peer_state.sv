@@ -320,9 +320,13 @@ module teb_tx_peer_state
       closed <= '0;
       sent <= '0;
     end else if (update_valid) begin
-      head[update_peer*4 +: 4] <= update_state[3:0];
-      closed[update_peer*4 +: 4] <= update_state[SEQ_W+3:SEQ_W] - update_state[3:0];
-      sent[update_peer*4 +: 4] <= update_state[2*SEQ_W+3:2*SEQ_W] - update_state[3:0];
+      for (int p = 0; p < PEERS; p++) begin
+        if (update_peer == PEER_W'(p)) begin
+          head[p*4 +: 4] <= update_state[3:0];
+          closed[p*4 +: 4] <= update_state[SEQ_W+3:SEQ_W] - update_state[3:0];
+          sent[p*4 +: 4] <= update_state[2*SEQ_W+3:2*SEQ_W] - update_state[3:0];
+        end
+      end
     end
   end
 
