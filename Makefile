@@ -146,10 +146,10 @@ model:
 	bash model/run.sh
 
 bench:
-	signoff run signoff/teb_bridge.toml --only design,bench
+	signoff run signoff/teb_bridge.toml --only design,bench --out build/signoff/bench
 
 early: $(FLOW_DIR)/6_place.odb
-	signoff run signoff/teb_bridge.toml --early $(FLOW_DIR)/6_place.def
+	signoff run signoff/teb_bridge.toml --early $(FLOW_DIR)/6_place.def --out build/signoff/early
 
 # the whole sign-off of the final layout with the project's own checks; every part runs, and any failure
 # fails the target

@@ -70,6 +70,12 @@ proc read_constraints {file} {
   }
 }
 
+# Hold repair covers the scan paths too: with scan_en left free, the links into SI and the paths from the
+# scan_in ports are timed as they are while shifting. The sign-off's functional mode holds scan_en low.
+proc time_scan_paths {} {
+  unset_case_analysis [get_ports scan_en]
+}
+
 proc save_stage {name} {
   global flow_dir
   write_db $flow_dir/$name.odb

@@ -644,6 +644,7 @@ estimate_parasitics -placement
 # The port budgets are read again from the built tree's mean arrivals.
 set ::clock_tree_built 1
 read_constraints constraints/func.sdc
+time_scan_paths
 set_propagated_clock [all_clocks]
 set trunk_cells [concat [concat {*}[dict values $trunk]] [lmap cell [concat {*}[dict values $taps] [list $root_mux $mac_mux $cfg_mux $divider] $divider_path] {sta::sta_to_db_inst $cell}]]
 set_dont_touch [lmap inst $trunk_cells {$inst getName}]

@@ -7,6 +7,7 @@ read_db $flow_dir/9_route.odb
 set_wire_values
 set ::clock_tree_built 1
 read_constraints constraints/func.sdc
+time_scan_paths
 set_propagated_clock [all_clocks]
 run_hooks eco
 set block [ord::get_db_block]

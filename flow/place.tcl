@@ -9,10 +9,10 @@ run_hooks place
 estimate_parasitics -placement
 buffer_ports
 repair_design -max_wire_length $max_wire_length
-repair_timing -setup -setup_margin $repair_setup_margin
+repair_timing -setup -setup_margin $repair_setup_margin -skip_buffer_removal
 
-# Every port keeps its buffer. Setup repair after the clock tree took out ten of the CSR write data
-# buffers, which left those ports on logic.
+# Every port keeps its buffer. Setup repair took out ten of the CSR write data buffers after the clock
+# tree, and the buffer of tlp_out_credit_np here, which left those ports on logic.
 set port_buffers {}
 foreach port [get_ports *] {
   foreach pin [get_pins -quiet -of_objects [get_nets -quiet -of_objects $port]] {

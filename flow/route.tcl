@@ -14,6 +14,7 @@ read_db $flow_dir/[expr {$route_step eq "detailed" ? "8_global_route" : "7_cts"}
 set_wire_values
 set ::clock_tree_built 1
 read_constraints constraints/func.sdc
+time_scan_paths
 set_propagated_clock [all_clocks]
 run_hooks route
 
