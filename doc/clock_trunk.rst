@@ -29,17 +29,18 @@ midway between the early and the late arrival, as the port budgets count it.
 ====  ==================== ============ ======= ================ ============
 tap   gates                place (um)   planned after the tree   routed
 ====  ==================== ============ ======= ================ ============
-R     u_gate_r, u_free_r   192, 88      140 ps  143.7 ps         144.2 ps
-T     u_gate_t, u_free_t   70, 93       140 ps  140.6 ps         141.5 ps
-X     u_gate_x, u_free_x   119, 162     140 ps  139.3 ps         139.6 ps
-P     u_free_p             83, 115      140 ps  139.4 ps         137.9 ps
+R     u_gate_r, u_free_r   193, 88      140 ps  144.1 ps         146.5 ps
+T     u_gate_t, u_free_t   70, 93       140 ps  137.5 ps         137.6 ps
+X     u_gate_x, u_free_x   120, 162     140 ps  139.5 ps         140.9 ps
+P     u_free_p             84, 115      140 ps  140.0 ps         141.1 ps
 ====  ==================== ============ ======= ================ ============
 
 The places and the latencies after the tree come from ``flow/cts.tcl`` on the
 placed database of a 233.28 x 222.48 um die, with parasitics estimated from the
 placement. The routed latencies are those of ``make clock-report`` on the final
-database with parasitics extracted by the flow, run 006 in ``runs/``. Every tap
-lies within 5 ps of the plan, and the specification allows 20.
+database with parasitics extracted by the flow, the database of the whole
+sign-off run 008 in ``runs/``. Every tap lies within 7 ps of the plan, and the
+specification allows 20.
 
 The plan was 150 ps until the first routed database. There the padded trees
 came out of routing some 5 ps later than the estimate, and the last flops of
@@ -92,11 +93,11 @@ scan_clk
 
 In shift mode each root mux passes scan_clk. The cfg_clk mux then skips the
 divider's chain and the mac_clk tree is short, so scan_clk reached the cfg_clk
-flops 345 ps and the mac_clk flops 200 ps before the core's. Every path between
+flops 270 to 345 ps and the mac_clk flops 190 to 200 ps before the core's. Every path between
 the domains, into the memories and to the ports missed hold in shift mode, and
 repairing those paths in shift mode cost the functional mode 128 ps of setup.
 The scan_clk inputs of the cfg_clk and mac_clk muxes therefore take their own
-chains of BUFx2 delay buffers, 19 and 11 of them, until their flops' mean
+chains of BUFx2 delay buffers, 15 and 10 of them in run 008, until their flops' mean
 latency in shift mode lies within 10 ps of the core's. The functional clocks do
 not pass these chains. ``reports/7_cts_scan_clock.txt`` gives the means before
 and after.
@@ -104,25 +105,25 @@ and after.
 Results
 -------
 
-All figures are midway between early and late arrival, from run 006: after the
+All figures are midway between early and late arrival, from run 008: after the
 tree at SS on estimated parasitics, routed at SS, TT and FF on extracted ones.
 
 ================================== ============ ========== ========== ========== ==========
 quantity                           limit        after the  routed SS  routed TT  routed FF
                                                 tree, SS
 ================================== ============ ========== ========== ========== ==========
-core_clk insertion, all registers  350 ps       342.8 ps   337.8 ps   258.2 ps   217.2 ps
+core_clk insertion, all registers  350 ps       345.7 ps   338.5 ps   258.3 ps   214.1 ps
 and macros, latest
-core_clk skew over all regions     80 ps        19.9 ps    20.2 ps    18.9 ps    22.5 ps
-cfg_clk insertion, latest          420 ps       327.9 ps   327.4 ps   241.8 ps   193.6 ps
-cfg_clk to core_clk at the         80 ps                   10.6 ps    19.0 ps    25.9 ps
+core_clk skew over all regions     80 ps        22.1 ps    17.9 ps    16.4 ps    17.8 ps
+cfg_clk insertion, latest          420 ps       334.3 ps   333.9 ps   246.0 ps   197.0 ps
+cfg_clk to core_clk at the         80 ps                   12.1 ps    10.3 ps    16.4 ps
 crossing flops
-mac_clk insertion, latest          350 ps       150.2 ps   147.5 ps   114.0 ps   96.4 ps
-mac_clk skew                       80 ps        2.8 ps     4.3 ps     3.9 ps     4.2 ps
-divider register                   none         113.9 ps   112.6 ps   83.3 ps    66.7 ps
+mac_clk insertion, latest          350 ps       148.5 ps   146.9 ps   113.6 ps   95.8 ps
+mac_clk skew                       80 ps        2.8 ps     4.6 ps     4.3 ps     4.4 ps
+divider register                   none         114.0 ps   112.4 ps   83.2 ps    66.6 ps
 ================================== ============ ========== ========== ========== ==========
 
 The divider register is left out of core_clk's insertion and skew, since it
-runs at its chain's latency by design. The clock-pin slew reaches 43 ps at TT
+runs at its chain's latency by design. The clock-pin slew reaches 42.5 ps at TT
 against the 60 ps that sign-off allows, and each gate's enable meets setup at
-SS by more than 420 ps.
+SS by more than 400 ps.

@@ -169,8 +169,8 @@ check that needs the routed block is listed in ``signoff/pending`` until then.
        with an error beat and counts in RX_BAD_FCS.
      - ``test=reset_core``, ``test=reset_mac``, ``tests/unit/rx_path_tb.sv``
        (cut), ``tests/unit/infra_*``, ``tools/four_state.sh`` with
-       ``tests/four_state``, ``signoff`` check ``crossings``, fails, listed
-       in signoff/pending
+       ``tests/four_state``, ``signoff`` check ``crossings`` (passes,
+       ``runs/`` records 007 and 008)
    * - e
      - A repeated restart frame restarted the peer twice and lost TLPs. Two
        restarts that crossed did the same, because a side reset while the
@@ -235,6 +235,7 @@ check that needs the routed block is listed in ``signoff/pending`` until then.
        send sequence to the new base.
      - ``model/link.m`` with ``tests/cases/model_ack_passes_send.txt``
 
-Every row is fixed in the specification. Rows 2, 9 and d still wait for
-sign-off checks that need the routed block. In row 10 the block stays about
-twice the planned 50,000 instances at 16 peers, within the sign-off size limit.
+Every row is fixed in the specification, and the sign-off checks that need the
+routed block have run on it (``runs/``, records 007 and 008). In row 10 the
+block stays about twice the planned 50,000 instances at 16 peers, within the
+sign-off size limit.

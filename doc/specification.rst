@@ -551,9 +551,8 @@ pitch of 0.432 um with their centres on the nearest routing track, and those on
 the notch's edges two track pitches back from them (integration notes, Pins).
 
 The plan's outline of 190 x 180 um fixed the aspect ratio. The outline follows
-from the synthesized area (Utilization and outline). The trial outline at 16
-peers is 233.28 x 218.16 um with the notch's inner corner at (140.40, 120.96) um,
-and the final one is set at RTL freeze.
+from the synthesized area (Utilization and outline). The outline of the RTL
+freeze is 233.28 x 222.48 um with the notch's inner corner at (140.40, 123.12) um.
 
 Signals are routed on M2 to M7, with M1 left to cell pins and rails, and clocks
 on M4 to M7. M8 and M9 carry the chip's power. LVT is the main threshold flavour.
@@ -784,15 +783,23 @@ tree and by 6% (895 um2) for timing repair, so A = 17,785 um2. The formula then
 gives 50,757 um2. The stage sizes the box again from the rows that the macros
 leave, and lays out 233.28 x 218.16 um = 50,892 um2, the trial outline.
 
-=========================== ==================== ======================== ===============
+=========================== ==================== ======================== ======================
 quantity                    plan                 trial outline, 16 peers  RTL freeze
-=========================== ==================== ======================== ===============
-placed cell area A          10,450 um2, estimate 17,785 um2               not yet frozen
-macros with halos M         8,686 um2            8,686 um2                8,686 um2
-outline W x H               190 x 180 um         233.28 x 218.16 um       not yet frozen
-notch                       76 x 81 um           92.88 x 97.20 um         not yet frozen
-free area                   19,358 um2           33,606 um2 of rows       not yet frozen
-=========================== ==================== ======================== ===============
+=========================== ==================== ======================== ======================
+placed cell area A          10,450 um2, estimate 17,785 um2               17,785 um2
+macros with halos M         8,686 um2            8,686 um2                9,796 um2 with the pin
+                                                                          keep-outs
+outline W x H               190 x 180 um         233.28 x 218.16 um       233.28 x 222.48 um
+notch                       76 x 81 um           92.88 x 97.20 um         92.88 x 99.36 um
+area of the L                                    41,864 um2               42,671 um2
+free area                   19,358 um2           33,606 um2 of rows       33,284 um2 of rows
+=========================== ==================== ======================== ======================
+
+At RTL freeze the pin keep-outs of 2 um on each macro's pin edge count with the
+halos, 1,110 um2 more, and the stage kept the second outline that it tried, whose
+rows hold the free area that A needs at 54%. The placed design then fills 53.0% of
+the rows and the final one, with the clock tree and 6,782 hold buffers, 55.1%
+(``runs/``, record 006).
 
 ACK-only line cost
 ~~~~~~~~~~~~~~~~~~
