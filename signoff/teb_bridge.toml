@@ -81,11 +81,13 @@ reason = "flops become scan flops after the floorplan and the chains are stitche
 
 # own checks
 
+# The check runs on the placed DEF alone, since a copy of the project holds no other built file of its size.
 [[fault]]
 name = "pool_macro_turned"
 build = "openroad -no_splash -no_init -exit scripts/floorplan_fault.tcl"
-command = "make check-floorplan"
+command = "openroad -no_splash -no_init -exit scripts/check_floorplan.tcl"
 says = "FAIL: lo halves west of hi halves"
+needs = ["build/flow/6_place.def"]
 
 # power, fed at the bumps
 # The bumps of each rail lie on a 50 um grid, VSS offset by 25 um from VDD, and each feeds the M9 straps
