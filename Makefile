@@ -4,7 +4,7 @@ include tools/tools.mk
 .DELETE_ON_ERROR:
 
 FLOW_DIR = build/flow
-SIGNOFF_JOBS = 2
+SIGNOFF_JOBS = 5
 STAMPS = $(FLOW_DIR)/stamps
 export FLOW_DIR
 

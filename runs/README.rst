@@ -5,16 +5,20 @@ One row for each layout run that decided something. Setup and hold figures are
 at SS and FF with 5% derates and the specification's uncertainty. Each record
 gives the cause and the fix that followed.
 
-=== ========================== =========== ====== ======= ======== === ======== ================================
-run stage reached              WNS core ps TNS ps hold ps overflow DRC area um2 record
-=== ========================== =========== ====== ======= ======== === ======== ================================
-001 placement, 32 peers        +40.2       0      n/a     n/a      n/a 28,362   001_first_placement_32_peers.rst
-002 placement, 16 peers        +38.8       0      n/a     n/a      n/a 21,981   002_placement_16_peers.rst
-003 global route, 16 peers     +43.5       0      n/a     11 edges n/a 21,981   003_clock_tree_16_peers.rst
-005 global route, 7 floorplans +31.8 best  0      n/a     22 to 0  0   21,981   005_global_route_hot_spots.rst
-006 routed and extracted       +20.7       0      +2.6    0 edges  0   21,981   006_first_routed_block.rst
-=== ========================== =========== ====== ======= ======== === ======== ================================
+=== ========================== =========== ====== ======= ======== ====== ======== ================================
+run stage reached              WNS core ps TNS ps hold ps overflow DRC    area um2 record
+=== ========================== =========== ====== ======= ======== ====== ======== ================================
+001 placement, 32 peers        +40.2       0      n/a     n/a      n/a    28,362   001_first_placement_32_peers.rst
+002 placement, 16 peers        +38.8       0      n/a     n/a      n/a    21,981   002_placement_16_peers.rst
+003 global route, 16 peers     +43.5       0      n/a     11 edges n/a    21,981   003_clock_tree_16_peers.rst
+005 global route, 7 floorplans +31.8 best  0      n/a     22 to 0  0      21,981   005_global_route_hot_spots.rst
+006 routed and extracted       +20.7       0      +2.6    0 edges  0      21,981   006_first_routed_block.rst
+007 whole sign-off, stopped    +27.6       0      -1.5    0 edges  n/a    21,981   007_first_whole_signoff.rst
+008 whole sign-off             +35.6       0      -2.1    0 edges  pass   21,981   008_second_whole_signoff.rst
+009 IR drop, scratch           +60.8       0      +6.5    0 edges  n/a    21,981   009_ir_drop_attempts.rst
+=== ========================== =========== ====== ======= ======== ====== ======== ================================
 
 Area is the synthesized standard cell area. Hold is judged only after routing.
-Record 004 holds the bench's line-rate attempts, and record 007 the first whole
-sign-off run.
+Records 007 and 008 give the sign-off's worst over SS, TT and FF and both
+modes; the others give the flow's own figures. Record 004 holds the bench's
+line-rate attempts.
