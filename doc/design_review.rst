@@ -16,7 +16,7 @@ limit. Medium marks a budget that moves the size or the outline. The last column
 names what covers the row: runs of the top-level testbench (``test=NAME``), own
 tests, unit testbenches, protocol models and sign-off checks. The figures of own
 tests are those of their last runs, recorded in their README files. A sign-off
-check that needs the routed block is listed in ``signoff/pending`` until then.
+check that fails is listed in ``signoff/pending`` with its figure.
 
 .. list-table::
    :header-rows: 1
@@ -48,8 +48,8 @@ check that needs the routed block is listed in ``signoff/pending`` until then.
        latency, and the enable keeps about 640 ps to reach its gate. After
        the clock tree the skew over all regions was 21.8 ps (``runs/``,
        record 003).
-     - ``signoff`` checks ``slack`` (gating) and ``clocks``, fail, listed in
-       signoff/pending
+     - ``signoff`` checks ``slack`` (gating) and ``clocks``, both passing
+       in ``runs/`` record 008, ``make clock-report``
    * - 3
      - Whole-frame refusal under go-back-N held posted TLPs behind non-posted
        ones. With the non-posted queue full until a posted flag write was
@@ -117,7 +117,8 @@ check that needs the routed block is listed in ``signoff/pending`` until then.
      - Sources are pad-sized regions on M9 at every bump, and the grid reaches
        M9. The limit is not split, because the slice owns the straps under its
        bumps.
-     - ``signoff`` check ``ir``, fails, listed in signoff/pending
+     - ``signoff`` check ``ir``, fails (VDD 3.85%, VSS 16.6%, ``runs/``
+       records 008 and 009), listed in signoff/pending
    * - 10
      - Buffers were budgeted at 5,000, but hold at the 1,068 macro inputs,
        shift-mode hold and the clock tree need about 11,500, about 58,000
