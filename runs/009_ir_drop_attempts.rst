@@ -27,6 +27,11 @@ um, VSS on the same grid from (50, 50) um, each pad 20 um square.
      - 3.31%
      - 5.64%
      - the pacer's rate macro in the south-west corner
+   * - as the row before, with M8 and M9 straps at half the pitch, 6.4 um,
+       twice the metal (scratch checkout)
+     - 2.64%
+     - 3.99%
+     - the pacer's rate macro in the south-west corner
 
 The first row came from the whole run of record 007, and record 008 repeated it.
 The VSS drop lay on the upper rail of the last row under the notch. That rail
@@ -56,6 +61,13 @@ the clock report (core_clk at most 345.5 ps at SS), the final floorplan check
 (55.0% of the rows) and the scan shift test, with setup +60.8 ps and hold +6.5
 ps at the ECO stage.
 
-A third attempt, wider M8 and M9 straps or a denser macro grid, was not run. The
-item stays open in ``signoff/pending`` with the committed figures of record 008
-and the best figure, 3.31% on VDD and 5.64% on VSS.
+The third attempt doubled the M8 and M9 straps of both rails, at the same
+width and half the pitch, on the same scratch database; the kit's maximum
+width on M8 is 2 um, so wider straps were not possible. The drop fell to 2.64%
+on VDD and 3.99% on VSS, still at the corner macro. What is left lies below
+M8: the macro's supply reaches its M4 pins through two pairs of M5 straps, and
+the corner is the farthest point of the die from a VSS bump. A denser macro
+grid or a VSS bump nearer the corner, which is the chip's choice, would be the
+next steps. The item stays open in ``signoff/pending`` with the committed
+figures of record 008 and the best figures of three attempts, 2.64% on VDD and
+3.99% on VSS, none of whose changes is in the repository.

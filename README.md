@@ -41,7 +41,7 @@ project's own script or test named in the last column.
 | clock gate enables against their gate's early clock | slack >= 0 | met by 404 ps or more | `make clock-report` |
 | global route, M1 to M7 | no edge over capacity | 0 edges | flow log of `make global-route` |
 | router DRC, GDS DRC and LVS | clean | router 0 violations; DRC pass on 111 of 552 windows (75,426 markers in rules that stock blocks break, not judged); LVS pass | `signoff` drc, lvs |
-| static IR drop, each rail, bumps on M9 | 2.5% | VDD 3.85%, VSS 16.6% (open); 3.31% and 5.64% on a scratch database (record 009) | `signoff` ir |
+| static IR drop, each rail, bumps on M9 | 2.5% | VDD 3.85%, VSS 16.6% (open); at best 2.64% and 3.99% on scratch databases (record 009) | `signoff` ir |
 | utilization of the free area | 54% | 53.0% placed, 55.2% final | `make check-floorplan`, `make check-final` |
 | SLVT share of the cells | 28% | 1.9% | `make check-final` |
 | synthesized cells | 150,000 | 100,458 | `signoff` size |
@@ -129,7 +129,7 @@ the placed netlist.
 | item | figure | what limits it, and the fix |
 |---|---|---|
 | `goals`: transmit line rate | 996 per mille, goal 1,000 | the pool's margin over the round trip and the time from a grant to the close of an open frame; three attempts in record 004 |
-| `ir`: static IR drop | VDD 3.85%, VSS 16.6%, limit 2.5% | the row under the notch's edge has a rail without vias east of x = 135.3 um, and bumps across the edges were not counted; mended on a scratch database to 3.31% and 5.64% (record 009), which moved the outline and stays out; wider upper straps not yet tried |
+| `ir`: static IR drop | VDD 3.85%, VSS 16.6%, limit 2.5% | the row under the notch's edge has a rail without vias east of x = 135.3 um, and bumps across the edges were not counted; three attempts on scratch databases reached 2.64% and 3.99% (record 009), limited by the corner macro's grid below M8 and its distance to a VSS bump, and stay out because the first moved the outline |
 | `slack`: hold in shift mode | -2.1 ps at FF on 2 paths | paths from scan_in to the first flop of a chain; needs a hold round under the shift constraints at the ECO stage |
 | `constrained`: port hold | 332 inputs | the shift constraints cut hold at the scan flops' unused D inputs; without the cut, D-input hold in shift mode misses by up to 25 ps, to be mended as above |
 | `sdc`: cfg_clk_out in shift mode | output delay 0.54 ns against the mean arrival | with the 30% budget the forwarded clock misses hold by 77 ps, since the cfg_clk mux hands scan_clk to the port ahead of the flops |
