@@ -152,6 +152,8 @@ Weaknesses found in review and testing, which no check fails:
   estimates at SS and FF, with 10% derates.
 - The RX crossing's abort path, a mac reset in the middle of a received frame,
   is not reached by the bench (coverage, `rtl/teb_rx_crossing.sv`).
-- Four mutants survive: a grant to a held peer refused one cycle later, the
-  older-event flag during reset, an inverted payload write clock with no
-  same-address read in the next cycle, and a change of replay order only.
+- Eight drawn mutants survive, four of 30 and four of the 20 in control
+  logic, within the bars: among them a grant to a held peer refused one cycle
+  later, the older-event flag during reset, an inverted payload write clock
+  with no same-address read in the next cycle, and a change of replay order
+  only (`build/signoff/full/mutants/mutants.csv` of a whole run).
