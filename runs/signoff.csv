@@ -1,0 +1,26 @@
+name,figure,value
+teb_bridge,bench_credit_request_wait_cycles,5021
+teb_bridge,bench_dead_peer_frames,35
+teb_bridge,bench_idle_peer_send_latency_cycles,34
+teb_bridge,bench_ingress_beats_permille,738
+teb_bridge,bench_nak_to_replay_mac_cycles,16
+teb_bridge,bench_one_peer_ingress_beats_permille,361
+teb_bridge,bench_one_peer_line_rate_permille,502
+teb_bridge,bench_rtt_max_cycles,355
+teb_bridge,bench_rtt_min_cycles,350
+teb_bridge,bench_rx_line_rate_permille,1000
+teb_bridge,bench_rx_offered_permille,996
+teb_bridge,bench_tx_line_rate_permille,996
+teb_bridge,cell_area_um2,18207.5
+teb_bridge,core_area_um2,51900.1
+teb_bridge,die_area_um2,51900.1
+teb_bridge,excepted_endpoints,26097
+teb_bridge,exceptions,11
+teb_bridge,hold_slack_ns,-0.002091
+teb_bridge,max_delays_ns,0.888888
+teb_bridge,period_ns,0.888888
+teb_bridge,power_mw,120.414
+teb_bridge,setup_slack_ns,0.035637
+teb_bridge,synth_cells,100444
+teb_bridge,timed_endpoints,104677
+teb_bridge,wire_length_um,867865
