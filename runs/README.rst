@@ -22,3 +22,7 @@ Area is the synthesized standard cell area. Hold is judged only after routing.
 Records 007 and 008 give the sign-off's worst over SS, TT and FF and both
 modes; the others give the flow's own figures. Record 004 holds the bench's
 line-rate attempts.
+
+``runs/signoff.csv`` holds the main figures of the sign-off for the database of
+record 008, written by ``signoff run --record``; the sign-off's record check
+compares later runs with it.
