@@ -23,26 +23,13 @@ set_load 5 [all_outputs]
 set scan_edge [at_mean_arrival scan_clk]
 set budget [expr {0.30 * $scan_period}]
 set inputs [get_ports * -filter "direction == input && name != scan_clk && name != scan_mode && name != scan_en"]
-set outputs [get_ports * -filter "direction == output && name != cfg_clk_out"]
+set outputs [all_outputs]
 set_input_delay {*}$scan_edge -max $budget $inputs
 set_input_delay {*}$scan_edge -min 0 $inputs
 set_output_delay {*}$scan_edge -max $budget $outputs
 set_output_delay {*}$scan_edge -min 0 $outputs
 
-# forwarded clock
-# cfg_clk_out carries scan_clk from the cfg_clk mux while shifting, and the tester samples nothing on it.
-# It is timed as scan_clk data from the port's own edge, without the tree's latency, so that the port is no
-# open end.
-set_output_delay -clock scan_clk -max 0 [get_ports cfg_clk_out]
-set_output_delay -clock scan_clk -min 0 [get_ports cfg_clk_out]
 
-# functional data inputs of the scan flops
-# With scan_en high every scan flop loads SI, so its D input is not selected and its hold check does not
-# apply while shifting. The kit's scan flop checks D against the clock whatever SE is, and the three
-# domains' trees, all on scan_clk here, reach their flops up to 400 ps apart. The floorplan check proves
-# that scan_en reaches every SE pin through buffers alone, and the scan shift test flushes every chain.
-set scan_data_pins [get_pins -of_objects [get_cells -hierarchical * -filter "ref_name =~ SDFH*"] -filter "lib_pin_name == D"]
-set_false_path -hold -to $scan_data_pins
 
 # derates
 set_timing_derate -early -cell_delay 0.95

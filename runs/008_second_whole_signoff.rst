@@ -52,13 +52,15 @@ placed DEF that it needs and runs the floorplan check directly, and ``signoff
 run --only faults`` passed with it. The record run, ``--only`` the checks that
 give the main figures with ``--record``, wrote ``runs/signoff.csv``.
 
-The constrained and sdc items both come from the shift constraints. They cut
-hold at the scan flops' D inputs, which shifting does not use, and give the
-forwarded clock cfg_clk_out an output delay from its own edge. On this database
-without those two lines, shift-mode hold misses by up to 25 ps at the D inputs
-and by 77 ps at cfg_clk_out. Both want a hold round under the shift constraints
-at the ECO stage, and cfg_clk_out a path that reaches the port no earlier than
-the flops' mean clock.
+The constrained and sdc items both came from the shift constraints. They cut
+hold at the scan flops' D inputs, which shifting does not use, and gave the
+forwarded clock cfg_clk_out an output delay from its own edge. Both lines were
+taken out after the run, and the early sign-off of the placed design, which CI
+runs, passes again. On this database the flow's timer then finds 204
+shift-mode hold misses, worst -77.3 ps at cfg_clk_out, up to -25 ps at the D
+inputs, and the two scan_in paths. They want a hold round under the shift
+constraints at the ECO stage, and cfg_clk_out a path that reaches the port no
+earlier than the flops' mean clock; both stay open under slack.
 
 Setup and hold by mode and corner, worst slack from the sign-off's reports:
 

@@ -20,7 +20,9 @@ The block is **not signed off**. The last whole sign-off run, record 008 in
 `runs/`, ended SIGNOFF FAIL: 23 checks passed, and the IR drop, two hold paths
 in shift mode, two shift-mode constraint items, the floorplan fault and the
 record failed, while the transmit line rate stayed open. The fault and the
-record were mended after the run and passed on their own. Every open item
+record were mended after the run and passed on their own. The two constraint
+items were mended by taking two lines out of the shift constraints, which turns
+them into shift-mode hold misses, open under slack. Every open item
 stands in `signoff/pending` with its figure and reason.
 
 ## Targets and results
@@ -32,7 +34,7 @@ project's own script or test named in the last column.
 | target | limit | result | measured by |
 |---|---|---|---|
 | core_clk 1.125 GHz, setup at SS, TT, FF, both modes | slack >= 0 | +35.6 ps worst (func, SS) | `signoff` slack |
-| hold at SS, TT, FF, both modes | slack >= 0 | -2.1 ps in shift mode at FF on 2 scan_in paths (open), func +5.1 ps worst | `signoff` slack |
+| hold at SS, TT, FF, both modes | slack >= 0 | func +5.1 ps worst; shift mode -2.1 ps at FF on 2 scan_in paths in the whole run, and 204 endpoints with the present shift constraints (open) | `signoff` slack |
 | core_clk insertion, every flop and macro | 350 ps | 338.5 ps (SS) | `make clock-report` |
 | core_clk skew over all regions, gated or not | 80 ps | 17.9 ps (SS), at most 17.9 ps at any corner | `make clock-report` |
 | cfg_clk insertion, and within core_clk at the crossing flops | 420 ps, 80 ps | 333.9 ps, 16.4 ps | `make clock-report` |
@@ -130,9 +132,7 @@ the placed netlist.
 |---|---|---|
 | `goals`: transmit line rate | 996 per mille, goal 1,000 | the pool's margin over the round trip and the time from a grant to the close of an open frame; three attempts in record 004 |
 | `ir`: static IR drop | VDD 3.85%, VSS 16.6%, limit 2.5% | the row under the notch's edge has a rail without vias east of x = 135.3 um, and bumps across the edges were not counted; three attempts on scratch databases reached 2.64% and 3.99% (record 009), limited by the corner macro's grid below M8 and its distance to a VSS bump, and stay out because the first moved the outline |
-| `slack`: hold in shift mode | -2.1 ps at FF on 2 paths | paths from scan_in to the first flop of a chain; needs a hold round under the shift constraints at the ECO stage |
-| `constrained`: port hold | 332 inputs | the shift constraints cut hold at the scan flops' unused D inputs; without the cut, D-input hold in shift mode misses by up to 25 ps, to be mended as above |
-| `sdc`: cfg_clk_out in shift mode | output delay 0.54 ns against the mean arrival | with the 30% budget the forwarded clock misses hold by 77 ps, since the cfg_clk mux hands scan_clk to the port ahead of the flops |
+| `slack`: hold in shift mode | 204 endpoints by the flow's timer, worst -77.3 ps | cfg_clk_out, the scan flops' unused D inputs (up to -25 ps) and 2 paths from scan_in (-2.1 ps); the shift constraints of the whole run cut hold at those D inputs and gave cfg_clk_out its own output delay, which the checks constrained and sdc rejected, and were changed after it; the fix is a hold round under the shift constraints at the ECO stage |
 
 No own script misses its target. Every check of the sign-off command ran, so
 no own check stands in for one.
