@@ -29,8 +29,6 @@ set_input_delay {*}$scan_edge -min 0 $inputs
 set_output_delay {*}$scan_edge -max $budget $outputs
 set_output_delay {*}$scan_edge -min 0 $outputs
 
-
-
 # derates
 set_timing_derate -early -cell_delay 0.95
 set_timing_derate -late -cell_delay 1.05
