@@ -53,15 +53,12 @@ while {$loads > 1} {
 }
 set tree_area [expr {$buffers * $buffer_area}]
 
-# outline from the placed area
-# Placement lands at the target utilization of the free area once scan, the scan_en tree and repair have
-# added their cells. Taps take one cell every tap_distance along each row.
+# area that placement needs
+# Taps take one cell every tap_distance along each row.
 set tap_master [[ord::get_db] findMaster $tap_cell]
 set tap_share [expr {[microns [$tap_master getWidth]] / $tap_distance}]
 set placed_area [expr {$standard_area * (1.0 + $repair_growth) + $scan_growth + $tree_area}]
 set free_area [expr {$placed_area / ($target_utilization - $tap_share)}]
-set notch_share [expr {$notch_width_share * $notch_height_share}]
-set box_area [expr {($free_area + $macro_area + $halo_area) / (1.0 - $notch_share)}]
 
 # pin edge keep-outs
 # Rows that reach into the strip beside a macro's pin edge are shortened to leave it, so that no cell, tap
@@ -104,57 +101,34 @@ proc keep_pin_edges_clear {} {
 }
 
 # die, core and rows
-# The core is the whole box; the notch loses its rows. The first box counts each macro's halo in full,
-# but abutting and flush macros lose less, so the box is sized again from the rows that are left. Of the
-# outlines tried, the smallest whose rows hold the free area is kept.
-proc lay_out {width height} {
-  global die_width die_height notch_x notch_y notch site outline_grid notch_width_share notch_height_share
-  global macro_row_halo block platform_dir
-  set die_width $width
-  set die_height $height
-  set notch_x [expr {$outline_grid * round((1.0 - $notch_width_share) * $die_width / $outline_grid)}]
-  set notch_y [expr {$outline_grid * round((1.0 - $notch_height_share) * $die_height / $outline_grid)}]
-  initialize_floorplan -die_area [list 0 0 $die_width $die_height] -core_area [list 0 0 $die_width $die_height] -site $site
-  source $platform_dir/openRoad/make_tracks.tcl
-  set notch [list [dbu $notch_x] [dbu $notch_y]]
-  foreach row [$block getRows] {
-    set box [$row getBBox]
-    if {[$box yMax] <= [lindex $notch 1]} continue
-    set name [$row getName]
-    set origin [$row getOrigin]
-    set orient [$row getOrient]
-    set spacing [$row getSpacing]
-    set row_site [$row getSite]
-    set sites [expr {([lindex $notch 0] - [lindex $origin 0]) / $spacing}]
-    odb::dbRow_destroy $row
-    odb::dbRow_create $block $name $row_site {*}$origin $orient HORIZONTAL $sites $spacing
-  }
-  uplevel #0 source flow/macros.tcl
-  cut_rows -halo_width_x $macro_row_halo -halo_width_y $macro_row_halo
-  keep_pin_edges_clear
-  set row_area 0.0
-  foreach row [$block getRows] {
-    set box [$row getBBox]
-    set row_area [expr {$row_area + [microns [$box dx]] * [microns [$box dy]]}]
-  }
-  return $row_area
+# The core is the whole die. The notch loses its rows, and so does the row whose top lies on the notch's
+# south edge: the straps above stop at the notch, so that row's upper rail east of the notch corner would
+# be fed from its west end alone.
+initialize_floorplan -die_area [list 0 0 $die_width $die_height] -core_area [list 0 0 $die_width $die_height] -site $site
+source $platform_dir/openRoad/make_tracks.tcl
+set notch [list [dbu $notch_x] [dbu $notch_y]]
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box yMax] < [lindex $notch 1]} continue
+  set name [$row getName]
+  set origin [$row getOrigin]
+  set orient [$row getOrient]
+  set spacing [$row getSpacing]
+  set row_site [$row getSite]
+  set sites [expr {([lindex $notch 0] - [lindex $origin 0]) / $spacing}]
+  odb::dbRow_destroy $row
+  odb::dbRow_create $block $name $row_site {*}$origin $orient HORIZONTAL $sites $spacing
 }
-
-set tried {}
-foreach attempt {1 2 3 4} {
-  set width [expr {$outline_grid * round(sqrt($box_area / $die_aspect) / $outline_grid)}]
-  set height [expr {$outline_grid * round($box_area / $width / $outline_grid)}]
-  if {[dict exists $tried [list $width $height]]} break
-  set row_area [lay_out $width $height]
-  dict set tried [list $width $height] $row_area
-  puts [format "outline %d: %.3f x %.3f um, rows %.0f um2 for %.0f" $attempt $width $height $row_area $free_area]
-  set box_area [expr {$box_area + ($free_area - $row_area) / (1.0 - $notch_share)}]
+source flow/macros.tcl
+cut_rows -halo_width_x $macro_row_halo -halo_width_y $macro_row_halo
+keep_pin_edges_clear
+set row_area 0.0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  set row_area [expr {$row_area + [microns [$box dx]] * [microns [$box dy]]}]
 }
-set fitting [dict filter $tried script {outline rows} {expr {$rows >= $free_area}}]
-set candidates [expr {[dict size $fitting] ? $fitting : $tried}]
-set chosen [lindex [lsort -real -index 1 [lmap {outline rows} $candidates {list $outline [expr {[lindex $outline 0] * [lindex $outline 1]}]}]] [expr {[dict size $fitting] ? 0 : "end"}] 0]
-if {$chosen ne [list $die_width $die_height]} {
-  set row_area [lay_out {*}$chosen]
+if {$row_area < $free_area} {
+  puts [format "warning: rows hold %.0f um2, placement needs %.0f at the target utilization" $row_area $free_area]
 }
 
 set outline [open $report_dir/2_floorplan_outline.txt w]
@@ -179,15 +153,9 @@ close $outline
 
 # notch blockage
 odb::dbBlockage_create $block {*}$notch [dbu $die_width] [dbu $die_height]
-# The M1 and M2 obstructions start three rail widths above the notch's south edge, so that the rail shared
-# with the last row below it keeps its full width and its spacing.
 foreach layer [[ord::get_db_tech] getLayers] {
   if {[$layer getType] ne "ROUTING"} continue
-  set bottom [lindex $notch 1]
-  if {[$layer getName] in {M1 M2}} {
-    set bottom [expr {$bottom + [dbu [expr {3 * $rail_width}]]}]
-  }
-  odb::dbObstruction_create $block $layer [lindex $notch 0] $bottom [dbu $die_width] [dbu $die_height]
+  odb::dbObstruction_create $block $layer {*}$notch [dbu $die_width] [dbu $die_height]
 }
 
 source flow/pins.tcl

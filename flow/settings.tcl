@@ -23,17 +23,17 @@ set layout_dont_use {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4*}
 set memory_bits_max 65536
 
 # floorplan outline
-# The trial outline of 190 x 180 um fixes the aspect. The MAC/PCS notch takes the northeast corner. The
-# outline and the notch's inner corner lie on a grid of whole rows, sites and M3 and M4 pitches.
-set die_aspect [expr {180.0 / 190.0}]
-set outline_grid 2.16
-set notch_width_share 0.40
-set notch_height_share 0.45
+# The outline was frozen with the RTL: the die and the MAC/PCS notch in its northeast corner are fixed
+# figures of the specification, on a grid of whole rows, sites and M3 and M4 pitches.
+set die_width 233.28
+set die_height 222.48
+set notch_x 140.40
+set notch_y 123.12
+# The outline came from 54% of the free area. The floorplan still reports the area that placement will
+# need: scan flops and the scan_en tree counted from the netlist, one tap every tap_distance of row, and
+# the 5.2% that timing repair and port buffers added at the first placement of the full RTL, rounded to 6%.
+# The clock tree and hold buffers come after placement, on top of the 54%.
 set target_utilization 0.54
-# Cell area that placement adds to the synthesized netlist. The floorplan counts the scan flops and the
-# scan_en tree exactly from the netlist, and one tap every tap_distance of row. Timing repair and port
-# buffers added 5.2% of the synthesized standard cell area at the first placement of the full RTL; 6%
-# leaves a little room. The clock tree and hold buffers come after placement, on top of the 54%.
 set repair_growth 0.06
 set scan_enable_fanout 24
 

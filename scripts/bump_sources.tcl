@@ -3,8 +3,9 @@ source flow/settings.tcl
 set flow_dir [expr {[info exists ::env(FLOW_DIR)] ? $::env(FLOW_DIR) : "build/flow"}]
 
 # The VDD bumps lie at 25 + 50 k um in x and y, the VSS bumps 25 um further, and a bump feeds the M9 straps
-# of its net under a 20 um square pad centred on it. Pads that leave the outline or touch the notch are
-# not over the block. The points go along each strap's centre line, 4 um apart, across the pad.
+# of its net under a 20 um square pad centred on it. The bump grid runs on past the outline and over the
+# notch, so a pad that lies partly over the block feeds the straps under that part. The points go along
+# each strap's centre line, 4 um apart, across the pad.
 set bump_pitch 50.0
 set pad_size 20.0
 set point_step 4.0
@@ -42,9 +43,9 @@ foreach {net offset} {VDD 25.0 VSS 50.0} {
   }
   set points {}
   set half [expr {$pad_size / 2}]
-  for {set x $offset} {$x + $half <= $width} {set x [expr {$x + $bump_pitch}]} {
-    for {set y $offset} {$y + $half <= $height} {set y [expr {$y + $bump_pitch}]} {
-      if {$x + $half > $notch_x && $y + $half > $notch_y} continue
+  for {set x $offset} {$x - $half < $width} {set x [expr {$x + $bump_pitch}]} {
+    for {set y $offset} {$y - $half < $height} {set y [expr {$y + $bump_pitch}]} {
+      if {$x - $half >= $notch_x && $y - $half >= $notch_y} continue
       set pad {}
       foreach {strap_x low high} $straps {
         if {abs($strap_x - $x) > $half} continue

@@ -53,13 +53,12 @@ foreach blockage [$block getBlockages] {
   }
 }
 verdict [expr {[llength $notch] == 2}] "a placement blockage fills the northeast notch"
+set frozen_notch [list $notch_x $notch_y]
 lassign $notch notch_x notch_y
-set notch_width [expr {$width - $notch_x}]
-set notch_height [expr {$height - $notch_y}]
-verdict [expr {abs($notch_width - $notch_width_share * $width) <= $outline_grid / 2}] \
-  [format "notch width %.3f um is %.1f%% of the die width" $notch_width [expr {100 * $notch_width / $width}]]
-verdict [expr {abs($notch_height - $notch_height_share * $height) <= $outline_grid / 2}] \
-  [format "notch height %.3f um is %.1f%% of the die height" $notch_height [expr {100 * $notch_height / $height}]]
+verdict [expr {abs($width - $die_width) < 0.001 && abs($height - $die_height) < 0.001}] \
+  [format "die %.3f x %.3f um is the frozen %.3f x %.3f um" $width $height $die_width $die_height]
+verdict [expr {[llength $notch] == 2 && abs($notch_x - [lindex $frozen_notch 0]) < 0.001 && abs($notch_y - [lindex $frozen_notch 1]) < 0.001}] \
+  [format "notch corner (%s) is the frozen (%.3f, %.3f) um" [join $notch ", "] {*}$frozen_notch]
 set covered {}
 foreach obstruction [$block getObstructions] {
   set box [$obstruction getBBox]
