@@ -211,19 +211,22 @@ proc tap_pins {tap} {
 }
 
 proc report_tap_latencies {file} {
-  global taps trunk divider tap_latency
+  global taps trunk divider tap_latency tap_places tap_offsets divider_place
   set report [open $file w]
-  puts $report [format "%-4s %8s %8s %12s %12s  %s" tap x y "planned ps" "latency ps" buffers]
+  puts $report [format "%-4s %8s %8s %10s %12s %12s  %s" tap x y "sinks um" "planned ps" "latency ps" buffers]
   dict for {tap chain} $trunk {
     if {$tap eq "D"} {
       set pins [list [clock_pin $divider]]
       set planned -
+      set offset -
+      lassign $divider_place x y
     } else {
       set pins [tap_pins $tap]
       set planned [format %.0f $tap_latency]
+      set offset [format %.1f [dict get $tap_offsets $tap]]
+      lassign [dict get $tap_places $tap] x y
     }
-    lassign [cell_center [get_cells -of_objects [lindex $pins 0]]] x y
-    puts $report [format "%-4s %8.1f %8.1f %12s %12.1f  %s" $tap $x $y $planned [mean_latency core_clk $pins] \
+    puts $report [format "%-4s %8.1f %8.1f %10s %12s %12.1f  %s" $tap $x $y $offset $planned [mean_latency core_clk $pins] \
       [join [lmap inst $chain {[$inst getMaster] getName}] " "]]
   }
   close $report
@@ -318,8 +321,13 @@ foreach gate [concat {*}[dict values $taps]] {
 puts "[llength $macro_pins] macro clock pins taken off the gate nets"
 
 # tap places
-# Each tap sits where the registers and macros of its gates gather, on the nearest free place.
+# The taps are fixed places of the frozen floorplan, where the registers and macros of each region gathered
+# at the RTL freeze. A tap whose place is taken, or whose sinks now gather far from it, means the floorplan
+# has moved under the plan.
+set planned_taps {R {192.3 88.2} T {70.9 92.7} X {119.1 163.8} P {81.4 117.3}}
+set tap_reach 25.0
 set tap_places {}
+set tap_offsets {}
 dict for {tap gates} $taps {
   set pins {}
   foreach gate $gates {
@@ -330,7 +338,20 @@ dict for {tap gates} $taps {
       }
     }
   }
-  dict set tap_places $tap [free_spot {*}[centroid $pins]]
+  if {![dict exists $planned_taps $tap]} {
+    stage_error "tap $tap has no planned place"
+  }
+  lassign [dict get $planned_taps $tap] x y
+  if {![is_free $x $y]} {
+    stage_error "the planned place of tap $tap ($x, $y) is not free"
+  }
+  lassign [centroid $pins] sinks_x sinks_y
+  set offset [expr {hypot($sinks_x - $x, $sinks_y - $y)}]
+  if {$offset > $tap_reach} {
+    stage_error [format "the sinks of tap %s gather %.1f um from its planned place, more than %.0f" $tap $offset $tap_reach]
+  }
+  dict set tap_offsets $tap $offset
+  dict set tap_places $tap [list $x $y]
   lassign [dict get $tap_places $tap] x y
   foreach gate $gates {
     move_cell [sta::sta_to_db_inst $gate] $x $y
