@@ -28,7 +28,7 @@ FINISH_INPUTS = $(LAYOUT_INPUTS) $(FLOW_DIR)/10_eco.odb flow/corners.tcl flow/fi
 VIEWS_INPUTS = $(LAYOUT_INPUTS) $(FLOW_DIR)/11_final.odb flow/views.tcl $(wildcard constraints/*.sdc)
 EQUIVALENCE_INPUTS = $(COMMON_INPUTS) $(SYNTHESIS_FILES) $(FLOW_DIR)/1_synth.v $(FLOW_DIR)/6_place.v tools/equivalence.sh
 
-.PHONY: all synth floorplan place cts global-route route eco finish views clock-report layout-picture check-floorplan check-final \
+.PHONY: all synth floorplan place cts global-route route eco finish views port-budgets clock-report layout-picture check-floorplan check-final \
 	scan-shift equivalence model bench early signoff ci FORCE
 all: views
 
@@ -102,7 +102,12 @@ $(VIEWS_DIR)/teb_bridge.lef: $(STAMPS)/VIEWS
 	$(call run_layout,flow/views.tcl,12_views)
 
 $(VIEWS_DIR)/teb_bridge.v $(VIEWS_DIR)/teb_bridge_func.sdc $(VIEWS_DIR)/teb_bridge_shift.sdc \
-  $(foreach corner,SS TT FF,$(VIEWS_DIR)/teb_bridge_$(corner).lib $(VIEWS_DIR)/teb_bridge_$(corner).spef): $(VIEWS_DIR)/teb_bridge.lef
+  $(foreach corner,SS TT FF,$(VIEWS_DIR)/teb_bridge_$(corner).lib $(VIEWS_DIR)/teb_bridge_$(corner).spef \
+  $(FLOW_DIR)/reports/12_views_clocks_$(corner).txt): $(VIEWS_DIR)/teb_bridge.lef
+
+# port timing of the SS and FF timing models against the port budgets; fails on a miss
+port-budgets: $(VIEWS_DIR)/teb_bridge.lef
+	python3 scripts/port_budgets.py $(VIEWS_DIR) $(FLOW_DIR)/reports
 
 $(FLOW_DIR)/1_synth_stages: $(FLOW_DIR)/1_synth.v
 $(FLOW_DIR)/2_floorplan.def: $(FLOW_DIR)/2_floorplan.odb

@@ -11,25 +11,28 @@ ports is specified in the interface document.
 Outline
 -------
 
-The outline is the bounding box less a notch in the northeast corner, 40% of the
-width by 45% of the height, which the MAC/PCS macro fills. The outline is not
-frozen. The trial outline, which the floorplan stage derives from the
-synthesized area at 16 peers and gives in its outline report, is
-233.28 x 218.16 um with the notch's inner corner at (140.40, 120.96) um, so the
-notch is 92.88 x 97.20 um (``runs/``, record 002). The final outline is set from
-the synthesized area at RTL freeze, as the specification derives in Sizes and
-margins, and joins the locked limits then. Its width and height and the notch's
-inner corner lie on a 2.16 um grid, which is a whole number of rows (0.27 um),
-sites (0.054 um), M3 tracks (0.036 um) and M4 tracks (0.048 um).
+The die is 233.28 x 222.48 um, and the notch in its northeast corner runs from
+its inner corner at (140.40, 123.12) um to the die's corner, so the notch is
+92.88 x 99.36 um, 40% of the width by 45% of the height. The outline was frozen
+with the RTL (specification, Sizes and margins). Its width and height and the
+notch's inner corner lie on a 2.16 um grid, which is a whole number of rows
+(0.27 um), sites (0.054 um), M3 tracks (0.036 um) and M4 tracks (0.048 um).
 
 The block's core is the whole die box. The notch is a placement blockage and an
 obstruction on every routing layer, so the block places and routes nothing in
-it. On M1 and M2 the obstruction starts three rail widths (0.054 um) above the
-notch's south edge, so that the rail shared with the last row below keeps its
-full width, and half of that rail, 9 nm, lies inside the notch. The LEF abstract
-is to give the bounding box as the size and leave the notch free of
-obstructions and pins, so the MAC macro can be placed in it. The chip's M8 and
-M9 straps over the notch belong to the MAC, not to this block.
+it. The M1 and M2 rail of the last row below the notch is shared with the
+notch's south edge, so half of it, 9 nm, lies inside the notch. The chip's M8
+and M9 straps over the notch belong to the MAC, not to this block.
+
+The LEF abstract gives the bounding box as its size, since LEF has no L-shaped
+size, and draws the L with its obstructions. Every layer that the block uses,
+M1 to M9 and the threshold implants, is blocked over the L, and the notch is
+left free of obstructions and pins for the MAC macro. On M1 and M2 the
+obstruction reaches the 9 nm of the shared rail into the notch, and on the
+other layers it stops at the notch's edges. Along the south and north edges the
+obstructions reach 23 nm beyond the die, where the block's own rails and straps
+end. The pins lie under the obstructions, on the die edge or facing the notch,
+and are reached from outside the block.
 
 Pins
 ----
@@ -64,12 +67,12 @@ south, west half              ``cfg_clk_out``, ``cfg_rst_n``, the AXI4-Lite chan
 
 ``core_clk`` and ``core_rst_n`` sit where the west edge meets region T's north
 boundary, half a pitch above and below the height of the notch's south edge
-(120.96 um at the trial outline). The egress pins of region X start one and a
-half pitches above that height and run north, and the ingress pins of region T
-start one and a half pitches below it and run south. The three egress credit
+(123.12 um). The egress pins of region X start one and a half pitches above that
+height and run north, and the ingress pins of region T start one and a half
+pitches below it and run south. The three egress credit
 inputs sit at the top of the lower part, nearest region X, which counts them.
-The south row of 127 pins ends at 56.6 um, within the west half and short of
-the pool, which the floorplan stage checks.
+The south row of 127 pins runs from 13.5 um to 68.0 um, within the west half and
+short of the pool, which the floorplan stage checks.
 
 MAC pin order
 ~~~~~~~~~~~~~
@@ -97,8 +100,10 @@ west edge   pin                                       south edge  pin
 =========== ========================================= =========== ==========================================
 
 The last pin lies 66.1 um from the corner, so the notch must be at least 68.3 um
-wide and tall, which holds for any width of 171 um or more and any height of
-152 um or more. The trial outline's notch is 92.88 x 97.20 um.
+wide and tall. The notch is 92.88 x 99.36 um. The views stage checks every pin
+of the abstract against these places: signal pins on M3 and M4 alone, each on an
+edge of the outline or two track pitches back from an edge of the notch, and
+each MAC pin's centre within 12 nm of its place.
 
 Clocks and resets
 -----------------
@@ -106,21 +111,42 @@ Clocks and resets
 =============== ========================== ===================================================================
 port            source                     hook-up
 =============== ========================== ===================================================================
-``core_clk``    chip PLL, 1.125 GHz        the switch port's registers are balanced to the block's insertion
-                                           at its TLP port registers, 330 ps at SS by plan
-``mac_clk``     MAC/PCS, 805.66 MHz        the MAC client's registers are balanced to the block's insertion
-                                           at its MAC port registers, which the Liberty view gives
-``scan_clk``    test controller, 100 MHz   shift mode only, held low in functional use
+``core_clk``    chip PLL, 1.125 GHz        the switch port's registers are balanced to the block's mean
+                                           insertion at its port registers
+``mac_clk``     MAC/PCS, 805.66 MHz        the MAC client's registers are balanced to the block's mean
+                                           insertion at its MAC port registers
 ``cfg_clk_out`` the block, core_clk / 2    clocks the control fabric's side of AXI4-Lite
+``scan_clk``    test controller, 100 MHz   shift mode only, held low in functional use
 =============== ========================== ===================================================================
 
 cfg_clk is divided from core_clk inside the block and forwarded unchanged to
 ``cfg_clk_out``, so the control fabric receives the clock that times the
 interface. It stops low while the core domain is in reset and restarts with its
-rising edge on a rising edge of core_clk. The planned latency of 330 ps is the
-tap latency of 150 ps plus at most 180 ps below the tap (specification, Clock
-trunk plan). The routed insertion replaces it in the Liberty views, and the chip
-balances the switch port to that figure.
+rising edge on a rising edge of core_clk. The timing models give no arc from
+``core_clk`` to ``cfg_clk_out``, because the model writer gives a forwarded
+clock none. The chip's constraints must therefore create cfg_clk_out at the
+block's pin as core_clk divided by 2, with the arrival below as its source
+latency.
+
+The planned core_clk insertion of 330 ps is the tap latency of 150 ps plus at
+most 180 ps below the tap (specification, Clock trunk plan). The routed figures
+below come from the final database of record 008 in ``runs/``, by
+``make clock-report`` (means at the port registers) and the views stage
+(``cfg_clk_out``, early and late after a rising core_clk). They must be replaced
+by those of the release database before the chip balances to them.
+
+=================================== =============== =============== ===============
+figure, ps                          SS              TT              FF
+=================================== =============== =============== ===============
+core_clk at 305 port registers      330.1           249.9           205.9
+mac_clk at 292 port registers       144.5           111.6           93.9
+cfg_clk at 98 port registers        332.6           244.8           195.0
+``cfg_clk_out`` at the port         352.0 to 413.4  262.3 to 306.5  211.6 to 246.0
+=================================== =============== =============== ===============
+
+The timing models also carry the earliest and latest insertion over all sinks of
+core_clk and mac_clk as clock tree paths, the divider flop included, so these
+are not the means that the ports are balanced to.
 
 Each reset is active low, may be asserted at any time and in any order, and is
 released inside the block by a two-stage synchronizer on its own clock. A clock
@@ -150,14 +176,17 @@ fed by the bumps above it. The straps end at the outline, and the notch has none
 The chip may join them at the edges, but the block's analysis does not count on
 that.
 
-For the IR analysis the bumps of each rail are taken on a 50 um grid, with the
-VSS grid offset by 25 um in both directions from the VDD grid, and each bump
-feeds the M9 straps inside a 20 um square pad centred on it. With the VDD bumps
-at 25 + 50 k um in x and y, as ``scripts/bump_sources.tcl`` places them, the
-pads of 14 VDD bumps and 12 VSS bumps lie wholly over the trial outline. No chip
-grid lies between these bumps and the block, so the drops of two levels do not
-add, and the whole limit of 2.5% per rail belongs to the block. The package's
-drop ahead of the bumps is outside that limit.
+For the IR analysis each rail is fed only at its bumps, as
+``scripts/bump_sources.tcl`` places them from the floorplan. The VDD bumps stand
+at 25 + 50 k um in x and y, and the VSS bumps 25 um further in both directions,
+at 50 + 50 k um. Each bump feeds the M9 straps of its net under a 20 um square
+pad centred on it. The bump grid runs on past the outline and over the notch,
+so a pad that lies partly over the block feeds the straps under that part. At
+the frozen outline the pads of 21 VDD bumps reach the block's straps, 14 of
+them wholly over it, and those of 12 VSS bumps, all wholly over it. No chip grid
+lies between these bumps and the block, so the drops of two levels do not add,
+and the whole limit of 2.5% per rail belongs to the block. The package's drop
+ahead of the bumps is outside that limit.
 
 Timing at the ports
 -------------------
@@ -176,48 +205,128 @@ TLP            ``tlp_*``      core_clk      400 ps         400 ps        462 ps
 MAC client     ``mac_tx_*``,  mac_clk       435 ps         435 ps        769 ps
                ``mac_rx_*``
 AXI4-Lite      ``csr_*``      cfg_clk_out   980 ps         980 ps        745 ps
+scan chain     ``scan_in``,   their chain's 30%            30%           the rest
+ends           ``scan_out``   clock
 test           every port in  scan_clk      3 ns (30%)     3 ns (30%)    6.7 ns
                shift mode
 ============== ============== ============= ============== ============= ===========
 
-The AXI4-Lite budget counts from cfg_clk_out. The delay from the divider to that
-port is part of the Liberty views. The reset inputs have no budget. Each is
+The AXI4-Lite budget counts from cfg_clk_out, whose arrival at the port the
+chip takes from the table in Clocks and resets. In functional mode the scan
+chain ends are ordinary register pins of chains 0 to 5 on core_clk, chain 6 on
+mac_clk and chain 7 on cfg_clk. The reset inputs have no budget. Each is
 timed from a zero input delay on its own clock and bounded to one core period,
 because it is asserted asynchronously and released through its synchronizer.
+
+Port timing of the views
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make port-budgets`` (``scripts/port_budgets.py``) reads the SS and FF timing
+models and lists, for each port group, the worst figure of its ports against
+the inside budget. It reads each table at 20 ps transitions and 5 fF of load.
+The outside launches and captures at the early and late arrival of the register
+that the constraints take for the clock's mean, or of ``cfg_clk_out`` at its
+port, which the views stage writes beside the models
+(``build/flow/reports/12_views_clocks_SS.txt``). An input's setup figure is the
+model's setup time plus the late arrival, and an output's clock-to-output figure
+is the model's late delay less the early arrival. Both must stay within the
+inside budget. The hold margins take the other arrival and the hold uncertainty
+of 8 ps, and must not be negative. The script fails on a miss, on a port without
+timing, on a port timed against another clock and on anything that it cannot
+read. The unread inputs (``csr_awaddr[1:0]``, ``csr_araddr[1:0]`` and
+``mac_rx_tkeep``) have no timing in the models.
+
+The figures below, in ps, come from the final database of record 008 in
+``runs/``. Every budget is met.
+
+=================== ====== ============= ======== =============== ============== ===============
+group               corner inside budget setup in clock to output hold margin in hold margin out
+=================== ====== ============= ======== =============== ============== ===============
+TLP                 SS     461.9         398.1    288.5           5.7            68.3
+TLP                 FF     461.9         233.3    150.7           2.9            35.1
+MAC client          SS     769.2         301.6    219.0           21.7           88.5
+MAC client          FF     769.2         177.6    116.5           5.7            42.9
+AXI4-Lite           SS     744.8         289.7    231.8           13.1           53.6
+AXI4-Lite           FF     744.8         169.3    115.4           5.6            23.3
+scan, chains 0 to 5 SS     595.2         242.8    383.0           33.0           164.2
+scan, chains 0 to 5 FF     595.2         143.3    214.3           13.1           94.7
+scan, chain 6       SS     831.9         224.2    277.7           107.3          227.8
+scan, chain 6       FF     831.9         137.5    158.0           68.9           121.5
+scan, chain 7       SS     1191.4        202.3    251.1           45.5           158.1
+scan, chain 7       FF     1191.4        107.8    138.6           15.5           82.2
+=================== ====== ============= ======== =============== ============== ===============
+
+The hold margins of the TLP, MAC and AXI4-Lite inputs at FF are 3 to 6 ps, so
+the chip's skew between the outside registers and the block's mean arrival must
+stay within them. A timing session of the same database on its netlist, with
+the constraints that the models are written from, read the TLP ports within
+8 ps of these figures for setup and within 15 ps for hold.
 
 Hand-off views
 --------------
 
-``make views`` builds the views from the final routed database into
-``build/flow/views/``, outside the checkout and never committed, and the GDS is
-``build/flow/11_final.gds``. Each timing model and each parasitics file is
-written in a session of its own corner, so that a fast view never takes slow
-delays. The timing models are written from the functional constraints without
-their driving cells, since a driving cell on the clock port would be counted
-into every arc.
+``make views`` writes the views from the final routed database into
+``build/flow/views/``, and the finish stage writes the GDS as
+``build/flow/11_final.gds``. The GDS, the netlist and the parasitics stay in the
+build folder and are never committed. The abstract, the SS and FF timing models
+and both constraint files are committed as well, as copies in ``views/``, and
+their first line names their generator. The sign-off's rebuilt check compares
+each committed copy with the one just built, Liberty figures within 1% or
+0.5 ps and the other views exactly. Whenever the final database changes, the
+five files are therefore copied from ``build/flow/views/`` into ``views/`` and
+committed with the change.
 
 ===================== ================================ ===========================================================
-view                  file                             contents
+view                  file                             how it is made
 ===================== ================================ ===========================================================
-layout                ``11_final.gds``                 the routed block, the SRAMs as empty cells
-abstract              ``teb_bridge.lef``               bounding box, pins on M3 and M4 and obstructions, with the
-                                                       notch left open
-timing                ``teb_bridge_SS.lib``,           SS, TT and FF
-                      ``teb_bridge_TT.lib``,
-                      ``teb_bridge_FF.lib``
-constraints, func     ``teb_bridge_func.sdc``          core_clk, cfg_clk, cfg_clk_out and mac_clk with the budgets
-                                                       above, written on the final database
-constraints, shift    ``teb_bridge_shift.sdc``         scan_clk alone
+layout                ``11_final.gds``                 the routed block, streamed by the finish stage, with the
+                                                       SRAMs as empty cells
+abstract              ``teb_bridge.lef``               the abstract writer's blocked layers, cut back to the L,
+                                                       with the pins on M3 and M4 (Outline and Pins above)
+timing                ``teb_bridge_SS.lib``,           the timing model writer, in a session of one corner with
+                      ``teb_bridge_TT.lib``,           that corner's extraction and the functional constraints
+                      ``teb_bridge_FF.lib``            without their driving cells; SS and FF are committed
+constraints, func     ``teb_bridge_func.sdc``          the constraints of ``constraints/func.sdc`` as the SDC
+                                                       writer gives them on the SS extraction
+constraints, shift    ``teb_bridge_shift.sdc``         the same of ``constraints/shift.sdc``, scan_clk alone
 netlist               ``teb_bridge.v``                 the routed netlist
-parasitics            ``teb_bridge_SS.spef``,          extracted from the routed layout with the kit's one set of
-                      ``teb_bridge_TT.spef``,          extraction rules, so the three differ only in rounding
+parasitics            ``teb_bridge_SS.spef``,          extracted in each corner's session with the kit's one set
+                      ``teb_bridge_TT.spef``,          of extraction rules, so the three differ only in rounding
                       ``teb_bridge_FF.spef``
 ===================== ================================ ===========================================================
 
-The timing models leave out the exceptions that end at a clock, which the
-timing model writer drops, so they can be tighter than the block.
+Each timing model and each parasitics file is written in a session of its own
+corner, because with several corners loaded a fast view takes the slow
+clock-to-output and hides hold misses at the chip. The models are written
+without driving cells, because the model writer counts the clock port's driving
+cell into every arc.
 
-The SRAM macros have typical timing views only, so the Liberty figures that
-rest on them are estimates. The clock trunk plan with its routed tap latencies
-is part of the specification, and the run records in ``runs/`` go with the
-views.
+The project's constraints take each port budget's reference register from the
+sign-off's clock helper, which they source. The written constraint files name
+those registers as reference pins and need no helper, and the views stage fails
+if one sources a file or calls the helper. Read alone on record 008's database
+at SS, the written functional constraints gave the same worst slacks as the
+project's own (setup +28.9 ps, hold +19.1 ps). Their reference registers belong
+to that database, so the files change with every new one.
+
+The views stage also checks the abstract. It writes a second abstract of the
+block's own shapes and fails if any layer enters the notch further than the
+shared rail, if the view leaves a used layer open or blocks the notch beyond
+that rail, or if a pin leaves its place (Pins above).
+
+What was not checked
+~~~~~~~~~~~~~~~~~~~~
+
+The SRAM macros have typical timing views only, so every figure of the timing
+models that rests on them is an estimate. The models are those of the
+functional mode. Shift mode has no timing model and is timed with the netlist
+and ``teb_bridge_shift.sdc``. The models leave out the exceptions that end at a
+clock, which the model writer drops, so they can be tighter than the block.
+They give no arc to ``cfg_clk_out`` (Clocks and resets). The port-budget table
+reads the models at 20 ps transitions and 5 fF, which the chip's own
+transitions and loads will change. The abstract has not been placed and routed
+in a chip, so the access to its pins under the blocked layers and the abutment
+with the MAC macro are unchecked. The TT model and the parasitics are built but
+neither committed nor compared. The clock trunk plan with its routed tap
+latencies is part of the specification, and the run records in ``runs/`` go
+with the views.

@@ -89,6 +89,28 @@ command = "openroad -no_splash -no_init -exit scripts/check_floorplan.tcl"
 says = "FAIL: lo halves west of hi halves"
 needs = ["build/flow/6_place.def"]
 
+# hand-off views, committed as copies of the ones that make views writes from the final database
+
+[[rebuilt]]
+committed = "views/teb_bridge.lef"
+built = "build/flow/views/teb_bridge.lef"
+
+[[rebuilt]]
+committed = "views/teb_bridge_SS.lib"
+built = "build/flow/views/teb_bridge_SS.lib"
+
+[[rebuilt]]
+committed = "views/teb_bridge_FF.lib"
+built = "build/flow/views/teb_bridge_FF.lib"
+
+[[rebuilt]]
+committed = "views/teb_bridge_func.sdc"
+built = "build/flow/views/teb_bridge_func.sdc"
+
+[[rebuilt]]
+committed = "views/teb_bridge_shift.sdc"
+built = "build/flow/views/teb_bridge_shift.sdc"
+
 # power, fed at the bumps
 # The bumps of each rail lie on a 50 um grid, VSS offset by 25 um from VDD, and each feeds the M9 straps
 # under a 20 um pad. scripts/bump_sources.tcl writes the points below from the floorplan.
