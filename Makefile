@@ -163,6 +163,8 @@ signoff: views
 	$(MAKE) clock-report || failed=1; \
 	$(MAKE) check-final || failed=1; \
 	$(MAKE) scan-shift || failed=1; \
+	$(MAKE) port-budgets || failed=1; \
+	bash tests/run_own.sh || failed=1; \
 	signoff run signoff/teb_bridge.toml -j $(SIGNOFF_JOBS) --out build/signoff/full || failed=1; \
 	exit $$failed
 
