@@ -369,6 +369,25 @@ foreach cell [concat [list $divider] $divider_path [list $cfg_mux]] {
   move_cell [sta::sta_to_db_inst $cell] {*}$divider_place
 }
 
+# mux selects
+# scan_mode holds the selects by case analysis in both modes, so the repairs leave their nets alone.
+# Synthesis shares one inverter among the three muxes, which stand far apart, and its wire to them broke
+# the slew limit at SS. Each inverted select gets a buffer beside its mux and the net a strong buffer at
+# its driver.
+set select_buffers {}
+foreach mux [list $root_mux $mac_mux $cfg_mux] {
+  set pin [get_pins -of_objects $mux -filter "lib_pin_name == A2"]
+  set name clock_select_[string map {. _} [get_full_name $mux]]
+  lappend select_buffers [insert_buffer -load_pins $pin -buffer_cell BUFx4f_ASAP7_75t_L \
+    -location [free_spot {*}[cell_center $mux]] -buffer_name $name -net_name ${name}_net]
+}
+foreach net [lsort -unique [lmap buffer $select_buffers {get_full_name [get_nets -of_objects [get_pins -of_objects $buffer -filter "direction == input"]]}]] {
+  set driver [net_driver [get_nets $net]]
+  lappend select_buffers [insert_buffer -load_pins [net_loads [get_nets $net]] -buffer_cell BUFx12f_ASAP7_75t_L \
+    -location [free_spot {*}[cell_center $driver]] -buffer_name clock_select_driver -net_name clock_select_driver_net]
+}
+set_dont_touch $select_buffers
+
 # The divider's output drives the cfg_clk path alone. A buffer takes its other loads, its own next state and
 # the scan chain, whose long wire would slow cfg_clk and whose hold could not be mended on a clock source.
 set divider_loads {}
