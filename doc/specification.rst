@@ -831,36 +831,82 @@ Power and IR drop
 -----------------
 
 The grid has rails on M1 and M2 along the rows, straps on M5 and M6 over the
-whole core and over the macros, whose supply pins are on M4, and straps on M7
-that carry the current up to the chip's M8 and M9 straps. The block owns the M8
-and M9 straps over its footprint, and they stop at the notch. The grid's widths
-and pitches are set from the first IR run and recorded with it in ``runs/``.
+whole core, denser M5 straps over the macros, whose supply pins are on M4, and
+straps on M7 to M9 that carry the current down from the bumps. The block owns
+the M8 and M9 straps over its footprint, and they stop at the notch.
 
-The analysis feeds each rail only at its bumps. They stand on a 50 um grid for
-each rail, the VSS grid offset by 25 um from the VDD grid in both directions,
-and each bump is a source region of its 20 um pad on the M9 straps under it.
-Sources along every strap would hide the real drop, and point sources would
-overstate it. The limit of 2.5% per rail is the block's alone, because no chip
-grid lies between the bumps and the block (integration notes, Supply).
+The analysis feeds each rail only at its bumps. The VDD bumps stand at 25 + 50 k
+um in x and y and the VSS bumps 25 um further, and each bump is a source region
+of its 20 um pad on the M9 straps under it. The bump grid runs on past the
+outline and over the notch, so a pad that lies partly over the block feeds the
+straps under that part. This includes the VSS bumps on the west and south edges,
+whose pads lie half over the block. Sources along every strap would hide the
+real drop, and point sources would overstate it. The limit of 2.5% per rail,
+17.5 mV at the typical 0.7 V, is the block's alone, because no chip grid lies
+between the bumps and the block (integration notes, Supply).
 
-The L of the trial outline covers 50,892 - 92.88 x 97.20 = 41,864 um2. The
-block's estimated 1.6 W/mm2 gives 1.6 x 0.0419 = 67 mW, 96 mA per rail at 0.7 V.
-Counting only the pads that lie wholly over the block, 14 VDD bumps carry 6.9 mA
-each and 12 VSS bumps 8.0 mA each. No cell lies farther than 25 x 1.41 = 35 um,
-half the diagonal of the bump grid, from a bump of each rail. The macros draw
-the powers that the requirements give:
+At the sign-off workload the block draws 120.3 mW at the typical corner, 172 mA
+a rail (``runs/``, record 010). The macros take 69.3 mW of it, their Liberty
+power plus the figure that the requirements add for each, and the logic the
+other 51.0 mW over the 35,500 um2 that the macros leave free, 1.4 W/mm2. The register files are
+the densest loads on the die:
 
-=================== ===== ============== ========
-macro               count power each     total
-=================== ===== ============== ========
-fakeram_256x64      8     1.5 mW         12.0 mW
-fakeregfile_128x64  4     1.0 mW         4.0 mW
-fakeregfile_64x64   2     0.6 mW         1.2 mW
-=================== ===== ============== ========
+=================== ===== =============== =============== ===========
+macro               count size (um)       power each      density
+=================== ===== =============== =============== ===========
+fakeregfile_64x64   2     8.36 x 28.0     5.9 and 6.8 mW  25, 29 W/mm2
+fakeregfile_128x64  4     8.36 x 33.6     5.7 mW          20 W/mm2
+fakeram_256x64      8     16.72 x 42.0    4.2 mW          6.0 W/mm2
+=================== ===== =============== =============== ===========
 
-The pool's 12 mW falls on its 103 x 84 um, under two to four bumps of each
-rail. At the typical supply of 0.7 V the limit is 17.5 mV. No IR run has been
-made yet, so these figures are estimates.
+Each peer-state macro draws up to 9.7 mA a rail through its 8.36 um width. With
+two M5 strap pairs over each macro and M8 and M9 straps at a 12.8 um pitch, the
+grid dropped 3.31% on VDD and 5.65% on VSS at the pacer's macro (record 010).
+Halving the M8 and M9 pitch halves the resistance of the upper grid, and a third
+strap pair over the macros shortens the path along their M4 pins. The grid is:
+
+===== =========== ======== ============= =============================
+layer direction   width    pitch of a    resistance a square per rail
+                  (um)     pair (um)     (ohm)
+===== =========== ======== ============= =============================
+M1    horizontal  0.018    0.54
+M2    horizontal  0.018    0.54
+M5    vertical    0.120    5.40          20.8
+M5    vertical    0.120    2.70          10.4, over the macros
+M6    horizontal  0.288    5.40          7.1
+M7    vertical    0.544    10.80         8.0
+M8    horizontal  1.600    6.40          1.6
+M9    vertical    1.600    6.40          1.6
+===== =========== ======== ============= =============================
+
+The resistance a square per rail is the layer's own (0.463 ohm on M5, 0.38 on M6
+and 0.401 on M7 to M9, as the sign-off reads them) times the pitch over the
+width. Each crossing of two straps of one rail has a via array over the whole
+overlap. The arrays between M6 and M7 keep a cut pitch of 0.34 x 0.08 um and
+those between M8 and M9 one of 0.114 um, which the kit's DRC deck needs. A 20 um
+pad covers three M9 straps of its rail. The macro straps keep at least 1 um from
+either edge of the macro, so a 64x64 or 128x64 register file has three pairs and
+a 256x64 memory six, and the router still reaches the pins from the halo.
+
+The peer-state macros stay flush with the west edge (Macro placement). The pacer's
+macro lies partly under the pad of the VSS bump at (0, 0) um and the TX macro
+partly under the one at (0, 50) um, and both end 7 um west of the pad of the VDD
+bump at (25, 25) um, so both rails reach them without a detour. The drop that the
+sign-off found on the routed database, for each region:
+
+=================================== ============ ============
+region                              VDD          VSS
+=================================== ============ ============
+peer-state macros (west edge)       2.04%        1.36%
+logic beside them                   1.33%        1.23%
+payload macros                      1.06%        1.18%
+pool macros                         0.60%        0.78%
+other logic                         1.08%        1.19%
+=================================== ============ ============
+
+The worst place of both rails is the pacer's macro at (4.2, 13.9) um. Of its
+14.3 mV on VDD, 5.0 mV lie between the macro and the logic beside it, in the
+macro's own straps and pins.
 
 Clock trunk plan
 ----------------

@@ -29,7 +29,7 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $m8_m9_cut_pitch
 # access, so the pairs keep a whole row halo from either edge. The offset is the strap's centre, counted
 # from the macro's west edge whatever its orientation.
 set grid_halo [expr {$macro_row_halo / 2}]
-set macro_strap [dict replace $m5_strap -offset [expr {$macro_row_halo + [dict get $m5_strap -width] / 2}]]
+set macro_strap [dict replace $macro_m5_strap -offset [expr {$macro_row_halo + [dict get $macro_m5_strap -width] / 2}]]
 define_pdn_grid -name macros -voltage_domains CORE -macro -cells $macro_masters -halo [list $grid_halo $grid_halo $grid_halo $grid_halo]
 add_pdn_stripe -grid macros -layer M5 {*}$macro_strap
 add_pdn_connect -grid macros -layers {M4 M5}

@@ -71,8 +71,11 @@ set rail_width 0.018
 set m5_strap {-width 0.120 -spacing 0.072 -pitch 5.40 -offset 0.300}
 set m6_strap {-width 0.288 -spacing 0.096 -pitch 5.40 -offset 0.513}
 set m7_strap {-width 0.544 -spacing 0.288 -pitch 10.80 -offset 2.000}
-set m8_strap {-width 1.600 -spacing 1.600 -pitch 12.80 -offset 3.200}
-set m9_strap {-width 1.600 -spacing 1.600 -pitch 12.80 -offset 3.200}
+set m8_strap {-width 1.600 -spacing 1.600 -pitch 6.40 -offset 3.200}
+set m9_strap {-width 1.600 -spacing 1.600 -pitch 6.40 -offset 3.200}
+# Over a macro the M5 straps stand at half the core pitch, so that three pairs cross a register file.
+# The peer-state macros draw up to 29 W/mm2, and with two pairs 12 mV lay between them and the logic beside.
+set macro_m5_strap {-width 0.120 -spacing 0.072 -pitch 2.70}
 set m6_m7_cut_pitch {0.34 0.08}
 set m8_m9_cut_pitch 0.114
 set m8_resistance 8.4e-3

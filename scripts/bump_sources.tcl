@@ -43,8 +43,10 @@ foreach {net offset} {VDD 25.0 VSS 50.0} {
   }
   set points {}
   set half [expr {$pad_size / 2}]
-  for {set x $offset} {$x - $half < $width} {set x [expr {$x + $bump_pitch}]} {
-    for {set y $offset} {$y - $half < $height} {set y [expr {$y + $bump_pitch}]} {
+  # The VSS bumps on the west and south edges have half of their pads over the block.
+  set first [expr {$offset - $bump_pitch * floor(($offset + $half) / $bump_pitch)}]
+  for {set x $first} {$x - $half < $width} {set x [expr {$x + $bump_pitch}]} {
+    for {set y $first} {$y - $half < $height} {set y [expr {$y + $bump_pitch}]} {
       if {$x - $half >= $notch_x && $y - $half >= $notch_y} continue
       set pad {}
       foreach {strap_x low high} $straps {
