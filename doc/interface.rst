@@ -19,7 +19,7 @@ port            dir    description
 core_clk        in     1.125 GHz core clock from the chip PLL
 mac_clk         in     805.66 MHz clock of the MAC client, asynchronous
 scan_clk        in     100 MHz scan shift clock
-cfg_clk_out     out    cfg_clk (core_clk divided by 2), forwarded to the control fabric
+cfg_clk_out     out    cfg_clk (core_clk divided by 2) forwarded to the control fabric, or scan_clk in shift mode
 core_rst_n      in     core domain reset, active low, asynchronous assertion
 cfg_rst_n       in     cfg domain reset, active low, asynchronous assertion
 mac_rst_n       in     mac domain reset, active low, asynchronous assertion
@@ -29,6 +29,12 @@ Each reset is released inside the block by a two-stage synchronizer on its own
 clock. The AXI4-Lite port is timed against ``cfg_clk_out``. cfg_clk stops low
 while the core domain is in reset and restarts with its rising edge on a rising
 edge of core_clk.
+
+In functional mode ``cfg_clk_out`` carries cfg_clk from a leaf of the cfg_clk
+tree, so its rising edge leaves the block after that of the cfg_clk registers.
+In shift mode (scan_mode high) the same path carries scan_clk, and the port is
+timed like every other output, against the mean scan_clk arrival at the
+registers.
 
 TLP ingress (core_clk, west edge)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -76,6 +76,43 @@ proc time_scan_paths {} {
   unset_case_analysis [get_ports scan_en]
 }
 
+# In shift mode cfg_clk_out carries scan_clk, and its hold is judged against the registers' mean arrival
+# with the early and late derates over the whole path, some 50 ps at SS. Delay buffers go in ahead of the
+# port's buffer, one at a time, until the port's worst hold slack over the session's scenes reaches margin.
+# Refresh is the command that times the new wires.
+proc delay_forwarded_clock {margin refresh} {
+  set port [get_ports cfg_clk_out]
+  set port_buffer [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $port] -filter "direction == output"]]
+  set input [get_pins -of_objects $port_buffer -filter "direction == input"]
+  set box [[sta::sta_to_db_inst $port_buffer] getBBox]
+  set location [list [microns [$box xMin]] [microns [$box yMin]]]
+  set added {}
+  while {1} {
+    set slack 1e30
+    foreach scene [sta::scenes] {
+      foreach path [find_timing_paths -to $port -path_delay min -scenes [$scene name]] {
+        set slack [expr {min($slack, [get_property $path slack])}]
+      }
+    }
+    if {$slack == 1e30} {
+      stage_error "cfg_clk_out has no hold check"
+    }
+    if {$slack >= $margin} break
+    if {[llength $added] >= 16} {
+      stage_error [format "cfg_clk_out misses hold by %.1f ps behind 16 delay buffers" $slack]
+    }
+    set buffer [insert_buffer -load_pins $input -buffer_cell BUFx2_ASAP7_75t_L -location $location \
+      -buffer_name clock_forward_delay -net_name clock_forward_delay_net]
+    lappend added [get_full_name $buffer]
+    uplevel #0 $refresh
+  }
+  if {[llength $added]} {
+    set_dont_touch $added
+  }
+  puts [format "cfg_clk_out: %d delay buffers, hold slack %.1f ps" [llength $added] $slack]
+  return $added
+}
+
 proc save_stage {name} {
   global flow_dir
   write_db $flow_dir/$name.odb

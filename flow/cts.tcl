@@ -774,6 +774,14 @@ puts [exec cat $report_dir/7_cts_scan_clock.txt]
 if {[llength $scan_cells]} {
   set_dont_touch $scan_cells
 }
+
+# forwarded clock
+# The port buffer hangs on a leaf of the cfg_clk tree, so the port follows the registers' mean arrival by
+# that buffer and its wire alone, and misses hold in shift mode. Delay ahead of it moves the port's phase
+# in both modes, which the AXI4-Lite budgets count from.
+set forward_margin 15.0
+delay_forwarded_clock $forward_margin {estimate_parasitics -placement}
+
 detailed_placement
 check_placement -verbose
 
