@@ -53,7 +53,7 @@ report.
 ========================= ============ ============ =========================
 figure                    record 008   this run     after the fixes
 ========================= ============ ============ =========================
-setup, flow, SS           +35.6 ps     +41.3 ps     +47.2 ps
+setup, flow, SS           +35.6 ps     +41.3 ps     +48.0 ps
 slew at SS, worst pin     255.8 ps     380.4 ps     210.1 ps
 ports without a buffer    0            1            0
 IR drop VDD / VSS         3.85/16.6%   3.31/5.65%   record 010
