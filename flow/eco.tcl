@@ -207,8 +207,10 @@ set forward_margin 10.0
 delay_forwarded_clock $forward_margin {}
 
 # Hold buffers that take functional setup slack at SS are taken back. The repair then runs again with
-# the functional slack as its setup margin, which keeps its buffers off paths that have no room.
-set shift_hold_margin 5.0
+# the functional slack as its setup margin, which keeps its buffers off paths that have no room. The
+# margin covers the routing after the repair and the sign-off's extraction: with 5 ps, shift-mode hold at
+# FF ended at +3.9 ps in the stage's own check, and the sign-off reads it some 2.5 ps lower.
+set shift_hold_margin 10.0
 set setup_tolerance 2.0
 set functional_setup [scene_slack slow max]
 begin_trial
