@@ -8,7 +8,9 @@ of that review, and rows a to f those of a second reading of the plan. Rows g to
 k are counterexamples that the protocol model ``model/link.m`` found while it was
 written, and each has a case file in ``tests/cases`` that describes it as a
 test.
-The models run with ``make model``.
+The models run with ``make model``. Row l is a fault of the RTL that a run of
+the top-level testbench found after the RTL freeze. The specification already
+gave the rule, so its fix is in the RTL.
 
 The fix in each row is what the specification and the interface document now
 say. High severity marks a loss or corruption of TLPs, a deadlock or a missed
@@ -235,8 +237,19 @@ check that fails is listed in ``signoff/pending`` with its figure.
      - An ACK that moves the window base past the send sequence moves the
        send sequence to the new base.
      - ``model/link.m`` with ``tests/cases/model_ack_passes_send.txt``
+   * - l
+     - The framer limited a frame by its TLP beats alone. A TLP that took an
+       open frame to 92 TLP beats with a full last beat was appended, and the
+       frame went out at 1,504 bytes before padding (LENGTH 94, to peer 9,
+       after two corrupted frames with reads to peer 2).
+     - high
+     - The classifier marks each TLP whose last beat is full, and the framer
+       closes the open frame first when such a TLP would make it 92 TLP beats.
+       Input and parked TLPs take the same check, and a replay resends the
+       frame as it was stored.
+     - ``test=ordering`` (frame size in the frame checker)
 
-Every row is fixed in the specification, and the sign-off checks that need the
-routed block have run on it (``runs/``, records 007 and 008). In row 10 the
-block stays about twice the planned 50,000 instances at 16 peers, within the
-sign-off size limit.
+Rows 1 to k are fixed in the specification, and the sign-off checks that need
+the routed block have run on it (``runs/``, records 007 and 008). The fix of
+row l has not been through the layout yet. In row 10 the block stays about
+twice the planned 50,000 instances at 16 peers, within the sign-off size limit.

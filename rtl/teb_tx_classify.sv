@@ -41,6 +41,7 @@ module teb_tx_classify
   output logic                  beat_unmatched,
   output logic                  beat_oversize,
   output logic [4:0]            beat_beats,
+  output logic                  beat_last_full,
   output logic                  beat_malformed,
 
   output logic [2:0]            occupancy,
@@ -371,6 +372,7 @@ module teb_tx_classify
       beat_unmatched <= decode_class_q == CLASS_NONE || !lowest_found;
       beat_oversize <= decode_oversize;
       beat_beats <= decode_beats;
+      beat_last_full <= decode_last_dwen == 4'b1111;
     end
   end
 

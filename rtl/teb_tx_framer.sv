@@ -23,6 +23,7 @@ module teb_tx_framer
   input  logic                   beat_unmatched,
   input  logic                   beat_oversize,
   input  logic [4:0]             beat_beats,
+  input  logic                   beat_last_full,
   input  logic                   beat_malformed,
 
   // peer status
@@ -102,6 +103,7 @@ module teb_tx_framer
   logic [FIFO_DEPTH-1:0] fifo_unmatched;
   logic [FIFO_DEPTH-1:0] fifo_oversize;
   logic [4:0] fifo_beats [FIFO_DEPTH];
+  logic [FIFO_DEPTH-1:0] fifo_last_full;
   logic [FIFO_DEPTH-1:0] fifo_malformed;
   logic [FIFO_PTR_W-1:0] fifo_write_ptr;
   logic [FIFO_PTR_W-1:0] fifo_read_ptr;
@@ -118,6 +120,7 @@ module teb_tx_framer
   logic head_unmatched;
   logic head_oversize;
   logic [4:0] head_beats;
+  logic head_last_full;
   logic head_malformed;
 
   assign head_valid = fifo_count != '0;
@@ -130,6 +133,7 @@ module teb_tx_framer
   assign head_unmatched = fifo_unmatched[fifo_read_ptr];
   assign head_oversize = fifo_oversize[fifo_read_ptr];
   assign head_beats = fifo_beats[fifo_read_ptr];
+  assign head_last_full = fifo_last_full[fifo_read_ptr];
   assign head_malformed = fifo_malformed[fifo_read_ptr];
 
   always_ff @(posedge clk_t) begin
@@ -159,6 +163,7 @@ module teb_tx_framer
       fifo_unmatched[fifo_write_ptr] <= beat_unmatched;
       fifo_oversize[fifo_write_ptr] <= beat_oversize;
       fifo_beats[fifo_write_ptr] <= beat_beats;
+      fifo_last_full[fifo_write_ptr] <= beat_last_full;
       fifo_malformed[fifo_write_ptr] <= beat_malformed;
     end
   end
@@ -350,6 +355,7 @@ module teb_tx_framer
   tlp_class_e tlp_class;
   logic [PARK_W-1:0] tlp_entry;
   logic [DWEN_W-1:0] tlp_last_dwen;
+  logic tlp_last_full;
   logic [4:0] tlp_count;
   logic open_after_close;
   logic drop_unmatched;
@@ -413,7 +419,9 @@ module teb_tx_framer
 
   assign class_full = class_count == '1;
   assign check_closed = closed_effective(current_peer, closed, flight_valid, flight_peer[0], flight_peer[1], flight_peer[2]);
-  assign need_close = current_open && ((8'(current_beats) + 8'(tlp_beats)) > 8'(FRAME_TLP_BEATS_MAX) || class_full);
+  // a frame of 92 TLP beats is within 1,500 bytes only while its last beat carries at most 12 bytes
+  assign need_close = current_open && ((8'(current_beats) + 8'(tlp_beats) + 8'(tlp_last_full)) > 8'(FRAME_TLP_BEATS_MAX)
+                                       || class_full);
   assign can_close = check_closed < 5'd15;
   assign opening = !current_open || need_close;
   assign needed_beats = tlp_beats + 5'(opening);
@@ -594,6 +602,7 @@ module teb_tx_framer
   tlp_class_e candidate_class;
   logic candidate_unmatched;
   logic [4:0] candidate_beats;
+  logic candidate_last_full;
   logic [FIFO_PTR_W-1:0] peek_ptr;
   logic choose_drop;
   logic choose_close;
@@ -629,6 +638,7 @@ module teb_tx_framer
       candidate_class = fifo_class[peek_ptr];
       candidate_unmatched = fifo_unmatched[peek_ptr];
       candidate_beats = fifo_beats[peek_ptr];
+      candidate_last_full = fifo_last_full[peek_ptr];
     end else begin
       candidate_valid = head_valid;
       candidate_sop = head_sop;
@@ -636,6 +646,7 @@ module teb_tx_framer
       candidate_class = head_class;
       candidate_unmatched = head_unmatched;
       candidate_beats = head_beats;
+      candidate_last_full = head_last_full;
     end
   end
 
@@ -958,15 +969,18 @@ module teb_tx_framer
       if (choose_close) begin
         operation <= OPERATION_CLOSE;
         tlp_beats <= '0;
+        tlp_last_full <= 1'b0;
       end else if (choose_parked) begin
         operation <= OPERATION_PARKED;
         tlp_beats <= park_two[park_pick_entry] ? 5'd2 : 5'd1;
         tlp_class <= CLASS_NONPOSTED;
         tlp_entry <= park_pick_entry;
         tlp_last_dwen <= park_last_dwen[park_pick_entry];
+        tlp_last_full <= park_last_dwen[park_pick_entry] == 4'b1111;
       end else begin
         operation <= OPERATION_INPUT;
         tlp_beats <= candidate_beats;
+        tlp_last_full <= candidate_last_full;
         tlp_class <= candidate_class;
         drop_unmatched <= candidate_unmatched || !peer_enable[candidate_peer];
         drop_down <= peer_down[candidate_peer];

@@ -84,6 +84,7 @@ module teb_tx_path
   logic beat_unmatched;
   logic beat_oversize;
   logic [4:0] beat_beats;
+  logic beat_last_full;
   logic beat_malformed;
   logic [2:0] classify_occupancy;
   logic classify_busy;
@@ -207,6 +208,7 @@ module teb_tx_path
     .beat_unmatched     (beat_unmatched),
     .beat_oversize      (beat_oversize),
     .beat_beats         (beat_beats),
+    .beat_last_full     (beat_last_full),
     .beat_malformed     (beat_malformed),
     .occupancy          (classify_occupancy),
     .busy               (classify_busy)
@@ -231,6 +233,7 @@ module teb_tx_path
     .beat_unmatched     (beat_unmatched),
     .beat_oversize      (beat_oversize),
     .beat_beats         (beat_beats),
+    .beat_last_full     (beat_last_full),
     .beat_malformed     (beat_malformed),
     .peer_enable        (peer_enable),
     .peer_down          (peer_down),
