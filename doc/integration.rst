@@ -20,16 +20,15 @@ notch's inner corner lie on a 2.16 um grid, which is a whole number of rows
 
 The block's core is the whole die box. The notch is a placement blockage and an
 obstruction on every routing layer, so the block places and routes nothing in
-it. The M1 and M2 rail of the last row below the notch is shared with the
-notch's south edge, so half of it, 9 nm, lies inside the notch. The chip's M8
-and M9 straps over the notch belong to the MAC, not to this block.
+it. The row whose top lies on the notch's south edge ends at the notch like the
+rows above it, so no rail of the block runs along that edge. The chip's M8 and
+M9 straps over the notch belong to the MAC, not to this block.
 
 The LEF abstract gives the bounding box as its size, since LEF has no L-shaped
 size, and draws the L with its obstructions. Every layer that the block uses,
 M1 to M9 and the threshold implants, is blocked over the L, and the notch is
-left free of obstructions and pins for the MAC macro. On M1 and M2 the
-obstruction reaches the 9 nm of the shared rail into the notch, and on the
-other layers it stops at the notch's edges. Along the south and north edges the
+left free of obstructions and pins for the MAC macro: on every layer the
+obstruction stops at the notch's edges. Along the south and north edges the
 obstructions reach 23 nm beyond the die, where the block's own rails and straps
 end. The pins lie under the obstructions, on the die edge or facing the notch,
 and are reached from outside the block.
@@ -128,20 +127,19 @@ clock none. The chip's constraints must therefore create cfg_clk_out at the
 block's pin as core_clk divided by 2, with the arrival below as its source
 latency.
 
-The planned core_clk insertion of 330 ps is the tap latency of 150 ps plus at
-most 180 ps below the tap (specification, Clock trunk plan). The routed figures
-below come from the final database of record 008 in ``runs/``, by
-``make clock-report`` (means at the port registers) and the views stage
-(``cfg_clk_out``, early and late after a rising core_clk). They must be replaced
-by those of the release database before the chip balances to them.
+The core_clk latency that the switch port must match is the mean arrival at the
+block's core_clk port registers below. The routed figures come from the final
+database of the release run (record 014 in ``runs/``), by ``make clock-report``
+(means at the port registers) and the views stage (``cfg_clk_out``, early and
+late after a rising core_clk).
 
 =================================== =============== =============== ===============
 figure, ps                          SS              TT              FF
 =================================== =============== =============== ===============
-core_clk at 305 port registers      330.1           249.9           205.9
-mac_clk at 292 port registers       144.5           111.6           93.9
-cfg_clk at 98 port registers        332.6           244.8           195.0
-``cfg_clk_out`` at the port         352.0 to 413.4  262.3 to 306.5  211.6 to 246.0
+core_clk at 305 port registers      324.5           247.0           204.5
+mac_clk at 292 port registers       140.4           109.4           92.8
+cfg_clk at 98 port registers        315.8           232.4           185.3
+``cfg_clk_out`` at the port         386.2 to 452.7  286.3 to 333.5  229.4 to 265.9
 =================================== =============== =============== ===============
 
 The timing models also carry the earliest and latest insertion over all sinks of
@@ -176,14 +174,19 @@ fed by the bumps above it. The straps end at the outline, and the notch has none
 The chip may join them at the edges, but the block's analysis does not count on
 that.
 
-For the IR analysis each rail is fed only at its bumps, as
+The block's M8 and M9 straps are 1.6 um wide at a 6.4 um pitch. The M9 VDD
+straps are centred on multiples of 6.4 um in x and the VSS straps 3.2 um
+further. For the IR analysis each rail is fed only at its bumps, as
 ``scripts/bump_sources.tcl`` places them from the floorplan. The VDD bumps stand
 at 25 + 50 k um in x and y, and the VSS bumps 25 um further in both directions,
-at 50 + 50 k um. Each bump feeds the M9 straps of its net under a 20 um square
-pad centred on it. The bump grid runs on past the outline and over the notch,
-so a pad that lies partly over the block feeds the straps under that part. At
-the frozen outline the pads of 21 VDD bumps reach the block's straps, 14 of
-them wholly over it, and those of 12 VSS bumps, all wholly over it. No chip grid
+at 50 k um. Each bump feeds the M9 straps of its net under a 20 um square pad
+centred on it. The bump grid runs on past the outline and over the notch, so a
+pad that lies partly over the block feeds the straps under that part. At the
+frozen outline 21 pads of each rail reach the block's straps. Among them are
+the VSS bumps on the block's west and south edges (x = 0 or y = 0), whose pads
+lie half over the block. The block's VSS drop relies on them: the release run
+reads it at the figure of record 014, and without them the same grid dropped
+3.55% at the peer-state macros in the south-west corner (record 010). No chip grid
 lies between these bumps and the block, so the drops of two levels do not add,
 and the whole limit of 2.5% per rail belongs to the block. The package's drop
 ahead of the bumps is outside that limit.
@@ -236,31 +239,35 @@ timing, on a port timed against another clock and on anything that it cannot
 read. The unread inputs (``csr_awaddr[1:0]``, ``csr_araddr[1:0]`` and
 ``mac_rx_tkeep``) have no timing in the models.
 
-The figures below, in ps, come from the final database of record 008 in
-``runs/``. Every budget is met.
+The figures below, in ps, come from the final database of the release run
+(record 014 in ``runs/``). Every budget is met.
 
 =================== ====== ============= ======== =============== ============== ===============
 group               corner inside budget setup in clock to output hold margin in hold margin out
 =================== ====== ============= ======== =============== ============== ===============
-TLP                 SS     461.9         398.1    288.5           5.7            68.3
-TLP                 FF     461.9         233.3    150.7           2.9            35.1
-MAC client          SS     769.2         301.6    219.0           21.7           88.5
-MAC client          FF     769.2         177.6    116.5           5.7            42.9
-AXI4-Lite           SS     744.8         289.7    231.8           13.1           53.6
-AXI4-Lite           FF     744.8         169.3    115.4           5.6            23.3
-scan, chains 0 to 5 SS     595.2         242.8    383.0           33.0           164.2
-scan, chains 0 to 5 FF     595.2         143.3    214.3           13.1           94.7
-scan, chain 6       SS     831.9         224.2    277.7           107.3          227.8
-scan, chain 6       FF     831.9         137.5    158.0           68.9           121.5
-scan, chain 7       SS     1191.4        202.3    251.1           45.5           158.1
-scan, chain 7       FF     1191.4        107.8    138.6           15.5           82.2
+TLP                 SS     461.9         400.7    295.1           54.3           60.3
+TLP                 FF     461.9         233.2    157.2           29.3           29.4
+MAC client          SS     769.2         288.6    239.4           43.5           132.2
+MAC client          FF     769.2         169.7    122.3           18.1           65.2
+AXI4-Lite           SS     744.8         597.4    207.0           237.3          25.2
+AXI4-Lite           FF     744.8         332.6    102.4           128.0          5.9
+scan, chains 0 to 5 SS     595.2         260.8    444.1           78.8           152.6
+scan, chains 0 to 5 FF     595.2         139.7    233.1           32.1           91.0
+scan, chain 6       SS     831.9         179.3    270.2           73.9           221.4
+scan, chain 6       FF     831.9         106.6    162.9           42.1           125.2
+scan, chain 7       SS     1191.4        269.4    287.0           104.6          196.4
+scan, chain 7       FF     1191.4        143.3    163.8           49.9           108.7
 =================== ====== ============= ======== =============== ============== ===============
 
-The hold margins of the TLP, MAC and AXI4-Lite inputs at FF are 3 to 6 ps, so
-the chip's skew between the outside registers and the block's mean arrival must
-stay within them. A timing session of the same database on its netlist, with
-the constraints that the models are written from, read the TLP ports within
-8 ps of these figures for setup and within 15 ps for hold.
+The tightest margin is the AXI4-Lite outputs' hold at FF, 5.9 ps, so the
+control fabric's skew against ``cfg_clk_out`` must stay within it. The shift
+round of the ECO stage delayed ``cfg_clk_out`` so that it meets the shift-mode
+output budget, which moved its functional edge some 100 ps after the cfg_clk
+registers' mean arrival (``doc/clock_trunk.rst``). The AXI4-Lite inputs gained
+that much setup room and the outputs lost that much hold room. On record 008's
+database, a timing session on the netlist with the constraints that the models
+are written from read the TLP ports within 8 ps of the models for setup and
+within 15 ps for hold; it was not repeated on the release database.
 
 Hand-off views
 --------------
@@ -306,13 +313,14 @@ sign-off's clock helper, which they source. The written constraint files name
 those registers as reference pins and need no helper, and the views stage fails
 if one sources a file or calls the helper. Read alone on record 008's database
 at SS, the written functional constraints gave the same worst slacks as the
-project's own (setup +28.9 ps, hold +19.1 ps). Their reference registers belong
-to that database, so the files change with every new one.
+project's own (setup +28.9 ps, hold +19.1 ps); that comparison was not repeated
+on the release database. Their reference registers belong to the database, so
+the files change with every new one.
 
 The views stage also checks the abstract. It writes a second abstract of the
-block's own shapes and fails if any layer enters the notch further than the
-shared rail, if the view leaves a used layer open or blocks the notch beyond
-that rail, or if a pin leaves its place (Pins above).
+block's own shapes and fails if any layer enters the notch further than half a
+rail width, if the view leaves a used layer open or blocks the notch beyond
+that, or if a pin leaves its place (Pins above).
 
 What was not checked
 ~~~~~~~~~~~~~~~~~~~~
