@@ -247,9 +247,10 @@ check that fails is listed in ``signoff/pending`` with its figure.
        closes the open frame first when such a TLP would make it 92 TLP beats.
        Input and parked TLPs take the same check, and a replay resends the
        frame as it was stored.
-     - ``test=ordering`` (frame size in the frame checker)
+     - ``tests/frame_limit`` (the ordering run with ``+frame_limit``, frame size in the frame checker)
 
 Rows 1 to k are fixed in the specification, and the sign-off checks that need
-the routed block have run on it (``runs/``, records 007 and 008). The fix of
-row l has not been through the layout yet. In row 10 the block stays about
-twice the planned 50,000 instances at 16 peers, within the sign-off size limit.
+the routed block have run on it (``runs/``, records 007, 008 and 014). The fix
+of row l is in the RTL of the release run (record 014), and
+``tests/frame_limit`` runs its case. In row 10 the block stays about twice the
+planned 50,000 instances at 16 peers, within the sign-off size limit.
