@@ -916,32 +916,32 @@ mux at the root and runs to four region taps. Each tap drives a gated branch
 through its region's clock gate and an ungated branch through an always-enabled
 gate of the same cell, so that both branches have the same insertion. Region P
 has the ungated branch alone. Macro clock pins are sinks of their region's tree
-like the flops. Each tap stands at the centroid of its sinks, on the nearest
-place clear of the macros, their halos and the notch, so the taps move with the
-placement. The places below come from the clock tree run at the trial outline
-(``runs/``, record 003):
+like the flops. The taps stand at fixed places of the frozen floorplan, where
+each region's sinks gathered on its first placement, clear of the macros, their
+halos and the notch; the clock stage fails if a place is taken:
 
 ==== ===================================== ===========================================
 tap  place                                 sinks
 ==== ===================================== ===========================================
-R    (162, 102) um, north of the pool      pool macros, bank mux, output and transport
-                                           registers, core side of the TX crossing
-T    (76, 86) um, middle of the TX logic   classifier, framer, parking buffer,
+R    (192.3, 88.2) um, in the pool's       pool macros, bank mux, output and transport
+     channel under the notch               registers, core side of the TX crossing
+T    (70.9, 92.7) um, in the TX logic      classifier, framer, parking buffer,
                                            peer-state pipeline and macro 0, sender
-X    (109, 169) um, in the RX region       core side of the RX crossing, deframer,
+X    (119.1, 163.8) um, west of the notch  core side of the RX crossing, deframer,
                                            payload macros, ordering, egress
-P    (103, 56) um, in the south            pacer, peer-state macro 1, core side of the
+P    (81.4, 117.3) um, west of the middle  pacer, peer-state macro 1, core side of the
                                            CSR
 ==== ===================================== ===========================================
 
-From the port at (0, 121) um the straight line to R is the longest, about
-163 um, against 84 to 122 um for the others. The trunk reaches every tap south
+From the port at (0, 123) um the straight line to R is the longest, about
+195 um, against 80 to 126 um for the others. The trunk reaches every tap south
 or west of the notch and never has to wrap it, because the pool lies under the
 notch and the payload macros west of it. Each tap gets a chain of BUFx16f
 buffers from the root mux, one every 100 um along the line, and its nets are
 routed at twice the width and spacing of their layer. All four taps are planned
 at the same latency, and padding buffers at the earlier taps bring each to
-150 ps within 3 ps.
+140 ps within 3 ps. The plan was 150 ps until the first routed database, where
+the last flops of regions P and T came 2 to 6 ps over the insertion limit.
 
 Below each gate the tree builder makes the region's tree from SLVT BUFx12,
 BUFx16f and BUFx24 cells with up to 64 sinks on a leaf. Every core_clk tree,
@@ -951,8 +951,8 @@ one. Each macro gets a clock buffer of its own beside it, on its region's tree.
 ================================================ ================== =====================
 quantity at SS                                   plan               limit
 ================================================ ================== =====================
-tap latency, from the port to the tap's gate     150 ps at each tap routed within 20 ps
-below a tap, to every flop and macro clock pin   at most 180 ps
+tap latency, from the port to the tap's gate     140 ps at each tap routed within 20 ps
+below a tap, to every flop and macro clock pin   at most 190 ps
 insertion at every flop and macro clock pin      at most 330 ps     350 ps
 skew inside one region, gated or not             at most 60 ps
 skew across all regions, gated or not            at most 80 ps      80 ps
@@ -961,14 +961,15 @@ skew across all regions, gated or not            at most 80 ps      80 ps
 The 20 ps between the planned 330 ps and the limit of 350 ps is the deviation
 allowed at a tap. A gate enable is launched on the ungated branch at the leaf
 latency and captured at its gate at the tap latency. Its path therefore keeps
-888.9 - 180 - 27 - 42 = 640 ps, where 42 ps is the gate's setup time at SS. With
-the 5% derate on both clock paths, 888.9 + 0.95 x 150 - 1.05 x 330 - 27 - 42 =
-616 ps remain.
+888.9 - 190 - 27 - 42 = 630 ps, where 42 ps is the gate's setup time at SS. With
+the 5% derate on both clock paths, 888.9 + 0.95 x 140 - 1.05 x 330 - 27 - 42 =
+606 ps remain. The routed enables meet setup by 418.7 to 476.7 ps at SS
+(``doc/clock_trunk.rst``).
 
 The tree run at the trial outline gave tap latencies of 149.4 to 151.2 ps,
 core_clk insertion of 325.9 to 347.7 ps and 21.8 ps of skew over all regions
 (``runs/``, record 003). Region T's gate and tree take about 185 ps, more than the
-180 ps planned below a tap, so the insertion limit held by 2.3 ps.
+180 ps then planned below a tap, so the insertion limit held by 2.3 ps.
 
 The cfg_clk divider hangs on a chain of its own from the root mux, without
 padding, and stands with the cfg_clk mux where the cfg_clk registers gather.
@@ -978,14 +979,15 @@ its limit of 420 ps. mac_clk enters at the notch's inner corner and
 has its own tree to the mac halves of both crossings, which sit at that corner,
 planned within 350 ps of insertion and 80 ps of skew.
 
-The routed latency of each tap is added to this table from every routed run, and
-``scripts/clock_report.tcl`` holds it within 20 ps of the plan:
+The routed latency of each tap, on the final database of the release run
+(``runs/``, record 014), is held within 20 ps of the plan by
+``scripts/clock_report.tcl``:
 
 ==== ============ ================
-tap  planned      routed
+tap  planned      routed at SS
 ==== ============ ================
-R    150 ps       not yet routed
-T    150 ps       not yet routed
-X    150 ps       not yet routed
-P    150 ps       not yet routed
+R    140 ps       148.9 ps
+T    140 ps       143.2 ps
+X    140 ps       142.5 ps
+P    140 ps       138.9 ps
 ==== ============ ================
