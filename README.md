@@ -9,74 +9,78 @@ switch port in PCI Express order. It is built flat in ASAP7 at 1.125 GHz from
 SystemVerilog to GDS, with 14 SRAM macros and an L-shaped outline around the
 MAC/PCS macro.
 
-![layout](doc/layout.png)
+![floorplan](doc/layout.png)
 
-The picture shows the final layout without its supply grid (`make
-layout-picture`): the retransmit pool at the south-east under the notch, the
-payload memories in the north-west and the peer-state memories in the
-south-west corner.
+The picture shows the floorplan of the final layout without its wiring (`make
+layout-picture`): the retransmit pool under the notch, the RX payload memories
+in the north-west, the peer-state and pacer memories in the south-west corner,
+the registers of the four clock regions in their colours, the four core_clk
+taps and the pin edges.
 
-The block is **not signed off**. The last whole sign-off run, record 008 in
-`runs/`, ended SIGNOFF FAIL: 23 checks passed, and the IR drop, two hold paths
-in shift mode, two shift-mode constraint items, the floorplan fault and the
-record failed, while the transmit line rate stayed open. The fault and the
-record were mended after the run and passed on their own. The two constraint
-items were mended by taking two lines out of the shift constraints, which turns
-them into shift-mode hold misses, open under slack. Every open item
-stands in `signoff/pending` with its figure and reason.
+Release 1.0 is commit d264e91, rebuilt from a clean checkout and judged whole
+in record 014 of `runs/`. The block is **not signed off**. Two items stay
+open: the transmit line rate (996 per mille against 1,000) and the mutant bar
+(25 of 30 against 85%). Every open item stands in `signoff/pending` and below
+with its figure and cause.
 
 ## Targets and results
 
-Figures are at SS unless a corner is named, from the routed database of run 008
-at commit 4587d4b, measured by the sign-off command (`signoff`) or by the
+Figures are at SS unless a corner is named, from the final database of release
+1.0 (commit d264e91, record 014), measured by the sign-off command (`signoff`) or by the
 project's own script or test named in the last column.
 
 | target | limit | result | measured by |
 |---|---|---|---|
-| core_clk 1.125 GHz, setup at SS, TT, FF, both modes | slack >= 0 | +35.6 ps worst (func, SS) | `signoff` slack |
-| hold at SS, TT, FF, both modes | slack >= 0 | func +5.1 ps worst; shift mode -2.1 ps at FF on 2 scan_in paths in the whole run, and 204 endpoints with the present shift constraints (open) | `signoff` slack |
-| core_clk insertion, every flop and macro | 350 ps | 338.5 ps (SS) | `make clock-report` |
-| core_clk skew over all regions, gated or not | 80 ps | 17.9 ps (SS), at most 17.9 ps at any corner | `make clock-report` |
-| cfg_clk insertion, and within core_clk at the crossing flops | 420 ps, 80 ps | 333.9 ps, 16.4 ps | `make clock-report` |
-| mac_clk insertion and skew | 350 ps, 80 ps | 146.9 ps, 4.6 ps | `make clock-report` |
-| trunk taps against their plan of 140 ps | +-20 ps | 137.6 to 146.5 ps | `make clock-report`, `doc/clock_trunk.rst` |
-| clock gate enables against their gate's early clock | slack >= 0 | met by 404 ps or more | `make clock-report` |
+| core_clk 1.125 GHz, setup at SS, TT, FF, both modes | slack >= 0 | +50.5 ps worst (func, SS); shift mode +1,514 ps | `signoff` slack |
+| hold at SS, TT, FF, both modes | slack >= 0 | +8.2 ps worst (func and shift, FF) | `signoff` slack |
+| core_clk insertion, every flop and macro | 350 ps | 335.8 ps (SS) | `make clock-report` |
+| core_clk skew over all regions, gated or not | 80 ps | 33.0 ps (SS), at most 37.9 ps at any corner | `make clock-report` |
+| cfg_clk insertion, and within core_clk at the crossing flops | 420 ps, 80 ps | 318.5 ps, at most 29.4 ps | `make clock-report` |
+| mac_clk insertion and skew | 350 ps, 80 ps | 143.3 ps, 9.0 ps | `make clock-report` |
+| trunk taps against their plan of 140 ps | +-20 ps | 138.9 to 148.9 ps | `make clock-report`, `doc/clock_trunk.rst` |
+| clock gate enables against their gate's early clock | slack >= 0 | met by 418.7 ps or more | `make clock-report` |
+| clock-pin slew at TT | 60 ps | 45.4 ps | `signoff` clocks |
+| port budgets of the timing models, SS and FF | inside budget, hold margin >= 0 | all met, least hold margin 5.9 ps (AXI4-Lite outputs, FF) | `make port-budgets` |
 | global route, M1 to M7 | no edge over capacity | 0 edges | flow log of `make global-route` |
-| router DRC, GDS DRC and LVS | clean | router 0 violations; DRC pass on 111 of 552 windows (75,426 markers in rules that stock blocks break, not judged); LVS pass | `signoff` drc, lvs |
-| static IR drop, each rail, bumps on M9 | 2.5% | VDD 3.85%, VSS 16.6% (open); at best 2.64% and 3.99% on scratch databases (record 009) | `signoff` ir |
-| utilization of the free area | 54% | 53.0% placed, 55.2% final | `make check-floorplan`, `make check-final` |
-| SLVT share of the cells | 28% | 1.9% | `make check-final` |
-| synthesized cells | 150,000 | 100,458 | `signoff` size |
+| router DRC, GDS DRC and LVS | clean | router 0 violations; DRC pass on 111 of 552 windows (95,900 markers in 15 rules that stock blocks break, not judged); LVS pass | `signoff` routing, drc, lvs |
+| static IR drop, each rail, bumps on M9 | 2.5% | VDD 2.04%, VSS 1.36%, both at the pacer's macro | `signoff` ir |
+| die area, frozen outline | 51,901 um2 | 51,900 um2 (233.28 x 222.48 um) | `signoff` goals, `make check-final` |
+| synthesized cells | 150,000 | 100,217 (99,972 without buffers and ties) | `signoff` size |
 | scan chains flushed through the routed netlist | 8 | 8 pass | `make scan-shift` |
-| transmit line rate, sustained workload | 1,000 per mille | 996 per mille | `signoff` goals, bench |
+| transmit line rate, sustained workload | 1,000 per mille | 996 per mille (open) | `signoff` goals, bench |
 | receive line rate, sustained workload | 1,000 per mille | 1,000 per mille | `signoff` goals, bench |
 | replay latency from NAK or expiry to the first replayed beat | 10 core cycles | 7 | `tests/replay_latency` |
 | gated region stops after its last work | 16 cycles | 10 | `tests/gating_idle` |
+| frames at most 1,500 bytes before padding | 1,500 bytes | pass | `tests/frame_limit` |
 | control outputs known after reset, four-state | none unknown | none | `tools/four_state.sh` |
-| coverage of lines and branches | 90% | 98.4% of lines, 97.5% of branches | `signoff` coverage |
-| mutants caught, all and control | 26 of 30, 14 of 20 | 26 of 30, 16 of 20 | `signoff` mutants |
-
-The transmit line rate misses its goal by 4 per mille. Three attempts in record
-004 (pages freed sooner, a frame opened with its first beat, a shorter ACK
-delay) gained at most one per mille. What limits it is the pool's margin over
-the round trip, which descriptors and partly used pages use up, together with
-the time from a grant to the close of a peer's open frame. It stays open in
-`signoff/pending` with its best figure.
+| coverage of lines and branches | 90% | 98.99% of lines, 98.32% of branches | `signoff` coverage |
+| mutants caught, all and control | 85% of 30, 70% of 20 | 25 of 30 (open), 17 of 20 and one equivalent | `signoff` mutants |
+| power at TT, sustained workload | none | 120.7 mW | `signoff` power |
 
 `teb_bridge` is one flat level, so the flat timing across a hierarchy that the
 specification asks of hierarchical designs does not apply.
 
 ## RTL freeze
 
-The RTL is frozen at commit 52e0e24. The outline derived from it at 54%
-utilization is 233.28 x 222.48 um with the notch's inner corner at (140.40,
-123.12) um, 42,671 um2 of L (`doc/specification.rst`, Utilization and outline).
-A later RTL change needs a reason from a report, a review or a failing test.
-The last change before the freeze wrote the TX peer-state pipeline's per-peer
-copies as a loop over the peers. Verilator 5.046 drops the negative offset in
-the form that Yosys writes for a part-select with a variable base, so the
-mutant runs of the sign-off failed with no mutant on. The synthesized netlist
-did not change.
+The RTL was frozen at commit 52e0e24, and the outline at 233.28 x 222.48 um with
+the notch's inner corner at (140.40, 123.12) um, 42,671 um2 of L
+(`doc/specification.rst`, Utilization and outline). The floorplan takes the die
+and the notch as fixed figures, and the floorplan check fails on any other die.
+
+One RTL change followed the freeze, for a failing test. In the ordering run
+with two corrupted frames of reads to peer 2, the testbench's frame checker
+reported a frame of 1,504 bytes before padding to peer 9. The framer limited a
+frame by its TLP beats alone, while the specification (Frames) allows 92 TLP
+beats only when the last beat carries at most 12 bytes. The classifier now
+marks each TLP whose last beat is full, and the framer closes the open frame
+before such a TLP would make 92 TLP beats, for input and parked TLPs alike
+(`doc/design_review.rst`, row l; commit 5b94772, eight flops more). The case
+runs as `tests/frame_limit`, which failed on the RTL before the change.
+
+A fourth attempt at the transmit line rate changed the RTL too (frame
+descriptors kept out of the pool). It met the goal on the bench but needed
+6,800 more registers, which the frozen outline could not route, and was not
+adopted (record 012).
 
 ## Documents
 
@@ -102,19 +106,26 @@ platform of OpenROAD-flow-scripts in `$FLOW_HOME`.
 |---|---|
 | `make place` | synthesis, floorplan, scan, placement (`build/flow`) |
 | `make` | every stage to the final database, the GDS and the hand-off views |
-| `make signoff` | the whole flow, the own checks below and the whole sign-off run |
+| `make signoff` | the whole flow, the hand-off views, the own checks and tests below and the whole sign-off run |
 | `make equivalence` | the placed netlist proved equal to the RTL |
 | `make check-floorplan`, `make check-final` | the placed and the final design held to the floorplan and scan targets |
 | `make clock-report` | the clock targets of the routed design at SS, TT and FF |
 | `make scan-shift` | a pattern flushed through every scan chain of the routed netlist |
 | `make layout-picture` | `doc/layout.png` from the final layout |
+| `make views` | GDS, LEF, SS, TT and FF timing models, netlist, SPEF for each corner and SDC for both modes, in `build/flow/views` |
+| `make port-budgets` | the timing models' port timing against the specification's port budgets |
 | `make model` | the Murphi models (outside CI) |
 | `make bench` | the sign-off testbench on the RTL |
 | `make ci` | what CI runs |
-| `tests/run_own.sh` | the own tests: replay latency, gated-region idle, four-state reset |
+| `tests/run_own.sh` | the own tests: replay latency, gated-region idle, frame size limit, four-state reset |
 
 A stage is redone only when the content of its inputs changes. `build/` is
-kept out of the repository.
+kept out of the repository. The abstract, the SS and FF timing models and both
+constraint files are also committed in `views/`, as generated copies of those
+that `make views` writes. The sign-off's rebuilt check compares them with the
+ones just built, so after a change of the final database they are copied from
+`build/flow/views/` again. The GDS, netlist and SPEF are built, never
+committed (`doc/integration.rst`, Hand-off views).
 
 The test command is
 
@@ -128,32 +139,52 @@ the placed netlist.
 
 `signoff/pending` lists each open item of the sign-off with its figure:
 
-| item | figure | what limits it, and the fix |
+| item | figure | what limits it |
 |---|---|---|
-| `goals`: transmit line rate | 996 per mille, goal 1,000 | the pool's margin over the round trip and the time from a grant to the close of an open frame; three attempts in record 004 |
-| `ir`: static IR drop | VDD 3.85%, VSS 16.6%, limit 2.5% | the row under the notch's edge has a rail without vias east of x = 135.3 um, and bumps across the edges were not counted; three attempts on scratch databases reached 2.64% and 3.99% (record 009), limited by the corner macro's grid below M8 and its distance to a VSS bump, and stay out because the first moved the outline |
-| `slack`: hold in shift mode | 204 endpoints by the flow's timer, worst -77.3 ps | cfg_clk_out, the scan flops' unused D inputs (up to -25 ps) and 2 paths from scan_in (-2.1 ps); the shift constraints of the whole run cut hold at those D inputs and gave cfg_clk_out its own output delay, which the checks constrained and sdc rejected, and were changed after it; the fix is a hold round under the shift constraints at the ECO stage |
+| `goals`: transmit line rate | 996 per mille, goal 1,000 | the pool's room, which descriptors and partly used pages share with the TLPs in flight, and the time from a grant to the close of an open frame; three attempts in record 004 gained at most one per mille, and a fourth (record 012) reached 1,000 on the bench with the descriptors out of the pool but needed 6,800 more registers, which left 31 gcell edges over capacity at the frozen outline |
+| `mutants`: mutants caught | 25 of 30 in the whole draw, bar 85%; 17 of 20 in control logic (one more shown equivalent), bar 70% | five survivors, below; the present RTL's draw differs from the freeze's, and the ordering run stopped catching the inverted NAK result once its credit-request wait was measured from where the specification starts it |
 
-No own script misses its target. Every check of the sign-off command ran, so
-no own check stands in for one.
+The surviving mutants of the release run's draw, by the sign-off's numbers:
+
+| mutant | change | status |
+|---|---|---|
+| 2 | peer 4's `peer_ready` ignores its hold | not caught: a hold without a restart or a down state comes only from a restart frame of peer 4 received while it runs, which no run has; it delays other peers' grants by a few cycles |
+| 4 | `older_valid` of the TX peer-state pipeline inverted during reset | equivalent at the ports: the flag is read only in the forwarding mux, and it is 1 only in reset and in the first cycle after, when `read_valid`, `update_valid` and `result_valid` are 0 with the same reset, and every consumer checks those |
+| 19 | the write clock of one RX payload memory inverted | equivalent at the ports: the inputs come from registers, so the write lands half a cycle early; a beat is read at least 3 cycles after its last store and written again only a cycle after its read, so no read meets the early write |
+| 27 | every timer expiry of peer 13 sets its replay pending | not caught: the second replayed frame then leaves without a grant, which shows only when peer 13 is paced below line rate and loses a frame with its NAK; no run streams to peer 13 |
+| 29 | the NAK result of the TX peer-state pipeline inverted | not caught: in the ordering run it sends 10 more frames and 2 more replays and moves the credit-request wait from 4,554 to 4,958 cycles, inside the specified window; a check that every replay in that run answers a NAK was tried and also failed on the good design, which replays once with no NAK before it, for a reason not found in the time |
+| 96 (control) | the framer's free-page search inverted at one page | not caught; no run was written for it |
+| 100 (control) | peer 6's `state_moved` never set by a verdict | equivalent at the ports: it only wakes region X, whose clearing of `expected[6]` and `nak_sent[6]` repeats at every later region X clock while peer 6 restarts, so no verdict sees the old value |
+| 110 (control) | peer 2's expiry pending never cleared by a control event | not caught: an expiry in the same cycle as a receive event for peer 2 is lost until the next expiry; no run reaches that coincidence |
+
+No own script misses its target. Every check of the sign-off command ran, so no
+own check stands in for one.
 
 Weaknesses found in review and testing, which no check fails:
 
+- The VSS drop meets its limit only with the chip's VSS bumps on the block's
+  west and south edges, whose pads lie half over the block; without them the
+  same grid drops 3.55% (record 010, integration notes).
+- `cfg_clk_out` is delayed at the clock and ECO stages to meet the shift-mode
+  output budget, which puts its functional edge some 100 ps after the cfg_clk
+  registers. The global route stage's repair buffers the scan_clk branch to
+  the core and mac muxes but not the cfg branch, which causes most of that
+  delay; the AXI4-Lite outputs then keep 5.9 ps of hold margin at FF (record
+  013).
+- The fixed core_clk taps no longer sit at their regions' centres: after the
+  framer change the sinks' centres lay 27 to 72 um from them, and core_clk
+  skew over all regions rose from 17.9 to 33.0 ps at SS, within the 80 ps limit
+  (`doc/clock_trunk.rst`).
 - The retransmit pool has 134 bytes of margin over the round trip in the
   specification's sizing, and descriptors and partly used pages take more, so
-  the pool limits the transmit line rate (record 004).
+  the pool limits the transmit line rate (records 004 and 012).
 - Each parking slot holds one non-posted TLP, and the 16 parking entries are
   shared by all peers, so one peer without credit can delay reads to the
   others, though nothing deadlocks (`doc/design_review.rst`, row c).
-- The block has about 114,000 cells against the planned 50,000: synthesis maps
+- The block has 118,295 placed cells against the planned 50,000: synthesis maps
   each register with its enable to a flop, an inverter and an AO32 cell
   (records 001 and 002).
 - The SRAM macros have typical timing views only, so paths through them are
   estimates at SS and FF, with 10% derates.
-- The RX crossing's abort path, a mac reset in the middle of a received frame,
-  is not reached by the bench (coverage, `rtl/teb_rx_crossing.sv`).
-- Eight drawn mutants survive, four of 30 and four of the 20 in control
-  logic, within the bars: among them a grant to a held peer refused one cycle
-  later, the older-event flag during reset, an inverted payload write clock
-  with no same-address read in the next cycle, and a change of replay order
-  only (`build/signoff/full/mutants/mutants.csv` of a whole run).
+- The 1,504-byte frame case runs as an own test, not in the sign-off's bench,
+  whose twelve runs are the most it takes (`tests/frame_limit`).
