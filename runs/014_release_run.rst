@@ -20,10 +20,61 @@ then brought to commit d264e91, which changed only documents and
 ``runs/signoff.csv``, and ``signoff run signoff/teb_bridge.toml -j 5 --out
 build/signoff/full`` ran whole again in it, alone on the machine.
 
-The sign-off figures below come from the ``--record`` run on the same final
-database (the DEF of the clean checkout is byte-identical to it), whose checks
-other than mutants and one gate-level run all passed, and from the release
-run's own reports as far as they reached.
+It took 90 minutes and ended SIGNOFF OPEN: 29 checks passed, two are open on
+their pending rows, and three had nothing to judge. Its figures equal those of
+the ``--record`` run to the last digit, and its record check passed 27 of 27.
+
+============ ======== ==========================================================
+check        verdict  figure, cause or reason
+============ ======== ==========================================================
+lock         pass     the limits equal the locked ones
+design       pass
+bench        pass     17 items, 12 runs; transmit line rate 996, receive 1,000
+coverage     pass     98.99% of lines, 98.32% of branches
+mutants      open     25 of 30 (83.3%, bar 85%); control 17 of 20 and one equivalent
+gatesim      pass     24 items, synthesized and final netlists, four starts
+size         pass     100,217 cells (99,972 without buffers and ties)
+equiv        pass     final netlist equal to the synthesized one, scan_en low
+rtl          pass
+structure    pass
+crossings    pass
+frozen       n/a      the configuration freezes nothing
+placement    pass     118,295 placed cells
+macros       pass
+grid         pass
+routing      pass     0 violations, opens or shorts; 872,005 um of signal wire
+antenna      n/a      the kit has no antenna rules
+power        pass     120.7 mW, workload at TT
+ir           pass     VDD 2.04%, VSS 1.36%, both at the pacer's macro
+drc          pass     111 of 552 windows; 95,900 markers in 15 stock rules
+lvs          pass
+corners      pass
+parasitics   pass
+slack        pass     setup +50.5 ps (func, SS); hold +8.2 ps (FF); 39 of 39 items
+clocks       pass     clock-pin slew 45.4 ps at TT; port registers within their skew
+electrical   pass     worst slew 246 ps at SS against 320; every port buffered
+sdc          pass     22 items, both modes
+constrained  pass     19 items, both modes
+exceptions   pass     10 exceptions, each with a reason
+rebuilt      pass     LEF, SS and FF models and both SDC files equal the built ones
+levels       n/a      no macro is a hardened block with a GDS and no netlist
+goals        open     transmit line rate 996 per mille against 1,000; die 51,900 um2
+faults       pass     the floorplan fault is caught
+record       pass     27 of 27 figures within 2% of runs/signoff.csv
+============ ======== ==========================================================
+
+::
+
+    OPEN  mutants      1 of 2 items passed, 5231 s
+            fail all: 83.333 % (at least 85), 25 of 30 caught (0 others proved equivalent)
+    OPEN  goals        2 of 3 items passed, 0 s
+            fail bench_tx_line_rate_permille: 996 (at least 1000)
+    PASS  record       27 of 27 items passed, 0 s
+    SIGNOFF OPEN teb_bridge (not signed off): 29 passed; open: mutants, goals; not applicable: frozen, antenna, levels
+
+Release 1.0 stays open on those two items, so ``--release`` was not run. The
+surviving mutants and the line-rate attempts are in the README and in records
+004 and 012.
 
 The ``--record`` run
 --------------------
@@ -43,7 +94,7 @@ Before and after
 ============================== ========================== ==========================
 figure                         record 008 (commit 4587d4b) release (commit d264e91)
 ============================== ========================== ==========================
-verdict                        SIGNOFF FAIL, 23 passed    see above
+verdict                        SIGNOFF FAIL, 23 passed    SIGNOFF OPEN, 29 passed
 setup, worst (func, SS)        +35.6 ps                   +50.5 ps
 hold, worst                    -2.1 ps (shift, FF)        +8.2 ps (FF)
 shift-mode hold misses         2 endpoints                0

@@ -18,15 +18,15 @@ the registers of the four clock regions in their colours, the four core_clk
 taps and the pin edges.
 
 Release 1.0 is commit d264e91, rebuilt from a clean checkout and judged whole
-in record 014 of `runs/`. The block is **not signed off**. Two items stay
-open: the transmit line rate (996 per mille against 1,000) and the mutant bar
+in record 014 of `runs/`, which ended SIGNOFF OPEN with 29 checks passed. The
+block is **not signed off**. Two items stay open: the transmit line rate (996 per mille against 1,000) and the mutant bar
 (25 of 30 against 85%). Every open item stands in `signoff/pending` and below
 with its figure and cause.
 
 ## Targets and results
 
-Figures are at SS unless a corner is named, from the final database of release
-1.0 (commit d264e91, record 014), measured by the sign-off command (`signoff`) or by the
+Figures are at SS unless a corner is named, from the release run of record 014
+on release 1.0 (commit d264e91), measured by the sign-off command (`signoff`) or by the
 project's own script or test named in the last column.
 
 | target | limit | result | measured by |
