@@ -185,7 +185,7 @@ pad that lies partly over the block feeds the straps under that part. At the
 frozen outline 21 pads of each rail reach the block's straps. Among them are
 the VSS bumps on the block's west and south edges (x = 0 or y = 0), whose pads
 lie half over the block. The block's VSS drop relies on them: the release run
-reads it at the figure of record 014, and without them the same grid dropped
+reads 1.36% (VDD 2.04%, record 014), and without them the same grid dropped
 3.55% at the peer-state macros in the south-west corner (record 010). No chip grid
 lies between these bumps and the block, so the drops of two levels do not add,
 and the whole limit of 2.5% per rail belongs to the block. The package's drop
