@@ -398,6 +398,8 @@ def run_dead_peer(rng):
     tlps += [memory_write(peer_address(DEAD[index % 3], rng), 16, phase=3) for index in range(6)]
     # 4 one frame to peer 5 whose first three copies are lost
     tlps.append(memory_write(peer_address(5, rng), 16, phase=4))
+    # 5 to 7 one frame each to peer 5, whose window base first moves by a NAK
+    tlps += [memory_write(peer_address(5, rng), 16, phase=phase) for phase in (5, 6, 7)]
     return tlps
 
 
@@ -420,6 +422,8 @@ def run_pacing(rng):
     # 1 a stream to one peer at its initial interval, 2 the same stream after the backoff
     tlps = [memory_write(peer_address(HIGH + 2, rng), 64, phase=1) for _ in range(100)]
     tlps += [memory_write(peer_address(HIGH + 2, rng), 64, phase=2) for _ in range(65)]
+    # 3 a stream to peer 13 that loses a frame and its NAK, replayed after an expiry
+    tlps += [memory_write(peer_address(HIGH + 5, rng), 64, phase=3) for _ in range(40)]
     return tlps
 
 
