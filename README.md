@@ -18,10 +18,13 @@ the registers of the four clock regions in their colours, the four core_clk
 taps and the pin edges.
 
 Release 1.0 is commit d264e91, rebuilt from a clean checkout and judged whole
-in record 014 of `runs/`, which ended SIGNOFF OPEN with 29 checks passed. The
-block is **not signed off**. Two items stay open: the transmit line rate (996 per mille against 1,000) and the mutant bar
-(25 of 30 against 85%). Every open item stands in `signoff/pending` and below
-with its figure and cause.
+in record 014 of `runs/`, which ended SIGNOFF OPEN with 29 checks passed and
+open on the transmit line rate and the mutant bar. The block is **not signed
+off**. Since then two bench runs gained a scenario each that catches one more
+mutant, and the sign-off's quick run of record 015 meets the mutant bar (27 of
+30). One item stays open: the transmit line rate, 996 per mille against 1,000,
+after four attempts. It stands in `signoff/pending` and below with its figure
+and cause.
 
 ## Targets and results
 
@@ -54,7 +57,7 @@ project's own script or test named in the last column.
 | frames at most 1,500 bytes before padding | 1,500 bytes | pass | `tests/frame_limit` |
 | control outputs known after reset, four-state | none unknown | none | `tools/four_state.sh` |
 | coverage of lines and branches | 90% | 98.99% of lines, 98.32% of branches | `signoff` coverage |
-| mutants caught, all and control | 85% of 30, 70% of 20 | 25 of 30 (open), 17 of 20 and one equivalent | `signoff` mutants |
+| mutants caught, all and control | 85% of 30, 70% of 20 | 27 of 30 (record 015), 17 of 20 and one equivalent | `signoff` mutants |
 | power at TT, sustained workload | none | 120.7 mW | `signoff` power |
 
 `teb_bridge` is one flat level, so the flat timing across a hierarchy that the
@@ -142,20 +145,24 @@ the placed netlist.
 | item | figure | what limits it |
 |---|---|---|
 | `goals`: transmit line rate | 996 per mille, goal 1,000 | the pool's room, which descriptors and partly used pages share with the TLPs in flight, and the time from a grant to the close of an open frame; three attempts in record 004 gained at most one per mille, and a fourth (record 012) reached 1,000 on the bench with the descriptors out of the pool but needed 6,800 more registers, which left 31 gcell edges over capacity at the frozen outline |
-| `mutants`: mutants caught | 25 of 30 in the whole draw, bar 85%; 17 of 20 in control logic (one more shown equivalent), bar 70% | five survivors, below; the present RTL's draw differs from the freeze's, and the ordering run stopped catching the inverted NAK result once its credit-request wait was measured from where the specification starts it |
 
-The surviving mutants of the release run's draw, by the sign-off's numbers:
+The mutant bar is met: 27 of the 30 drawn mutants are caught (record 015). Two
+of them survived the release run and are caught by runs added since: 29, the
+inverted NAK result of the TX peer-state pipeline, by the dead-peer run, where a
+NAK alone moves peer 5's window base after three expiries and the next expiry
+must not take the peer down; and 27, peer 13's expiry setting its replay
+pending, by the pacing run, where peer 13 loses a frame with its NAK in a paced
+stream and the second replayed frame must wait for the interval after the
+first. The survivors of the present RTL's draw, by the sign-off's numbers:
 
 | mutant | change | status |
 |---|---|---|
 | 2 | peer 4's `peer_ready` ignores its hold | not caught: a hold without a restart or a down state comes only from a restart frame of peer 4 received while it runs, which no run has; it delays other peers' grants by a few cycles |
 | 4 | `older_valid` of the TX peer-state pipeline inverted during reset | equivalent at the ports: the flag is read only in the forwarding mux, and it is 1 only in reset and in the first cycle after, when `read_valid`, `update_valid` and `result_valid` are 0 with the same reset, and every consumer checks those |
 | 19 | the write clock of one RX payload memory inverted | equivalent at the ports: the inputs come from registers, so the write lands half a cycle early; a beat is read at least 3 cycles after its last store and written again only a cycle after its read, so no read meets the early write |
-| 27 | every timer expiry of peer 13 sets its replay pending | not caught: the second replayed frame then leaves without a grant, which shows only when peer 13 is paced below line rate and loses a frame with its NAK; no run streams to peer 13 |
-| 29 | the NAK result of the TX peer-state pipeline inverted | not caught: in the ordering run it sends 10 more frames and 2 more replays and moves the credit-request wait from 4,554 to 4,958 cycles, inside the specified window; a check that every replay in that run answers a NAK was tried and also failed on the good design, which replays once with no NAK before it, for a reason not found in the time |
 | 96 (control) | the framer's free-page search inverted at one page | not caught; no run was written for it |
 | 100 (control) | peer 6's `state_moved` never set by a verdict | equivalent at the ports: it only wakes region X, whose clearing of `expected[6]` and `nak_sent[6]` repeats at every later region X clock while peer 6 restarts, so no verdict sees the old value |
-| 110 (control) | peer 2's expiry pending never cleared by a control event | not caught: an expiry in the same cycle as a receive event for peer 2 is lost until the next expiry; no run reaches that coincidence |
+| 110 (control) | peer 2's expiry pending held at 0 by its control statement | not caught: an expiry of peer 2 that cannot take the fast path (the issuer busy, or a receive event in the same cycle) waits as pending; with the mutant it is lost, and the replay waits for the next expiry, one more in TIMER_EXPIRIES. A run that catches it needs a live peer 2 to lose its last frame while the issuer is busy; in the dead-peer run, where peer 2 expires most, it never answers, and the pacer counts each expiry when it happens, so a lost replay changes neither the count nor the outcome |
 
 No own script misses its target. Every check of the sign-off command ran, so no
 own check stands in for one.
