@@ -20,13 +20,13 @@ run stage reached              WNS core ps TNS ps hold ps overflow DRC    area u
 011 frozen outline, stopped    +41.3       0      +6.7    0 edges  n/a    21,981   011_frozen_outline_whole_run.rst
 012 line rate, 4th attempt     +9.8 at GR  0      n/a     31 edges n/a    25,729   012_line_rate_descriptors_out_of_pool.rst
 013 shift-mode hold round      +48.2       0      +12.3   0 edges  n/a    21,981   013_shift_mode_hold_eco.rst
-014 release run, whole       +50.5       0      +8.2    0 edges  pass   21,981   014_release_run.rst
+014 release run, whole         +50.5       0      +8.2    0 edges  pass   21,981   014_release_run.rst
 === ========================== =========== ====== ======= ======== ====== ======== ================================
 
 Area is the synthesized standard cell area. Hold is judged only after routing.
 Records 007, 008 and 014 give the sign-off's worst over SS, TT and FF and both
 modes; the others give the flow's own figures. Record 004 holds the bench's
-line-rate attempts.
+line-rate attempts, and record 015 the bench runs that catch two more mutants.
 
 ``runs/signoff.csv`` holds the main figures of the sign-off for the final
 database of record 014, written by ``signoff run --record``; the sign-off's
