@@ -299,6 +299,8 @@ def run_replay(rng):
     tlps += [memory_write(peer_address(11, rng), 8, phase=5)]
     # 6 MAC padding added by the channel
     tlps += [mixed(rng.randrange(PEERS), rng, phase=6) for _ in range(80)]
+    # 7 one frame to peer 2 whose copies come back with an ACK outside the window
+    tlps.append(memory_write(peer_address(2, rng), 16, phase=7))
     return tlps
 
 
