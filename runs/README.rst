@@ -26,7 +26,7 @@ run stage reached              WNS core ps TNS ps hold ps overflow DRC    area u
 Area is the synthesized standard cell area. Hold is judged only after routing.
 Records 007, 008 and 014 give the sign-off's worst over SS, TT and FF and both
 modes; the others give the flow's own figures. Record 004 holds the bench's
-line-rate attempts, and record 015 the bench runs that catch two more mutants.
+line-rate attempts, and records 015 and 017 the bench runs that catch four more mutants.
 
 ``runs/signoff.csv`` holds the main figures of the sign-off for the final
 database of record 014, written by ``signoff run --record``; the sign-off's

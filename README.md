@@ -57,7 +57,7 @@ project's own script or test named in the last column.
 | frames at most 1,500 bytes before padding | 1,500 bytes | pass | `tests/frame_limit` |
 | control outputs known after reset, four-state | none unknown | none | `tools/four_state.sh` |
 | coverage of lines and branches | 90% | 98.99% of lines, 98.32% of branches | `signoff` coverage |
-| mutants caught, all and control | 85% of 30, 70% of 20 | 27 of 30 (record 015), 17 of 20 and one equivalent | `signoff` mutants |
+| mutants caught, all and control | 85% of 30, 70% of 20 | 27 of 30, 19 of 20 and one equivalent (records 015 and 017) | `signoff` mutants |
 | power at TT, sustained workload | none | 120.7 mW | `signoff` power |
 
 `teb_bridge` is one flat level, so the flat timing across a hierarchy that the
@@ -146,23 +146,26 @@ the placed netlist.
 |---|---|---|
 | `goals`: transmit line rate | 996 per mille, goal 1,000 | the pool's room, which descriptors and partly used pages share with the TLPs in flight, and the time from a grant to the close of an open frame; three attempts in record 004 gained at most one per mille, and a fourth (record 012) reached 1,000 on the bench with the descriptors out of the pool but needed 6,800 more registers, which left 31 gcell edges over capacity at the frozen outline |
 
-The mutant bar is met: 27 of the 30 drawn mutants are caught (record 015). Two
-of them survived the release run and are caught by runs added since: 29, the
-inverted NAK result of the TX peer-state pipeline, by the dead-peer run, where a
-NAK alone moves peer 5's window base after three expiries and the next expiry
-must not take the peer down; and 27, peer 13's expiry setting its replay
-pending, by the pacing run, where peer 13 loses a frame with its NAK in a paced
-stream and the second replayed frame must wait for the interval after the
-first. The survivors of the present RTL's draw, by the sign-off's numbers:
+The mutant bar is met: 27 of the 30 drawn mutants are caught (record 015), and
+19 of the 20 in control logic (record 017). Four of them survived the release
+run and are caught by runs added since: 29, the inverted NAK result of the TX
+peer-state pipeline, by the dead-peer run, where a NAK alone moves peer 5's
+window base after three expiries and the next expiry must not take the peer
+down; 27, peer 13's expiry setting its replay pending, by the pacing run, where
+peer 13 loses a frame with its NAK in a paced stream and the second replayed
+frame must wait for the interval after the first; 96, the framer's free-page
+search inverted for pages 123 to 127, by the one-peer run, which fills the
+whole pool while the MAC stalls and checks its capacity; and 110, peer 2's
+expiry pending held at 0, by the replay run, where expiries of peer 2 meet
+receive events and each must still replay. The survivors of the present RTL's
+draw, by the sign-off's numbers:
 
 | mutant | change | status |
 |---|---|---|
-| 2 | peer 4's `peer_ready` ignores its hold | not caught: a hold without a restart or a down state comes only from a restart frame of peer 4 received while it runs, which no run has; it delays other peers' grants by a few cycles |
+| 2 | peer 4's `peer_ready` ignores its hold | not caught, and not shown equivalent. A hold that is the only bar to the grant comes only from a restart frame with a new number received while peer 4 runs. During the hold the sender itself refuses the extra grant and discards its data job, so no frame of peer 4 leaves, and the zero-length report makes peer 4 eligible just as the end of the hold does. A study of 777 such scenarios (record 017) found the ports equal cycle for cycle but for two, where frames of other peers left 3 to 4 MAC cycles later, which no specified bound judges. A grant taken 1 or 2 cycles before the hold ends could let a second frame leave unpaced; no scenario reached it |
 | 4 | `older_valid` of the TX peer-state pipeline inverted during reset | equivalent at the ports: the flag is read only in the forwarding mux, and it is 1 only in reset and in the first cycle after, when `read_valid`, `update_valid` and `result_valid` are 0 with the same reset, and every consumer checks those |
 | 19 | the write clock of one RX payload memory inverted | equivalent at the ports: the inputs come from registers, so the write lands half a cycle early; a beat is read at least 3 cycles after its last store and written again only a cycle after its read, so no read meets the early write |
-| 96 (control) | the framer's free-page search inverted at one page | not caught; no run was written for it |
 | 100 (control) | peer 6's `state_moved` never set by a verdict | equivalent at the ports: it only wakes region X, whose clearing of `expected[6]` and `nak_sent[6]` repeats at every later region X clock while peer 6 restarts, so no verdict sees the old value |
-| 110 (control) | peer 2's expiry pending held at 0 by its control statement | not caught: an expiry of peer 2 that cannot take the fast path (the issuer busy, or a receive event in the same cycle) waits as pending; with the mutant it is lost, and the replay waits for the next expiry, one more in TIMER_EXPIRIES. A run that catches it needs a live peer 2 to lose its last frame while the issuer is busy; in the dead-peer run, where peer 2 expires most, it never answers, and the pacer counts each expiry when it happens, so a lost replay changes neither the count nor the outcome |
 
 No own script misses its target. Every check of the sign-off command ran, so no
 own check stands in for one.
@@ -195,3 +198,12 @@ Weaknesses found in review and testing, which no check fails:
   estimates at SS and FF, with 10% derates.
 - The 1,504-byte frame case runs as an own test, not in the sign-off's bench,
   whose twelve runs are the most it takes (`tests/frame_limit`).
+- The pool-capacity check of the one-peer run judges a stall with at most 15
+  frames, and the design stalls with 13. A change in how the pacer closes the
+  first small frames could leave it unable to judge, which fails the run.
+- The replay run's check of expiries that meet a receive event depends on echo
+  delays that suit the present latencies: two to four of 75 expiries wait, and
+  the threshold that counts a wait lies 3 cycles above the longest normal gap.
+  A shift of the latencies fails the run as unable to judge rather than
+  passing it, as the first form of the scenario did in gate simulation
+  (record 017).
