@@ -21,13 +21,15 @@ run stage reached              WNS core ps TNS ps hold ps overflow DRC    area u
 012 line rate, 4th attempt     +9.8 at GR  0      n/a     31 edges n/a    25,729   012_line_rate_descriptors_out_of_pool.rst
 013 shift-mode hold round      +48.2       0      +12.3   0 edges  n/a    21,981   013_shift_mode_hold_eco.rst
 014 release run, whole         +50.5       0      +8.2    0 edges  pass   21,981   014_release_run.rst
+018 release 1.1 run, whole     +50.5       0      +8.2    0 edges  pass   21,981   018_release_1_1_run.rst
 === ========================== =========== ====== ======= ======== ====== ======== ================================
 
 Area is the synthesized standard cell area. Hold is judged only after routing.
-Records 007, 008 and 014 give the sign-off's worst over SS, TT and FF and both
+Records 007, 008, 014 and 018 give the sign-off's worst over SS, TT and FF and both
 modes; the others give the flow's own figures. Record 004 holds the bench's
 line-rate attempts, and records 015 and 017 the bench runs that catch four more mutants.
 
 ``runs/signoff.csv`` holds the main figures of the sign-off for the final
-database of record 014, written by ``signoff run --record``; the sign-off's
+database of records 014 and 018, written by ``signoff run --record`` (the run
+of record 017 wrote the same figures); the sign-off's
 record check compares later runs with it.

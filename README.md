@@ -17,19 +17,19 @@ in the north-west, the peer-state and pacer memories in the south-west corner,
 the registers of the four clock regions in their colours, the four core_clk
 taps and the pin edges.
 
-Release 1.0 is commit d264e91, rebuilt from a clean checkout and judged whole
-in record 014 of `runs/`, which ended SIGNOFF OPEN with 29 checks passed and
-open on the transmit line rate and the mutant bar. The block is **not signed
-off**. Since then two bench runs gained a scenario each that catches one more
-mutant, and the sign-off's quick run of record 015 meets the mutant bar (27 of
-30). One item stays open: the transmit line rate, 996 per mille against 1,000,
-after four attempts. It stands in `signoff/pending` and below with its figure
-and cause.
+Release 1.1 is commit e0876c9, rebuilt from a clean checkout and judged whole
+in record 018 of `runs/`, which ended SIGNOFF OPEN with 30 checks passed. The
+block is **not signed off**. One item stays open: the transmit line rate, 996
+per mille against 1,000, after four attempts. It stands in `signoff/pending`
+and below with its figure and cause. Release 1.1 differs from release 1.0
+(commit d264e91, record 014) only in the testbench, its case files, the
+pending list and the documents: four bench runs gained a scenario each that
+catches one more mutant (records 015 and 017).
 
 ## Targets and results
 
-Figures are at SS unless a corner is named, from the release run of record 014
-on release 1.0 (commit d264e91), measured by the sign-off command (`signoff`) or by the
+Figures are at SS unless a corner is named, from the release run of record 018
+on release 1.1 (commit e0876c9), measured by the sign-off command (`signoff`) or by the
 project's own script or test named in the last column.
 
 | target | limit | result | measured by |
@@ -57,7 +57,7 @@ project's own script or test named in the last column.
 | frames at most 1,500 bytes before padding | 1,500 bytes | pass | `tests/frame_limit` |
 | control outputs known after reset, four-state | none unknown | none | `tools/four_state.sh` |
 | coverage of lines and branches | 90% | 98.99% of lines, 98.32% of branches | `signoff` coverage |
-| mutants caught, all and control | 85% of 30, 70% of 20 | 27 of 30, 19 of 20 and one equivalent (records 015 and 017) | `signoff` mutants |
+| mutants caught, all and control | 85% of 30, 70% of 20 | 27 of 30, 19 of 20 and one equivalent | `signoff` mutants |
 | power at TT, sustained workload | none | 120.7 mW | `signoff` power |
 
 `teb_bridge` is one flat level, so the flat timing across a hierarchy that the
