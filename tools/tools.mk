@@ -22,6 +22,14 @@ run_layout = FLOW_DIR=$(FLOW_DIR) $(LAYOUT) -threads $(FLOW_THREADS) -no_splash 
 run_clock_report = CLOCK_STAGE=11_final FLOW_DIR=$(FLOW_DIR) $(LAYOUT) -threads $(FLOW_THREADS) -no_splash -no_init -exit \
 	scripts/clock_report.tcl
 
+# hold buffers of the final stage by kind of endpoint, at FF in one session
+run_hold_buffers = CLOCK_STAGE=11_final FLOW_DIR=$(FLOW_DIR) $(LAYOUT) -threads $(FLOW_THREADS) -no_splash -no_init -exit \
+	scripts/hold_buffers.tcl
+
+# room of stage $(1) at the frozen outline
+run_room_report = ROOM_STAGE=$(1) FLOW_DIR=$(FLOW_DIR) $(LAYOUT) -threads $(FLOW_THREADS) -no_splash -no_init -exit \
+	scripts/room_report.tcl
+
 # equivalence of the placed netlist with the RTL, in the build folder's real path
 run_equivalence = EQUIVALENCE_THREADS=$(EQUIVALENCE_THREADS) EQUIVALENCE_WALL_S=$(EQUIVALENCE_WALL_S) \
 	tools/equivalence.sh $(FLOW_DIR) $(FLOW_DIR)/6_place.v $(SYNTHESIS_FILES) \
