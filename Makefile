@@ -28,7 +28,7 @@ FINISH_INPUTS = $(LAYOUT_INPUTS) $(FLOW_DIR)/10_eco.odb flow/corners.tcl flow/fi
 VIEWS_INPUTS = $(LAYOUT_INPUTS) $(FLOW_DIR)/11_final.odb flow/views.tcl $(wildcard constraints/*.sdc)
 EQUIVALENCE_INPUTS = $(COMMON_INPUTS) $(SYNTHESIS_FILES) $(FLOW_DIR)/1_synth.v $(FLOW_DIR)/6_place.v tools/equivalence.sh
 
-.PHONY: all synth floorplan place cts global-route route eco finish views port-budgets clock-report layout-picture check-floorplan check-final \
+.PHONY: all synth floorplan place cts global-route route eco finish views port-budgets clock-report hold-buffers room layout-picture check-floorplan check-final \
 	scan-shift equivalence model bench early signoff ci FORCE
 all: views
 
@@ -124,6 +124,15 @@ $(FLOW_DIR)/11_final.def $(FLOW_DIR)/11_final.gds $(FLOW_DIR)/11_final.v: $(FLOW
 # clock targets of the routed design at SS, TT and FF; fails on a miss
 clock-report: $(FLOW_DIR)/11_final.odb
 	$(run_clock_report)
+
+# hold buffers of the final layout by the endpoints they delay; fails when one reaches none
+hold-buffers: $(FLOW_DIR)/11_final.odb
+	$(run_hold_buffers)
+
+# free row area and horizontal gcell edges at the frozen outline, placed and at global route
+room: $(FLOW_DIR)/6_place.odb $(FLOW_DIR)/8_global_route.odb
+	$(call run_room_report,6_place)
+	$(call run_room_report,8_global_route)
 
 # the README's picture, doc/layout.png, drawn from the final layout
 layout-picture: $(FLOW_DIR)/11_final.odb
