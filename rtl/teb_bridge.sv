@@ -231,6 +231,7 @@ module teb_bridge
     .rst_cfg          (rst_cfg_core),
     .gate_open_t      (gate_open_t),
     .gate_open_r      (gate_open_r),
+    .scan_en          (scan_en),
     .cfg              (cfg),
     .now              (now),
     .tlp_in_valid     (tlp_in_valid),
@@ -284,6 +285,7 @@ module teb_bridge
   teb_pacer u_pacer (
     .clk_p            (clk_p),
     .rst_p            (rst_p),
+    .scan_en          (scan_en),
     .cfg              (cfg),
     .now              (now),
     .peer_ready       (peer_ready),
@@ -311,6 +313,7 @@ module teb_bridge
     .clk_x_free         (clk_x_free),
     .rst_x              (rst_x),
     .gate_open_x        (gate_open_x),
+    .scan_en            (scan_en),
     .cfg                (cfg),
     .now                (now),
     .rxq_valid          (rxq_valid),

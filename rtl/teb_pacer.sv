@@ -3,6 +3,7 @@ module teb_pacer
 (
   input  logic                clk_p,
   input  logic                rst_p,
+  input  logic                scan_en,
   input  config_t             cfg,
   output logic [TS_W-1:0]     now,
   input  logic [PEERS-1:0]    peer_ready,
@@ -383,6 +384,7 @@ module teb_pacer
 
   teb_sram_2p_64x64 u_rate_ram (
     .clk        (clk_p),
+    .scan_en    (scan_en),
     .write_en   (rate_write_en),
     .write_addr (rate_write_addr),
     .write_data (rate_write_data),

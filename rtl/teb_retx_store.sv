@@ -6,6 +6,7 @@ module teb_retx_store
 (
   input  logic                   clk_r,
   input  logic                   rst_r,
+  input  logic                   scan_en,
 
   input  logic                   read_valid,
   input  logic [POOL_ADDR_W-1:0] read_addr,
@@ -98,75 +99,83 @@ module teb_retx_store
   logic [63:0] rdata_hi [BANKS];
 
   teb_sram_sp_256x64 u_bank0_lo (
-    .clk   (clk_r),
-    .ce    (bank_enable[0]),
-    .we    (bank_write[0]),
-    .addr  (bank_row[0]),
-    .wdata (bank_wdata[63:0]),
-    .rdata (rdata_lo[0])
+    .clk     (clk_r),
+    .scan_en (scan_en),
+    .ce      (bank_enable[0]),
+    .we      (bank_write[0]),
+    .addr    (bank_row[0]),
+    .wdata   (bank_wdata[63:0]),
+    .rdata   (rdata_lo[0])
   );
 
   teb_sram_sp_256x64 u_bank0_hi (
-    .clk   (clk_r),
-    .ce    (bank_enable[0]),
-    .we    (bank_write[0]),
-    .addr  (bank_row[0]),
-    .wdata (bank_wdata[127:64]),
-    .rdata (rdata_hi[0])
+    .clk     (clk_r),
+    .scan_en (scan_en),
+    .ce      (bank_enable[0]),
+    .we      (bank_write[0]),
+    .addr    (bank_row[0]),
+    .wdata   (bank_wdata[127:64]),
+    .rdata   (rdata_hi[0])
   );
 
   teb_sram_sp_256x64 u_bank1_lo (
-    .clk   (clk_r),
-    .ce    (bank_enable[1]),
-    .we    (bank_write[1]),
-    .addr  (bank_row[1]),
-    .wdata (bank_wdata[63:0]),
-    .rdata (rdata_lo[1])
+    .clk     (clk_r),
+    .scan_en (scan_en),
+    .ce      (bank_enable[1]),
+    .we      (bank_write[1]),
+    .addr    (bank_row[1]),
+    .wdata   (bank_wdata[63:0]),
+    .rdata   (rdata_lo[1])
   );
 
   teb_sram_sp_256x64 u_bank1_hi (
-    .clk   (clk_r),
-    .ce    (bank_enable[1]),
-    .we    (bank_write[1]),
-    .addr  (bank_row[1]),
-    .wdata (bank_wdata[127:64]),
-    .rdata (rdata_hi[1])
+    .clk     (clk_r),
+    .scan_en (scan_en),
+    .ce      (bank_enable[1]),
+    .we      (bank_write[1]),
+    .addr    (bank_row[1]),
+    .wdata   (bank_wdata[127:64]),
+    .rdata   (rdata_hi[1])
   );
 
   teb_sram_sp_256x64 u_bank2_lo (
-    .clk   (clk_r),
-    .ce    (bank_enable[2]),
-    .we    (bank_write[2]),
-    .addr  (bank_row[2]),
-    .wdata (bank_wdata[63:0]),
-    .rdata (rdata_lo[2])
+    .clk     (clk_r),
+    .scan_en (scan_en),
+    .ce      (bank_enable[2]),
+    .we      (bank_write[2]),
+    .addr    (bank_row[2]),
+    .wdata   (bank_wdata[63:0]),
+    .rdata   (rdata_lo[2])
   );
 
   teb_sram_sp_256x64 u_bank2_hi (
-    .clk   (clk_r),
-    .ce    (bank_enable[2]),
-    .we    (bank_write[2]),
-    .addr  (bank_row[2]),
-    .wdata (bank_wdata[127:64]),
-    .rdata (rdata_hi[2])
+    .clk     (clk_r),
+    .scan_en (scan_en),
+    .ce      (bank_enable[2]),
+    .we      (bank_write[2]),
+    .addr    (bank_row[2]),
+    .wdata   (bank_wdata[127:64]),
+    .rdata   (rdata_hi[2])
   );
 
   teb_sram_sp_256x64 u_bank3_lo (
-    .clk   (clk_r),
-    .ce    (bank_enable[3]),
-    .we    (bank_write[3]),
-    .addr  (bank_row[3]),
-    .wdata (bank_wdata[63:0]),
-    .rdata (rdata_lo[3])
+    .clk     (clk_r),
+    .scan_en (scan_en),
+    .ce      (bank_enable[3]),
+    .we      (bank_write[3]),
+    .addr    (bank_row[3]),
+    .wdata   (bank_wdata[63:0]),
+    .rdata   (rdata_lo[3])
   );
 
   teb_sram_sp_256x64 u_bank3_hi (
-    .clk   (clk_r),
-    .ce    (bank_enable[3]),
-    .we    (bank_write[3]),
-    .addr  (bank_row[3]),
-    .wdata (bank_wdata[127:64]),
-    .rdata (rdata_hi[3])
+    .clk     (clk_r),
+    .scan_en (scan_en),
+    .ce      (bank_enable[3]),
+    .we      (bank_write[3]),
+    .addr    (bank_row[3]),
+    .wdata   (bank_wdata[127:64]),
+    .rdata   (rdata_hi[3])
   );
 
   // bank mux and pool output register

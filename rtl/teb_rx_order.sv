@@ -4,6 +4,7 @@ module teb_rx_order
   input  logic                   clk_x,
   input  logic                   clk_x_free,
   input  logic                   rst_x,
+  input  logic                   scan_en,
 
   input  logic                   store_valid,
   input  logic                   store_start,
@@ -583,6 +584,7 @@ module teb_rx_order
   for (genvar m = 0; m < 4; m++) begin : g_payload
     teb_sram_2p_128x64 u_payload (
       .clk        (clk_x),
+      .scan_en    (scan_en),
       .write_en   (write_pair[m / 2]),
       .write_addr (write_address[6:0]),
       .write_data (store_data[64 * (m % 2) +: 64]),

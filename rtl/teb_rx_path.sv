@@ -5,6 +5,7 @@ module teb_rx_path
   input  logic                   clk_x_free,
   input  logic                   rst_x,
   input  logic                   gate_open_x,
+  input  logic                   scan_en,
   input  config_t                cfg,
   input  logic [TS_W-1:0]        now,
 
@@ -103,6 +104,7 @@ module teb_rx_path
     .clk_x              (clk_x),
     .clk_x_free         (clk_x_free),
     .rst_x              (rst_x),
+    .scan_en            (scan_en),
     .store_valid        (store_valid),
     .store_start        (store_start),
     .store_class        (store_class),

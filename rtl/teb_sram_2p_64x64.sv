@@ -1,5 +1,6 @@
 module teb_sram_2p_64x64 (
   input  logic        clk,
+  input  logic        scan_en,
   input  logic        write_en,
   input  logic [5:0]  write_addr,
   input  logic [63:0] write_data,
@@ -8,9 +9,27 @@ module teb_sram_2p_64x64 (
   output logic [63:0] read_data
 );
 
+  logic write_clk;
+  logic read_clk;
+
+  // the macro acts only on enabled edges, so its clocks stop in between
+  teb_clock_gate u_write_gate (
+    .clk         (clk),
+    .enable      (write_en),
+    .test_enable (scan_en),
+    .gated_clk   (write_clk)
+  );
+
+  teb_clock_gate u_read_gate (
+    .clk         (clk),
+    .enable      (read_en),
+    .test_enable (scan_en),
+    .gated_clk   (read_clk)
+  );
+
   fakeregfile_64x64 u_macro (
-    .wclk      (clk),
-    .rclk      (clk),
+    .wclk      (write_clk),
+    .rclk      (read_clk),
     .wen_in    (write_en),
     .ren_in    (read_en),
     .waddr_in  (write_addr),

@@ -10,6 +10,7 @@ module teb_tx_path
   input  logic                  rst_cfg,
   input  logic                  gate_open_t,
   input  logic                  gate_open_r,
+  input  logic                  scan_en,
   input  config_t               cfg,
   input  logic [TS_W-1:0]       now,
 
@@ -283,6 +284,7 @@ module teb_tx_path
   teb_tx_peer_state u_peer_state (
     .clk_t            (clk_t),
     .rst_t            (rst_t),
+    .scan_en          (scan_en),
     .rx_valid         (state_rx_valid),
     .rx_nak           (state_rx_nak),
     .rx_peer          (state_rx_peer),
@@ -432,6 +434,7 @@ module teb_tx_path
   ) u_store (
     .clk_r       (clk_r),
     .rst_r       (rst_r),
+    .scan_en     (scan_en),
     .read_valid  (pool_read_valid),
     .read_addr   (pool_read_addr),
     .read_tag    (pool_read_tag),

@@ -3,6 +3,7 @@ module teb_tx_peer_state
 (
   input  logic                  clk_t,
   input  logic                  rst_t,
+  input  logic                  scan_en,
 
   // receive events, never stalled
   input  logic                  rx_valid,
@@ -139,6 +140,7 @@ module teb_tx_peer_state
 
   teb_sram_2p_64x64 u_state_ram (
     .clk        (clk_t),
+    .scan_en    (scan_en),
     .write_en   (ram_write_en),
     .write_addr (ram_write_addr),
     .write_data (ram_write_data),

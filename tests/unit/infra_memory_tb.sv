@@ -17,12 +17,13 @@ module infra_memory_tb;
   logic [63:0] sp_expected;
 
   teb_sram_sp_256x64 u_sp (
-    .clk   (clk),
-    .ce    (sp_ce),
-    .we    (sp_we),
-    .addr  (sp_addr),
-    .wdata (sp_wdata),
-    .rdata (sp_rdata)
+    .clk     (clk),
+    .scan_en (1'b0),
+    .ce      (sp_ce),
+    .we      (sp_we),
+    .addr    (sp_addr),
+    .wdata   (sp_wdata),
+    .rdata   (sp_rdata)
   );
 
   // two ports, both sizes
@@ -37,6 +38,7 @@ module infra_memory_tb;
 
   teb_sram_2p_128x64 u_p128 (
     .clk        (clk),
+    .scan_en    (1'b0),
     .write_en   (p128_write_en),
     .write_addr (p128_write_addr),
     .write_data (p128_write_data),
@@ -56,6 +58,7 @@ module infra_memory_tb;
 
   teb_sram_2p_64x64 u_p64 (
     .clk        (clk),
+    .scan_en    (1'b0),
     .write_en   (p64_write_en),
     .write_addr (p64_write_addr),
     .write_data (p64_write_data),

@@ -6,12 +6,12 @@ out=build/infra
 mkdir -p "$out"
 cells="rtl/cell_models/ICGx2_ASAP7_75t_L.sv rtl/cell_models/AO22x2_ASAP7_75t_L.sv rtl/cell_models/BUFx4_ASAP7_75t_L.sv"
 macros="rtl/macro_models/fakeram_256x64.sv rtl/macro_models/fakeregfile_128x64.sv rtl/macro_models/fakeregfile_64x64.sv"
-clocking="rtl/teb_clock_gate.sv rtl/teb_clock_mux.sv rtl/teb_clock_div2.sv rtl/teb_reset_sync.sv $cells"
+clocking="rtl/teb_clock_gate.sv rtl/teb_clock_mux.sv rtl/teb_clock_div2.sv rtl/teb_reset_sync.sv rtl/teb_sync.sv $cells"
 
 declare -A sources
 sources[infra_clock_gate]="rtl/teb_clock_gate.sv $cells"
 sources[infra_clock_control]="rtl/teb_clock_control.sv $clocking"
-sources[infra_memory]="rtl/teb_sram_sp_256x64.sv rtl/teb_sram_2p_128x64.sv rtl/teb_sram_2p_64x64.sv $macros"
+sources[infra_memory]="rtl/teb_sram_sp_256x64.sv rtl/teb_sram_2p_128x64.sv rtl/teb_sram_2p_64x64.sv rtl/teb_clock_gate.sv $macros $cells"
 sources[infra_csr]="rtl/teb_pkg.sv rtl/teb_csr.sv"
 sources[infra_tx_crossing]="rtl/teb_pkg.sv rtl/teb_sync.sv rtl/teb_tx_crossing.sv"
 sources[infra_rx_crossing]="rtl/teb_pkg.sv rtl/teb_sync.sv rtl/teb_rx_crossing.sv"

@@ -53,6 +53,7 @@ module pacer_tb;
   teb_pacer dut (
     .clk_p            (clk),
     .rst_p            (rst),
+    .scan_en          (1'b0),
     .cfg              (cfg),
     .now              (now),
     .peer_ready       (peer_ready),

@@ -86,6 +86,7 @@ module rx_path_tb;
     .clk_x_free         (clk),
     .rst_x              (rst),
     .gate_open_x        (gate_open),
+    .scan_en            (1'b0),
     .cfg                (cfg),
     .now                (now),
     .rxq_valid          (rxq_valid),

@@ -1,5 +1,6 @@
 module teb_sram_2p_128x64 (
   input  logic        clk,
+  input  logic        scan_en,
   input  logic        write_en,
   input  logic [6:0]  write_addr,
   input  logic [63:0] write_data,

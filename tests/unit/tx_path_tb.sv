@@ -126,6 +126,7 @@ module tx_path_tb;
     .rst_cfg          (rst_cfg),
     .gate_open_t      (enable_t),
     .gate_open_r      (enable_r),
+    .scan_en          (1'b0),
     .cfg              (cfg),
     .now              (now),
     .tlp_in_valid     (tlp_in_valid),
@@ -273,6 +274,7 @@ module tx_path_tb;
   teb_pacer u_pacer (
     .clk_p            (clk),
     .rst_p            (rst_t),
+    .scan_en          (1'b0),
     .cfg              (cfg),
     .now              (pacer_now),
     .peer_ready       (use_pacer ? peer_ready : '0),
