@@ -14,6 +14,8 @@ foreach master $macro_masters {
   read_liberty $liberty_dir/$master.lib
 }
 set_dont_use $dont_use_cells
+# the bank clock gate is the one clock cell that synthesis may choose
+unset_dont_use $bank_gate_cell
 read_lef $tech_lef
 
 # registers as written
@@ -34,6 +36,10 @@ set clock_cells [get_cells -hierarchical *u_cell]
 set_dont_touch $clock_cells
 
 read_sdc -read_dir /opt/signoff $sdc
+
+# register banks behind clock gates; their test enables are tied low here and join scan_en with the scan
+# swap
+set_clock_gating -cells $bank_gate_cell -min_bits $bank_gate_bits_min -max_bits $bank_gate_bits_max -except $bank_gate_except
 
 synthesize -stages $out_dir/1_synth_stages
 write_netlist $out_dir/1_synth.v
