@@ -58,9 +58,24 @@ foreach clock [lsort -unique $scan_chain_clocks] {
   }
 }
 
+# A flop whose clock comes from a bank gate belongs to the gate's group; the clock stage copies the gate for
+# each part of the group that spans bank_span.
+proc bank_gate_net {inst} {
+  global bank_gate_cell
+  set net [[$inst findITerm CLK] getNet]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [[[$iterm getInst] getMaster] getName] eq $bank_gate_cell} {
+      return [$net getName]
+    }
+  }
+  return ""
+}
+
 # chain order
 # The flops of a domain are cut into one strip of equal count per chain, west to east, and each strip is
-# walked in bands of band_height from south to north, turning at each band.
+# walked in bands of band_height from south to north, turning at each band. The flops behind one bank gate
+# copy follow each other, so that neighbours on a chain mostly share a clock branch: the links between
+# branches are the ones that need hold buffers.
 set band_height [dbu 10.0]
 set chains {}
 dict for {clock leaders} $domains {
@@ -71,18 +86,41 @@ dict for {clock leaders} $domains {
   foreach index $indices strip [lsearch -all $indices *] {
     set first [expr {$strip * $total / $count}]
     set last [expr {($strip + 1) * $total / $count - 1}]
-    set keyed {}
+    set units {}
+    set gated {}
     foreach inst [lrange $sorted $first $last] {
-      lassign [location $inst] x y
-      set band [expr {$y / $band_height}]
-      lappend keyed [list $band [expr {$band % 2 ? -$x : $x}] $inst]
+      set net [bank_gate_net $inst]
+      if {$net eq ""} {
+        lappend units [list $inst]
+      } else {
+        dict lappend gated $net [list {*}[location $inst] $inst]
+      }
+    }
+    dict for {net entries} $gated {
+      foreach group [split_by_span $entries [dbu $bank_span]] {
+        lappend units [lmap entry [lsort -integer -index 0 $group] {lindex $entry 2}]
+      }
+    }
+    set keyed {}
+    foreach unit $units {
+      set x 0
+      set y 0
+      foreach inst $unit {
+        lassign [location $inst] inst_x inst_y
+        incr x $inst_x
+        incr y $inst_y
+      }
+      set x [expr {$x / [llength $unit]}]
+      set band [expr {$y / [llength $unit] / $band_height}]
+      lappend keyed [list $band [expr {$band % 2 ? -$x : $x}] $unit]
     }
     set order {}
     foreach entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
-      set inst [lindex $entry 2]
-      lappend order $inst
-      if {[dict exists $follower $inst]} {
-        lappend order [dict get $follower $inst]
+      foreach inst [lindex $entry 2] {
+        lappend order $inst
+        if {[dict exists $follower $inst]} {
+          lappend order [dict get $follower $inst]
+        }
       }
     }
     dict set chains $index $order
@@ -140,7 +178,18 @@ dict for {index order} $chains {
     lappend loads [$inst findITerm SE]
   }
 }
-# The clock gates' test enables stay on the port's own net, since their cells are kept as the RTL places them.
+# The bank clock gates join the tree after the flops, in bands like the chains, wherever placement's repair
+# left their test enables. The RTL's clock gates stay on the port's own net, since their cells are kept as
+# the RTL places them.
+set gate_loads {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $bank_gate_cell} {
+    lassign [location $inst] x y
+    set band [expr {$y / $band_height}]
+    lappend gate_loads [list $band [expr {$band % 2 ? -$x : $x}] [$inst findITerm SE]]
+  }
+}
+set gate_loads [lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $gate_loads]] {lindex $entry 2}]
 foreach iterm [$scan_enable getITerms] {
   if {$iterm ni $loads && ![[$iterm getInst] isDoNotTouch]} {
     lappend loads $iterm
@@ -148,6 +197,29 @@ foreach iterm [$scan_enable getITerms] {
 }
 set level 0
 set tree {}
+# A leaf of bank gates takes half the fanout, since the clock stage gives each gate that it copies a test
+# enable buffer on the same leaf.
+set gate_fanout [expr {$scan_enable_fanout / 2}]
+for {set start 0} {$start < [llength $gate_loads]} {incr start $gate_fanout} {
+  set group [lrange $gate_loads $start [expr {$start + $gate_fanout - 1}]]
+  set x 0
+  set y 0
+  foreach iterm $group {
+    lassign [location [$iterm getInst]] load_x load_y
+    incr x $load_x
+    incr y $load_y
+  }
+  set name scan_en_gates_[expr {$start / $gate_fanout}]
+  set buffer [new_buffer ${name}_buffer [list [expr {$x / [llength $group]}] [expr {$y / [llength $group]}]] [lindex $scan_buffers 0]]
+  set net [odb::dbNet_create $block $name]
+  lappend tree $buffer $net
+  foreach iterm $group {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  [$buffer findITerm Y] connect $net
+  lappend loads [$buffer findITerm A]
+}
 while {[llength $loads] > 1} {
   set drivers {}
   for {set start 0} {$start < [llength $loads]} {incr start $scan_enable_fanout} {

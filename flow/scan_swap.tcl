@@ -43,6 +43,23 @@ foreach inst [$block getInsts] {
 }
 puts "swapped $swapped flops for scan flops"
 
+# bank clock gates
+# Synthesis ties the test enable of each bank gate low. It joins scan_en, so that shift holds every gate
+# open, as the regional gates' test enables already do in the RTL.
+set bank_gates 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $bank_gate_cell} continue
+  set test_enable [$inst findITerm SE]
+  if {[$test_enable getNet] eq $scan_enable} continue
+  $test_enable disconnect
+  $test_enable connect $scan_enable
+  incr bank_gates
+}
+if {!$bank_gates} {
+  stage_error "no bank clock gate of $bank_gate_cell in the netlist"
+}
+puts "joined the test enables of $bank_gates bank clock gates to scan_en"
+
 global_connect
 check_constraints
 check_supplies 1

@@ -20,6 +20,19 @@ set slvt_share_max 0.28
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 # Layout may size the scan flops once they are in.
 set layout_dont_use {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4*}
+# register banks behind clock gates
+# Synthesis puts one gate of this cell in place of the enable multiplexers of every set of at least
+# bank_gate_bits_min register bits that share an enable, and splits a larger set into gates of at most
+# bank_gate_bits_max bits, which the gate drives without a tree of its own. The gate is SLVT because its
+# delay adds to the insertion of every register behind it.
+set bank_gate_cell ICGx4_ASAP7_75t_SL
+set bank_gate_bits_min 8
+set bank_gate_bits_max 32
+# The CSR's cfg_clk registers stay ungated. Their clock passes the divider and the cfg_clk mux, and a gate
+# level below put cfg_clk 84 ps from core_clk at the crossing flops, past the 80 ps allowed.
+set bank_gate_except {u_csr.*}
+# The clock stage copies a bank gate until each copy's registers span at most bank_span um, width plus height.
+set bank_span 20.0
 set memory_bits_max 65536
 
 # floorplan outline
