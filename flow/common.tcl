@@ -77,15 +77,18 @@ proc time_scan_paths {} {
 }
 
 # In shift mode cfg_clk_out carries scan_clk, and its hold is judged against the registers' mean arrival
-# with the early and late derates over the whole path, some 50 ps at SS. Delay buffers go in ahead of the
-# port's buffer, one at a time, until the port's worst hold slack over the session's scenes reaches margin.
-# Refresh is the command that times the new wires.
-proc delay_forwarded_clock {margin refresh} {
+# with the early and late derates over the whole path, some 40 ps at FF. Delay buffers go in ahead of the
+# cfg_clk mux's scan_clk input, one at a time, until the port's worst hold slack over the session's scenes
+# reaches margin. They delay the port and the cfg_clk registers in shift mode alone, so that the port's
+# functional edge stays with the registers' mean arrival, which the AXI4-Lite budgets count from. Refresh
+# is the command that times the new wires.
+proc delay_shift_port_clock {margin refresh} {
   set port [get_ports cfg_clk_out]
-  set port_buffer [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $port] -filter "direction == output"]]
-  set input [get_pins -of_objects $port_buffer -filter "direction == input"]
-  set box [[sta::sta_to_db_inst $port_buffer] getBBox]
-  set location [list [microns [$box xMin]] [microns [$box yMin]]]
+  set cell [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $port] -filter "direction == output"]]
+  while {[is_repeater $cell]} {
+    set cell [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == input"]] -filter "direction == output"]]
+  }
+  set mux [get_full_name $cell]
   set added {}
   while {1} {
     set slack 1e30
@@ -99,17 +102,128 @@ proc delay_forwarded_clock {margin refresh} {
     }
     if {$slack >= $margin} break
     if {[llength $added] >= 16} {
-      stage_error [format "cfg_clk_out misses hold by %.1f ps behind 16 delay buffers" $slack]
+      stage_error [format "cfg_clk_out misses hold by %.1f ps behind 16 delay buffers on scan_clk" $slack]
     }
-    set buffer [insert_buffer -load_pins $input -buffer_cell BUFx2_ASAP7_75t_L -location $location \
-      -buffer_name clock_forward_delay -net_name clock_forward_delay_net]
+    set pin [get_pins [scan_input $mux]]
+    set box [[sta::sta_to_db_inst [get_cells $mux]] getBBox]
+    unset_dont_touch [get_cells $mux]
+    unset_dont_touch [get_nets -of_objects $pin]
+    set buffer [insert_buffer -load_pins $pin -buffer_cell BUFx2_ASAP7_75t_L \
+      -location [list [microns [$box xMin]] [microns [$box yMin]]] -buffer_name scan_clock_port -net_name scan_clock_port_net]
+    set_dont_touch [get_cells $mux]
     lappend added [get_full_name $buffer]
     uplevel #0 $refresh
   }
   if {[llength $added]} {
     set_dont_touch $added
   }
-  puts [format "cfg_clk_out: %d delay buffers, hold slack %.1f ps" [llength $added] $slack]
+  puts [format "cfg_clk_out: %d delay buffers on the cfg_clk mux's scan_clk input, hold slack %.1f ps" [llength $added] $slack]
+  return $added
+}
+
+# The plan's latencies are SS figures midway between the early and late arrival, as the port budgets count them.
+proc pin_latency {clock pin} {
+  with_output_to_variable text {report_arrival -scene slow -digits 3 $pin}
+  if {![regexp "\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} {
+    stage_error "$clock has no rising edge at [get_full_name $pin]"
+  }
+  expr {($early + $late) / 2}
+}
+
+proc mean_latency {clock pins} {
+  set total 0.0
+  foreach pin $pins {
+    set total [expr {$total + [pin_latency $clock $pin]}]
+  }
+  expr {$total / max([llength $pins], 1)}
+}
+
+# 200 pins spread over a tree place its mean well enough
+proc sample {pins} {
+  set step [expr {max(1, [llength $pins] / 200)}]
+  set picked {}
+  for {set index 0} {$index < [llength $pins]} {incr index $step} {
+    lappend picked [lindex $pins $index]
+  }
+  return $picked
+}
+
+proc is_repeater {cell} {
+  set lib_cell [get_lib_cells -of_objects $cell]
+  expr {[get_property $lib_cell is_buffer] || [get_property $lib_cell is_inverter]}
+}
+
+# Entries {x y item} are halved across their longer side until each group spans at most span, width
+# plus height.
+proc split_by_span {entries span} {
+  set xs [lmap entry $entries {lindex $entry 0}]
+  set ys [lmap entry $entries {lindex $entry 1}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {$width + $height <= $span || [llength $entries] < 2} {
+    return [list $entries]
+  }
+  set order [lsort -real -index [expr {$width >= $height ? 0 : 1}] $entries]
+  set half [expr {[llength $order] / 2}]
+  concat [split_by_span [lrange $order 0 [expr {$half - 1}]] $span] [split_by_span [lrange $order $half end] $span]
+}
+
+# the mux input that scan_clk reaches through buffers alone
+proc scan_input {mux} {
+  foreach pin [get_pins -of_objects [get_cells $mux] -filter "direction == input"] {
+    set net [get_nets -of_objects $pin]
+    while {1} {
+      if {[llength [get_ports -quiet -of_objects $net]] && [get_full_name [get_ports -of_objects $net]] eq "scan_clk"} {
+        return [get_full_name $pin]
+      }
+      set driver [get_cells -quiet -of_objects [get_pins -quiet -of_objects $net -filter "direction == output"]]
+      if {![llength $driver] || ![is_repeater $driver]} break
+      set net [get_nets -of_objects [get_pins -of_objects $driver -filter "direction == input"]]
+    }
+  }
+  stage_error "scan_clk reaches no input of $mux"
+}
+
+# In shift mode the three root muxes pass scan_clk. The cfg_clk mux sits behind the divider and the mac_clk
+# tree is short, so scan_clk would reach their registers up to 400 ps before the core's, and every path
+# between the domains, the memories' inputs and the ports would miss hold. Each of those two muxes takes
+# scan_clk through a chain of delay buffers of its own, lengthened until its registers' mean arrival in
+# shift mode lies within 10 ps of the core's. Domains holds sampled register clock pins of core, cfg and
+# mac, and muxes the cfg and mac muxes; the shift constraints must be read.
+proc balance_scan_clock {domains muxes report_file} {
+  set tolerance 10.0
+  set report [open $report_file w]
+  puts $report [format "%-6s %14s %14s %8s" domain "before ps" "after ps" buffers]
+  set core_mean [mean_latency scan_clk [get_pins [dict get $domains core]]]
+  puts $report [format "%-6s %14.1f %14.1f %8d" core $core_mean $core_mean 0]
+  set added {}
+  dict for {domain mux} $muxes {
+    set pin [scan_input $mux]
+    set pins [get_pins [dict get $domains $domain]]
+    set before [mean_latency scan_clk $pins]
+    set mean $before
+    set count 0
+    while {$mean < $core_mean - $tolerance} {
+      set box [[sta::sta_to_db_inst [get_cells $mux]] getBBox]
+      set name scan_clock_${domain}_$count
+      unset_dont_touch [get_cells $mux]
+      lappend added [get_full_name [insert_buffer -load_pins [get_pins $pin] -buffer_cell BUFx2_ASAP7_75t_L \
+        -location [list [microns [$box xMin]] [microns [$box yMin]]] -buffer_name $name -net_name ${name}_net]]
+      set_dont_touch [get_cells $mux]
+      estimate_parasitics -placement
+      set mean [mean_latency scan_clk $pins]
+      incr count
+      if {$count > 60} {
+        stage_error "scan_clk to the $domain mux needs more than 60 delay buffers"
+      }
+    }
+    puts $report [format "%-6s %14.1f %14.1f %8d" $domain $before $mean $count]
+  }
+  close $report
+  puts [exec cat $report_file]
+  if {[llength $added]} {
+    set_dont_touch $added
+  }
   return $added
 }
 

@@ -17,3 +17,18 @@ proc read_corner_views {} {
   }
   set_dont_use $layout_dont_use
 }
+
+# the kit's files of one corner, for a scene of its own
+proc kit_liberty_files {kit_corner} {
+  global flavours cell_groups liberty_dir macro_masters
+  set files {}
+  foreach flavour $flavours {
+    foreach group $cell_groups {
+      lappend files [lindex [lsort [glob $liberty_dir/asap7sc7p5t_${group}_${flavour}_${kit_corner}_nldm_*.lib*]] 0]
+    }
+  }
+  foreach master $macro_masters {
+    lappend files $liberty_dir/$master.lib
+  }
+  return $files
+}

@@ -13,33 +13,6 @@ run_hooks cts
 set block [ord::get_db_block]
 set_propagated_clock [all_clocks]
 
-# The plan's latencies are SS figures midway between the early and late arrival, as the port budgets count them.
-proc pin_latency {clock pin} {
-  with_output_to_variable text {report_arrival -scene slow -digits 3 $pin}
-  if {![regexp "\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} {
-    stage_error "$clock has no rising edge at [get_full_name $pin]"
-  }
-  expr {($early + $late) / 2}
-}
-
-proc mean_latency {clock pins} {
-  set total 0.0
-  foreach pin $pins {
-    set total [expr {$total + [pin_latency $clock $pin]}]
-  }
-  expr {$total / max([llength $pins], 1)}
-}
-
-# 200 pins spread over a tree place its mean well enough
-proc sample {pins} {
-  set step [expr {max(1, [llength $pins] / 200)}]
-  set picked {}
-  for {set index 0} {$index < [llength $pins]} {incr index $step} {
-    lappend picked [lindex $pins $index]
-  }
-  return $picked
-}
-
 proc output_pin {cell} {
   get_pins -of_objects $cell -filter "direction == output"
 }
@@ -60,12 +33,14 @@ proc net_driver {net} {
   get_cells -of_objects [get_pins -of_objects $net -filter "direction == output"]
 }
 
-proc is_repeater {cell} {
-  set lib_cell [get_lib_cells -of_objects $cell]
-  expr {[get_property $lib_cell is_buffer] || [get_property $lib_cell is_inverter]}
+# A bank clock gate stands under a regional gate or a clock mux, beside the registers that it clocks. The
+# regional gates are the ICG cells of the clock control.
+proc is_bank_gate {cell} {
+  expr {[string match ICG* [get_property $cell ref_name]] && ![string match u_clock_control.* [get_full_name $cell]]}
 }
 
-# register and macro clock pins below a net, through the buffers and inverters of its tree
+# register and macro clock pins below a net, through the buffers and inverters of its tree and the bank
+# clock gates
 proc tree_sinks {net} {
   set sinks {}
   set nets [list $net]
@@ -74,7 +49,7 @@ proc tree_sinks {net} {
     foreach current $nets {
       foreach pin [net_loads $current] {
         set cell [get_cells -of_objects $pin]
-        if {[is_repeater $cell]} {
+        if {[is_repeater $cell] || ([is_bank_gate $cell] && [get_property $pin lib_pin_name] eq "CLK")} {
           lappend next [driven_net $cell]
         } else {
           lappend sinks $pin
@@ -84,31 +59,6 @@ proc tree_sinks {net} {
     set nets $next
   }
   return $sinks
-}
-
-# nets of a tree that drive sinks, with the place of their driver
-proc leaf_nets {net} {
-  set leaves {}
-  set nets [list $net]
-  while {[llength $nets]} {
-    set next {}
-    foreach current $nets {
-      set leaf 0
-      foreach pin [net_loads $current] {
-        set cell [get_cells -of_objects $pin]
-        if {[is_repeater $cell]} {
-          lappend next [driven_net $cell]
-        } else {
-          set leaf 1
-        }
-      }
-      if {$leaf} {
-        lappend leaves [list $current {*}[cell_center [net_driver $current]]]
-      }
-    }
-    set nets $next
-  }
-  return $leaves
 }
 
 proc cell_center {cell} {
@@ -201,7 +151,10 @@ proc new_trunk_net {name} {
 
 # the net that a trunk chain ends in
 proc tap_net {tap} {
-  global trunk
+  global trunk root_net
+  if {![llength [dict get $trunk $tap]]} {
+    return [sta::sta_to_db_net $root_net]
+  }
   [[lindex [dict get $trunk $tap] end] findITerm Y] getNet
 }
 
@@ -307,18 +260,104 @@ foreach cell [concat {*}[dict values $taps] [list $root_mux $mac_mux $cfg_mux $d
 
 # macro clock pins off the gates
 # The tree builder would give the macros a tree of their own, clocked well before the registers. They join
-# their region's tree again once it is built, balanced to its registers.
+# their region's tree again once it is built, balanced to its registers. Each macro clock pin has a clock
+# gate of its own in the memory wrapper, which is taken off the region's net with it and stands beside
+# the pin.
+proc is_macro_pin {pin} {
+  [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getMaster] isBlock
+}
+
+# the macro clock pins that a sink stands for: its own, or those behind its macro gate
+proc macro_pins_behind {pin} {
+  if {[is_macro_pin $pin]} {
+    return [list $pin]
+  }
+  set cell [get_cells -of_objects $pin]
+  if {![is_bank_gate $cell] || [get_property $pin lib_pin_name] ne "CLK"} {
+    return {}
+  }
+  set pins {}
+  foreach load [net_loads [driven_net $cell]] {
+    if {[is_macro_pin $load]} {
+      lappend pins $load
+    }
+  }
+  return $pins
+}
+
 set macro_pins {}
 foreach gate [concat {*}[dict values $taps]] {
   set net [driven_net $gate]
   foreach pin [net_loads $net] {
-    if {[[[sta::sta_to_db_inst [get_cells -of_objects $pin]] getMaster] isBlock]} {
-      lappend macro_pins [list $pin [get_full_name $gate]]
-      [sta::sta_to_db_pin $pin] disconnect
+    set behind [macro_pins_behind $pin]
+    if {![llength $behind]} continue
+    set cell [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    if {![[$cell getMaster] isBlock]} {
+      $cell setDoNotTouch 0
+      $cell swapMaster [[ord::get_db] findMaster ICGx5_ASAP7_75t_SL]
+      set box [[sta::sta_to_db_pin [lindex $behind 0]] getBBox]
+      move_cell $cell {*}[free_spot [microns [$box xMin]] [microns [$box yMin]]]
     }
+    lappend macro_pins [list $pin [get_full_name $gate] [get_full_name [get_cells -of_objects [lindex $behind 0]]] $behind]
+    [sta::sta_to_db_pin $pin] disconnect
   }
 }
-puts "[llength $macro_pins] macro clock pins taken off the gate nets"
+puts "[llength $macro_pins] macro clock pins and macro gates taken off the gate nets"
+
+# bank gate copies
+# Synthesis splits a bank by bit, so the registers behind one bank gate can lie 50 um and more apart, and the
+# gate alone would drive them with slow edges late after the rest of its tree. Each gate is copied until
+# every copy's registers fit within bank_span, halving a group across its longer side. Each copy takes the
+# gate's clock, enable and test enable, and stands at the middle of its registers, where it takes the place
+# of a leaf buffer of the tree. The scan chains were stitched along the same groups.
+set bank_gates [lmap cell [get_cells -hierarchical -filter "ref_name == $bank_gate_cell"] {get_full_name $cell}]
+set bank_copies 0
+set test_enable_nets {}
+foreach gate_name $bank_gates {
+  set gate [sta::sta_to_db_inst [get_cells $gate_name]]
+  set entries [lmap pin [net_loads [get_nets -of_objects [get_pins -of_objects [get_cells $gate_name] -filter "lib_pin_name == GCLK"]]] {
+    list {*}[cell_center [get_cells -of_objects $pin]] $pin
+  }]
+  set groups [lmap group [split_by_span $entries $bank_span] {lmap entry $group {lindex $entry 2}}]
+  move_cell $gate {*}[free_spot {*}[centroid [lindex $groups 0]]]
+  set index 0
+  set test_enable_net {}
+  foreach group [lrange $groups 1 end] {
+    incr index
+    set copy [new_cell $bank_gate_cell ${gate_name}_copy$index {*}[centroid $group]]
+    foreach pin {CLK ENA} {
+      [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
+    }
+    # The copies take their test enable from one buffer among them on the gate's scan_en leaf, whose bank
+    # gates the scan stitch left half the fanout for this. Its net is held like the scan_en tree's, which
+    # timing repair would only merge.
+    if {$test_enable_net eq ""} {
+      set buffer [new_cell BUFx2_ASAP7_75t_L ${gate_name}_test_enable {*}[centroid [concat {*}[lrange $groups 1 end]]]]
+      set leaf [[$gate findITerm SE] getNet]
+      set held [$leaf isDoNotTouch]
+      $leaf setDoNotTouch 0
+      [$buffer findITerm A] connect $leaf
+      $leaf setDoNotTouch $held
+      set test_enable_net [odb::dbNet_create $block ${gate_name}_test_enable_net]
+      [$buffer findITerm Y] connect $test_enable_net
+      lappend test_enable_nets $test_enable_net
+    }
+    [$copy findITerm SE] connect $test_enable_net
+    set net [odb::dbNet_create $block ${gate_name}_copy${index}_net]
+    $net setSigType CLOCK
+    [$copy findITerm GCLK] connect $net
+    foreach pin $group {
+      set iterm [sta::sta_to_db_pin $pin]
+      $iterm disconnect
+      $iterm connect $net
+    }
+    incr bank_copies
+  }
+}
+foreach net $test_enable_nets {
+  $net setDoNotTouch 1
+}
+puts "[llength $bank_gates] bank clock gates, $bank_copies copies for registers more than $bank_span um apart"
 
 # tap places
 # The taps are fixed places of the frozen floorplan, where the registers and macros of each region gathered
@@ -357,15 +396,25 @@ dict for {tap gates} $taps {
   }
 }
 
-# The root mux stands at its port and the mac_clk mux at its own. The divider, its path and the cfg_clk mux
-# stand where the cfg_clk registers gather.
+# The regional gates take a stronger SLVT cell than the RTL's, which drives the tree's root and the macro
+# drivers some 25 ps sooner and leaves room for the bank gates' level below.
+foreach gate [concat {*}[dict values $taps]] {
+  [sta::sta_to_db_inst $gate] swapMaster [[ord::get_db] findMaster ICGx5_ASAP7_75t_SL]
+}
+
+# The root mux stands at its port and the mac_clk mux at its own.
 set root_place [free_spot {*}[port_center core_clk]]
 move_cell [sta::sta_to_db_inst $root_mux] {*}$root_place
 move_cell [sta::sta_to_db_inst $mac_mux] {*}[free_spot {*}[port_center mac_clk]]
-set divider_place [free_spot {*}[centroid [tree_sinks $cfg_net]]]
+# The divider, its path and the cfg_clk mux stand beside the root mux and take the root's net itself. A
+# trunk buffer toward the cfg_clk registers put cfg_clk 25 to 40 ps behind core_clk, past the 80 ps that
+# the crossing flops allow, since the cfg_clk tree's own levels now hold the bank gates.
+set divider_place [free_spot {*}$root_place]
 foreach cell [concat [list $divider] $divider_path [list $cfg_mux]] {
   move_cell [sta::sta_to_db_inst $cell] {*}$divider_place
 }
+# The divider register is the slowest cell on the cfg_clk path; the strongest scan flop takes 20 ps off.
+[sta::sta_to_db_inst $divider] swapMaster [[ord::get_db] findMaster SDFHx3_ASAP7_75t_L]
 
 # mux selects
 # scan_mode holds the selects by case analysis in both modes, so the repairs leave their nets alone.
@@ -386,26 +435,42 @@ foreach net [lsort -unique [lmap buffer $select_buffers {get_full_name [get_nets
 }
 set_dont_touch $select_buffers
 
-# The divider's output drives the cfg_clk path alone. A buffer takes its other loads, its own next state and
-# the scan chain, whose long wire would slow cfg_clk and whose hold could not be mended on a clock source.
-set divider_loads {}
-foreach pin [net_loads [driven_net $divider]] {
-  if {[get_full_name [get_cells -of_objects $pin]] ne [get_full_name [lindex $divider_path end]]} {
-    lappend divider_loads $pin
+# The divider's output, and each repeater behind it, drive the cfg_clk path alone. A buffer takes their
+# other loads, the divider's own next state and the scan chain, whose long wires would slow cfg_clk and
+# whose hold could not be mended on a clock source.
+set driver $divider
+set index 0
+foreach next_cell [lreverse $divider_path] {
+  set loads {}
+  foreach pin [net_loads [driven_net $driver]] {
+    if {[get_full_name [get_cells -of_objects $pin]] ne [get_full_name $next_cell]} {
+      lappend loads $pin
+    }
   }
-}
-if {[llength $divider_loads]} {
-  insert_buffer -load_pins $divider_loads -buffer_cell BUFx2_ASAP7_75t_L -location $divider_place \
-    -buffer_name clock_divider_loads -net_name clock_divider_loads_net
+  if {[llength $loads]} {
+    insert_buffer -load_pins $loads -buffer_cell BUFx2_ASAP7_75t_L -location $divider_place \
+      -buffer_name clock_divider_loads_$index -net_name clock_divider_loads_${index}_net
+  }
+  set driver $next_cell
+  incr index
 }
 
-# The forwarded clock's port may hang on the cfg_clk mux itself. A buffer beside the mux then drives the
-# port's long wire, so that the mux sees the tree alone.
+# The forwarded clock's port may hang on the cfg_clk mux itself. A buffer beside the port then takes the
+# port off the mux. It stays off the tree builder's work and later hangs on the net of the cfg_clk tree
+# that puts the port's edge at the registers' mean arrival, which the AXI4-Lite budgets count from. On a
+# leaf of the tree it came 30 to 37 ps after the registers, which took that much from the outputs' hold
+# margin and the inputs' setup.
 if {[get_full_name [get_nets -of_objects [get_ports cfg_clk_out]]] eq [get_full_name $cfg_net]} {
-  insert_buffer -load_pins [get_ports cfg_clk_out] -buffer_cell BUFx8_ASAP7_75t_L -location $divider_place \
+  insert_buffer -load_pins [get_ports cfg_clk_out] -buffer_cell BUFx8_ASAP7_75t_L -location [free_spot {*}[port_center cfg_clk_out]] \
     -buffer_name clock_forward -net_name clock_forward_net
   set cfg_net [driven_net $cfg_mux]
 }
+set forward_buffer [get_full_name [net_driver [get_nets -of_objects [get_ports cfg_clk_out]]]]
+set forward_input [sta::sta_to_db_pin [get_pins -of_objects [get_cells $forward_buffer] -filter "direction == input"]]
+if {[get_full_name [get_nets -of_objects [sta::db_to_sta_pin $forward_input]]] ne [get_full_name $cfg_net]} {
+  stage_error "the port buffer $forward_buffer does not hang on the cfg_clk mux"
+}
+$forward_input disconnect
 
 # trunk
 # Each tap gets a chain of buffers from the root mux, one at the start of every trunk_spacing along the
@@ -421,7 +486,7 @@ set trunk {}
 foreach {tap place} [concat $tap_places [list D $divider_place]] {
   lassign $root_place x0 y0
   lassign $place x1 y1
-  set segments [expr {max(1, int(ceil((abs($x1 - $x0) + abs($y1 - $y0)) / $trunk_spacing)))}]
+  set segments [expr {$tap eq "D" ? 0 : max(1, int(ceil((abs($x1 - $x0) + abs($y1 - $y0)) / $trunk_spacing)))}]
   set previous [sta::sta_to_db_net $root_net]
   set chain {}
   for {set stage 0} {$stage < $segments} {incr stage} {
@@ -468,8 +533,11 @@ estimate_parasitics -placement
 
 # trunk latency
 # Every tap is brought to the planned latency at its gates' clock pins. A tap that comes early gets padding
-# buffers at its gates; the sizes of its buffers, from the tap back, then trim it.
-set tap_latency 140.0
+# buffers at its gates; the sizes of its buffers, from the tap back, then trim it. The bank gates add a
+# level below region T's gate, so the taps aim 16 ps below the plan's 140 ps, within the 20 ps that the
+# specification allows, and the latest registers keep their margin under the insertion limit. Routing has
+# made the taps 3 to 9 ps later than this estimate, never earlier.
+set tap_latency 124.0
 set tap_tolerance 3.0
 set pad_step 25.0
 set trim_sizes {BUFx2 BUFx3 BUFx4 BUFx5 BUFx6f BUFx8 BUFx10 BUFx12 BUFx12f BUFx16f BUFx24}
@@ -558,44 +626,32 @@ if {[llength $synchronizer_net]} {
 }
 
 # macros on their region's trees
-# The macros of a gate, each clock pin some 25 fF, get a buffer for each macro beside its pins and one
-# driver halfway between the gate and the macros, which splits a wire of up to 180 um. The driver hangs on
-# the output of the tree's root buffer, since the gate itself is too weak for another load. The balancing
-# below delays it to the registers' latency.
-set tree_sizes {BUFx2 BUFx3 BUFx4 BUFx5 BUFx6f BUFx8 BUFx12 BUFx16f BUFx24}
+# The macros of a gate, each clock pin some 25 fF behind a macro gate of its own, hang on one driver beside
+# the regional gate, and each macro gate stands beside its pin. Behind the tree's root buffer the macro
+# gates' own delay put the macros of regions R and X 10 to 14 ps after the registers, and their inputs took
+# some 350 hold buffers more; a driver halfway to the macros slowed the regional gate and all of region T
+# with it. The balancing below delays the driver to the registers' latency.
+set gate_sizes {ICGx2 ICGx3 ICGx4 ICGx5 ICGx6p67DC ICGx8DC}
 set macro_groups {}
 foreach entry $macro_pins {
-  lassign $entry pin gate_name
-  dict lappend macro_groups $gate_name $pin
+  if {[is_macro_pin [lindex $entry 0]]} {
+    stage_error "[get_full_name [lindex $entry 0]] has no macro gate"
+  }
+  dict lappend macro_groups [lindex $entry 1] $entry
 }
-set macro_buffers {}
-dict for {gate_name pins} $macro_groups {
+set macro_gates {}
+dict for {gate_name entries} $macro_groups {
   set name [string map {u_clock_control. {} .u_cell {}} $gate_name]
   lassign [cell_center [get_cells $gate_name]] gate_x gate_y
-  lassign [centroid $pins] macro_x macro_y
-  set driver [new_cell BUFx16f_ASAP7_75t_SL clock_macros_$name [expr {($gate_x + $macro_x) / 2}] [expr {($gate_y + $macro_y) / 2}]]
-  set root_buffer [get_cells -of_objects [lindex [net_loads [lindex [dict get $trees $name] 1]] 0]]
-  [$driver findITerm A] connect [sta::sta_to_db_net [driven_net $root_buffer]]
+  set driver [new_cell BUFx24_ASAP7_75t_SL clock_macros_$name $gate_x $gate_y]
+  [$driver findITerm A] connect [sta::sta_to_db_net [lindex [dict get $trees $name] 1]]
   set group_net [odb::dbNet_create $block clock_macros_${name}_net]
   $group_net setSigType CLOCK
   [$driver findITerm Y] connect $group_net
-  set macros {}
-  foreach pin $pins {
-    dict lappend macros [get_full_name [get_cells -of_objects $pin]] $pin
-  }
-  set index 0
-  dict for {macro macro_clock_pins} $macros {
-    set box [[sta::sta_to_db_pin [lindex $macro_clock_pins 0]] getBBox]
-    set buffer [new_cell BUFx16f_ASAP7_75t_SL clock_macros_${name}_$index [microns [$box xMin]] [microns [$box yMin]]]
-    [$buffer findITerm A] connect $group_net
-    set net [odb::dbNet_create $block clock_macros_${name}_${index}_net]
-    $net setSigType CLOCK
-    [$buffer findITerm Y] connect $net
-    foreach pin $macro_clock_pins {
-      [sta::sta_to_db_pin $pin] connect $net
-    }
-    lappend macro_buffers [list $buffer $macro_clock_pins]
-    incr index
+  foreach entry $entries {
+    lassign $entry pin gate_name macro behind
+    [sta::sta_to_db_pin $pin] connect $group_net
+    lappend macro_gates [list [sta::sta_to_db_inst [get_cells -of_objects $pin]] $behind]
   }
   dict set trees "$name macros" [list core_clk [get_nets clock_macros_${name}_net]]
 }
@@ -609,6 +665,7 @@ estimate_parasitics -placement
 # out of routing 4 to 8 ps later than it at SS, and their last flops passed the 350 ps insertion limit,
 # while skew used 20 of its 80 ps.
 set balance_tolerance 5.0
+set tree_sizes {BUFx2 BUFx3 BUFx4 BUFx5 BUFx6f BUFx8 BUFx12 BUFx16f BUFx24}
 set balance_offset 10.0
 set means {}
 dict for {name tree} $trees {
@@ -655,27 +712,196 @@ proc delay_root {name tree target} {
   return $count
 }
 
+# The macros aim macro_lead before the registers. At the registers' latency their inputs took some 1,000
+# hold buffers, which crowded the pool's channels until global route left edges over capacity there.
+set macro_lead 10.0
+set macro_target [expr {$core_target - $macro_lead}]
 dict for {name tree} $trees {
-  if {[lindex $tree 0] ne "mac_clk" && [dict get $means $name] < $core_target - $balance_tolerance} {
-    puts "balancing $name: [delay_root [string map {" " _} $name] $tree $core_target] buffers"
+  set target [expr {[string match *macros $name] ? $macro_target : $core_target}]
+  if {[lindex $tree 0] ne "mac_clk" && [dict get $means $name] < $target - $balance_tolerance} {
+    puts "balancing $name: [delay_root [string map {" " _} $name] $tree $target] buffers"
   }
 }
 estimate_parasitics -placement
 
-# Each macro's buffer then takes the size that brings its pins nearest the registers' latency.
-foreach entry $macro_buffers {
-  lassign $entry buffer pins
+# Each macro gate then takes the size that brings its pin nearest its target.
+foreach entry $macro_gates {
+  lassign $entry gate pins
   set best {}
-  foreach size $tree_sizes {
-    $buffer swapMaster [[ord::get_db] findMaster ${size}_ASAP7_75t_SL]
-    set error [expr {abs([mean_latency core_clk $pins] - $core_target)}]
+  foreach size $gate_sizes {
+    $gate swapMaster [[ord::get_db] findMaster ${size}_ASAP7_75t_SL]
+    set error [expr {abs([mean_latency core_clk $pins] - $macro_target)}]
     if {![llength $best] || $error < [lindex $best 0]} {
       set best [list $error $size]
     }
   }
-  $buffer swapMaster [[ord::get_db] findMaster [lindex $best 1]_ASAP7_75t_SL]
+  $gate swapMaster [[ord::get_db] findMaster [lindex $best 1]_ASAP7_75t_SL]
 }
+
+# The port buffer then hangs on the net of the cfg_clk tree, and takes the size, that bring its output,
+# beside the port, nearest the cfg_clk registers' mean.
+set cfg_mean [tree_mean [dict get $trees cfg]]
+set tree_nets {}
+set nets [list $cfg_net]
+while {[llength $nets]} {
+  set next {}
+  foreach net $nets {
+    foreach pin [net_loads $net] {
+      set cell [get_cells -of_objects $pin]
+      if {[is_repeater $cell]} {
+        lappend tree_nets [get_full_name [driven_net $cell]]
+        lappend next [driven_net $cell]
+      }
+    }
+  }
+  set nets $next
+}
+set best {}
+foreach net_name $tree_nets {
+  $forward_input connect [sta::sta_to_db_net [get_nets $net_name]]
+  foreach size $tree_sizes {
+    [sta::sta_to_db_inst [get_cells $forward_buffer]] swapMaster [[ord::get_db] findMaster ${size}_ASAP7_75t_L]
+    estimate_parasitics -placement
+    set error [expr {abs([pin_latency cfg_clk [output_pin [get_cells $forward_buffer]]] - $cfg_mean)}]
+    if {![llength $best] || $error < [lindex $best 0]} {
+      set best [list $error $size $net_name]
+    }
+  }
+  $forward_input disconnect
+}
+lassign $best error size net_name
+$forward_input connect [sta::sta_to_db_net [get_nets $net_name]]
+[sta::sta_to_db_inst [get_cells $forward_buffer]] swapMaster [[ord::get_db] findMaster ${size}_ASAP7_75t_L]
+puts [format "cfg_clk_out: %s on %s, %.1f ps from the cfg_clk registers' mean" $size $net_name $error]
 detailed_placement
+estimate_parasitics -placement
+
+# scan chains by clock branch
+# The chains were stitched by place before the tree. Each chain keeps its flops and is stitched again in
+# groups that share the clock net at their pins, a leaf of the tree or a bank gate copy, and the flops of a
+# group follow each other, so that a link inside a group sees no skew. The groups go in bands of 10 um from
+# south to north, and within a band from the latest clock to the earliest, so that a link between groups
+# is launched no earlier than it is captured and needs no hold buffer. Only the first link of each band can.
+# A synchronizer's second stage stays right behind its first.
+set listing [open $flow_dir/5_scan_chains.tsv]
+set header [gets $listing]
+set chain_members {}
+set chain_clocks {}
+while {[gets $listing line] >= 0} {
+  lassign [split $line \t] index clock position flop
+  dict lappend chain_members $index $flop
+  dict set chain_clocks $index $clock
+}
+close $listing
+
+proc flop_place {inst} {
+  set box [$inst getBBox]
+  list [microns [expr {([$box xMin] + [$box xMax]) / 2}]] [microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# A flop passes its scan output on its QN net, but the divider passes it through the buffer that keeps its
+# other loads off the cfg_clk path.
+proc scan_output_net {inst} {
+  set net [[$inst findITerm QN] getNet]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [string match clock_divider_loads* [[$iterm getInst] getName]]} {
+      return [[[$iterm getInst] findITerm Y] getNet]
+    }
+  }
+  return $net
+}
+
+# The load that starts a chain's own path to its scan_out port: walking back from the port through its
+# buffers, the first load on a net that is the chain's end or that other logic shares. Only that path moves
+# to the chain's new end; a buffer that also drives functional logic stays where it is.
+proc scan_out_load {index net} {
+  set bterm [[ord::get_db_block] findBTerm "scan_out\[$index\]"]
+  set load $bterm
+  set current [$bterm getNet]
+  while {$current ne $net} {
+    set driver {}
+    set loads [llength [$current getBTerms]]
+    foreach iterm [$current getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      } elseif {[$iterm isInputSignal]} {
+        incr loads
+      }
+    }
+    if {$loads > 1} {
+      return $load
+    }
+    if {$driver eq "" || [$driver findITerm A] eq "NULL"} {
+      stage_error "scan_out\[$index\] is not driven from the end of its chain"
+    }
+    set load [$driver findITerm A]
+    set current [$load getNet]
+  }
+  return $load
+}
+
+set band_width 10.0
+set relisting [open $flow_dir/7_scan_chains.tsv w]
+puts $relisting $header
+set links_between 0
+dict for {index members} $chain_members {
+  set insts [lmap name $members {$block findInst $name}]
+  if {"NULL" in $insts} {
+    stage_error "chain $index names a flop that the database lacks"
+  }
+  set scan_in_net [[[lindex $insts 0] findITerm SI] getNet]
+  set old_end [scan_output_net [lindex $insts end]]
+  set out_load [scan_out_load $index $old_end]
+
+  set groups {}
+  foreach inst $insts {
+    if {[string match *stage2_q* [$inst getName]]} continue
+    set unit [list $inst]
+    if {[string match $synchronizer_first_stage [$inst getName]]} {
+      lappend unit [$block findInst [string map {stage1_q stage2_q} [$inst getName]]]
+    }
+    dict lappend groups [[[$inst findITerm CLK] getNet] getName] $unit
+  }
+  set keyed {}
+  dict for {net units} $groups {
+    set y 0.0
+    set placed {}
+    foreach unit $units {
+      lassign [flop_place [lindex $unit 0]] unit_x unit_y
+      set y [expr {$y + $unit_y}]
+      lappend placed [list $unit_x $unit_y $unit]
+    }
+    set band [expr {int($y / [llength $units] / $band_width)}]
+    set clock_pin [sta::db_to_sta_pin [[lindex $units 0 0] findITerm CLK]]
+    set ordered [lmap entry [lsort -real -index 0 $placed] {lindex $entry 2}]
+    lappend keyed [list $band [get_property $clock_pin arrival_max_rise] $ordered]
+  }
+  set order {}
+  foreach entry [lsort -integer -index 0 [lsort -real -decreasing -index 1 $keyed]] {
+    foreach unit [lindex $entry 2] {
+      lappend order {*}$unit
+    }
+  }
+  if {[llength $order] != [llength $insts]} {
+    stage_error "chain $index: [llength $order] flops after the restitch, [llength $insts] before"
+  }
+  incr links_between [expr {[llength $keyed] - 1}]
+
+  set previous $scan_in_net
+  set position 0
+  foreach inst $order {
+    set si [$inst findITerm SI]
+    $si disconnect
+    $si connect $previous
+    set previous [scan_output_net $inst]
+    puts $relisting "$index\t[dict get $chain_clocks $index]\t$position\t[$inst getName]"
+    incr position
+  }
+  $out_load disconnect
+  $out_load connect $previous
+}
+close $relisting
+puts "scan chains stitched again by clock net: $links_between links between groups"
 estimate_parasitics -placement
 
 # repair behind the tree
@@ -686,9 +912,8 @@ time_scan_paths
 set_propagated_clock [all_clocks]
 set trunk_cells [concat [concat {*}[dict values $trunk]] [lmap cell [concat {*}[dict values $taps] [list $root_mux $mac_mux $cfg_mux $divider] $divider_path] {sta::sta_to_db_inst $cell}]]
 set_dont_touch [lmap inst $trunk_cells {$inst getName}]
-set hold_margin 5
+# Hold waits for the global routes, where both modes are repaired at once on the routes' own wires.
 repair_timing -setup -setup_margin $repair_setup_margin
-repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
@@ -700,11 +925,66 @@ report_stage_timing 7_cts
 report_design_area > $report_dir/7_cts_area.txt
 
 # scan_clk
-# In shift mode the three root muxes pass scan_clk. The cfg_clk mux sits behind the divider and the mac_clk
-# tree is short, so scan_clk would reach their flops up to 400 ps before the core's, and every path
-# between the domains, the memories' inputs and the ports would miss hold. Each of those two muxes takes
-# scan_clk through a chain of delay buffers of its own, until its flops meet the core's in shift mode
-# as they do in the functional one. The functional constraints go here, and the shift mode's are read.
+# The port on the south edge lies some 200 um from the core and mac_clk muxes and 90 um from the cfg_clk
+# mux. Global route found the single wire to them over the slew limit, and its repair buffered the branches
+# to two muxes but not the third, so one domain ran early in shift mode again. Each mux input gets a chain
+# of its own from a buffer beside the port, built like a trunk, and the chains are held once balanced, so
+# that later repairs leave them alone.
+set scan_port_net [get_nets -of_objects [get_ports scan_clk]]
+set scan_pins [lmap mux [list $root_mux $mac_mux $cfg_mux] {scan_input [get_full_name $mux]}]
+set old_repeaters {}
+set nets [list $scan_port_net]
+while {[llength $nets]} {
+  set next {}
+  foreach net $nets {
+    foreach pin [net_loads $net] {
+      set cell [get_cells -of_objects $pin]
+      if {[is_repeater $cell]} {
+        lappend old_repeaters [get_full_name $cell]
+        lappend next [driven_net $cell]
+      }
+    }
+  }
+  set nets $next
+}
+set root_muxes [list $root_mux $mac_mux $cfg_mux]
+unset_dont_touch $root_muxes
+foreach pin $scan_pins {
+  [sta::sta_to_db_pin [get_pins $pin]] disconnect
+}
+foreach name $old_repeaters {
+  set inst [$block findInst $name]
+  set net [[$inst findITerm Y] getNet]
+  odb::dbInst_destroy $inst
+  if {$net ne "NULL" && ![llength [$net getITerms]]} {
+    odb::dbNet_destroy $net
+  }
+}
+set scan_cells {}
+set scan_nets [list [get_full_name $scan_port_net]]
+lassign [port_center scan_clk] x0 y0
+foreach pin $scan_pins name {core mac cfg} {
+  lassign [cell_center [get_cells -of_objects [get_pins $pin]]] x1 y1
+  set segments [expr {max(1, int(ceil((abs($x1 - $x0) + abs($y1 - $y0)) / $trunk_spacing)))}]
+  set previous [sta::sta_to_db_net $scan_port_net]
+  for {set stage 0} {$stage < $segments} {incr stage} {
+    set share [expr {double($stage) / $segments}]
+    set buffer [new_cell $trunk_buffer scan_trunk_${name}_$stage [expr {$x0 + $share * ($x1 - $x0)}] [expr {$y0 + $share * ($y1 - $y0)}]]
+    [$buffer findITerm A] connect $previous
+    set previous [new_trunk_net scan_trunk_${name}_${stage}_net]
+    [$buffer findITerm Y] connect $previous
+    lappend scan_cells [$buffer getName]
+    lappend scan_nets [$previous getName]
+  }
+  [sta::sta_to_db_pin [get_pins $pin]] connect $previous
+}
+set_dont_touch $root_muxes
+puts "scan_clk: [llength $old_repeaters] repeaters replaced by [llength $scan_cells] chain buffers"
+detailed_placement
+estimate_parasitics -placement
+
+# The registers of each domain are sampled in the functional mode, and the shift mode's constraints are
+# read for the balance.
 set mode_flops [dict create core {} cfg [sample [tree_sinks $cfg_net]] mac [sample [tree_sinks $mac_net]]]
 dict for {name tree} $trees {
   if {[lindex $tree 0] eq "core_clk" && ![string match *macros $name]} {
@@ -717,68 +997,15 @@ set_mode shift
 read_constraints constraints/shift.sdc
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-
-proc shift_mean {domain} {
-  global mode_flops
-  mean_latency scan_clk [get_pins [dict get $mode_flops $domain]]
-}
-
-# the mux input that scan_clk reaches through buffers alone
-proc scan_input {mux} {
-  foreach pin [get_pins -of_objects [get_cells $mux] -filter "direction == input"] {
-    set net [get_nets -of_objects $pin]
-    while {1} {
-      if {[llength [get_ports -quiet -of_objects $net]] && [get_full_name [get_ports -of_objects $net]] eq "scan_clk"} {
-        return [get_full_name $pin]
-      }
-      set driver [get_cells -quiet -of_objects [get_pins -quiet -of_objects $net -filter "direction == output"]]
-      if {![llength $driver] || ![is_repeater $driver]} break
-      set net [get_nets -of_objects [get_pins -of_objects $driver -filter "direction == input"]]
-    }
-  }
-  stage_error "scan_clk reaches no input of $mux"
-}
-
-set scan_delay_buffer BUFx2_ASAP7_75t_L
-set scan_tolerance 10.0
-set scan_report [open $report_dir/7_cts_scan_clock.txt w]
-puts $scan_report [format "%-6s %14s %14s %8s" domain "before ps" "after ps" buffers]
-set core_mean [shift_mean core]
-puts $scan_report [format "%-6s %14.1f %14.1f %8d" core $core_mean $core_mean 0]
-set scan_cells {}
-dict for {domain mux} $scan_muxes {
-  set pin [scan_input $mux]
-  set before [shift_mean $domain]
-  set mean $before
-  set count 0
-  while {$mean < $core_mean - $scan_tolerance} {
-    lassign [cell_center [get_cells $mux]] x y
-    set name scan_clock_${domain}_$count
-    unset_dont_touch [get_cells $mux]
-    lappend scan_cells [insert_buffer -load_pins [get_pins $pin] -buffer_cell $scan_delay_buffer -location [free_spot $x $y] \
-      -buffer_name $name -net_name ${name}_net]
-    set_dont_touch [get_cells $mux]
-    estimate_parasitics -placement
-    set mean [shift_mean $domain]
-    incr count
-    if {$count > 60} {
-      stage_error "scan_clk to the $domain mux needs more than 60 delay buffers"
-    }
-  }
-  puts $scan_report [format "%-6s %14.1f %14.1f %8d" $domain $before $mean $count]
-}
-close $scan_report
-puts [exec cat $report_dir/7_cts_scan_clock.txt]
-if {[llength $scan_cells]} {
-  set_dont_touch $scan_cells
-}
+lappend scan_cells {*}[balance_scan_clock $mode_flops $scan_muxes $report_dir/7_cts_scan_clock.txt]
+set_dont_touch [get_cells $scan_cells]
+set_dont_touch [get_nets $scan_nets]
 
 # forwarded clock
 # The port buffer hangs on a leaf of the cfg_clk tree, so the port follows the registers' mean arrival by
-# that buffer and its wire alone, and misses hold in shift mode. Delay ahead of it moves the port's phase
-# in both modes, which the AXI4-Lite budgets count from.
-set forward_margin 15.0
-delay_forwarded_clock $forward_margin {estimate_parasitics -placement}
+# that buffer and its wire alone, and can miss hold in shift mode.
+set forward_margin 10.0
+delay_shift_port_clock $forward_margin {estimate_parasitics -placement}
 
 detailed_placement
 check_placement -verbose
