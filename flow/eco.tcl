@@ -48,20 +48,6 @@ if {[info exists ::env(ECO_CHECK_CORNER)]} {
   exit [expr {$missed ? 1 : 0}]
 }
 
-proc kit_liberty_files {kit_corner} {
-  global flavours cell_groups liberty_dir macro_masters
-  set files {}
-  foreach flavour $flavours {
-    foreach group $cell_groups {
-      lappend files [lindex [lsort [glob $liberty_dir/asap7sc7p5t_${group}_${flavour}_${kit_corner}_nldm_*.lib*]] 0]
-    }
-  }
-  foreach master $macro_masters {
-    lappend files $liberty_dir/$master.lib
-  }
-  return $files
-}
-
 read_corner_views
 read_db $flow_dir/9_route.odb
 set_wire_values
@@ -203,14 +189,17 @@ set_propagated_clock [all_clocks]
 report_scenes "routed slack by scene"
 
 # forwarded clock first, since hold repair does not buffer a clock
-set forward_margin 10.0
-delay_forwarded_clock $forward_margin {}
+set forward_margin 5.0
+delay_shift_port_clock $forward_margin {}
 
 # Hold buffers that take functional setup slack at SS are taken back. The repair then runs again with
 # the functional slack as its setup margin, which keeps its buffers off paths that have no room. The
 # margin covers the routing after the repair and the sign-off's extraction: with 5 ps, shift-mode hold at
-# FF ended at +3.9 ps in the stage's own check, and the sign-off reads it some 2.5 ps lower.
-set shift_hold_margin 10.0
+# FF ended at +3.9 ps in the stage's own check, and the sign-off reads it some 2.5 ps lower. A link between
+# two scan flops meets hold at FF by little more than the 8 ps of uncertainty, so the margin decides most of
+# the round's buffers: at 10 ps it added 2,432, 1,315 of them on scan links of the transmit path, and at
+# 5 ps some 500.
+set shift_hold_margin 5.0
 set setup_tolerance 2.0
 set functional_setup [scene_slack slow max]
 begin_trial

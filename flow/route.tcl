@@ -13,6 +13,17 @@ read_corner_views
 read_db $flow_dir/[expr {$route_step eq "detailed" ? "8_global_route" : "7_cts"}].odb
 set_wire_values
 set ::clock_tree_built 1
+
+# Shift mode gets a scene at each corner beside the functional ones, so that one hold repair mends both
+# modes and a buffer serves every scene whose path it lengthens.
+set_mode func
+set_mode shift
+dict for {corner kit_corner} $corner_views {
+  define_scene shift_$corner -mode shift -liberty [kit_liberty_files $kit_corner]
+}
+read_constraints constraints/shift.sdc
+set_propagated_clock [all_clocks]
+set_mode func
 read_constraints constraints/func.sdc
 time_scan_paths
 set_propagated_clock [all_clocks]
