@@ -115,7 +115,7 @@ $(FLOW_DIR)/3_scan_swap.def: $(FLOW_DIR)/3_scan_swap.odb
 $(FLOW_DIR)/4_global_place.def: $(FLOW_DIR)/4_global_place.odb
 $(FLOW_DIR)/5_scan_stitch.def $(FLOW_DIR)/5_scan_chains.tsv: $(FLOW_DIR)/5_scan_stitch.odb
 $(FLOW_DIR)/6_place.def $(FLOW_DIR)/6_place.v: $(FLOW_DIR)/6_place.odb
-$(FLOW_DIR)/7_cts.def: $(FLOW_DIR)/7_cts.odb
+$(FLOW_DIR)/7_cts.def $(FLOW_DIR)/7_scan_chains.tsv: $(FLOW_DIR)/7_cts.odb
 $(FLOW_DIR)/8_global_route.def: $(FLOW_DIR)/8_global_route.odb
 $(FLOW_DIR)/9_route.def: $(FLOW_DIR)/9_route.odb
 $(FLOW_DIR)/10_eco.def: $(FLOW_DIR)/10_eco.odb
@@ -145,10 +145,12 @@ check-floorplan: $(FLOW_DIR)/6_place.odb
 check-final: $(FLOW_DIR)/11_final.odb
 	CHECK_DEF=$(FLOW_DIR)/11_final.def openroad -no_splash -no_init -threads $(FLOW_THREADS) -exit scripts/check_floorplan.tcl
 
-# scan shift through every chain; SCAN_NETLIST=$(FLOW_DIR)/6_place.v runs the placed netlist
+# scan shift through every chain; SCAN_NETLIST=$(FLOW_DIR)/6_place.v SCAN_LISTING=$(FLOW_DIR)/5_scan_chains.tsv
+# runs the placed netlist, whose chains the clock stage stitches again
 SCAN_NETLIST ?= $(FLOW_DIR)/11_final.v
-scan-shift: $(SCAN_NETLIST) $(FLOW_DIR)/5_scan_chains.tsv
-	tests/scan_shift/run.sh --listing $(FLOW_DIR)/5_scan_chains.tsv $(SCAN_NETLIST)
+SCAN_LISTING ?= $(FLOW_DIR)/7_scan_chains.tsv
+scan-shift: $(SCAN_NETLIST) $(SCAN_LISTING)
+	tests/scan_shift/run.sh --listing $(SCAN_LISTING) $(SCAN_NETLIST)
 
 equivalence: $(FLOW_DIR)/equivalence/passed
 

@@ -80,8 +80,12 @@ proc is_gate {cell} {
   string match ICG* [get_property $cell ref_name]
 }
 
-# The clock network from a net down: gates met on the way, and every other load that is no repeater.
+# The clock network from a net down: regional gates met on the way, and every other load that is no
+# repeater. The walk passes the bank clock gates, which stand beside their registers below a regional gate
+# or a clock mux, and collects them in bank_gates.
+set bank_gates {}
 proc walk {net} {
+  global bank_gates
   set gates {}
   set sinks {}
   set nets [list $net]
@@ -91,7 +95,12 @@ proc walk {net} {
       foreach pin [get_pins -quiet -of_objects $current -filter "direction == input"] {
         set cell [get_cells -of_objects $pin]
         if {[is_gate $cell] && [get_property $pin lib_pin_name] eq "CLK"} {
-          lappend gates $cell
+          if {[string match u_clock_control.* [get_full_name $cell]]} {
+            lappend gates $cell
+          } else {
+            lappend bank_gates $cell
+            lappend next [output_net $cell]
+          }
         } elseif {[is_repeater $cell]} {
           lappend next [output_net $cell]
         } else {
@@ -272,6 +281,27 @@ if {$corner eq "SS"} {
       continue
     }
     verdict [expr {[get_property $path slack] >= 0}] [format "enable of %s meets setup with %.1f" [get_full_name $gate] [get_property $path slack]]
+  }
+  # each bank gate's enable likewise, against the gate's own early clock; the worst of each clock is shown
+  set bank_worst {}
+  set bank_untimed 0
+  foreach gate $bank_gates {
+    set enable [get_pins -of_objects $gate -filter "lib_pin_name == ENA"]
+    set path [find_timing_paths -to $enable -path_delay max -group_path_count 1]
+    if {![llength $path]} {
+      incr bank_untimed
+      continue
+    }
+    set clock [get_name [get_property $path endpoint_clock]]
+    set slack [get_property $path slack]
+    if {![dict exists $bank_worst $clock] || $slack < [lindex [dict get $bank_worst $clock] 0]} {
+      dict set bank_worst $clock [list $slack [get_full_name $gate]]
+    }
+  }
+  verdict [expr {[llength $bank_gates] > 0 && !$bank_untimed}] \
+    [format "%d bank clock gates below the regional gates and muxes, %d with no timed enable" [llength $bank_gates] $bank_untimed]
+  dict for {clock worst} $bank_worst {
+    verdict [expr {[lindex $worst 0] >= 0}] [format "bank gate enables on %s meet setup, worst %.1f at %s" $clock {*}$worst]
   }
 }
 
