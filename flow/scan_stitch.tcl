@@ -179,8 +179,8 @@ dict for {index order} $chains {
   }
 }
 # The bank clock gates join the tree after the flops, in bands like the chains, wherever placement's repair
-# left their test enables. The RTL's clock gates stay on the port's own net, since their cells are kept as
-# the RTL places them.
+# left their test enables. The RTL's clock gates, the regional ones and one on each macro clock pin, join it
+# as well, freed from their hold for the move: on the port's own net they were 27 loads.
 set gate_loads {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq $bank_gate_cell} {
@@ -190,10 +190,14 @@ foreach inst [$block getInsts] {
   }
 }
 set gate_loads [lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $gate_loads]] {lindex $entry 2}]
+set held_gates {}
 foreach iterm [$scan_enable getITerms] {
-  if {$iterm ni $loads && ![[$iterm getInst] isDoNotTouch]} {
-    lappend loads $iterm
+  if {$iterm in $loads} continue
+  if {[[$iterm getInst] isDoNotTouch]} {
+    lappend held_gates [$iterm getInst]
+    [$iterm getInst] setDoNotTouch 0
   }
+  lappend loads $iterm
 }
 set level 0
 set tree {}
@@ -250,7 +254,7 @@ foreach iterm $loads {
   $iterm disconnect
   $iterm connect $scan_enable
 }
-foreach object $tree {
+foreach object [concat $tree $held_gates] {
   $object setDoNotTouch 1
 }
 puts "scan_en tree of $level levels"
