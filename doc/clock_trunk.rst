@@ -5,8 +5,10 @@ core_clk enters on the west edge and passes the root mux of the clock control
 at its port. From the mux a trunk of placed buffers runs to four region taps,
 one for each region of the specification (Regions and clock gates). The
 region's clock gates stand at its tap, and below each gate the tree builder
-makes the region's tree. The stage script is ``flow/cts.tcl``, and
-``scripts/clock_report.tcl`` measures the clocks of a routed database.
+makes the region's tree, in which the bank clock gates stand beside their
+registers (specification, Register banks behind clock gates). The stage script
+is ``flow/cts.tcl``, and ``scripts/clock_report.tcl`` measures the clocks of a
+routed database.
 
 Trunk
 -----
@@ -16,8 +18,11 @@ beside the mux, and one more stands at the start of every 100 um along the
 straight line to the tap, so that the last drives the final stretch into the
 tap's gates. Trunk nets are routed at twice the width and twice the spacing of
 their layer. A tap that comes early gets padding buffers beside its gates, and
-the sizes of its buffers, from the tap back, then trim its latency to the plan
-within 3 ps.
+the sizes of its buffers, from the tap back, then trim its latency to its aim
+within 3 ps. The aim is 124 ps, 16 ps below the plan's 140 ps and within the 20
+ps that the specification allows, because the bank gates leave region T's tree
+some 12 ps longer than it was without them. Tap R, at the end of three trunk
+buffers, cannot come below about 143 ps, and its small trees make up the rest.
 
 The tap places are fixed figures of the frozen floorplan, where the registers
 and macros of each region gathered on the first placed database at the frozen
@@ -40,38 +45,48 @@ tap X, each through the macro drivers below.
 The latency of a tap is the arrival of core_clk at its gates' clock pins at SS,
 midway between the early and the late arrival, as the port budgets count it.
 
-====  ==================== ============ ============ ======= ================ ============
-tap   gates                place (um)   sinks' centre planned after the tree   routed
+====  ==================== ============ ============= ======= ================ ============
+tap   gates                place (um)   sinks' centre aim     after the tree   routed
                                         away (um)
-====  ==================== ============ ============ ======= ================ ============
-R     u_gate_r, u_free_r   192.3, 88.2  44.8         140 ps  145.2 ps         148.9 ps
-T     u_gate_t, u_free_t   70.9, 92.7   26.6         140 ps  139.3 ps         143.2 ps
-X     u_gate_x, u_free_x   119.1, 163.8 71.9         140 ps  140.1 ps         142.5 ps
-P     u_free_p             81.4, 117.3  48.1         140 ps  140.9 ps         138.9 ps
-====  ==================== ============ ============ ======= ================ ============
+====  ==================== ============ ============= ======= ================ ============
+R     u_gate_r, u_free_r   192.3, 88.2  33.6          124 ps  143.3 ps         146.9 ps
+T     u_gate_t, u_free_t   70.9, 92.7   35.6          124 ps  122.0 ps         124.1 ps
+X     u_gate_x, u_free_x   119.1, 163.8 85.1          124 ps  124.3 ps         126.3 ps
+P     u_free_p             81.4, 117.3  45.6          124 ps  123.8 ps         123.7 ps
+====  ==================== ============ ============= ======= ================ ============
 
 The latencies after the tree come from ``flow/cts.tcl`` with parasitics
 estimated from the placement. The routed latencies are those of ``make
-clock-report`` on the final database after the ECO stage, with parasitics
-extracted by the flow, at commit ae1513a and in the release run of record 014
-in ``runs/``. Every tap lies within 9 ps of the plan, and the specification
-allows 20.
+clock-report`` on the final database of commit ce29a87, with parasitics extracted
+by the flow (record 019 in ``runs/``). Every tap lies within 16 ps of the plan's
+140 ps, and the specification allows 20.
 
 The plan was 150 ps until the first routed database. There the padded trees
 came out of routing some 5 ps later than the estimate, and the last flops of
-region P and T reached 352 to 356 ps against the limit of 350 ps. Taps at
-140 ps leave the registers 12 ps of margin.
+region P and T reached 352 to 356 ps against the limit of 350 ps. With the bank
+gates, taps at 128 ps left the last flops of region T at 345 ps after the tree,
+and at 124 ps they reach 335.2 ps routed.
 
 Below the taps
 --------------
 
-The tree builder builds one tree below each gate, one below the cfg_clk mux
-and one below the mac_clk mux, and leaves the trunk as it is. Its buffers are
-SLVT BUFx12, BUFx16f and BUFx24 with up to 64 registers on a leaf, because
-region T holds most of the registers and its gate and tree alone take some
-185 ps.
-The options that OpenROAD's command lacks, such as the bound on skew, come
-from the stage's hook.
+Before the tree is built, each bank gate is copied until every copy's registers
+lie within 20 um, width plus height, and each copy stands at the middle of its
+registers with the gate's clock, enable and test enable (2,185 copies of 1,015
+gates in the final database). Synthesis spreads a bank by bit, so one
+gate's registers lay up to 170 um apart, and without the copies region T's tree
+reached 435 ps of slew and 104 ps of skew. A copy drives at most 32 clock pins
+and takes the place of a leaf buffer. The gate and its copies take their test
+enable from one buffer that stands in the gate's place on its scan_en leaf.
+
+The tree builder builds one tree below each regional gate, one below the cfg_clk
+mux and one below the mac_clk mux, and leaves the trunk as it is. Its buffers are
+SLVT BUFx12, BUFx16f and BUFx24 with up to 64 sinks on a leaf, registers or bank
+gates, and the stage's hook bounds its skew at 30 ps and aims its slew at 70 ps.
+The bound on skew holds the bank gates' branches near the ungated registers
+beside them; at 60 ps they ended 40 ps apart, and hold repair paid for it. The
+regional gates take ICGx5 in SLVT in place of the RTL's ICGx2, which drives the
+tree's root some 10 ps sooner.
 
 The tree builder balances each tree alone. Afterwards every core_clk tree,
 gated or free, is brought to within 10 to 15 ps below the mean latency of the
@@ -80,35 +95,43 @@ on its free branch see nearly the same clock as the region's registers.
 cfg_clk is delayed the same way when it comes earlier than core_clk. Aimed at
 the latest tree itself, the padded trees ended later than it after routing.
 
-Each macro's clock pins get a buffer beside the macro. The buffers of one
-gate hang on a driver halfway between the gate and its macros, fed from the
-output of the tree's root buffer, and that driver is delayed to the registers'
-latency like a tree. The macros thus sit on their region's tree at the
-registers' latency and not on a tree of their own.
+Each macro clock pin has a clock gate of its own in its memory wrapper. The
+macro gates of one regional gate hang on a BUFx24 driver beside that gate, each
+gate beside its pin, and the driver is delayed like a tree to 10 ps before the
+registers' latency. Each macro gate then takes the size that brings its pin
+nearest that aim. Behind the tree's root buffer, as before the macro gates, the
+macros of regions R and X came 10 to 14 ps after the registers. At the registers'
+latency their inputs took some 1,000 hold buffers, which crowded the pool's
+channels until global route left edges over capacity there.
 
 Divider and synchronizer
 ------------------------
 
-The plan hung the cfg_clk divider at tap P. Its register, the inverter and
-buffer behind it and the cfg_clk mux take 142 ps at SS, and the cfg_clk tree
-94 ps, so behind tap P's 150 ps cfg_clk would reach its registers near 386 ps,
-some 50 ps after core_clk and within 35 ps of its limit of 420 ps. The divider
-therefore has a chain of its own from the root mux without padding, D in the
-stage's report, and stands with the cfg_clk mux where the cfg_clk registers
-gather. cfg_clk then lands within a few ps of core_clk. The divider's output
-drives only the cfg_clk path, and a buffer takes its other loads, its own next
-state and the scan chain, whose long wire would slow cfg_clk.
+The cfg_clk divider, the inverter and buffer behind it and the cfg_clk mux stand
+beside the root mux, and the divider register, an SDFHx3, takes the root's net
+itself. Behind tap P cfg_clk would reach its registers some 50 ps after core_clk,
+and behind a trunk buffer of its own 25 to 40 ps after it once the cfg_clk tree
+held bank gates. The divider's output, and each repeater behind it, drive the
+cfg_clk path alone, and a buffer takes their other loads, the divider's own next
+state and the scan chain, whose long wires would slow cfg_clk. The CSR's cfg_clk
+registers stay ungated: with bank gates their tree put cfg_clk 84 ps from
+core_clk at the crossing flops.
 
-The forwarded port cfg_clk_out has a buffer of its own, which the tree builder
-hangs on a leaf of the cfg_clk tree. In shift mode the port carries scan_clk and
-keeps the shift budget of every output, so its edge must not lead the
-registers' mean arrival. The clock stage and the ECO stage add BUFx2 delay
-cells ahead of that buffer until the port meets hold in shift mode with 15 and
-10 ps to spare (3 at the clock stage and none at the ECO stage in the final
-database). The same cells delay the port in functional mode: at SS its edge
-comes some 100 ps after the cfg_clk registers' mean (386 to 453 ps against 286
-to 339 ps), within the AXI4-Lite budgets, which count from the port (record
-013 and the integration notes).
+The forwarded port cfg_clk_out has a buffer of its own beside the port on the
+south edge. The buffer stays out of the tree builder's work, and afterwards
+hangs on the net of the cfg_clk tree, and takes the size, that put its output
+nearest the cfg_clk registers' mean arrival (a net one level below the tree's
+root, 1.8 ps from the mean in the estimate). On a leaf of the tree the port came 30 to 37 ps after the
+registers, which the AXI4-Lite outputs' hold margin and the inputs' setup lost.
+In shift mode the port carries scan_clk and keeps the shift budget of every
+output, so its edge must not lead the registers' mean arrival with the early
+and late derates on its own path, some 40 ps at FF. Where it would, BUFx2
+delay buffers go ahead of the cfg_clk mux's scan_clk input, until the port
+meets hold in shift mode with 10 ps to spare at the clock stage and 5 ps at the
+ECO stage (7 and none in the final database). They
+delay the port and the cfg_clk registers in shift mode alone, so the port's
+functional edge stays at the registers' mean: no delay cell stands on
+cfg_clk_out.
 
 The core reset synchronizer is the root's only other load. It gets a buffer
 from tap P's net and is delayed to the registers' latency like a tree.
@@ -117,44 +140,77 @@ scan_clk
 --------
 
 In shift mode each root mux passes scan_clk. The cfg_clk mux then skips the
-divider's chain and the mac_clk tree is short, so scan_clk reached the cfg_clk
-flops 270 to 345 ps and the mac_clk flops 190 to 200 ps before the core's. Every path between
-the domains, into the memories and to the ports missed hold in shift mode, and
-repairing those paths in shift mode cost the functional mode 128 ps of setup.
-The scan_clk inputs of the cfg_clk and mac_clk muxes therefore take their own
-chains of BUFx2 delay buffers, 17 and 8 of them in the final database, until
-their flops' mean latency in shift mode lies within 10 ps of the core's. The functional clocks do
-not pass these chains. ``reports/7_cts_scan_clock.txt`` gives the means before
-and after.
+divider and the mac_clk tree is short, so scan_clk would reach the cfg_clk
+registers some 200 ps and the mac_clk registers some 250 ps before the core's,
+and every path between the domains, into the memories and to the ports would
+miss hold in shift mode. The scan_clk inputs of the cfg_clk and mac_clk muxes
+therefore take their own chains of BUFx2 delay buffers until their registers'
+mean latency in shift mode lies within 10 ps of the core's.
+``reports/7_cts_scan_clock.txt`` gives the means before and after.
+
+The scan_clk port on the south edge lies some 200 um from the core and mac_clk
+muxes and 90 um from the cfg_clk mux. Up to release 1.1 one wire reached all
+three, global route found it over the slew limit, and its repair buffered the
+branches to the core and mac_clk muxes but not the cfg_clk one, so the cfg_clk
+registers ran early in shift mode again, which took most of the 3,014 shift-mode
+hold buffers of record 013 and the delay cells on cfg_clk_out. Each mux input now
+takes a chain of its own from a BUFx16f beside the port, built like a trunk with
+one buffer every 100 um on wide wires, and the chains and their balance are held,
+so that no later repair changes them. On a routed trial database the three
+domains' mean arrivals in shift mode lay within 5 ps of each other at SS (record
+019).
+
+Scan chains and hold
+--------------------
+
+The chains are stitched by place after global placement, with the registers
+behind one bank gate kept together. After the tree each chain keeps its flops
+and is stitched again by clock net: the flops on one leaf or bank gate copy
+follow each other, and within a band of 10 um the groups go from the latest
+clock to the earliest, so that a link between groups is launched no earlier
+than it is captured. The links inside a group and the first link of each band
+are left for hold repair. The stage writes the new order to
+``7_scan_chains.tsv``, which the scan shift test follows.
+
+Hold is repaired first at global route, in both modes at once, so that one
+buffer serves every scene whose path it lengthens, and at the ECO stage on the
+extracted wires, the functional mode to 0 ps and both modes together to 5 ps.
+The clock stage no longer repairs hold on estimated wires. ``make
+hold-buffers`` counts the hold buffers of the final database by the kind of
+endpoint that they delay: 6,964 on commit ce29a87 against 9,265 in release 1.1
+(record 019).
 
 Results
 -------
 
 All figures are midway between early and late arrival, from ``make
-clock-report`` on the final database of commit ae1513a.
+clock-report`` on the final database of commit ce29a87 (record 019).
 
 ================================== ============ ========== ========== ==========
 quantity                           limit        routed SS  routed TT  routed FF
 ================================== ============ ========== ========== ==========
-core_clk insertion, all registers  350 ps       335.8 ps   256.8 ps   214.6 ps
+core_clk insertion, all registers  350 ps       335.2 ps   257.0 ps   215.7 ps
 and macros, latest
-core_clk skew over all regions     80 ps        33.0 ps    34.8 ps    37.9 ps
-cfg_clk insertion, latest          420 ps       318.5 ps   235.3 ps   188.8 ps
-cfg_clk to core_clk at the         80 ps        18.1 ps    24.4 ps    29.4 ps
+core_clk skew over all regions     80 ps        38.2 ps    33.5 ps    34.0 ps
+cfg_clk insertion, latest          420 ps       320.4 ps   236.3 ps   190.2 ps
+cfg_clk to core_clk at the         80 ps        48.1 ps    34.2 ps    26.7 ps
 crossing flops
-mac_clk insertion, latest          350 ps       143.3 ps   112.2 ps   95.6 ps
-mac_clk skew                       80 ps        9.0 ps     8.3 ps     8.7 ps
-divider register                   none         89.4 ps    65.6 ps    52.3 ps
+mac_clk insertion, latest          350 ps       162.3 ps   125.1 ps   106.4 ps
+mac_clk skew                       80 ps        11.9 ps    9.8 ps     9.8 ps
+divider register                   none         47.2 ps    34.2 ps    27.0 ps
 ================================== ============ ========== ========== ==========
 
 The divider register is left out of core_clk's insertion and skew, since it
-runs at its chain's latency by design. The clock-pin slew reaches 43.8 ps at TT
-against the 60 ps that sign-off allows.
+hangs on the root by design. The clock-pin slew reaches 45.0 ps at TT against
+the 60 ps that sign-off allows.
 
 Each regional enable is registered one cycle ahead from its region's pending
 work (specification, Regions and clock gates). At SS with 5% OCV against its
 gate's early clock, the enables of u_gate_r, u_gate_t and u_gate_x meet setup
-by 465.4, 476.7 and 418.7 ps in the clock report. The sign-off times the same
+by 484.9, 445.1 and 472.1 ps in the clock report. The enables of the 3,220 bank
+and macro gates meet setup by 62.4 ps or more on core_clk, the least at the
+peer-state memory's read gate, whose enable comes through the sender's grant in
+the same cycle, and by 777.0 ps or more on mac_clk. The sign-off times the same
 checks as setup at the ICG cells' enable pins, within its setup item at SS, and
 ``tests/gating_idle`` shows each gated region stopping within 10 cycles of its
 last work (limit 16), while in the bench's sustained workload run, with the

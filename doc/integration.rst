@@ -129,17 +129,17 @@ latency.
 
 The core_clk latency that the switch port must match is the mean arrival at the
 block's core_clk port registers below. The routed figures come from the final
-database of the release run (record 014 in ``runs/``), by ``make clock-report``
+database of commit ce29a87 (record 019 in ``runs/``), by ``make clock-report``
 (means at the port registers) and the views stage (``cfg_clk_out``, early and
 late after a rising core_clk).
 
 =================================== =============== =============== ===============
 figure, ps                          SS              TT              FF
 =================================== =============== =============== ===============
-core_clk at 305 port registers      324.5           247.0           204.5
-mac_clk at 292 port registers       140.4           109.4           92.8
-cfg_clk at 98 port registers        315.8           232.4           185.3
-``cfg_clk_out`` at the port         386.2 to 452.7  286.3 to 333.5  229.4 to 265.9
+core_clk at 305 port registers      320.9           244.7           203.5
+mac_clk at 293 port registers       157.2           121.1           102.0
+cfg_clk at 98 port registers        318.2           234.2           188.2
+``cfg_clk_out`` at the port         288.7 to 341.6  212.4 to 250.3  170.4 to 199.7
 =================================== =============== =============== ===============
 
 The timing models also carry the earliest and latest insertion over all sinks of
@@ -239,32 +239,34 @@ timing, on a port timed against another clock and on anything that it cannot
 read. The unread inputs (``csr_awaddr[1:0]``, ``csr_araddr[1:0]`` and
 ``mac_rx_tkeep``) have no timing in the models.
 
-The figures below, in ps, come from the final database of the release run
-(record 014 in ``runs/``). Every budget is met.
+The figures below, in ps, come from the final database of commit ce29a87 (record
+019 in ``runs/``). Every budget is met.
 
 =================== ====== ============= ======== =============== ============== ===============
 group               corner inside budget setup in clock to output hold margin in hold margin out
 =================== ====== ============= ======== =============== ============== ===============
-TLP                 SS     461.9         400.7    295.1           54.3           60.3
-TLP                 FF     461.9         233.2    157.2           29.3           29.4
-MAC client          SS     769.2         288.6    239.4           43.5           132.2
-MAC client          FF     769.2         169.7    122.3           18.1           65.2
-AXI4-Lite           SS     744.8         597.4    207.0           237.3          25.2
-AXI4-Lite           FF     744.8         332.6    102.4           128.0          5.9
-scan, chains 0 to 5 SS     595.2         260.8    444.1           78.8           152.6
-scan, chains 0 to 5 FF     595.2         139.7    233.1           32.1           91.0
-scan, chain 6       SS     831.9         179.3    270.2           73.9           221.4
-scan, chain 6       FF     831.9         106.6    162.9           42.1           125.2
-scan, chain 7       SS     1191.4        269.4    287.0           104.6          196.4
-scan, chain 7       FF     1191.4        143.3    163.8           49.9           108.7
+TLP                 SS     461.9         419.0    273.7           53.7           92.3
+TLP                 FF     461.9         238.5    143.6           25.2           38.8
+MAC client          SS     769.2         362.8    237.3           83.6           130.3
+MAC client          FF     769.2         209.9    120.9           32.5           61.0
+AXI4-Lite           SS     744.8         667.7    211.0           272.3          60.4
+AXI4-Lite           FF     744.8         350.4    111.6           148.0          30.8
+scan, chains 0 to 5 SS     595.2         284.6    431.0           65.8           118.7
+scan, chains 0 to 5 FF     595.2         150.8    236.5           34.7           64.1
+scan, chain 6       SS     831.9         226.6    242.9           106.5          190.4
+scan, chain 6       FF     831.9         123.5    149.8           54.3           108.6
+scan, chain 7       SS     1191.4        494.7    235.1           274.6          144.8
+scan, chain 7       FF     1191.4        260.2    127.6           151.5          74.1
 =================== ====== ============= ======== =============== ============== ===============
 
-The tightest margin is the AXI4-Lite outputs' hold at FF, 5.9 ps, so the
-control fabric's skew against ``cfg_clk_out`` must stay within it. The shift
-round of the ECO stage delayed ``cfg_clk_out`` so that it meets the shift-mode
-output budget, which moved its functional edge some 100 ps after the cfg_clk
-registers' mean arrival (``doc/clock_trunk.rst``). The AXI4-Lite inputs gained
-that much setup room and the outputs lost that much hold room. On record 008's
+The tightest margin is the TLP inputs' hold at FF, 25.2
+ps. ``cfg_clk_out`` leaves the block at the cfg_clk registers' mean arrival: its
+buffer hangs on the cfg_clk tree where that edge lands, and the shift-mode output
+budget is met by delay on the scan_clk input of the cfg_clk mux, which shift mode
+alone passes (``doc/clock_trunk.rst``). In release 1.1 delay cells ahead of the
+port met that budget and moved the functional edge some 100 ps after the
+registers, which left the AXI4-Lite outputs 5.9 ps of hold at FF; they now keep
+30.8 ps. On record 008's
 database, a timing session on the netlist with the constraints that the models
 are written from read the TLP ports within 8 ps of the models for setup and
 within 15 ps for hold; it was not repeated on the release database.

@@ -429,6 +429,72 @@ always-enabled gates have their enable tied high and, like the regional gates,
 their test enable on scan_en. ``tlp_in_ready`` is asserted only while region
 T's gate is open.
 
+Register banks behind clock gates
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Most registers of regions T, R and X load only on an event: a peer's state on a
+table write, a ring or slot entry when a TLP is written to it, a FIFO word when it
+is pushed, a pipeline register when its valid is set. Each such bank is clocked
+through a bank clock gate, and holds its value while the gate is closed, in place
+of an enable multiplexer in front of every bit. Synthesis infers the gates from
+the RTL's enables, so the RTL keeps its plain ``if (enable)`` registers.
+
+================================ ===================================================
+setting                          value
+================================ ===================================================
+gate cell                        ICGx4, SLVT, since its delay adds to the insertion
+fewest bits behind one gate      8
+most bits behind one gate        32 at synthesis
+copies at the clock stage        one for each group of registers within 20 um
+                                 (width plus height)
+test enable                      scan_en
+================================ ===================================================
+
+A gate's clock pin loads the tree with 2.35 fF, as much as five flop clock pins
+of 0.49 fF, and a closed gate draws about 1.3 times the clock-pin energy of one
+flop at TT. A set of fewer than about five bits saves neither tree load nor
+power, and eight leave margin for sets that load on most cycles. Synthesis
+splits a larger set into gates of at most 32 bits, and spreads a bank by bit, so
+the registers behind one gate can lie 50 um and more apart. The clock stage
+therefore copies each gate until every copy's registers lie within 20 um, and a
+copy stands at the middle of its registers, where it takes the place of a leaf
+buffer of the tree. A copy drives at most 32 clock pins over 20 um, some 20 fF,
+within the tree's slew aim, and takes its gate's enable and test enable.
+
+These registers keep their enable multiplexers or have no enable:
+
+============================================ ==================================
+registers                                    reason
+============================================ ==================================
+sets of fewer than 8 bits on one enable,     the gate saves too little
+such as the 7-bit entries of the page lists
+and per-peer flags and counters
+enables that are late or untimed             a gate's enable must meet setup
+                                             at the gate's early clock, and an
+                                             untimed one has no check
+the CSR's cfg_clk registers                  a gate level in their tree puts
+                                             cfg_clk too far from core_clk at
+                                             the crossing flops (Clock trunk
+                                             plan)
+the regional enables, synchronizers, reset   no enable: they load on every
+registers, the divider                       cycle
+============================================ ==================================
+
+The test enable of every bank gate is driven by scan_en, so that scan shift holds
+every gate open, as the modes require (Modes). Synthesis ties it low, and it joins
+scan_en when the flops become scan flops after the floorplan.
+
+Each macro clock pin has a clock gate of its own in its memory wrapper, opened by
+that port's enable: the write and read clocks of a register file by its write and
+read enables, and the clock of a pool memory by its chip enable. A macro acts only
+on an edge whose enable is high, and its read data holds in between, so the gate
+changes no function. The macros' Liberty views charge a fixed energy on every
+clock edge at each clock pin, so a port draws clock power only on the cycles that
+use it. At the sign-off workload the pacer's rate memory and the peer-state memory
+are enabled on 3 to 8% of cycles, two payload register files on 46% and two
+never, and the pool memories on 24%. The clock stage puts each macro gate beside
+its pin, on its region's macro driver (Clock trunk plan).
+
 Resets
 ~~~~~~
 
@@ -845,19 +911,22 @@ real drop, and point sources would overstate it. The limit of 2.5% per rail,
 17.5 mV at the typical 0.7 V, is the block's alone, because no chip grid lies
 between the bumps and the block (integration notes, Supply).
 
-At the sign-off workload the block draws 120.3 mW at the typical corner, 172 mA
-a rail (``runs/``, record 010). The macros take 69.3 mW of it, their Liberty
+At the sign-off workload the block draws 62.5 mW at the typical corner, 89 mA
+a rail (``runs/``, record 019). The macros take 31.3 mW of it, their Liberty
 power plus the figure that the requirements add for each, and the logic the
-other 51.0 mW over the 35,500 um2 that the macros leave free, 1.4 W/mm2. The register files are
-the densest loads on the die:
+other 31.2 mW over the 35,500 um2 that the macros leave free, 0.9 W/mm2. Their
+clock gates (Register banks behind clock gates) charge each macro's clock power
+only on the cycles that use it. Up to release 1.1 the block drew 120.7 mW, of
+which the macros took 69.3 mW, and the register files were the densest loads on
+the die:
 
-=================== ===== =============== =============== ===========
-macro               count size (um)       power each      density
-=================== ===== =============== =============== ===========
-fakeregfile_64x64   2     8.36 x 28.0     5.9 and 6.8 mW  25, 29 W/mm2
-fakeregfile_128x64  4     8.36 x 33.6     5.7 mW          20 W/mm2
-fakeram_256x64      8     16.72 x 42.0    4.2 mW          6.0 W/mm2
-=================== ===== =============== =============== ===========
+=================== ===== =============== ================ ================ ===========
+macro               count size (um)       power each, 1.1  power each, 1.2  density 1.1
+=================== ===== =============== ================ ================ ===========
+fakeregfile_64x64   2     8.36 x 28.0     5.9 and 6.8 mW   1.0 and 1.2 mW   25, 29 W/mm2
+fakeregfile_128x64  4     8.36 x 33.6     5.7 mW           1.1 to 4.0 mW    20 W/mm2
+fakeram_256x64      8     16.72 x 42.0    4.2 mW           2.4 mW           6.0 W/mm2
+=================== ===== =============== ================ ================ ===========
 
 Each peer-state macro draws up to 9.7 mA a rail through its 8.36 um width. With
 two M5 strap pairs over each macro and M8 and M9 straps at a 12.8 um pitch, the
@@ -904,9 +973,11 @@ pool macros                         0.60%        0.78%
 other logic                         1.08%        1.19%
 =================================== ============ ============
 
-The worst place of both rails is the pacer's macro at (4.2, 13.9) um. Of its
-14.3 mV on VDD, 5.0 mV lie between the macro and the logic beside it, in the
-macro's own straps and pins.
+These are the figures of release 1.1 (record 018), whose worst place on both
+rails was the pacer's macro at (4.2, 13.9) um. Of its 14.3 mV on VDD, 5.0 mV
+lay between the macro and the logic beside it, in the macro's own straps and
+pins. With the clock gates the block's worst drop is 0.87% on VDD and 0.99% on
+VSS (record 019).
 
 Clock trunk plan
 ----------------
@@ -915,8 +986,8 @@ The core_clk trunk starts at the port on the west edge, passes the scan clock
 mux at the root and runs to four region taps. Each tap drives a gated branch
 through its region's clock gate and an ungated branch through an always-enabled
 gate of the same cell, so that both branches have the same insertion. Region P
-has the ungated branch alone. Macro clock pins are sinks of their region's tree
-like the flops. The taps stand at fixed places of the frozen floorplan, where
+has the ungated branch alone. Macro clock pins, each behind its macro gate, are
+sinks of their region's tree like the flops. The taps stand at fixed places of the frozen floorplan, where
 each region's sinks gathered on its first placement, clear of the macros, their
 halos and the notch; the clock stage fails if a place is taken:
 
@@ -941,12 +1012,18 @@ buffers from the root mux, one every 100 um along the line, and its nets are
 routed at twice the width and spacing of their layer. All four taps are planned
 at the same latency, and padding buffers at the earlier taps bring each to
 140 ps within 3 ps. The plan was 150 ps until the first routed database, where
-the last flops of regions P and T came 2 to 6 ps over the insertion limit.
+the last flops of regions P and T came 2 to 6 ps over the insertion limit. Since
+the bank gates (Register banks behind clock gates), the clock stage aims the taps
+at 124 ps, within the 20 ps allowed: a bank gate stands in place of a leaf
+buffer, but region T's tree still ends some 12 ps later than before. Tap R, the
+furthest, cannot come below about 137 ps.
 
 Below each gate the tree builder makes the region's tree from SLVT BUFx12,
-BUFx16f and BUFx24 cells with up to 64 sinks on a leaf. Every core_clk tree,
-gated or free, is then delayed at its root to the mean latency of the latest
-one. Each macro gets a clock buffer of its own beside it, on its region's tree.
+BUFx16f and BUFx24 cells with up to 64 sinks on a leaf, the bank gates among
+them. Every core_clk tree, gated or free, is then delayed at its root to the mean
+latency of the latest one. Each macro's gates stand beside its clock pins and
+hang on one driver beside the regional gate, which is delayed to the registers'
+latency like a tree.
 
 ================================================ ================== =====================
 quantity at SS                                   plan               limit
@@ -971,11 +1048,11 @@ core_clk insertion of 325.9 to 347.7 ps and 21.8 ps of skew over all regions
 (``runs/``, record 003). Region T's gate and tree take about 185 ps, more than the
 180 ps then planned below a tap, so the insertion limit held by 2.3 ps.
 
-The cfg_clk divider hangs on a chain of its own from the root mux, without
-padding, and stands with the cfg_clk mux where the cfg_clk registers gather.
-Behind tap P, cfg_clk would reach its flops about 50 ps after core_clk. On its
-own chain it lands within a few ps of core_clk at the crossing flops, and within
-its limit of 420 ps. mac_clk enters at the notch's inner corner and
+The cfg_clk divider stands with the cfg_clk mux beside the root mux and takes
+the root's net itself. Behind tap P, cfg_clk would reach its flops about 50 ps
+after core_clk, and behind a trunk buffer of its own 25 to 40 ps after it once
+the cfg_clk tree held bank gates, past the 80 ps allowed at the crossing flops.
+At the root it stays within its limit of 420 ps. mac_clk enters at the notch's inner corner and
 has its own tree to the mac halves of both crossings, which sit at that corner,
 planned within 350 ps of insertion and 80 ps of skew.
 

@@ -17,48 +17,59 @@ in the north-west, the peer-state and pacer memories in the south-west corner,
 the registers of the four clock regions in their colours, the four core_clk
 taps and the pin edges.
 
-Release 1.1 is commit e0876c9, rebuilt from a clean checkout and judged whole
-in record 018 of `runs/`, which ended SIGNOFF OPEN with 30 checks passed. The
-block is **not signed off**. One item stays open: the transmit line rate, 996
-per mille against 1,000, after four attempts. It stands in `signoff/pending`
-and below with its figure and cause. Release 1.1 differs from release 1.0
-(commit d264e91, record 014) only in the testbench, its case files, the
-pending list and the documents: four bench runs gained a scenario each that
-catches one more mutant (records 015 and 017).
+Release 1.2, the power and area recovery, is not yet recorded. Commit ce29a87
+was judged whole from a clean checkout (record 019 in `runs/`): every check
+passed but two. `goals` stays open on the transmit line rate, 996 per mille
+against 1,000 after four attempts, which `signoff/pending` and the table below
+give with its cause. `faults` failed, because the floorplan check that its clean
+copy runs found scan_en's own net driving 28 pins on the placed database. Commit
+b20c0cf moves the RTL's clock gates into the scan_en tree; on its database the
+own checks and the fault item pass, and its whole sign-off from a clean checkout
+has not been run yet. The block is **not signed off**. Release 1.2 changes no
+function: synthesis puts register banks that share an enable behind clock gates,
+each macro clock pin has a gate of its own opened by its port's enable, and the
+shift-mode hold that the scan_clk wiring caused is taken back at its cause.
+Release 1.1 is commit e0876c9 (record 018).
 
 ## Targets and results
 
-Figures are at SS unless a corner is named, from the release run of record 018
-on release 1.1 (commit e0876c9), measured by the sign-off command (`signoff`) or by the
-project's own script or test named in the last column.
+Figures are at SS unless a corner is named, from the clean run of record 019 on
+commit ce29a87, measured by the sign-off command (`signoff`) or by the project's
+own script or test named in the last column; record 019 also gives the own
+checks' figures of the database of commit b20c0cf. The last column but one gives
+release 1.1 (record 018).
 
-| target | limit | result | measured by |
-|---|---|---|---|
-| core_clk 1.125 GHz, setup at SS, TT, FF, both modes | slack >= 0 | +50.5 ps worst (func, SS); shift mode +1,514 ps | `signoff` slack |
-| hold at SS, TT, FF, both modes | slack >= 0 | +8.2 ps worst (func and shift, FF) | `signoff` slack |
-| core_clk insertion, every flop and macro | 350 ps | 335.8 ps (SS) | `make clock-report` |
-| core_clk skew over all regions, gated or not | 80 ps | 33.0 ps (SS), at most 37.9 ps at any corner | `make clock-report` |
-| cfg_clk insertion, and within core_clk at the crossing flops | 420 ps, 80 ps | 318.5 ps, at most 29.4 ps | `make clock-report` |
-| mac_clk insertion and skew | 350 ps, 80 ps | 143.3 ps, 9.0 ps | `make clock-report` |
-| trunk taps against their plan of 140 ps | +-20 ps | 138.9 to 148.9 ps | `make clock-report`, `doc/clock_trunk.rst` |
-| clock gate enables against their gate's early clock | slack >= 0 | met by 418.7 ps or more | `make clock-report` |
-| clock-pin slew at TT | 60 ps | 45.4 ps | `signoff` clocks |
-| port budgets of the timing models, SS and FF | inside budget, hold margin >= 0 | all met, least hold margin 5.9 ps (AXI4-Lite outputs, FF) | `make port-budgets` |
-| global route, M1 to M7 | no edge over capacity | 0 edges | flow log of `make global-route` |
-| router DRC, GDS DRC and LVS | clean | router 0 violations; DRC pass on 111 of 552 windows (95,900 markers in 15 rules that stock blocks break, not judged); LVS pass | `signoff` routing, drc, lvs |
-| static IR drop, each rail, bumps on M9 | 2.5% | VDD 2.04%, VSS 1.36%, both at the pacer's macro | `signoff` ir |
-| die area, frozen outline | 51,901 um2 | 51,900 um2 (233.28 x 222.48 um) | `signoff` goals, `make check-final` |
-| synthesized cells | 150,000 | 100,217 (99,972 without buffers and ties) | `signoff` size |
-| scan chains flushed through the routed netlist | 8 | 8 pass | `make scan-shift` |
-| transmit line rate, sustained workload | 1,000 per mille | 996 per mille (open) | `signoff` goals, bench |
-| receive line rate, sustained workload | 1,000 per mille | 1,000 per mille | `signoff` goals, bench |
-| replay latency from NAK or expiry to the first replayed beat | 10 core cycles | 7 | `tests/replay_latency` |
-| gated region stops after its last work | 16 cycles | 10 | `tests/gating_idle` |
-| frames at most 1,500 bytes before padding | 1,500 bytes | pass | `tests/frame_limit` |
-| control outputs known after reset, four-state | none unknown | none | `tools/four_state.sh` |
-| coverage of lines and branches | 90% | 98.99% of lines, 98.32% of branches | `signoff` coverage |
-| mutants caught, all and control | 85% of 30, 70% of 20 | 27 of 30, 19 of 20 and one equivalent | `signoff` mutants |
-| power at TT, sustained workload | none | 120.7 mW | `signoff` power |
+| target | limit | result | release 1.1 | measured by |
+|---|---|---|---|---|
+| core_clk 1.125 GHz, setup at SS, TT, FF, both modes | slack >= 0 | +35.4 ps worst (func, SS) | +50.5 ps | `signoff` slack |
+| hold at SS, TT, FF, both modes | slack >= 0 | +8.0 ps worst | +8.2 ps | `signoff` slack |
+| power at TT, sustained workload | at most 96 mW | 62.5 mW | 120.7 mW | `signoff` power |
+| hold buffers in the final database | at most 7,500 | 6,964: 840 at macro inputs, 2,798 functional, 3,326 shift-mode | 9,265: 797, 6,825, 1,643 | `make hold-buffers` |
+| delay cells on `cfg_clk_out` | none | none | 3 | `make hold-buffers` |
+| AXI4-Lite outputs' hold margin at FF | at least 20 ps | 30.8 ps | 5.9 ps | `make port-budgets` |
+| core_clk insertion, every flop and macro | 350 ps | 335.2 ps (SS) | 335.8 ps | `make clock-report` |
+| core_clk skew over all regions, gated or not | 80 ps | 38.2 ps (SS), at most 38.2 ps at any corner | 33.0 ps | `make clock-report` |
+| cfg_clk insertion, and within core_clk at the crossing flops | 420 ps, 80 ps | 320.4 ps, at most 48.1 ps | 318.5 ps, 29.4 ps | `make clock-report` |
+| mac_clk insertion and skew | 350 ps, 80 ps | 162.3 ps, 11.9 ps | 143.3 ps, 9.0 ps | `make clock-report` |
+| trunk taps against their plan of 140 ps | +-20 ps | 123.7 to 146.9 ps | 138.9 to 148.9 ps | `make clock-report`, `doc/clock_trunk.rst` |
+| clock gate enables against their gate's early clock | slack >= 0 | regional gates 445.1 ps or more; bank and macro gates 62.4 ps or more | 418.7 ps | `make clock-report` |
+| clock-pin slew at TT | 60 ps | 45.9 ps | 45.4 ps | `signoff` clocks |
+| port budgets of the timing models, SS and FF | inside budget, hold margin >= 0 | all met, least hold margin 25.2 ps (TLP inputs, FF) | 5.9 ps | `make port-budgets` |
+| global route, M1 to M7 | no edge over capacity | 0 edges | 0 edges | flow log of `make global-route` |
+| router DRC, GDS DRC and LVS | clean | router 0 violations; DRC pass (104,080 markers in stock rules, not judged); LVS pass | pass | `signoff` routing, drc, lvs |
+| static IR drop, each rail, bumps on M9 | 2.5% | VDD 0.87%, VSS 0.99%, at a clock leaf in region X | 2.04%, 1.36% | `signoff` ir |
+| die area, frozen outline | 51,901 um2 | 51,900 um2 (233.28 x 222.48 um) | same | `signoff` goals, `make check-final` |
+| synthesized cells, cell area | 150,000 cells | 70,503 cells, 16,287 um2 placed cell area | 100,217, 18,354 um2 | `signoff` size, placement |
+| placed utilization of the rows, free row area | at most 56% | 45.0% and 18,110 um2 free at placement; 49.5% at the end | 52.9%, 15,475 um2 | `make check-final`, `make room` |
+| scan chains flushed through the routed netlist | 8 | 8 pass | 8 pass | `make scan-shift` |
+| transmit line rate, sustained workload | 1,000 per mille | 996 per mille (open) | 996 | `signoff` goals, bench |
+| receive line rate, sustained workload | 1,000 per mille | 1,000 per mille | 1,000 | `signoff` goals, bench |
+| replay latency from NAK or expiry to the first replayed beat | 10 core cycles | 7 | 7 | `tests/replay_latency` |
+| gated region stops after its last work | 16 cycles | 10 | 10 | `tests/gating_idle` |
+| frames at most 1,500 bytes before padding | 1,500 bytes | pass | pass | `tests/frame_limit` |
+| control outputs known after reset, four-state | none unknown | none | none | `tools/four_state.sh` |
+| coverage of lines and branches | 90% | 98.99% of lines, 98.32% of branches | 98.99%, 98.32% | `signoff` coverage |
+| mutants caught, all and control | 85% of 30, 70% of 20 | 27 of 30, 19 of 20 and one equivalent | 27 of 30, 19 of 20 | `signoff` mutants |
 
 `teb_bridge` is one flat level, so the flat timing across a hierarchy that the
 specification asks of hierarchical designs does not apply.
@@ -79,6 +90,12 @@ marks each TLP whose last beat is full, and the framer closes the open frame
 before such a TLP would make 92 TLP beats, for input and parked TLPs alike
 (`doc/design_review.rst`, row l; commit 5b94772, eight flops more). The case
 runs as `tests/frame_limit`, which failed on the RTL before the change.
+
+A second change followed for power: each memory wrapper puts a clock gate of
+its own on every macro clock pin, opened by that port's enable, with scan_en on
+its test enable, which the units now pass down (commit bb49e63). A macro acts
+only on enabled edges, so no function changes, and the bench, the unit benches
+and the own tests pass as before (record 019).
 
 A fourth attempt at the transmit line rate changed the RTL too (frame
 descriptors kept out of the pool). It met the goal on the bench but needed
@@ -117,6 +134,8 @@ platform of OpenROAD-flow-scripts in `$FLOW_HOME`.
 | `make layout-picture` | `doc/layout.png` from the final layout |
 | `make views` | GDS, LEF, SS, TT and FF timing models, netlist, SPEF for each corner and SDC for both modes, in `build/flow/views` |
 | `make port-budgets` | the timing models' port timing against the specification's port budgets |
+| `make hold-buffers` | the final database's hold buffers by the kind of endpoint that they delay |
+| `make room` | free row area and the global route's edge use in the strip below the notch, placed and routed |
 | `make model` | the Murphi models (outside CI) |
 | `make bench` | the sign-off testbench on the RTL |
 | `make ci` | what CI runs |
@@ -167,6 +186,9 @@ draw, by the sign-off's numbers:
 | 19 | the write clock of one RX payload memory inverted | equivalent at the ports: the inputs come from registers, so the write lands half a cycle early; a beat is read at least 3 cycles after its last store and written again only a cycle after its read, so no read meets the early write |
 | 100 (control) | peer 6's `state_moved` never set by a verdict | equivalent at the ports: it only wakes region X, whose clearing of `expected[6]` and `nak_sent[6]` repeats at every later region X clock while peer 6 restarts, so no verdict sees the old value |
 
+The fault item failed in the clean run of commit ce29a87 (record 019) and passes
+on commit b20c0cf, whose whole sign-off from a clean checkout is still to run.
+
 No own script misses its target. Every check of the sign-off command ran, so no
 own check stands in for one.
 
@@ -174,26 +196,41 @@ Weaknesses found in review and testing, which no check fails:
 
 - The VSS drop meets its limit only with the chip's VSS bumps on the block's
   west and south edges, whose pads lie half over the block; without them the
-  same grid drops 3.55% (record 010, integration notes).
-- `cfg_clk_out` is delayed at the clock and ECO stages to meet the shift-mode
-  output budget, which puts its functional edge some 100 ps after the cfg_clk
-  registers. The global route stage's repair buffers the scan_clk branch to
-  the core and mac muxes but not the cfg branch, which causes most of that
-  delay; the AXI4-Lite outputs then keep 5.9 ps of hold margin at FF (record
-  013).
-- The fixed core_clk taps no longer sit at their regions' centres: after the
-  framer change the sinks' centres lay 27 to 72 um from them, and core_clk
-  skew over all regions rose from 17.9 to 33.0 ps at SS, within the 80 ps limit
+  same grid dropped 3.55% at release 1.0's power, twice today's (record 010,
+  integration notes).
+- The core_clk taps aim at 124 ps, 16 ps below the plan's 140 ps, to keep the
+  last registers behind region T's bank gates within the insertion limit, and
+  tap R comes out at 146.9 ps: the taps use 16 of the 20 ps that the
+  specification allows, and the latest register is 14.8 ps inside its limit
   (`doc/clock_trunk.rst`).
+- The fixed core_clk taps no longer sit at their regions' centres: the sinks'
+  centres lie 34 to 85 um from them, and core_clk skew over all regions is
+  38.2 ps at SS, within the 80 ps limit (`doc/clock_trunk.rst`).
+- The peer-state memory's read gate has the least setup slack of the gate
+  enables, 62.4 ps at SS, because its enable comes through the sender's grant
+  in the same cycle.
+- The shift round of the ECO stage keeps 5 ps of hold margin, which record 013
+  measured as +3.9 ps in the stage's own check and some 2.5 ps lower in the
+  sign-off; a scan link meets hold at FF by little more than the 8 ps of
+  uncertainty, so most of the round's buffers stand on scan links.
+- The strip below and west of the notch, where the descriptor store of record
+  012 overflowed, has less free row area than in release 1.1 (175.5 against
+  205.5 um2 at global route, record 019); the room that the clock gates freed
+  lies elsewhere in the outline.
+- Two unit benches fail as they did before the clock gates: the pacer bench
+  reports four misses ("no rate write for peer 16"), and the RX path bench does
+  not build, since it still connects a port that `teb_rx_path` no longer has.
+  Neither runs in CI or in the sign-off.
 - The retransmit pool has 134 bytes of margin over the round trip in the
   specification's sizing, and descriptors and partly used pages take more, so
   the pool limits the transmit line rate (records 004 and 012).
 - Each parking slot holds one non-posted TLP, and the 16 parking entries are
   shared by all peers, so one peer without credit can delay reads to the
   others, though nothing deadlocks (`doc/design_review.rst`, row c).
-- The block has 118,295 placed cells against the planned 50,000: synthesis maps
-  each register with its enable to a flop, an inverter and an AO32 cell
-  (records 001 and 002).
+- The block has 87,180 placed cells against the planned 50,000. Release
+  1.1 had 118,295, since synthesis mapped each register with its enable to a
+  flop, an inverter and an AO32 cell (records 001 and 002); the bank clock gates
+  removed most of those (record 019).
 - The SRAM macros have typical timing views only, so paths through them are
   estimates at SS and FF, with 10% derates.
 - The 1,504-byte frame case runs as an own test, not in the sign-off's bench,
