@@ -212,7 +212,7 @@ TLP inputs), the scan shift on the placed and the routed netlist, the
 equivalence proof, and 6,833 hold buffers (896 at macro inputs, 2,631
 functional, 3,306 shift-mode). The sign-off's fault item and its early items
 (``make early``) pass. The whole sign-off of b20c0cf from a clean checkout, and
-``--record`` on its figures, have not been run: the session ended first.
+``--record`` on its figures, have not been run yet.
 
 Room for the descriptor store
 -----------------------------
