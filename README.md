@@ -177,13 +177,13 @@ search inverted for pages 123 to 127, by the one-peer run, which fills the
 whole pool while the MAC stalls and checks its capacity; and 110, peer 2's
 expiry pending held at 0, by the replay run, where expiries of peer 2 meet
 receive events and each must still replay. The survivors of the present RTL's
-draw, by the sign-off's numbers:
+draw (the clean run of record 019), by the sign-off's numbers:
 
 | mutant | change | status |
 |---|---|---|
 | 2 | peer 4's `peer_ready` ignores its hold | not caught, and not shown equivalent. A hold that is the only bar to the grant comes only from a restart frame with a new number received while peer 4 runs. During the hold the sender itself refuses the extra grant and discards its data job, so no frame of peer 4 leaves, and the zero-length report makes peer 4 eligible just as the end of the hold does. A study of 777 such scenarios (record 017) found the ports equal cycle for cycle but for two, where frames of other peers left 3 to 4 MAC cycles later, which no specified bound judges. A grant taken 1 or 2 cycles before the hold ends could let a second frame leave unpaced; no scenario reached it |
 | 4 | `older_valid` of the TX peer-state pipeline inverted during reset | equivalent at the ports: the flag is read only in the forwarding mux, and it is 1 only in reset and in the first cycle after, when `read_valid`, `update_valid` and `result_valid` are 0 with the same reset, and every consumer checks those |
-| 19 | the write clock of one RX payload memory inverted | equivalent at the ports: the inputs come from registers, so the write lands half a cycle early; a beat is read at least 3 cycles after its last store and written again only a cycle after its read, so no read meets the early write |
+| 17 | the pacer's rate memory write gate clocked by the inverted clock (a mutant at the new macro gates) | not yet studied. The write would land half a cycle early, as in mutant 19 of the earlier draw, which was equivalent because the RX payload memory reads a word only cycles after its store; whether a rate read of the pacer can meet an early write is not shown |
 | 100 (control) | peer 6's `state_moved` never set by a verdict | equivalent at the ports: it only wakes region X, whose clearing of `expected[6]` and `nak_sent[6]` repeats at every later region X clock while peer 6 restarts, so no verdict sees the old value |
 
 The fault item failed in the clean run of commit ce29a87 (record 019) and passes
