@@ -270,3 +270,6 @@ Not run or not checked
   does not build, as before this release; neither runs in CI or the sign-off.
 - The trial figures of the power, hold and shift-mode tables come from
   databases that are not kept.
+- The mutant draw of the gated RTL (27 of 30 caught) has a new survivor, 17:
+  the pacer's rate memory write gate clocked by the inverted clock. It was not
+  studied; the README lists it.
