@@ -139,7 +139,7 @@ platform of OpenROAD-flow-scripts in `$FLOW_HOME`.
 | `make model` | the Murphi models (outside CI) |
 | `make bench` | the sign-off testbench on the RTL |
 | `make ci` | what CI runs |
-| `tests/run_own.sh` | the own tests: replay latency, gated-region idle, frame size limit, four-state reset |
+| `tests/run_own.sh` | the own tests: replay latency, gated-region idle, frame size limit, macro clock edges, four-state reset |
 
 A stage is redone only when the content of its inputs changes. `build/` is
 kept out of the repository. The abstract, the SS and FF timing models and both
@@ -183,7 +183,7 @@ draw (the clean run of record 019), by the sign-off's numbers:
 |---|---|---|
 | 2 | peer 4's `peer_ready` ignores its hold | not caught, and not shown equivalent. A hold that is the only bar to the grant comes only from a restart frame with a new number received while peer 4 runs. During the hold the sender itself refuses the extra grant and discards its data job, so no frame of peer 4 leaves, and the zero-length report makes peer 4 eligible just as the end of the hold does. A study of 777 such scenarios (record 017) found the ports equal cycle for cycle but for two, where frames of other peers left 3 to 4 MAC cycles later, which no specified bound judges. A grant taken 1 or 2 cycles before the hold ends could let a second frame leave unpaced; no scenario reached it |
 | 4 | `older_valid` of the TX peer-state pipeline inverted during reset | equivalent at the ports: the flag is read only in the forwarding mux, and it is 1 only in reset and in the first cycle after, when `read_valid`, `update_valid` and `result_valid` are 0 with the same reset, and every consumer checks those |
-| 17 | the pacer's rate memory write gate clocked by the inverted clock (a mutant at the new macro gates) | not yet studied. The write would land half a cycle early, as in mutant 19 of the earlier draw, which was equivalent because the RX payload memory reads a word only cycles after its store; whether a rate read of the pacer can meet an early write is not shown |
+| 17 | the pacer's rate memory write gate clocked by the inverted clock (a mutant at the new macro gates) | not caught by the sign-off's bench, and not shown equivalent. The write lands half a cycle early, which changes a read only if the word is read in the cycle that it is written; the wrapper's assertion forbids that read and no run makes it. The sign-off's bench may observe only the ports, so the answer is an own test: `tests/macro_clocks` binds a check into the macro models that every macro clock rises only while `core_clk` is high. On this mutant's netlist it failed the frames, csr and pacing runs; it does not count toward the sign-off's mutant figures |
 | 100 (control) | peer 6's `state_moved` never set by a verdict | equivalent at the ports: it only wakes region X, whose clearing of `expected[6]` and `nak_sent[6]` repeats at every later region X clock while peer 6 restarts, so no verdict sees the old value |
 
 The fault item failed in the clean run of commit ce29a87 (record 019) and passes
