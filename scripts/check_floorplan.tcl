@@ -403,10 +403,12 @@ foreach inst [$block getInsts] {
 }
 verdict [expr {![llength $unchained]}] "every scan flop is on a chain ([llength $unchained] are not)"
 
-# scan_en reaches every SE through buffers alone, scan_enable_fanout loads at most a net
+# scan_en reaches every SE through buffers alone, scan_enable_fanout loads at most a net, and no buffer of
+# its tree drives nothing (buffers of an earlier tree, left behind by the stitch, would load a leaf)
 set scan_enable [[$block findBTerm scan_en] getNet]
 set reached {}
 set widest 0
+set idle_buffers {}
 set pending [list $scan_enable]
 while {[llength $pending]} {
   set pending [lassign $pending net]
@@ -416,7 +418,12 @@ while {[llength $pending]} {
     if {[[$iterm getMTerm] getName] eq "SE"} {
       dict set reached [$inst getName] 1
     } elseif {[regexp {^BUF} [[$inst getMaster] getName]] && [$iterm isInputSignal]} {
-      lappend pending [[$inst findITerm Y] getNet]
+      set output [[$inst findITerm Y] getNet]
+      if {$output eq "NULL" || [llength [$output getITerms]] + [llength [$output getBTerms]] < 2} {
+        lappend idle_buffers [$inst getName]
+      } else {
+        lappend pending $output
+      }
     }
   }
 }
@@ -428,6 +435,7 @@ foreach inst [$block getInsts] {
 }
 verdict [expr {$missing == 0}] "scan_en reaches every scan flop through buffers ($missing do not)"
 verdict [expr {$widest <= $scan_enable_fanout + 1}] "scan_en tree nets drive at most $widest pins"
+verdict [expr {![llength $idle_buffers]}] "no scan_en tree buffer drives nothing ([llength $idle_buffers] do, such as [lindex $idle_buffers 0])"
 
 puts "$passed passed, $failed failed"
 if {$failed} {
