@@ -172,15 +172,49 @@ close $listing
 # buffer per group at the group's centre, up to a single root buffer at the port. scan_en is constant in
 # both modes, so timing repair would only merge the tree's nets; the tree is kept as built.
 set scan_enable [port_net scan_en]
+
+# Timing-driven global placement buffers scan_en's net while every scan flop hangs on it. The stitch below
+# moves each load into its own tree, which would leave those buffers driving nothing and the first of them
+# on a leaf of the new tree. Their loads go back on the port's net, and the buffers go.
+set placement_buffers {}
+set pending [list $scan_enable]
+while {[llength $pending]} {
+  set net [lindex $pending 0]
+  set pending [lrange $pending 1 end]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {[$inst isDoNotTouch] || ![string match BUFx* [[$inst getMaster] getName]]} continue
+    lappend placement_buffers $inst
+    lappend pending [[$inst findITerm Y] getNet]
+  }
+}
+set moved 0
+foreach buffer $placement_buffers {
+  set output [[$buffer findITerm Y] getNet]
+  foreach iterm [$output getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getInst] ni $placement_buffers} {
+      $iterm disconnect
+      $iterm connect $scan_enable
+      incr moved
+    }
+  }
+}
+foreach buffer $placement_buffers {
+  set output [[$buffer findITerm Y] getNet]
+  odb::dbInst_destroy $buffer
+  odb::dbNet_destroy $output
+}
+puts "scan_en: [llength $placement_buffers] buffers of global placement removed, $moved loads back on the port's net"
+
 set loads {}
 dict for {index order} $chains {
   foreach inst $order {
     lappend loads [$inst findITerm SE]
   }
 }
-# The bank clock gates join the tree after the flops, in bands like the chains, wherever placement's repair
-# left their test enables. The RTL's clock gates, the regional ones and one on each macro clock pin, join it
-# as well, freed from their hold for the move: on the port's own net they were 27 loads.
+# The bank clock gates get leaves of their own, in bands like the chains, wherever placement left their
+# test enables.
 set gate_loads {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq $bank_gate_cell} {
@@ -190,17 +224,8 @@ foreach inst [$block getInsts] {
   }
 }
 set gate_loads [lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $gate_loads]] {lindex $entry 2}]
-set held_gates {}
-foreach iterm [$scan_enable getITerms] {
-  if {$iterm in $loads} continue
-  if {[[$iterm getInst] isDoNotTouch]} {
-    lappend held_gates [$iterm getInst]
-    [$iterm getInst] setDoNotTouch 0
-  }
-  lappend loads $iterm
-}
-set level 0
 set tree {}
+set extra_loads {}
 # A leaf of bank gates takes half the fanout, since the clock stage gives each gate that it copies a test
 # enable buffer on the same leaf.
 set gate_fanout [expr {$scan_enable_fanout / 2}]
@@ -222,8 +247,54 @@ for {set start 0} {$start < [llength $gate_loads]} {incr start $gate_fanout} {
     $iterm connect $net
   }
   [$buffer findITerm Y] connect $net
-  lappend loads [$buffer findITerm A]
+  lappend extra_loads [$buffer findITerm A]
 }
+# The RTL's clock gates, the regional ones and one on each macro clock pin, join the tree as well, freed
+# from their hold for the move: on the port's own net they were 27 loads.
+set held_gates {}
+set flop_loads {}
+foreach iterm $loads {
+  dict set flop_loads $iterm 1
+}
+foreach iterm [$scan_enable getITerms] {
+  if {[dict exists $flop_loads $iterm] || ![$iterm isInputSignal]} continue
+  if {[[$iterm getInst] isDoNotTouch]} {
+    lappend held_gates [$iterm getInst]
+    [$iterm getInst] setDoNotTouch 0
+  }
+  lappend extra_loads $iterm
+}
+# Each load that is not a flop, the bank gates' leaf buffers and the RTL's gates, goes into the chain order
+# right after the flop nearest to it, so that its group stays local; at the end of the order they would
+# share leaves that span the outline.
+set positions [lmap iterm $loads {location [$iterm getInst]}]
+set after {}
+foreach iterm $extra_loads {
+  lassign [location [$iterm getInst]] x y
+  set best 0
+  set best_distance -1
+  set index 0
+  foreach position $positions {
+    set distance [expr {abs([lindex $position 0] - $x) + abs([lindex $position 1] - $y)}]
+    if {$best_distance < 0 || $distance < $best_distance} {
+      set best $index
+      set best_distance $distance
+    }
+    incr index
+  }
+  dict lappend after $best $iterm
+}
+set ordered {}
+set index 0
+foreach iterm $loads {
+  lappend ordered $iterm
+  if {[dict exists $after $index]} {
+    lappend ordered {*}[dict get $after $index]
+  }
+  incr index
+}
+set loads $ordered
+set level 0
 while {[llength $loads] > 1} {
   set drivers {}
   for {set start 0} {$start < [llength $loads]} {incr start $scan_enable_fanout} {
