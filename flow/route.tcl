@@ -34,11 +34,17 @@ run_hooks route
 # kit's flow does. M5 to M7 reach no pin, so they keep less. At the first global route of this floorplan
 # with a quarter on every layer, 19 of the 22 edges left over capacity were M6 edges over or beside a
 # macro, where M6 is the one horizontal layer, each short of one track, with 28% of all tracks in use.
+# M6 is the one horizontal layer over the macros, which block M1 to M4, so it carries every east-west wire
+# over the pool and keeps a tenth: after the scan_en tree lost its stray buffers, global route left one M6
+# edge above the pool's channel short of one track, with M6 at 31% of its tracks over the outline.
 set lower_layer_adjustment 0.25
 set upper_layer_adjustment 0.15
+set horizontal_over_macros_adjustment 0.10
 if {$route_step ne "detailed"} {
   set_global_routing_layer_adjustment M2-M4 $lower_layer_adjustment
-  set_global_routing_layer_adjustment M5-M7 $upper_layer_adjustment
+  set_global_routing_layer_adjustment M5 $upper_layer_adjustment
+  set_global_routing_layer_adjustment M6 $horizontal_over_macros_adjustment
+  set_global_routing_layer_adjustment M7 $upper_layer_adjustment
   global_route -allow_congestion
   estimate_parasitics -global_routing
   report_stage_timing 8_global_route_before_repair
