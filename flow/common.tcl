@@ -365,3 +365,53 @@ proc report_stage_timing {stage} {
   report_checks -path_delay min -group_path_count 2 -digits 1 >> $report_dir/${stage}_paths.txt
   puts [exec cat $report_dir/${stage}_timing.txt]
 }
+
+# hold buffers beyond need on input ports' paths
+# The hold repair stacks chains on the AXI4-Lite inputs' paths, on an input and again behind the gate that
+# it shares with a register's own data, and a path through both chains keeps 60 to 140 ps more hold slack
+# than it needs while its setup time at the port grows past the port budget (csr_wvalid: 776 ps against
+# 744.8 at SS in the timing model). Each hold buffer on a port's slowest setup path in scene slow is taken
+# out in a trial, and stays out if every endpoint behind it keeps keep_margin of hold in every scene; a
+# port's walk ends at its first buffer that must stay. The global route and ECO stages call it after their
+# hold repairs.
+proc trim_port_hold_buffers {ports keep_margin} {
+  set block [ord::get_db_block]
+  set scenes [lmap scene [sta::scenes] {$scene name}]
+  set removed 0
+  set tried 0
+  foreach port [get_ports $ports -filter "direction == input"] {
+    set path [lindex [find_timing_paths -scenes slow -from $port -path_delay max -group_path_count 1] 0]
+    if {$path eq ""} continue
+    set names {}
+    foreach point [get_property $path points] {
+      if {[regexp {^(hold[0-9]+)/Y$} [get_full_name [get_property $point pin]] -> name]} {
+        lappend names $name
+      }
+    }
+    foreach name $names {
+      set inst [$block findInst $name]
+      if {$inst eq "NULL" || [$inst isDoNotTouch] || ![string match BUFx* [[$inst getMaster] getName]]} continue
+      set ends [lsort -unique [lmap p [find_timing_paths -through [get_pins $name/Y] -path_delay min -group_path_count 100000 -endpoint_path_count 1] {get_full_name [get_property $p endpoint]}]]
+      if {![llength $ends]} continue
+      incr tried
+      begin_trial
+      remove_buffers $name
+      set worst 1e9
+      foreach scene $scenes {
+        set p [lindex [find_timing_paths -scenes $scene -to [get_pins $ends] -path_delay min -group_path_count 1 -sort_by_slack] 0]
+        if {$p ne ""} {
+          set worst [expr {min($worst, [get_property $p slack])}]
+        }
+      }
+      if {$worst >= $keep_margin} {
+        end_trial -keep
+        incr removed
+      } else {
+        end_trial -undo
+        break
+      }
+    }
+  }
+  puts "hold buffers on [llength [get_ports $ports -filter {direction == input}]] ports: $removed of $tried tried taken back"
+  return $removed
+}

@@ -216,6 +216,10 @@ if {$repaired_setup < $functional_setup - $setup_tolerance} {
 } else {
   end_trial -keep
 }
+# The repairs above stack chains on the AXI4-Lite inputs' paths as global route's repair does, and the same
+# trial takes back those beyond need. The margin covers the routing after the repair, as the shift round's
+# does, and 5 ps more.
+trim_port_hold_buffers csr_* 10.0
 report_scenes "repaired slack by scene, before routing"
 route_changes $before
 

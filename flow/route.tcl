@@ -40,6 +40,9 @@ run_hooks route
 set lower_layer_adjustment 0.25
 set upper_layer_adjustment 0.15
 set horizontal_over_macros_adjustment 0.10
+# hold that the AXI4-Lite inputs' paths keep in every scene at global route: the stage's repair margin and
+# 10 ps for the change from global-route estimates to extracted wires
+set port_hold_keep_margin 15.0
 if {$route_step ne "detailed"} {
   set_global_routing_layer_adjustment M2-M4 $lower_layer_adjustment
   set_global_routing_layer_adjustment M5 $upper_layer_adjustment
@@ -53,6 +56,7 @@ if {$route_step ne "detailed"} {
   repair_design
   repair_timing -setup -setup_margin $repair_setup_margin
   repair_timing -hold -hold_margin 5
+  trim_port_hold_buffers csr_* $port_hold_keep_margin
   detailed_placement
   check_placement -verbose
 
