@@ -144,13 +144,14 @@ line "%-34s %11.1f%% %11.1f%%" "free share of the rows" [expr {100 * $free / [ar
 # the track count of each rule found from its own totals per layer, so both parts are exact.
 if {$routed} {
   set route_script [exec cat flow/route.tcl]
-  foreach name {lower_layer_adjustment upper_layer_adjustment} {
-    if {![regexp "set $name (\[0-9.\]+)" $route_script -> $name]} {
+  set adjustments {}
+  foreach {all layers name} [regexp -all -inline {set_global_routing_layer_adjustment (M\d+(?:-M\d+)?) \$(\w+)} $route_script] {
+    if {![regexp "set $name (\[0-9.\]+)" $route_script -> value]} {
       stage_error "flow/route.tcl sets no $name"
     }
+    lappend adjustments $layers $value
   }
-  if {![regexp {set_global_routing_layer_adjustment (M\d+-M\d+) \$lower_layer_adjustment} $route_script -> lower_layers] ||
-      ![regexp {set_global_routing_layer_adjustment (M\d+-M\d+) \$upper_layer_adjustment} $route_script -> upper_layers]} {
+  if {![llength $adjustments]} {
     stage_error "flow/route.tcl names no layers for its adjustments"
   }
 
@@ -159,8 +160,9 @@ if {$routed} {
   read_constraints constraints/func.sdc
   time_scan_paths
   set_propagated_clock [all_clocks]
-  set_global_routing_layer_adjustment $lower_layers $lower_layer_adjustment
-  set_global_routing_layer_adjustment $upper_layers $upper_layer_adjustment
+  foreach {layers value} $adjustments {
+    set_global_routing_layer_adjustment $layers $value
+  }
   utl::teeStringBegin
   set failed [catch {global_route -allow_congestion -congestion_iterations 100 -verbose} message]
   set router_log [utl::teeStringEnd]
@@ -305,8 +307,8 @@ if {$routed} {
 
   line ""
   line "Horizontal gcell edges in the strip, from the router's gcell grid and segments after global_route"
-  line "with the global route stage's adjustments (%s %.2f, %s %.2f); wide nets take %d tracks an edge." \
-    $lower_layers $lower_layer_adjustment $upper_layers $upper_layer_adjustment $wide_tracks
+  set listed [join [lmap {layers value} $adjustments {format "%s %.2f" $layers $value}] ", "]
+  line "with the global route stage's adjustments ($listed); wide nets take %d tracks an edge." $wide_tracks
   line "Edges without a track left by blockages and adjustments are counted apart."
   line ""
   line "%-6s %6s %8s %9s %9s %7s %10s" layer edges blocked usage capacity used "at or over"
