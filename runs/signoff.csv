@@ -11,16 +11,16 @@ teb_bridge,bench_rtt_min_cycles,350
 teb_bridge,bench_rx_line_rate_permille,1000
 teb_bridge,bench_rx_offered_permille,996
 teb_bridge,bench_tx_line_rate_permille,996
-teb_bridge,cell_area_um2,16286.9
+teb_bridge,cell_area_um2,16218.2
 teb_bridge,core_area_um2,51900.1
 teb_bridge,die_area_um2,51900.1
 teb_bridge,excepted_endpoints,604
 teb_bridge,exceptions,10
-teb_bridge,hold_slack_ns,0.008011
+teb_bridge,hold_slack_ns,0.008003
 teb_bridge,max_delays_ns,0.888888
 teb_bridge,period_ns,0.888888
-teb_bridge,power_mw,62.4604
-teb_bridge,setup_slack_ns,0.035372
+teb_bridge,power_mw,62.3286
+teb_bridge,setup_slack_ns,0.024577
 teb_bridge,synth_cells,70503
-teb_bridge,timed_endpoints,110941
-teb_bridge,wire_length_um,831628
+teb_bridge,timed_endpoints,110945
+teb_bridge,wire_length_um,816095
