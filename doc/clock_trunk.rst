@@ -49,30 +49,30 @@ midway between the early and the late arrival, as the port budgets count it.
 tap   gates                place (um)   sinks' centre aim     after the tree   routed
                                         away (um)
 ====  ==================== ============ ============= ======= ================ ============
-R     u_gate_r, u_free_r   192.3, 88.2  33.6          124 ps  143.3 ps         146.9 ps
-T     u_gate_t, u_free_t   70.9, 92.7   35.6          124 ps  122.0 ps         124.1 ps
-X     u_gate_x, u_free_x   119.1, 163.8 85.1          124 ps  124.3 ps         126.3 ps
-P     u_free_p             81.4, 117.3  45.6          124 ps  123.8 ps         123.7 ps
+R     u_gate_r, u_free_r   192.3, 88.2  33.6          124 ps  143.2 ps         146.9 ps
+T     u_gate_t, u_free_t   70.9, 92.7   35.6          124 ps  122.0 ps         124.0 ps
+X     u_gate_x, u_free_x   119.1, 163.8 85.1          124 ps  124.3 ps         125.9 ps
+P     u_free_p             81.4, 117.3  45.6          124 ps  123.7 ps         123.3 ps
 ====  ==================== ============ ============= ======= ================ ============
 
 The latencies after the tree come from ``flow/cts.tcl`` with parasitics
 estimated from the placement. The routed latencies are those of ``make
-clock-report`` on the final database of commit ce29a87, with parasitics extracted
-by the flow (record 019 in ``runs/``). Every tap lies within 16 ps of the plan's
+clock-report`` on the final database of commit d9ceeff, with parasitics extracted
+by the flow (record 020 in ``runs/``). Every tap lies within 16 ps of the plan's
 140 ps, and the specification allows 20.
 
 The plan was 150 ps until the first routed database. There the padded trees
 came out of routing some 5 ps later than the estimate, and the last flops of
 region P and T reached 352 to 356 ps against the limit of 350 ps. With the bank
 gates, taps at 128 ps left the last flops of region T at 345 ps after the tree,
-and at 124 ps they reach 335.2 ps routed.
+and at 124 ps they reach 337.2 ps routed.
 
 Below the taps
 --------------
 
 Before the tree is built, each bank gate is copied until every copy's registers
 lie within 20 um, width plus height, and each copy stands at the middle of its
-registers with the gate's clock, enable and test enable (2,185 copies of 1,015
+registers with the gate's clock, enable and test enable (2,187 copies of 1,015
 gates in the final database). Synthesis spreads a bank by bit, so one
 gate's registers lay up to 170 um apart, and without the copies region T's tree
 reached 435 ps of slew and 104 ps of skew. A copy drives at most 32 clock pins
@@ -177,40 +177,40 @@ buffer serves every scene whose path it lengthens, and at the ECO stage on the
 extracted wires, the functional mode to 0 ps and both modes together to 5 ps.
 The clock stage no longer repairs hold on estimated wires. ``make
 hold-buffers`` counts the hold buffers of the final database by the kind of
-endpoint that they delay: 6,964 on commit ce29a87 against 9,265 in release 1.1
-(record 019).
+endpoint that they delay: 6,727 on commit d9ceeff against 9,265 in release 1.1
+(record 020).
 
 Results
 -------
 
 All figures are midway between early and late arrival, from ``make
-clock-report`` on the final database of commit ce29a87 (record 019).
+clock-report`` on the final database of commit d9ceeff (record 020).
 
 ================================== ============ ========== ========== ==========
 quantity                           limit        routed SS  routed TT  routed FF
 ================================== ============ ========== ========== ==========
-core_clk insertion, all registers  350 ps       335.2 ps   257.0 ps   215.7 ps
+core_clk insertion, all registers  350 ps       337.2 ps   256.5 ps   215.6 ps
 and macros, latest
-core_clk skew over all regions     80 ps        38.2 ps    33.5 ps    34.0 ps
-cfg_clk insertion, latest          420 ps       320.4 ps   236.3 ps   190.2 ps
-cfg_clk to core_clk at the         80 ps        48.1 ps    34.2 ps    26.7 ps
+core_clk skew over all regions     80 ps        44.6 ps    34.9 ps    33.2 ps
+cfg_clk insertion, latest          420 ps       333.0 ps   244.1 ps   195.4 ps
+cfg_clk to core_clk at the         80 ps        51.6 ps    35.3 ps    25.9 ps
 crossing flops
-mac_clk insertion, latest          350 ps       162.3 ps   125.1 ps   106.4 ps
-mac_clk skew                       80 ps        11.9 ps    9.8 ps     9.8 ps
-divider register                   none         47.2 ps    34.2 ps    27.0 ps
+mac_clk insertion, latest          350 ps       158.7 ps   123.6 ps   105.2 ps
+mac_clk skew                       80 ps        11.5 ps    10.2 ps    9.8 ps
+divider register                   none         47.4 ps    34.4 ps    27.1 ps
 ================================== ============ ========== ========== ==========
 
 The divider register is left out of core_clk's insertion and skew, since it
-hangs on the root by design. The clock-pin slew reaches 45.0 ps at TT against
+hangs on the root by design. The clock-pin slew reaches 48.3 ps at TT against
 the 60 ps that sign-off allows.
 
 Each regional enable is registered one cycle ahead from its region's pending
 work (specification, Regions and clock gates). At SS with 5% OCV against its
 gate's early clock, the enables of u_gate_r, u_gate_t and u_gate_x meet setup
-by 484.9, 445.1 and 472.1 ps in the clock report. The enables of the 3,220 bank
-and macro gates meet setup by 62.4 ps or more on core_clk, the least at the
+by 480.4, 441.9 and 462.5 ps in the clock report. The enables of the 3,222 bank
+and macro gates meet setup by 44.9 ps or more on core_clk, the least at the
 peer-state memory's read gate, whose enable comes through the sender's grant in
-the same cycle, and by 777.0 ps or more on mac_clk. The sign-off times the same
+the same cycle, and by 784.8 ps or more on mac_clk. The sign-off times the same
 checks as setup at the ICG cells' enable pins, within its setup item at SS, and
 ``tests/gating_idle`` shows each gated region stopping within 10 cycles of its
 last work (limit 16), while in the bench's sustained workload run, with the

@@ -129,17 +129,17 @@ latency.
 
 The core_clk latency that the switch port must match is the mean arrival at the
 block's core_clk port registers below. The routed figures come from the final
-database of commit ce29a87 (record 019 in ``runs/``), by ``make clock-report``
+database of commit d9ceeff (record 020 in ``runs/``), by ``make clock-report``
 (means at the port registers) and the views stage (``cfg_clk_out``, early and
 late after a rising core_clk).
 
 =================================== =============== =============== ===============
 figure, ps                          SS              TT              FF
 =================================== =============== =============== ===============
-core_clk at 305 port registers      320.9           244.7           203.5
-mac_clk at 293 port registers       157.2           121.1           102.0
-cfg_clk at 98 port registers        318.2           234.2           188.2
-``cfg_clk_out`` at the port         288.7 to 341.6  212.4 to 250.3  170.4 to 199.7
+core_clk at 305 port registers      321.2           244.7           203.3
+mac_clk at 293 port registers       153.4           118.5           100.0
+cfg_clk at 98 port registers        331.0           241.7           192.7
+``cfg_clk_out`` at the port         295.7 to 347.9  215.3 to 252.5  170.6 to 198.9
 =================================== =============== =============== ===============
 
 The timing models also carry the earliest and latest insertion over all sinks of
@@ -239,34 +239,36 @@ timing, on a port timed against another clock and on anything that it cannot
 read. The unread inputs (``csr_awaddr[1:0]``, ``csr_araddr[1:0]`` and
 ``mac_rx_tkeep``) have no timing in the models.
 
-The figures below, in ps, come from the final database of commit ce29a87 (record
-019 in ``runs/``). Every budget is met.
+The figures below, in ps, come from the final database of commit d9ceeff (record
+020 in ``runs/``). Every budget is met.
 
 =================== ====== ============= ======== =============== ============== ===============
 group               corner inside budget setup in clock to output hold margin in hold margin out
 =================== ====== ============= ======== =============== ============== ===============
-TLP                 SS     461.9         419.0    273.7           53.7           92.3
-TLP                 FF     461.9         238.5    143.6           25.2           38.8
-MAC client          SS     769.2         362.8    237.3           83.6           130.3
-MAC client          FF     769.2         209.9    120.9           32.5           61.0
-AXI4-Lite           SS     744.8         667.7    211.0           272.3          60.4
-AXI4-Lite           FF     744.8         350.4    111.6           148.0          30.8
-scan, chains 0 to 5 SS     595.2         284.6    431.0           65.8           118.7
-scan, chains 0 to 5 FF     595.2         150.8    236.5           34.7           64.1
-scan, chain 6       SS     831.9         226.6    242.9           106.5          190.4
-scan, chain 6       FF     831.9         123.5    149.8           54.3           108.6
-scan, chain 7       SS     1191.4        494.7    235.1           274.6          144.8
-scan, chain 7       FF     1191.4        260.2    127.6           151.5          74.1
+TLP                 SS     461.9         398.0    261.7           47.9           89.6
+TLP                 FF     461.9         230.7    136.1           26.3           40.1
+MAC client          SS     769.2         402.0    272.4           92.6           142.5
+MAC client          FF     769.2         232.6    139.1           42.8           73.7
+AXI4-Lite           SS     744.8         479.2    221.1           165.7          62.0
+AXI4-Lite           FF     744.8         251.3    122.8           82.1           36.1
+scan, chains 0 to 5 SS     595.2         277.4    407.9           66.7           116.9
+scan, chains 0 to 5 FF     595.2         150.8    211.8           28.4           62.1
+scan, chain 6       SS     831.9         222.9    239.4           101.3          184.5
+scan, chain 6       FF     831.9         118.6    143.5           49.7           104.1
+scan, chain 7       SS     1191.4        463.7    234.2           245.1          142.2
+scan, chain 7       FF     1191.4        242.0    125.7           135.4          72.9
 =================== ====== ============= ======== =============== ============== ===============
 
-The tightest margin is the TLP inputs' hold at FF, 25.2
+The tightest margin is the TLP inputs' hold at FF, 26.3
 ps. ``cfg_clk_out`` leaves the block at the cfg_clk registers' mean arrival: its
 buffer hangs on the cfg_clk tree where that edge lands, and the shift-mode output
 budget is met by delay on the scan_clk input of the cfg_clk mux, which shift mode
 alone passes (``doc/clock_trunk.rst``). In release 1.1 delay cells ahead of the
 port met that budget and moved the functional edge some 100 ps after the
 registers, which left the AXI4-Lite outputs 5.9 ps of hold at FF; they now keep
-30.8 ps. On record 008's
+36.1 ps. The flow takes back the hold buffers that the repairs stack beyond need
+on the AXI4-Lite inputs' paths, which keeps their setup time at SS at 479.2 ps
+against the budget of 744.8 ps (record 020). On record 008's
 database, a timing session on the netlist with the constraints that the models
 are written from read the TLP ports within 8 ps of the models for setup and
 within 15 ps for hold; it was not repeated on the release database.

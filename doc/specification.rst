@@ -911,10 +911,10 @@ real drop, and point sources would overstate it. The limit of 2.5% per rail,
 17.5 mV at the typical 0.7 V, is the block's alone, because no chip grid lies
 between the bumps and the block (integration notes, Supply).
 
-At the sign-off workload the block draws 62.5 mW at the typical corner, 89 mA
-a rail (``runs/``, record 019). The macros take 31.3 mW of it, their Liberty
+At the sign-off workload the block draws 62.3 mW at the typical corner, 89 mA
+a rail (``runs/``, record 020). The macros take 31.3 mW of it, their Liberty
 power plus the figure that the requirements add for each, and the logic the
-other 31.2 mW over the 35,500 um2 that the macros leave free, 0.9 W/mm2. Their
+other 31.0 mW over the 35,500 um2 that the macros leave free, 0.9 W/mm2. Their
 clock gates (Register banks behind clock gates) charge each macro's clock power
 only on the cycles that use it. Up to release 1.1 the block drew 120.7 mW, of
 which the macros took 69.3 mW, and the register files were the densest loads on

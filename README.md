@@ -17,50 +17,45 @@ in the north-west, the peer-state and pacer memories in the south-west corner,
 the registers of the four clock regions in their colours, the four core_clk
 taps and the pin edges.
 
-Release 1.2, the power and area recovery, is not yet recorded. Commit ce29a87
-was judged whole from a clean checkout (record 019 in `runs/`): every check
-passed but two. `goals` stays open on the transmit line rate, 996 per mille
-against 1,000 after four attempts, which `signoff/pending` and the table below
-give with its cause. `faults` failed, because the floorplan check that its clean
-copy runs found scan_en's own net driving 28 pins on the placed database. Commit
-b20c0cf moves the RTL's clock gates into the scan_en tree; on its database the
-own checks and the fault item pass, and its whole sign-off from a clean checkout
-has not been run yet. The block is **not signed off**. Release 1.2 changes no
+Release 1.2 is commit RELEASECOMMIT, whose layout is that of commit d9ceeff (record
+020 in `runs/`). Its sign-off from a clean checkout ends SIGNOFF OPEN: every
+check passes but `goals`, which stays open on the transmit line rate, 996 per
+mille against 1,000 after four attempts; `signoff/pending` and the table below
+give it with its cause. The block is **not signed off**. Release 1.2 changes no
 function: synthesis puts register banks that share an enable behind clock gates,
 each macro clock pin has a gate of its own opened by its port's enable, and the
-shift-mode hold that the scan_clk wiring caused is taken back at its cause.
-Release 1.1 is commit e0876c9 (record 018).
+shift-mode hold that the scan_clk wiring caused is taken back at its cause
+(record 019). Release 1.1 is commit e0876c9 (record 018).
 
 ## Targets and results
 
-Figures are at SS unless a corner is named, from the clean run of record 019 on
-commit ce29a87, measured by the sign-off command (`signoff`) or by the project's
-own script or test named in the last column; record 019 also gives the own
-checks' figures of the database of commit b20c0cf. The last column but one gives
+Figures are at SS unless a corner is named, from the clean run of record 020 on
+commit d9ceeff, measured by the sign-off command (`signoff`) or by the project's
+own script or test named in the last column. The last column but one gives
 release 1.1 (record 018).
 
 | target | limit | result | release 1.1 | measured by |
 |---|---|---|---|---|
-| core_clk 1.125 GHz, setup at SS, TT, FF, both modes | slack >= 0 | +35.4 ps worst (func, SS) | +50.5 ps | `signoff` slack |
-| hold at SS, TT, FF, both modes | slack >= 0 | +8.0 ps worst | +8.2 ps | `signoff` slack |
-| power at TT, sustained workload | at most 96 mW | 62.5 mW | 120.7 mW | `signoff` power |
-| hold buffers in the final database | at most 7,500 | 6,964: 840 at macro inputs, 2,798 functional, 3,326 shift-mode | 9,265: 797, 6,825, 1,643 | `make hold-buffers` |
+| core_clk 1.125 GHz, setup at SS, TT, FF, both modes | slack >= 0 | +24.6 ps worst (func, SS) | +50.5 ps | `signoff` slack |
+| hold at SS, TT, FF, both modes | slack >= 0 | +8.0 ps worst (FF) | +8.2 ps | `signoff` slack |
+| power at TT, sustained workload | at most 96 mW | 62.3 mW | 120.7 mW | `signoff` power |
+| hold buffers in the final database | at most 7,500 | 6,727: 864 at macro inputs, 2,795 functional, 3,068 shift-mode | 9,265: 797, 6,825, 1,643 | `make hold-buffers` |
 | delay cells on `cfg_clk_out` | none | none | 3 | `make hold-buffers` |
-| AXI4-Lite outputs' hold margin at FF | at least 20 ps | 30.8 ps | 5.9 ps | `make port-budgets` |
-| core_clk insertion, every flop and macro | 350 ps | 335.2 ps (SS) | 335.8 ps | `make clock-report` |
-| core_clk skew over all regions, gated or not | 80 ps | 38.2 ps (SS), at most 38.2 ps at any corner | 33.0 ps | `make clock-report` |
-| cfg_clk insertion, and within core_clk at the crossing flops | 420 ps, 80 ps | 320.4 ps, at most 48.1 ps | 318.5 ps, 29.4 ps | `make clock-report` |
-| mac_clk insertion and skew | 350 ps, 80 ps | 162.3 ps, 11.9 ps | 143.3 ps, 9.0 ps | `make clock-report` |
-| trunk taps against their plan of 140 ps | +-20 ps | 123.7 to 146.9 ps | 138.9 to 148.9 ps | `make clock-report`, `doc/clock_trunk.rst` |
-| clock gate enables against their gate's early clock | slack >= 0 | regional gates 445.1 ps or more; bank and macro gates 62.4 ps or more | 418.7 ps | `make clock-report` |
+| AXI4-Lite outputs' hold margin at FF | at least 20 ps | 36.1 ps | 5.9 ps | `make port-budgets` |
+| core_clk insertion, every flop and macro | 350 ps | 337.2 ps (SS) | 335.8 ps | `make clock-report` |
+| core_clk skew over all regions, gated or not | 80 ps | 44.6 ps (SS), at most 44.6 ps at any corner | 33.0 ps | `make clock-report` |
+| cfg_clk insertion, and within core_clk at the crossing flops | 420 ps, 80 ps | 333.0 ps, at most 51.6 ps | 318.5 ps, 29.4 ps | `make clock-report` |
+| mac_clk insertion and skew | 350 ps, 80 ps | 158.7 ps, 11.5 ps | 143.3 ps, 9.0 ps | `make clock-report` |
+| trunk taps against their plan of 140 ps | +-20 ps | 123.3 to 146.9 ps | 138.9 to 148.9 ps | `make clock-report`, `doc/clock_trunk.rst` |
+| clock gate enables against their gate's early clock | slack >= 0 | regional gates 441.9 ps or more; bank and macro gates 44.9 ps or more | 418.7 ps | `make clock-report` |
 | clock-pin slew at TT | 60 ps | 45.9 ps | 45.4 ps | `signoff` clocks |
-| port budgets of the timing models, SS and FF | inside budget, hold margin >= 0 | all met, least hold margin 25.2 ps (TLP inputs, FF) | 5.9 ps | `make port-budgets` |
+| port budgets of the timing models, SS and FF | inside budget, hold margin >= 0 | all met, least hold margin 26.3 ps (TLP inputs, FF); AXI4-Lite inputs' setup 479.2 ps against 744.8 | 5.9 ps | `make port-budgets` |
 | global route, M1 to M7 | no edge over capacity | 0 edges | 0 edges | flow log of `make global-route` |
 | router DRC, GDS DRC and LVS | clean | router 0 violations; DRC pass (104,080 markers in stock rules, not judged); LVS pass | pass | `signoff` routing, drc, lvs |
 | static IR drop, each rail, bumps on M9 | 2.5% | VDD 0.87%, VSS 0.99%, at a clock leaf in region X | 2.04%, 1.36% | `signoff` ir |
 | die area, frozen outline | 51,901 um2 | 51,900 um2 (233.28 x 222.48 um) | same | `signoff` goals, `make check-final` |
-| synthesized cells, cell area | 150,000 cells | 70,503 cells, 16,287 um2 placed cell area | 100,217, 18,354 um2 | `signoff` size, placement |
-| placed utilization of the rows, free row area | at most 56% | 45.0% and 18,110 um2 free at placement; 49.5% at the end | 52.9%, 15,475 um2 | `make check-final`, `make room` |
+| synthesized cells, cell area | 150,000 cells | 70,503 cells, 16,218 um2 placed cell area | 100,217, 18,354 um2 | `signoff` size, placement |
+| placed utilization of the rows, free row area | at most 56% | 45.1% and 18,250 um2 free at placement; 49.3% at the end | 52.9%, 15,475 um2 | `make check-final`, `make room` |
 | scan chains flushed through the routed netlist | 8 | 8 pass | 8 pass | `make scan-shift` |
 | transmit line rate, sustained workload | 1,000 per mille | 996 per mille (open) | 996 | `signoff` goals, bench |
 | receive line rate, sustained workload | 1,000 per mille | 1,000 per mille | 1,000 | `signoff` goals, bench |
@@ -177,7 +172,7 @@ search inverted for pages 123 to 127, by the one-peer run, which fills the
 whole pool while the MAC stalls and checks its capacity; and 110, peer 2's
 expiry pending held at 0, by the replay run, where expiries of peer 2 meet
 receive events and each must still replay. The survivors of the present RTL's
-draw (the clean run of record 019), by the sign-off's numbers:
+draw (the clean runs of records 019 and 020), by the sign-off's numbers:
 
 | mutant | change | status |
 |---|---|---|
@@ -185,9 +180,6 @@ draw (the clean run of record 019), by the sign-off's numbers:
 | 4 | `older_valid` of the TX peer-state pipeline inverted during reset | equivalent at the ports: the flag is read only in the forwarding mux, and it is 1 only in reset and in the first cycle after, when `read_valid`, `update_valid` and `result_valid` are 0 with the same reset, and every consumer checks those |
 | 17 | the pacer's rate memory write gate clocked by the inverted clock (a mutant at the new macro gates) | not caught by the sign-off's bench, and not shown equivalent. The write lands half a cycle early, which changes a read only if the word is read in the cycle that it is written; the wrapper's assertion forbids that read and no run makes it. The sign-off's bench may observe only the ports, so the answer is an own test: `tests/macro_clocks` binds a check into the macro models that every macro clock rises only while `core_clk` is high. On this mutant's netlist it failed the frames, csr and pacing runs; it does not count toward the sign-off's mutant figures |
 | 100 (control) | peer 6's `state_moved` never set by a verdict | equivalent at the ports: it only wakes region X, whose clearing of `expected[6]` and `nak_sent[6]` repeats at every later region X clock while peer 6 restarts, so no verdict sees the old value |
-
-The fault item failed in the clean run of commit ce29a87 (record 019) and passes
-on commit b20c0cf, whose whole sign-off from a clean checkout is still to run.
 
 No own script misses its target. Every check of the sign-off command ran, so no
 own check stands in for one.
@@ -201,21 +193,26 @@ Weaknesses found in review and testing, which no check fails:
 - The core_clk taps aim at 124 ps, 16 ps below the plan's 140 ps, to keep the
   last registers behind region T's bank gates within the insertion limit, and
   tap R comes out at 146.9 ps: the taps use 16 of the 20 ps that the
-  specification allows, and the latest register is 14.8 ps inside its limit
+  specification allows, and the latest register is 12.8 ps inside its limit
   (`doc/clock_trunk.rst`).
 - The fixed core_clk taps no longer sit at their regions' centres: the sinks'
   centres lie 34 to 85 um from them, and core_clk skew over all regions is
-  38.2 ps at SS, within the 80 ps limit (`doc/clock_trunk.rst`).
+  44.6 ps at SS, within the 80 ps limit (`doc/clock_trunk.rst`).
 - The peer-state memory's read gate has the least setup slack of the gate
-  enables, 62.4 ps at SS, because its enable comes through the sender's grant
+  enables, 44.9 ps at SS, because its enable comes through the sender's grant
   in the same cycle.
+- The hold repairs at global route and at the ECO stage stack buffer chains on
+  shared drivers, so some paths keep far more hold than they need. Why the
+  chains overshoot was not found. The flow takes the surplus back only on the
+  AXI4-Lite inputs, whose setup time the port budget counts (record 020); on
+  other paths the surplus costs area and setup slack only.
 - The shift round of the ECO stage keeps 5 ps of hold margin, which record 013
   measured as +3.9 ps in the stage's own check and some 2.5 ps lower in the
   sign-off; a scan link meets hold at FF by little more than the 8 ps of
   uncertainty, so most of the round's buffers stand on scan links.
 - The strip below and west of the notch, where the descriptor store of record
-  012 overflowed, has less free row area than in release 1.1 (175.5 against
-  205.5 um2 at global route, record 019); the room that the clock gates freed
+  012 overflowed, has less free row area than in release 1.1 (174.3 against
+  205.5 um2 at global route, record 020); the room that the clock gates freed
   lies elsewhere in the outline.
 - Two unit benches fail as they did before the clock gates: the pacer bench
   reports four misses ("no rate write for peer 16"), and the RX path bench does
@@ -227,7 +224,7 @@ Weaknesses found in review and testing, which no check fails:
 - Each parking slot holds one non-posted TLP, and the 16 parking entries are
   shared by all peers, so one peer without credit can delay reads to the
   others, though nothing deadlocks (`doc/design_review.rst`, row c).
-- The block has 87,180 placed cells against the planned 50,000. Release
+- The block has 86,308 placed cells against the planned 50,000. Release
   1.1 had 118,295, since synthesis mapped each register with its enable to a
   flop, an inverter and an AO32 cell (records 001 and 002); the bank clock gates
   removed most of those (record 019).
