@@ -17,9 +17,9 @@ in the north-west, the peer-state and pacer memories in the south-west corner,
 the registers of the four clock regions in their colours, the four core_clk
 taps and the pin edges.
 
-Release 1.2 is commit RELEASECOMMIT, whose layout is that of commit d9ceeff (record
-020 in `runs/`). Its sign-off from a clean checkout ends SIGNOFF OPEN: every
-check passes but `goals`, which stays open on the transmit line rate, 996 per
+Release 1.2 is the commit tagged `v1.2`. Its layout is that of commit d9ceeff,
+and record 020 in `runs/` gives its whole sign-off from a clean checkout, which
+ends SIGNOFF OPEN: every check passes but `goals`, which stays open on the transmit line rate, 996 per
 mille against 1,000 after four attempts; `signoff/pending` and the table below
 give it with its cause. The block is **not signed off**. Release 1.2 changes no
 function: synthesis puts register banks that share an enable behind clock gates,
