@@ -976,8 +976,8 @@ other logic                         1.08%        1.19%
 These are the figures of release 1.1 (record 018), whose worst place on both
 rails was the pacer's macro at (4.2, 13.9) um. Of its 14.3 mV on VDD, 5.0 mV
 lay between the macro and the logic beside it, in the macro's own straps and
-pins. With the clock gates the block's worst drop is 0.87% on VDD and 0.99% on
-VSS (record 019).
+pins. With the clock gates the block's worst drop is 0.92% on VDD and 0.99% on
+VSS (record 020).
 
 Clock trunk plan
 ----------------

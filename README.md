@@ -19,13 +19,14 @@ taps and the pin edges.
 
 Release 1.2 is the commit tagged `v1.2`. Its layout is that of commit d9ceeff,
 and record 020 in `runs/` gives its whole sign-off from a clean checkout, which
-ends SIGNOFF OPEN: every check passes but `goals`, which stays open on the transmit line rate, 996 per
-mille against 1,000 after four attempts; `signoff/pending` and the table below
-give it with its cause. The block is **not signed off**. Release 1.2 changes no
-function: synthesis puts register banks that share an enable behind clock gates,
-each macro clock pin has a gate of its own opened by its port's enable, and the
-shift-mode hold that the scan_clk wiring caused is taken back at its cause
-(record 019). Release 1.1 is commit e0876c9 (record 018).
+ends SIGNOFF OPEN: every check passes but `goals`, which stays open on the
+transmit line rate, 996 per mille against 1,000 after four attempts.
+`signoff/pending` and the table below give it with its cause. The block is
+**not signed off**. Release 1.2 changes no function: synthesis puts register
+banks that share an enable behind clock gates, each macro clock pin has a gate
+of its own opened by its port's enable, and the shift-mode hold that the
+scan_clk wiring caused is taken back at its cause (record 019). Release 1.1 is
+commit e0876c9 (record 018).
 
 ## Targets and results
 
@@ -48,11 +49,11 @@ release 1.1 (record 018).
 | mac_clk insertion and skew | 350 ps, 80 ps | 158.7 ps, 11.5 ps | 143.3 ps, 9.0 ps | `make clock-report` |
 | trunk taps against their plan of 140 ps | +-20 ps | 123.3 to 146.9 ps | 138.9 to 148.9 ps | `make clock-report`, `doc/clock_trunk.rst` |
 | clock gate enables against their gate's early clock | slack >= 0 | regional gates 441.9 ps or more; bank and macro gates 44.9 ps or more | 418.7 ps | `make clock-report` |
-| clock-pin slew at TT | 60 ps | 45.9 ps | 45.4 ps | `signoff` clocks |
+| clock-pin slew at TT | 60 ps | 47.2 ps | 45.4 ps | `signoff` clocks |
 | port budgets of the timing models, SS and FF | inside budget, hold margin >= 0 | all met, least hold margin 26.3 ps (TLP inputs, FF); AXI4-Lite inputs' setup 479.2 ps against 744.8 | 5.9 ps | `make port-budgets` |
 | global route, M1 to M7 | no edge over capacity | 0 edges | 0 edges | flow log of `make global-route` |
-| router DRC, GDS DRC and LVS | clean | router 0 violations; DRC pass (104,080 markers in stock rules, not judged); LVS pass | pass | `signoff` routing, drc, lvs |
-| static IR drop, each rail, bumps on M9 | 2.5% | VDD 0.87%, VSS 0.99%, at a clock leaf in region X | 2.04%, 1.36% | `signoff` ir |
+| router DRC, GDS DRC and LVS | clean | router 0 violations; DRC pass (103,164 markers in stock rules, not judged); LVS pass | pass | `signoff` routing, drc, lvs |
+| static IR drop, each rail, bumps on M9 | 2.5% | VDD 0.92%, VSS 0.99%, each at a clock leaf buffer | 2.04%, 1.36% | `signoff` ir |
 | die area, frozen outline | 51,901 um2 | 51,900 um2 (233.28 x 222.48 um) | same | `signoff` goals, `make check-final` |
 | synthesized cells, cell area | 150,000 cells | 70,503 cells, 16,218 um2 placed cell area | 100,217, 18,354 um2 | `signoff` size, placement |
 | placed utilization of the rows, free row area | at most 56% | 45.1% and 18,250 um2 free at placement; 49.3% at the end | 52.9%, 15,475 um2 | `make check-final`, `make room` |
