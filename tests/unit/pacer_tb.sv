@@ -508,12 +508,12 @@ module pacer_tb;
     expect_next_send(3, time_sent, 652);
     report(6, 17, time_sent);
     expect_next_send(6, time_sent, 159);
-    report(20, 1, time_sent);
-    expect_next_send(20, time_sent, 6);
+    report(1, 1, time_sent);
+    expect_next_send(1, time_sent, 6);
     cfg.pace_init_interval = 12'd4095;
-    pace_reset(21);
-    report(21, 127, time_sent);
-    expect_next_send(21, time_sent, 32504);
+    pace_reset(2);
+    report(2, 127, time_sent);
+    expect_next_send(2, time_sent, 32504);
     cfg.pace_init_interval = 12'd100;
 
     // a sent report that reads the rate entry in the cycle it is written
@@ -550,30 +550,30 @@ module pacer_tb;
     // that peer, which waits behind it, starts from the reset values
     rate_check = 0;
     for (int stage = 0; stage < 2; stage++) begin
-      pace_reset(16);
+      pace_reset(13);
       step();
-      present_sample(16, 60000);
+      present_sample(13, 60000);
       step();
-      present_sample(16, 1800);
+      present_sample(13, 1800);
       step();
       rtt_valid = 1'b0;
       waited = 0;
-      while (!(stage == 0 ? dut.clamp_valid && dut.clamp_peer == 5'd16 : dut.average_valid && dut.average_peer == 5'd16) && waited < 20) begin
+      while (!(stage == 0 ? dut.clamp_valid && dut.clamp_peer == 5'd13 : dut.average_valid && dut.average_peer == 5'd13) && waited < 20) begin
         step();
         waited++;
       end
       pace_reset_valid = 1'b1;
-      pace_reset_peer = 5'd16;
+      pace_reset_peer = 5'd13;
       step();
       pace_reset_valid = 1'b0;
-      expect_write(16, 1100, 112);
+      expect_write(13, 1100, 112);
       step(10);
     end
-    model_rate[16] = '{16'd1100, 12'd112};
+    model_rate[13] = '{16'd1100, 12'd112};
     rate_check = 1;
     wait_idle();
 
-    // round robin among all 32 peers
+    // round robin among all peers
     rate_check = 0;
     reset_all_peers();
     grant_log.delete();
@@ -599,7 +599,7 @@ module pacer_tb;
         order_ok = 0;
       end
     end
-    check(order_ok, "grants to 32 ready peers were not in rotating order one per cycle");
+    check(order_ok, "grants to all ready peers were not in rotating order one per cycle");
     for (int p = 1; p < PEERS; p++) begin
       check(counts[p] - counts[0] <= 1 && counts[0] - counts[p] <= 1, $sformatf("peer %0d granted %0d times, peer 0 %0d", p, counts[p], counts[0]));
     end
@@ -729,7 +729,7 @@ module pacer_tb;
     expiries = 0;
     peer_unacked = '1;
     step(2000);
-    check(expiries >= 5 * PEERS, $sformatf("32 peers expired %0d times in 2,000 cycles", expiries));
+    check(expiries >= 5 * PEERS, $sformatf("%0d peers expired %0d times in 2,000 cycles", PEERS, expiries));
     for (int i = 0; i < 2000; i++) begin
       step();
       if ($urandom_range(99, 0) == 0) begin
@@ -751,9 +751,9 @@ module pacer_tb;
     step(10);
     cfg.retx_timeout = 15'd4096;
     expiries = 0;
-    peer_unacked[30] = 1'b1;
+    peer_unacked[15] = 1'b1;
     step(4096 + 40);
-    check(expiries == 1, $sformatf("peer 30 expired %0d times at the reset timeout", expiries));
+    check(expiries == 1, $sformatf("peer 15 expired %0d times at the reset timeout", expiries));
     peer_unacked = '0;
     step(10);
     $display("pacer_tb: timers expired between %0d and %0d cycles after the timeout", expiry_slack_min, expiry_slack_max);
@@ -768,7 +768,7 @@ module pacer_tb;
         waited++;
       end
       check(waited < 400, "peer 9 did not expire");
-      ready_cycle = cycle + 32 * ((300 + 31) / 32);
+      ready_cycle = cycle + PEERS * ((300 + PEERS - 1) / PEERS);
       step();
       while (cycle < ready_cycle - ahead) begin
         step();
@@ -824,7 +824,7 @@ module pacer_tb;
     random_ready = 0;
     sent_valid = 1'b0;
     step(10);
-    check(grant_log.size() > 2000, $sformatf("random traffic gave only %0d grants", grant_log.size()));
+    check(grant_log.size() > 63 * PEERS, $sformatf("random traffic gave only %0d grants", grant_log.size()));
     check(pending_reports.size() == 0 && reports.size() == 0, "sent reports left unscheduled");
     $display("pacer_tb: random traffic gave %0d grants", grant_log.size());
 
