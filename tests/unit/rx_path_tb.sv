@@ -105,7 +105,6 @@ module rx_path_tb;
     .peer_enable        (peer_enable),
     .peer_mac           (peer_mac),
     .peer_restarting    (peer_restarting),
-    .local_mac          (LOCAL_MAC),
     .rx_event_valid     (rx_event_valid),
     .rx_event           (rx_event),
     .rtt_valid          (rtt_valid),
@@ -598,7 +597,7 @@ module rx_path_tb;
               "an event between verdicts is an ACK request");
         check(ack_request_due[rx_event.peer] > 0, $sformatf("ACK request for peer %0d after a non-posted TLP left", rx_event.peer));
         if (ack_request_due[rx_event.peer] > 0) begin
-          check(edges - ack_request_since[rx_event.peer] <= PEERS + 4,
+          check(edges - ack_request_since[rx_event.peer] <= 32,
                 $sformatf("ACK request %0d cycles after the non-posted TLP left", edges - ack_request_since[rx_event.peer]));
           ack_request_due[rx_event.peer] = 0;
         end
@@ -709,28 +708,32 @@ module rx_path_tb;
     seq_of[peer]++;
   endtask
 
+  // peers whose receive state no lookup checks, which take the TLPs that spend
+  // credits, and the streams
+  int spare_peers [5] = '{5, 6, 8, 9, 13};
+
   // close a class's credits and send TLPs until those already given are spent
   task automatic use_up(int cls);
     int left;
-    int peer;
+    int spare;
     credit_open[cls] = 1'b0;
     wait_edges(2);
-    peer = 17;
+    spare = 0;
     left = (cls == 0) ? credit_edges_posted.size() : (cls == 1) ? credit_edges_np.size() : credit_edges_cpl.size();
     while (left > 0) begin
       tlp_t tlps [$];
       tlps.delete();
       if (cls == 1) begin
         tlps.push_back(make_tlp(1, 0, 1'b0));
-        send_data(peer, tlps);
-        peer = (peer == 29) ? 17 : peer + 1;
+        send_data(spare_peers[spare], tlps);
+        spare = (spare + 1) % $size(spare_peers);
         left--;
       end else begin
         for (int n = 0; n < 20 && left > 0; n++) begin
           tlps.push_back(make_tlp(cls, 1, 1'b0));
           left--;
         end
-        send_data(peer, tlps);
+        send_data(spare_peers[0], tlps);
       end
       drain();
     end
@@ -758,7 +761,7 @@ module rx_path_tb;
 
   // frames of posted TLPs filling up to room beats, from four peers, at the
   // mac beat rate (28% of core cycles without a beat) and plentiful credits
-  task automatic stream(int room_limit, int first_peer);
+  task automatic stream(int room_limit, int peers [4]);
     tlp_t tlps [$];
     int frames;
     int payload;
@@ -783,7 +786,7 @@ module rx_path_tb;
         tlps.push_back(t);
       end
       payload += room_limit - room;
-      send_data(first_peer + n % 4, tlps, 1'b1);
+      send_data(peers[n % 4], tlps, 1'b1);
       frames++;
     end
     drain(200000);
@@ -804,7 +807,7 @@ module rx_path_tb;
     cfg.ethertype = ETHERTYPE;
     cfg.local_mac = LOCAL_MAC;
     peer_enable = '1;
-    peer_enable[30] = 1'b0;
+    peer_enable[15] = 1'b0;
     for (int p = 0; p < PEERS; p++) begin
       peer_mac[48 * p +: 48] = mac_of(p);
       model_expected[p] = 0;
@@ -815,6 +818,8 @@ module rx_path_tb;
     if (!$value$plusargs("test=%s", test_name)) begin
       test_name = "all";
     end
+    check(test_name inside {"all", "basic", "order", "refuse", "refuse_tlp", "cut", "restart", "echo", "egress_rate",
+                            "throughput_half", "throughput"}, $sformatf("test %s exists", test_name));
     gated = $test$plusargs("gated");
     repeat (4) @(negedge clk);
     rst = 1'b0;
@@ -866,7 +871,7 @@ module rx_path_tb;
         f.bad_header = 1'b1;
         send_frame(f, c);
       end
-      f = new_frame(30, 0);
+      f = new_frame(15, 0);
       f.tlps = '{posted(6)};
       f.bad_header = 1'b1;
       send_frame(f);
@@ -874,6 +879,10 @@ module rx_path_tb;
       f.tlps = '{posted(6)};
       f.bad_header = 1'b1;
       send_frame(f, 0, 40);
+      f = new_frame(0, 0);
+      f.tlps = '{posted(6)};
+      f.bad_header = 1'b1;
+      send_frame(f, 0, PEERS);
       drain();
       check_lookup(4, 0, RX_NP_SLOTS_PER_PEER);
 
@@ -948,46 +957,50 @@ module rx_path_tb;
       for (int n = 0; n < 31; n++) begin
         tlps.push_back(posted(1));
       end
-      send_data(20, tlps);
-      f = new_frame(20, seq_of[20]);
+      send_data(6, tlps);
+      f = new_frame(6, seq_of[6]);
       f.tlps = '{posted(1), posted(1)};
       f.must_refuse = 1'b1;
       send_frame(f);
       wait_edges(300);
       credit_open[0] = 1'b1;
       drain();
-      send_data(20, '{posted(1), posted(1)});
+      send_data(6, '{posted(1), posted(1)});
       drain();
 
       // a completion that finds the region full in its tenth beat
       use_up(2);
-      send_data(21, '{make_tlp(2, 64, 1'b0), make_tlp(2, 64, 1'b0), make_tlp(2, 64, 1'b0), make_tlp(2, 64, 1'b0), make_tlp(2, 64, 1'b0)});
-      f = new_frame(21, seq_of[21]);
+      send_data(8, '{make_tlp(2, 64, 1'b0), make_tlp(2, 64, 1'b0), make_tlp(2, 64, 1'b0), make_tlp(2, 64, 1'b0), make_tlp(2, 64, 1'b0)});
+      f = new_frame(8, seq_of[8]);
       f.tlps = '{make_tlp(2, 8, 1'b0), make_tlp(2, 64, 1'b0), posted(2)};
       f.must_refuse = 1'b1;
       send_frame(f);
       wait_edges(300);
       credit_open[2] = 1'b1;
       drain();
-      send_data(21, '{make_tlp(2, 8, 1'b0), make_tlp(2, 64, 1'b0), posted(2)});
+      send_data(8, '{make_tlp(2, 8, 1'b0), make_tlp(2, 64, 1'b0), posted(2)});
       drain();
 
       // a non-posted TLP beyond the peer's slots, after a posted one
       use_up(1);
-      send_data(22, '{make_tlp(1, 0, 1'b0)});
-      f = new_frame(22, seq_of[22]);
+      tlps.delete();
+      for (int n = 0; n < RX_NP_SLOTS_PER_PEER; n++) begin
+        tlps.push_back(make_tlp(1, 0, 1'b0));
+      end
+      send_data(9, tlps);
+      f = new_frame(9, seq_of[9]);
       f.tlps = '{posted(5), make_tlp(1, 1, 1'b0)};
       f.must_refuse = 1'b1;
       send_frame(f);
       wait_edges(300);
       credit_open[1] = 1'b1;
       drain();
-      send_data(22, '{posted(5), make_tlp(1, 1, 1'b0)});
+      send_data(9, '{posted(5), make_tlp(1, 1, 1'b0)});
       drain();
 
       // the refused frames gave back every beat they had taken
-      fill_exactly(0, 23);
-      fill_exactly(2, 23);
+      fill_exactly(0, 13);
+      fill_exactly(2, 13);
       check(refused_seen - refused_before == 5, $sformatf("five frames refused, saw %0d", refused_seen - refused_before));
     end
 
@@ -998,16 +1011,16 @@ module rx_path_tb;
       f = new_frame(14, seq_of[14]);
       f.tlps = '{posted(8), make_tlp(1, 0, 1'b0), posted(3)};
       send_cut_frame(f, 1);
-      send_data(15, '{posted(4)});
+      send_data(5, '{posted(4)});
       send_cut_frame(f, 2);
       send_cut_frame(f, 3);
-      send_data(15, '{make_tlp(1, 0, 1'b0), posted(9)});
+      send_data(5, '{make_tlp(1, 0, 1'b0), posted(9)});
       send_cut_frame(f, 6);
       send_data(14, f.tlps);
       drain();
       check_lookup(14, 1, RX_NP_SLOTS_PER_PEER + 1);
       check(counters[CNT_RX_BAD_FCS] - bad_fcs_before == 4, $sformatf("four cut frames counted, saw %0d", counters[CNT_RX_BAD_FCS] - bad_fcs_before));
-      fill_exactly(0, 24);
+      fill_exactly(0, 6);
     end
 
     if (test_name == "all" || test_name == "restart") begin
@@ -1114,12 +1127,12 @@ module rx_path_tb;
       wait_edges(1);
       #0.1;
       check(!hdr_echo_valid, "echo of a slow frame invalid when held 2^15 cycles");
-      f = new_frame(16, seq_of[16]);
+      f = new_frame(0, seq_of[0]);
       f.tlps = '{posted(2), posted(2)};
       send_paused_frame(f, 3, 32768);
-      seq_of[16]++;
+      seq_of[0]++;
       drain();
-      hdr_peer = PEER_W'(16);
+      hdr_peer = PEER_W'(0);
       #0.1;
       check(hdr_ack == 12'd1 && !hdr_echo_valid, "a frame held 2^15 cycles before its last beat records no echo");
     end
@@ -1134,7 +1147,7 @@ module rx_path_tb;
           tlps.push_back(posted(1));
           tlps.push_back(make_tlp(2, 0, 1'b0));
         end
-        send_data(19, tlps);
+        send_data(8, tlps);
       end
       wait_edges(200);
       egress_beats = 0;
@@ -1146,11 +1159,11 @@ module rx_path_tb;
     end
 
     if (test_name == "all" || test_name == "throughput_half") begin
-      stream(46, 13);
+      stream(46, '{5, 6, 8, 9});
     end
 
     if (test_name == "all" || test_name == "throughput") begin
-      stream(92, 18);
+      stream(92, '{6, 8, 9, 13});
     end
 
     drain();
