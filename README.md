@@ -136,6 +136,7 @@ platform of OpenROAD-flow-scripts in `$FLOW_HOME`.
 | `make bench` | the sign-off testbench on the RTL |
 | `make ci` | what CI runs |
 | `tests/run_own.sh` | the own tests: replay latency, gated-region idle, frame size limit, macro clock edges, four-state reset |
+| `tests/unit/run.sh` | the unit benches side by side through their runners in `tests/unit/`: transmit path, pacer, RX path, and clocking, memories, CSR and crossings (`infra_run.sh`) |
 
 A stage is redone only when the content of its inputs changes. `build/` is
 kept out of the repository. The abstract, the SS and FF timing models and both
@@ -215,10 +216,14 @@ Weaknesses found in review and testing, which no check fails:
   012 overflowed, has less free row area than in release 1.1 (174.3 against
   205.5 um2 at global route, record 020); the room that the clock gates freed
   lies elsewhere in the outline.
-- Two unit benches fail as they did before the clock gates: the pacer bench
-  reports four misses ("no rate write for peer 16"), and the RX path bench does
-  not build, since it still connects a port that `teb_rx_path` no longer has.
-  Neither runs in CI or in the sign-off.
+- The ACK request that a non-posted TLP raises when it leaves the egress can
+  wait longer than the 32 cycles of the specification (Non-posted TLPs and
+  credits). It waits for its peer's turn in a scan of 16 cycles and goes round
+  again whenever a frame event takes that turn. A probe of the RX path unit
+  bench, in which every frame carried one non-posted TLP at the MAC beat rate,
+  measured 62 cycles after three lost turns, and 67 at one beat per cycle. The
+  RX path and pacer unit benches pass and run in CI with the other unit benches
+  (`tests/unit/run.sh`), but not in the sign-off.
 - The retransmit pool has 134 bytes of margin over the round trip in the
   specification's sizing, and descriptors and partly used pages take more, so
   the pool limits the transmit line rate (records 004 and 012).
