@@ -151,8 +151,9 @@ The test command is
     signoff run signoff/teb_bridge.toml --only lock,design,bench,coverage,mutants -j 6 --out build/signoff/test
 
 and CI (`.ci/run`) adds the flow through placement, equivalence, the early
-sign-off of the placed design, the floorplan check and the scan shift test of
-the placed netlist.
+sign-off of the placed design, the floorplan check, the scan shift test of
+the placed netlist and the unit benches (`tests/unit/run.sh`, about a minute
+with its four runners side by side, 137 s one after another).
 
 ## Open items and known weaknesses
 
