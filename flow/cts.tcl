@@ -897,8 +897,18 @@ dict for {index members} $chain_members {
     puts $relisting "$index\t[dict get $chain_clocks $index]\t$position\t[$inst getName]"
     incr position
   }
+  # The port buffer that takes a chain's end is dont_touch from placement on, and odb refuses to move a pin
+  # of such a cell, so its mark is lifted for the move alone.
+  set kept 0
+  if {[$out_load getTypeName] eq "dbITerm" && [[$out_load getInst] isDoNotTouch]} {
+    set kept 1
+    [$out_load getInst] setDoNotTouch 0
+  }
   $out_load disconnect
   $out_load connect $previous
+  if {$kept} {
+    [$out_load getInst] setDoNotTouch 1
+  }
 }
 close $relisting
 puts "scan chains stitched again by clock net: $links_between links between groups"
