@@ -166,6 +166,25 @@ foreach macro $macros {
     [expr {$facing eq "" ? "" : ", shared with the mirrored [$facing getName]"}]]
 }
 
+# descriptor store clear of the strip below and west of the notch corner
+# The strip is one pool mouth deep and two wide. The TX crossing and the pool's channel mouths meet there,
+# and the store's registers once overflowed its horizontal edges.
+set strip [list [expr {$notch_x - 2 * $pool_mouth}] [expr {$notch_y - $pool_mouth}] $notch_x $notch_y]
+set store_registers 0
+set store_in_strip {}
+foreach inst [$block getInsts] {
+  if {![string match u_tx.u_descriptors.* [$inst getName]]} continue
+  incr store_registers
+  set box [$inst getBBox]
+  if {[microns [$box xMax]] > [lindex $strip 0] && [microns [$box xMin]] < [lindex $strip 2] &&
+      [microns [$box yMax]] > [lindex $strip 1] && [microns [$box yMin]] < [lindex $strip 3]} {
+    lappend store_in_strip [$inst getName]
+  }
+}
+verdict [expr {$store_registers > 0 && ![llength $store_in_strip]}] \
+  [format "no register of the descriptor store (%d) in the strip x %.2f to %.2f, y %.2f to %.2f um (%d are)" \
+  $store_registers {*}[lmap index {0 2 1 3} {lindex $strip $index}] [llength $store_in_strip]]
+
 # pool: two rows of four flush with the south and east edges, lo halves on the west channel
 set pool {}
 foreach macro $macros {

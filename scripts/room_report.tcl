@@ -124,7 +124,7 @@ set free [area [expr {$row_area - $blocked - $placed(cells) - $placed(taps) - $p
 set free_strip [area [expr {$row_strip - $blocked_strip - $placed_strip(cells) - $placed_strip(taps) - $placed_strip(fill)}]]
 line "Room at the frozen outline, %s (%s)" $stage $database
 line ""
-line "strip of record 012: x %.2f to %.2f, y %.2f to %.2f um" {*}[lmap index {0 2 1 3} {lindex $strip $index}]
+line "strip below and west of the notch corner: x %.2f to %.2f, y %.2f to %.2f um" {*}[lmap index {0 2 1 3} {lindex $strip $index}]
 line ""
 line "%-34s %12s %12s" "row area, um2" outline strip
 line "%-34s %12.1f %12.1f" "rows" [area $row_area] [area $row_strip]
@@ -351,36 +351,30 @@ if {$routed} {
   }
 }
 
-# descriptor store of record 012
-# Record 012's synthesis added 3,748 um2 and 6,780 registers to the committed RTL. The registers are taken
-# as DFFHQNx1, and each becomes an SDFHx1 at the scan swap; the rest of the added area is the enables and
-# the read path.
-set store_bits [expr {16 * 16 * 26}]
-set added_area [expr {25729.0 - 21981.0}]
-set added_registers [expr {32281 - 25501}]
-foreach {name master_name} {scan_flop SDFHx1_ASAP7_75t_L flop DFFHQNx1_ASAP7_75t_L} {
-  set master [[ord::get_db] findMaster $master_name]
-  if {$master eq "NULL"} {
-    stage_error "no master $master_name in the database"
+# descriptor store
+# Synthesis names registers by their RTL path and the store's logic by number, so the store is found by its
+# registers. The floorplan keeps them out of the strip.
+set store_registers 0
+set store_area 0.0
+set store_strip 0.0
+set store_in_strip 0
+foreach inst [$block getInsts] {
+  if {![string match u_tx.u_descriptors.* [$inst getName]]} continue
+  set box [corners [$inst getBBox]]
+  incr store_registers
+  set store_area [expr {$store_area + [overlap $box $box]}]
+  set in_strip [overlap $box $strip_box]
+  if {$in_strip > 0} {
+    incr store_in_strip
+    set store_strip [expr {$store_strip + $in_strip}]
   }
-  set master_area($name) [area [expr {double([$master getWidth]) * [$master getHeight]}]]
 }
-set store_area [expr {$store_bits * $master_area(scan_flop)}]
-set pipeline_area [expr {($added_registers - $store_bits) * $master_area(scan_flop)}]
-set logic_area [expr {$added_area - $added_registers * $master_area(flop)}]
-set needed [expr {$store_area + $pipeline_area + $logic_area}]
+if {!$store_registers} {
+  stage_error "$stage has no register of the descriptor store (u_tx.u_descriptors)"
+}
 line ""
-line "Descriptor store of record 012 (16 peers x 16 slots x 26 bits)"
-line "%-50s %10.1f um2" [format "%d bits as SDFHx1 of %.4f um2" $store_bits $master_area(scan_flop)] $store_area
-line "%-50s %10.1f um2" [format "%d further registers as SDFHx1" [expr {$added_registers - $store_bits}]] $pipeline_area
-line "%-50s %10.1f um2" [format "enables and read path, %.0f less %d x %.4f" $added_area $added_registers $master_area(flop)] $logic_area
-line "%-50s %10.1f um2" "needed" $needed
-if {$free_strip <= 0} {
-  line "needed %.1f um2 against no free row area in the strip" $needed
-} else {
-  line "needed %.1f um2 against %.1f um2 free in the strip: %.2f times" $needed $free_strip [expr {$needed / $free_strip}]
-}
-line "needed %.1f um2 against %.1f um2 free in the outline: %.2f times" $needed $free [expr {$needed / $free}]
+line "descriptor store (u_tx.u_descriptors): %d registers of %.1f um2, %d of them and %.1f um2 in the strip" \
+  $store_registers [area $store_area] $store_in_strip [area $store_strip]
 
 set report_file $report_dir/${stage}_room.txt
 file mkdir $report_dir
