@@ -18,23 +18,24 @@ least one of its 32 non-posted slots.
 Units and data flow
 -------------------
 
-================== ====== ======================================================================
-unit               region function
-================== ====== ======================================================================
-teb_tx_classify    T      decodes each TLP header, maps it to a peer, holds the peer table
-teb_tx_framer      T      appends TLPs to the peer's open frame in the pool, closes frames,
-                          parks non-posted TLPs until the peer grants credit, frees pages on ACK
-teb_tx_peer_state  T      read-modify-write pipeline on the TX peer-state macro
-teb_tx_sender      T      builds data, replay, ACK, NAK and restart frames
-teb_retx_store     R      the pool: 8 macros of 256 x 64 bits as 4 banks of 256 x 128 bits
-teb_tx_crossing    R      core to mac_clk FIFO and the registered MAC transmit outputs
-teb_rx_crossing    X      mac_clk to core FIFO and the registered MAC receive inputs
-teb_rx_deframer    X      header checks, sequence checks, ACK and NAK decisions, TLP unpack
-teb_rx_order       X      posted, non-posted and completion queues, payload macros, egress
-teb_pacer          P      timestamp counter, rate state macro, next-send times, grants, timers
-teb_csr            P      AXI4-Lite slave and registers, on cfg_clk
-teb_clock_control  taps   divider, scan clock muxes, regional clock gates and their enables
-================== ====== ======================================================================
+======================= ====== ======================================================================
+unit                    region function
+======================= ====== ======================================================================
+teb_tx_classify         T      decodes each TLP header, maps it to a peer, holds the peer table
+teb_tx_framer           T      appends TLPs to the peer's open frame in the pool, closes frames,
+                               parks non-posted TLPs until the peer grants credit, frees pages on ACK
+teb_tx_descriptor_store T      the descriptors of the frames in the rings, 16 peers of 16 slots
+teb_tx_peer_state       T      read-modify-write pipeline on the TX peer-state macro
+teb_tx_sender           T      builds data, replay, ACK, NAK and restart frames
+teb_retx_store          R      the pool: 8 macros of 256 x 64 bits as 4 banks of 256 x 128 bits
+teb_tx_crossing         R      core to mac_clk FIFO and the registered MAC transmit outputs
+teb_rx_crossing         X      mac_clk to core FIFO and the registered MAC receive inputs
+teb_rx_deframer         X      header checks, sequence checks, ACK and NAK decisions, TLP unpack
+teb_rx_order            X      posted, non-posted and completion queues, payload macros, egress
+teb_pacer               P      timestamp counter, rate state macro, next-send times, grants, timers
+teb_csr                 P      AXI4-Lite slave and registers, on cfg_clk
+teb_clock_control       taps   divider, scan clock muxes, regional clock gates and their enables
+======================= ====== ======================================================================
 
 Transmit path
 -------------
@@ -54,18 +55,9 @@ The pool holds 1,024 beats of 128 bits in 128 pages of 8 beats. Beat address a
 sits in bank a modulo 4 at row a / 4, so four consecutive beats lie in four banks.
 A free list holds the pages that no peer uses. Each peer lays its frames end to
 end in its own chain of pages, linked by a next-page table, so a frame may cross
-page boundaries and a small frame wastes no page. A frame in the pool is one
-descriptor beat followed by the frame's TLP beats. The descriptor holds:
-
-====== ==========================================
-bits   field
-====== ==========================================
-6:0    TLP beats of the frame
-11:7   posted TLPs
-16:12  non-posted TLPs
-21:17  completions
-25:22  valid dwords of the frame's last beat
-====== ==========================================
+page boundaries and a small frame wastes no page. A frame in the pool is its
+TLP beats alone. Its descriptor is kept in the descriptor store (Frame
+descriptors), so the pool's 1,024 beats hold data only.
 
 A peer may hold at most PAGE_CAP pages. A posted or completion TLP whose frame
 needs a page that the peer cannot take, because it is at its cap or the free list
@@ -88,6 +80,58 @@ sequence number modulo 16, gives any frame's start in one lookup. While a peer
 has 15 closed frames that are not acknowledged, its open frame stays open and
 grows to its full size. A TLP that would need a 16th closed frame waits at the
 input.
+
+A grant that finds the framer writing a TLP into the peer's open frame waits for
+that TLP, and the frame closes in the cycle of the TLP's last beat, with the TLP
+as its last. A frame is never closed in the middle of a TLP, so its descriptor
+counts whole TLPs only. When that TLP turns out malformed at its last beat, it is
+taken back and the frame closes at the TLP before it.
+
+A frame opens with the TLP that it takes first, and no beat of the pool is
+reserved for it. Its start address is the pool address of that TLP's first beat.
+When the peer's last page is full, or the peer holds no page, this beat takes a
+new page and the frame starts at the page's first beat. The page check of a TLP
+therefore counts the TLP's own beats alone, for an open frame and for a new one.
+A TLP that turns out malformed is taken back with the pages that it took, and a
+frame that it opened is no longer open.
+
+Frame descriptors
+~~~~~~~~~~~~~~~~~
+
+Each ring entry has a descriptor beside it, held in flops in
+``teb_tx_descriptor_store`` (instance ``u_descriptors`` in ``teb_tx_path``), 16
+peers of 16 slots. The framer writes the slot of a frame (peer, sequence number
+modulo 16) in the cycle that the frame's close is taken, and the store registers
+the write, so the slot holds the descriptor from the next cycle on. A slot is
+read with the ring's own lookup, by peer and index. A slot is written again when
+the frame 16 sequence numbers later closes, and by then the limit of 15 closed
+frames has moved the window past the slot's earlier frame, so a replay always
+finds the descriptor of its own frame. The descriptor has 24 bits:
+
+====== ================================================================
+bits   field
+====== ================================================================
+6:0    TLP beats of the frame, 1 to 92
+11:7   posted TLPs
+16:12  non-posted TLPs
+21:17  completions
+23:22  valid dwords of the frame's last beat, less one
+====== ================================================================
+
+The last beat's dword enables are contiguous from bit 0 (interface document,
+TLP port), so 2 bits carry them. The other fields cannot be derived: the header
+carries the three counts ahead of the TLPs, and the beat count ends the sender's
+reads of the chain, which does not record where a frame ends. The slots have no
+reset. A slot that no frame has written since a reset is never read for a send,
+because the peer-state copies show no closed frame for it, and a speculative
+replay that looks it up is cancelled by its peer-state result (Replay). Until
+then the sender holds the beat count that it read to 1 to 92, so such a read
+stays within one frame of the chain.
+
+The read mux is split as the floorplan places it: a 16:1 slot mux inside each
+peer's group of 16 slots, addressed by the index, then a 16:1 peer mux. The
+sender registers the result in the cycle that it registers the frame's start
+address, so the read takes one cycle, like the ring's.
 
 The TX peer state of each peer is one word of macro 0 of the peer-state pair:
 
@@ -148,8 +192,12 @@ Sending
 
 The sender serves, in this order: the first frame of a replay, restart and
 restart-answer frames, NAK frames, a data frame for a pacer grant, and ACK-only
-frames whose delay has run out. It reads a data frame from the pool, beat by beat
-along the peer's chain, and replaces its descriptor by the two header beats. Every
+frames whose delay has run out. For a data frame it takes the start address from
+the ring and the descriptor from the store in one lookup, and reads the frame's
+TLP beats from the pool, beat by beat along the peer's chain, exactly as many as
+the descriptor gives. It builds the two header beats from the descriptor, and
+sends the first of them once the frame's first TLP beat has arrived from the
+pool, so that no frame waits for the pool between its header and its body. Every
 header carries the receive state of the peer's direction: ACK, NP_LIMIT and the
 timestamp echo. A data frame to a peer clears that peer's pending ACK.
 
@@ -461,6 +509,9 @@ copy stands at the middle of its registers, where it takes the place of a leaf
 buffer of the tree. A copy drives at most 32 clock pins over 20 um, some 20 fF,
 within the tree's slew aim, and takes its gate's enable and test enable.
 
+The descriptor store has one gate for each slot's 24 bits, 256 in all, and one
+for its write register.
+
 These registers keep their enable multiplexers or have no enable:
 
 ============================================ ==================================
@@ -638,8 +689,8 @@ west edge.
 ====== ================================================== ============================================
 region contents                                           place
 ====== ================================================== ============================================
-T      classifier, framer, parking buffer, peer-state     middle band of the west part, up to the
-       pipeline and macro 0, sender                       notch's south edge, from the west edge to the
+T      classifier, framer, parking buffer, descriptor     middle band of the west part, up to the
+       store, peer-state pipeline and macro 0, sender     notch's south edge, from the west edge to the
                                                           TX crossing
 R      pool macros, bank mux, output and transport        under the notch, from the pool's west edge to
        registers, TX crossing                             the east edge, with the crossing at the inner
@@ -656,6 +707,20 @@ the notch's west edge next to the receive pins, the deframer west of it, the
 payload macros between the deframer and egress, and egress at the west edge next
 to the egress pins. The pacer and the CSR sit next to the AXI4-Lite pins on the
 south edge.
+
+The descriptor store sits in region T between the framer and the sender, west of
+x = 110.4 um. It keeps out of the strip below and west of the notch's inner
+corner (x 110.4 to 140.4 um, y 108.1 to 123.1 um), where the TX crossing and the
+pool's channel mouths meet and only 174 um2 of rows were free at global route
+(``runs/``, record 020). The floorplan finds the store's cells by the instance
+name ``u_descriptors``. Each peer's 16 slots and their slot mux stand together
+as a group of about 600 cells, and the peer mux stands at the store's east side.
+The store's placed 2,922 um2 (Descriptor store) fill about 5,400 um2 of rows at
+the block's utilization. Only its write port from the framer (33 bits), its read
+address (8 bits) and its read data (24 bits, registered in the sender) leave it,
+so no bus wider than 33 bits runs toward the strip. Its 257 bank gates hang on
+region T's gated branch, and the clock stage copies a gate only where a slot's
+24 flops spread over more than 20 um.
 
 Macro placement
 ~~~~~~~~~~~~~~~
@@ -737,7 +802,10 @@ The pool covers a round trip of 1.3 us at 100 Gb/s, which is
 macros is 16 KiB, 8 macros of 256 x 64 bits, which is 1,024 beats of 16 bytes
 or 128 pages of 8 beats. It exceeds the need by 134 bytes, which the line sends
 in 10.7 ns, or 12 core cycles. The replay start takes 10 of them (Replay budget
-below), so no other step may add to the round trip.
+below), so no other step may add to the round trip. The sizing counts data
+alone, so every beat of the pool must carry TLP data. The frame descriptors
+therefore stand outside it (Frame descriptors). In the pool they would take one
+beat in 18 at the sign-off workload's frames of about 17 TLP beats, 5.6% of it.
 
 The 16,384 bytes last 16,384 / 12.5 GB/s = 1.311 us on the line. That time runs
 from a beat's write into the pool to the ACK that frees it, so it holds more
@@ -750,6 +818,53 @@ on them and the bound is 1.311 - 0.120 = 1.191 us. Page granularity costs more
 when many peers are active. A peer with frames in the pool can leave up to 7
 beats unused in its oldest page and 7 in its open page, so 16 active peers can
 leave 16 x 14 = 224 beats idle and 800 beats (12.8 KB) for frames.
+
+Descriptor store
+~~~~~~~~~~~~~~~~
+
+The store holds 16 peers x 16 slots x 24 bits = 6,144 bits, and its write
+register 33 more (valid, peer, slot and the 24 bits). A slot is a flop per bit
+behind a bank clock gate of its own, whose enable decodes the registered write,
+so the store has no enable multiplexer:
+
+=============================== ========= ========== =================================
+part                            cells     area (um2) count
+=============================== ========= ========== =================================
+slot and write flops            6,177     1,801      DFFHQNx1, 0.2916 um2 each
+bank clock gates                256       78         ICGx4, one for each slot
+slot and peer muxes, decode     3,375     452        mostly OA332, about 5 for each bit
+                                                     of a 16:1 mux
+total at synthesis              9,808     2,332
+scan flops in place of flops              +450       0.0729 um2 more for each flop
+repair growth of 6%                       +140
+total placed                              2,922
+=============================== ========= ========== =================================
+
+The figures of the first four rows come from a synthesis of the store alone
+with the block's settings at 888.9 ps, where its slowest path, the write
+register to a slot's gate enable, has 554 ps of slack at ideal clocks. The
+framer loses the 128-bit descriptor register of its close engine and the
+descriptor input of the pool's write multiplexer, and the sender gains the
+descriptor of each of its 4 jobs (96 bits) and the beat count of each of its 4
+read tags.
+
+Against release 1.2 (``runs/``, record 020: 70,503 synthesized cells, a placed
+cell area of 16,218 um2, 45.1% of the 33,259 um2 of rows and 18,250 um2 of
+them free at placement) the estimate is:
+
+=============================== ================ ================
+figure                          release 1.2      with the store
+=============================== ================ ================
+synthesized cells               70,503           about 80,200
+placed cell area                16,218 um2       about 19,100 um2
+placed utilization of the rows  45.1%            about 53.9%
+free row area at placement      18,250 um2       about 15,300 um2
+=============================== ================ ================
+
+The outline stays as frozen. Placement at 53.9% stays within the floorplan
+check's bar of the 54% target and 2 points. The floorplan stage, which asks for
+the placed area at 54%, then finds the rows about 300 um2 short and says so in
+its warning, since the outline is frozen and the bar is the check's.
 
 Frames
 ~~~~~~
@@ -791,14 +906,17 @@ cycle step
 0     NAK registered in the deframer at its frame's last beat, or expiry registered in the
       pacer
 1     event registered at the sender's boundary
-2     ring lookup of the peer and the sequence number modulo 16 gives the start address
+2     ring lookup of the peer and the sequence number modulo 16 gives the start address,
+      and the same lookup in the descriptor store gives the descriptor
 3     the replay wins the bank arbitration and its address is registered at the macro
-4     macro read, bank mux and pool output register
+4     macro read of the first TLP beat, bank mux and pool output register
 5     transport register near the TX crossing
 6     first header beat built from the descriptor and written into the TX crossing
 ===== =====================================================================================
 
-That leaves 3 of the 10 cycles. Regions T and R stay enabled while a peer has
+That leaves 3 of the 10 cycles. The descriptor is registered at the end of
+cycle 2 and waits beside the replay's job for the first TLP beat, which cycles 3
+to 5 bring, so the store's read adds no cycle. Regions T and R stay enabled while a peer has
 frames that are not acknowledged, so a replay never waits for a clock gate. The
 ring lookup of cycle 2 is speculative. It takes the NAK's sequence number, or
 the ring head for an expiry, before the peer-state pipeline has judged the
