@@ -379,7 +379,7 @@ def run_idle(rng):
 
 def run_one_peer(rng):
     tlps = [memory_write(peer_address(9, rng), 16, phase=1) for _ in range(900)]
-    # 2 more beats than the pool holds, offered while the MAC takes no frame
+    # 1,060 beats, 36 more than the pool holds, offered while the MAC takes no frame
     tlps += [memory_write(peer_address(9, rng), 16, phase=2) for _ in range(212)]
     return tlps
 
