@@ -21,6 +21,7 @@
     "rtl/teb_sync.sv",
     "rtl/teb_tx_classify.sv",
     "rtl/teb_tx_crossing.sv",
+    "rtl/teb_tx_descriptor_store.sv",
     "rtl/teb_tx_framer.sv",
     "rtl/teb_tx_path.sv",
     "rtl/teb_tx_peer_state.sv",

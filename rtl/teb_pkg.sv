@@ -24,6 +24,8 @@ package teb_pkg;
   localparam int COUNT_W = 5;
   localparam int LENGTH_W = 7;
   localparam int RESTART_W = 8;
+  localparam int LAST_DWORDS_W = 2;
+  localparam int DESCRIPTOR_W = 7 + 3 * COUNT_W + LAST_DWORDS_W;
 
   // receive payload regions, in beats
   localparam int RX_POSTED_BASE = 0;

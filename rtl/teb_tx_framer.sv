@@ -54,6 +54,12 @@ module teb_tx_framer
   input  logic [PAGE_W-1:0]      link_read_page,
   output logic [PAGE_W-1:0]      link_read_next,
 
+  // descriptors of closing frames
+  output logic                    descriptor_valid,
+  output logic [PEER_W-1:0]       descriptor_peer,
+  output logic [3:0]              descriptor_slot,
+  output logic [DESCRIPTOR_W-1:0] descriptor_data,
+
   // pool writes
   output logic                   pool_write_valid,
   output logic [POOL_ADDR_W-1:0] pool_write_addr,
@@ -91,6 +97,17 @@ module teb_tx_framer
       mask[d*32 +: 32] = {32{dwen[d]}};
     end
     return mask;
+  endfunction
+
+  function automatic logic [LAST_DWORDS_W-1:0] last_dwords(input logic [DWEN_W-1:0] dwen);
+    if (dwen[3]) begin
+      return 2'd3;
+    end else if (dwen[2]) begin
+      return 2'd2;
+    end else if (dwen[1]) begin
+      return 2'd1;
+    end
+    return 2'd0;
   endfunction
 
   // input queue behind the classifier
@@ -332,7 +349,6 @@ module teb_tx_framer
   typedef enum logic [3:0] {
     WRITER_IDLE,
     WRITER_CHECK,
-    WRITER_DESCRIPTOR,
     WRITER_CLOSE,
     WRITER_OPEN,
     WRITER_BEATS,
@@ -424,7 +440,8 @@ module teb_tx_framer
                                        || class_full);
   assign can_close = check_closed < 5'd15;
   assign opening = !current_open || need_close;
-  assign needed_beats = tlp_beats + 5'(opening);
+  // no beat is reserved for a new frame, so a TLP needs its own beats alone
+  assign needed_beats = tlp_beats;
   assign room = (chain_valid[current_peer] && current_write[2:0] != 3'd0) ? 4'd8 - 4'(current_write[2:0]) : 4'd0;
 
   always_comb begin
@@ -449,6 +466,9 @@ module teb_tx_framer
   assign need_page = !chain_valid[current_peer] || current_write[2:0] == 3'd0;
   assign position = need_page ? {alloc_page_q, 3'd0} : current_write;
 
+  // the writer closes only the frame of the peer in its working copy, the engine all others
+  logic writer_close_request;
+
   // writer step
   logic slot_free;
   logic beat_step;
@@ -463,18 +483,18 @@ module teb_tx_framer
   logic [6:0] beats_after;
   logic frame_full;
   logic close_now;
+  logic close_wanted;
   logic close_after;
   logic rollback;
-  logic descriptor_write;
+  logic first_beat;
   logic open_take;
   logic close_taken;
   logic allocate;
   logic [1:0] rollback_frees;
 
   // close engine: closes another peer's open frame beside the writer, taking one slot cycle
-  typedef enum logic [1:0] {
+  typedef enum logic {
     ENGINE_IDLE,
-    ENGINE_DESCRIPTOR,
     ENGINE_CLOSE
   } engine_state_e;
 
@@ -482,8 +502,7 @@ module teb_tx_framer
   logic [PEER_W-1:0] engine_peer;
   logic [POOL_ADDR_W-1:0] engine_start;
   logic [3:0] engine_slot;
-  logic [BEAT_W-1:0] engine_descriptor;
-  logic engine_accepted;
+  logic [DESCRIPTOR_W-1:0] engine_descriptor;
   logic engine_take;
   logic engine_closable;
   logic engine_write;
@@ -511,29 +530,32 @@ module teb_tx_framer
 
   // beats past the header's length are consumed without a write
   assign write_beat = tlp_count < tlp_beats;
-  assign beat_step = state == WRITER_BEATS && beat_available && slot_free && !engine_write
+  assign beat_step = state == WRITER_BEATS && beat_available && slot_free
                   && (!write_beat || !need_page || alloc_ready);
   assign take_position = beat_step && write_beat;
-  assign open_take = state == WRITER_OPEN && (!need_page || alloc_ready);
-  assign allocate = (take_position || open_take) && need_page;
+  assign open_take = state == WRITER_OPEN;
+  assign allocate = take_position && need_page;
+  // a frame starts at its first TLP beat, on a new page when the tail page is full
+  assign first_beat = take_position && current_beats == '0 && tlp_count == '0;
   assign tlp_end = beat_step && beat_last;
   assign tlp_bad = operation == OPERATION_INPUT && head_malformed;
   assign rollback = tlp_end && tlp_bad;
   assign beats_after = current_beats + 7'(tlp_beats);
   assign frame_full = beats_after == 7'(FRAME_TLP_BEATS_MAX) || class_count == COUNT_W'(30);
-  assign descriptor_write = state == WRITER_DESCRIPTOR && slot_free;
-  assign engine_write = engine_state == ENGINE_DESCRIPTOR && slot_free && state != WRITER_DESCRIPTOR;
-  // a close goes to the peer state in the cycle its descriptor enters the pool, the writer's first
-  assign writer_event = (state == WRITER_CLOSE && (!pool_write_valid || pool_write_ready)) || state == WRITER_RESET;
-  assign engine_event = engine_state == ENGINE_CLOSE && (engine_accepted || pool_write_ready);
+  // The ring entry and the descriptor are written in every cycle of a close, from registers only, and the
+  // writer's close goes first. A close goes to the peer state once the frame's last beat enters the pool.
+  assign engine_write = engine_state == ENGINE_CLOSE && state != WRITER_CLOSE;
+  assign writer_event = (state == WRITER_CLOSE && slot_free) || state == WRITER_RESET;
+  assign engine_event = engine_write && slot_free;
   assign event_valid = writer_event || engine_event;
   assign close_taken = state == WRITER_CLOSE && writer_event && event_ready;
   assign engine_taken = engine_event && !writer_event && event_ready;
   assign rollback_frees = rollback ? rollback_count + 2'(allocate) : 2'd0;
 
-  // closing after the last TLP of a full frame
+  // closing after the last TLP of a full frame, or of a frame that a grant waits for
   assign close_now = closed_effective(current_peer, closed, flight_valid, flight_peer[0], flight_peer[1], flight_peer[2]) < 5'd15;
-  assign close_after = tlp_end && !rollback && frame_full && close_now;
+  assign close_wanted = (frame_full || writer_close_request) && close_now;
+  assign close_after = tlp_end && !rollback && close_wanted;
 
   always_comb begin
     next_write = current_write;
@@ -556,10 +578,8 @@ module teb_tx_framer
       next_completion = '0;
     end
 
-    // the reserved descriptor beat counts as written, and the frame starts empty
+    // the frame starts empty, and its start address comes with its first beat
     if (open_take) begin
-      next_start = position;
-      next_write = position + 1'b1;
       next_open = 1'b1;
       next_beats = '0;
       next_posted = '0;
@@ -569,6 +589,10 @@ module teb_tx_framer
 
     if (take_position) begin
       next_write = position + 1'b1;
+    end
+
+    if (first_beat) begin
+      next_start = position;
     end
 
     if (allocate) begin
@@ -624,7 +648,7 @@ module teb_tx_framer
 
   assign chain_ok = state == WRITER_BEATS && !(drop_valid && !drop_done) && !(park_pick_current && !wait_parked)
                  && (choice_input || choice_parked || choice_close)
-                 && ((operation == OPERATION_INPUT && head_malformed) || !(frame_full && close_now));
+                 && ((operation == OPERATION_INPUT && head_malformed) || !close_wanted);
   assign chain = tlp_end && chain_ok;
   assign select_now = state == WRITER_IDLE || chain;
   assign peek_ptr = fifo_read_ptr == FIFO_PTR_W'(FIFO_DEPTH - 1) ? '0 : fifo_read_ptr + 1'b1;
@@ -656,8 +680,6 @@ module teb_tx_framer
                           && list_head[park_pick_peer] == park_pick_entry
                           && !peer_hold[park_pick_peer];
 
-  // the writer closes only the frame of the peer in its working copy, the engine all others
-  logic writer_close_request;
 
   assign writer_close_request = close_valid && !close_done && copy_valid && close_peer == current_peer;
 
@@ -738,7 +760,7 @@ module teb_tx_framer
           end else if (choose_close && !close_possible) begin
             close_done <= 1'b1;
           end else if (choose_close) begin
-            state <= WRITER_DESCRIPTOR;
+            state <= WRITER_CLOSE;
           end else if (choose_any) begin
             state <= WRITER_CHECK;
           end
@@ -747,7 +769,7 @@ module teb_tx_framer
         WRITER_CHECK: begin
           if (operation == OPERATION_CLOSE) begin
             if (current_open && can_close) begin
-              state <= WRITER_DESCRIPTOR;
+              state <= WRITER_CLOSE;
             end else begin
               state <= WRITER_IDLE;
               close_done <= 1'b1;
@@ -764,7 +786,7 @@ module teb_tx_framer
           end else begin
             park_deferred <= 1'b0;
             if (need_close) begin
-              state <= WRITER_DESCRIPTOR;
+              state <= WRITER_CLOSE;
             end else if (opening) begin
               state <= WRITER_OPEN;
             end else begin
@@ -773,34 +795,23 @@ module teb_tx_framer
           end
         end
 
-        WRITER_DESCRIPTOR: begin
-          if (slot_free) begin
-            state <= WRITER_CLOSE;
-          end
-        end
-
+        // a grant that waits for this peer is answered by whichever close comes first
         WRITER_CLOSE: begin
           if (close_taken) begin
-            if (open_after_close) begin
-              state <= WRITER_OPEN;
-            end else begin
-              state <= WRITER_IDLE;
-              close_done <= operation == OPERATION_CLOSE;
-              close_made <= operation == OPERATION_CLOSE;
-            end
+            state <= open_after_close ? WRITER_OPEN : WRITER_IDLE;
+            close_done <= writer_close_request;
+            close_made <= writer_close_request;
           end
         end
 
         WRITER_OPEN: begin
-          if (open_take) begin
-            state <= WRITER_BEATS;
-          end
+          state <= WRITER_BEATS;
         end
 
         WRITER_BEATS: begin
           if (tlp_end) begin
             if (close_after) begin
-              state <= WRITER_DESCRIPTOR;
+              state <= WRITER_CLOSE;
             end else if (choose_any) begin
               state <= WRITER_CHECK;
             end else begin
@@ -850,24 +861,14 @@ module teb_tx_framer
   always_ff @(posedge clk_t) begin
     if (rst_t) begin
       engine_state <= ENGINE_IDLE;
-      engine_accepted <= 1'b0;
     end else begin
       case (engine_state)
         ENGINE_IDLE: begin
           if (engine_take && engine_closable) begin
-            engine_state <= ENGINE_DESCRIPTOR;
-          end
-        end
-        ENGINE_DESCRIPTOR: begin
-          if (engine_write) begin
             engine_state <= ENGINE_CLOSE;
-            engine_accepted <= 1'b0;
           end
         end
         default: begin
-          if (pool_write_ready) begin
-            engine_accepted <= 1'b1;
-          end
           if (engine_taken) begin
             engine_state <= ENGINE_IDLE;
           end
@@ -881,8 +882,8 @@ module teb_tx_framer
       engine_peer <= close_peer;
       engine_start <= open_start[close_peer];
       engine_slot <= next_slot[close_peer];
-      engine_descriptor <= BEAT_W'({open_last_dwen[close_peer], open_completion[close_peer], open_nonposted[close_peer],
-                                    open_posted[close_peer], open_beats[close_peer]});
+      engine_descriptor <= {last_dwords(open_last_dwen[close_peer]), open_completion[close_peer],
+                            open_nonposted[close_peer], open_posted[close_peer], open_beats[close_peer]};
     end
   end
 
@@ -1010,7 +1011,7 @@ module teb_tx_framer
     end
 
     // ring entry of the frame being closed
-    if (descriptor_write) begin
+    if (state == WRITER_CLOSE) begin
       ring[current_peer][current_slot] <= current_start;
     end else if (engine_write) begin
       ring[engine_peer][engine_slot] <= engine_start;
@@ -1027,24 +1028,24 @@ module teb_tx_framer
     if (rst_t) begin
       pool_write_valid <= 1'b0;
     end else if (slot_free) begin
-      pool_write_valid <= descriptor_write || engine_write || take_position;
+      pool_write_valid <= take_position;
     end
   end
 
   always_ff @(posedge clk_t) begin
     if (slot_free) begin
-      if (descriptor_write) begin
-        pool_write_addr <= current_start;
-        pool_write_data <= BEAT_W'({current_last_dwen, current_completion, current_nonposted, current_posted, current_beats});
-      end else if (engine_write) begin
-        pool_write_addr <= engine_start;
-        pool_write_data <= engine_descriptor;
-      end else begin
-        pool_write_addr <= position;
-        pool_write_data <= beat_source & dword_mask(beat_source_dwen);
-      end
+      pool_write_addr <= position;
+      pool_write_data <= beat_source & dword_mask(beat_source_dwen);
     end
   end
+
+  // descriptor of the frame being closed, beside its ring entry
+  assign descriptor_valid = state == WRITER_CLOSE || engine_write;
+  assign descriptor_peer = state == WRITER_CLOSE ? current_peer : engine_peer;
+  assign descriptor_slot = state == WRITER_CLOSE ? current_slot : engine_slot;
+  assign descriptor_data = state == WRITER_CLOSE
+                         ? {last_dwords(current_last_dwen), current_completion, current_nonposted, current_posted, current_beats}
+                         : engine_descriptor;
 
   // parking buffer writes
   always_ff @(posedge clk_t) begin

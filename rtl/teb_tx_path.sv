@@ -109,6 +109,12 @@ module teb_tx_path
   logic [PEER_W-1:0] ring_read_peer;
   logic [3:0] ring_read_index;
   logic [POOL_ADDR_W-1:0] ring_read_addr;
+  logic [DESCRIPTOR_W-1:0] ring_read_descriptor;
+  logic descriptor_valid;
+  logic [PEER_W-1:0] descriptor_peer;
+  logic [3:0] descriptor_slot;
+  logic [DESCRIPTOR_W-1:0] descriptor_data;
+  logic descriptors_busy;
   logic link_read_valid;
   logic [PAGE_W-1:0] link_read_page;
   logic [PAGE_W-1:0] link_read_next;
@@ -255,6 +261,10 @@ module teb_tx_path
     .ring_read_peer     (ring_read_peer),
     .ring_read_index    (ring_read_index),
     .ring_read_addr     (ring_read_addr),
+    .descriptor_valid   (descriptor_valid),
+    .descriptor_peer    (descriptor_peer),
+    .descriptor_slot    (descriptor_slot),
+    .descriptor_data    (descriptor_data),
     .link_read_valid    (link_read_valid),
     .link_read_page     (link_read_page),
     .link_read_next     (link_read_next),
@@ -408,6 +418,7 @@ module teb_tx_path
     .ring_read_peer         (ring_read_peer),
     .ring_read_index        (ring_read_index),
     .ring_read_addr         (ring_read_addr),
+    .ring_read_descriptor   (ring_read_descriptor),
     .link_read_valid        (link_read_valid),
     .link_read_page         (link_read_page),
     .link_read_next         (link_read_next),
@@ -427,6 +438,19 @@ module teb_tx_path
     .count_ack_ignored      (count_ack_ignored),
     .count_inflight_dropped (count_inflight_dropped),
     .busy                   (sender_busy)
+  );
+
+  teb_tx_descriptor_store u_descriptors (
+    .clk_t            (clk_t),
+    .rst_t            (rst_t),
+    .write_valid      (descriptor_valid),
+    .write_peer       (descriptor_peer),
+    .write_slot       (descriptor_slot),
+    .write_descriptor (descriptor_data),
+    .read_peer        (ring_read_peer),
+    .read_index       (ring_read_index),
+    .read_descriptor  (ring_read_descriptor),
+    .busy             (descriptors_busy)
   );
 
   teb_retx_store #(
@@ -460,7 +484,7 @@ module teb_tx_path
     count_inc[CNT_INFLIGHT_DROPPED] = count_inflight_dropped;
   end
 
-  assign busy_t = classify_busy || framer_busy || state_busy || sender_busy;
+  assign busy_t = classify_busy || framer_busy || descriptors_busy || state_busy || sender_busy;
   assign busy_r = store_busy || frames_held || pool_read_valid || pool_write_valid || txq_valid;
 
 endmodule

@@ -97,6 +97,7 @@ module teb_tx_sender
   output logic [PEER_W-1:0]      ring_read_peer,
   output logic [3:0]             ring_read_index,
   input  logic [POOL_ADDR_W-1:0] ring_read_addr,
+  input  logic [DESCRIPTOR_W-1:0] ring_read_descriptor,
   output logic                   link_read_valid,
   output logic [PAGE_W-1:0]      link_read_page,
   input  logic [PAGE_W-1:0]      link_read_next,
@@ -153,6 +154,15 @@ module teb_tx_sender
     return reversed;
   endfunction
 
+  function automatic logic [DWEN_W-1:0] dwords_enable(input logic [LAST_DWORDS_W-1:0] dwords);
+    case (dwords)
+      2'd0: return 4'b0001;
+      2'd1: return 4'b0011;
+      2'd2: return 4'b0111;
+      default: return 4'b1111;
+    endcase
+  endfunction
+
   function automatic logic [KEEP_W-1:0] dword_keep(input logic [DWEN_W-1:0] dwen);
     logic [KEEP_W-1:0] keep;
     for (int d = 0; d < 4; d++) begin
@@ -161,7 +171,7 @@ module teb_tx_sender
     return keep;
   endfunction
 
-  // a descriptor read from a page freed under a late replay is kept within a frame
+  // a descriptor of a slot that a cancelled replay looked up is kept within a frame
   function automatic logic [6:0] descriptor_beats_of(input logic [6:0] beats);
     if (beats == '0) begin
       return 7'd1;
@@ -602,6 +612,7 @@ module teb_tx_sender
   logic [JOB_DEPTH-1:0] job_spec;
   logic [JOB_DEPTH-1:0] job_cancelled;
   logic [JOB_DEPTH-1:0] job_credit;
+  logic [DESCRIPTOR_W-1:0] job_descriptor [JOB_DEPTH];
   logic [JOB_PTR_W-1:0] job_write_ptr;
   logic [JOB_PTR_W-1:0] job_read_ptr;
   logic [JOB_PTR_W-1:0] spec_slot;
@@ -735,6 +746,10 @@ module teb_tx_sender
         endcase
       end
     end
+    // the descriptor is registered with the start address, from the same lookup
+    if (job_push && start_issue) begin
+      job_descriptor[job_write_ptr] <= ring_read_descriptor;
+    end
     if (start_fast) begin
       spec_slot <= job_write_ptr;
     end
@@ -750,7 +765,6 @@ module teb_tx_sender
   logic [1:0] issue_tag;
   logic issue_first_pending;
   logic [6:0] issue_count;
-  logic issue_known;
   logic [6:0] issue_total;
   logic issue_stop;
   logic [3:0] credits;
@@ -760,16 +774,18 @@ module teb_tx_sender
   logic issue_cancel;
   logic [6:0] descriptor_beats;
   logic [1:0] job_tag_of_spec;
+  logic spec_cancel;
 
   // the link port is held for the issuer while its address sits on the last beat of a page
   assign link_read_valid = issue_active && pool_read_addr[2:0] == 3'd7;
   assign link_read_page = pool_read_addr[POOL_ADDR_W-1:3];
-  assign issue_stop = issue_known && issue_count >= issue_total;
-  assign issue_cancel = spec_result && !result_fast && issue_active && issue_tag == job_tag_of_spec;
+  assign issue_stop = issue_count >= issue_total;
+  assign spec_cancel = spec_result && !result_fast;
+  assign issue_cancel = spec_cancel && issue_active && issue_tag == job_tag_of_spec;
   assign issue_now = issue_active && !issue_stop && !issue_cancel && credits != '0 && !start_issue;
 
-  // descriptor length, kept within a frame
-  assign descriptor_beats = descriptor_beats_of(pool_beat_data[6:0]);
+  // TLP beats of the frame, kept within a frame
+  assign descriptor_beats = descriptor_beats_of(ring_read_descriptor[6:0]);
 
   always_ff @(posedge clk_t) begin
     if (start_fast) begin
@@ -783,12 +799,10 @@ module teb_tx_sender
       issue_tag <= '0;
       pool_read_valid <= 1'b0;
       issue_first_pending <= 1'b0;
-      issue_known <= 1'b0;
     end else begin
       if (start_issue) begin
         issue_active <= 1'b1;
         issue_tag <= issue_tag + 1'b1;
-        issue_known <= 1'b0;
         pool_read_valid <= credits != '0;
         issue_first_pending <= credits == '0;
       end else if (issue_active && (issue_stop || issue_cancel)) begin
@@ -800,10 +814,6 @@ module teb_tx_sender
       end else begin
         pool_read_valid <= 1'b0;
       end
-
-      if (issue_active && !issue_known && beat_first && pool_beat_tag == issue_tag) begin
-        issue_known <= 1'b1;
-      end
     end
   end
 
@@ -813,43 +823,32 @@ module teb_tx_sender
       pool_read_addr <= ring_read_addr;
       pool_read_tag <= issue_tag + 1'b1;
       issue_count <= 7'(credits != '0);
+      issue_total <= descriptor_beats;
     end else if (issue_now) begin
       if (!issue_first_pending) begin
         pool_read_addr <= pool_read_addr[2:0] == 3'd7 ? {link_read_next, 3'd0} : pool_read_addr + 1'b1;
       end
       issue_count <= issue_count + 1'b1;
     end
-    if (issue_active && !issue_known && beat_first && pool_beat_tag == issue_tag) begin
-      issue_total <= descriptor_beats + 1'b1;
-    end
   end
 
-  // Beats are sorted out where they arrive: the first beat of a new tag is a descriptor and tells how many
-  // beats follow, beats read past the frame's end are dropped, and so are all beats of a cancelled replay.
-  logic beat_first;
+  // The issuer reads no beat past a frame's end, so only the beats of a cancelled replay are dropped. A
+  // short replay may have issued all its reads before its result cancels it, so the cancel names the tag.
   logic beat_keep;
   logic beat_drop;
-  logic input_started;
-  logic [1:0] input_tag;
-  logic [6:0] input_remaining;
   logic cancel_valid;
   logic [1:0] cancel_tag;
   logic beat_cancelled;
 
   assign beat_cancelled = cancel_valid && pool_beat_tag == cancel_tag;
-  assign beat_first = pool_beat_valid && !beat_cancelled && (!input_started || pool_beat_tag != input_tag);
-  assign beat_keep = beat_first || (pool_beat_valid && !beat_cancelled && input_remaining != '0 && !beat_first);
-  assign beat_drop = pool_beat_valid && !beat_keep;
+  assign beat_keep = pool_beat_valid && !beat_cancelled;
+  assign beat_drop = pool_beat_valid && beat_cancelled;
 
   always_ff @(posedge clk_t) begin
     if (rst_t) begin
-      input_started <= 1'b0;
       cancel_valid <= 1'b0;
     end else begin
-      if (beat_first) begin
-        input_started <= 1'b1;
-      end
-      if (issue_cancel) begin
+      if (spec_cancel) begin
         cancel_valid <= 1'b1;
       end else if (pool_beat_valid && pool_beat_tag == cancel_tag + 1'b1) begin
         cancel_valid <= 1'b0;
@@ -858,14 +857,8 @@ module teb_tx_sender
   end
 
   always_ff @(posedge clk_t) begin
-    if (beat_first) begin
-      input_tag <= pool_beat_tag;
-      input_remaining <= descriptor_beats;
-    end else if (beat_keep) begin
-      input_remaining <= input_remaining - 1'b1;
-    end
-    if (issue_cancel) begin
-      cancel_tag <= issue_tag;
+    if (spec_cancel) begin
+      cancel_tag <= job_tag_of_spec;
     end
   end
 
@@ -1042,7 +1035,6 @@ module teb_tx_sender
             emit = 1'b1;
             emit_data = header1_fields;
             header1 = 1'b1;
-            buffer_pop = head_data;
           end
         end
         PHASE_BODY: begin
@@ -1108,11 +1100,11 @@ module teb_tx_sender
       txq_last <= emit_last;
     end
     if (emit && phase == PHASE_HEADER0 && head_data) begin
-      frame_beats <= descriptor_beats_of(buffer_head[6:0]);
-      frame_posted <= buffer_head[11:7];
-      frame_nonposted <= buffer_head[16:12];
-      frame_completion <= buffer_head[21:17];
-      frame_last_dwen <= buffer_head[25:22];
+      frame_beats <= descriptor_beats_of(job_descriptor[job_read_ptr][6:0]);
+      frame_posted <= job_descriptor[job_read_ptr][11:7];
+      frame_nonposted <= job_descriptor[job_read_ptr][16:12];
+      frame_completion <= job_descriptor[job_read_ptr][21:17];
+      frame_last_dwen <= dwords_enable(job_descriptor[job_read_ptr][23:22]);
     end
     if (emit && phase == PHASE_HEADER1) begin
       body_count <= '0;

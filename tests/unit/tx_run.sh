@@ -9,7 +9,7 @@ mkdir -p "$out"
 sources="rtl/teb_pkg.sv rtl/macro_models/fakeram_256x64.sv rtl/macro_models/fakeregfile_64x64.sv
   rtl/cell_models/ICGx2_ASAP7_75t_L.sv rtl/teb_clock_gate.sv
   rtl/teb_sram_sp_256x64.sv rtl/teb_sram_2p_64x64.sv rtl/teb_retx_store.sv rtl/teb_tx_peer_state.sv
-  rtl/teb_tx_classify.sv rtl/teb_tx_framer.sv rtl/teb_tx_sender.sv rtl/teb_tx_path.sv rtl/teb_pacer.sv"
+  rtl/teb_tx_classify.sv rtl/teb_tx_descriptor_store.sv rtl/teb_tx_framer.sv rtl/teb_tx_sender.sv rtl/teb_tx_path.sv rtl/teb_pacer.sv"
 
 tests=("$@")
 if [ ${#tests[@]} -eq 0 ]; then
