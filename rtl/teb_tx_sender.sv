@@ -426,7 +426,8 @@ module teb_tx_sender
                      || (send_flight_valid[2] && send_flight_peer[2] == grant_p);
   assign grant_closable = open_frame[grant_p] && closed[grant_p*4 +: 4] != 4'd15;
   assign grant_send_wanted = grant_state == GRANT_SEND
-                          || (grant_state == GRANT_DECIDE && grant_usable && !grant_flight && grant_unsent);
+                          || (grant_state == GRANT_DECIDE && grant_usable && !grant_flight && grant_unsent)
+                          || (grant_state == GRANT_CLOSE && close_done && close_made);
   assign grant_drop = (grant_state == GRANT_DECIDE && !grant_flight
                        && (!grant_usable || (!grant_unsent && !grant_closable)))
                    || (grant_state == GRANT_CLOSE && close_done && !close_made);
@@ -455,7 +456,7 @@ module teb_tx_sender
         GRANT_CLOSE: begin
           if (close_done) begin
             close_valid <= 1'b0;
-            grant_state <= close_made ? GRANT_SEND : GRANT_IDLE;
+            grant_state <= (close_made && !(grant_send_now && state_send_ready)) ? GRANT_SEND : GRANT_IDLE;
           end
         end
         default: begin
@@ -613,6 +614,7 @@ module teb_tx_sender
   logic [JOB_DEPTH-1:0] job_cancelled;
   logic [JOB_DEPTH-1:0] job_credit;
   logic [DESCRIPTOR_W-1:0] job_descriptor [JOB_DEPTH];
+  logic [1:0] job_tag [JOB_DEPTH];
   logic [JOB_PTR_W-1:0] job_write_ptr;
   logic [JOB_PTR_W-1:0] job_read_ptr;
   logic [JOB_PTR_W-1:0] spec_slot;
@@ -749,6 +751,7 @@ module teb_tx_sender
     // the descriptor is registered with the start address, from the same lookup
     if (job_push && start_issue) begin
       job_descriptor[job_write_ptr] <= ring_read_descriptor;
+      job_tag[job_write_ptr] <= issue_tag + 1'b1;
     end
     if (start_fast) begin
       spec_slot <= job_write_ptr;
@@ -916,6 +919,27 @@ module teb_tx_sender
     end
   end
 
+  // A pool read reaches the buffer 4 cycles after its register, so the header's two beats may leave while
+  // the frame's first read is 2 cycles old and the body still follows them without a gap.
+  logic [1:0] read_age_valid;
+  logic [1:0] read_age_tag [2];
+  logic beat_due;
+
+  always_ff @(posedge clk_t) begin
+    if (rst_t) begin
+      read_age_valid <= '0;
+    end else begin
+      read_age_valid <= {read_age_valid[0], pool_read_valid};
+    end
+  end
+
+  always_ff @(posedge clk_t) begin
+    read_age_tag[0] <= pool_read_tag;
+    read_age_tag[1] <= read_age_tag[0];
+  end
+
+  assign beat_due = read_age_valid[1] && read_age_tag[1] == job_tag[job_read_ptr];
+
   // header lookups, two cycles ahead of the header
   logic job_head_valid;
   logic [JOB_PTR_W-1:0] job_next_ptr;
@@ -1025,7 +1049,7 @@ module teb_tx_sender
     if (job_head_valid && !job_skip && !job_spec[job_read_ptr] && out_free) begin
       case (phase)
         PHASE_HEADER0: begin
-          if (head_ready && (!head_data || beat_ok)) begin
+          if (head_ready && (!head_data || beat_ok || beat_due)) begin
             emit = 1'b1;
             emit_data = header0_fields;
           end
