@@ -249,10 +249,14 @@ module teb_tx_framer
          + 5'(valid[2] && peer2 == peer);
   endfunction
 
-  // free page candidate, registered, so no page is taken in the cycle after another
+  // Free page candidate, registered. A taken page leaves the map a cycle later, so that the allocation
+  // reaches only one register and no map bit, and the candidate is stale for two cycles after it.
   logic [PAGE_W-1:0] alloc_page_q;
   logic alloc_found_q;
   logic last_alloc_valid;
+  logic [1:0] alloc_age;
+  logic taken_valid;
+  logic [PAGE_W-1:0] taken_page;
   logic alloc_ready;
   logic [PAGE_W-1:0] lowest_free;
   logic any_free;
@@ -271,8 +275,10 @@ module teb_tx_framer
   always_ff @(posedge clk_t) begin
     alloc_page_q <= lowest_free;
     alloc_found_q <= any_free;
+    taken_page <= alloc_page_q;
   end
 
+  assign last_alloc_valid = alloc_age != '0;
   assign alloc_ready = alloc_found_q && !last_alloc_valid;
 
   // parking buffer for non-posted TLPs
@@ -1238,15 +1244,21 @@ module teb_tx_framer
       chain_valid <= '0;
       free_map <= '1;
       free_count <= 8'(POOL_PAGES);
-      last_alloc_valid <= 1'b0;
+      alloc_age <= '0;
+      taken_valid <= 1'b0;
       for (int p = 0; p < PEERS; p++) begin
         page_count[p] <= '0;
       end
     end else begin
-      last_alloc_valid <= allocate;
+      alloc_age <= {alloc_age[0], allocate};
+
+      // a page taken back in the cycle it is taken never leaves the map, and every later free goes first
+      taken_valid <= allocate && !rollback;
+      if (taken_valid) begin
+        free_map[taken_page] <= 1'b0;
+      end
 
       if (allocate) begin
-        free_map[alloc_page_q] <= 1'b0;
         if (chain_valid[current_peer]) begin
           link[current_tail] <= alloc_page_q;
         end else begin
