@@ -53,17 +53,23 @@ The retransmit pool
 
 The pool holds 1,024 beats of 128 bits in 128 pages of 8 beats. Beat address a
 sits in bank a modulo 4 at row a / 4, so four consecutive beats lie in four banks.
-A free list holds the pages that no peer uses. Each peer lays its frames end to
-end in its own chain of pages, linked by a next-page table, so a frame may cross
+A free map holds the pages that no peer uses, and its lowest free page is
+registered as the next page to take. A page that is taken leaves the map one
+cycle later, from a register, so the writer's late decision to take a page
+reaches one register and none of the 128 map bits. The registered candidate is
+stale for two cycles after a take, so the writer takes at most one page in
+three cycles. A stream of beats needs a new page only every 8 beats, so this
+rarely holds the writer. Each peer lays its frames end to end in its own chain
+of pages, linked by a next-page table, so a frame may cross
 page boundaries and a small frame wastes no page. A frame in the pool is its
 TLP beats alone. Its descriptor is kept in the descriptor store (Frame
 descriptors), so the pool's 1,024 beats hold data only.
 
 A peer may hold at most PAGE_CAP pages. A posted or completion TLP whose frame
-needs a page that the peer cannot take, because it is at its cap or the free list
+needs a page that the peer cannot take, because it is at its cap or the free map
 is empty, holds ``tlp_in_ready`` low until space frees. Because the input is one
 stream, such a TLP holds every peer. A peer that holds no frame gives its partly
-used last page back to the free list.
+used last page back to the free map.
 
 Frames
 ~~~~~~
@@ -82,8 +88,9 @@ grows to its full size. A TLP that would need a 16th closed frame waits at the
 input.
 
 A grant that finds the framer writing a TLP into the peer's open frame waits for
-that TLP, and the frame closes in the cycle of the TLP's last beat, with the TLP
-as its last. A frame is never closed in the middle of a TLP, so its descriptor
+that TLP, and the frame closes right after the TLP's last beat, with the TLP as
+its last. The sender offers the grant's send in the cycle that the close is
+reported. A frame is never closed in the middle of a TLP, so its descriptor
 counts whole TLPs only. When that TLP turns out malformed at its last beat, it is
 taken back and the frame closes at the TLP before it.
 
@@ -101,8 +108,10 @@ Frame descriptors
 Each ring entry has a descriptor beside it, held in flops in
 ``teb_tx_descriptor_store`` (instance ``u_descriptors`` in ``teb_tx_path``), 16
 peers of 16 slots. The framer writes the slot of a frame (peer, sequence number
-modulo 16) in the cycle that the frame's close is taken, and the store registers
-the write, so the slot holds the descriptor from the next cycle on. A slot is
+modulo 16) with the ring entry in every cycle of the frame's close, the last
+time in the cycle that the close is taken, from registers alone. The store
+registers the write, so the slot holds the descriptor from the cycle after the
+close on. A slot is
 read with the ring's own lookup, by peer and index. A slot is written again when
 the frame 16 sequence numbers later closes, and by then the limit of 15 closed
 frames has moved the window past the slot's earlier frame, so a replay always
@@ -195,9 +204,12 @@ restart-answer frames, NAK frames, a data frame for a pacer grant, and ACK-only
 frames whose delay has run out. For a data frame it takes the start address from
 the ring and the descriptor from the store in one lookup, and reads the frame's
 TLP beats from the pool, beat by beat along the peer's chain, exactly as many as
-the descriptor gives. It builds the two header beats from the descriptor, and
-sends the first of them once the frame's first TLP beat has arrived from the
-pool, so that no frame waits for the pool between its header and its body. Every
+the descriptor gives. It builds the two header beats from the descriptor. A
+pool read reaches the sender a fixed 4 cycles after its read register, because
+a read always wins its bank, so the first header beat leaves once the frame's
+first read is 2 cycles old, and the first TLP beat arrives just in time to
+follow the second header beat. No frame therefore waits for the pool between
+its header and its body. Every
 header carries the receive state of the peer's direction: ACK, NP_LIMIT and the
 timestamp echo. A data frame to a peer clears that peer's pending ACK.
 
@@ -845,26 +857,40 @@ with the block's settings at 888.9 ps, where its slowest path, the write
 register to a slot's gate enable, has 554 ps of slack at ideal clocks. The
 framer loses the 128-bit descriptor register of its close engine and the
 descriptor input of the pool's write multiplexer, and the sender gains the
-descriptor of each of its 4 jobs (96 bits) and the beat count of each of its 4
-read tags.
+descriptor and read tag of each of its 4 jobs (104 bits).
 
-Against release 1.2 (``runs/``, record 020: 70,503 synthesized cells, a placed
-cell area of 16,218 um2, 45.1% of the 33,259 um2 of rows and 18,250 um2 of
-them free at placement) the estimate is:
+``make synth`` on the whole block, with the same tool and settings as release
+1.2's netlist, gave the figures below. The placed figures are estimates: the
+synthesized growth, plus 0.0729 um2 for each new scan flop and 6% repair, added
+to the placed figures of release 1.2 (``runs/``, record 020) over its 33,259 um2
+of rows.
 
-=============================== ================ ================
-figure                          release 1.2      with the store
-=============================== ================ ================
-synthesized cells               70,503           about 80,200
-placed cell area                16,218 um2       about 19,100 um2
+=============================== ================ ================= ==============
+figure                          release 1.2      with the store    change
+=============================== ================ ================= ==============
+synthesized cells               70,517           80,237            +9,720
+registers                       25,509           31,671            +6,162
+bank clock gates                1,015            1,268             +253
+standard cell area, synthesis   12,456 um2       14,780 um2        +2,324 um2
+placed cell area                16,218 um2       about 19,130 um2  +2,912 um2
 placed utilization of the rows  45.1%            about 53.9%
-free row area at placement      18,250 um2       about 15,300 um2
-=============================== ================ ================
+free row area at placement      18,250 um2       about 15,340 um2
+=============================== ================ ================= ==============
 
-The outline stays as frozen. Placement at 53.9% stays within the floorplan
-check's bar of the 54% target and 2 points. The floorplan stage, which asks for
-the placed area at 54%, then finds the rows about 300 um2 short and says so in
-its warning, since the outline is frozen and the bar is the check's.
+The sign-off's size check counted 70,503 cells on release 1.2's netlist, 14
+fewer than ``make synth`` reports for it. The outline stays as frozen.
+Placement at 53.9% stays within the floorplan check's bar of the 54% target and
+2 points. The floorplan stage, which asks for the placed area at 54% of the
+rows, finds about 33,690 um2 needed against the 33,259 um2 that the rows hold
+and says so in its warning, since the outline is frozen and the bar is the
+check's.
+
+At ideal clocks the new read path, from the sender's lookup registers through
+the slot and peer muxes to the job's descriptor register, has +16 ps of slack,
+and the ring's own read to the pool read address +7 ps (-84 ps in release
+1.2's synthesis, met after placement). The read therefore keeps its single register stage. The worst path
+of the synthesis stays the sender's ACK deadline sum (-138 ps at ideal clocks,
+-186 ps in release 1.2's synthesis).
 
 Frames
 ~~~~~~
@@ -909,21 +935,24 @@ cycle step
 2     ring lookup of the peer and the sequence number modulo 16 gives the start address,
       and the same lookup in the descriptor store gives the descriptor
 3     the replay wins the bank arbitration and its address is registered at the macro
-4     macro read of the first TLP beat, bank mux and pool output register
-5     transport register near the TX crossing
-6     first header beat built from the descriptor and written into the TX crossing
+4     macro read of the first TLP beat, and the first header beat, built from the
+      descriptor, is written into the TX crossing
+5     bank mux and pool output register, and the second header beat
+6     transport register near the TX crossing, and the first TLP beat follows
 ===== =====================================================================================
 
-That leaves 3 of the 10 cycles. The descriptor is registered at the end of
-cycle 2 and waits beside the replay's job for the first TLP beat, which cycles 3
-to 5 bring, so the store's read adds no cycle. Regions T and R stay enabled while a peer has
+That leaves 5 of the 10 cycles. The descriptor is registered at the end of
+cycle 2 beside the replay's job, so the header needs no beat from the pool, and
+the store's read adds no cycle. Regions T and R stay enabled while a peer has
 frames that are not acknowledged, so a replay never waits for a clock gate. The
 ring lookup of cycle 2 is speculative. It takes the NAK's sequence number, or
 the ring head for an expiry, before the peer-state pipeline has judged the
 event, and the pipeline's result two cycles later confirms the replay or cancels
-it. ``tests/replay_latency`` measured 7 core cycles for a NAK and for an expiry,
-from the event at the sender's boundary to the first beat written into the TX
-crossing (its record in ``tests/replay_latency/README.rst``).
+it. A cancelled replay's beats are dropped by their read tag as they arrive,
+also when all its reads have been issued before the result. ``tests/replay_latency``
+measured 5 core cycles for a NAK and for an expiry, from the event at the
+sender's boundary to the first beat written into the TX crossing (its record in
+``tests/replay_latency/README.rst``).
 
 Receive crossing depth
 ~~~~~~~~~~~~~~~~~~~~~~
