@@ -111,11 +111,11 @@ peers of 16 slots. The framer writes the slot of a frame (peer, sequence number
 modulo 16) with the ring entry in every cycle of the frame's close, the last
 time in the cycle that the close is taken, from registers alone. The store
 registers the write, so the slot holds the descriptor from the cycle after the
-close on. A slot is
-read with the ring's own lookup, by peer and index. A slot is written again when
-the frame 16 sequence numbers later closes, and by then the limit of 15 closed
-frames has moved the window past the slot's earlier frame, so a replay always
-finds the descriptor of its own frame. The descriptor has 24 bits:
+close on. A slot is read with the ring's own lookup, by peer and index. A slot
+is written again when the frame 16 sequence numbers later closes, and by then
+the limit of 15 closed frames has moved the window past the slot's earlier
+frame, so a replay always finds the descriptor of its own frame. The descriptor
+has 24 bits:
 
 ====== ================================================================
 bits   field
@@ -859,8 +859,8 @@ framer loses the 128-bit descriptor register of its close engine and the
 descriptor input of the pool's write multiplexer, and the sender gains the
 descriptor and read tag of each of its 4 jobs (104 bits).
 
-``make synth`` on the whole block, with the same tool and settings as release
-1.2's netlist, gave the figures below. The placed figures are estimates: the
+``make synth`` of release 1.2's RTL and of this RTL, with the same tool and
+settings, gave the figures below. The placed figures are estimates: the
 synthesized growth, plus 0.0729 um2 for each new scan flop and 6% repair, added
 to the placed figures of release 1.2 (``runs/``, record 020) over its 33,259 um2
 of rows.
@@ -887,10 +887,10 @@ check's.
 
 At ideal clocks the new read path, from the sender's lookup registers through
 the slot and peer muxes to the job's descriptor register, has +16 ps of slack,
-and the ring's own read to the pool read address +7 ps (-84 ps in release
-1.2's synthesis, met after placement). The read therefore keeps its single register stage. The worst path
-of the synthesis stays the sender's ACK deadline sum (-138 ps at ideal clocks,
--186 ps in release 1.2's synthesis).
+and the ring's own read to the pool read address +7 ps (-84 ps in release 1.2's
+synthesis, met after placement). The read therefore keeps its single register
+stage. The worst path of the synthesis stays the sender's ACK deadline sum
+(-138 ps at ideal clocks, -186 ps in release 1.2's synthesis).
 
 Frames
 ~~~~~~
