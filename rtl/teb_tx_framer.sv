@@ -686,7 +686,6 @@ module teb_tx_framer
                           && list_head[park_pick_peer] == park_pick_entry
                           && !peer_hold[park_pick_peer];
 
-
   assign writer_close_request = close_valid && !close_done && copy_valid && close_peer == current_peer;
 
   always_comb begin
