@@ -428,6 +428,76 @@ module tx_path_tb;
     end
   endtask
 
+  // closes and store lookups inside the path, and the events that race them
+  int slot_close_cycle [PEERS][RING_DEPTH];
+  logic [DESCRIPTOR_W-1:0] slot_written [PEERS][RING_DEPTH];
+  int writer_closes [PEERS];
+  int engine_closes [PEERS];
+  int data_lookup_gap = 1 << 30;
+  int expiry_seen = -1;
+  int nak_seen = -1;
+  int ack_seen_cycle = -1;
+  logic race_log = 1'b0;
+
+  always @(posedge clk) begin
+    automatic int peer;
+    automatic int index;
+    if (dut.u_framer.close_taken || dut.u_framer.engine_taken) begin
+      peer = int'(dut.descriptor_peer);
+      index = int'(dut.descriptor_slot);
+      slot_close_cycle[peer][index] = cycle;
+      slot_written[peer][index] = dut.descriptor_data;
+      if (dut.u_framer.close_taken) begin
+        writer_closes[peer]++;
+      end else begin
+        engine_closes[peer]++;
+      end
+      if (race_log) begin
+        $display("%0d: %s close peer %0d slot %0d beats %0d", cycle, dut.u_framer.close_taken ? "writer" : "engine",
+                 peer, index, dut.descriptor_data[6:0]);
+      end
+    end
+    if (dut.u_sender.job_push && dut.u_sender.start_issue) begin
+      peer = int'(dut.u_sender.start_peer);
+      index = int'(dut.u_sender.start_index);
+      if (!dut.u_sender.start_fast && cycle - slot_close_cycle[peer][index] < data_lookup_gap) begin
+        data_lookup_gap = cycle - slot_close_cycle[peer][index];
+      end
+      if (race_log) begin
+        $display("%0d: %s lookup peer %0d slot %0d reads beats %0d", cycle, dut.u_sender.start_fast ? "replay" : "data",
+                 peer, index, dut.ring_read_descriptor[6:0]);
+      end
+    end
+    if (expiry_valid) begin
+      expiry_seen = cycle;
+    end
+    if (rx_event_valid && rx_event.nak) begin
+      nak_seen = cycle;
+    end else if (rx_event_valid && rx_event.ack_valid) begin
+      ack_seen_cycle = cycle;
+    end
+  end
+
+  // descriptors that each slot carried on the line, to count the sends that found another in their slot
+  logic [KEEP_W+3*COUNT_W+LENGTH_W-1:0] slot_sent [PEERS][RING_DEPTH];
+  logic [PEERS*RING_DEPTH-1:0] slot_sent_valid = '0;
+  int slot_changes [PEERS];
+  logic [PEERS*RING_DEPTH-1:0] slot_renewed = '0;
+  int renewed_changes [PEERS];
+
+  task automatic note_descriptor(input int peer, input int seq, input logic [KEEP_W+3*COUNT_W+LENGTH_W-1:0] value);
+    automatic int index = seq % RING_DEPTH;
+    if (slot_sent_valid[peer * RING_DEPTH + index] && slot_sent[peer][index] != value) begin
+      slot_changes[peer]++;
+      if (!slot_renewed[peer * RING_DEPTH + index]) begin
+        renewed_changes[peer]++;
+      end
+    end
+    slot_renewed[peer * RING_DEPTH + index] = 1'b1;
+    slot_sent[peer][index] = value;
+    slot_sent_valid[peer * RING_DEPTH + index] = 1'b1;
+  endtask
+
   // frames leaving on the TX crossing
   logic [BEAT_W-1:0] frame_beats [$];
   logic [KEEP_W-1:0] frame_keeps [$];
@@ -587,6 +657,13 @@ module tx_path_tb;
     // data frame
     data_frames++;
     last_frame_seq = seq;
+    if (race_log) begin
+      $display({"%0d: frame peer %0d seq %0d LENGTH %0d P %0d NP %0d CPL %0d keep %h, ",
+                "framer wrote beats %0d P %0d NP %0d dwords %0d at %0d"}, cycle, peer, seq, length, header1[80:76], header1[85:81], header1[90:86], frame_keeps[beats - 1],
+               slot_written[peer][seq % RING_DEPTH][6:0], slot_written[peer][seq % RING_DEPTH][11:7],
+               slot_written[peer][seq % RING_DEPTH][16:12], int'(slot_written[peer][seq % RING_DEPTH][23:22]) + 1,
+               slot_close_cycle[peer][seq % RING_DEPTH]);
+    end
     if (length - 2 != beats - 2 && !(length < 4 && beats == 4)) begin
       fail($sformatf("data frame length %0d with %0d beats", length, beats));
     end
@@ -615,6 +692,7 @@ module tx_path_tb;
         history.push_back(frame_beats[b]);
       end
       check_tlps(peer, length, header1);
+      note_descriptor(peer, seq, {frame_keeps[beats - 1], header1[90:76], 7'(length)});
       np_seen += int'(header1[85:81]);
       np_grant[peer] = np_grant[peer] + 12'(header1[85:81]);
       if (length > max_length) begin
@@ -1287,6 +1365,92 @@ module tx_path_tb;
           fail("ACK-only frame although a data frame carried the acknowledgement");
         end
         wait_idle(2000);
+      end
+
+      // grant-driven closes, each followed by the grant's own send, the earliest read of the slot, while the
+      // slot still holds the descriptor of a frame of other size a ring turn earlier
+      "slotreuse": begin
+        race_log = 1'b1;
+        for (int k = 0; k < 48; k++) begin
+          grants_enabled <= 1'b0;
+          wait_cycles(2);
+          for (int t = 0; t <= k % 3; t++) begin
+            if ((k + t) % 7 == 3) begin
+              queue_tlp(0, 1, 1'b1, 1'b1, 0);
+            end else begin
+              queue_tlp(0, $urandom_range(1, 48), 1'b0, 1'b1, 0);
+            end
+          end
+          // a TLP of another peer moves the writer away, so the engine closes peer 0's frame
+          if (k % 2 == 1) begin
+            queue_tlp(2, $urandom_range(1, 8), 1'b0, 1'b1, 0);
+          end
+          wait_cycles(k % 16);
+          grants_enabled <= 1'b1;
+          wait_idle(4000);
+        end
+        $display("FIGURE tx_close_to_data_lookup_cycles %0d", data_lookup_gap);
+        if (slot_changes[0] < 16) begin
+          fail($sformatf("only %0d sends found another descriptor in their slot", slot_changes[0]));
+        end
+        if (writer_closes[0] == 0 || engine_closes[0] == 0) begin
+          fail($sformatf("%0d writer and %0d engine closes", writer_closes[0], engine_closes[0]));
+        end
+      end
+
+      // a core reset in mid-traffic, then at once small frames through every slot of peer 0, whose slots still
+      // hold the descriptors of large frames from before the reset
+      "resetslots": begin
+        race_log = 1'b1;
+        for (int k = 0; k < 24; k++) begin
+          queue_tlp(0, $urandom_range(40, 64), 1'b0, 1'b1, 0);
+          queue_tlp(0, $urandom_range(40, 64), 1'b0, 1'b1, 0);
+          wait_cycles(120);
+        end
+        wait_idle(20000);
+        if (slot_sent_valid[RING_DEPTH-1:0] != '1) begin
+          fail($sformatf("slots of peer 0 used before the reset: %h", slot_sent_valid[RING_DEPTH-1:0]));
+        end
+
+        frames_checked = 1'b0;
+        for (int t = 0; t < 40; t++) begin
+          queue_tlp(t % active_peers, 32, 1'b0, 1'b0, 0);
+        end
+        wait_cycles(200);
+        @(posedge clk);
+        rst_t <= 1'b1;
+        wait_cycles(4);
+        send_queue.delete();
+        event_queue.delete();
+        rst_t <= 1'b0;
+        for (int p = 0; p < active_peers; p++) begin
+          forget_peer(p);
+          expected_beats[p][0].delete();
+          expected_beats[p][1].delete();
+        end
+        slot_renewed = '0;
+        frames_checked = 1'b1;
+
+        @(posedge clk);
+        for (int k = 0; k < 24; k++) begin
+          queue_tlp(0, 1 + (k % 5), 1'b0, 1'b1, 0);
+          if (k % 3 == 0) begin
+            queue_tlp(1, 1 + (k % 4), 1'b0, 1'b1, 0);
+          end
+          wait_cycles(40 + k % 8);
+        end
+        wait_idle(20000);
+        if (slot_renewed[RING_DEPTH-1:0] != '1 || renewed_changes[0] < RING_DEPTH) begin
+          fail($sformatf("after the reset, slots %h of peer 0 used, %0d of them with a new descriptor",
+                         slot_renewed[RING_DEPTH-1:0], renewed_changes[0]));
+        end
+        for (int c = 0; c < COUNTERS; c++) begin
+          if (c != CNT_FRAMES_SENT && c != CNT_FRAMES_REPLAYED) begin
+            expected_counts[c] = counts[c];
+          end
+        end
+        replayed_frames = counts[CNT_FRAMES_REPLAYED];
+        data_frames = counts[CNT_FRAMES_SENT];
       end
 
       default: begin
