@@ -658,8 +658,9 @@ module tx_path_tb;
     data_frames++;
     last_frame_seq = seq;
     if (race_log) begin
-      $display({"%0d: frame peer %0d seq %0d LENGTH %0d P %0d NP %0d CPL %0d keep %h, ",
-                "framer wrote beats %0d P %0d NP %0d dwords %0d at %0d"}, cycle, peer, seq, length, header1[80:76], header1[85:81], header1[90:86], frame_keeps[beats - 1],
+      $write("%0d: frame peer %0d seq %0d LENGTH %0d P %0d NP %0d CPL %0d keep %h, ", cycle, peer, seq, length,
+             header1[80:76], header1[85:81], header1[90:86], frame_keeps[beats - 1]);
+      $display("framer wrote beats %0d P %0d NP %0d dwords %0d at %0d",
                slot_written[peer][seq % RING_DEPTH][6:0], slot_written[peer][seq % RING_DEPTH][11:7],
                slot_written[peer][seq % RING_DEPTH][16:12], int'(slot_written[peer][seq % RING_DEPTH][23:22]) + 1,
                slot_close_cycle[peer][seq % RING_DEPTH]);
@@ -889,7 +890,65 @@ module tx_path_tb;
     latency = (written_edge < 0 || presented_edge < 0) ? -1 : written_edge - presented_edge + 1;
   endtask
 
+  // An open frame is closed by a grant while a NAK for it, or a leftover expiry that follows the last ACK by
+  // ack_lead cycles, arrives at cycle 14 of the round. The grant's delay moves the close across that cycle.
+  int race_hits [int];
+
+  task automatic race_round(input int peer, input logic use_nak, input int grant_delay, input int ack_lead);
+    logic [SEQ_W-1:0] newest;
+    int relation;
+    int errors_before;
+    errors_before = errors;
+    grants_enabled <= 1'b0;
+    wait_cycles(2);
+    for (int t = 0; t <= grant_delay % 2; t++) begin
+      queue_tlp(peer, $urandom_range(1, 60), 1'b0, 1'b1, 0);
+    end
+    wait_cycles(80);
+    newest = rx_expected[peer];
+    for (int t = 0; t < 30; t++) begin
+      @(posedge clk);
+      if (t == grant_delay) begin
+        grants_enabled <= 1'b1;
+      end
+      if (use_nak && t == 11) begin
+        rx_event_t fields;
+        fields = ack_event(peer, newest);
+        fields.nak = 1'b1;
+        schedule_event(1, fields);
+      end
+      if (!use_nak && t == 11 - ack_lead) begin
+        schedule_event(1, ack_event(peer, newest));
+      end
+      expiry_valid <= !use_nak && t == 13;
+      expiry_peer <= PEER_W'(peer);
+    end
+    expiry_valid <= 1'b0;
+    wait_idle(3000);
+    relation = (use_nak ? nak_seen : expiry_seen) - slot_close_cycle[peer][newest % RING_DEPTH];
+    race_hits[relation]++;
+    $display("%0d: round grant %0d lead %0d: %s at %0d, close of seq %0d at %0d, relation %0d", cycle, grant_delay,
+             use_nak ? 0 : expiry_seen - ack_seen_cycle, use_nak ? "NAK" : "expiry", use_nak ? nak_seen : expiry_seen,
+             newest, slot_close_cycle[peer][newest % RING_DEPTH], relation);
+    if (errors != errors_before) begin
+      $display("%0d: failing round: grant %0d lead %0d relation %0d seq %0d", cycle, grant_delay, ack_lead, relation, newest);
+    end
+  endtask
+
+  // A close cannot be taken in the cycle after the event, whose capture then holds the peer-state port.
+  task automatic check_race_sweep(input int peer);
+    for (int r = -3; r <= 3; r++) begin
+      if (r != -1 && !race_hits.exists(r)) begin
+        fail($sformatf("the sweep never put the event %0d cycles after the close", r));
+      end
+    end
+    if (slot_changes[peer] < 16) begin
+      fail($sformatf("only %0d sends found another descriptor in their slot", slot_changes[peer]));
+    end
+  endtask
+
   int expected_counts [COUNTERS];
+  int only_lead;
   int latency_nak;
   int latency_expiry;
   int stream_beats;
@@ -1396,6 +1455,49 @@ module tx_path_tb;
         if (writer_closes[0] == 0 || engine_closes[0] == 0) begin
           fail($sformatf("%0d writer and %0d engine closes", writer_closes[0], engine_closes[0]));
         end
+      end
+
+      // A leftover expiry meets the grant's close of the open frame. It follows the last ACK at the boundary by
+      // 1 to 5 cycles, because the pacer takes the progress of that ACK 5 cycles after it.
+      "expiryrace": begin
+        race_log = 1'b1;
+        ack_hold[1] = 1'b1;
+        queue_tlp(1, 8, 1'b0, 1'b1, 0);
+        wait_idle(2000);
+        if ($value$plusargs("lead=%d", only_lead)) begin
+          for (int round = 0; round < 3; round++) begin
+            for (int delay = 0; delay < 15; delay++) begin
+              race_round(1, 1'b0, delay, only_lead);
+            end
+          end
+        end else begin
+          for (int lead = 5; lead >= 1; lead--) begin
+            for (int delay = 0; delay < 15; delay++) begin
+              race_round(1, 1'b0, delay, lead);
+            end
+          end
+        end
+        check_race_sweep(1);
+        ack_hold[1] = 1'b0;
+        schedule_event(1, ack_event(1, rx_expected[1]));
+        wait_idle(4000);
+      end
+
+      // a NAK for the newest frame arrives around its close
+      "nakrace": begin
+        race_log = 1'b1;
+        ack_hold[1] = 1'b1;
+        queue_tlp(1, 8, 1'b0, 1'b1, 0);
+        wait_idle(2000);
+        for (int round = 0; round < 3; round++) begin
+          for (int delay = 0; delay < 15; delay++) begin
+            race_round(1, 1'b1, delay, 0);
+          end
+        end
+        check_race_sweep(1);
+        ack_hold[1] = 1'b0;
+        schedule_event(1, ack_event(1, rx_expected[1]));
+        wait_idle(4000);
       end
 
       // a core reset in mid-traffic, then at once small frames through every slot of peer 0, whose slots still
