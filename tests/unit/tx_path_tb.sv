@@ -850,12 +850,14 @@ module tx_path_tb;
   endtask
 
   // first replayed beat after a NAK or an expiry presented at the boundary, both cycles counted
+  // the watch runs only inside measure_replay, where the line is idle, because a replay waits for a frame being sent
   int presented_edge = -1;
   int written_edge = -1;
   int watch_beats = -1;
+  logic watch_replay = 1'b0;
 
   always @(posedge clk) begin
-    if ((rx_event_valid && rx_event.nak) || expiry_valid) begin
+    if (watch_replay && ((rx_event_valid && rx_event.nak) || expiry_valid)) begin
       presented_edge <= cycle;
       watch_beats <= beats_out;
     end
@@ -871,6 +873,7 @@ module tx_path_tb;
     rx_event_t fields;
     presented_edge = -1;
     written_edge = -1;
+    watch_replay = 1'b1;
     if (use_expiry) begin
       @(posedge clk);
       expiry_valid <= 1'b1;
@@ -887,6 +890,7 @@ module tx_path_tb;
       schedule_event(0, fields);
     end
     wait_cycles(40);
+    watch_replay = 1'b0;
     latency = (written_edge < 0 || presented_edge < 0) ? -1 : written_edge - presented_edge + 1;
   endtask
 
