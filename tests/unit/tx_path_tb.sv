@@ -1559,6 +1559,33 @@ module tx_path_tb;
         data_frames = counts[CNT_FRAMES_SENT];
       end
 
+      // an ACK frees the pages of frames whose replay still reads them, and another peer's TLPs wait to take them
+      "ackreplay": begin
+        ack_hold[0] = 1'b1;
+        ready_percent = 50;
+        for (int delay = 0; delay < 60; delay += 3) begin
+          for (int t = 0; t < 5; t++) begin
+            queue_tlp(0, $urandom_range(40, 64), 1'b0, 1'b1, 0);
+          end
+          wait_idle(4000);
+          @(posedge clk);
+          expiry_valid <= 1'b1;
+          expiry_peer <= PEER_W'(0);
+          @(posedge clk);
+          expiry_valid <= 1'b0;
+          wait_cycles(delay);
+          schedule_event(0, ack_event(0, rx_expected[0]));
+          for (int t = 0; t < 8; t++) begin
+            queue_tlp(1, 64, 1'b0, 1'b1, 0);
+          end
+          wait_idle(4000);
+        end
+        if (replayed_frames < 20) begin
+          fail($sformatf("%0d frames replayed", replayed_frames));
+        end
+        ack_hold[0] = 1'b0;
+      end
+
       default: begin
         fail({"unknown test ", test_name});
       end
