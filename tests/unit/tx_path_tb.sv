@@ -428,6 +428,76 @@ module tx_path_tb;
     end
   endtask
 
+  // closes and store lookups inside the path, and the events that race them
+  int slot_close_cycle [PEERS][RING_DEPTH];
+  logic [DESCRIPTOR_W-1:0] slot_written [PEERS][RING_DEPTH];
+  int writer_closes [PEERS];
+  int engine_closes [PEERS];
+  int data_lookup_gap = 1 << 30;
+  int expiry_seen = -1;
+  int nak_seen = -1;
+  int ack_seen_cycle = -1;
+  logic race_log = 1'b0;
+
+  always @(posedge clk) begin
+    automatic int peer;
+    automatic int index;
+    if (dut.u_framer.close_taken || dut.u_framer.engine_taken) begin
+      peer = int'(dut.descriptor_peer);
+      index = int'(dut.descriptor_slot);
+      slot_close_cycle[peer][index] = cycle;
+      slot_written[peer][index] = dut.descriptor_data;
+      if (dut.u_framer.close_taken) begin
+        writer_closes[peer]++;
+      end else begin
+        engine_closes[peer]++;
+      end
+      if (race_log) begin
+        $display("%0d: %s close peer %0d slot %0d beats %0d", cycle, dut.u_framer.close_taken ? "writer" : "engine",
+                 peer, index, dut.descriptor_data[6:0]);
+      end
+    end
+    if (dut.u_sender.job_push && dut.u_sender.start_issue) begin
+      peer = int'(dut.u_sender.start_peer);
+      index = int'(dut.u_sender.start_index);
+      if (!dut.u_sender.start_fast && cycle - slot_close_cycle[peer][index] < data_lookup_gap) begin
+        data_lookup_gap = cycle - slot_close_cycle[peer][index];
+      end
+      if (race_log) begin
+        $display("%0d: %s lookup peer %0d slot %0d reads beats %0d", cycle, dut.u_sender.start_fast ? "replay" : "data",
+                 peer, index, dut.ring_read_descriptor[6:0]);
+      end
+    end
+    if (expiry_valid) begin
+      expiry_seen = cycle;
+    end
+    if (rx_event_valid && rx_event.nak) begin
+      nak_seen = cycle;
+    end else if (rx_event_valid && rx_event.ack_valid) begin
+      ack_seen_cycle = cycle;
+    end
+  end
+
+  // descriptors that each slot carried on the line, to count the sends that found another in their slot
+  logic [KEEP_W+3*COUNT_W+LENGTH_W-1:0] slot_sent [PEERS][RING_DEPTH];
+  logic [PEERS*RING_DEPTH-1:0] slot_sent_valid = '0;
+  int slot_changes [PEERS];
+  logic [PEERS*RING_DEPTH-1:0] slot_renewed = '0;
+  int renewed_changes [PEERS];
+
+  task automatic note_descriptor(input int peer, input int seq, input logic [KEEP_W+3*COUNT_W+LENGTH_W-1:0] value);
+    automatic int index = seq % RING_DEPTH;
+    if (slot_sent_valid[peer * RING_DEPTH + index] && slot_sent[peer][index] != value) begin
+      slot_changes[peer]++;
+      if (!slot_renewed[peer * RING_DEPTH + index]) begin
+        renewed_changes[peer]++;
+      end
+    end
+    slot_renewed[peer * RING_DEPTH + index] = 1'b1;
+    slot_sent[peer][index] = value;
+    slot_sent_valid[peer * RING_DEPTH + index] = 1'b1;
+  endtask
+
   // frames leaving on the TX crossing
   logic [BEAT_W-1:0] frame_beats [$];
   logic [KEEP_W-1:0] frame_keeps [$];
@@ -587,6 +657,14 @@ module tx_path_tb;
     // data frame
     data_frames++;
     last_frame_seq = seq;
+    if (race_log) begin
+      $write("%0d: frame peer %0d seq %0d LENGTH %0d P %0d NP %0d CPL %0d keep %h, ", cycle, peer, seq, length,
+             header1[80:76], header1[85:81], header1[90:86], frame_keeps[beats - 1]);
+      $display("framer wrote beats %0d P %0d NP %0d dwords %0d at %0d",
+               slot_written[peer][seq % RING_DEPTH][6:0], slot_written[peer][seq % RING_DEPTH][11:7],
+               slot_written[peer][seq % RING_DEPTH][16:12], int'(slot_written[peer][seq % RING_DEPTH][23:22]) + 1,
+               slot_close_cycle[peer][seq % RING_DEPTH]);
+    end
     if (length - 2 != beats - 2 && !(length < 4 && beats == 4)) begin
       fail($sformatf("data frame length %0d with %0d beats", length, beats));
     end
@@ -615,6 +693,7 @@ module tx_path_tb;
         history.push_back(frame_beats[b]);
       end
       check_tlps(peer, length, header1);
+      note_descriptor(peer, seq, {frame_keeps[beats - 1], header1[90:76], 7'(length)});
       np_seen += int'(header1[85:81]);
       np_grant[peer] = np_grant[peer] + 12'(header1[85:81]);
       if (length > max_length) begin
@@ -771,12 +850,14 @@ module tx_path_tb;
   endtask
 
   // first replayed beat after a NAK or an expiry presented at the boundary, both cycles counted
+  // the watch runs only inside measure_replay, where the line is idle, because a replay waits for a frame being sent
   int presented_edge = -1;
   int written_edge = -1;
   int watch_beats = -1;
+  logic watch_replay = 1'b0;
 
   always @(posedge clk) begin
-    if ((rx_event_valid && rx_event.nak) || expiry_valid) begin
+    if (watch_replay && ((rx_event_valid && rx_event.nak) || expiry_valid)) begin
       presented_edge <= cycle;
       watch_beats <= beats_out;
     end
@@ -792,6 +873,7 @@ module tx_path_tb;
     rx_event_t fields;
     presented_edge = -1;
     written_edge = -1;
+    watch_replay = 1'b1;
     if (use_expiry) begin
       @(posedge clk);
       expiry_valid <= 1'b1;
@@ -808,10 +890,69 @@ module tx_path_tb;
       schedule_event(0, fields);
     end
     wait_cycles(40);
+    watch_replay = 1'b0;
     latency = (written_edge < 0 || presented_edge < 0) ? -1 : written_edge - presented_edge + 1;
   endtask
 
+  // An open frame is closed by a grant while a NAK for it, or a leftover expiry that follows the last ACK by
+  // ack_lead cycles, arrives at cycle 14 of the round. The grant's delay moves the close across that cycle.
+  int race_hits [int];
+
+  task automatic race_round(input int peer, input logic use_nak, input int grant_delay, input int ack_lead);
+    logic [SEQ_W-1:0] newest;
+    int relation;
+    int errors_before;
+    errors_before = errors;
+    grants_enabled <= 1'b0;
+    wait_cycles(2);
+    for (int t = 0; t <= grant_delay % 2; t++) begin
+      queue_tlp(peer, $urandom_range(1, 60), 1'b0, 1'b1, 0);
+    end
+    wait_cycles(80);
+    newest = rx_expected[peer];
+    for (int t = 0; t < 30; t++) begin
+      @(posedge clk);
+      if (t == grant_delay) begin
+        grants_enabled <= 1'b1;
+      end
+      if (use_nak && t == 11) begin
+        rx_event_t fields;
+        fields = ack_event(peer, newest);
+        fields.nak = 1'b1;
+        schedule_event(1, fields);
+      end
+      if (!use_nak && t == 11 - ack_lead) begin
+        schedule_event(1, ack_event(peer, newest));
+      end
+      expiry_valid <= !use_nak && t == 13;
+      expiry_peer <= PEER_W'(peer);
+    end
+    expiry_valid <= 1'b0;
+    wait_idle(3000);
+    relation = (use_nak ? nak_seen : expiry_seen) - slot_close_cycle[peer][newest % RING_DEPTH];
+    race_hits[relation]++;
+    $display("%0d: round grant %0d lead %0d: %s at %0d, close of seq %0d at %0d, relation %0d", cycle, grant_delay,
+             use_nak ? 0 : expiry_seen - ack_seen_cycle, use_nak ? "NAK" : "expiry", use_nak ? nak_seen : expiry_seen,
+             newest, slot_close_cycle[peer][newest % RING_DEPTH], relation);
+    if (errors != errors_before) begin
+      $display("%0d: failing round: grant %0d lead %0d relation %0d seq %0d", cycle, grant_delay, ack_lead, relation, newest);
+    end
+  endtask
+
+  // A close cannot be taken in the cycle after the event, whose capture then holds the peer-state port.
+  task automatic check_race_sweep(input int peer);
+    for (int r = -3; r <= 3; r++) begin
+      if (r != -1 && !race_hits.exists(r)) begin
+        fail($sformatf("the sweep never put the event %0d cycles after the close", r));
+      end
+    end
+    if (slot_changes[peer] < 16) begin
+      fail($sformatf("only %0d sends found another descriptor in their slot", slot_changes[peer]));
+    end
+  endtask
+
   int expected_counts [COUNTERS];
+  int only_lead;
   int latency_nak;
   int latency_expiry;
   int stream_beats;
@@ -1287,6 +1428,162 @@ module tx_path_tb;
           fail("ACK-only frame although a data frame carried the acknowledgement");
         end
         wait_idle(2000);
+      end
+
+      // grant-driven closes, each followed by the grant's own send, the earliest read of the slot, while the
+      // slot still holds the descriptor of a frame of other size a ring turn earlier
+      "slotreuse": begin
+        race_log = 1'b1;
+        for (int k = 0; k < 48; k++) begin
+          grants_enabled <= 1'b0;
+          wait_cycles(2);
+          for (int t = 0; t <= k % 3; t++) begin
+            if ((k + t) % 7 == 3) begin
+              queue_tlp(0, 1, 1'b1, 1'b1, 0);
+            end else begin
+              queue_tlp(0, $urandom_range(1, 48), 1'b0, 1'b1, 0);
+            end
+          end
+          // a TLP of another peer moves the writer away, so the engine closes peer 0's frame
+          if (k % 2 == 1) begin
+            queue_tlp(2, $urandom_range(1, 8), 1'b0, 1'b1, 0);
+          end
+          wait_cycles(k % 16);
+          grants_enabled <= 1'b1;
+          wait_idle(4000);
+        end
+        $display("FIGURE tx_close_to_data_lookup_cycles %0d", data_lookup_gap);
+        if (slot_changes[0] < 16) begin
+          fail($sformatf("only %0d sends found another descriptor in their slot", slot_changes[0]));
+        end
+        if (writer_closes[0] == 0 || engine_closes[0] == 0) begin
+          fail($sformatf("%0d writer and %0d engine closes", writer_closes[0], engine_closes[0]));
+        end
+      end
+
+      // A leftover expiry meets the grant's close of the open frame. It follows the last ACK at the boundary by
+      // 1 to 5 cycles, because the pacer takes the progress of that ACK 5 cycles after it.
+      "expiryrace": begin
+        race_log = 1'b1;
+        ack_hold[1] = 1'b1;
+        queue_tlp(1, 8, 1'b0, 1'b1, 0);
+        wait_idle(2000);
+        if ($value$plusargs("lead=%d", only_lead)) begin
+          for (int round = 0; round < 3; round++) begin
+            for (int delay = 0; delay < 15; delay++) begin
+              race_round(1, 1'b0, delay, only_lead);
+            end
+          end
+        end else begin
+          for (int lead = 5; lead >= 1; lead--) begin
+            for (int delay = 0; delay < 15; delay++) begin
+              race_round(1, 1'b0, delay, lead);
+            end
+          end
+        end
+        check_race_sweep(1);
+        ack_hold[1] = 1'b0;
+        schedule_event(1, ack_event(1, rx_expected[1]));
+        wait_idle(4000);
+      end
+
+      // a NAK for the newest frame arrives around its close
+      "nakrace": begin
+        race_log = 1'b1;
+        ack_hold[1] = 1'b1;
+        queue_tlp(1, 8, 1'b0, 1'b1, 0);
+        wait_idle(2000);
+        for (int round = 0; round < 3; round++) begin
+          for (int delay = 0; delay < 15; delay++) begin
+            race_round(1, 1'b1, delay, 0);
+          end
+        end
+        check_race_sweep(1);
+        ack_hold[1] = 1'b0;
+        schedule_event(1, ack_event(1, rx_expected[1]));
+        wait_idle(4000);
+      end
+
+      // a core reset in mid-traffic, then at once small frames through every slot of peer 0, whose slots still
+      // hold the descriptors of large frames from before the reset
+      "resetslots": begin
+        race_log = 1'b1;
+        for (int k = 0; k < 24; k++) begin
+          queue_tlp(0, $urandom_range(40, 64), 1'b0, 1'b1, 0);
+          queue_tlp(0, $urandom_range(40, 64), 1'b0, 1'b1, 0);
+          wait_cycles(120);
+        end
+        wait_idle(20000);
+        if (slot_sent_valid[RING_DEPTH-1:0] != '1) begin
+          fail($sformatf("slots of peer 0 used before the reset: %h", slot_sent_valid[RING_DEPTH-1:0]));
+        end
+
+        frames_checked = 1'b0;
+        for (int t = 0; t < 40; t++) begin
+          queue_tlp(t % active_peers, 32, 1'b0, 1'b0, 0);
+        end
+        wait_cycles(200);
+        @(posedge clk);
+        rst_t <= 1'b1;
+        wait_cycles(4);
+        send_queue.delete();
+        event_queue.delete();
+        rst_t <= 1'b0;
+        for (int p = 0; p < active_peers; p++) begin
+          forget_peer(p);
+          expected_beats[p][0].delete();
+          expected_beats[p][1].delete();
+        end
+        slot_renewed = '0;
+        frames_checked = 1'b1;
+
+        @(posedge clk);
+        for (int k = 0; k < 24; k++) begin
+          queue_tlp(0, 1 + (k % 5), 1'b0, 1'b1, 0);
+          if (k % 3 == 0) begin
+            queue_tlp(1, 1 + (k % 4), 1'b0, 1'b1, 0);
+          end
+          wait_cycles(40 + k % 8);
+        end
+        wait_idle(20000);
+        if (slot_renewed[RING_DEPTH-1:0] != '1 || renewed_changes[0] < RING_DEPTH) begin
+          fail($sformatf("after the reset, slots %h of peer 0 used, %0d of them with a new descriptor",
+                         slot_renewed[RING_DEPTH-1:0], renewed_changes[0]));
+        end
+        for (int c = 0; c < COUNTERS; c++) begin
+          if (c != CNT_FRAMES_SENT && c != CNT_FRAMES_REPLAYED) begin
+            expected_counts[c] = counts[c];
+          end
+        end
+        replayed_frames = counts[CNT_FRAMES_REPLAYED];
+        data_frames = counts[CNT_FRAMES_SENT];
+      end
+
+      // an ACK frees the pages of frames whose replay still reads them, and another peer's TLPs wait to take them
+      "ackreplay": begin
+        ack_hold[0] = 1'b1;
+        ready_percent = 50;
+        for (int delay = 0; delay < 60; delay += 3) begin
+          for (int t = 0; t < 5; t++) begin
+            queue_tlp(0, $urandom_range(40, 64), 1'b0, 1'b1, 0);
+          end
+          wait_idle(4000);
+          @(posedge clk);
+          expiry_valid <= 1'b1;
+          expiry_peer <= PEER_W'(0);
+          @(posedge clk);
+          expiry_valid <= 1'b0;
+          wait_cycles(delay);
+          schedule_event(0, ack_event(0, rx_expected[0]));
+          for (int t = 0; t < 8; t++) begin
+            queue_tlp(1, 64, 1'b0, 1'b1, 0);
+          end
+          wait_idle(4000);
+        end
+        if (replayed_frames < 20) begin
+          fail($sformatf("%0d frames replayed", replayed_frames));
+        end
+        ack_hold[0] = 1'b0;
       end
 
       default: begin
