@@ -60,7 +60,12 @@ module teb_tx_descriptor_store
     end
   end
 
-  assign read_descriptor = peer_descriptor[read_peer];
+  // A lookup in the cycle after a close takes the descriptor from the write register, since its slot loads
+  // only at the end of that cycle.
+  logic write_hit;
+
+  assign write_hit = write_valid_q && write_peer_q == read_peer && write_slot_q == read_index;
+  assign read_descriptor = write_hit ? write_descriptor_q : peer_descriptor[read_peer];
 
   assign busy = write_valid_q;
 
