@@ -24,7 +24,7 @@ unit                    region function
 teb_tx_classify         T      decodes each TLP header, maps it to a peer, holds the peer table
 teb_tx_framer           T      appends TLPs to the peer's open frame in the pool, closes frames,
                                parks non-posted TLPs until the peer grants credit, frees pages on ACK
-teb_tx_descriptor_store T      the descriptors of the frames in the rings, 16 peers of 16 slots
+teb_tx_descriptor_store T      the descriptors of the frames in the rings, PEERS peers of 16 slots
 teb_tx_peer_state       T      read-modify-write pipeline on the TX peer-state macro
 teb_tx_sender           T      builds data, replay, ACK, NAK and restart frames
 teb_retx_store          R      the pool: 8 macros of 256 x 64 bits as 4 banks of 256 x 128 bits
@@ -106,12 +106,23 @@ Frame descriptors
 ~~~~~~~~~~~~~~~~~
 
 Each ring entry has a descriptor beside it, held in flops in
-``teb_tx_descriptor_store`` (instance ``u_descriptors`` in ``teb_tx_path``), 16
-peers of 16 slots. The framer writes the slot of a frame (peer, sequence number
-modulo 16) with the ring entry in every cycle of the frame's close, the last
-time in the cycle that the close is taken, from registers alone. The store
-registers the write, so the slot holds the descriptor from the cycle after the
-close on. A slot is read with the ring's own lookup, by peer and index. A slot
+``teb_tx_descriptor_store`` (instance ``u_descriptors`` in ``teb_tx_path``),
+PEERS peers of 16 slots. The framer writes the slot of a frame (peer, sequence
+number modulo 16) with the ring entry in every cycle of the frame's close, the
+last time in the cycle that the close is taken, from registers alone. A close
+is taken in or after the cycle in which the pool accepts the frame's last beat,
+so every beat of a closed frame is in the pool before any read of the frame.
+The ring entry is written straight into the ring's flops and holds the start
+address from the cycle after the close is taken (cycle c). The store registers
+the write, so the slot itself loads at the end of cycle c + 1 and holds the
+descriptor from cycle c + 2. In cycle c + 1 the write register answers a lookup
+of its own peer and slot with the new descriptor in place of the slot's old
+one. A lookup therefore sees a closed frame's start address and descriptor from
+cycle c + 1 on.
+
+A slot is read with the ring's own lookup, by peer and index. A data frame is
+looked up after the peer-state result of its send, 4 cycles after its close at
+the earliest, and a replay as the replay budget states (Replay budget). A slot
 is written again when the frame 16 sequence numbers later closes, and by then
 the limit of 15 closed frames has moved the window past the slot's earlier
 frame, so a replay always finds the descriptor of its own frame. The descriptor
@@ -133,7 +144,7 @@ carries the three counts ahead of the TLPs, and the beat count ends the sender's
 reads of the chain, which does not record where a frame ends. The slots have no
 reset. A slot that no frame has written since a reset is never read for a send,
 because the peer-state copies show no closed frame for it, and a speculative
-replay that looks it up is cancelled by its peer-state result (Replay). Until
+replay that looks it up is cancelled by its peer-state result (Replay budget). Until
 then the sender holds the beat count that it read to 1 to 92, so such a read
 stays within one frame of the chain.
 
@@ -931,28 +942,51 @@ cycle step
 ===== =====================================================================================
 0     NAK registered in the deframer at its frame's last beat, or expiry registered in the
       pacer
-1     event registered at the sender's boundary
+1     event presented at the sender's boundary and captured on the ungated branch
 2     ring lookup of the peer and the sequence number modulo 16 gives the start address,
-      and the same lookup in the descriptor store gives the descriptor
-3     the replay wins the bank arbitration and its address is registered at the macro
-4     macro read of the first TLP beat, and the first header beat, built from the
+      and the same lookup in the descriptor store gives the descriptor. The event enters
+      the peer-state pipeline, and the first pool read is registered
+3     the read wins the bank arbitration and its address is registered at the macro
+4     macro read of the first TLP beat, and the peer-state result confirms or cancels the
+      replay
+5     bank mux and pool output register
+6     transport register near the TX crossing, and the first header beat, built from the
       descriptor, is written into the TX crossing
-5     bank mux and pool output register, and the second header beat
-6     transport register near the TX crossing, and the first TLP beat follows
+7     the first TLP beat reaches the sender, and the second header beat is written
+8     the first TLP beat is written
 ===== =====================================================================================
 
-That leaves 5 of the 10 cycles. The descriptor is registered at the end of
-cycle 2 beside the replay's job, so the header needs no beat from the pool, and
-the store's read adds no cycle. Regions T and R stay enabled while a peer has
-frames that are not acknowledged, so a replay never waits for a clock gate. The
-ring lookup of cycle 2 is speculative. It takes the NAK's sequence number, or
-the ring head for an expiry, before the peer-state pipeline has judged the
-event, and the pipeline's result two cycles later confirms the replay or cancels
-it. A cancelled replay's beats are dropped by their read tag as they arrive,
-also when all its reads have been issued before the result. ``tests/replay_latency``
-measured 5 core cycles for a NAK and for an expiry, from the event at the
-sender's boundary to the first beat written into the TX crossing (its record in
+The first replayed beat is written in cycle 6, which leaves 4 of the 10 cycles.
+The descriptor is registered at the end of cycle 2 beside the replay's job, so
+the header needs no beat from the pool, and the store's read adds no cycle.
+Regions T and R stay enabled while a peer has frames that are not acknowledged,
+so a replay never waits for a clock gate. ``tests/replay_latency`` counts from
+cycle 1, the cycle in which the event is presented to the sender, to the first
+beat written into the TX crossing, and measured 5 core cycles for a NAK and for
+an expiry on the present RTL (its record in
 ``tests/replay_latency/README.rst``).
+
+The lookup of cycle 2 is speculative. It takes the NAK's sequence number, or
+the ring head for an expiry, before the peer-state pipeline has judged the
+event. The pipeline's result in cycle 4 is computed from the peer's state after
+every event that entered the pipeline before this one, an ACK still in the
+pipeline included, because the pipeline forwards its newest value. It confirms
+the replay when the sequence number to replay from (the NAK's, or the window
+base) has the index that the lookup used and is not the next sequence, that is
+when that frame is closed and not acknowledged. Otherwise it cancels the
+speculative start, and a replay that still has frames to send waits as a
+pending replay and starts through the sender's ordinary lookup. A cancelled
+replay's beats are dropped by their read tag as they arrive, also when all its
+reads have been issued before the result.
+
+A speculative replay never sends a stale descriptor. The pipeline takes a
+frame's close only in a cycle without a receive or sender event, and the replay
+event enters it in the cycle of the lookup. A close that the result counts was
+therefore taken at least one cycle before the lookup, so the lookup sees the
+frame's start address and descriptor (Frame descriptors). A close taken after
+the lookup is not counted, so the result finds the replay's sequence number
+equal to the next sequence and cancels the replay. The same holds for a slot
+that no frame has written since a core reset.
 
 Receive crossing depth
 ~~~~~~~~~~~~~~~~~~~~~~
