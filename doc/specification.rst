@@ -825,10 +825,25 @@ The pool covers a round trip of 1.3 us at 100 Gb/s, which is
 macros is 16 KiB, 8 macros of 256 x 64 bits, which is 1,024 beats of 16 bytes
 or 128 pages of 8 beats. It exceeds the need by 134 bytes, which the line sends
 in 10.7 ns, or 12 core cycles. The replay start takes 10 of them (Replay budget
-below), so no other step may add to the round trip. The sizing counts data
-alone, so every beat of the pool must carry TLP data. The frame descriptors
-therefore stand outside it (Frame descriptors). In the pool they would take one
-beat in 18 at the sign-off workload's frames of about 17 TLP beats, 5.6% of it.
+below), so no other step may add to the round trip.
+
+The 16,250 bytes are counted on the line, where a frame of n TLP beats takes
+n + 2 beats and about 1.5 beats of preamble, FCS and gap, while the pool holds
+its n TLP beats alone. The pool therefore holds more than the round trip's line
+time. Full frames fill it with 1,024 / 92 = 11.1 frames of 1,528 bytes on the
+line, 1.36 us, and with a descriptor beat for each frame in the pool they would
+still fill 1.346 us.
+
+The descriptors stand outside the pool (Frame descriptors) for the transmit
+line rate. The testbench's workload run left the line idle for 50 of 14,889 mac
+cycles with the descriptors in the pool (996 per mille, ``runs/``, records 004
+and 012), and the pool was nearly full at every gap. A scratch pool of 136 pages
+gave 1000 (record 012). At that run's frames of about 17 TLP beats (record 012)
+the descriptors took one beat in 18, about 57 of the 1,024 beats, close to the
+64 beats of the scratch pool. With the store the workload run reads 1000 per
+mille, and 998 and 994 with the core period 1% shorter and longer. These three
+runs were made on commit 46e29ef, without the write register's answer to a
+lookup, and the last two are scratch runs with no record.
 
 The 16,384 bytes last 16,384 / 12.5 GB/s = 1.311 us on the line. That time runs
 from a beat's write into the pool to the ACK that frees it, so it holds more
@@ -845,16 +860,19 @@ leave 16 x 14 = 224 beats idle and 800 beats (12.8 KB) for frames.
 Descriptor store
 ~~~~~~~~~~~~~~~~
 
-The store holds 16 peers x 16 slots x 24 bits = 6,144 bits, and its write
-register 33 more (valid, peer, slot and the 24 bits). A slot is a flop per bit
-behind a bank clock gate of its own, whose enable decodes the registered write,
-so the store has no enable multiplexer:
+At PEERS = 16 the store holds 16 peers x 16 slots x 24 bits = 6,144 bits, and
+its write register 33 more (valid, peer, slot and the 24 bits). A slot is a flop
+per bit behind a bank clock gate of its own, whose enable decodes the registered
+write, so the store has no enable multiplexer. The write register's peer, slot
+and descriptor (32 bits) load on one enable behind one more gate, and its valid
+bit, which has a reset and loads in every cycle, stands behind none. The store
+therefore has 257 bank gates. The figures below are estimates:
 
 =============================== ========= ========== =================================
 part                            cells     area (um2) count
 =============================== ========= ========== =================================
 slot and write flops            6,177     1,801      DFFHQNx1, 0.2916 um2 each
-bank clock gates                256       78         ICGx4, one for each slot
+slot bank clock gates           256       78         ICGx4, one for each slot
 slot and peer muxes, decode     3,375     452        mostly OA332, about 5 for each bit
                                                      of a 16:1 mux
 total at synthesis              9,808     2,332
@@ -864,17 +882,23 @@ total placed                              2,922
 =============================== ========= ========== =================================
 
 The figures of the first four rows come from a synthesis of the store alone
-with the block's settings at 888.9 ps, where its slowest path, the write
-register to a slot's gate enable, has 554 ps of slack at ideal clocks. The
+with the block's settings at 888.9 ps, which has no run record, and they leave
+out the write register's gate and its answer to a lookup, a compare of peer
+and slot and a 24-bit 2:1 mux. Its slowest path, the write register to a slot's
+gate enable, had 554 ps of slack at ideal clocks (estimate). The
 framer loses the 128-bit descriptor register of its close engine and the
 descriptor input of the pool's write multiplexer, and the sender gains the
 descriptor and read tag of each of its 4 jobs (104 bits).
 
-``make synth`` of release 1.2's RTL and of this RTL, with the same tool and
-settings, gave the figures below. The placed figures are estimates: the
-synthesized growth, plus 0.0729 um2 for each new scan flop and 6% repair, added
-to the placed figures of release 1.2 (``runs/``, record 020) over its 33,259 um2
-of rows.
+``make synth`` of release 1.2's RTL and of the RTL with the store (before the
+write register's answer to a lookup), with the same tool and settings, gave the
+synthesized figures below. The layout figures of release 1.2 come from one
+report, ``make room`` on its final database (``runs/``, record 020). At
+placement the standard cells took 15,008 um2 of the 33,259 um2 of rows, and
+16,101.5 um2 at global route. The placed figures with the store are estimates:
+the synthesized growth, plus 0.0729 um2 for each new scan flop and 6% repair,
+added to release 1.2's figure at placement. The design with the store gets its
+layout figures from its own run.
 
 =============================== ================ ================= ==============
 figure                          release 1.2      with the store    change
@@ -883,23 +907,28 @@ synthesized cells               70,517           80,237            +9,720
 registers                       25,509           31,671            +6,162
 bank clock gates                1,015            1,268             +253
 standard cell area, synthesis   12,456 um2       14,780 um2        +2,324 um2
-placed cell area                16,218 um2       about 19,130 um2  +2,912 um2
-placed utilization of the rows  45.1%            about 53.9%
-free row area at placement      18,250 um2       about 15,340 um2
+cell area at placement          15,008 um2       about 17,920 um2, +2,912 um2
+                                                 estimate
+placed utilization of the rows  45.1%            53.9%, estimate
+free row area at placement      18,250 um2       about 15,340 um2,
+                                                 estimate
+cell area at global route       16,101.5 um2     from its run
 =============================== ================ ================= ==============
 
 The sign-off's size check counted 70,503 cells on release 1.2's netlist, 14
 fewer than ``make synth`` reports for it. The outline stays as frozen.
-Placement at 53.9% stays within the floorplan check's bar of the 54% target and
-2 points. The floorplan stage, which asks for the placed area at 54% of the
-rows, finds about 33,690 um2 needed against the 33,259 um2 that the rows hold
-and says so in its warning, since the outline is frozen and the bar is the
-check's.
+Placement at an estimated 53.9% stays within the floorplan check's bar of the
+54% target and 2 points. The floorplan stage, which asks for the placed area at
+54% of the rows, is estimated to find about 33,690 um2 needed against the
+33,259 um2 that the rows hold, and says so in its warning, since the outline is
+frozen and the bar is the check's.
 
 At ideal clocks the new read path, from the sender's lookup registers through
 the slot and peer muxes to the job's descriptor register, has +16 ps of slack,
 and the ring's own read to the pool read address +7 ps (-84 ps in release 1.2's
-synthesis, met after placement). The read therefore keeps its single register
+synthesis, met after placement). These slacks leave out the write register's
+answer, which puts a 24-bit 2:1 mux at the end of the descriptor read, so they
+are estimates until the next synthesis. The read keeps its single register
 stage. The worst path of the synthesis stays the sender's ACK deadline sum
 (-138 ps at ideal clocks, -186 ps in release 1.2's synthesis).
 
