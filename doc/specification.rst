@@ -92,7 +92,15 @@ that TLP, and the frame closes right after the TLP's last beat, with the TLP as
 its last. The sender offers the grant's send in the cycle that the close is
 reported. A frame is never closed in the middle of a TLP, so its descriptor
 counts whole TLPs only. When that TLP turns out malformed at its last beat, it is
-taken back and the frame closes at the TLP before it.
+taken back and the frame closes at the TLP before it. When that TLP was the
+frame's first, no frame is left to close, no sequence number is taken, and the
+grant is answered by a sent report with L = 0 (Pacing).
+
+The grant waits for the TLP's last beat for as long as the switch port takes to
+deliver it, since gaps in ``tlp_in_valid`` are allowed. While it waits it holds
+the sender's grant handling, so the pacer's next grant waits too. It holds no
+job and no data queue place, so replays, restart, NAK and ACK-only frames and
+data frames already queued go on.
 
 A frame opens with the TLP that it takes first, and no beat of the pool is
 reserved for it. Its start address is the pool address of that TLP's first beat.
@@ -220,8 +228,11 @@ pool read reaches the sender a fixed 4 cycles after its read register, because
 a read always wins its bank, so the first header beat leaves once the frame's
 first read is 2 cycles old, and the first TLP beat arrives just in time to
 follow the second header beat. No frame therefore waits for the pool between
-its header and its body. Every
-header carries the receive state of the peer's direction: ACK, NP_LIMIT and the
+its header and its body. Beats from the pool wait in a buffer of 8 beats in the
+sender, and a beat that arrives at an empty buffer passes straight to the
+output. A read is issued only against a free place in that buffer, so the
+buffer never overflows while the TX crossing holds the output. Every header
+carries the receive state of the peer's direction: ACK, NP_LIMIT and the
 timestamp echo. A data frame to a peer clears that peer's pending ACK.
 
 ACK-only frames
@@ -463,9 +474,9 @@ Regions and clock gates
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 The core_clk trunk feeds four region taps: R (the retransmit store and TX
-crossing), T (classifier, framer, peer state and sender), X (RX crossing core
-side, deframer and ordering) and P (pacer and the core side of the CSR). Regions
-T, R and X have a clock gate at their taps. Each tap also drives an ungated branch
+crossing), T (classifier, framer, descriptor store, peer state and sender), X
+(RX crossing core side, deframer and ordering) and P (pacer and the core side of
+the CSR). Regions T, R and X have a clock gate at their taps. Each tap also drives an ungated branch
 through an always-enabled gate of the same cell, so both branches have the same
 insertion delay. Region P has the ungated branch alone and never stops.
 
@@ -484,7 +495,8 @@ stops within 16 cycles of its last work:
 region pending work
 ====== =====================================================================
 T      TLP input valid, table writes, grants, replay events, ACK and NAK
-       events, frames to send, frames open or not acknowledged, ACKs pending
+       events, frames to send, frames open or not acknowledged, ACKs pending,
+       a write in the descriptor store's write register
 R      pool reads or writes requested or in flight, beats to send, frames not
        acknowledged, and all of T's pending work
 X      RX crossing not empty, frames in progress, queue entries waiting,
@@ -533,7 +545,7 @@ buffer of the tree. A copy drives at most 32 clock pins over 20 um, some 20 fF,
 within the tree's slew aim, and takes its gate's enable and test enable.
 
 The descriptor store has one gate for each slot's 24 bits, 256 in all, and one
-for its write register.
+for the 32 bits of its write register, 257 in all (Descriptor store).
 
 These registers keep their enable multiplexers or have no enable:
 
@@ -1207,7 +1219,8 @@ tap  place                                 sinks
 R    (192.3, 88.2) um, in the pool's       pool macros, bank mux, output and transport
      channel under the notch               registers, core side of the TX crossing
 T    (70.9, 92.7) um, in the TX logic      classifier, framer, parking buffer,
-                                           peer-state pipeline and macro 0, sender
+                                           descriptor store, peer-state pipeline and
+                                           macro 0, sender
 X    (119.1, 163.8) um, west of the notch  core side of the RX crossing, deframer,
                                            payload macros, ordering, egress
 P    (81.4, 117.3) um, west of the middle  pacer, peer-state macro 1, core side of the
