@@ -157,7 +157,8 @@ then the sender holds the beat count that it read to 1 to 92, so such a read
 stays within one frame of the chain.
 
 The read mux is split as the floorplan places it: a 16:1 slot mux inside each
-peer's group of 16 slots, addressed by the index, then a 16:1 peer mux. The
+peer's group of 16 slots, addressed by the index, then a peer mux of PEERS
+inputs, and last the write register's answer. The
 sender registers the result in the cycle that it registers the frame's start
 address, so the read takes one cycle, like the ring's.
 
@@ -251,7 +252,10 @@ Replay
 
 A cumulative ACK moves the peer's window base to its value when the value lies
 in the window (from window base to next sequence), and frees every page behind
-the new oldest frame. An ACK or NAK outside the window is ignored and counted in
+the new oldest frame. A page walker frees them, and it keeps off a peer while
+the sender issues pool reads for that peer or holds a data job for it, so a
+frame that an ACK overtakes during its replay is still read from its own pages.
+An ACK or NAK outside the window is ignored and counted in
 RX_ACK_IGNORED. An ACK that moves the window base past the send sequence also
 sets the send sequence to the new base. A running side takes ACK and NP_LIMIT
 from every frame that ends without error, duplicates, frames out of order and
