@@ -10,7 +10,11 @@ written, and each has a case file in ``tests/cases`` that describes it as a
 test.
 The models run with ``make model``. Row l is a fault of the RTL that a run of
 the top-level testbench found after the RTL freeze. The specification already
-gave the rule, so its fix is in the RTL.
+gave the rule, so its fix is in the RTL. Rows m to u are the review of the
+change that moved the frame descriptors out of the retransmit pool into the
+descriptor store. That review worked cases through the changed specification,
+and the directed tests of the TX unit testbench (``tests/unit/tx_path_tb.sv``,
+run with ``tests/unit/tx_run.sh NAME``) were written from its findings.
 
 The fix in each row is what the specification and the interface document now
 say. High severity marks a loss or corruption of TLPs, a deadlock or a missed
@@ -141,7 +145,8 @@ check that fails is listed in ``signoff/pending`` with its figure.
        budget counts from the NAK frame's last beat.
      - ``test=replay`` (bit errors), ``model/link.m`` with
        ``tests/cases/model_bad_fcs_after_tentative_write.txt``,
-       ``tests/replay_latency`` (7 cycles against 10)
+       ``tests/replay_latency`` (5 cycles from the event at the sender,
+       against 10)
    * - b
      - A cumulative ACK freed pool pages that held parked non-posted TLPs,
        because the plan parked them in the peer's chain.
@@ -248,9 +253,106 @@ check that fails is listed in ``signoff/pending`` with its figure.
        Input and parked TLPs take the same check, and a replay resends the
        frame as it was stored.
      - ``tests/frame_limit`` (the ordering run with ``+frame_limit``, frame size in the frame checker)
+   * - m
+     - The text let a data send look up a slot in the cycle after a
+       grant-driven close, while the store's registered write lands a cycle
+       later. Frame s-16 of peer p had 8 TLP beats in 2 posted TLPs, and frame
+       s of 5 TLPs in 20 beats took that descriptor. Its header read LENGTH
+       10 and P_COUNT 2, TLPs 3 to 5 were lost, and the ACK freed their pages.
+     - high
+     - The specification gives when a slot holds its descriptor (two cycles
+       after the close is taken), the write register's answer in the cycle
+       between, and the data lookup, which follows the peer-state result of
+       the send 4 cycles after the close. The RTL was not at fault.
+     - ``tests/unit/tx_path_tb.sv`` (slotreuse, 48 rounds, at least 16 sends
+       whose slot held another descriptor before the close, close to lookup
+       4 cycles)
+   * - n
+     - After a core reset the slots have no reset, and a send that took the
+       path of row m or o would read a slot that no frame had written.
+     - high
+     - An unwritten slot is reached only by a speculative replay, which its
+       peer-state result cancels, and the race of row o is fixed.
+     - ``tests/unit/tx_path_tb.sv`` (resetslots)
+   * - o
+     - A leftover expiry, or a NAK for the newest frame, met that frame's
+       close. With the close taken in the cycle that the event reached the
+       sender, the speculative replay lookup a cycle later read the slot
+       before the write landed, the peer-state result confirmed the replay,
+       and the frame left with the descriptor of the frame a ring turn
+       earlier or of an unwritten slot.
+     - high
+     - The store's write register answers a lookup of its own peer and slot,
+       so a lookup sees a closed frame's descriptor from the cycle after the
+       close. The specification states why a speculative lookup then never
+       sends a stale descriptor.
+     - ``tests/unit/tx_path_tb.sv`` (expiryrace, expiry 3 to 5 cycles after
+       the last ACK, and nakrace), which failed on the RTL without the
+       answer and pass on 3 seeds with it
+   * - p
+     - The paragraph that justified the store took the 16,250 bytes of the
+       round trip for pool data. They are line bytes, and the line carries 2
+       header beats and about 1.5 beats of preamble, FCS and gap a frame, so
+       the pool with descriptors already held 1.346 us of full frames and
+       1.493 us of 17-beat frames.
+     - medium
+     - The specification derives the pool's line time and bases the store on
+       the measured transmit line rate, 996 per mille with the descriptors in
+       the pool and 1000 with a scratch pool of 136 pages.
+     - ``test=workload`` (1000 per mille with the store, before row o's fix),
+       ``runs/`` records 004 and 012
+   * - q
+     - The utilization estimate mixed two reports of release 1.2:
+       16,218 / 33,259 is 48.8%, not 45.1%, and 33,259 - 18,250 is 15,009.
+       On one base the store gave 57.5%, over the floorplan check's bar, on
+       the other 53.9%.
+     - medium
+     - Release 1.2's figures come from one report (15,008 um2 of the
+       33,259 um2 of rows at placement, 45.1%, and 16,101.5 um2 at global
+       route), and the figures with the store are marked as estimates
+       (53.9% at placement).
+     - the design's own layout run, not yet made
+   * - r
+     - The replay start of 7 cycles came from the RTL before the change, and
+       counted from cycle 0 of the budget it was 8, which left 2 of the 10
+       cycles, not 3.
+     - low
+     - The budget's table follows the RTL. The first replayed beat is written
+       in cycle 6, which leaves 4 of the 10 cycles.
+     - ``tests/replay_latency`` (5 cycles from cycle 1 for a NAK and for an
+       expiry), ``tests/unit/tx_path_tb.sv`` (replay, 6 cycles with both ends
+       counted)
+   * - s
+     - A delayed ACK moved the window base past a frame that a spurious
+       expiry was replaying. Its pages went to the free map and were
+       rewritten, and the rest of the frame was read from another peer's
+       chain.
+     - low
+     - None in the RTL, because the page walker keeps off a peer while the
+       sender issues pool reads or holds a data job for it. The
+       specification says so.
+     - ``tests/unit/tx_path_tb.sv`` (ackreplay)
+   * - t
+     - Gate counts disagreed (256 in the store's table, 257 in the floorplan
+       text), a 33-bit write register behind one gate would pass the limit
+       of 32 bits, and the region lists and tap T's sinks left out the store.
+     - low
+     - 256 slot gates and one gate for the write register's 32 bits, 257 in
+       all. The valid bit has a reset and no gate. Region T's lists and tap
+       T's sinks name the store.
+     - none until the next synthesis, which counts the gates
+   * - u
+     - The store's synthesis (9,808 cells, 554 ps of slack) and the
+       workload's frames of about 17 TLP beats had no run behind them.
+     - low
+     - The frame size comes from record 012. The store's synthesis has no
+       run record, so its figures are marked as estimates.
+     - none until the design's next synthesis
 
 Rows 1 to k are fixed in the specification, and the sign-off checks that need
 the routed block have run on it (``runs/``, records 007, 008 and 014). The fix
 of row l is in the RTL of the release run (record 014), and
 ``tests/frame_limit`` runs its case. In row 10 the block stays about twice the
-planned 50,000 instances at 16 peers, within the sign-off size limit.
+planned 50,000 instances at 16 peers, within the sign-off size limit. Rows m to
+u are fixed in the specification and row o also in the RTL. The layout figures
+of rows q and u wait for the run of the design with the store.
