@@ -480,9 +480,9 @@ Regions and clock gates
 The core_clk trunk feeds four region taps: R (the retransmit store and TX
 crossing), T (classifier, framer, descriptor store, peer state and sender), X
 (RX crossing core side, deframer and ordering) and P (pacer and the core side of
-the CSR). Regions T, R and X have a clock gate at their taps. Each tap also drives an ungated branch
-through an always-enabled gate of the same cell, so both branches have the same
-insertion delay. Region P has the ungated branch alone and never stops.
+the CSR). Regions T, R and X have a clock gate at their taps. Each tap also
+drives an ungated branch through an always-enabled gate of the same cell, so
+both branches have the same insertion delay. Region P has the ungated branch alone and never stops.
 
 The ungated branches clock everything that must see work while a region is
 stopped: crossing pointers and synchronizers, port input registers, capture
@@ -1028,10 +1028,10 @@ A speculative replay never sends a stale descriptor. The pipeline takes a
 frame's close only in a cycle without a receive or sender event, and the replay
 event enters it in the cycle of the lookup. A close that the result counts was
 therefore taken at least one cycle before the lookup, so the lookup sees the
-frame's start address and descriptor (Frame descriptors). A close taken after
-the lookup is not counted, so the result finds the replay's sequence number
-equal to the next sequence and cancels the replay. The same holds for a slot
-that no frame has written since a core reset.
+frame's start address and descriptor (Frame descriptors). When the looked-up
+frame's close comes after the lookup, the result does not count it, finds the
+replay's sequence number equal to the next sequence and cancels the replay. The
+same holds for a slot that no frame has written since a core reset.
 
 Receive crossing depth
 ~~~~~~~~~~~~~~~~~~~~~~
