@@ -115,6 +115,13 @@ set synchronizer_first_stage *stage1_q*
 # routing left edges one track over capacity there; 0.57 evens them out.
 set place_density 0.57
 set place_seed 1
+# The descriptor store's registers and muxes are held in a box during global placement, west of the pool and
+# south of tap T, between the framer, which writes the store, and the sender, which reads it. Left free,
+# placement put them in the north among the RX payload memories, region X's registers moved off their tap,
+# and core_clk insertion reached 381.7 ps at SS. A box round tap T pushed the RX deframer under the notch,
+# and global routing left three edges over capacity at the notch corner. This box holds the store at about
+# the block's density and keeps the strip below the notch corner as crowded as release 1.2 left it.
+set store_box {16.0 30.0 100.0 88.0}
 
 # repair and detailed placement
 set repair_setup_margin 0
