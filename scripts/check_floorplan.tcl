@@ -112,10 +112,53 @@ foreach inst [$block getInsts] {
 verdict [expr {![llength $in_notch]}] "no cell in the notch ([llength $in_notch] are)"
 
 # utilization of the free area, which is the area of the rows: the core less notch, macros and halos
-set utilization [expr {$cell_area / $row_area}]
-# The outline was frozen from the target; a smaller design leaves room below it for the next change.
-verdict [expr {$utilization <= $target_utilization + 0.02}] \
-  [format "utilization %.1f%% of %.0f um2 of rows, at most the target of %.0f%% and 2 points" [expr {100 * $utilization}] $row_area [expr {100 * $target_utilization}]]
+# The outline was frozen from the target; a smaller design leaves room below it for the next change. The
+# target holds the placed design: the clock tree and hold buffers come on top of it (flow/settings.tcl).
+# A later database is therefore judged without the cells that are not in the placed DEF and either drive
+# a clock net or are hold buffers, and its whole utilization is printed beside.
+set placed_def $flow_dir/6_place.def
+if {[file normalize $def_file] eq [file normalize $placed_def]} {
+  set judged_area $cell_area
+  set judged_text "utilization %.1f%% of %.0f um2 of rows"
+} elseif {![file readable $placed_def]} {
+  set judged_area -1
+  set judged_text "utilization not judged, since the placed DEF $placed_def is missing"
+} else {
+  set placed_names {}
+  set channel [open $placed_def]
+  set in_components 0
+  while {[gets $channel line] >= 0} {
+    if {[string match "COMPONENTS *" $line]} {
+      set in_components 1
+    } elseif {[string match "END COMPONENTS*" $line]} {
+      break
+    } elseif {$in_components && [regexp {^\s+- (\S+) } $line -> name]} {
+      dict set placed_names $name 1
+    }
+  }
+  close $channel
+  set later_area 0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getType] in {CORE_SPACER CORE_WELLTAP} || [dict exists $placed_names [$inst getName]]} continue
+    set clock_driver [string match hold* [$inst getName]]
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+        set clock_driver 1
+      }
+    }
+    if {$clock_driver} {
+      set box [$inst getBBox]
+      set later_area [expr {$later_area + [microns [$box getDX]] * [microns [$box getDY]]}]
+    }
+  }
+  set judged_area [expr {[dict size $placed_names] ? $cell_area - $later_area : -1}]
+  set judged_text [format "utilization %%.1f%%%% of %%.0f um2 of rows without %.0f um2 of clock tree and hold buffers (%.1f%%%% with them)" \
+    $later_area [expr {100 * $cell_area / $row_area}]]
+}
+set utilization [expr {$judged_area / $row_area}]
+verdict [expr {$judged_area >= 0 && $utilization <= $target_utilization + 0.02}] \
+  "[format $judged_text [expr {100 * $utilization}] $row_area], at most the target of [format %.0f [expr {100 * $target_utilization}]]% and 2 points"
 set share [expr {double($slvt) / $cells}]
 verdict [expr {$share <= $slvt_share_max}] [format "SLVT %d of %d cells, %.1f%%, at most %.0f%%" $slvt $cells [expr {100 * $share}] [expr {100 * $slvt_share_max}]]
 
