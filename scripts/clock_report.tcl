@@ -227,6 +227,7 @@ verdict [expr {$mac_max - $mac_min <= $mac_skew_max}] [format "mac_clk skew %.1f
 # The crossing flops are the ends of every timed path between core_clk and cfg_clk. A path from an input
 # port, such as cfg_rst_n with its cfg_clk budget, has no flop at its start and is left out.
 set crossing {}
+set crossing_gates {}
 foreach {from to} {core_clk cfg_clk cfg_clk core_clk} {
   foreach path [find_timing_paths -from [get_clocks $from] -to [get_clocks $to] -path_delay max -group_path_count 100000 -endpoint_path_count 1] {
     set start [get_property $path startpoint]
@@ -235,7 +236,16 @@ foreach {from to} {core_clk cfg_clk cfg_clk core_clk} {
     if {[get_property $start direction] eq "output"} {
       set start [get_pins -of_objects [get_cells -of_objects $start] -filter "lib_pin_name == CLK"]
     }
-    set end [get_pins -quiet -of_objects [get_cells -of_objects $end] -filter "lib_pin_name == CLK"]
+    set end_cell [get_cells -of_objects $end]
+    set end [get_pins -quiet -of_objects $end_cell -filter "lib_pin_name == CLK"]
+    # A clock gate that a crossing path enables is no flop: its enable is judged against the gate's early
+    # clock with the other gate enables, and its clock pin comes before the registers or macro behind it.
+    if {[string match ICG* [get_property $end_cell ref_name]]} {
+      if {[llength $end] == 1} {
+        dict set crossing_gates [get_full_name $end] $end
+      }
+      set end {}
+    }
     if {[llength $start] == 1 && [llength $end] == 1} {
       dict set crossing [get_full_name $start] [list $from $start]
       dict set crossing [get_full_name $end] [list $to $end]
@@ -255,6 +265,9 @@ set apart [expr {max($crossing_cfg_max - $crossing_core_min, $crossing_core_max 
 line [format "crossing flops: %d on core_clk at %.1f to %.1f, %d on cfg_clk at %.1f to %.1f" \
   $core_count $crossing_core_min $crossing_core_max $cfg_count $crossing_cfg_min $crossing_cfg_max]
 verdict [expr {$apart <= $cfg_core_max}] [format "cfg_clk and core_clk at the crossing flops at most %.1f apart, limit %.0f" $apart $cfg_core_max]
+dict for {name pin} $crossing_gates {
+  line [format "clock gate enabled across the clocks, not a crossing flop: %s at %.1f" $name [latency $pin]]
+}
 
 if {$corner eq "TT"} {
   set slew 0.0
