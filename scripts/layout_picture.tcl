@@ -56,12 +56,14 @@ proc draw {picture} {
     set legend_y [expr {$legend_y - 9.0}]
     incr group
   }
+  select -type Inst -name u_tx.u_descriptors* -highlight $group
+  add_label -position [list [expr {$notch_x + 6.0}] $legend_y] -anchor "left center" -color red -size 10 "T: descriptor store"
   add_label -position [list [expr {($notch_x + $die_width) / 2}] [expr {$notch_y + 25.0}]] -anchor center -color white -size 12 "notch: MAC/PCS"
   add_label -position [list 4.0 [expr {$notch_y + 40.0}]] -anchor "left center" -color white -size 10 "TLP egress"
   add_label -position [list 4.0 [expr {$notch_y - 40.0}]] -anchor "left center" -color white -size 10 "TLP ingress"
   add_label -position [list 4.0 $notch_y] -anchor "left center" -color white -size 10 "core_clk"
   add_label -position [list 40.0 4.0] -anchor "left center" -color white -size 10 "AXI4-Lite, cfg_clk_out, scan"
-  add_label -position [list [expr {$notch_x + 3.0}] [expr {$notch_y + 55.0}]] -anchor "left center" -color white -size 10 "MAC RX"
+  add_label -position [list [expr {$notch_x + 3.0}] [expr {$notch_y + 42.0}]] -anchor "left center" -color white -size 10 "MAC RX"
   add_label -position [list [expr {$notch_x + 40.0}] [expr {$notch_y + 4.0}]] -anchor "left center" -color white -size 10 "MAC TX, mac_clk"
   save_image -resolution 0.4 $picture
 }
