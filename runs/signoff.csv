@@ -1,26 +1,26 @@
 name,figure,value
-teb_bridge,bench_credit_request_wait_cycles,4554
-teb_bridge,bench_dead_peer_frames,35
-teb_bridge,bench_idle_peer_send_latency_cycles,34
-teb_bridge,bench_ingress_beats_permille,738
-teb_bridge,bench_nak_to_replay_mac_cycles,16
-teb_bridge,bench_one_peer_ingress_beats_permille,361
-teb_bridge,bench_one_peer_line_rate_permille,502
+teb_bridge,bench_credit_request_wait_cycles,5116
+teb_bridge,bench_dead_peer_frames,29
+teb_bridge,bench_idle_peer_send_latency_cycles,29
+teb_bridge,bench_ingress_beats_permille,749
+teb_bridge,bench_nak_to_replay_mac_cycles,15
+teb_bridge,bench_one_peer_ingress_beats_permille,402
+teb_bridge,bench_one_peer_line_rate_permille,554
 teb_bridge,bench_rtt_max_cycles,355
-teb_bridge,bench_rtt_min_cycles,350
+teb_bridge,bench_rtt_min_cycles,354
 teb_bridge,bench_rx_line_rate_permille,1000
-teb_bridge,bench_rx_offered_permille,996
-teb_bridge,bench_tx_line_rate_permille,996
-teb_bridge,cell_area_um2,16218.2
+teb_bridge,bench_rx_offered_permille,999
+teb_bridge,bench_tx_line_rate_permille,1000
+teb_bridge,cell_area_um2,19316.8
 teb_bridge,core_area_um2,51900.1
 teb_bridge,die_area_um2,51900.1
 teb_bridge,excepted_endpoints,604
 teb_bridge,exceptions,10
-teb_bridge,hold_slack_ns,0.008003
+teb_bridge,hold_slack_ns,0.006844
 teb_bridge,max_delays_ns,0.888888
 teb_bridge,period_ns,0.888888
-teb_bridge,power_mw,62.3286
-teb_bridge,setup_slack_ns,0.024577
-teb_bridge,synth_cells,70503
-teb_bridge,timed_endpoints,110945
-teb_bridge,wire_length_um,816095
+teb_bridge,power_mw,63.9186
+teb_bridge,setup_slack_ns,0.030435
+teb_bridge,synth_cells,81463
+teb_bridge,timed_endpoints,136293
+teb_bridge,wire_length_um,982476
