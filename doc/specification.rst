@@ -747,19 +747,28 @@ payload macros between the deframer and egress, and egress at the west edge next
 to the egress pins. The pacer and the CSR sit next to the AXI4-Lite pins on the
 south edge.
 
-The descriptor store sits in region T between the framer and the sender, west of
-x = 110.4 um. It keeps out of the strip below and west of the notch's inner
-corner (x 110.4 to 140.4 um, y 108.1 to 123.1 um), where the TX crossing and the
-pool's channel mouths meet and only 174 um2 of rows were free at global route
-(``runs/``, record 020). The floorplan finds the store's cells by the instance
-name ``u_descriptors``. Each peer's 16 slots and their slot mux stand together
-as a group of about 600 cells, and the peer mux stands at the store's east side.
-The store's placed 2,922 um2 (Descriptor store) fill about 5,400 um2 of rows at
-the block's utilization. Only its write port from the framer (33 bits), its read
-address (8 bits) and its read data (24 bits, registered in the sender) leave it,
-so no bus wider than 33 bits runs toward the strip. Its 257 bank gates hang on
-region T's gated branch, and the clock stage copies a gate only where a slot's
-24 flops spread over more than 20 um.
+The descriptor store sits in region T, west of the pool's west channel and
+south of tap T, in a box from (16, 30) to (100, 88) um that global placement
+keeps its registers and its slot and peer muxes in. The box lies between the
+framer, which writes the store, and the sender, which reads it, and about 35 um
+from tap T, so the store's 257 bank gates hang on region T's gated branch
+within the insertion limit. It keeps the store out of the strip below and west
+of the notch's inner corner (x 110.4 to 140.4 um, y 108.1 to 123.1 um), where
+the TX crossing and the pool's channel mouths meet and only 174 um2 of rows
+were free at global route in release 1.2 (``runs/``, record 020). The box is
+about 4,900 um2 of rows, which hold the store's 3,000 um2 or so at the block's
+density. Synthesis names the store's registers alone (``u_descriptors``), so
+the floorplan finds its muxes as the cells that take two or more inputs from the
+store's cells. Only its write port from the framer (33 bits), its read address
+(8 bits) and its read data (24 bits, registered in the sender) leave it, so no
+bus wider than 33 bits runs toward the strip. The floorplan check fails on a
+store register in the strip.
+
+Left free, global placement put the store in the north among the RX payload
+memories, and region X's registers moved off their tap (core_clk insertion
+381.7 ps at SS). A box round tap T pushed the RX deframer under the notch, and
+global routing left three edges over capacity at the notch corner (``runs/``,
+record 021).
 
 Macro placement
 ~~~~~~~~~~~~~~~
