@@ -922,23 +922,30 @@ report, ``make room`` on its final database (``runs/``, record 020). At
 placement the standard cells took 15,008 um2 of the 33,259 um2 of rows, and
 16,101.5 um2 at global route. The placed figures with the store are estimates:
 the synthesized growth, plus 0.0729 um2 for each new scan flop and 6% repair,
-added to release 1.2's figure at placement. The design with the store gets its
-layout figures from its own run.
+added to release 1.2's figure at placement. The last column gives the figures
+that the layout with the store measured (``runs/``, record 021): ``make synth``,
+``make room`` and ``make check-floorplan`` on its own run.
 
-=============================== ================ ================= ==============
-figure                          release 1.2      with the store    change
-=============================== ================ ================= ==============
-synthesized cells               70,517           80,237            +9,720
-registers                       25,509           31,671            +6,162
-bank clock gates                1,015            1,268             +253
-standard cell area, synthesis   12,456 um2       14,780 um2        +2,324 um2
-cell area at placement          15,008 um2       about 17,920 um2, +2,912 um2
-                                                 estimate
-placed utilization of the rows  45.1%            53.9%, estimate
-free row area at placement      18,250 um2       about 15,340 um2,
-                                                 estimate
-cell area at global route       16,101.5 um2     from its run
-=============================== ================ ================= ==============
+=============================== ============== ================ =============
+figure                          release 1.2    with the store,  with the
+                                               estimate         store,
+                                                                measured
+=============================== ============== ================ =============
+synthesized cells               70,517         80,237           81,477
+registers                       25,509         31,671           31,671
+bank clock gates                1,015          1,268            1,268
+standard cell area, synthesis   12,456 um2     14,780 um2       14,904 um2
+cell area at placement          15,008 um2     about 17,920 um2 18,064 um2
+placed utilization of the rows  45.1%          53.9%            54.3%
+free row area at placement      18,250 um2     about 15,340 um2 15,195 um2
+cell area at global route       16,101.5 um2   not estimated    19,401 um2
+=============================== ============== ================ =============
+
+The synthesized rows of the estimate column were measured on the RTL before the
+write register's answer to a lookup; those of the last column come from the
+release's RTL, whose later changes add 1,240 cells and 124 um2 (the gate count
+is synthesis's own note on bank gates). Placement came 0.4 points above the
+estimate, within the floorplan check's bar.
 
 The sign-off's size check counted 70,503 cells on release 1.2's netlist, 14
 fewer than ``make synth`` reports for it. The outline stays as frozen.
