@@ -21,8 +21,11 @@ their layer. A tap that comes early gets padding buffers beside its gates, and
 the sizes of its buffers, from the tap back, then trim its latency to its aim
 within 3 ps. The aim is 124 ps, 16 ps below the plan's 140 ps and within the 20
 ps that the specification allows, because the bank gates leave region T's tree
-some 12 ps longer than it was without them. Tap R, at the end of three trunk
-buffers, cannot come below about 143 ps, and its small trees make up the rest.
+some 12 ps longer than it was without them. Tap R's trunk wraps under the
+notch and stays late at every LVT size: with LVT alone it came to 147 ps after
+routing, and the latest register behind its gate to 352.7 ps at SS. A tap still
+late after its trims therefore gets SLVT trunk buffers, trimmed from the tap
+back in the same way.
 
 The tap places are fixed figures of the frozen floorplan, where the registers
 and macros of each region gathered on the first placed database at the frozen
@@ -49,30 +52,34 @@ midway between the early and the late arrival, as the port budgets count it.
 tap   gates                place (um)   sinks' centre aim     after the tree   routed
                                         away (um)
 ====  ==================== ============ ============= ======= ================ ============
-R     u_gate_r, u_free_r   192.3, 88.2  33.6          124 ps  143.2 ps         146.9 ps
-T     u_gate_t, u_free_t   70.9, 92.7   35.6          124 ps  122.0 ps         124.0 ps
-X     u_gate_x, u_free_x   119.1, 163.8 85.1          124 ps  124.3 ps         125.9 ps
-P     u_free_p             81.4, 117.3  45.6          124 ps  123.7 ps         123.3 ps
+R     u_gate_r, u_free_r   192.3, 88.2  4.5           124 ps  128.2 ps         133.7 ps
+T     u_gate_t, u_free_t   70.9, 92.7   3.5           124 ps  122.3 ps         123.7 ps
+X     u_gate_x, u_free_x   119.1, 163.8 31.5          124 ps  124.9 ps         126.5 ps
+P     u_free_p             81.4, 117.3  26.0          124 ps  124.2 ps         124.8 ps
 ====  ==================== ============ ============= ======= ================ ============
 
 The latencies after the tree come from ``flow/cts.tcl`` with parasitics
 estimated from the placement. The routed latencies are those of ``make
-clock-report`` on the final database of commit d9ceeff, with parasitics extracted
-by the flow (record 020 in ``runs/``). Every tap lies within 16 ps of the plan's
-140 ps, and the specification allows 20.
+clock-report`` on the final database of commit e895e68, with parasitics extracted
+by the flow (record 021 in ``runs/``). Every tap lies within 16.3 ps of the
+plan's 140 ps, and the specification allows 20. Tap R's buffers are three
+BUFx12f in SLVT; the others end in a BUFx16f and a BUFx4 or BUFx12 in LVT
+(``reports/7_cts_taps.txt``).
 
 The plan was 150 ps until the first routed database. There the padded trees
 came out of routing some 5 ps later than the estimate, and the last flops of
 region P and T reached 352 to 356 ps against the limit of 350 ps. With the bank
 gates, taps at 128 ps left the last flops of region T at 345 ps after the tree,
-and at 124 ps they reach 337.2 ps routed.
+and at 124 ps they reached 337.2 ps routed in release 1.2. With the descriptor
+store's 6,177 flops behind region T's gate, its latest register reaches 344.6
+ps routed.
 
 Below the taps
 --------------
 
 Before the tree is built, each bank gate is copied until every copy's registers
 lie within 20 um, width plus height, and each copy stands at the middle of its
-registers with the gate's clock, enable and test enable (2,187 copies of 1,015
+registers with the gate's clock, enable and test enable (2,183 copies of 1,268
 gates in the final database). Synthesis spreads a bank by bit, so one
 gate's registers lay up to 170 um apart, and without the copies region T's tree
 reached 435 ps of slew and 104 ps of skew. A copy drives at most 32 clock pins
@@ -177,37 +184,45 @@ buffer serves every scene whose path it lengthens, and at the ECO stage on the
 extracted wires, the functional mode to 0 ps and both modes together to 5 ps.
 The clock stage no longer repairs hold on estimated wires. ``make
 hold-buffers`` counts the hold buffers of the final database by the kind of
-endpoint that they delay: 6,727 on commit d9ceeff against 9,265 in release 1.1
-(record 020).
+endpoint that they delay: 6,663 on commit e895e68, 6,727 in release 1.2 and
+9,265 in release 1.1 (records 020 and 021).
 
 Results
 -------
 
 All figures are midway between early and late arrival, from ``make
-clock-report`` on the final database of commit d9ceeff (record 020).
+clock-report`` on the final database of commit e895e68 (record 021).
 
 ================================== ============ ========== ========== ==========
 quantity                           limit        routed SS  routed TT  routed FF
 ================================== ============ ========== ========== ==========
-core_clk insertion, all registers  350 ps       337.2 ps   256.5 ps   215.6 ps
+core_clk insertion, all registers  350 ps       344.6 ps   264.8 ps   223.6 ps
 and macros, latest
-core_clk skew over all regions     80 ps        44.6 ps    34.9 ps    33.2 ps
-cfg_clk insertion, latest          420 ps       333.0 ps   244.1 ps   195.4 ps
-cfg_clk to core_clk at the         80 ps        51.6 ps    35.3 ps    25.9 ps
+core_clk skew over all regions     80 ps        35.9 ps    33.2 ps    35.8 ps
+cfg_clk insertion, latest          420 ps       359.2 ps   265.9 ps   214.5 ps
+cfg_clk to core_clk at the         80 ps        41.8 ps    23.7 ps    16.5 ps
 crossing flops
-mac_clk insertion, latest          350 ps       158.7 ps   123.6 ps   105.2 ps
-mac_clk skew                       80 ps        11.5 ps    10.2 ps    9.8 ps
-divider register                   none         47.4 ps    34.4 ps    27.1 ps
+mac_clk insertion, latest          350 ps       154.7 ps   119.9 ps   102.3 ps
+mac_clk skew                       80 ps        11.5 ps    9.8 ps     10.1 ps
+divider register                   none         47.4 ps    34.3 ps    26.9 ps
 ================================== ============ ========== ========== ==========
 
 The divider register is left out of core_clk's insertion and skew, since it
-hangs on the root by design. The clock-pin slew reaches 48.3 ps at TT against
-the 60 ps that sign-off allows.
+hangs on the root by design. The clock-pin slew reaches 49.8 ps at TT, at a
+pool memory's clock pin, against the 60 ps that sign-off allows.
+
+The peer-state memory's read gate is enabled from cfg_clk's side too, by a
+table request, so it stands in the clock report's list of crossings. Its clock
+pin lies a gate delay before the macro's, at 263.6 ps at SS, some 95 ps before
+cfg_clk's latest register. It is no crossing flop: the macro samples on its own
+pin, and the gate's enable is timed as setup against the gate's early clock.
+The report therefore lists it apart and judges the crossing flops alone (1,739
+on core_clk, 151 on cfg_clk at SS).
 
 Each regional enable is registered one cycle ahead from its region's pending
 work (specification, Regions and clock gates). At SS with 5% OCV against its
 gate's early clock, the enables of u_gate_r, u_gate_t and u_gate_x meet setup
-by 480.4, 441.9 and 462.5 ps in the clock report. The enables of the 3,222 bank
+by 475.2, 394.8 and 476.7 ps in the clock report. The enables of the 3,471 bank
 and macro gates meet setup by 44.9 ps or more on core_clk, the least at the
 peer-state memory's read gate, whose enable comes through the sender's grant in
 the same cycle, and by 784.8 ps or more on mac_clk. The sign-off times the same

@@ -129,17 +129,17 @@ latency.
 
 The core_clk latency that the switch port must match is the mean arrival at the
 block's core_clk port registers below. The routed figures come from the final
-database of commit d9ceeff (record 020 in ``runs/``), by ``make clock-report``
+database of commit e895e68 (record 021 in ``runs/``), by ``make clock-report``
 (means at the port registers) and the views stage (``cfg_clk_out``, early and
 late after a rising core_clk).
 
 =================================== =============== =============== ===============
 figure, ps                          SS              TT              FF
 =================================== =============== =============== ===============
-core_clk at 305 port registers      321.2           244.7           203.3
-mac_clk at 293 port registers       153.4           118.5           100.0
-cfg_clk at 98 port registers        331.0           241.7           192.7
-``cfg_clk_out`` at the port         295.7 to 347.9  215.3 to 252.5  170.6 to 198.9
+core_clk at 305 port registers      330.8           252.5           210.1
+mac_clk at 294 port registers       149.1           114.5           95.9
+cfg_clk at 98 port registers        353.3           259.7           208.2
+``cfg_clk_out`` at the port         311.7 to 363.1  228.8 to 265.9  182.4 to 211.0
 =================================== =============== =============== ===============
 
 The timing models also carry the earliest and latest insertion over all sinks of
@@ -239,36 +239,37 @@ timing, on a port timed against another clock and on anything that it cannot
 read. The unread inputs (``csr_awaddr[1:0]``, ``csr_araddr[1:0]`` and
 ``mac_rx_tkeep``) have no timing in the models.
 
-The figures below, in ps, come from the final database of commit d9ceeff (record
-020 in ``runs/``). Every budget is met.
+The figures below, in ps, come from the final database of commit e895e68 (record
+021 in ``runs/``). Every budget is met.
 
 =================== ====== ============= ======== =============== ============== ===============
 group               corner inside budget setup in clock to output hold margin in hold margin out
 =================== ====== ============= ======== =============== ============== ===============
-TLP                 SS     461.9         398.0    261.7           47.9           89.6
-TLP                 FF     461.9         230.7    136.1           26.3           40.1
-MAC client          SS     769.2         402.0    272.4           92.6           142.5
-MAC client          FF     769.2         232.6    139.1           42.8           73.7
-AXI4-Lite           SS     744.8         479.2    221.1           165.7          62.0
-AXI4-Lite           FF     744.8         251.3    122.8           82.1           36.1
-scan, chains 0 to 5 SS     595.2         277.4    407.9           66.7           116.9
-scan, chains 0 to 5 FF     595.2         150.8    211.8           28.4           62.1
-scan, chain 6       SS     831.9         222.9    239.4           101.3          184.5
-scan, chain 6       FF     831.9         118.6    143.5           49.7           104.1
-scan, chain 7       SS     1191.4        463.7    234.2           245.1          142.2
-scan, chain 7       FF     1191.4        242.0    125.7           135.4          72.9
+TLP                 SS     461.9         430.6    341.7           39.2           67.2
+TLP                 FF     461.9         239.0    172.5           20.3           31.3
+MAC client          SS     769.2         362.0    270.7           74.6           126.1
+MAC client          FF     769.2         213.7    138.9           33.9           64.0
+AXI4-Lite           SS     744.8         696.9    271.0           159.6          105.4
+AXI4-Lite           FF     744.8         366.9    149.2           76.6           54.9
+scan, chains 0 to 5 SS     595.2         288.4    463.1           68.1           142.2
+scan, chains 0 to 5 FF     595.2         152.8    234.7           26.0           80.3
+scan, chain 6       SS     831.9         235.2    302.0           110.4          251.7
+scan, chain 6       FF     831.9         127.1    170.2           57.8           130.7
+scan, chain 7       SS     1191.4        553.2    262.7           315.1          174.0
+scan, chain 7       FF     1191.4        285.5    141.3           172.1          87.6
 =================== ====== ============= ======== =============== ============== ===============
 
-The tightest margin is the TLP inputs' hold at FF, 26.3
+The tightest margin is the TLP inputs' hold at FF, 20.3
 ps. ``cfg_clk_out`` leaves the block at the cfg_clk registers' mean arrival: its
 buffer hangs on the cfg_clk tree where that edge lands, and the shift-mode output
 budget is met by delay on the scan_clk input of the cfg_clk mux, which shift mode
 alone passes (``doc/clock_trunk.rst``). In release 1.1 delay cells ahead of the
 port met that budget and moved the functional edge some 100 ps after the
 registers, which left the AXI4-Lite outputs 5.9 ps of hold at FF; they now keep
-36.1 ps. The flow takes back the hold buffers that the repairs stack beyond need
-on the AXI4-Lite inputs' paths, which keeps their setup time at SS at 479.2 ps
-against the budget of 744.8 ps (record 020). On record 008's
+54.9 ps. The flow takes back the hold buffers that the repairs stack beyond need
+on the AXI4-Lite inputs' paths, which kept their setup time at SS at 479.2 ps
+in release 1.2 against the budget of 744.8 ps (record 020); in release 1.3 it is
+696.9 ps, 47.9 ps inside the budget (record 021). On record 008's
 database, a timing session on the netlist with the constraints that the models
 are written from read the TLP ports within 8 ps of the models for setup and
 within 15 ps for hold; it was not repeated on the release database.
