@@ -157,6 +157,8 @@ module rx_path_tb;
   int ack_request_due [PEERS];
   longint ack_request_since [PEERS];
   int ack_requests_seen = 0;
+  longint ack_wait_worst = 0;
+  int ack_due_most = 0;
 
   // regional gate as the clock control builds it: the enable register samples
   // the work at an edge, is held 8 cycles, and the gated clock pulses at the
@@ -599,6 +601,9 @@ module rx_path_tb;
         if (ack_request_due[rx_event.peer] > 0) begin
           check(edges - ack_request_since[rx_event.peer] <= 32,
                 $sformatf("ACK request %0d cycles after the non-posted TLP left", edges - ack_request_since[rx_event.peer]));
+          if (edges - ack_request_since[rx_event.peer] > ack_wait_worst) begin
+            ack_wait_worst = edges - ack_request_since[rx_event.peer];
+          end
           ack_request_due[rx_event.peer] = 0;
         end
         ack_requests_seen++;
@@ -670,6 +675,9 @@ module rx_path_tb;
           if (out_class == 1 && ack_request_due[e.peer] == 0) begin
             ack_request_due[e.peer] = 1;
             ack_request_since[e.peer] = edges;
+            if (ack_request_due.sum() > ack_due_most) begin
+              ack_due_most = ack_request_due.sum();
+            end
           end
           if (out_class == 0) begin
             posted_out++;
@@ -796,6 +804,38 @@ module rx_path_tb;
     check(refused_seen == 0, $sformatf("every frame of up to %0d TLP beats delivered at the line rate with plentiful credits", room_limit));
   endtask
 
+  // ACK-only frames of the shortest length, back to back while filler_on is
+  // set, so that the egress carries only the non-posted TLPs
+  bit filler_on = 1'b0;
+  int filler_peer = 0;
+  always @(negedge clk) begin
+    if (filler_on && beat_queue.size() < FRAME_BEATS_MIN) begin
+      send_frame(control_frame(filler_peer, 4'b0000, 0, 0));
+      filler_peer = (filler_peer + 1) % PEERS;
+    end
+  end
+
+  int burst_gaps [2] = '{28, 0};
+
+  // one non-posted TLP from each of count peers, held by the credits, then
+  // let go together while short frames arrive with gap percent of cycles empty
+  task automatic np_burst(int count, int first, int gap);
+    use_up(1);
+    for (int k = 0; k < count; k++) begin
+      send_data((first + k) % PEERS, '{make_tlp(1, 0, 1'b0)});
+    end
+    wait (pending.size() == 0);
+    wait_edges(10);
+    gap_percent = gap;
+    filler_on = 1'b1;
+    wait_edges($urandom_range(20, 40));
+    credit_open[1] = 1'b1;
+    wait_edges(120);
+    filler_on = 1'b0;
+    drain();
+    gap_percent = 0;
+  endtask
+
   initial begin
     frame_t f;
     tlp_t tlps [$];
@@ -819,7 +859,7 @@ module rx_path_tb;
       test_name = "all";
     end
     check(test_name inside {"all", "basic", "order", "refuse", "refuse_tlp", "cut", "restart", "echo", "egress_rate",
-                            "throughput_half", "throughput"}, $sformatf("test %s exists", test_name));
+                            "throughput_half", "throughput", "npackwait"}, $sformatf("test %s exists", test_name));
     gated = $test$plusargs("gated");
     repeat (4) @(negedge clk);
     rst = 1'b0;
@@ -1166,6 +1206,21 @@ module rx_path_tb;
       stream(92, '{6, 8, 9, 13});
     end
 
+    if (test_name == "all" || test_name == "npackwait") begin
+      // ACK requests of 1, 3, 8 and all 16 peers against frame events at the
+      // mac beat rate and at one beat per cycle
+      peer_enable[15] = 1'b1;
+      foreach (burst_gaps[g]) begin
+        for (int round = 0; round < 3; round++) begin
+          np_burst(1, 7 * round + 2, burst_gaps[g]);
+          np_burst(3, 5 * round, burst_gaps[g]);
+          np_burst(8, 3 * round + 1, burst_gaps[g]);
+          np_burst(PEERS, round, burst_gaps[g]);
+        end
+      end
+      peer_enable[15] = 1'b0;
+    end
+
     drain();
     wait_edges(20);
     check(!busy_x, "idle after the tests");
@@ -1177,7 +1232,7 @@ module rx_path_tb;
     for (int p = 0; p < PEERS; p++) begin
       check(ack_request_due[p] == 0, $sformatf("ACK request of peer %0d issued", p));
     end
-    $display("FIGURE rx_unit_ack_requests %0d", ack_requests_seen);
+    $display("FIGURE rx_unit_ack_requests %0d worst wait %0d cycles, at most %0d peers waiting", ack_requests_seen, ack_wait_worst, ack_due_most);
     $display("%0d passed, %0d failed", checks - errors, errors);
     if (errors != 0) begin
       $error("rx_path_tb: %0d checks failed", errors);

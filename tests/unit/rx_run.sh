@@ -7,7 +7,7 @@ mkdir -p "$out"
 
 tests=("$@")
 if [ ${#tests[@]} -eq 0 ]; then
-  tests=(basic order refuse refuse_tlp cut restart echo egress_rate throughput_half throughput all)
+  tests=(basic order refuse refuse_tlp cut restart echo egress_rate throughput_half throughput npackwait all)
 fi
 seeds="1 2 3"
 
