@@ -156,6 +156,7 @@ module rx_path_tb;
   bit echo_expected [PEERS];
   int ack_request_due [PEERS];
   longint ack_request_since [PEERS];
+  longint ack_request_last [PEERS];
   int ack_requests_seen = 0;
   longint ack_wait_worst = 0;
   int ack_due_most = 0;
@@ -605,6 +606,12 @@ module rx_path_tb;
             ack_wait_worst = edges - ack_request_since[rx_event.peer];
           end
           ack_request_due[rx_event.peer] = 0;
+          // a TLP whose last beat leaves at this edge raised its request
+          // after this event was issued, so it waits for an event of its own
+          if (ack_request_last[rx_event.peer] == edges) begin
+            ack_request_due[rx_event.peer] = 1;
+            ack_request_since[rx_event.peer] = edges;
+          end
         end
         ack_requests_seen++;
       end
@@ -678,6 +685,9 @@ module rx_path_tb;
             if (ack_request_due.sum() > ack_due_most) begin
               ack_due_most = ack_request_due.sum();
             end
+          end
+          if (out_class == 1) begin
+            ack_request_last[e.peer] = edges;
           end
           if (out_class == 0) begin
             posted_out++;
@@ -1121,6 +1131,7 @@ module rx_path_tb;
       drain();
       check_lookup(2, 0, RX_NP_SLOTS_PER_PEER);
       seq_of[2] = 0;
+      model_expected[2] = 0;
     end
 
     if (test_name == "all" || test_name == "echo") begin
