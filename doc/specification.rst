@@ -1153,12 +1153,12 @@ real drop, and point sources would overstate it. The limit of 2.5% per rail,
 17.5 mV at the typical 0.7 V, is the block's alone, because no chip grid lies
 between the bumps and the block (integration notes, Supply).
 
-At the sign-off workload the block draws 62.3 mW at the typical corner, 89 mA
-a rail (``runs/``, record 020). The macros take 31.3 mW of it, their Liberty
+At the sign-off workload the block draws 63.9 mW at the typical corner, 91 mA
+a rail (``runs/``, record 021). The macros take 31.2 mW of it, their Liberty
 power plus the figure that the requirements add for each, and the logic the
-other 31.0 mW over the 35,500 um2 that the macros leave free, 0.9 W/mm2. Their
-clock gates (Register banks behind clock gates) charge each macro's clock power
-only on the cycles that use it. Up to release 1.1 the block drew 120.7 mW, of
+other 32.7 mW over the 35,500 um2 that the macros leave free, 0.9 W/mm2.
+Release 1.2 drew 62.3 mW. The macros' clock gates (Register banks behind clock
+gates) charge each macro's clock power only on the cycles that use it. Up to release 1.1 the block drew 120.7 mW, of
 which the macros took 69.3 mW, and the register files were the densest loads on
 the die:
 
@@ -1218,8 +1218,9 @@ other logic                         1.08%        1.19%
 These are the figures of release 1.1 (record 018), whose worst place on both
 rails was the pacer's macro at (4.2, 13.9) um. Of its 14.3 mV on VDD, 5.0 mV
 lay between the macro and the logic beside it, in the macro's own straps and
-pins. With the clock gates the block's worst drop is 0.92% on VDD and 0.99% on
-VSS (record 020).
+pins. With the clock gates the block's worst drop was 0.92% on VDD and 0.99% on
+VSS (record 020), and with the descriptor store it is 1.04% on VDD and 0.96% on
+VSS, each at a clock buffer (record 021).
 
 Clock trunk plan
 ----------------

@@ -24,16 +24,17 @@ run stage reached              WNS core ps TNS ps hold ps overflow DRC    area u
 018 release 1.1 run, whole     +50.5       0      +8.2    0 edges  pass   21,981   018_release_1_1_run.rst
 019 clock gates, whole run     +35.4       0      +8.0    0 edges  pass   19,519   019_release_1_2_clock_gates.rst
 020 release 1.2 run, whole     +24.6       0      +8.0    0 edges  pass   19,519   020_release_1_2_run.rst
+021 release 1.3 run, whole     +30.4       0      +6.8    0 edges  pass   21,967   021_release_1_3_descriptor_store.rst
 === ========================== =========== ====== ======= ======== ====== ======== ================================
 
-Area is the synthesized standard cell area. Hold is judged only after routing.
-Records 007, 008, 014, 018, 019 and 020 give the sign-off's worst over SS, TT
-and FF and both modes; the others give the flow's own figures. Record 004 holds
+Area is the synthesized area, the 14 macros included. Hold is judged only after
+routing.
+Records 007, 008, 014, 018, 019, 020 and 021 give the sign-off's worst over SS,
+TT and FF and both modes; the others give the flow's own figures. Record 004 holds
 the bench's line-rate attempts, and records 015 and 017 the bench runs that
 catch four more mutants.
 
 ``runs/signoff.csv`` holds the main figures of the sign-off for the final
-database of record 020, written by ``signoff run --record`` on the items that
-yield them (size, placement, routing, power, slack, constrained, exceptions);
-the bench's figures stand from the run of record 017. The sign-off's record
-check compares later runs with it.
+database of record 021, written by ``signoff run --record`` on the items that
+yield them (bench, size, placement, routing, power, slack, constrained,
+exceptions). The sign-off's record check compares later runs with it.
