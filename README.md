@@ -163,8 +163,10 @@ The test command is
 
 and CI (`.ci/run`) adds the flow through placement, equivalence, the early
 sign-off of the placed design, the floorplan check, the scan shift test of
-the placed netlist and the unit benches (`tests/unit/run.sh`, about a minute
-with its four runners side by side, 137 s one after another).
+the placed netlist and the unit benches (`tests/unit/run.sh`, four runners side
+by side). They took 57 s on an idle machine before the RX bench's `npackwait`
+case, and 3 min 26 s with it, in a clean clone with an empty HOME beside a
+sign-off run of 8 jobs; they were not timed alone since.
 
 ## Open items and known weaknesses
 
