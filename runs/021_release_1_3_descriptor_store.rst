@@ -152,6 +152,11 @@ faults       pass
 record       pass     27 of 27 figures within 2% of runs/signoff.csv
 ============ ======== ==========================================================
 
+``signoff run signoff/teb_bridge.toml --release`` then ran on the same build,
+checked out at the commit tagged ``v1.3`` (a347ba8, which changes no flow input
+after e895e68), with 8 jobs in 2 hours 2 minutes, and ended SIGNOFF PASS with
+the same 31 checks passed and frozen, antenna and levels not applicable.
+
 An earlier clean run of commit ceb4305, with the same flow inputs, rebuilt the
 same final DEF and passed its own checks; the machine stopped during its
 sign-off, so its verdict is not known. The electrical check's worst slew, a

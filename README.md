@@ -19,8 +19,9 @@ taps and the pin edges.
 
 Release 1.3 is the commit tagged `v1.3`. Its layout is built by `make` from
 commit e895e68, after which no flow input changed, and record 021 in `runs/`
-gives its whole sign-off from a clean checkout, which ends **SIGNOFF PASS**: the
-block is signed off. Release 1.3 keeps the frame descriptors out of the
+gives its whole sign-off from a clean checkout, which ends **SIGNOFF PASS**, as
+does the release run (`signoff run --release`) on that build: the block is
+signed off. Release 1.3 keeps the frame descriptors out of the
 retransmit pool, in a store of flops beside the ring entries (16 peers x 16
 slots x 24 bits, `teb_tx_descriptor_store`), so that the pool holds TLP beats
 alone, and the transmit line rate of the
