@@ -147,11 +147,15 @@ all ones on every beat but the last, and contiguous from bit 0 on the last. A
 beat without ``sop`` outside a TLP is dropped, and a beat with ``sop`` inside a
 TLP is taken as a data beat of that TLP.
 
-The ingress accepts TLPs of up to 17 beats, a 4DW header with 256 bytes of
-payload. A TLP is malformed, and dropped and counted in TLP_MALFORMED, when its
-beat count or its last ``dwen`` disagree with the length that its header gives,
-or when it is longer than 17 beats. A non-posted TLP of more than 2 beats is
-malformed too.
+A TLP with TD set (bit 15 of dword 0) ends with a digest, one ECRC dword after
+its data. The digest counts in the TLP's size like any other dword, and is
+carried to the far egress with the TLP without being checked.
+
+The ingress accepts TLPs of up to 17 beats, which hold a 4DW header with 256
+bytes of data and no digest. A TLP is malformed, and dropped and counted in
+TLP_MALFORMED, when its beat count or its last ``dwen`` disagree with the size
+that its header gives, or when it is longer than 17 beats. A non-posted TLP of
+more than 2 beats is malformed too.
 
 Ingress flow control has two parts. ``tlp_in_ready`` stalls the stream while the
 retransmit pool has no space for a posted or completion TLP, and while the core

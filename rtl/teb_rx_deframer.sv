@@ -281,6 +281,7 @@ module teb_rx_deframer
   logic [2:0] tlp_fmt;
   logic [4:0] tlp_kind;
   logic [9:0] tlp_length;
+  logic tlp_digest;
   tlp_class_e tlp_new_class;
   logic [6:0] tlp_dwords;
   logic [4:0] tlp_beats;
@@ -306,9 +307,10 @@ module teb_rx_deframer
   assign tlp_fmt = b_data[31:29];
   assign tlp_kind = b_data[28:24];
   assign tlp_length = b_data[9:0];
+  assign tlp_digest = b_data[15];
   assign tlp_new_class = tlp_class(tlp_fmt, tlp_kind);
   assign tlp_length_ok = !tlp_fmt[1] || (tlp_length != '0 && tlp_length <= 10'd64);
-  assign tlp_dwords = (tlp_fmt[0] ? 7'd4 : 7'd3) + (tlp_fmt[1] ? tlp_length[6:0] : 7'd0);
+  assign tlp_dwords = (tlp_fmt[0] ? 7'd4 : 7'd3) + (tlp_fmt[1] ? tlp_length[6:0] : 7'd0) + 7'(tlp_digest);
   assign tlp_beats = 5'((tlp_dwords + 7'd3) >> 2);
 
   assign in_payload = b_index >= 7'd2 && b_index < h1_length;

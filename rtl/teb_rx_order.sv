@@ -595,20 +595,21 @@ module teb_rx_order
   end
 
   // read data register stage and egress outputs
-  // The last dword enables follow from the length in dword 0 of the TLP's
+  // The last dword enables follow from the header in dword 0 of the TLP's
   // first beat, which the read data bring, so the queues do not keep them.
   logic data_valid;
   logic data_pair;
   logic data_sop;
   logic data_eop;
-  logic [3:0] first_fields;
+  logic [4:0] first_fields;
   logic [1:0] first_tail;
   logic [1:0] held_tail;
   logic [1:0] beat_tail;
 
-  // fmt bits 30 and 29, length bits 1 and 0
-  assign first_fields = data_pair ? {read_data[2][30:29], read_data[2][1:0]} : {read_data[0][30:29], read_data[0][1:0]};
-  assign first_tail = (first_fields[2] ? 2'd0 : 2'd3) + (first_fields[3] ? first_fields[1:0] : 2'd0);
+  // fmt bits 30 and 29, TD bit 15, length bits 1 and 0
+  assign first_fields = data_pair ? {read_data[2][30:29], read_data[2][15], read_data[2][1:0]}
+                                  : {read_data[0][30:29], read_data[0][15], read_data[0][1:0]};
+  assign first_tail = (first_fields[3] ? 2'd0 : 2'd3) + (first_fields[4] ? first_fields[1:0] : 2'd0) + 2'(first_fields[2]);
   assign beat_tail = data_sop ? first_tail : held_tail;
 
   always_ff @(posedge clk_x) begin
