@@ -154,7 +154,8 @@ carried to the far egress with the TLP without being checked.
 The ingress accepts TLPs of up to 17 beats, which hold a 4DW header with 256
 bytes of data and no digest. A TLP is malformed, and dropped and counted in
 TLP_MALFORMED, when its beat count or its last ``dwen`` disagree with the size
-that its header gives, or when it is longer than 17 beats. A non-posted TLP of
+that its header gives, or when it has more than 64 dwords of data (Length 0,
+which means 1024 dwords, or above 64) or more than 17 beats. A non-posted TLP of
 more than 2 beats is malformed too.
 
 Ingress flow control has two parts. ``tlp_in_ready`` stalls the stream while the
@@ -269,7 +270,8 @@ The destination address is not checked, because the MAC filters on it. While a
 DATA frame's TLPs are unpacked, the frame fails too when it has:
 
 - a TLP of a type that has no class (TLP classes and routing),
-- a TLP whose length field is 0 or above 64 dwords,
+- a TLP with more than 64 dwords of data (Length 0, which means 1024 dwords, or
+  above 64) or more than 17 beats,
 - a non-posted TLP longer than 2 beats,
 - more TLPs of a class than the header's count,
 - a TLP that runs past LENGTH,

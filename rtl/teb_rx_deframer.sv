@@ -319,6 +319,7 @@ module teb_rx_deframer
 
   assign tlp_bad = tlp_new_class == CLASS_NONE
                 || !tlp_length_ok
+                || tlp_beats > 5'(TLP_BEATS_MAX)
                 || (tlp_new_class == CLASS_NONPOSTED && tlp_beats > 5'(NP_TLP_BEATS_MAX));
 
   always_comb begin

@@ -192,6 +192,7 @@ module teb_tx_classify
   logic [11:0] total_dwords;
   logic [9:0] total_beats;
   logic [DWEN_W-1:0] last_dwen;
+  logic data_too_long;
 
   assign format = in_data[31:29];
   assign kind = in_data[28:24];
@@ -234,6 +235,9 @@ module teb_tx_classify
   assign total_dwords = 12'(payload_dwords) + (four_dword ? 12'd4 : 12'd3) + 12'(digest);
   assign total_beats = total_dwords[11:2] + 10'(total_dwords[1:0] != 2'd0);
 
+  // more than 64 dwords of data, Length 0 meaning 1024
+  assign data_too_long = with_data && (length_field == '0 || length_field > 10'd64);
+
   always_comb begin
     case (total_dwords[1:0])
       2'd1: last_dwen = 4'b0001;
@@ -263,6 +267,7 @@ module teb_tx_classify
   tlp_class_e decode_class_q;
   logic [PEERS-1:0] decode_hits;
   logic decode_oversize;
+  logic decode_too_long;
   logic [4:0] decode_beats;
   logic [DWEN_W-1:0] decode_last_dwen;
 
@@ -284,6 +289,7 @@ module teb_tx_classify
       decode_hits <= route_address ? window_hit : bus_hit;
       decode_oversize <= total_beats > 10'(TLP_BEATS_MAX)
                       || (decode_class == CLASS_NONPOSTED && total_beats > 10'(NP_TLP_BEATS_MAX));
+      decode_too_long <= data_too_long;
       decode_beats <= total_beats > 10'(TLP_BEATS_MAX) ? 5'(TLP_BEATS_MAX) : 5'(total_beats);
       decode_last_dwen <= last_dwen;
     end
@@ -315,6 +321,7 @@ module teb_tx_classify
   logic [4:0] count_now;
   logic [4:0] beats_now;
   logic [DWEN_W-1:0] dwen_now;
+  logic oversize;
   logic bad_before;
   logic bad_now;
 
@@ -324,7 +331,8 @@ module teb_tx_classify
   assign count_now = start ? 5'd1 : (beat_count == 5'd31 ? beat_count : beat_count + 5'd1);
   assign beats_now = start ? decode_beats : expected_beats;
   assign dwen_now = start ? decode_last_dwen : expected_dwen;
-  assign bad_before = start ? decode_oversize : tlp_bad;
+  assign oversize = decode_oversize || decode_too_long;
+  assign bad_before = start ? oversize : tlp_bad;
   assign bad_now = bad_before
                 || (!decode_eop && decode_dwen != 4'b1111)
                 || count_now > beats_now
@@ -370,7 +378,7 @@ module teb_tx_classify
       beat_peer <= lowest_peer;
       beat_class <= decode_class_q;
       beat_unmatched <= decode_class_q == CLASS_NONE || !lowest_found;
-      beat_oversize <= decode_oversize;
+      beat_oversize <= oversize;
       beat_beats <= decode_beats;
       beat_last_full <= decode_last_dwen == 4'b1111;
     end
