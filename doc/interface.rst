@@ -396,4 +396,7 @@ counter increment and a CSR write            the write wins and clears the count
 two CSR writes on AXI4-Lite                  served in order of their address handshakes
 write and read on AXI4-Lite together         the write is served first
 read while a write waits for its response    the read is served
+CSR access and core_rst_n with cfg_rst_n     an access not yet answered gets no response, and
+                                             a table write from it is not in the table after
+                                             the resets
 ============================================ =================================================

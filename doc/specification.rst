@@ -623,6 +623,13 @@ cfg          The AXI4-Lite slave and the global registers return to their reset
 The core domain sees the cfg reset through a synchronizer from the
 ``cfg_rst_n`` pin, because cfg_clk stops during a core reset. When both resets
 are asserted together, as at power-on, the peer table returns to zero too.
+For the same reason the CSR's cfg_clk registers take the output of the cfg
+reset synchronizer as well as the register stage behind it. That output is
+asserted without a clock edge, so the first cfg_clk edge after a core reset
+finds the CSR in reset whenever ``cfg_rst_n`` is asserted. A table write taken
+before both resets therefore never reaches the table after them, and no
+response is raised for an access from before them. The release still comes
+from the register stage, one cfg_clk cycle after the synchronizer.
 
 Restart handshake
 ~~~~~~~~~~~~~~~~~

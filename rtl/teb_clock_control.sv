@@ -198,7 +198,10 @@ module teb_clock_control (
   assign rst_r = rst_r_q;
   assign rst_x = rst_x_q;
   assign rst_p = rst_p_q;
-  assign rst_cfg = rst_cfg_q;
+  // The CSR also takes the synchronizer output, which asserts without an edge. cfg_clk stops during
+  // a core reset, so with rst_cfg_q alone the first cfg_clk edge after it would act on the state from
+  // before a cfg reset asserted with it, or at power-on on unknown state.
+  assign rst_cfg = rst_cfg_q | ~cfg_rst_sync_n;
   assign rst_mac = rst_mac_q;
 
   // gate enables
