@@ -396,6 +396,12 @@ counter increment and a CSR write            the write wins and clears the count
 two CSR writes on AXI4-Lite                  served in order of their address handshakes
 write and read on AXI4-Lite together         the write is served first
 read while a write waits for its response    the read is served
+table or counter access, core_rst_n alone    the core side does its part after the reset, a
+                                             second time if the reset came after it, and the
+                                             access is answered then: a read returns the
+                                             entry's value, and the written value is in the
+                                             table. A CTRL write with RESTART set that is
+                                             done twice restarts its peer twice.
 CSR access and core_rst_n with cfg_rst_n     an access not yet answered gets no response, and
                                              a table write from it is not in the table after
                                              the resets

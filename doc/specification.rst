@@ -472,7 +472,14 @@ The CSR passes each table access and counter access to the core domain as a
 request held for one cfg_clk cycle, on which the core side acts once. The table
 address and write data (``tbl_peer``, ``tbl_field``, ``tbl_wdata``) are
 core-domain registers that hold their values until the next table access, and
-the read answer is taken 3 core cycles after the address is loaded.
+the read answer is taken 3 core cycles after the address is loaded. The core
+side also sets a done flag when it acts, which a core reset clears. Two
+cfg_clk cycles after the request the CSR answers the access if the flag is set,
+and otherwise sends the same request again and answers two cycles after that.
+A core reset stops cfg_clk, so an access that it meets is done again after it,
+with the table address loaded anew. A table or counter write is therefore
+answered only after the core side has acted on it, and a write to a global
+register at once.
 
 Regions and clock gates
 ~~~~~~~~~~~~~~~~~~~~~~~

@@ -89,14 +89,15 @@ module teb_csr
 
   // one access at a time, the write first when both are waiting
   logic request_q;
-  logic [1:0] read_stage_q;
-  logic read_busy;
+  logic [1:0] access_stage_q;
+  logic access_busy;
   logic write_go;
   logic read_go;
+  logic repeat_request;
 
-  assign read_busy = |read_stage_q;
-  assign write_go = aw_held_q & w_held_q & ~csr_bvalid & ~read_busy & ~request_q;
-  assign read_go = ar_held_q & ~csr_rvalid & ~read_busy & ~request_q & ~write_go;
+  assign access_busy = |access_stage_q;
+  assign write_go = aw_held_q & w_held_q & ~csr_bvalid & ~access_busy & ~request_q;
+  assign read_go = ar_held_q & ~csr_rvalid & ~access_busy & ~request_q & ~write_go;
 
   always_ff @(posedge cfg_clk) begin
     if (rst_cfg) begin
@@ -141,6 +142,7 @@ module teb_csr
   logic write_counter;
   logic write_global;
   logic write_ok;
+  logic write_core;
   logic [5:0] aw_peer;
 
   assign aw_peer = {1'b0, aw_word_q[7:3]};
@@ -148,6 +150,7 @@ module teb_csr
   assign write_counter = aw_word_q >= WORD_COUNTER_FIRST && aw_word_q <= WORD_COUNTER_LAST;
   assign write_global = aw_word_q >= WORD_LOCAL_MAC_LO && aw_word_q <= WORD_PACE_INIT;
   assign write_ok = w_whole_q & (write_table | write_counter | write_global);
+  assign write_core = w_whole_q & (write_table | write_counter);
 
   always_ff @(posedge cfg_clk) begin
     if (rst_cfg) begin
@@ -199,17 +202,21 @@ module teb_csr
   assign cfg.pace_max_interval = pace_max_q;
   assign cfg.pace_init_interval = pace_init_q;
 
-  // write response
+  // write response, for table and counter writes once the core side has acted
   logic bvalid_q;
   logic [1:0] bresp_q;
+  logic answer_write;
 
   always_ff @(posedge cfg_clk) begin
     if (rst_cfg) begin
       bvalid_q <= 1'b0;
       bresp_q <= RESP_OKAY;
-    end else if (write_go) begin
+    end else if (write_go && !write_core) begin
       bvalid_q <= 1'b1;
       bresp_q <= write_ok ? RESP_OKAY : RESP_SLVERR;
+    end else if (answer_write) begin
+      bvalid_q <= 1'b1;
+      bresp_q <= RESP_OKAY;
     end else if (csr_bready) begin
       bvalid_q <= 1'b0;
     end
@@ -243,6 +250,7 @@ module teb_csr
   end
 
   // requests to the core domain: table accesses, counter reads and clears
+  logic request_core_q;
   logic request_write_q;
   logic request_table_q;
   logic request_clear_q;
@@ -254,14 +262,18 @@ module teb_csr
   always_ff @(posedge cfg_clk) begin
     if (rst_cfg) begin
       request_q <= 1'b0;
+      request_core_q <= 1'b0;
       request_write_q <= 1'b0;
       request_table_q <= 1'b0;
       request_clear_q <= 1'b0;
     end else begin
-      request_q <= (write_go && write_ok && !write_global) || (read_go && (read_table || read_counter));
-      request_write_q <= write_go && write_ok && write_table;
-      request_table_q <= write_go ? write_table : read_table;
-      request_clear_q <= write_go && write_ok && write_counter;
+      request_q <= (write_go && write_core) || (read_go && (read_table || read_counter)) || repeat_request;
+      if (write_go || read_go) begin
+        request_core_q <= write_go ? write_core : read_table | read_counter;
+        request_write_q <= write_go && write_ok && write_table;
+        request_table_q <= write_go ? write_table : read_table;
+        request_clear_q <= write_go && write_ok && write_counter;
+      end
     end
   end
 
@@ -283,9 +295,11 @@ module teb_csr
   // cycles and the core side acts on its first cycle alone. Requests are at least one
   // cfg cycle apart (request_q blocks the next access), so no edge is missed.
   // request_seen_q follows the request during a core reset, because cfg_clk stops
-  // then and a request frozen high must not act after the reset.
+  // then and a request frozen high must not act after the reset. request_done_q
+  // records that the core side has acted on a request since its last reset.
   logic request_seen_q;
   logic request_new;
+  logic request_done_q;
   logic tbl_wr_en_q;
   logic [PEER_W-1:0] tbl_peer_q;
   logic [2:0] tbl_field_q;
@@ -300,12 +314,16 @@ module teb_csr
   always_ff @(posedge clk_p) begin
     if (rst_p) begin
       request_seen_q <= request_q;
+      request_done_q <= 1'b0;
       tbl_wr_en_q <= 1'b0;
       tbl_peer_q <= '0;
       tbl_field_q <= '0;
       count_index_q <= '0;
     end else begin
       request_seen_q <= request_q;
+      if (request_new) begin
+        request_done_q <= 1'b1;
+      end
       tbl_wr_en_q <= request_new & request_write_q;
       if (request_new && request_table_q) begin
         tbl_peer_q <= request_peer_q;
@@ -398,11 +416,24 @@ module teb_csr
     endcase
   end
 
+  // A core access is answered two cfg cycles after its request, once the table write has
+  // landed or the read address has settled. A core reset in between stops cfg_clk and
+  // clears request_done_q, and the access is then requested again.
+  logic access_write;
+  logic answer;
+  logic answer_read;
+
+  assign repeat_request = access_stage_q[1] & request_core_q & ~request_done_q;
+  assign access_write = request_write_q | request_clear_q;
+  assign answer = access_stage_q[1] & ~repeat_request;
+  assign answer_write = answer & access_write;
+  assign answer_read = answer & ~access_write;
+
   always_ff @(posedge cfg_clk) begin
     if (rst_cfg) begin
-      read_stage_q <= '0;
+      access_stage_q <= '0;
     end else begin
-      read_stage_q <= {read_stage_q[0], read_go};
+      access_stage_q <= {access_stage_q[0], read_go | (write_go & write_core) | repeat_request};
     end
   end
 
@@ -415,7 +446,7 @@ module teb_csr
       rvalid_q <= 1'b0;
       rresp_q <= RESP_OKAY;
       rdata_q <= '0;
-    end else if (read_stage_q[1]) begin
+    end else if (answer_read) begin
       rvalid_q <= 1'b1;
       rresp_q <= read_mapped_q ? RESP_OKAY : RESP_SLVERR;
       if (read_table_q) begin
