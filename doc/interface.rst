@@ -169,21 +169,23 @@ at a time with ``tlp_out_credit_p``, ``tlp_out_credit_np`` and
 255 credits of each class, and a credit returned while it holds 255 is lost. A
 returned credit is usable from the second cycle after its pulse. Once started, a
 TLP leaves in consecutive cycles.
+The egress counts credit pulses from the fourth rising edge of core_clk after
+core_rst_n is released. Earlier pulses are lost.
 
 TLP classes and routing
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-============================================= ============= ====================
-TLP (Fmt, Type)                               class         routed by
-============================================= ============= ====================
-MWr (01x, 00000)                              posted        address window
-Msg, MsgD routed by ID (0x1, 10010)           posted        bus range
-MRd, MRdLk (00x, 0000x)                       non-posted    address window
-IORd, IOWr (0x0, 00010)                       non-posted    address window
-CfgRd, CfgWr type 0 and 1 (0x0, 0010x)        non-posted    bus range
-FetchAdd, Swap, CAS (01x, 011xx)              non-posted    address window
-Cpl, CplD, CplLk, CplDLk (0x0, 0101x)         completion    bus range
-============================================= ============= ====================
+=================================================================== ============= ====================
+TLP (Fmt, Type)                                                     class         routed by
+=================================================================== ============= ====================
+MWr (01x, 00000)                                                    posted        address window
+Msg, MsgD routed by ID (0x1, 10010)                                 posted        bus range
+MRd, MRdLk (00x, 0000x)                                             non-posted    address window
+IORd, IOWr (0x0, 00010)                                             non-posted    address window
+CfgRd, CfgWr type 0 and 1 (0x0, 0010x)                              non-posted    bus range
+FetchAdd, Swap, CAS (01x, 011xx, the reserved type 01111 included)  non-posted    address window
+Cpl, CplD, CplLk, CplDLk (0x0, 0101x)                               completion    bus range
+=================================================================== ============= ====================
 
 The address is bits 63 to 12 of the request address (bits 63 to 32 are zero for
 a 3DW header). The bus is bits 31 to 24 of dword 2, which is the target bus of a
@@ -198,7 +200,9 @@ Frame format
 
 Every frame on the MAC client starts with two header beats. A data frame
 continues with its TLPs, each starting on a beat boundary, so the last beat of
-every TLP may carry unused dwords, which are zero. A frame is at most 94 beats
+every TLP may carry unused dwords, which are zero. Each TLP beat is carried as it
+came from the switch port, dword n of the TLP in bits 32m+31 to 32m of its beat.
+A frame is at most 94 beats
 with at most 1,500 bytes before padding, so a 94-beat frame carries at most
 12 bytes in its last beat. A frame shorter than 60 bytes is padded with zero
 bytes to 60 bytes, so ACK, NAK and restart frames are four beats on the line, the
@@ -305,7 +309,7 @@ offset  name                 mode reset        fields
 0x014   ACK_DELAY            RW   1024         [15:0] core cycles from an accepted frame to an ACK-only frame
 0x018   RETX_TIMEOUT         RW   4096         [14:0] core cycles without ACK progress before a replay
 0x01C   DOWN_LIMIT           RW   8            [3:0] consecutive expiries that declare a peer down, 0 never
-0x020   PAGE_CAP             RW   64           [7:0] pages of the pool that one peer may hold
+0x020   PAGE_CAP             RW   64           [7:0] pages of the pool that one peer may hold, 3 to 255
 0x024   PACE_TARGET          RW   1463         [15:0] target round trip in core cycles
 0x028   PACE_STEP            RW   0x00030001   [11:0] additive step, [19:16] decrease shift
 0x02C   PACE_MIN_INTERVAL    RW   22           [11:0] least send interval, 1/16 core cycle per beat
@@ -321,13 +325,17 @@ LOCAL_MAC_LO[7:0], the order in which the address is written. Because the
 receiver does not check the destination address, frames are still received
 while LOCAL_MAC holds its reset value after a cfg reset.
 
+PAGE_CAP must not be set below 3, because a TLP of 17 beats spans 3 pages. With
+a smaller value such a TLP is never taken, and it holds ``tlp_in_ready`` low for
+every peer.
+
 Counters
 ~~~~~~~~
 
 ======= ====================== ==========================================================
 offset  name                   counts
 ======= ====================== ==========================================================
-0x050   TLP_UNMATCHED          TLPs that matched no enabled peer
+0x050   TLP_UNMATCHED          TLPs that matched no enabled peer, and TLPs whose peer was disabled before the framer took them
 0x054   TLP_MALFORMED          TLPs whose length, dword enables or size are wrong
 0x058   TLP_DROPPED_DOWN       TLPs dropped because their peer is down
 0x05C   FRAMES_SENT            data frames sent, replays included
@@ -340,7 +348,7 @@ offset  name                   counts
 0x078   RX_REFUSED             data frames refused for lack of queue space
 0x07C   RX_ACK_IGNORED         ACKs and NAKs outside the peer's window
 0x080   RX_BAD_HEADER          frames failing the header checks
-0x084   INFLIGHT_DROPPED       data frames dropped by a restart or by a peer going down
+0x084   INFLIGHT_DROPPED       data frames dropped by a restart or by a peer going down, the open frame included
 0x088   RTT_DROPPED            round-trip samples lost while the rate pipeline was busy
 ======= ====================== ==========================================================
 
@@ -366,12 +374,13 @@ offset  name             mode fields
 A window holds every address from its base to the last byte of its limit's 4 KiB
 page. An entry whose limit is below its base matches no address. A read of an
 entry returns the fields above and zero in every other bit, so CTRL.RESTART
-reads 0.
+reads 0. The peer's address is held as LOCAL_MAC is, byte 0 in MAC_HI[15:8] down
+to byte 5 in MAC_LO[7:0].
 
-Writing CTRL with ENABLE going from 0 to 1, or with RESTART set, starts the
-restart handshake with that peer. Writing ENABLE to 0 drops the peer's frames,
-counted in INFLIGHT_DROPPED, and its parked TLPs, and stops all traffic to and
-from it.
+Writing CTRL with ENABLE going from 0 to 1, or with ENABLE and RESTART set,
+starts the restart handshake with that peer, and RESTART is ignored in a write
+with ENABLE 0. Writing ENABLE to 0 drops the peer's frames, counted in
+INFLIGHT_DROPPED, and its parked TLPs, and stops all traffic to and from it.
 
 Requests that meet
 ------------------
