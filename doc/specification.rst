@@ -269,8 +269,8 @@ registered in the pacer, the first replayed beat is written into the TX crossing
 FIFO within 10 core cycles when nothing contends. A replay waits for a frame
 that is being sent to end.
 
-The timer of a peer runs while it has frames that are not acknowledged. It starts
-when the first of them becomes unacknowledged and restarts at every ACK that
+The timer of a peer runs while it has sent frames that are not acknowledged. It
+starts when the first of them is sent and restarts at every ACK that
 moves the window base and at every expiry. The pacer checks one peer's timer a
 cycle, so a timer expires between RETX_TIMEOUT and RETX_TIMEOUT + PEERS - 1
 cycles after its start. An ACK that moves the window base in the cycle of an
@@ -281,6 +281,10 @@ is down: its chain is freed, its frames are dropped and counted in
 INFLIGHT_DROPPED, its parked and later TLPs are dropped, the later ones counted
 in TLP_DROPPED_DOWN, and its PEER_DOWN bit is set until software restarts it
 through CTRL.RESTART.
+The DOWN_LIMIT-th expiry starts no replay.
+Frames from a peer that is down are still received, and their TLPs leave the
+egress. Apart from frames already in the sender's job queue and a restart answer
+already due, nothing is sent to the peer until software restarts it.
 
 Pacing
 ~~~~~~
@@ -347,6 +351,8 @@ output register. When the mac side learns of a core reset, it closes a started
 frame with one abort beat (interface document, Frame format). A frame whose
 first beat is loaded just as the mac side learns of the reset can therefore
 leave as that one beat and the abort beat.
+A frame whose last beat has been loaded into the output register is complete,
+and leaves whole when a core reset comes.
 
 Receive path
 ------------
@@ -406,6 +412,8 @@ room, the rest of the frame is not written. A non-posted TLP that finds no free
 slot in its peer's share refuses the frame too, which only a peer that overruns
 its credit can cause. A bad FCS or a bad header takes precedence over a refusal,
 and sends no NAK. A frame cut by a reset counts as a bad FCS.
+A frame that ends with ``mac_rx_tuser`` counts in RX_BAD_FCS alone, whatever its
+header.
 
 The TLPs of an accepted frame are written into the payload macros as they arrive,
 at write positions that are tentative until the frame's last beat. Nothing of the
@@ -440,7 +448,8 @@ attributes: a posted TLP may pass non-posted TLPs and completions, and neither
 of those may pass an earlier posted TLP, so an entry is eligible only when every
 posted TLP that arrived before it has left. Posted TLPs leave in order, and so do
 completions. The egress chooses round robin among the eligible queue heads whose
-class has a credit from the switch port.
+class has a credit from the switch port, in the order posted, non-posted,
+completion, with posted first after a core reset.
 
 Clocks, resets and modes
 ------------------------
@@ -629,7 +638,9 @@ Restart handshake
 
 Each side has an 8-bit RESTART_NUMBER that survives a core reset. It is cleared
 by cfg_rst_n and advances by one at the end of every core reset and at every
-software restart of a peer. A restarting side sends restart frames to the peer
+software restart of a peer
+(CTRL written with ENABLE going from 0 to 1, or with ENABLE and RESTART set).
+A restarting side sends restart frames to the peer
 every ACK_DELAY cycles until it receives a restart answer (RESTART_ACK flag) that
 carries the same number. A restart frame has the RESTART flag and the side's
 RESTART_NUMBER, one number for all peers. While it waits, the side drops the
