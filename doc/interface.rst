@@ -313,7 +313,10 @@ offset  name                 mode reset        fields
 0x034   PACE_INIT_INTERVAL   RW   22           [11:0] send interval after a restart
 0x040   PEER_DOWN            RO   0            [15:0] bit p: peer p is down
 0x044   PEER_RESTARTING      RO   0            [15:0] bit p: peer p waits for its restart answer
-0x048   RESTART_NUMBER       RO   0            [7:0] restart number of this side
+0x048   RESTART_NUMBER       RO   0            [7:0] restart number of this side, held in the core
+                                               domain. It is 0 after both resets together and
+                                               keeps its value through a cfg reset alone
+                                               (specification, Restart handshake)
 ======= ==================== ==== ============ ===================================================
 
 The local MAC address is byte 0 in LOCAL_MAC_HI[15:8] down to byte 5 in

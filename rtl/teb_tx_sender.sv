@@ -213,22 +213,29 @@ module teb_tx_sender
     end
   end
 
-  // restart number survives a core reset
+  // Restart number: it survives a reset of either domain alone, as the peer table does, and a core reset
+  // that meets a cfg reset clears it and leaves it at 0.
   logic reset_last;
   logic reset_end;
+  logic reset_joint;
   logic software_restart;
 
   always_ff @(posedge clk_t_free) begin
     reset_last <= rst_t;
+    if (rst_t && rst_cfg) begin
+      reset_joint <= 1'b1;
+    end else if (!rst_t) begin
+      reset_joint <= 1'b0;
+    end
   end
 
   assign reset_end = reset_last && !rst_t;
 
   always_ff @(posedge clk_t_free) begin
-    if (rst_cfg) begin
+    if (rst_t && rst_cfg) begin
       restart_number <= '0;
     end else begin
-      restart_number <= restart_number + RESTART_W'(reset_end) + RESTART_W'(software_restart && gate_open_t);
+      restart_number <= restart_number + RESTART_W'(reset_end && !reset_joint) + RESTART_W'(software_restart && gate_open_t);
     end
   end
 

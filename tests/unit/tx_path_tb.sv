@@ -1110,7 +1110,7 @@ module tx_path_tb;
         wait_idle(60000);
       end
 
-      // a core reset in mid-traffic loses everything but the restart number, a cfg reset only clears that number
+      // a core reset in mid-traffic loses everything but the restart number, and a cfg reset alone changes nothing here
       "reset": begin
         int number_before;
         frames_checked = 1'b0;
@@ -1153,13 +1153,14 @@ module tx_path_tb;
           queue_tlp(t % active_peers, 32, 1'b0, 1'b1, 0);
         end
         wait_cycles(100);
+        number_before = int'(restart_number);
         @(posedge clk);
         rst_cfg <= 1'b1;
         wait_cycles(3);
         rst_cfg <= 1'b0;
         wait_cycles(2);
-        if (restart_number != '0) begin
-          fail("restart number kept through the cfg reset");
+        if (int'(restart_number) != number_before) begin
+          fail($sformatf("restart number %0d after the cfg reset, %0d before", restart_number, number_before));
         end
         wait_idle(20000);
         for (int c = 0; c < COUNTERS; c++) begin
@@ -1338,7 +1339,7 @@ module tx_path_tb;
         if (!peer_restarting[2] || restart_frames < active_peers + 2) begin
           fail($sformatf("restart frames %0d, restarting %0d", restart_frames, peer_restarting[2]));
         end
-        if (restart_number != RESTART_W'(active_peers + 2) || last_restart_number != restart_number) begin
+        if (restart_number != RESTART_W'(active_peers + 1) || last_restart_number != restart_number) begin
           fail($sformatf("restart number %0d, frame carried %0d", restart_number, last_restart_number));
         end
         queue_tlp(2, 8, 1'b0, 1'b1, 0);
