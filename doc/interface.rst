@@ -235,7 +235,8 @@ bits      field
 80:76     P_COUNT, posted TLPs in the frame
 85:81     NP_COUNT, non-posted TLPs in the frame
 90:86     CPL_COUNT, completion TLPs in the frame
-98:91     RESTART_NUMBER, the sender's, or in a RESTART_ACK frame the number answered
+98:91     RESTART_NUMBER, the sender's, in a RESTART frame the number of the
+          peer's handshake, and in a RESTART_ACK frame the number answered
 127:99    zero
 ========= ====================================================================
 

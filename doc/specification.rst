@@ -630,11 +630,14 @@ Restart handshake
 Each side has an 8-bit RESTART_NUMBER, one number for all peers, which advances
 by one at the end of every core reset alone and at every software restart of a
 peer. It keeps its value through a reset of either domain alone, and is 0 after
-core_rst_n and cfg_rst_n are asserted together. A restarting side sends restart
-frames (RESTART flag) with its RESTART_NUMBER to the peer every ACK_DELAY cycles
-until it receives a restart answer (RESTART_ACK flag) that carries the same
-number. While it waits, the side drops the peer's DATA frames without a NAK and
-counts them in INFLIGHT_DROPPED.
+core_rst_n and cfg_rst_n are asserted together. A peer's handshake takes the
+value that RESTART_NUMBER reaches as the handshake begins, and keeps it while
+later restarts of other peers move RESTART_NUMBER on. A restarting side sends
+restart frames (RESTART flag) with that number to the peer every ACK_DELAY
+cycles until it receives a restart answer (RESTART_ACK flag) that carries the
+same number. An answer with any other number leaves the wait as it is. While it
+waits, the side drops the peer's DATA frames without a NAK and counts them in
+INFLIGHT_DROPPED.
 
 A side that receives a restart frame with a number other than the last one it
 answered for that peer restarts its own state for the peer: both directions start

@@ -184,6 +184,7 @@ module teb_tx_sender
   // event capture on the free clock
   logic rx_capture_valid;
   rx_event_t rx_capture;
+  logic rx_capture_match;
   logic expiry_capture_valid;
   logic [PEER_W-1:0] expiry_capture_peer;
   logic grant_capture_valid;
@@ -219,6 +220,7 @@ module teb_tx_sender
   logic reset_end;
   logic reset_joint;
   logic software_restart;
+  logic [RESTART_W-1:0] restart_next;
 
   always_ff @(posedge clk_t_free) begin
     reset_last <= rst_t;
@@ -230,13 +232,32 @@ module teb_tx_sender
   end
 
   assign reset_end = reset_last && !rst_t;
+  assign restart_next = restart_number + RESTART_W'(reset_end && !reset_joint) + RESTART_W'(software_restart && gate_open_t);
 
   always_ff @(posedge clk_t_free) begin
     if (rst_t && rst_cfg) begin
       restart_number <= '0;
     end else begin
-      restart_number <= restart_number + RESTART_W'(reset_end && !reset_joint) + RESTART_W'(software_restart && gate_open_t);
+      restart_number <= restart_next;
     end
+  end
+
+  // Each handshake keeps the number that it began with, because RESTART_NUMBER moves on at the restart of
+  // any other peer. The answer is matched at capture, and a handshake that begins in that cycle matches
+  // nothing, since its number has not been sent yet.
+  logic [PEERS-1:0] handshake_start;
+  logic [RESTART_W-1:0] handshake_number [PEERS];
+
+  always_ff @(posedge clk_t) begin
+    for (int p = 0; p < PEERS; p++) begin
+      if (handshake_start[p]) begin
+        handshake_number[p] <= restart_next;
+      end
+    end
+  end
+
+  always_ff @(posedge clk_t_free) begin
+    rx_capture_match <= rx_event.restart_number == handshake_number[rx_event.peer] && !handshake_start[rx_event.peer];
   end
 
   // per-peer state
@@ -271,7 +292,7 @@ module teb_tx_sender
   assign rx_usable = rx_capture_valid && peer_enable[rx_peer] && !down[rx_peer];
   assign rx_running = rx_usable && rx.ack_valid && !rx.restart_new && !restarting[rx_peer]
                    && !block[rx_peer] && !drop_request[rx_peer];
-  assign rx_restart_match = rx.restart_number == restart_number;
+  assign rx_restart_match = rx_capture_match;
 
   // an event that makes the ACK pending need not carry a header of its own
   logic ack_request_now;
@@ -738,7 +759,7 @@ module teb_tx_sender
         case (candidate_kind)
           CONTROL_RESTART: begin
             job_flags[job_write_ptr] <= 4'b0010;
-            job_number[job_write_ptr] <= restart_number;
+            job_number[job_write_ptr] <= handshake_number[candidate_peer];
           end
           CONTROL_ANSWER: begin
             job_flags[job_write_ptr] <= 4'b0100;
@@ -1295,6 +1316,12 @@ module teb_tx_sender
   end
 
   assign reset_restart = reset_seen && !rst_t;
+
+  always_comb begin
+    for (int p = 0; p < PEERS; p++) begin
+      handshake_start[p] = (reset_restart && peer_enable[p]) || (control_start && control_peer == PEER_W'(p));
+    end
+  end
 
   // per-peer updates
   logic [PEERS-1:0] timer_reached;
