@@ -221,20 +221,31 @@ Sending
 
 The sender serves, in this order: the first frame of a replay, restart and
 restart-answer frames, NAK frames, a data frame for a pacer grant, and ACK-only
-frames whose delay has run out. For a data frame it takes the start address from
-the ring and the descriptor from the store in one lookup, and reads the frame's
-TLP beats from the pool, beat by beat along the peer's chain, exactly as many as
-the descriptor gives. It builds the two header beats from the descriptor. A
-pool read reaches the sender a fixed 4 cycles after its read register, because
-a read always wins its bank, so the first header beat leaves once the frame's
-first read is 2 cycles old, and the first TLP beat arrives just in time to
-follow the second header beat. No frame therefore waits for the pool between
-its header and its body. Beats from the pool wait in a buffer of 8 beats in the
-sender, and a beat that arrives at an empty buffer passes straight to the
-output. A read is issued only against a free place in that buffer, so the
-buffer never overflows while the TX crossing holds the output. Every header
-carries the receive state of the peer's direction: ACK, NP_LIMIT and the
-timestamp echo. A data frame to a peer clears that peer's pending ACK.
+frames whose delay has run out. It chooses the next frame again in every cycle
+until the first header beat of that frame leaves, so a frame that waits behind
+the frame being sent, or behind a held line, is passed by a later one that ranks
+above it. Data jobs wait in a queue of four places, and the last place is kept
+for the first frame of a replay, which enters ahead of every grant's frame. The
+head of the queue is the next data frame, and its pool reads start once the
+frame being sent has issued its own. When the first frame of a replay enters
+ahead of that head, the head's reads stop, its beats are taken back from the
+buffer, and it is read again in its turn. A restart frame is not sent once the
+restart answer has ended the wait.
+
+For a data frame it takes the start address from the ring and the descriptor
+from the store in one lookup, and reads the frame's TLP beats from the pool,
+beat by beat along the peer's chain, exactly as many as the descriptor gives. It
+builds the two header beats from the descriptor. A pool read reaches the sender
+a fixed 4 cycles after its read register, because a read always wins its bank,
+so the first header beat leaves once the frame's first read is 2 cycles old, and
+the first TLP beat arrives just in time to follow the second header beat. No
+frame therefore waits for the pool between its header and its body. Beats from
+the pool wait in a buffer of 8 beats in the sender, and a beat that arrives at
+an empty buffer passes straight to the output. A read is issued only against a
+free place in that buffer, so the buffer never overflows while the TX crossing
+holds the output. Every header carries the receive state of the peer's
+direction: ACK, NP_LIMIT and the timestamp echo. A data frame to a peer clears
+that peer's pending ACK.
 
 ACK-only frames
 ~~~~~~~~~~~~~~~
@@ -917,7 +928,7 @@ and slot and a 24-bit 2:1 mux. Its slowest path, the write register to a slot's
 gate enable, had 554 ps of slack at ideal clocks (estimate). The
 framer loses the 128-bit descriptor register of its close engine and the
 descriptor input of the pool's write multiplexer, and the sender gains the
-descriptor and read tag of each of its 4 jobs (104 bits).
+descriptor and read tag of its next data frame (26 bits).
 
 ``make synth`` of release 1.2's RTL and of the RTL with the store (before the
 write register's answer to a lookup), with the same tool and settings, gave the

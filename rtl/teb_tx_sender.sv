@@ -124,9 +124,8 @@ module teb_tx_sender
   output logic                   busy
 );
 
-  localparam int DATA_DEPTH = 2;
-  localparam int JOB_DEPTH = 4;
-  localparam int JOB_PTR_W = 2;
+  localparam int DATA_DEPTH = 4;
+  localparam int DATA_COUNT_W = 3;
   localparam int BUFFER_DEPTH = 8;
   localparam int BUFFER_PTR_W = 3;
 
@@ -318,14 +317,13 @@ module teb_tx_sender
   assign expiry_count_next = expiry_count[expiry_peer_now] + 1'b1;
   assign expiry_down = expiry_usable && cfg.down_limit != '0 && expiry_count_next >= cfg.down_limit;
 
-  // issuer and job queue status used by the fast replay
+  // the fast replay needs an idle issuer and no next data frame
   logic issue_active;
   logic [PEER_W-1:0] issue_peer;
-  logic [JOB_PTR_W:0] job_count;
-  logic spec_outstanding;
+  logic next_valid;
   logic fast_room;
 
-  assign fast_room = !issue_active && job_count != (JOB_PTR_W + 1)'(JOB_DEPTH) && !spec_outstanding;
+  assign fast_room = !issue_active && !next_valid;
 
   // port A carries the acknowledgement of every running receive event
   logic rx_fast;
@@ -349,16 +347,20 @@ module teb_tx_sender
   logic grant_send_now;
   logic [2:0] send_flight_valid;
   logic [PEER_W-1:0] send_flight_peer [3];
-  logic [DATA_DEPTH:0] data_count;
-  logic data_room;
+  logic [DATA_COUNT_W-1:0] data_count;
+  logic data_any;
+  logic grant_room;
+  logic replay_room;
   logic [PEER_W-1:0] grant_active_peer;
   logic grant_send_wanted;
 
   assign expiry_now = expiry_usable && !expiry_down;
   assign expiry_fast = expiry_now && !rx_fast && fast_room && !rx_running && !(rx_capture_valid && rx.nak);
 
-  // a send takes a data queue place from its issue on
-  assign data_room = 32'(data_count) + 32'(send_flight_valid[0]) + 32'(send_flight_valid[1]) < DATA_DEPTH;
+  // A send takes a data queue place from its issue on. The last place is kept for the first frame of a
+  // replay, so that it can always enter ahead of the grants.
+  assign replay_room = 32'(data_count) + 32'(send_flight_valid[0]) + 32'(send_flight_valid[1]) < DATA_DEPTH;
+  assign grant_room = 32'(data_count) + 32'(send_flight_valid[0]) + 32'(send_flight_valid[1]) < DATA_DEPTH - 1;
 
   always_comb begin
     expiry_pick_now = 1'b0;
@@ -378,11 +380,11 @@ module teb_tx_sender
       state_send_valid = 1'b1;
       state_send_expiry = 1'b1;
       state_send_peer = expiry_pick_peer;
-    end else if (replay_pick_valid && replay_pending[replay_pick_peer] && data_room) begin
+    end else if (replay_pick_valid && replay_pending[replay_pick_peer] && replay_room) begin
       replay_pick_now = 1'b1;
       state_send_valid = 1'b1;
       state_send_peer = replay_pick_peer;
-    end else if (grant_send_wanted && data_room) begin
+    end else if (grant_send_wanted && grant_room) begin
       grant_send_now = 1'b1;
       state_send_valid = 1'b1;
       state_send_peer = grant_active_peer;
@@ -512,11 +514,12 @@ module teb_tx_sender
       grant_ready <= !(grant_valid && grant_ready)
                   && !grant_capture_valid
                   && (grant_state == GRANT_IDLE || (grant_state == GRANT_DECIDE && grant_drop))
-                  && data_room;
+                  && grant_room;
     end
   end
 
-  // data jobs from sends
+  // Data jobs from sends. The first frame of a replay enters behind the replays already queued and ahead of
+  // every grant. The head stays queued while it is the next frame, until its first header beat leaves.
   logic [PEER_W-1:0] data_peer [DATA_DEPTH];
   logic [SEQ_W-1:0] data_seq [DATA_DEPTH];
   logic [DATA_DEPTH-1:0] data_replay;
@@ -525,38 +528,75 @@ module teb_tx_sender
   logic data_pop;
   logic data_head_keep;
   logic result_granted;
+  logic [DATA_COUNT_W-1:0] kept_count;
+  logic [PEER_W-1:0] kept_peer [DATA_DEPTH];
+  logic [SEQ_W-1:0] kept_seq [DATA_DEPTH];
+  logic [DATA_DEPTH-1:0] kept_replay;
+  logic [DATA_DEPTH-1:0] kept_granted;
+  logic [DATA_COUNT_W-1:0] insert_place;
 
   assign result_granted = send_flight_grant[1];
   assign data_push = result_valid && result_send && result_ok
                   && peer_enable[result_peer] && !peer_hold[result_peer];
 
+  // the ring port's owner is chosen from registers, so the queue keeps its own flag of not being empty
+  logic [DATA_COUNT_W-1:0] data_count_next;
+
+  assign data_count_next = data_count + DATA_COUNT_W'(data_push) - DATA_COUNT_W'(data_pop);
+
   always_ff @(posedge clk_t) begin
     if (rst_t) begin
       data_count <= '0;
+      data_any <= 1'b0;
     end else begin
-      data_count <= data_count + (DATA_DEPTH + 1)'(data_push) - (DATA_DEPTH + 1)'(data_pop);
+      data_count <= data_count_next;
+      data_any <= data_count_next != '0;
     end
   end
 
-  // the queue shifts toward entry 0
-  always_ff @(posedge clk_t) begin
-    if (data_pop) begin
-      data_peer[0] <= data_peer[1];
-      data_seq[0] <= data_seq[1];
-      data_replay[0] <= data_replay[1];
-      data_granted[0] <= data_granted[1];
-    end
-    if (data_push) begin
-      if (data_count == '0 || (data_count == (DATA_DEPTH + 1)'(1) && data_pop)) begin
-        data_peer[0] <= result_peer;
-        data_seq[0] <= result_seq;
-        data_replay[0] <= result_replay;
-        data_granted[0] <= result_granted;
+  // entries after the pop, and the place of the new one
+  always_comb begin
+    for (int d = 0; d < DATA_DEPTH; d++) begin
+      if (data_pop && d < DATA_DEPTH - 1) begin
+        kept_peer[d] = data_peer[d+1];
+        kept_seq[d] = data_seq[d+1];
+        kept_replay[d] = data_replay[d+1];
+        kept_granted[d] = data_granted[d+1];
       end else begin
-        data_peer[1] <= result_peer;
-        data_seq[1] <= result_seq;
-        data_replay[1] <= result_replay;
-        data_granted[1] <= result_granted;
+        kept_peer[d] = data_peer[d];
+        kept_seq[d] = data_seq[d];
+        kept_replay[d] = data_replay[d];
+        kept_granted[d] = data_granted[d];
+      end
+    end
+    kept_count = data_count - DATA_COUNT_W'(data_pop);
+    insert_place = kept_count;
+    if (!result_granted) begin
+      for (int d = DATA_DEPTH - 1; d >= 0; d--) begin
+        if (DATA_COUNT_W'(d) < kept_count && kept_granted[d]) begin
+          insert_place = DATA_COUNT_W'(d);
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk_t) begin
+    for (int d = 0; d < DATA_DEPTH; d++) begin
+      if (data_push && insert_place == DATA_COUNT_W'(d)) begin
+        data_peer[d] <= result_peer;
+        data_seq[d] <= result_seq;
+        data_replay[d] <= result_replay;
+        data_granted[d] <= result_granted;
+      end else if (data_push && insert_place < DATA_COUNT_W'(d)) begin
+        data_peer[d] <= kept_peer[d > 0 ? d - 1 : 0];
+        data_seq[d] <= kept_seq[d > 0 ? d - 1 : 0];
+        data_replay[d] <= kept_replay[d > 0 ? d - 1 : 0];
+        data_granted[d] <= kept_granted[d > 0 ? d - 1 : 0];
+      end else begin
+        data_peer[d] <= kept_peer[d];
+        data_seq[d] <= kept_seq[d];
+        data_replay[d] <= kept_replay[d];
+        data_granted[d] <= kept_granted[d];
       end
     end
   end
@@ -593,7 +633,7 @@ module teb_tx_sender
     end
   end
 
-  // control frame candidate
+  // control frame candidate, chosen again every cycle until its first header beat leaves
   logic [PEERS-1:0] restart_request;
   logic [PEERS-1:0] answer_request;
   logic [PEERS-1:0] nak_request;
@@ -631,38 +671,33 @@ module teb_tx_sender
     end
   end
 
-  // jobs toward the output, in send order
-  logic job_data [JOB_DEPTH];
-  logic [PEER_W-1:0] job_peer [JOB_DEPTH];
-  logic [SEQ_W-1:0] job_seq [JOB_DEPTH];
-  logic [3:0] job_flags [JOB_DEPTH];
-  logic [RESTART_W-1:0] job_number [JOB_DEPTH];
-  logic [JOB_DEPTH-1:0] job_replay;
-  logic [JOB_DEPTH-1:0] job_spec;
-  logic [JOB_DEPTH-1:0] job_cancelled;
-  logic [JOB_DEPTH-1:0] job_credit;
-  logic [DESCRIPTOR_W-1:0] job_descriptor [JOB_DEPTH];
-  logic [1:0] job_tag [JOB_DEPTH];
-  logic [JOB_PTR_W-1:0] job_write_ptr;
-  logic [JOB_PTR_W-1:0] job_read_ptr;
-  logic [JOB_PTR_W-1:0] spec_slot;
-  logic job_push;
-  logic job_pop;
-  logic job_room;
+  // next data frame, the queue head or a fast replay, with the descriptor and tag of its pool reads
+  logic [PEER_W-1:0] next_peer;
+  logic [SEQ_W-1:0] next_seq;
+  logic next_first;
+  logic next_replay;
+  logic next_queued;
+  logic next_spec;
+  logic [DESCRIPTOR_W-1:0] next_descriptor;
+  logic [1:0] next_tag;
+  logic [3:0] next_beats;
+  logic next_yield;
+  logic next_yield_now;
+  logic next_sent;
+  logic next_cancel;
+  logic head_issued;
 
-  // start of the next job
+  // start of the next data frame's reads
   logic start_fast;
-  logic start_control;
   logic start_data;
-  logic start_ack;
   logic discard_data;
   logic [PEER_W-1:0] start_peer;
   logic [3:0] start_index;
   logic start_issue;
 
-  assign job_room = job_count != (JOB_PTR_W + 1)'(JOB_DEPTH);
   assign start_fast = rx_fast || (expiry_fast && expiry_taken);
-  assign discard_data = data_count != '0 && !data_head_keep;
+  assign head_issued = next_valid && next_queued;
+  assign discard_data = data_any && !head_issued && !data_head_keep;
 
   // The ring lookup address is chosen from registers only: a captured NAK or expiry claims it, and a data
   // job waits that cycle even when the replay does not start.
@@ -671,26 +706,9 @@ module teb_tx_sender
 
   assign ring_claim_rx = rx_capture_valid && rx.nak;
   assign ring_claim_expiry = expiry_capture_valid;
-
-  // other jobs yield to a captured NAK or expiry whether or not it takes the fast path
-  always_comb begin
-    start_control = 1'b0;
-    start_data = 1'b0;
-    start_ack = 1'b0;
-    if (!ring_claim_rx && !ring_claim_expiry && job_room) begin
-      if (candidate_valid && candidate_kind != CONTROL_ACK) begin
-        start_control = 1'b1;
-      end else if (data_count != '0 && data_head_keep && !issue_active) begin
-        start_data = 1'b1;
-      end else if (candidate_valid && candidate_kind == CONTROL_ACK && data_count == '0) begin
-        start_ack = 1'b1;
-      end
-    end
-  end
-
-  assign candidate_taken = start_control || start_ack;
-  assign data_pop = start_data || discard_data;
-  assign job_push = start_fast || start_control || start_data || start_ack;
+  assign start_data = data_any && data_head_keep && !next_valid && !issue_active
+                   && !ring_claim_rx && !ring_claim_expiry;
+  assign data_pop = (next_sent && next_queued) || discard_data;
   assign start_issue = start_fast || start_data;
 
   always_comb begin
@@ -707,13 +725,14 @@ module teb_tx_sender
   end
 
   // the page walker may use the ring port whenever the sender cannot start a job from it
-  assign ring_read_valid = ring_claim_rx || ring_claim_expiry || (data_count != '0 && !issue_active);
+  assign ring_read_valid = ring_claim_rx || ring_claim_expiry || (data_any && !next_valid && !issue_active);
   assign ring_read_peer = start_peer;
   assign ring_read_index = start_index;
 
   // the fast replay's own result comes back two cycles after its event
   logic [1:0] spec_flight;
   logic spec_result;
+  logic spec_cancel;
 
   always_ff @(posedge clk_t) begin
     if (rst_t) begin
@@ -724,71 +743,41 @@ module teb_tx_sender
   end
 
   assign spec_result = result_valid && spec_flight[1];
+  assign spec_cancel = spec_result && !result_fast;
+
+  // A grant's frame that is next but has not started yields to the first frame of a replay that enters the
+  // queue ahead of it. Its reads stop and its beats are taken back, and it is read again when its turn comes.
+  assign next_yield_now = data_push && !result_granted && head_issued && !next_first && !next_sent && !next_yield;
+  assign next_cancel = spec_cancel || next_yield;
 
   always_ff @(posedge clk_t) begin
     if (rst_t) begin
-      job_write_ptr <= '0;
-      job_read_ptr <= '0;
-      job_count <= '0;
-      spec_outstanding <= 1'b0;
+      next_valid <= 1'b0;
+      next_yield <= 1'b0;
     end else begin
-      job_write_ptr <= job_write_ptr + JOB_PTR_W'(job_push);
-      job_read_ptr <= job_read_ptr + JOB_PTR_W'(job_pop);
-      job_count <= job_count + (JOB_PTR_W + 1)'(job_push) - (JOB_PTR_W + 1)'(job_pop);
-      if (start_fast) begin
-        spec_outstanding <= 1'b1;
-      end else if (spec_result) begin
-        spec_outstanding <= 1'b0;
+      next_yield <= next_yield_now;
+      if (start_issue) begin
+        next_valid <= 1'b1;
+      end else if (next_sent || next_cancel) begin
+        next_valid <= 1'b0;
       end
     end
   end
 
   always_ff @(posedge clk_t) begin
-    if (job_push) begin
-      job_data[job_write_ptr] <= start_issue;
-      job_peer[job_write_ptr] <= start_issue ? start_peer : candidate_peer;
-      job_seq[job_write_ptr] <= start_data ? data_seq[0] : rx.ack;
-      job_replay[job_write_ptr] <= start_data && data_replay[0];
-      job_spec[job_write_ptr] <= start_fast;
-      job_cancelled[job_write_ptr] <= 1'b0;
-      job_credit[job_write_ptr] <= !start_issue && candidate_kind == CONTROL_ACK && credit_pending[candidate_peer];
-      if (start_issue) begin
-        job_flags[job_write_ptr] <= 4'b1000;
-        job_number[job_write_ptr] <= restart_number;
-      end else begin
-        case (candidate_kind)
-          CONTROL_RESTART: begin
-            job_flags[job_write_ptr] <= 4'b0010;
-            job_number[job_write_ptr] <= handshake_number[candidate_peer];
-          end
-          CONTROL_ANSWER: begin
-            job_flags[job_write_ptr] <= 4'b0100;
-            job_number[job_write_ptr] <= answer_number[candidate_peer];
-          end
-          CONTROL_NAK: begin
-            job_flags[job_write_ptr] <= 4'b0001;
-            job_number[job_write_ptr] <= restart_number;
-          end
-          default: begin
-            job_flags[job_write_ptr] <= 4'b0000;
-            job_number[job_write_ptr] <= restart_number;
-          end
-        endcase
-      end
-    end
-    // the descriptor is registered with the start address, from the same lookup
-    if (job_push && start_issue) begin
-      job_descriptor[job_write_ptr] <= ring_read_descriptor;
-      job_tag[job_write_ptr] <= issue_tag + 1'b1;
-    end
-    if (start_fast) begin
-      spec_slot <= job_write_ptr;
-    end
-    if (spec_result) begin
-      job_spec[spec_slot] <= 1'b0;
-      job_cancelled[spec_slot] <= !result_fast;
-      job_seq[spec_slot] <= result_seq;
-      job_replay[spec_slot] <= result_replay;
+    if (start_issue) begin
+      next_peer <= start_peer;
+      next_seq <= data_seq[0];
+      next_first <= start_fast || !data_granted[0];
+      next_replay <= start_data && data_replay[0];
+      next_queued <= start_data;
+      next_spec <= start_fast;
+      next_descriptor <= ring_read_descriptor;
+      next_tag <= issue_tag + 1'b1;
+    end else if (spec_result) begin
+      next_spec <= 1'b0;
+      next_seq <= result_seq;
+      next_replay <= result_replay;
     end
   end
 
@@ -804,25 +793,16 @@ module teb_tx_sender
   logic issue_now;
   logic issue_cancel;
   logic [6:0] descriptor_beats;
-  logic [1:0] job_tag_of_spec;
-  logic spec_cancel;
 
   // the link port is held for the issuer while its address sits on the last beat of a page
   assign link_read_valid = issue_active && pool_read_addr[2:0] == 3'd7;
   assign link_read_page = pool_read_addr[POOL_ADDR_W-1:3];
   assign issue_stop = issue_count >= issue_total;
-  assign spec_cancel = spec_result && !result_fast;
-  assign issue_cancel = spec_cancel && issue_active && issue_tag == job_tag_of_spec;
+  assign issue_cancel = next_cancel && issue_active;
   assign issue_now = issue_active && !issue_stop && !issue_cancel && credits != '0 && !start_issue;
 
   // TLP beats of the frame, kept within a frame
   assign descriptor_beats = descriptor_beats_of(ring_read_descriptor[6:0]);
-
-  always_ff @(posedge clk_t) begin
-    if (start_fast) begin
-      job_tag_of_spec <= issue_tag + 1'b1;
-    end
-  end
 
   always_ff @(posedge clk_t) begin
     if (rst_t) begin
@@ -863,35 +843,43 @@ module teb_tx_sender
     end
   end
 
-  // The issuer reads no beat past a frame's end, so only the beats of a cancelled replay are dropped. A
-  // short replay may have issued all its reads before its result cancels it, so the cancel names the tag.
-  logic beat_keep;
-  logic beat_drop;
-  logic cancel_valid;
-  logic [1:0] cancel_tag;
-  logic beat_cancelled;
-
-  assign beat_cancelled = cancel_valid && pool_beat_tag == cancel_tag;
-  assign beat_keep = pool_beat_valid && !beat_cancelled;
-  assign beat_drop = pool_beat_valid && beat_cancelled;
+  // A pool read reaches the buffer 4 cycles after its register. Reads of a cancelled next frame are marked
+  // on their way, since a short frame may have issued all of them before the cancel.
+  logic [3:0] read_age_valid;
+  logic [1:0] read_age_tag [4];
+  logic [3:0] read_age_drop;
+  logic beat_due;
 
   always_ff @(posedge clk_t) begin
     if (rst_t) begin
-      cancel_valid <= 1'b0;
+      read_age_valid <= '0;
+      read_age_drop <= '0;
     end else begin
-      if (spec_cancel) begin
-        cancel_valid <= 1'b1;
-      end else if (pool_beat_valid && pool_beat_tag == cancel_tag + 1'b1) begin
-        cancel_valid <= 1'b0;
+      read_age_valid <= {read_age_valid[2:0], pool_read_valid};
+      read_age_drop[0] <= pool_read_valid && next_cancel && pool_read_tag == next_tag;
+      for (int a = 1; a < 4; a++) begin
+        read_age_drop[a] <= read_age_valid[a-1] && (read_age_drop[a-1] || (next_cancel && read_age_tag[a-1] == next_tag));
       end
     end
   end
 
   always_ff @(posedge clk_t) begin
-    if (spec_cancel) begin
-      cancel_tag <= job_tag_of_spec;
+    read_age_tag[0] <= pool_read_tag;
+    for (int a = 1; a < 4; a++) begin
+      read_age_tag[a] <= read_age_tag[a-1];
     end
   end
+
+  beat_in_step: assert property (@(posedge clk_t) disable iff (rst_t) pool_beat_valid == read_age_valid[3]);
+
+  // the header's two beats may leave while the frame's first read is 2 cycles old
+  assign beat_due = read_age_valid[1] && read_age_tag[1] == next_tag;
+
+  logic beat_keep;
+  logic beat_drop;
+
+  assign beat_drop = pool_beat_valid && (read_age_drop[3] || (next_cancel && pool_beat_tag == next_tag));
+  assign beat_keep = pool_beat_valid && !beat_drop;
 
   // beat buffer between the pool and the output, with credits for every read in flight
   logic [BEAT_W-1:0] buffer_data [BUFFER_DEPTH];
@@ -906,6 +894,7 @@ module teb_tx_sender
   logic buffer_empty;
   logic buffer_bypass;
   logic buffer_write;
+  logic [3:0] taken_back;
 
   // an empty buffer passes the arriving beat straight to the output
   assign issued = (start_issue && credits != '0) || issue_now;
@@ -916,10 +905,22 @@ module teb_tx_sender
   assign credit_return = buffer_pop;
   assign credit_returns = 2'(credit_return) + 2'(beat_drop);
 
+  // the beats of a cancelled next frame are the last ones written
+  assign taken_back = next_cancel ? next_beats : 4'd0;
+
+  always_ff @(posedge clk_t) begin
+    if (start_issue || next_cancel) begin
+      next_beats <= '0;
+    end else if (buffer_write && pool_beat_tag == next_tag) begin
+      next_beats <= next_beats + 1'b1;
+    end
+  end
+
   // the empty flag selects 128 bits of the bypass, so it is a register of its own
   logic [BUFFER_PTR_W:0] buffer_count_next;
 
-  assign buffer_count_next = buffer_count + (BUFFER_PTR_W + 1)'(buffer_write) - (BUFFER_PTR_W + 1)'(buffer_pop && !buffer_bypass);
+  assign buffer_count_next = buffer_count + (BUFFER_PTR_W + 1)'(buffer_write) - (BUFFER_PTR_W + 1)'(buffer_pop && !buffer_bypass)
+                           - (BUFFER_PTR_W + 1)'(taken_back);
 
   always_ff @(posedge clk_t) begin
     if (rst_t) begin
@@ -930,14 +931,12 @@ module teb_tx_sender
       credits <= 4'(BUFFER_DEPTH);
     end else begin
       buffer_empty <= buffer_count_next == '0;
-      if (buffer_write) begin
-        buffer_write_ptr <= buffer_write_ptr == BUFFER_PTR_W'(BUFFER_DEPTH - 1) ? '0 : buffer_write_ptr + 1'b1;
-      end
+      buffer_write_ptr <= buffer_write_ptr + BUFFER_PTR_W'(buffer_write) - BUFFER_PTR_W'(taken_back);
       if (buffer_pop && !buffer_bypass) begin
-        buffer_read_ptr <= buffer_read_ptr == BUFFER_PTR_W'(BUFFER_DEPTH - 1) ? '0 : buffer_read_ptr + 1'b1;
+        buffer_read_ptr <= buffer_read_ptr + 1'b1;
       end
       buffer_count <= buffer_count_next;
-      credits <= credits - 4'(issued) + 4'(credit_returns);
+      credits <= credits - 4'(issued) + 4'(credit_returns) + taken_back;
     end
   end
 
@@ -947,30 +946,28 @@ module teb_tx_sender
     end
   end
 
-  // A pool read reaches the buffer 4 cycles after its register, so the header's two beats may leave while
-  // the frame's first read is 2 cycles old and the body still follows them without a gap.
-  logic [1:0] read_age_valid;
-  logic [1:0] read_age_tag [2];
-  logic beat_due;
+  // Next frame: the first frame of a replay, then restart, answer and NAK frames, then data frames, then
+  // ACK-only frames. The choice is registered for the header, and the lookup follows the unregistered one.
+  logic data_waiting;
+  logic data_first_waiting;
+  logic control_first;
+  logic select_data_now;
+  logic select_data;
+
+  assign data_waiting = next_valid || data_any;
+  assign data_first_waiting = next_valid ? next_first : !data_granted[0];
+  assign control_first = candidate_valid && candidate_kind != CONTROL_ACK;
+  assign select_data_now = data_waiting && (data_first_waiting || !control_first);
 
   always_ff @(posedge clk_t) begin
     if (rst_t) begin
-      read_age_valid <= '0;
+      select_data <= 1'b0;
     end else begin
-      read_age_valid <= {read_age_valid[0], pool_read_valid};
+      select_data <= select_data_now;
     end
   end
 
-  always_ff @(posedge clk_t) begin
-    read_age_tag[0] <= pool_read_tag;
-    read_age_tag[1] <= read_age_tag[0];
-  end
-
-  assign beat_due = read_age_valid[1] && read_age_tag[1] == job_tag[job_read_ptr];
-
   // header lookups, two cycles ahead of the header
-  logic job_head_valid;
-  logic [JOB_PTR_W-1:0] job_next_ptr;
   logic [PEER_W-1:0] lookup_target;
   logic lookup_loaded;
   logic [PEER_W-1:0] lookup_peer;
@@ -989,12 +986,20 @@ module teb_tx_sender
   } phase_e;
 
   phase_e phase;
+  logic [PEER_W-1:0] frame_peer;
 
-  assign job_head_valid = job_count != '0;
-  assign job_next_ptr = job_read_ptr + 1'b1;
-  // the lookup stays on the head job until its second header beat has left, whatever the crossing stalls
-  assign lookup_target = (phase == PHASE_HEADER0 || phase == PHASE_HEADER1 || job_count < (JOB_PTR_W + 1)'(2))
-                       ? job_peer[job_read_ptr] : job_peer[job_next_ptr];
+  // the lookup stays on the frame until its second header beat has left, whatever the crossing stalls
+  always_comb begin
+    if (phase == PHASE_HEADER1) begin
+      lookup_target = frame_peer;
+    end else if (!select_data_now) begin
+      lookup_target = candidate_peer;
+    end else if (next_valid) begin
+      lookup_target = next_peer;
+    end else begin
+      lookup_target = data_peer[0];
+    end
+  end
 
   always_ff @(posedge clk_t) begin
     if (rst_t) begin
@@ -1021,49 +1026,69 @@ module teb_tx_sender
   logic [COUNT_W-1:0] frame_nonposted;
   logic [COUNT_W-1:0] frame_completion;
   logic [DWEN_W-1:0] frame_last_dwen;
+  logic frame_data;
+  logic frame_replay;
+  logic frame_credit;
+  logic [SEQ_W-1:0] frame_seq;
+  logic [RESTART_W-1:0] frame_number;
   logic [6:0] body_count;
   logic out_free;
-  logic head_data;
   logic [PEER_W-1:0] head_peer;
   logic head_ready;
+  logic head_go;
+  logic [3:0] head_flags;
   logic beat_ok;
   logic emit;
   logic [BEAT_W-1:0] emit_data;
   logic [KEEP_W-1:0] emit_keep;
   logic emit_last;
   logic job_done;
-  logic job_skip;
+  logic header0;
   logic header1;
   eth_header_t header0_fields;
   link_header_t header1_fields;
 
+  // a restart frame whose wait has ended is not sent
   assign out_free = !txq_valid || txq_ready;
-  assign head_data = job_data[job_read_ptr];
-  assign head_peer = job_peer[job_read_ptr];
+  assign head_peer = select_data ? next_peer : candidate_peer;
   assign head_ready = lookup_loaded && lookup_peer == head_peer && hdr_peer == head_peer;
   assign beat_ok = buffer_head_valid;
-  assign job_skip = job_head_valid && job_cancelled[job_read_ptr] && !job_spec[job_read_ptr];
+  assign head_go = select_data ? next_valid && !next_spec && !next_yield && (beat_ok || beat_due)
+                               : candidate_valid && (candidate_kind != CONTROL_RESTART || restarting[candidate_peer]);
+
+  always_comb begin
+    if (select_data) begin
+      head_flags = 4'b1000;
+    end else begin
+      case (candidate_kind)
+        CONTROL_RESTART: head_flags = 4'b0010;
+        CONTROL_ANSWER: head_flags = 4'b0100;
+        CONTROL_NAK: head_flags = 4'b0001;
+        default: head_flags = 4'b0000;
+      endcase
+    end
+  end
 
   always_comb begin
     header0_fields.peer_index = {2'b00, lookup_index};
     header0_fields.version = FRAME_VERSION;
-    header0_fields.flags = job_flags[job_read_ptr];
+    header0_fields.flags = head_flags;
     header0_fields.ethertype = {cfg.ethertype[7:0], cfg.ethertype[15:8]};
     header0_fields.source = byte_reverse(cfg.local_mac);
     header0_fields.destination = byte_reverse(lookup_mac);
 
     header1_fields.zero = '0;
-    header1_fields.restart_number = job_number[job_read_ptr];
-    header1_fields.cpl_count = head_data ? frame_completion : '0;
-    header1_fields.np_count = head_data ? frame_nonposted : COUNT_W'(job_credit[job_read_ptr]);
-    header1_fields.p_count = head_data ? frame_posted : '0;
-    header1_fields.length = head_data ? frame_beats + 7'd2 : 7'd2;
+    header1_fields.restart_number = frame_number;
+    header1_fields.cpl_count = frame_data ? frame_completion : '0;
+    header1_fields.np_count = frame_data ? frame_nonposted : COUNT_W'(frame_credit);
+    header1_fields.p_count = frame_data ? frame_posted : '0;
+    header1_fields.length = frame_data ? frame_beats + 7'd2 : 7'd2;
     header1_fields.echo_valid = lookup_echo_valid;
     header1_fields.echo = lookup_echo;
     header1_fields.ts = now;
     header1_fields.np_limit = lookup_np_limit;
     header1_fields.ack = lookup_ack;
-    header1_fields.seq = head_data ? job_seq[job_read_ptr] : '0;
+    header1_fields.seq = frame_data ? frame_seq : '0;
   end
 
   always_comb begin
@@ -1072,18 +1097,20 @@ module teb_tx_sender
     emit_keep = '1;
     emit_last = 1'b0;
     job_done = 1'b0;
+    header0 = 1'b0;
     header1 = 1'b0;
     buffer_pop = 1'b0;
-    if (job_head_valid && !job_skip && !job_spec[job_read_ptr] && out_free) begin
+    if (out_free) begin
       case (phase)
         PHASE_HEADER0: begin
-          if (head_ready && (!head_data || beat_ok || beat_due)) begin
+          if (head_ready && head_go) begin
             emit = 1'b1;
             emit_data = header0_fields;
+            header0 = 1'b1;
           end
         end
         PHASE_HEADER1: begin
-          if (lookup_peer == head_peer) begin
+          if (lookup_peer == frame_peer) begin
             emit = 1'b1;
             emit_data = header1_fields;
             header1 = 1'b1;
@@ -1106,7 +1133,7 @@ module teb_tx_sender
         end
         default: begin
           emit = 1'b1;
-          emit_last = body_count != '0 || head_data;
+          emit_last = body_count != '0 || frame_data;
           emit_keep = emit_last ? 16'h0fff : 16'hffff;
           job_done = emit_last;
         end
@@ -1114,7 +1141,8 @@ module teb_tx_sender
     end
   end
 
-  assign job_pop = job_done || job_skip;
+  assign next_sent = header0 && select_data;
+  assign candidate_taken = header0 && !select_data;
 
   always_ff @(posedge clk_t) begin
     if (rst_t) begin
@@ -1127,7 +1155,7 @@ module teb_tx_sender
       if (emit) begin
         case (phase)
           PHASE_HEADER0: phase <= PHASE_HEADER1;
-          PHASE_HEADER1: phase <= (head_data && frame_beats != '0) ? PHASE_BODY : PHASE_PAD;
+          PHASE_HEADER1: phase <= (frame_data && frame_beats != '0) ? PHASE_BODY : PHASE_PAD;
           PHASE_BODY: begin
             if (job_done) begin
               phase <= PHASE_HEADER0;
@@ -1145,18 +1173,36 @@ module teb_tx_sender
     end
   end
 
+  // the frame's fields follow the head until its first header beat leaves
+  always_ff @(posedge clk_t) begin
+    if (phase == PHASE_HEADER0) begin
+      frame_data <= select_data;
+      frame_peer <= head_peer;
+      frame_replay <= next_replay;
+      frame_seq <= next_seq;
+      frame_credit <= !select_data && candidate_kind == CONTROL_ACK && credit_pending[candidate_peer];
+      if (select_data) begin
+        frame_number <= restart_number;
+      end else begin
+        case (candidate_kind)
+          CONTROL_RESTART: frame_number <= handshake_number[candidate_peer];
+          CONTROL_ANSWER: frame_number <= answer_number[candidate_peer];
+          default: frame_number <= restart_number;
+        endcase
+      end
+      frame_beats <= descriptor_beats_of(next_descriptor[6:0]);
+      frame_posted <= next_descriptor[11:7];
+      frame_nonposted <= next_descriptor[16:12];
+      frame_completion <= next_descriptor[21:17];
+      frame_last_dwen <= dwords_enable(next_descriptor[23:22]);
+    end
+  end
+
   always_ff @(posedge clk_t) begin
     if (out_free && emit) begin
       txq_data <= emit_data;
       txq_keep <= emit_keep;
       txq_last <= emit_last;
-    end
-    if (emit && phase == PHASE_HEADER0 && head_data) begin
-      frame_beats <= descriptor_beats_of(job_descriptor[job_read_ptr][6:0]);
-      frame_posted <= job_descriptor[job_read_ptr][11:7];
-      frame_nonposted <= job_descriptor[job_read_ptr][16:12];
-      frame_completion <= job_descriptor[job_read_ptr][21:17];
-      frame_last_dwen <= dwords_enable(job_descriptor[job_read_ptr][23:22]);
     end
     if (emit && phase == PHASE_HEADER1) begin
       body_count <= '0;
@@ -1170,7 +1216,7 @@ module teb_tx_sender
   logic data_header;
   logic [PEER_W-1:0] zero_peer;
 
-  assign data_header = header1 && head_data;
+  assign data_header = header1 && frame_data;
   assign zero_peer = lowest_index(zero_report);
 
   always_ff @(posedge clk_t) begin
@@ -1181,13 +1227,13 @@ module teb_tx_sender
     end else begin
       sent_valid <= data_header || zero_report != '0;
       count_sent <= data_header;
-      count_replayed <= data_header && job_replay[job_read_ptr];
+      count_replayed <= data_header && frame_replay;
     end
   end
 
   always_ff @(posedge clk_t) begin
     if (data_header) begin
-      sent_peer <= head_peer;
+      sent_peer <= frame_peer;
       sent_beats <= frame_beats + 7'd2 < 7'(FRAME_BEATS_MIN) ? 7'(FRAME_BEATS_MIN) : frame_beats + 7'd2;
     end else begin
       sent_peer <= zero_peer;
@@ -1445,7 +1491,7 @@ module teb_tx_sender
         end
 
         // a data frame carries the acknowledgement
-        if (data_header && head_peer == PEER_W'(p) && !restarting[p]) begin
+        if (data_header && frame_peer == PEER_W'(p) && !restarting[p]) begin
           ack_pending[p] <= 1'b0;
           timer_due[p] <= 1'b0;
         end
@@ -1557,7 +1603,9 @@ module teb_tx_sender
              || grant_state != GRANT_IDLE
              || send_flight_valid != '0
              || data_count != '0
-             || job_count != '0
+             || next_valid
+             || next_yield
+             || phase != PHASE_HEADER0
              || issue_active
              || pool_read_valid
              || credits != 4'(BUFFER_DEPTH)

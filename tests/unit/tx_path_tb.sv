@@ -457,7 +457,7 @@ module tx_path_tb;
                  peer, index, dut.descriptor_data[6:0]);
       end
     end
-    if (dut.u_sender.job_push && dut.u_sender.start_issue) begin
+    if (dut.u_sender.start_issue) begin
       peer = int'(dut.u_sender.start_peer);
       index = int'(dut.u_sender.start_index);
       if (!dut.u_sender.start_fast && cycle - slot_close_cycle[peer][index] < data_lookup_gap) begin
@@ -536,6 +536,10 @@ module tx_path_tb;
   int first_beat_cycle = -1;
   int last_frame_seq = -1;
   int last_frame_peer = -1;
+  logic order_log = 1'b0;
+  int order_peer [$];
+  int order_seq [$];
+  logic [3:0] order_flags [$];
   logic check_replay_content = 1'b1;
 
   logic frames_checked = 1'b1;
@@ -608,6 +612,11 @@ module tx_path_tb;
       end
     end
     last_frame_peer = peer;
+    if (order_log) begin
+      order_peer.push_back(peer);
+      order_seq.push_back(seq);
+      order_flags.push_back(flags);
+    end
     if (!flags[FLAG_DATA]) begin
       if (length != 2 || beats != 4 || frame_keeps[3] != 16'h0fff) begin
         fail($sformatf("control frame length %0d beats %0d keep %h", length, beats, frame_keeps[3]));
@@ -841,7 +850,7 @@ module tx_path_tb;
     for (int c = 0; c < limit && quiet < 40; c++) begin
       @(posedge clk);
       if (send_queue.size() == 0 && event_queue.size() == 0 && !txq_valid && !dut.u_sender.issue_active
-          && dut.u_sender.job_count == '0) begin
+          && !dut.u_sender.next_valid && int'(dut.u_sender.phase) == 0) begin
         quiet++;
       end else begin
         quiet = 0;
@@ -1585,6 +1594,81 @@ module tx_path_tb;
           fail($sformatf("%0d frames replayed", replayed_frames));
         end
         ack_hold[0] = 1'b0;
+      end
+
+      // Jobs that wait behind a held line leave in the sender's order once it runs: the first frame of a replay
+      // ahead of the grants already queued, and a restart answer ahead of an earlier NAK. The frame whose first
+      // beat is held in the output register leaves first.
+      "sendorder": begin
+        rx_event_t fields;
+        int first_replay;
+        int answer_place;
+        int nak_place;
+        ack_hold[0] = 1'b1;
+        for (int t = 0; t < 2; t++) begin
+          queue_tlp(0, 16, 1'b0, 1'b1, 0);
+          wait_idle(2000);
+        end
+        ready_percent = 0;
+        for (int t = 0; t < 6; t++) begin
+          queue_tlp(1 + t % 3, 64, 1'b0, 1'b1, 0);
+        end
+        wait_cycles(400);
+        order_log = 1'b1;
+        fields = ack_event(0, 12'd0);
+        fields.nak = 1'b1;
+        schedule_event(0, fields);
+        wait_cycles(100);
+        ready_percent = 100;
+        wait_idle(8000);
+        first_replay = -1;
+        for (int f = order_peer.size() - 1; f >= 0; f--) begin
+          if (order_flags[f][FLAG_DATA] && order_peer[f] == 0) begin
+            first_replay = f;
+          end
+        end
+        if (first_replay < 0 || first_replay > 1 || order_seq[first_replay] != 0) begin
+          fail($sformatf("first frame of the replay at place %0d of %0d frames", first_replay, order_peer.size()));
+        end
+        ack_hold[0] = 1'b0;
+        schedule_event(1, ack_event(0, rx_expected[0]));
+        wait_idle(4000);
+
+        order_log = 1'b0;
+        order_peer.delete();
+        order_seq.delete();
+        order_flags.delete();
+        ready_percent = 0;
+        queue_tlp(1, 64, 1'b0, 1'b1, 0);
+        wait_cycles(300);
+        order_log = 1'b1;
+        fields = ack_event(2, rx_expected[2]);
+        fields.send_nak = 1'b1;
+        schedule_event(0, fields);
+        wait_cycles(300);
+        fields = '0;
+        fields.peer = PEER_W'(3);
+        fields.restart = 1'b1;
+        fields.restart_new = 1'b1;
+        fields.restart_number = 8'd55;
+        schedule_event(0, fields);
+        wait_cycles(50);
+        ready_percent = 100;
+        wait_idle(8000);
+        answer_place = -1;
+        nak_place = -1;
+        for (int f = 0; f < order_peer.size(); f++) begin
+          if (order_flags[f][FLAG_RESTART_ACK] && order_peer[f] == 3 && answer_place < 0) begin
+            answer_place = f;
+          end
+          if (order_flags[f][FLAG_NAK] && order_peer[f] == 2 && nak_place < 0) begin
+            nak_place = f;
+          end
+        end
+        if (answer_place < 0 || nak_place < 0 || answer_place > nak_place) begin
+          fail($sformatf("restart answer at place %0d, NAK at place %0d", answer_place, nak_place));
+        end
+        order_log = 1'b0;
       end
 
       default: begin
