@@ -244,7 +244,8 @@ bits      field
 80:76     P_COUNT, posted TLPs in the frame
 85:81     NP_COUNT, non-posted TLPs in the frame
 90:86     CPL_COUNT, completion TLPs in the frame
-98:91     RESTART_NUMBER, the sender's, or in a RESTART_ACK frame the number answered
+98:91     RESTART_NUMBER, the sender's, in a RESTART frame the number of the
+          peer's handshake, and in a RESTART_ACK frame the number answered
 127:99    zero
 ========= ====================================================================
 
@@ -323,7 +324,10 @@ offset  name                 mode reset        fields
 0x034   PACE_INIT_INTERVAL   RW   22           [11:0] send interval after a restart
 0x040   PEER_DOWN            RO   0            [15:0] bit p: peer p is down
 0x044   PEER_RESTARTING      RO   0            [15:0] bit p: peer p waits for its restart answer
-0x048   RESTART_NUMBER       RO   0            [7:0] restart number of this side
+0x048   RESTART_NUMBER       RO   0            [7:0] restart number of this side, held in the core
+                                               domain. It is 0 after both resets together and
+                                               keeps its value through a cfg reset alone
+                                               (specification, Restart handshake)
 ======= ==================== ==== ============ ===================================================
 
 The local MAC address is byte 0 in LOCAL_MAC_HI[15:8] down to byte 5 in
