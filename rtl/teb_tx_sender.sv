@@ -1551,6 +1551,11 @@ module teb_tx_sender
       if (rx_capture_valid && rx_peer == PEER_W'(p) && rx.restart) begin
         answer_number[p] <= rx.restart_number;
       end
+      // A handshake's first restart frame is due at once, so its deadline is never compared before it is
+      // loaded here, and an unwritten deadline does not reach the timers.
+      if (handshake_start[p]) begin
+        deadline[p] <= now + cfg.ack_delay;
+      end
       if (ack_request_now && rx_peer == PEER_W'(p) && !ack_pending[p]) begin
         deadline[p] <= now + cfg.ack_delay;
       end
