@@ -43,34 +43,43 @@ module loopback_switch (
     tlp_out_credit_cpl = 1'b0;
   end
 
-  // memory write, 3DW header, payload marked with the serial number
-  function automatic logic [31:0] tlp_dword(int serial, int payload_dwords, int index);
+  // memory write, 3DW header, payload and digest marked with the serial number
+  function automatic logic [31:0] tlp_dword(int serial, int length, bit digest, int index);
+    int payload_dwords;
+    payload_dwords = (length == 0) ? 1024 : length;
     case (index)
-      0: return {3'b010, 5'b00000, 14'd0, 10'(payload_dwords)};
+      0: return {3'b010, 5'b00000, 8'd0, digest, 5'd0, 10'(length)};
       1: return {16'h0100, 8'(serial), (payload_dwords == 1) ? 4'h0 : 4'hF, 4'hF};
       2: return WINDOW_BASE + 32'(serial * 1024);
-      default: return {8'(serial), 8'hA5, 16'(index)};
+      default: return (index == 3 + payload_dwords) ? {8'(serial), 8'hEC, 16'(index)} : {8'(serial), 8'hA5, 16'(index)};
     endcase
   endfunction
 
   task automatic send_write(input int serial, input int payload_dwords);
+    send_tlp(serial, payload_dwords, 0, 1);
+  endtask
+
+  // A TLP that the ingress must drop is sent with expect_out low and is not looked for at the egress.
+  task automatic send_tlp(input int serial, input int length, input bit digest, input bit expect_out);
     int dwords;
     int beats;
     int waited;
-    dwords = 3 + payload_dwords;
+    dwords = 3 + ((length == 0) ? 1024 : length) + int'(digest);
     beats = (dwords + 3) / 4;
     for (int beat = 0; beat < beats; beat++) begin
       beat_t word;
       word.data = '0;
       for (int lane = 0; lane < 4; lane++) begin
         if (4 * beat + lane < dwords) begin
-          word.data[32 * lane +: 32] = tlp_dword(serial, payload_dwords, 4 * beat + lane);
+          word.data[32 * lane +: 32] = tlp_dword(serial, length, digest, 4 * beat + lane);
         end
       end
       word.sop = beat == 0;
       word.eop = beat == beats - 1;
       word.dwen = word.eop ? 4'((1 << (dwords - 4 * beat)) - 1) : 4'hF;
-      expected.push_back(word);
+      if (expect_out) begin
+        expected.push_back(word);
+      end
       @(negedge core_clk);
       tlp_in_valid = 1'b1;
       tlp_in_data = word.data;
