@@ -5,7 +5,7 @@ cd "$(dirname "$0")/../.."
 rtl=${1:-rtl}
 out=build/owntests/tlp_length
 mkdir -p "$out"
-cases="digest"
+cases="digest oversize"
 
 # package, macro and cell models first, then the units
 sources=("$rtl/teb_pkg.sv" "$rtl"/macro_models/*.sv)

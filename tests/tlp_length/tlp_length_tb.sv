@@ -233,6 +233,24 @@ module tlp_length_tb;
         expect_counter("frames_replayed", FRAMES_REPLAYED, 0);
         expect_counter("tlp_malformed", TLP_MALFORMED, 0);
       end
+      // 65 dwords of data in exactly 17 beats, then 1,024 dwords (Length 0) in 257 beats, each followed by
+      // 20 ordinary writes
+      "oversize": begin
+        u_switch.send_tlp(10, 65, 0, 0);
+        for (int serial = 11; serial < 31; serial++) begin
+          u_switch.send_write(serial, 1 + serial % 8);
+        end
+        wait_delivered(20);
+        expect_counter("tlp_malformed", TLP_MALFORMED, 1);
+        u_switch.send_tlp(31, 0, 0, 0);
+        for (int serial = 32; serial < 52; serial++) begin
+          u_switch.send_write(serial, 1 + serial % 8);
+        end
+        wait_delivered(40);
+        expect_counter("tlp_malformed", TLP_MALFORMED, 2);
+        expect_counter("rx_bad_header", RX_BAD_HEADER, 0);
+        expect_counter("frames_replayed", FRAMES_REPLAYED, 0);
+      end
       default: begin
         $display("ERROR: unknown case '%s'", test_case);
         errors++;
