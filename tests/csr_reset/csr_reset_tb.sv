@@ -309,6 +309,86 @@ module csr_reset_tb;
     $display("csr_reset_entries_not_zero %0d", not_zero);
   endtask
 
+  // A read or a write of MAC_LO of entry 3 is accepted, and core_rst_n alone is asserted k core cycles
+  // later. A read must answer the entry's value or SLVERR. A write answered OKAY must be in the entry
+  // after the reset, and one answered SLVERR may have left either value.
+  task automatic core_reset();
+    logic [31:0] value;
+    logic [31:0] data;
+    logic [1:0] response;
+    bit answered;
+    int wrong;
+    int slverr;
+    int rounds;
+    value = 32'h1357_9BDF;
+    write(12'h464, value);
+    wrong = 0;
+    slverr = 0;
+    rounds = 0;
+    for (int k = 0; k < 16; k++) begin
+      for (int variant = 0; variant < 4; variant++) begin
+        int hold;
+        int phase;
+        logic [31:0] new_value;
+        hold = 3 + (k * 29 + variant * 31) % 58;
+        phase = (variant % 2 == 0) ? 100 : 600;
+        new_value = {8'hA0, 8'(k), 8'(variant), 8'h5C};
+        if (variant < 2) begin
+          start_read(12'h464);
+        end else begin
+          start_write(12'h464, new_value);
+        end
+        repeat (k) @(posedge core_clk);
+        #(phase);
+        core_rst_n = 1'b0;
+        wait_cycles(hold);
+        #100;
+        core_rst_n = 1'b1;
+        wait_answers(answered);
+        rounds++;
+        if (!answered) begin
+          wrong++;
+          continue;
+        end
+        if (variant < 2) begin
+          if (last_rresp === SLVERR) begin
+            slverr++;
+          end else if (last_rresp !== OKAY || last_rdata !== value) begin
+            wrong++;
+            fail($sformatf("read of MAC_LO of entry 3 with core_rst_n %0d cycles and %0d ps later, held %0d cycles, answered %h (%b), expected %h or SLVERR",
+                           k, phase, hold, last_rdata, last_rresp, value));
+          end
+        end else begin
+          logic [1:0] write_response;
+          write_response = last_bresp;
+          read(12'h464, data, response);
+          if (response !== OKAY) begin
+            wrong++;
+            fail($sformatf("read of MAC_LO of entry 3 after a core reset answered %b", response));
+          end else if (write_response === OKAY && data !== new_value) begin
+            wrong++;
+            fail($sformatf("write of MAC_LO of entry 3 with core_rst_n %0d cycles and %0d ps later, held %0d cycles, answered OKAY, but the entry holds %h, not %h",
+                           k, phase, hold, data, new_value));
+          end else if (write_response === SLVERR && data !== new_value && data !== value) begin
+            wrong++;
+            fail($sformatf("write of MAC_LO of entry 3 answered SLVERR, and the entry holds %h, neither %h nor %h",
+                           data, value, new_value));
+          end else if (write_response !== OKAY && write_response !== SLVERR) begin
+            wrong++;
+            fail($sformatf("write of MAC_LO of entry 3 answered %b", write_response));
+          end
+          if (write_response === SLVERR) begin
+            slverr++;
+          end
+          value = data;
+        end
+      end
+    end
+    $display("csr_reset_rounds %0d", rounds);
+    $display("csr_reset_wrong_answers %0d", wrong);
+    $display("csr_reset_slverr_answers %0d", slverr);
+  endtask
+
   initial begin
     void'($value$plusargs("case=%s", test_case));
     csr_bready = 1'b1;
@@ -324,6 +404,7 @@ module csr_reset_tb;
 
     case (test_case)
       "both_resets": both_resets();
+      "core_reset": core_reset();
       default: begin
         fail($sformatf("unknown case '%s'", test_case));
       end

@@ -5,7 +5,7 @@ cd "$(dirname "$0")/../.."
 rtl=${1:-rtl}
 out=build/owntests/csr_reset
 mkdir -p "$out"
-cases="both_resets"
+cases="both_resets core_reset"
 
 # package, macro and cell models first, then the units
 sources=("$rtl/teb_pkg.sv" "$rtl"/macro_models/*.sv)
