@@ -216,8 +216,11 @@ module four_state_tb;
   end
 
   logic [31:0] data;
+  int cfg_release = 40;
 
   initial begin
+    void'($value$plusargs("cfg_release=%d", cfg_release));
+
     // the design's assertions see unknown flops until the synchronous resets have acted
     $assertoff;
 
@@ -232,7 +235,7 @@ module four_state_tb;
     core_rst_n = 1'b1;
 
     // cfg_clk runs only after the core reset, and the cfg reset needs its edges
-    repeat (40) @(posedge core_clk);
+    repeat (cfg_release) @(posedge core_clk);
     cfg_rst_n = 1'b1;
     repeat (16) @(posedge core_clk);
     $asserton;
@@ -257,6 +260,7 @@ module four_state_tb;
     repeat (400) @(posedge core_clk);
     checking = 0;
 
+    $display("four_state_cfg_release %0d", cfg_release);
     $display("four_state_checked_cycles %0d", checked_cycles);
     $display("four_state_cfg_clk_edges %0d", cfg_edges);
     $display("four_state_mac_tx_frames %0d", mac_tx_frames);
