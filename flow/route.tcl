@@ -40,7 +40,6 @@ run_hooks route
 set lower_layer_adjustment 0.25
 set upper_layer_adjustment 0.15
 set horizontal_over_macros_adjustment 0.10
-set corner_m4_adjustment 0.15
 # hold that the AXI4-Lite inputs' paths keep in every scene at global route: the stage's repair margin and
 # 10 ps for the change from global-route estimates to extracted wires
 set port_hold_keep_margin 15.0
@@ -49,12 +48,6 @@ if {$route_step ne "detailed"} {
   set_global_routing_layer_adjustment M5 $upper_layer_adjustment
   set_global_routing_layer_adjustment M6 $horizontal_over_macros_adjustment
   set_global_routing_layer_adjustment M7 $upper_layer_adjustment
-  # The column below the notch's inner corner carries region X's wires between its parts west and south of
-  # the notch, and release 1.3 left 23 of its edges at capacity. A placement that moved by a few cells left
-  # two of them one track over, with the RTL's cells fewer than before. M4 keeps 15% of its tracks there
-  # instead of a quarter: about one more track on each edge, while M2, where the cells' pins are reached,
-  # keeps its quarter.
-  set_global_routing_region_adjustment {134.0 88.0 146.0 123.12} -layer M4 -adjustment $corner_m4_adjustment
   global_route -allow_congestion
   estimate_parasitics -global_routing
   report_stage_timing 8_global_route_before_repair
