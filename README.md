@@ -147,7 +147,7 @@ platform of OpenROAD-flow-scripts in `$FLOW_HOME`.
 | `make model` | the Murphi models (outside CI) |
 | `make bench` | the sign-off testbench on the RTL |
 | `make ci` | what CI runs |
-| `tests/run_own.sh` | the own tests: replay latency, gated-region idle, frame size limit, macro clock edges, four-state reset |
+| `tests/run_own.sh` | the own tests: replay latency, gated-region idle, frame size limit, macro clock edges, restart handshake with a remote slice, four-state reset |
 | `tests/unit/run.sh` | the unit benches side by side through their runners in `tests/unit/`: transmit path, pacer, RX path, and clocking, memories, CSR and crossings (`infra_run.sh`) |
 
 A stage is redone only when the content of its inputs changes. `build/` is
