@@ -8,6 +8,7 @@ module remote_restart_tb;
   localparam int DELIVERY_LIMIT = 15000;
   localparam int ANSWER_LIMIT = 4000;
   localparam int GAP_MAX = 100;
+  localparam int PAIR_WAITS [7] = '{0, 15, 30, 45, 60, 75, 90};
 
   localparam logic [47:0] LOCAL_MAC = 48'h02_11_22_33_44_55;
   localparam logic [47:0] REMOTE_MAC = 48'h02_11_22_33_44_66;
@@ -614,12 +615,132 @@ module remote_restart_tb;
     exchange(20, "after the core reset");
   endtask
 
+  // software restarts as the local core side sees them
+  longint control_cycle [2];
+
+  always @(negedge core_clk) begin
+    if (u_local.u_tx.control_valid && u_local.u_tx.control_restart) begin
+      if (int'(u_local.u_tx.control_peer) == PEER_FIRST) begin
+        control_cycle[0] = cycle;
+      end else if (int'(u_local.u_tx.control_peer) == PEER_SECOND) begin
+        control_cycle[1] = cycle;
+      end
+    end
+  end
+
+  // every restart frame of a handshake carries the number that the handshake began with
+  task automatic check_numbers(input int mark, input int entry, input int number, input string when);
+    int seen;
+    seen = 0;
+    for (int i = mark; i < local_restarts.size(); i++) begin
+      if (local_restarts[i].index == entry) begin
+        seen++;
+        if (local_restarts[i].number != number) begin
+          fail($sformatf("%s: the restart frame to entry %0d at cycle %0d carries %0d, its handshake began with %0d",
+                         when, entry, local_restarts[i].cycle, local_restarts[i].number, number));
+        end
+      end
+    end
+    if (seen == 0) begin
+      fail($sformatf("%s: no restart frame to entry %0d", when, entry));
+    end
+  endtask
+
+  // Peer 4 is restarted, then peer 5 after the given wait. The remote slice answers peer 4's first number and
+  // then offers 20 TLPs, which must all be delivered.
+  task automatic pair_round(input int wait_cycles_between);
+    string when;
+    logic [31:0] number;
+    int first_number;
+    int mark;
+    int answer_mark;
+    int answered;
+    int waited;
+    int gap;
+    int inbound_target;
+
+    when = $sformatf("wait %0d", wait_cycles_between);
+    csr_read(1'b0, REG_RESTART_NUMBER, number);
+    first_number = int'(number[7:0] + 8'd1);
+    mark = local_restarts.size();
+    answer_mark = remote_answers.size();
+    control_cycle[0] = -1;
+    control_cycle[1] = -1;
+    u_inbound.expected.delete();
+    inbound_target = u_inbound.delivered + 20;
+
+    fork
+      begin
+        csr_write(1'b0, REG_PEER_TABLE + 12'(32 * PEER_FIRST), ctrl_word(ENTRY_FIRST, 1'b1));
+        wait_cycles(wait_cycles_between);
+        csr_write(1'b0, REG_PEER_TABLE + 12'(32 * PEER_SECOND), ctrl_word(ENTRY_SECOND, 1'b1));
+      end
+      begin
+        answered = 0;
+        waited = 0;
+        while (!answered && waited < ANSWER_LIMIT) begin
+          wait_cycles(1);
+          waited++;
+          for (int i = answer_mark; i < remote_answers.size(); i++) begin
+            if (remote_answers[i].index == PEER_FIRST && remote_answers[i].number == first_number) begin
+              answered = 1;
+            end
+          end
+        end
+        if (!answered) begin
+          fail($sformatf("%s: the remote slice never answered %0d for peer %0d", when, first_number, PEER_FIRST));
+        end
+        for (int t = 0; t < 20; t++) begin
+          u_inbound.send_write(inbound_serial, 1 + inbound_serial % 24);
+          inbound_serial++;
+        end
+      end
+    join
+
+    gap = int'(control_cycle[1] - control_cycle[0]);
+    $display("cycle %0d: %s: restarts of peers %0d and %0d %0d core cycles apart, first number %0d", cycle, when,
+             PEER_FIRST, PEER_SECOND, gap, first_number);
+    if (control_cycle[0] < 0 || control_cycle[1] < 0 || gap < 1 || gap > GAP_MAX) begin
+      fail($sformatf("%s: the restarts were %0d core cycles apart, not 1 to %0d", when, gap, GAP_MAX));
+    end
+    waited = 0;
+    while (u_inbound.delivered < inbound_target && waited < DELIVERY_LIMIT) begin
+      wait_cycles(1);
+      waited++;
+    end
+    if (u_inbound.delivered != inbound_target) begin
+      fail($sformatf("%s: %0d of the 20 TLPs that peer %0d offered after its answer were delivered", when,
+                     20 - (inbound_target - u_inbound.delivered), PEER_FIRST));
+    end
+    wait_running(1'b0, PEER_FIRST, when);
+    wait_running(1'b0, PEER_SECOND, when);
+    check_numbers(mark, ENTRY_FIRST, first_number, when);
+    check_numbers(mark, ENTRY_SECOND, first_number + 1, when);
+  endtask
+
+  task automatic run_pair();
+    power_on();
+    setup_entry(1'b0, PEER_FIRST, ENTRY_FIRST, WINDOW_FIRST);
+    setup_entry(1'b0, PEER_SECOND, ENTRY_SECOND, WINDOW_SECOND);
+    setup_entry(1'b1, ENTRY_FIRST, PEER_FIRST, WINDOW_FIRST);
+    setup_entry(1'b1, ENTRY_SECOND, PEER_SECOND, WINDOW_SECOND);
+    wait_running(1'b0, PEER_FIRST, "bring-up");
+    wait_running(1'b0, PEER_SECOND, "bring-up");
+    wait_running(1'b1, ENTRY_FIRST, "bring-up");
+    wait_running(1'b1, ENTRY_SECOND, "bring-up");
+    exchange(10, "before the restarts");
+    foreach (PAIR_WAITS[round]) begin
+      pair_round(PAIR_WAITS[round]);
+    end
+  endtask
+
   initial begin
     if (!$value$plusargs("test=%s", test_name)) begin
       test_name = "resets";
     end
     case (test_name)
       "resets": run_resets();
+      "pair": run_pair();
       default: fail({"unknown test ", test_name});
     endcase
     errors += u_local_csr.errors + u_remote_csr.errors + u_outbound.errors + u_inbound.errors;

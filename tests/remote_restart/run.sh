@@ -26,7 +26,7 @@ if ! verilator --binary --timing -j 3 --assert -Wno-fatal -Wno-lint -Wno-style -
 fi
 
 failed=0
-for test in resets; do
+for test in resets pair; do
   log="$out/$test.log"
   timeout 600 "$out/obj/Vremote_restart_tb" "+test=$test" > "$log" 2>&1
   status=$?
