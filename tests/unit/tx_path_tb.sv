@@ -807,6 +807,61 @@ module tx_path_tb;
     end
   end
 
+  // frames in the order that their first beat leaves, and the grants taken for each peer
+  typedef struct {
+    int cycle;
+    int peer;
+    logic [3:0] flags;
+    int seq;
+  } sent_frame_t;
+
+  sent_frame_t sent_order [$];
+  sent_frame_t sent_next;
+  int sent_beat = 0;
+  int grants_to [PEERS];
+
+  always @(posedge clk) begin
+    if (rst_t) begin
+      sent_beat = 0;
+    end else if (txq_valid && txq_ready) begin
+      if (sent_beat == 0) begin
+        sent_next.cycle = cycle;
+        sent_next.peer = int'(txq_data[127:120]);
+        sent_next.flags = txq_data[115:112];
+      end
+      if (sent_beat == 1) begin
+        sent_next.seq = int'(txq_data[11:0]);
+        sent_order.push_back(sent_next);
+      end
+      sent_beat = txq_last ? 0 : sent_beat + 1;
+    end
+    if (grant_valid && grant_ready) begin
+      grants_to[grant_peer]++;
+    end
+  end
+
+  function automatic string frame_name(input sent_frame_t frame);
+    if (frame.flags[FLAG_DATA]) begin
+      return $sformatf("data %0d:%0d", frame.peer, frame.seq);
+    end else if (frame.flags[FLAG_RESTART]) begin
+      return $sformatf("restart %0d", frame.peer);
+    end else if (frame.flags[FLAG_RESTART_ACK]) begin
+      return $sformatf("answer %0d", frame.peer);
+    end else if (frame.flags[FLAG_NAK]) begin
+      return $sformatf("NAK %0d", frame.peer);
+    end
+    return $sformatf("ACK %0d", frame.peer);
+  endfunction
+
+  function automatic string order_from(input int mark);
+    string text;
+    text = "";
+    for (int f = mark; f < sent_order.size() && f < mark + 12; f++) begin
+      text = {text, f == mark ? "" : ", ", frame_name(sent_order[f])};
+    end
+    return text;
+  endfunction
+
   task automatic table_write(input int peer, input logic [2:0] field, input logic [31:0] data);
     @(posedge clk);
     tbl_wr_en <= 1'b1;
@@ -1428,6 +1483,66 @@ module tx_path_tb;
           fail("ACK-only frame although a data frame carried the acknowledgement");
         end
         wait_idle(2000);
+      end
+
+      // The line is held while grant frames to peers 1 to 3 queue, and a NAK or an expiry of peer 0 comes. Once
+      // the line runs, the frame held in the output leaves, and the first frame of the replay must follow it.
+      "replayfirst": begin
+        for (int round = 0; round < 4; round++) begin
+          automatic logic use_expiry = round % 2 == 1;
+          automatic logic [SEQ_W-1:0] base = rx_expected[0];
+          automatic logic [SEQ_W-1:0] from = use_expiry ? base : base + 12'(round / 2);
+          automatic int mark;
+          automatic int others;
+          ack_hold[0] = 1'b1;
+          for (int t = 0; t < 2; t++) begin
+            queue_tlp(0, 16, 1'b0, 1'b1, 0);
+            wait_idle(2000);
+          end
+          ready_percent = 0;
+          for (int t = 0; t < 2 + 2 * round; t++) begin
+            queue_tlp(1 + t % 3, 64, 1'b0, 1'b1, 0);
+          end
+          wait_cycles(400);
+          if (!txq_valid || grants_taken == 0) begin
+            fail($sformatf("round %0d: no frame held in the output before the replay", round));
+          end
+          mark = sent_order.size();
+          if (use_expiry) begin
+            @(posedge clk);
+            expiry_valid <= 1'b1;
+            expiry_peer <= PEER_W'(0);
+            @(posedge clk);
+            expiry_valid <= 1'b0;
+          end else begin
+            rx_event_t fields;
+            fields = ack_event(0, from);
+            fields.nak = 1'b1;
+            schedule_event(0, fields);
+          end
+          wait_cycles(100);
+          ready_percent = 100;
+          wait_idle(8000);
+          others = 0;
+          for (int f = mark + 1; f < sent_order.size(); f++) begin
+            if (sent_order[f].flags[FLAG_DATA] && sent_order[f].peer != 0) begin
+              others++;
+            end
+          end
+          $display("%0d: round %0d, %s of peer 0 from %0d: %s", cycle, round, use_expiry ? "expiry" : "NAK", from,
+                   order_from(mark));
+          if (sent_order.size() < mark + 2 || others == 0) begin
+            fail($sformatf("round %0d: %0d frames after the event, none for a grant besides the held one", round,
+                           sent_order.size() - mark));
+          end else if (sent_order[mark].peer == 0 || !sent_order[mark + 1].flags[FLAG_DATA]
+                       || sent_order[mark + 1].peer != 0 || sent_order[mark + 1].seq != int'(from)) begin
+            fail($sformatf("round %0d: after the held frame, %s left where the replay of peer 0 from %0d was due",
+                           round, frame_name(sent_order[mark + 1]), from));
+          end
+          ack_hold[0] = 1'b0;
+          schedule_event(1, ack_event(0, rx_expected[0]));
+          wait_idle(4000);
+        end
       end
 
       // grant-driven closes, each followed by the grant's own send, the earliest read of the slot, while the
