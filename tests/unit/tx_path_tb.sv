@@ -1545,6 +1545,60 @@ module tx_path_tb;
         end
       end
 
+      // Peer 1 has frames base to base + round out, and its next frame is granted behind a long frame to another
+      // peer that the held line keeps in the output when NAK base arrives. Peer 1's frames must then leave in
+      // sequence from base, each once, the grant being used for the frame after the replay's first.
+      "replayorder": begin
+        for (int round = 0; round < 4; round++) begin
+          automatic logic [SEQ_W-1:0] base = rx_expected[1];
+          automatic int granted;
+          automatic int mark;
+          automatic int next;
+          automatic logic in_order;
+          automatic string seen;
+          rx_event_t fields;
+          ack_hold[1] = 1'b1;
+          for (int t = 0; t <= round; t++) begin
+            queue_tlp(1, 8, 1'b0, 1'b1, 0);
+            wait_idle(2000);
+          end
+          ready_percent = 0;
+          queue_tlp(2 + round % 2, 64, 1'b0, 1'b1, 0);
+          wait_cycles(200);
+          granted = grants_to[1];
+          queue_tlp(1, 8, 1'b0, 1'b1, 0);
+          wait_cycles(200);
+          if (!txq_valid || grants_to[1] == granted) begin
+            fail($sformatf("round %0d: peer 1's next frame was not granted behind a held frame before the NAK", round));
+          end
+          mark = sent_order.size();
+          fields = ack_event(1, base);
+          fields.nak = 1'b1;
+          schedule_event(0, fields);
+          wait_cycles(50);
+          ready_percent = 100;
+          wait_idle(8000);
+          next = int'(base);
+          in_order = 1'b1;
+          seen = "";
+          for (int f = mark; f < sent_order.size(); f++) begin
+            if (sent_order[f].flags[FLAG_DATA] && sent_order[f].peer == 1) begin
+              seen = {seen, $sformatf(" %0d", sent_order[f].seq)};
+              in_order = in_order && sent_order[f].seq == next;
+              next++;
+            end
+          end
+          $display("%0d: round %0d, NAK %0d: %s", cycle, round, base, order_from(mark));
+          if (!in_order || next != int'(base) + round + 2) begin
+            fail($sformatf("round %0d: after NAK %0d peer 1 received%s, expected each of %0d to %0d once, in order", round,
+                           base, seen, base, int'(base) + round + 1));
+          end
+          ack_hold[1] = 1'b0;
+          schedule_event(1, ack_event(1, rx_expected[1]));
+          wait_idle(4000);
+        end
+      end
+
       // grant-driven closes, each followed by the grant's own send, the earliest read of the slot, while the
       // slot still holds the descriptor of a frame of other size a ring turn earlier
       "slotreuse": begin
