@@ -1599,6 +1599,53 @@ module tx_path_tb;
         end
       end
 
+      // A NAK to peer 2 is raised, then a restart answer to peer 3, while the held line keeps a data frame to
+      // peer 1 in the output. The answer must leave before the NAK.
+      "answerfirst": begin
+        automatic int waits [3] = '{2, 40, 300};
+        foreach (waits[round]) begin
+          automatic int mark;
+          automatic int answer_place;
+          automatic int nak_place;
+          rx_event_t fields;
+          ready_percent = 0;
+          queue_tlp(1, 64, 1'b0, 1'b1, 0);
+          wait_cycles(300);
+          if (!txq_valid) begin
+            fail($sformatf("round %0d: no frame held in the output before the NAK", round));
+          end
+          mark = sent_order.size();
+          fields = ack_event(2, rx_expected[2]);
+          fields.send_nak = 1'b1;
+          schedule_event(0, fields);
+          wait_cycles(waits[round]);
+          fields = '0;
+          fields.peer = PEER_W'(3);
+          fields.restart = 1'b1;
+          fields.restart_new = 1'b1;
+          fields.restart_number = RESTART_W'(200 + round);
+          schedule_event(0, fields);
+          wait_cycles(50);
+          ready_percent = 100;
+          wait_idle(8000);
+          answer_place = -1;
+          nak_place = -1;
+          for (int f = mark; f < sent_order.size(); f++) begin
+            if (sent_order[f].flags[FLAG_RESTART_ACK] && sent_order[f].peer == 3 && answer_place < 0) begin
+              answer_place = f - mark;
+            end
+            if (sent_order[f].flags[FLAG_NAK] && sent_order[f].peer == 2 && nak_place < 0) begin
+              nak_place = f - mark;
+            end
+          end
+          $display("%0d: round %0d, answer %0d cycles after the NAK: %s", cycle, round, waits[round], order_from(mark));
+          if (answer_place < 0 || nak_place < 0 || answer_place > nak_place) begin
+            fail($sformatf("round %0d: restart answer at place %0d, NAK at place %0d after the held frame", round,
+                           answer_place, nak_place));
+          end
+        end
+      end
+
       // grant-driven closes, each followed by the grant's own send, the earliest read of the slot, while the
       // slot still holds the descriptor of a frame of other size a ring turn earlier
       "slotreuse": begin
