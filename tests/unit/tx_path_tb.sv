@@ -819,6 +819,8 @@ module tx_path_tb;
   sent_frame_t sent_next;
   int sent_beat = 0;
   int grants_to [PEERS];
+  logic [PEERS-1:0] restarting_before = '0;
+  int late_restarts = 0;
 
   always @(posedge clk) begin
     if (rst_t) begin
@@ -828,6 +830,11 @@ module tx_path_tb;
         sent_next.cycle = cycle;
         sent_next.peer = int'(txq_data[127:120]);
         sent_next.flags = txq_data[115:112];
+        if (sent_next.flags[FLAG_RESTART] && sent_next.peer < PEERS && !peer_restarting[sent_next.peer]
+            && !restarting_before[sent_next.peer]) begin
+          $display("%0d: restart frame to peer %0d after its wait ended", cycle, sent_next.peer);
+          late_restarts++;
+        end
       end
       if (sent_beat == 1) begin
         sent_next.seq = int'(txq_data[11:0]);
@@ -838,6 +845,7 @@ module tx_path_tb;
     if (grant_valid && grant_ready) begin
       grants_to[grant_peer]++;
     end
+    restarting_before <= peer_restarting;
   end
 
   function automatic string frame_name(input sent_frame_t frame);
@@ -1644,6 +1652,43 @@ module tx_path_tb;
                            answer_place, nak_place));
           end
         end
+      end
+
+      // With ACK_DELAY 0 to 7 restart frames follow each other closely. None may leave after the answer has
+      // ended the wait: a frame whose first beat leaves in the first cycle after it was chosen before.
+      "restartstop": begin
+        for (int delay = 0; delay < 8; delay++) begin
+          automatic int frames_before = restart_frames;
+          automatic int late_before = late_restarts;
+          automatic int waited = 0;
+          cfg.ack_delay = 16'(delay);
+          wait_cycles(2);
+          table_write(2, FIELD_CTRL, {15'd0, 1'b1, 2'd0, 6'd2, 7'd0, 1'b1});
+          while (!peer_restarting[2] && waited < 20) begin
+            wait_cycles(1);
+            waited++;
+          end
+          while (peer_restarting[2] && waited < 2000) begin
+            wait_cycles(1);
+            waited++;
+          end
+          wait_cycles(200);
+          $display("%0d: ACK_DELAY %0d: %0d restart frames, %0d after the wait ended", cycle, delay,
+                   restart_frames - frames_before, late_restarts - late_before);
+          if (peer_restarting[2] || restart_frames == frames_before) begin
+            fail($sformatf("ACK_DELAY %0d: the handshake did not run and end (%0d restart frames)", delay,
+                           restart_frames - frames_before));
+          end
+          if (late_restarts != late_before) begin
+            fail($sformatf("ACK_DELAY %0d: %0d restart frames left after the answer ended the wait", delay,
+                           late_restarts - late_before));
+          end
+          for (int t = 0; t < 3; t++) begin
+            queue_tlp(2, 8, 1'b0, 1'b1, 0);
+          end
+          wait_idle(4000);
+        end
+        cfg.ack_delay = 16'd64;
       end
 
       // grant-driven closes, each followed by the grant's own send, the earliest read of the slot, while the
