@@ -816,6 +816,69 @@ module tx_path_tb;
     end
   end
 
+  // frames in the order that their first beat leaves, and the grants taken for each peer
+  typedef struct {
+    int cycle;
+    int peer;
+    logic [3:0] flags;
+    int seq;
+  } sent_frame_t;
+
+  sent_frame_t sent_order [$];
+  sent_frame_t sent_next;
+  int sent_beat = 0;
+  int grants_to [PEERS];
+  logic [PEERS-1:0] restarting_before = '0;
+  int late_restarts = 0;
+
+  always @(posedge clk) begin
+    if (rst_t) begin
+      sent_beat = 0;
+    end else if (txq_valid && txq_ready) begin
+      if (sent_beat == 0) begin
+        sent_next.cycle = cycle;
+        sent_next.peer = int'(txq_data[127:120]);
+        sent_next.flags = txq_data[115:112];
+        if (sent_next.flags[FLAG_RESTART] && sent_next.peer < PEERS && !peer_restarting[sent_next.peer]
+            && !restarting_before[sent_next.peer]) begin
+          $display("%0d: restart frame to peer %0d after its wait ended", cycle, sent_next.peer);
+          late_restarts++;
+        end
+      end
+      if (sent_beat == 1) begin
+        sent_next.seq = int'(txq_data[11:0]);
+        sent_order.push_back(sent_next);
+      end
+      sent_beat = txq_last ? 0 : sent_beat + 1;
+    end
+    if (grant_valid && grant_ready) begin
+      grants_to[grant_peer]++;
+    end
+    restarting_before <= peer_restarting;
+  end
+
+  function automatic string frame_name(input sent_frame_t frame);
+    if (frame.flags[FLAG_DATA]) begin
+      return $sformatf("data %0d:%0d", frame.peer, frame.seq);
+    end else if (frame.flags[FLAG_RESTART]) begin
+      return $sformatf("restart %0d", frame.peer);
+    end else if (frame.flags[FLAG_RESTART_ACK]) begin
+      return $sformatf("answer %0d", frame.peer);
+    end else if (frame.flags[FLAG_NAK]) begin
+      return $sformatf("NAK %0d", frame.peer);
+    end
+    return $sformatf("ACK %0d", frame.peer);
+  endfunction
+
+  function automatic string order_from(input int mark);
+    string text;
+    text = "";
+    for (int f = mark; f < sent_order.size() && f < mark + 12; f++) begin
+      text = {text, f == mark ? "" : ", ", frame_name(sent_order[f])};
+    end
+    return text;
+  endfunction
+
   task automatic table_write(input int peer, input logic [2:0] field, input logic [31:0] data);
     @(posedge clk);
     tbl_wr_en <= 1'b1;
@@ -1438,6 +1501,204 @@ module tx_path_tb;
           fail("ACK-only frame although a data frame carried the acknowledgement");
         end
         wait_idle(2000);
+      end
+
+      // The line is held while grant frames to peers 1 to 3 queue, and a NAK or an expiry of peer 0 comes. Once
+      // the line runs, the frame held in the output leaves, and the first frame of the replay must follow it.
+      "replayfirst": begin
+        for (int round = 0; round < 4; round++) begin
+          automatic logic use_expiry = round % 2 == 1;
+          automatic logic [SEQ_W-1:0] base = rx_expected[0];
+          automatic logic [SEQ_W-1:0] from = use_expiry ? base : base + 12'(round / 2);
+          automatic int mark;
+          automatic int others;
+          ack_hold[0] = 1'b1;
+          for (int t = 0; t < 2; t++) begin
+            queue_tlp(0, 16, 1'b0, 1'b1, 0);
+            wait_idle(2000);
+          end
+          ready_percent = 0;
+          for (int t = 0; t < 2 + 2 * round; t++) begin
+            queue_tlp(1 + t % 3, 64, 1'b0, 1'b1, 0);
+          end
+          wait_cycles(400);
+          if (!txq_valid || grants_taken == 0) begin
+            fail($sformatf("round %0d: no frame held in the output before the replay", round));
+          end
+          mark = sent_order.size();
+          if (use_expiry) begin
+            @(posedge clk);
+            expiry_valid <= 1'b1;
+            expiry_peer <= PEER_W'(0);
+            @(posedge clk);
+            expiry_valid <= 1'b0;
+          end else begin
+            rx_event_t fields;
+            fields = ack_event(0, from);
+            fields.nak = 1'b1;
+            schedule_event(0, fields);
+          end
+          wait_cycles(100);
+          ready_percent = 100;
+          wait_idle(8000);
+          others = 0;
+          for (int f = mark + 1; f < sent_order.size(); f++) begin
+            if (sent_order[f].flags[FLAG_DATA] && sent_order[f].peer != 0) begin
+              others++;
+            end
+          end
+          $display("%0d: round %0d, %s of peer 0 from %0d: %s", cycle, round, use_expiry ? "expiry" : "NAK", from,
+                   order_from(mark));
+          if (sent_order.size() < mark + 2 || others == 0) begin
+            fail($sformatf("round %0d: %0d frames after the event, none for a grant besides the held one", round,
+                           sent_order.size() - mark));
+          end else if (sent_order[mark].peer == 0 || !sent_order[mark + 1].flags[FLAG_DATA]
+                       || sent_order[mark + 1].peer != 0 || sent_order[mark + 1].seq != int'(from)) begin
+            fail($sformatf("round %0d: after the held frame, %s left where the replay of peer 0 from %0d was due",
+                           round, frame_name(sent_order[mark + 1]), from));
+          end
+          ack_hold[0] = 1'b0;
+          schedule_event(1, ack_event(0, rx_expected[0]));
+          wait_idle(4000);
+        end
+      end
+
+      // Peer 1 has frames base to base + round out, and its next frame is granted behind a long frame to another
+      // peer that the held line keeps in the output when NAK base arrives. Peer 1's frames must then leave in
+      // sequence from base, each once, the grant being used for the frame after the replay's first.
+      "replayorder": begin
+        for (int round = 0; round < 4; round++) begin
+          automatic logic [SEQ_W-1:0] base = rx_expected[1];
+          automatic int granted;
+          automatic int mark;
+          automatic int next;
+          automatic logic in_order;
+          automatic string seen;
+          rx_event_t fields;
+          ack_hold[1] = 1'b1;
+          for (int t = 0; t <= round; t++) begin
+            queue_tlp(1, 8, 1'b0, 1'b1, 0);
+            wait_idle(2000);
+          end
+          ready_percent = 0;
+          queue_tlp(2 + round % 2, 64, 1'b0, 1'b1, 0);
+          wait_cycles(200);
+          granted = grants_to[1];
+          queue_tlp(1, 8, 1'b0, 1'b1, 0);
+          wait_cycles(200);
+          if (!txq_valid || grants_to[1] == granted) begin
+            fail($sformatf("round %0d: peer 1's next frame was not granted behind a held frame before the NAK", round));
+          end
+          mark = sent_order.size();
+          fields = ack_event(1, base);
+          fields.nak = 1'b1;
+          schedule_event(0, fields);
+          wait_cycles(50);
+          ready_percent = 100;
+          wait_idle(8000);
+          next = int'(base);
+          in_order = 1'b1;
+          seen = "";
+          for (int f = mark; f < sent_order.size(); f++) begin
+            if (sent_order[f].flags[FLAG_DATA] && sent_order[f].peer == 1) begin
+              seen = {seen, $sformatf(" %0d", sent_order[f].seq)};
+              in_order = in_order && sent_order[f].seq == next;
+              next++;
+            end
+          end
+          $display("%0d: round %0d, NAK %0d: %s", cycle, round, base, order_from(mark));
+          if (!in_order || next != int'(base) + round + 2) begin
+            fail($sformatf("round %0d: after NAK %0d peer 1 received%s, expected each of %0d to %0d once, in order", round,
+                           base, seen, base, int'(base) + round + 1));
+          end
+          ack_hold[1] = 1'b0;
+          schedule_event(1, ack_event(1, rx_expected[1]));
+          wait_idle(4000);
+        end
+      end
+
+      // A NAK to peer 2 is raised, then a restart answer to peer 3, while the held line keeps a data frame to
+      // peer 1 in the output. The answer must leave before the NAK.
+      "answerfirst": begin
+        automatic int waits [3] = '{2, 40, 300};
+        foreach (waits[round]) begin
+          automatic int mark;
+          automatic int answer_place;
+          automatic int nak_place;
+          rx_event_t fields;
+          ready_percent = 0;
+          queue_tlp(1, 64, 1'b0, 1'b1, 0);
+          wait_cycles(300);
+          if (!txq_valid) begin
+            fail($sformatf("round %0d: no frame held in the output before the NAK", round));
+          end
+          mark = sent_order.size();
+          fields = ack_event(2, rx_expected[2]);
+          fields.send_nak = 1'b1;
+          schedule_event(0, fields);
+          wait_cycles(waits[round]);
+          fields = '0;
+          fields.peer = PEER_W'(3);
+          fields.restart = 1'b1;
+          fields.restart_new = 1'b1;
+          fields.restart_number = RESTART_W'(200 + round);
+          schedule_event(0, fields);
+          wait_cycles(50);
+          ready_percent = 100;
+          wait_idle(8000);
+          answer_place = -1;
+          nak_place = -1;
+          for (int f = mark; f < sent_order.size(); f++) begin
+            if (sent_order[f].flags[FLAG_RESTART_ACK] && sent_order[f].peer == 3 && answer_place < 0) begin
+              answer_place = f - mark;
+            end
+            if (sent_order[f].flags[FLAG_NAK] && sent_order[f].peer == 2 && nak_place < 0) begin
+              nak_place = f - mark;
+            end
+          end
+          $display("%0d: round %0d, answer %0d cycles after the NAK: %s", cycle, round, waits[round], order_from(mark));
+          if (answer_place < 0 || nak_place < 0 || answer_place > nak_place) begin
+            fail($sformatf("round %0d: restart answer at place %0d, NAK at place %0d after the held frame", round,
+                           answer_place, nak_place));
+          end
+        end
+      end
+
+      // With ACK_DELAY 0 to 7 restart frames follow each other closely. None may leave after the answer has
+      // ended the wait: a frame whose first beat leaves in the first cycle after it was chosen before.
+      "restartstop": begin
+        for (int delay = 0; delay < 8; delay++) begin
+          automatic int frames_before = restart_frames;
+          automatic int late_before = late_restarts;
+          automatic int waited = 0;
+          cfg.ack_delay = 16'(delay);
+          wait_cycles(2);
+          table_write(2, FIELD_CTRL, {15'd0, 1'b1, 2'd0, 6'd2, 7'd0, 1'b1});
+          while (!peer_restarting[2] && waited < 20) begin
+            wait_cycles(1);
+            waited++;
+          end
+          while (peer_restarting[2] && waited < 2000) begin
+            wait_cycles(1);
+            waited++;
+          end
+          wait_cycles(200);
+          $display("%0d: ACK_DELAY %0d: %0d restart frames, %0d after the wait ended", cycle, delay,
+                   restart_frames - frames_before, late_restarts - late_before);
+          if (peer_restarting[2] || restart_frames == frames_before) begin
+            fail($sformatf("ACK_DELAY %0d: the handshake did not run and end (%0d restart frames)", delay,
+                           restart_frames - frames_before));
+          end
+          if (late_restarts != late_before) begin
+            fail($sformatf("ACK_DELAY %0d: %0d restart frames left after the answer ended the wait", delay,
+                           late_restarts - late_before));
+          end
+          for (int t = 0; t < 3; t++) begin
+            queue_tlp(2, 8, 1'b0, 1'b1, 0);
+          end
+          wait_idle(4000);
+        end
+        cfg.ack_delay = 16'd64;
       end
 
       // grant-driven closes, each followed by the grant's own send, the earliest read of the slot, while the
