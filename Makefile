@@ -176,6 +176,7 @@ signoff: views
 	$(MAKE) scan-shift || failed=1; \
 	$(MAKE) port-budgets || failed=1; \
 	bash tests/run_own.sh || failed=1; \
+	bash tools/four_state.sh --netlist $(FLOW_DIR)/1_synth.v || failed=1; \
 	signoff run signoff/teb_bridge.toml -j $(SIGNOFF_JOBS) --out build/signoff/full || failed=1; \
 	exit $$failed
 

@@ -119,6 +119,35 @@ foreach row [$block getRows] {
   odb::dbRow_destroy $row
   odb::dbRow_create $block $name $row_site {*}$origin $orient HORIZONTAL $sites $spacing
 }
+
+# corner channel
+# Region X's wires between its parts west and south of the notch turn below the notch's inner corner. With
+# cells up to the corner, global routing left M2 edges in the column below it one track over capacity, so
+# the rows there stop corner_channel_x short of the corner on either side.
+set corner_channel_x 3.0
+set corner_channel_y 4.32
+set channel_west [dbu [expr {$notch_x - $corner_channel_x}]]
+set channel_east [dbu [expr {$notch_x + $corner_channel_x}]]
+set channel_south [dbu [expr {$notch_y - $corner_channel_y}]]
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box yMin] < $channel_south || [$box yMax] > [lindex $notch 1]} continue
+  set name [$row getName]
+  lassign [$row getOrigin] origin_x origin_y
+  set orient [$row getOrient]
+  set spacing [$row getSpacing]
+  set row_site [$row getSite]
+  set row_end [$box xMax]
+  set east_x [expr {$origin_x + (($channel_east - $origin_x + $spacing - 1) / $spacing) * $spacing}]
+  odb::dbRow_destroy $row
+  odb::dbRow_create $block $name $row_site $origin_x $origin_y $orient HORIZONTAL \
+    [expr {($channel_west - $origin_x) / $spacing}] $spacing
+  if {$row_end > $east_x} {
+    odb::dbRow_create $block ${name}_east $row_site $east_x $origin_y $orient HORIZONTAL \
+      [expr {($row_end - $east_x) / $spacing}] $spacing
+  }
+}
+
 source flow/macros.tcl
 cut_rows -halo_width_x $macro_row_halo -halo_width_y $macro_row_halo
 keep_pin_edges_clear

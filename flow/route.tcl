@@ -30,14 +30,16 @@ set_propagated_clock [all_clocks]
 run_hooks route
 
 # global route
-# M2 to M4 keep a quarter of their tracks for cell and macro pin access and for detailed routing, as the
-# kit's flow does. M5 to M7 reach no pin, so they keep less. At the first global route of this floorplan
+# M2 to M4 keep a fifth of their tracks for cell and macro pin access and for detailed routing. With a
+# quarter, as the kit's flow keeps, three placements of the present RTL each left one or two edges one
+# track over at scattered places, with 0.7% of the die above what detailed routing can fill, and none
+# with a fifth. M5 to M7 reach no pin, so they keep less. At the first global route of this floorplan
 # with a quarter on every layer, 19 of the 22 edges left over capacity were M6 edges over or beside a
 # macro, where M6 is the one horizontal layer, each short of one track, with 28% of all tracks in use.
 # M6 is the one horizontal layer over the macros, which block M1 to M4, so it carries every east-west wire
 # over the pool and keeps a tenth: after the scan_en tree lost its stray buffers, global route left one M6
 # edge above the pool's channel short of one track, with M6 at 31% of its tracks over the outline.
-set lower_layer_adjustment 0.25
+set lower_layer_adjustment 0.20
 set upper_layer_adjustment 0.15
 set horizontal_over_macros_adjustment 0.10
 # hold that the AXI4-Lite inputs' paths keep in every scene at global route: the stage's repair margin and
