@@ -750,7 +750,11 @@ from the synthesized area (Utilization and outline). The outline of the RTL
 freeze is 233.28 x 222.48 um with the notch's inner corner at (140.40, 123.12) um.
 
 Signals are routed on M2 to M7, with M1 left to cell pins and rails, and clocks
-on M4 to M7. M8 and M9 carry the chip's power. LVT is the main threshold flavour.
+on M4 to M7. M8 and M9 carry the chip's power. Global routing keeps a fifth of
+the tracks on M2 to M4 for pin access and detailed routing. The rows stop 3 um
+short of the notch's inner corner on either side over the 4.32 um below it, so
+that the wires of region X that turn there have the corner's M2 to themselves
+(``runs/``, record 022). LVT is the main threshold flavour.
 SLVT is used only where timing needs it, for at most 28% of the cells, because
 of the chip's leakage budget.
 
