@@ -706,7 +706,11 @@ module teb_tx_sender
 
   assign ring_claim_rx = rx_capture_valid && rx.nak;
   assign ring_claim_expiry = expiry_capture_valid;
-  assign start_data = data_any && data_head_keep && !next_valid && !issue_active
+  // A head does not start in the cycle of a replay's send result, which may put that replay ahead of it.
+  logic replay_result;
+
+  assign replay_result = result_valid && result_send && !result_granted;
+  assign start_data = data_any && data_head_keep && !next_valid && !issue_active && !replay_result
                    && !ring_claim_rx && !ring_claim_expiry;
   assign data_pop = (next_sent && next_queued) || discard_data;
   assign start_issue = start_fast || start_data;
@@ -1142,6 +1146,9 @@ module teb_tx_sender
   end
 
   assign next_sent = header0 && select_data;
+
+  next_is_head: assert property (@(posedge clk_t) disable iff (rst_t)
+                                 next_sent && next_queued |-> data_peer[0] == next_peer && data_seq[0] == next_seq);
   assign candidate_taken = header0 && !select_data;
 
   always_ff @(posedge clk_t) begin
