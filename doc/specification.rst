@@ -256,7 +256,9 @@ a credit request. A pending ACK keeps region T enabled. When no data frame to
 that peer leaves within ACK_DELAY cycles, an ACK-only frame is sent. Its cost on
 the transmit line is one frame of 4 beats for each peer that receives data, at
 most once each ACK_DELAY. With the default of 1,024 cycles and 16 peers that
-receive but never send, this is 8.7% of the line.
+receive but never send, this is 8.7% of the line. An ACK-only frame leaves
+only when no data frame and no other control frame waits, so on a line that
+stays full of data frames its wait has no bound.
 
 Replay
 ~~~~~~

@@ -17,57 +17,65 @@ in the north-west, the peer-state and pacer memories in the south-west corner,
 the registers of the four clock regions in their colours, the four core_clk
 taps and the pin edges.
 
-Release 1.3 is the commit tagged `v1.3`. Its layout is built by `make` from
-commit e895e68, after which no flow input changed, and record 021 in `runs/`
-gives its whole sign-off from a clean checkout, which ends **SIGNOFF PASS**, as
-does the release run (`signoff run --release`) on that build: the block is
-signed off. Release 1.3 keeps the frame descriptors out of the
-retransmit pool, in a store of flops beside the ring entries (16 peers x 16
+The head mends seven defects that simulation at the ports found in release
+1.3 (RTL freeze, below). Its last whole sign-off, record 022 in `runs/`, is of
+the layout that `make` builds from commit caca6cc, and it fails one check: the goal of the sustained workload's transmit line rate, which reads
+999 per mille against 1,000. Every other check that had ended when this was written
+passed (28 checks; frozen, antenna and levels not applicable; faults and record had not ended).
+That commit lacks commit 8ba08a5, which mends a race in the sender that the own
+`frame_limit` test found on it: a replay's send result in the cycle that the
+queue head started its reads sent the head's frame twice and lost the replay's
+first frame. The head's own layout, with that mend, was built by the flow
+(record 022 gives its figures), and has had no whole sign-off, so the head is
+not signed off and no release was tagged.
+
+Release 1.3 is the commit tagged `v1.3` (layout of commit e895e68, record 021,
+SIGNOFF PASS, and the release run too). It keeps the frame descriptors out of
+the retransmit pool, in a store of flops beside the ring entries (16 peers x 16
 slots x 24 bits, `teb_tx_descriptor_store`), so that the pool holds TLP beats
-alone, and the transmit line rate of the
-sustained workload reaches 1,000 per mille, where release 1.2 read 996. Release
-1.2 is commit 03a60c0, tagged `v1.2` (record 020), which ended SIGNOFF OPEN on
-that line rate alone; release 1.1 is commit e0876c9 (record 018).
+alone and the sustained workload's transmit line rate reaches 1,000 per mille.
+Release 1.2 is commit 03a60c0, tagged `v1.2` (record 020), and release 1.1 is
+commit e0876c9 (record 018).
 
 ## Targets and results
 
-Figures are at SS unless a corner is named, from the clean run of record 021 on
-commit e895e68, measured by the sign-off command (`signoff`) or by the project's
+Figures are at SS unless a corner is named, from the layout of commit caca6cc
+(record 022), measured by the sign-off command (`signoff`) or by the project's
 own script or test named in the last column. The last column but one gives
-release 1.2 (record 020).
+release 1.3 (record 021).
 
-| target | limit | result | release 1.2 | measured by |
+| target | limit | result | release 1.3 | measured by |
 |---|---|---|---|---|
-| core_clk 1.125 GHz, setup at SS, TT, FF, both modes | slack >= 0 | +30.4 ps worst (func, SS) | +24.6 ps | `signoff` slack |
-| hold at SS, TT, FF, both modes | slack >= 0 | +6.8 ps worst (shift, FF); +8.0 ps in the functional mode | +8.0 ps | `signoff` slack |
-| power at TT, sustained workload | at most 96 mW | 63.9 mW | 62.3 mW | `signoff` power |
-| hold buffers in the final database | at most 7,500 | 6,663: 364 at macro inputs, 2,868 functional, 3,431 shift-mode | 6,727: 864, 2,795, 3,068 | `make hold-buffers` |
+| core_clk 1.125 GHz, setup at SS, TT, FF, both modes | slack >= 0 | pass; the worst slack was not taken from the run | +30.4 ps worst (func, SS) | `signoff` slack |
+| hold at SS, TT, FF, both modes | slack >= 0 | pass; the worst slack was not taken from the run | +6.8 ps worst (shift, FF); +8.0 ps in the functional mode | `signoff` slack |
+| power at TT, sustained workload | at most 96 mW | pass; the figure was not taken from the run | 63.9 mW | `signoff` power |
+| hold buffers in the final database | at most 7,500 | 7,165: 873 at macro inputs, 2,950 functional, 3,342 shift-mode | 6,663: 364 at macro inputs, 2,868 functional, 3,431 shift-mode | `make hold-buffers` |
 | delay cells on `cfg_clk_out` | none | none | none | `make hold-buffers` |
-| AXI4-Lite outputs' hold margin at FF | at least 20 ps | 54.9 ps | 36.1 ps | `make port-budgets` |
-| core_clk insertion, every flop and macro | 350 ps | 344.6 ps (SS) | 337.2 ps | `make clock-report` |
-| core_clk skew over all regions, gated or not | 80 ps | 35.9 ps (SS), at most 35.9 ps at any corner | 44.6 ps | `make clock-report` |
-| cfg_clk insertion, and within core_clk at the crossing flops | 420 ps, 80 ps | 359.2 ps, at most 41.8 ps | 333.0 ps, 51.6 ps | `make clock-report` |
-| mac_clk insertion and skew | 350 ps, 80 ps | 154.7 ps, 11.5 ps | 158.7 ps, 11.5 ps | `make clock-report` |
-| trunk taps against their plan of 140 ps | +-20 ps | 123.7 to 133.7 ps | 123.3 to 146.9 ps | `make clock-report`, `doc/clock_trunk.rst` |
-| clock gate enables against their gate's early clock | slack >= 0 | regional gates 394.8 ps or more; bank and macro gates 38.3 ps or more | 441.9 ps, 44.9 ps | `make clock-report` |
-| clock-pin slew at TT | 60 ps | 46.8 ps | 47.2 ps | `signoff` clocks |
-| port budgets of the timing models, SS and FF | inside budget, hold margin >= 0 | all met, least hold margin 20.3 ps (TLP inputs, FF); AXI4-Lite inputs' setup 696.9 ps against 744.8 | met, 26.3 ps; 479.2 ps | `make port-budgets` |
+| AXI4-Lite outputs' hold margin at FF | at least 20 ps | 39.8 ps | 54.9 ps | `make port-budgets` |
+| core_clk insertion, every flop and macro | 350 ps | **361.3 ps (SS), missed** | 344.6 ps (SS) | `make clock-report` |
+| core_clk skew over all regions, gated or not | 80 ps | 38.5 ps (SS), at most 39.8 ps at any corner | 35.9 ps (SS), at most 35.9 ps at any corner | `make clock-report` |
+| cfg_clk insertion, and within core_clk at the crossing flops | 420 ps, 80 ps | 362.9 ps, at most 27.2 ps | 359.2 ps, at most 41.8 ps | `make clock-report` |
+| mac_clk insertion and skew | 350 ps, 80 ps | 172.4 ps, 7.6 ps | 154.7 ps, 11.5 ps | `make clock-report` |
+| trunk taps against their plan of 140 ps | +-20 ps | 125.1 to 131.7 ps | 123.7 to 133.7 ps | `make clock-report`, `doc/clock_trunk.rst` |
+| clock gate enables against their gate's early clock | slack >= 0 | regional gates 393.1 ps or more; bank and macro gates 44.9 ps or more | regional gates 394.8 ps or more; bank and macro gates 38.3 ps or more | `make clock-report` |
+| clock-pin slew at TT | 60 ps | 45.3 ps (`make clock-report`); `signoff` clocks pass | 46.8 ps | `signoff` clocks |
+| port budgets of the timing models, SS and FF | inside budget, hold margin >= 0 | all met, least hold margin 17.4 ps (TLP inputs, FF); AXI4-Lite inputs' setup 564.3 ps against 744.8 | all met, least hold margin 20.3 ps (TLP inputs, FF); AXI4-Lite inputs' setup 696.9 ps against 744.8 | `make port-budgets` |
 | global route, M1 to M7 | no edge over capacity | 0 edges | 0 edges | flow log of `make global-route` |
-| router DRC, GDS DRC and LVS | clean | router 0 violations; DRC pass (102,761 markers in stock rules, not judged); LVS pass | pass | `signoff` routing, drc, lvs |
-| static IR drop, each rail, bumps on M9 | 2.5% | VDD 1.04%, VSS 0.96%, each at a clock buffer | 0.92%, 0.99% | `signoff` ir |
-| die area, frozen outline | 51,901 um2 | 51,900 um2 (233.28 x 222.48 um) | same | `signoff` goals, `make check-final` |
-| synthesized cells, cell area | 150,000 cells | 81,463 cells, 19,317 um2 placed cell area | 70,503, 16,218 um2 | `signoff` size, placement |
-| placed utilization of the rows, free row area | at most 56% | 54.3% and 15,195 um2 free at placement; 54.5% at the end without the clock tree and hold buffers, 58.6% with them | 45.1%, 18,250 um2; 49.3% with them | `make check-final`, `make room` |
+| router DRC, GDS DRC and LVS | clean | router 0 violations; DRC pass; LVS pass | router 0 violations; DRC pass (102,761 markers in stock rules, not judged); LVS pass | `signoff` routing, drc, lvs |
+| static IR drop, each rail, bumps on M9 | 2.5% | pass; the figures were not taken from the run | VDD 1.04%, VSS 0.96%, each at a clock buffer | `signoff` ir |
+| die area, frozen outline | 51,901 um2 | 51,900 um2 (233.28 x 222.48 um) | 51,900 um2 (233.28 x 222.48 um) | `signoff` goals, `make check-final` |
+| synthesized cells, cell area | 150,000 cells | pass; the figures were not taken from the run | 81,463 cells, 19,317 um2 placed cell area | `signoff` size, placement |
+| placed utilization of the rows, free row area | at most 56% | 54.4% at the end without the clock tree and hold buffers, 58.6% with them; 184.9 um2 free in the strip | 54.3% and 15,195 um2 free at placement; 54.5% at the end without the clock tree and hold buffers, 58.6% with them | `make check-final`, `make room` |
 | scan chains flushed through the routed netlist | 8 | 8 pass | 8 pass | `make scan-shift` |
-| transmit line rate, sustained workload | 1,000 per mille | 1,000 per mille | 996 | `signoff` goals, bench |
-| same, core period 1% shorter and 1% longer | reported only | 998 and 994 per mille | not run | scratch bench runs of commit 46e29ef (record 021) |
-| receive line rate, sustained workload | 1,000 per mille | 1,000 per mille | 1,000 | `signoff` goals, bench |
-| replay latency from NAK or expiry to the first replayed beat | 10 core cycles | 5 | 7 | `tests/replay_latency` |
+| transmit line rate, sustained workload | 1,000 per mille | **999 per mille, missed** | 1,000 per mille | `signoff` goals, bench |
+| same, core period 1% shorter and 1% longer | reported only | not run | 998 and 994 per mille | scratch bench runs of commit 46e29ef (record 021) |
+| receive line rate, sustained workload | 1,000 per mille | 1,000 per mille | 1,000 per mille | `signoff` goals, bench |
+| replay latency from NAK or expiry to the first replayed beat | 10 core cycles | 5 | 5 | `tests/replay_latency` |
 | gated region stops after its last work | 16 cycles | 10 | 10 | `tests/gating_idle` |
-| frames at most 1,500 bytes before padding | 1,500 bytes | pass | pass | `tests/frame_limit` |
-| control outputs known after reset, four-state | none unknown | none | none | `tools/four_state.sh` |
-| coverage of lines and branches | 90% | 98.92% of lines, 98.40% of branches | 98.99%, 98.32% | `signoff` coverage |
-| mutants caught, all and control | 85% of 30, 70% of 20 | 27 of 30, 19 of 20 and one equivalent | 27 of 30, 19 of 20 and one equivalent | `signoff` mutants |
+| frames at most 1,500 bytes before padding | 1,500 bytes | **fail on caca6cc** (the sender's race); pass on the head | pass | `tests/frame_limit` |
+| control outputs known after reset, four-state | none unknown | none, on the RTL and the synthesized netlist | none | `tools/four_state.sh` |
+| coverage of lines and branches | 90% | pass; the figures were not taken from the run | 98.92% of lines, 98.40% of branches | `signoff` coverage |
+| mutants caught, all and control | 85% of 30, 70% of 20 | pass; survivors 2, 4, 18, 96 and 102 (control) | 27 of 30, 19 of 20 and one equivalent | `signoff` mutants |
 
 `teb_bridge` is one flat level, so the flat timing across a hierarchy that the
 specification asks of hierarchical designs does not apply.
@@ -79,7 +87,7 @@ the notch's inner corner at (140.40, 123.12) um, 42,671 um2 of L
 (`doc/specification.rst`, Utilization and outline). The floorplan takes the die
 and the notch as fixed figures, and the floorplan check fails on any other die.
 
-Three RTL changes followed the freeze. The first was for a failing test. In
+Four RTL changes followed the freeze. The first was for a failing test. In
 the ordering run with two corrupted frames of reads to peer 2, the testbench's frame checker
 reported a frame of 1,504 bytes before padding to peer 9. The framer limited a
 frame by its TLP beats alone, while the specification (Frames) allows 92 TLP
@@ -109,6 +117,26 @@ the specification alone (`doc/design_review.rst`, rows m to u), and one finding,
 a replay lookup that read a slot in the cycle before its write landed, was
 fixed in the store's write register (commit d36bd77) and runs as the TX unit
 bench's `expiryrace` and `nakrace` cases.
+
+The fourth mends seven defects that simulation at the ports found in release
+1.3, each shown by a test that failed on the release RTL and passes now:
+
+| defect | mend | test |
+|---|---|---|
+| a cfg reset alone cleared RESTART_NUMBER, so a later restart repeated a number that the peer had recorded | the number keeps its value through a reset of either domain alone and is 0 only after both together (commit 08381d2) | the sign-off bench's cfg reset run; `tests/remote_restart`, run `resets` |
+| a restart of one peer while another's handshake waited moved that handshake's number, and the waiting peer lost its TLPs | each handshake keeps the number that it began with (commit 654a586) | `tests/remote_restart`, run `pair` |
+| a TLP with a digest was framed whole and unpacked without its ECRC | the deframer and the egress count the digest in the TLP's size (commit 9db2a11) | `tests/tlp_length`, case `digest` |
+| a 3DW TLP of 65 dwords passed the ingress and never passed the receiver | the ingress drops a TLP with more than 64 dwords of data as malformed, and the receiver fails one of more than 17 beats (commit acadd9c) | `tests/tlp_length`, case `oversize` |
+| a table write taken just before both resets landed after them, and a response could follow with nothing outstanding | the CSR takes the cfg reset from its synchronizer as well, without a cfg_clk edge (commit f18e7e8) | `tests/csr_reset`, case `both_resets`; `tools/four_state.sh --netlist` |
+| a table access that a core reset alone met could answer OKAY wrongly | the CSR answers a table or counter access only once the core side has done it, and repeats it otherwise (commit d3fbcdb) | `tests/csr_reset`, case `core_reset` |
+| the sender applied its order only as jobs entered its queue | the next frame is chosen again every cycle until its first header beat leaves, and a replay's first frame enters the data queue ahead of grant frames (commit f56747b) | TX unit bench cases `sendorder`, `replayfirst`, `answerfirst`, `restartstop`; `replayorder` is a listed miss (below) |
+
+A four-state run of the synthesized netlist then still went unknown on
+`mac_tx_tvalid`, because a peer's reply deadline, which has no reset, was
+compared while its handshake waited for the first restart frame. The deadline
+is now loaded as the handshake begins, which changes no cycle at the ports
+(commit f0bff1e), and the run leaves no control output unknown. `make signoff`
+runs it on the synthesized netlist.
 
 ## Documents
 
@@ -171,14 +199,27 @@ sign-off run of 8 jobs; they were not timed alone since.
 
 ## Open items and known weaknesses
 
-`signoff/pending` is empty: the sign-off of record 021 passed every check that
-applies.
+`signoff/pending` is empty. The sign-off of record 022 fails on the transmit
+line rate goal, which is open below.
 
-One own test misses its target on the release RTL, and runs as a listed miss:
+These targets are open on the head:
+
+| item | figure | what limits it |
+|---|---|---|
+| transmit line rate, sustained workload | 999 per mille against 1,000 (`signoff` goals, record 022) | the figure moved between 998 and 1,000 from one RTL build to the next during this work with no change to pacing or pool sizing, so it has no margin; no attempt to give it margin was made |
+| whole sign-off of the head's layout | not run | the head's layout (commit ca0d396, with the sender's race mended) came from the flow after the sign-off of record 022 had started, and one whole sign-off takes about two hours |
+| core_clk insertion, every flop and macro | 361.3 ps at SS against 350 in the caca6cc layout (`make clock-report`); the head's clock stage read 352.0 ps | every tree below the taps came out about 10 ps later than in the layout before the channel below the notch corner, since placement moved throughout (the pacer's and CSR's registers spread under the notch); the latest registers are region T's behind bank gates. No attempt to bring it back was made |
+| ACK-only frames' wait on a full line | no bound (specification, ACK-only frames, gives none) | the sender serves ACK-only frames only when no data frame and no other control frame waits, so on a line full of grant frames a receive-only peer's timer can run out |
+
+Two own tests miss their targets on the RTL, and run as listed misses:
 
 | test | figure | what limits it |
 |---|---|---|
+| `tests/unit/tx_run.sh`, case `replayorder` | after a NAK, a grant frame of the same peer that was queued before it leaves after the replay's first frame with its old sequence number, so the peer receives a frame out of order or twice, against the interface document's "the grant is used for the peer's next frame" (Requests that meet) | a replay's first frame enters the data queue ahead of every grant frame, but frames of the same peer already queued keep their sequence numbers; each such frame costs an out-of-order drop and another NAK, and no TLP is lost |
 | `tests/unit/rx_run.sh`, cases `npackwait` and `all` | an ACK request of non-posted egress reaches the transmit side 136 to 140 cycles after the TLP's last beat, against 32 (specification, Non-posted TLPs and credits) | the RX path passes waiting requests by a free-running scan of one peer a cycle, and a request whose turn falls on a frame event waits a whole scan again; at one beat per cycle the frame events can take the same turn of every scan until the frames stop |
+
+On the caca6cc layout's RTL, `tests/frame_limit` fails too (the sender's race
+above), and it passes on the head.
 
 The case fills the waiting bits of 1, 3, 8 and 16 peers while ACK-only frames
 arrive back to back. The runner takes the two cases as listed misses only while
@@ -190,9 +231,9 @@ without a frame event, met the bound in the unit bench (worst wait 7 cycles, 72
 of 72 runs), kept the sign-off bench at 1,000 per mille and the coverage and
 mutant figures, and adds some 156 cells. Its first layout, a scratch flow from
 release 1.3's scripts, left 9 global-route edges one track over capacity in
-the column at x = 140.2 to 140.8 um, y = 92 to 123 um, the strip below the
-notch whose edges stand at capacity in release 1.3. It needs a layout change
-there before it can be released, and is not part of release 1.3.
+the column at x = 140.2 to 140.8 um, y = 92 to 123 um, below the notch corner,
+where the present floorplan keeps a channel clear of cells (record 022). It
+was not laid out with that channel, and is not part of the head.
 
 The mutant bar is met: 27 of the 30 drawn mutants are caught (record 015), and
 19 of the 20 in control logic (record 017). Four of them survived the release
@@ -219,6 +260,15 @@ number 17:
 
 No own script misses its target. Every check of the sign-off command ran, so no
 own check stands in for one.
+
+The sign-off of record 022 drew the mutants again from the mended RTL, and the
+bar is met, with survivors 2, 4 and 18 as above and two new ones in control
+logic, which have neither a better test nor an argument yet: 96, the sender's
+data queue never taking a new entry at its insertion place
+(`rtl/teb_tx_sender.sv`, `data_push && insert_place == d` stuck at 0), and 102,
+the deframer's `state_moved` never set by a verdict (`rtl/teb_rx_deframer.sv`),
+which is mutant 100 of the earlier draw at its new number. Mutant 100's
+argument above applies to 102.
 
 Weaknesses found in review and testing, which no check fails:
 
@@ -299,3 +349,33 @@ Weaknesses found in review and testing, which no check fails:
   A shift of the latencies fails the run as unable to judge rather than
   passing it, as the first form of the scenario did in gate simulation
   (record 017).
+- The sender's queue was rebuilt for the stated order (commit f56747b), and
+  the change was not reviewed from the specification alone as the descriptor
+  store was (`doc/design_review.rst` has no rows for it). Only the own
+  `frame_limit` run caught its race; no directed case for it exists, and the
+  assertion `next_is_head` stands for it in every run.
+- A restart answer that is due when a peer goes down still leaves, and a
+  restart frame from a peer that is down restarts this side's receive state for
+  it, while its transmit side waits for software (specification, Replay).
+- A CTRL write with RESTART set that a core reset meets after the core side
+  took it is done again after the reset, and restarts its peer twice (interface
+  document, Requests that meet). The CSR's SLVERR answer for a lost request is
+  never reached, since the CSR repeats the request, so `tests/csr_reset` shows
+  only the repeat.
+- The CSR's cfg_clk registers now see `cfg_rst_n` asserted through the
+  synchronizer without a clock edge, so its ready outputs fall at the pin's
+  assertion rather than at a cfg_clk edge.
+- A 4DW write of 64 dwords with a digest, which a switch with a
+  Max_Payload_Size of 256 bytes and ECRC can send, is 18 beats and is dropped as
+  malformed at the ingress (interface document, Switch port transfers).
+- A NAK that arrives while a grant frame reads ahead takes the slow replay
+  path, which the replay budget of 10 core cycles does not cover. A restart
+  frame already in the TX crossing still leaves after the answer that
+  ended the wait.
+- The new tests do not sweep timing with their seeds, `tests/remote_restart`
+  applies its core reset with no traffic flowing, and two restarts reach the core
+  at least 8 cycles apart there.
+- Global routing keeps a fifth of the tracks on M2 to M4 where release 1.3 kept
+  a quarter (record 022); detailed routing ended with no violation.
+- The four-state run of `make signoff` takes the synthesized netlist; the
+  routed netlist, with its scan muxes, was not run four-state.
