@@ -114,25 +114,39 @@ Sign-off of the caca6cc layout
 
 ``signoff run signoff/teb_bridge.toml -j 6 --record`` ran on the scratch build
 of caca6cc's RTL and scripts, whose final DEF equals the clean clone's, from a
-checkout of the commit with the new views. When this record was written, 28
-checks had passed (lock, rebuilt, design, size, structure, crossings, equiv,
-placement, lvs, bench, grid, coverage, electrical, parasitics, corners, slack,
-power, rtl, ir, macros, gatesim, routing, drc, exceptions, constrained, clocks,
-sdc, mutants), frozen, antenna and levels were not applicable, faults and
-record had not ended, and one check had failed:
+checkout of the commit with the new views, in 2 hours 5 minutes. It ended
+SIGNOFF FAIL on one check, with 29 passed and frozen, antenna, levels and
+record not applicable (record wrote ``runs/signoff.csv``):
 
 ::
 
     FAIL  goals        2 of 3 items passed, 0 s
             fail bench_tx_line_rate_permille: 999 (at least 1000)
+    SIGNOFF FAIL teb_bridge (not signed off): 29 passed; failed: goals; not applicable: frozen, antenna, levels, record
 
 The workload run read ``tx_line_rate_permille 999`` and
 ``rx_line_rate_permille 1000``. The branches that each held part of the mends
 had read 1,000 in their own bench runs, and the sender's branch read 998 after
 defects 1 and 2 alone, so the figure moves by a per mille or two from one RTL
-build to the next. The mutant draw left survivors 2, 4 and 18 (all) and 96 and
-102 (control). The run's figures were not copied into this record or into
-``runs/signoff.csv``, which still holds record 021's.
+build to the next.
+
+========================================= ============== ==============
+figure                                    release 1.3    caca6cc
+========================================= ============== ==============
+setup slack, worst (func, SS)             +30.4 ps       +47.8 ps
+hold slack, worst                         +6.8 ps        +7.8 ps (FF)
+power at TT, workload                     63.9 mW        64.0 mW
+IR drop VDD, VSS                          1.04%, 0.96%   0.72%, 0.93%
+worst slew at SS, limit 320 ps            315.5 ps       283.3 ps
+clock-pin slew at TT                      46.8 ps        47.1 ps
+synthesized cells                         81,463         80,530
+coverage, lines and branches              98.92, 98.40%  99.08, 98.57%
+mutants, all and control                  27/30, 19/20   27/30, 18/20
+NAK to replay, MAC cycles                 15             14
+transmit line rate                        1,000          999 (fail)
+========================================= ============== ==============
+
+The mutant draw left survivors 2, 4 and 18 (all) and 96 and 102 (control).
 
 Layout of the head
 ------------------

@@ -19,9 +19,10 @@ taps and the pin edges.
 
 The head mends seven defects that simulation at the ports found in release
 1.3 (RTL freeze, below). Its last whole sign-off, record 022 in `runs/`, is of
-the layout that `make` builds from commit caca6cc, and it fails one check: the goal of the sustained workload's transmit line rate, which reads
-999 per mille against 1,000. Every other check that had ended when this was written
-passed (28 checks; frozen, antenna and levels not applicable; faults and record had not ended).
+the layout that `make` builds from commit caca6cc, and it ends SIGNOFF FAIL on one check, the goal of the sustained workload's
+transmit line rate, which reads 999 per mille against 1,000. The other 29
+checks passed, and frozen, antenna, levels and record (which wrote
+`runs/signoff.csv`) were not applicable.
 That commit lacks commit 8ba08a5, which mends a race in the sender that the own
 `frame_limit` test found on it: a replay's send result in the cycle that the
 queue head started its reads sent the head's frame twice and lost the replay's
@@ -46,9 +47,9 @@ release 1.3 (record 021).
 
 | target | limit | result | release 1.3 | measured by |
 |---|---|---|---|---|
-| core_clk 1.125 GHz, setup at SS, TT, FF, both modes | slack >= 0 | pass; the worst slack was not taken from the run | +30.4 ps worst (func, SS) | `signoff` slack |
-| hold at SS, TT, FF, both modes | slack >= 0 | pass; the worst slack was not taken from the run | +6.8 ps worst (shift, FF); +8.0 ps in the functional mode | `signoff` slack |
-| power at TT, sustained workload | at most 96 mW | pass; the figure was not taken from the run | 63.9 mW | `signoff` power |
+| core_clk 1.125 GHz, setup at SS, TT, FF, both modes | slack >= 0 | +47.8 ps worst (func, SS, tlp_in_valid to the classifier) | +30.4 ps worst (func, SS) | `signoff` slack |
+| hold at SS, TT, FF, both modes | slack >= 0 | +7.8 ps worst (func and shift, FF, a scan link in the deframer) | +6.8 ps worst (shift, FF); +8.0 ps in the functional mode | `signoff` slack |
+| power at TT, sustained workload | at most 96 mW | 64.0 mW | 63.9 mW | `signoff` power |
 | hold buffers in the final database | at most 7,500 | 7,165: 873 at macro inputs, 2,950 functional, 3,342 shift-mode | 6,663: 364 at macro inputs, 2,868 functional, 3,431 shift-mode | `make hold-buffers` |
 | delay cells on `cfg_clk_out` | none | none | none | `make hold-buffers` |
 | AXI4-Lite outputs' hold margin at FF | at least 20 ps | 39.8 ps | 54.9 ps | `make port-budgets` |
@@ -58,13 +59,13 @@ release 1.3 (record 021).
 | mac_clk insertion and skew | 350 ps, 80 ps | 172.4 ps, 7.6 ps | 154.7 ps, 11.5 ps | `make clock-report` |
 | trunk taps against their plan of 140 ps | +-20 ps | 125.1 to 131.7 ps | 123.7 to 133.7 ps | `make clock-report`, `doc/clock_trunk.rst` |
 | clock gate enables against their gate's early clock | slack >= 0 | regional gates 393.1 ps or more; bank and macro gates 44.9 ps or more | regional gates 394.8 ps or more; bank and macro gates 38.3 ps or more | `make clock-report` |
-| clock-pin slew at TT | 60 ps | 45.3 ps (`make clock-report`); `signoff` clocks pass | 46.8 ps | `signoff` clocks |
+| clock-pin slew at TT | 60 ps | 47.1 ps | 46.8 ps | `signoff` clocks |
 | port budgets of the timing models, SS and FF | inside budget, hold margin >= 0 | all met, least hold margin 17.4 ps (TLP inputs, FF); AXI4-Lite inputs' setup 564.3 ps against 744.8 | all met, least hold margin 20.3 ps (TLP inputs, FF); AXI4-Lite inputs' setup 696.9 ps against 744.8 | `make port-budgets` |
 | global route, M1 to M7 | no edge over capacity | 0 edges | 0 edges | flow log of `make global-route` |
-| router DRC, GDS DRC and LVS | clean | router 0 violations; DRC pass; LVS pass | router 0 violations; DRC pass (102,761 markers in stock rules, not judged); LVS pass | `signoff` routing, drc, lvs |
-| static IR drop, each rail, bumps on M9 | 2.5% | pass; the figures were not taken from the run | VDD 1.04%, VSS 0.96%, each at a clock buffer | `signoff` ir |
+| router DRC, GDS DRC and LVS | clean | router 0 violations; DRC pass (101,586 markers in stock rules, not judged); LVS pass | router 0 violations; DRC pass (102,761 markers in stock rules, not judged); LVS pass | `signoff` routing, drc, lvs |
+| static IR drop, each rail, bumps on M9 | 2.5% | VDD 0.72%, VSS 0.93% | VDD 1.04%, VSS 0.96%, each at a clock buffer | `signoff` ir |
 | die area, frozen outline | 51,901 um2 | 51,900 um2 (233.28 x 222.48 um) | 51,900 um2 (233.28 x 222.48 um) | `signoff` goals, `make check-final` |
-| synthesized cells, cell area | 150,000 cells | pass; the figures were not taken from the run | 81,463 cells, 19,317 um2 placed cell area | `signoff` size, placement |
+| synthesized cells, cell area | 150,000 cells | 80,530 cells, 19,289 um2 cell area | 81,463 cells, 19,317 um2 placed cell area | `signoff` size, placement |
 | placed utilization of the rows, free row area | at most 56% | 54.4% at the end without the clock tree and hold buffers, 58.6% with them; 184.9 um2 free in the strip | 54.3% and 15,195 um2 free at placement; 54.5% at the end without the clock tree and hold buffers, 58.6% with them | `make check-final`, `make room` |
 | scan chains flushed through the routed netlist | 8 | 8 pass | 8 pass | `make scan-shift` |
 | transmit line rate, sustained workload | 1,000 per mille | **999 per mille, missed** | 1,000 per mille | `signoff` goals, bench |
@@ -74,8 +75,8 @@ release 1.3 (record 021).
 | gated region stops after its last work | 16 cycles | 10 | 10 | `tests/gating_idle` |
 | frames at most 1,500 bytes before padding | 1,500 bytes | **fail on caca6cc** (the sender's race); pass on the head | pass | `tests/frame_limit` |
 | control outputs known after reset, four-state | none unknown | none, on the RTL and the synthesized netlist | none | `tools/four_state.sh` |
-| coverage of lines and branches | 90% | pass; the figures were not taken from the run | 98.92% of lines, 98.40% of branches | `signoff` coverage |
-| mutants caught, all and control | 85% of 30, 70% of 20 | pass; survivors 2, 4, 18, 96 and 102 (control) | 27 of 30, 19 of 20 and one equivalent | `signoff` mutants |
+| coverage of lines and branches | 90% | 99.08% of lines, 98.57% of branches | 98.92% of lines, 98.40% of branches | `signoff` coverage |
+| mutants caught, all and control | 85% of 30, 70% of 20 | 27 of 30, 18 of 20 and one equivalent; survivors 2, 4, 18, 96 and 102 (control) | 27 of 30, 19 of 20 and one equivalent | `signoff` mutants |
 
 `teb_bridge` is one flat level, so the flat timing across a hierarchy that the
 specification asks of hierarchical designs does not apply.
@@ -293,11 +294,11 @@ Weaknesses found in review and testing, which no check fails:
   before cfg_clk's latest register. The clock report lists it apart from the crossing
   flops, whose 80 ps limit it would miss; its enable's setup against its early
   clock is the check that stands for it (record 021).
-- The sign-off's worst slew is 315.5 ps at SS against 320, at the input of a
-  scan_en buffer, where release 1.2 had 238.9 ps; the scan_en tree was not
-  studied. The AXI4-Lite inputs' setup time at SS rose from 479.2 to 696.9 ps
-  against their budget of 744.8 ps, and that cause was not traced either
-  (record 021).
+- The sign-off's worst slew in the caca6cc layout is 283.3 ps at SS against
+  320, at a scan enable pin of the CSR, where release 1.3 had 315.5 ps at a
+  scan_en buffer; the scan_en tree was not studied. The AXI4-Lite inputs' setup
+  time at SS is 564.3 ps against their budget of 744.8 ps (696.9 ps in release
+  1.3), and the cause of either change was not traced.
 - The hold repairs at global route and at the ECO stage stack buffer chains on
   shared drivers, so some paths keep far more hold than they need. Why the
   chains overshoot was not found. The flow takes the surplus back only on the
@@ -308,10 +309,11 @@ Weaknesses found in review and testing, which no check fails:
   sign-off; a scan link meets hold at FF by little more than the 8 ps of
   uncertainty, so most of the round's buffers stand on scan links.
 - The strip below and west of the notch, where the descriptor store of record
-  012 overflowed, keeps 192.7 um2 of free rows at global route, but 23 of its
-  global-route edges are at capacity, against 11 in release 1.2 (`make room`,
-  record 021). None is over, and the router ends with no violation, but a
-  change that adds wires across that strip has little room left.
+  012 overflowed, keeps 184.9 um2 of free rows at the end in the caca6cc
+  layout, and 18 of its global-route edges are at capacity (23 in release 1.3;
+  `make room`, record 022). Each new placement of this RTL moved a few edges one
+  track over somewhere on the die until the corner channel and the fifth
+  reserve of record 022, so a change that adds wires has little room left.
 - Two own checks were redefined on the release 1.3 database, each because it
   measured another thing than its target states: the floorplan check judges
   the final utilization without the clock tree and hold buffers (54.5%; with
