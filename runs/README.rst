@@ -25,12 +25,12 @@ run stage reached              WNS core ps TNS ps hold ps overflow DRC    area u
 019 clock gates, whole run     +35.4       0      +8.0    0 edges  pass   19,519   019_release_1_2_clock_gates.rst
 020 release 1.2 run, whole     +24.6       0      +8.0    0 edges  pass   19,519   020_release_1_2_run.rst
 021 release 1.3 run, whole     +30.4       0      +6.8    0 edges  pass   21,967   021_release_1_3_descriptor_store.rst
-022 seven defects, whole       pass        0      pass    0 edges  pass   n/a      022_defects_of_release_1_3.rst
+022 seven defects, whole       +47.8       0      +7.8    0 edges  pass   21,905   022_defects_of_release_1_3.rst
 === ========================== =========== ====== ======= ======== ====== ======== ================================
 
 Area is the synthesized area, the 14 macros included. Hold is judged only after
 routing.
-Records 007, 008, 014, 018, 019, 020 and 021 give the sign-off's worst over SS,
+Records 007, 008, 014, 018, 019, 020, 021 and 022 give the sign-off's worst over SS,
 TT and FF and both modes; the others give the flow's own figures. Record 004 holds
 the bench's line-rate attempts, and records 015 and 017 the bench runs that
 catch four more mutants.
