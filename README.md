@@ -207,7 +207,7 @@ These targets are open on the head:
 
 | item | figure | what limits it |
 |---|---|---|
-| transmit line rate, sustained workload | 999 per mille against 1,000 (`signoff` goals, record 022) | the figure moved between 998 and 1,000 from one RTL build to the next during this work with no change to pacing or pool sizing, so it has no margin; no attempt to give it margin was made |
+| transmit line rate, sustained workload | 999 per mille against 1,000 (`signoff` goals, record 022); the head's RTL reads 999 too (`signoff run --only design,bench` on commit 5203358) | the figure moved between 998 and 1,000 from one RTL build to the next during this work with no change to pacing or pool sizing, so it has no margin; no attempt to give it margin was made |
 | whole sign-off of the head's layout | not run | the head's layout (commit ca0d396, with the sender's race mended) came from the flow after the sign-off of record 022 had started, and one whole sign-off takes about two hours |
 | core_clk insertion, every flop and macro | 361.3 ps at SS against 350 in the caca6cc layout (`make clock-report`); the head's clock stage read 352.0 ps | every tree below the taps came out about 10 ps later than in the layout before the channel below the notch corner, since placement moved throughout (the pacer's and CSR's registers spread under the notch); the latest registers are region T's behind bank gates. No attempt to bring it back was made |
 | ACK-only frames' wait on a full line | no bound (specification, ACK-only frames, gives none) | the sender serves ACK-only frames only when no data frame and no other control frame waits, so on a line full of grant frames a receive-only peer's timer can run out |
