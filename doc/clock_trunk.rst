@@ -52,16 +52,16 @@ midway between the early and the late arrival, as the port budgets count it.
 tap   gates                place (um)   sinks' centre aim     after the tree   routed
                                         away (um)
 ====  ==================== ============ ============= ======= ================ ============
-R     u_gate_r, u_free_r   192.3, 88.2  4.5           124 ps  128.2 ps         133.7 ps
-T     u_gate_t, u_free_t   70.9, 92.7   3.5           124 ps  122.3 ps         123.7 ps
-X     u_gate_x, u_free_x   119.1, 163.8 31.5          124 ps  124.9 ps         126.5 ps
-P     u_free_p             81.4, 117.3  26.0          124 ps  124.2 ps         124.8 ps
+R     u_gate_r, u_free_r   192.3, 88.2  12.8          124 ps  128.8 ps         131.7 ps
+T     u_gate_t, u_free_t   70.9, 92.7   6.5           124 ps  123.4 ps         126.7 ps
+X     u_gate_x, u_free_x   119.1, 163.8 18.5          124 ps  124.1 ps         125.1 ps
+P     u_free_p             81.4, 117.3  19.9          124 ps  126.7 ps         126.2 ps
 ====  ==================== ============ ============= ======= ================ ============
 
 The latencies after the tree come from ``flow/cts.tcl`` with parasitics
 estimated from the placement. The routed latencies are those of ``make
-clock-report`` on the final database of commit e895e68, with parasitics extracted
-by the flow (record 021 in ``runs/``). Every tap lies within 16.3 ps of the
+clock-report`` on the final database of commit caca6cc, with parasitics extracted
+by the flow (record 022 in ``runs/``). Every tap lies within 14.9 ps of the
 plan's 140 ps, and the specification allows 20. Tap R's buffers are three
 BUFx12f in SLVT; the others end in a BUFx16f and a BUFx4 or BUFx12 in LVT
 (``reports/7_cts_taps.txt``).
@@ -71,8 +71,10 @@ came out of routing some 5 ps later than the estimate, and the last flops of
 region P and T reached 352 to 356 ps against the limit of 350 ps. With the bank
 gates, taps at 128 ps left the last flops of region T at 345 ps after the tree,
 and at 124 ps they reached 337.2 ps routed in release 1.2. With the descriptor
-store's 6,177 flops behind region T's gate, its latest register reaches 344.6
-ps routed.
+store's 6,177 flops behind region T's gate, its latest register reached 344.6
+ps routed in release 1.3. In the layout of commit caca6cc, whose channel below
+the notch corner moved placement throughout, it reaches 361.3 ps, over the
+limit (record 022).
 
 Below the taps
 --------------
