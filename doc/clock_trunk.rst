@@ -63,7 +63,7 @@ estimated from the placement. The routed latencies are those of ``make
 clock-report`` on the final database of commit caca6cc, with parasitics extracted
 by the flow (record 022 in ``runs/``). Every tap lies within 14.9 ps of the
 plan's 140 ps, and the specification allows 20. Tap R's buffers are three
-BUFx12f in SLVT; the others end in a BUFx16f and a BUFx4 or BUFx12 in LVT
+BUFx12f in SLVT; the others end in a BUFx16f and a BUFx4 or BUFx10 in LVT
 (``reports/7_cts_taps.txt``).
 
 The plan was 150 ps until the first routed database. There the padded trees
