@@ -129,17 +129,17 @@ latency.
 
 The core_clk latency that the switch port must match is the mean arrival at the
 block's core_clk port registers below. The routed figures come from the final
-database of commit e895e68 (record 021 in ``runs/``), by ``make clock-report``
+database of commit caca6cc (record 022 in ``runs/``), by ``make clock-report``
 (means at the port registers) and the views stage (``cfg_clk_out``, early and
 late after a rising core_clk).
 
 =================================== =============== =============== ===============
 figure, ps                          SS              TT              FF
 =================================== =============== =============== ===============
-core_clk at 305 port registers      330.8           252.5           210.1
-mac_clk at 294 port registers       149.1           114.5           95.9
-cfg_clk at 98 port registers        353.3           259.7           208.2
-``cfg_clk_out`` at the port         311.7 to 363.1  228.8 to 265.9  182.4 to 211.0
+core_clk at 305 port registers      345.4           263.9           219.7
+mac_clk at 293 port registers       168.5           129.9           109.3
+cfg_clk at 98 port registers        358.9           265.1           213.4
+``cfg_clk_out`` at the port         326.3 to 383.2  241.7 to 282.6  195.1 to 227.0
 =================================== =============== =============== ===============
 
 The timing models also carry the earliest and latest insertion over all sinks of
@@ -239,37 +239,37 @@ timing, on a port timed against another clock and on anything that it cannot
 read. The unread inputs (``csr_awaddr[1:0]``, ``csr_araddr[1:0]`` and
 ``mac_rx_tkeep``) have no timing in the models.
 
-The figures below, in ps, come from the final database of commit e895e68 (record
-021 in ``runs/``). Every budget is met.
+The figures below, in ps, come from the final database of commit caca6cc (record
+022 in ``runs/``). Every budget is met.
 
 =================== ====== ============= ======== =============== ============== ===============
 group               corner inside budget setup in clock to output hold margin in hold margin out
 =================== ====== ============= ======== =============== ============== ===============
-TLP                 SS     461.9         430.6    341.7           39.2           67.2
-TLP                 FF     461.9         239.0    172.5           20.3           31.3
-MAC client          SS     769.2         362.0    270.7           74.6           126.1
-MAC client          FF     769.2         213.7    138.9           33.9           64.0
-AXI4-Lite           SS     744.8         696.9    271.0           159.6          105.4
-AXI4-Lite           FF     744.8         366.9    149.2           76.6           54.9
-scan, chains 0 to 5 SS     595.2         288.4    463.1           68.1           142.2
-scan, chains 0 to 5 FF     595.2         152.8    234.7           26.0           80.3
-scan, chain 6       SS     831.9         235.2    302.0           110.4          251.7
-scan, chain 6       FF     831.9         127.1    170.2           57.8           130.7
-scan, chain 7       SS     1191.4        553.2    262.7           315.1          174.0
-scan, chain 7       FF     1191.4        285.5    141.3           172.1          87.6
+TLP                 SS     461.9         406.5    271.7           32.2           71.2
+TLP                 FF     461.9         229.3    145.9           17.4           32.0
+MAC client          SS     769.2         497.9    235.3           139.1          115.5
+MAC client          FF     769.2         276.2    125.4           68.2           58.0
+AXI4-Lite           SS     744.8         564.3    265.3           159.2          79.1
+AXI4-Lite           FF     744.8         309.8    146.1           78.9           39.8
+scan, chains 0 to 5 SS     595.2         297.7    360.9           75.6           147.8
+scan, chains 0 to 5 FF     595.2         158.7    204.3           29.1           80.3
+scan, chain 6       SS     831.9         325.8    250.6           188.9          199.9
+scan, chain 6       FF     831.9         173.4    147.5           100.6          110.1
+scan, chain 7       SS     1191.4        514.3    281.9           282.2          184.7
+scan, chain 7       FF     1191.4        271.9    150.4           157.1          92.4
 =================== ====== ============= ======== =============== ============== ===============
 
-The tightest margin is the TLP inputs' hold at FF, 20.3
+The tightest margin is the TLP inputs' hold at FF, 17.4
 ps. ``cfg_clk_out`` leaves the block at the cfg_clk registers' mean arrival: its
 buffer hangs on the cfg_clk tree where that edge lands, and the shift-mode output
 budget is met by delay on the scan_clk input of the cfg_clk mux, which shift mode
 alone passes (``doc/clock_trunk.rst``). In release 1.1 delay cells ahead of the
 port met that budget and moved the functional edge some 100 ps after the
 registers, which left the AXI4-Lite outputs 5.9 ps of hold at FF; they now keep
-54.9 ps. The flow takes back the hold buffers that the repairs stack beyond need
+39.8 ps. The flow takes back the hold buffers that the repairs stack beyond need
 on the AXI4-Lite inputs' paths, which kept their setup time at SS at 479.2 ps
-in release 1.2 against the budget of 744.8 ps (record 020); in release 1.3 it is
-696.9 ps, 47.9 ps inside the budget (record 021). On record 008's
+in release 1.2 against the budget of 744.8 ps (record 020), 696.9 ps in release
+1.3 (record 021), and 564.3 ps in the layout of commit caca6cc (record 022). On record 008's
 database, a timing session on the netlist with the constraints that the models
 are written from read the TLP ports within 8 ps of the models for setup and
 within 15 ps for hold; it was not repeated on the release database.
