@@ -187,7 +187,7 @@ ones just built, so after a change of the final database they are copied from
 `build/flow/views/` again. The GDS, netlist and SPEF are built, never
 committed (`doc/integration.rst`, Hand-off views). The committed views and
 `doc/layout.png` are those of the layout of commit caca6cc, whose sign-off is record
-022). The head builds a different layout, so a sign-off of the head must copy
+022. The head builds a different layout, so a sign-off of the head must copy
 its views first.
 
 The test command is
