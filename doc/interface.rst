@@ -407,7 +407,9 @@ two events for one peer in one cycle         cannot occur: the receive side deli
                                              event per cycle, the events of received frames
                                              ahead of the ACK requests of non-posted egress
 replay and a pacer grant for one peer        the replay's first frame goes first, and the
-                                             grant is used for the peer's next frame
+                                             grant is used for the peer's next frame. A
+                                             frame of an earlier grant that still waits in
+                                             the sender is withdrawn and reported with L = 0
 credit return and an egress beat             both take effect; a credit returned in the same
                                              cycle as a TLP starts is usable from the second
                                              cycle after its pulse

@@ -268,19 +268,23 @@ in the window (from window base to next sequence), and frees every page behind
 the new oldest frame. A page walker frees them, and it keeps off a peer while
 the sender issues pool reads for that peer or holds a data job for it, so a
 frame that an ACK overtakes during its replay is still read from its own pages.
-An ACK or NAK outside the window is ignored and counted in
-RX_ACK_IGNORED. An ACK that moves the window base past the send sequence also
-sets the send sequence to the new base. A running side takes ACK and NP_LIMIT
-from every frame that ends without error, duplicates, frames out of order and
-refused frames included. A NAK with sequence s first acknowledges everything
-below s, then sets the send sequence to s and starts the replay. A retransmit
-timer expiry sets the send sequence to the window base and starts the replay.
-The first replayed frame is not paced, and the frames after it are paced as
-usual. A pacer grant that meets the replay of the same peer is used for the
-peer's next frame. From a NAK decoded after the RX crossing, or from the expiry
-registered in the pacer, the first replayed beat is written into the TX crossing
-FIFO within 10 core cycles when nothing contends. A replay waits for a frame
-that is being sent to end.
+An ACK or NAK outside the window is ignored and counted in RX_ACK_IGNORED. An
+ACK that moves the window base past the send sequence also sets the send
+sequence to the new base. A running side takes ACK and NP_LIMIT from every frame
+that ends without error, duplicates, frames out of order and refused frames
+included. A NAK with sequence s first acknowledges everything below s, then sets
+the send sequence to s and starts the replay. A retransmit timer expiry sets the
+send sequence to the window base and starts the replay. The first replayed frame
+is not paced, and the frames after it are paced as usual. A pacer grant that
+meets the replay of the same peer waits until the peer state has taken the send
+of the replay's first frame, and is used for the peer's next frame. A NAK or an
+expiry withdraws the peer's data frames that the sender holds from before it and
+has not begun to send, because the replay sends them again in sequence. A
+withdrawn frame of a grant is answered by a sent report with L = 0, and a frame
+that never left is not counted as a replay when it is sent. From a NAK decoded
+after the RX crossing, or from the expiry registered in the pacer, the first
+replayed beat is written into the TX crossing FIFO within 10 core cycles when
+nothing contends. A replay waits for a frame that is being sent to end.
 
 The timer of a peer runs while it has sent frames that are not acknowledged. It
 starts when the first of them is sent and restarts at every ACK that

@@ -353,6 +353,7 @@ module teb_tx_sender
   logic replay_room;
   logic [PEER_W-1:0] grant_active_peer;
   logic grant_send_wanted;
+  logic grant_replay_wait;
 
   assign expiry_now = expiry_usable && !expiry_down;
   assign expiry_fast = expiry_now && !rx_fast && fast_room && !rx_running && !(rx_capture_valid && rx.nak);
@@ -384,7 +385,7 @@ module teb_tx_sender
       replay_pick_now = 1'b1;
       state_send_valid = 1'b1;
       state_send_peer = replay_pick_peer;
-    end else if (grant_send_wanted && grant_room) begin
+    end else if (grant_send_wanted && grant_room && !grant_replay_wait) begin
       grant_send_now = 1'b1;
       state_send_valid = 1'b1;
       state_send_peer = grant_active_peer;
@@ -432,6 +433,24 @@ module teb_tx_sender
     send_flight_peer[2] <= send_flight_peer[1];
   end
 
+  // NAKs and expiries on their way to a result
+  logic [1:0] rewind_flight_valid;
+  logic [PEER_W-1:0] rewind_flight_peer [2];
+
+  always_ff @(posedge clk_t) begin
+    if (rst_t) begin
+      rewind_flight_valid <= '0;
+    end else begin
+      rewind_flight_valid <= {rewind_flight_valid[0],
+                              (state_rx_valid && state_rx_nak) || (state_send_valid && state_send_expiry && state_send_ready)};
+    end
+  end
+
+  always_ff @(posedge clk_t) begin
+    rewind_flight_peer[0] <= state_rx_valid ? state_rx_peer : state_send_peer;
+    rewind_flight_peer[1] <= rewind_flight_peer[0];
+  end
+
   // grant handling
   typedef enum logic [1:0] {
     GRANT_IDLE,
@@ -458,6 +477,12 @@ module teb_tx_sender
   assign grant_send_wanted = grant_state == GRANT_SEND
                           || (grant_state == GRANT_DECIDE && grant_usable && !grant_flight && grant_unsent)
                           || (grant_state == GRANT_CLOSE && close_done && close_made);
+  // A send that the peer state takes after a NAK or an expiry gets the replay's first sequence number. A
+  // grant of that peer therefore waits until the replay's own send is taken, or its frame would leave
+  // behind the replay's second one.
+  assign grant_replay_wait = replay_pending[grant_p]
+                          || (rewind_flight_valid[0] && rewind_flight_peer[0] == grant_p)
+                          || (rewind_flight_valid[1] && rewind_flight_peer[1] == grant_p);
   assign grant_drop = (grant_state == GRANT_DECIDE && !grant_flight
                        && (!grant_usable || (!grant_unsent && !grant_closable)))
                    || (grant_state == GRANT_CLOSE && close_done && !close_made);
@@ -520,10 +545,14 @@ module teb_tx_sender
 
   // Data jobs from sends. The first frame of a replay enters behind the replays already queued and ahead of
   // every grant. The head stays queued while it is the next frame, until its first header beat leaves.
+  // A NAK or an expiry that moves a peer's send pointer back withdraws the peer's queued jobs, which then
+  // leave as discarded heads, because their frames are sent again by the replay in sequence.
   logic [PEER_W-1:0] data_peer [DATA_DEPTH];
   logic [SEQ_W-1:0] data_seq [DATA_DEPTH];
   logic [DATA_DEPTH-1:0] data_replay;
   logic [DATA_DEPTH-1:0] data_granted;
+  logic [DATA_DEPTH-1:0] data_withdrawn;
+  logic rewind_result;
   logic data_push;
   logic data_pop;
   logic data_head_keep;
@@ -533,11 +562,13 @@ module teb_tx_sender
   logic [SEQ_W-1:0] kept_seq [DATA_DEPTH];
   logic [DATA_DEPTH-1:0] kept_replay;
   logic [DATA_DEPTH-1:0] kept_granted;
+  logic [DATA_DEPTH-1:0] kept_withdrawn;
   logic [DATA_COUNT_W-1:0] insert_place;
 
   assign result_granted = send_flight_grant[1];
   assign data_push = result_valid && result_send && result_ok
                   && peer_enable[result_peer] && !peer_hold[result_peer];
+  assign rewind_result = result_valid && (result_nak || result_expiry) && result_ok;
 
   // the ring port's owner is chosen from registers, so the queue keeps its own flag of not being empty
   logic [DATA_COUNT_W-1:0] data_count_next;
@@ -562,11 +593,16 @@ module teb_tx_sender
         kept_seq[d] = data_seq[d+1];
         kept_replay[d] = data_replay[d+1];
         kept_granted[d] = data_granted[d+1];
+        kept_withdrawn[d] = data_withdrawn[d+1];
       end else begin
         kept_peer[d] = data_peer[d];
         kept_seq[d] = data_seq[d];
         kept_replay[d] = data_replay[d];
         kept_granted[d] = data_granted[d];
+        kept_withdrawn[d] = data_withdrawn[d];
+      end
+      if (rewind_result && kept_peer[d] == result_peer) begin
+        kept_withdrawn[d] = 1'b1;
       end
     end
     kept_count = data_count - DATA_COUNT_W'(data_pop);
@@ -587,21 +623,24 @@ module teb_tx_sender
         data_seq[d] <= result_seq;
         data_replay[d] <= result_replay;
         data_granted[d] <= result_granted;
+        data_withdrawn[d] <= 1'b0;
       end else if (data_push && insert_place < DATA_COUNT_W'(d)) begin
         data_peer[d] <= kept_peer[d > 0 ? d - 1 : 0];
         data_seq[d] <= kept_seq[d > 0 ? d - 1 : 0];
         data_replay[d] <= kept_replay[d > 0 ? d - 1 : 0];
         data_granted[d] <= kept_granted[d > 0 ? d - 1 : 0];
+        data_withdrawn[d] <= kept_withdrawn[d > 0 ? d - 1 : 0];
       end else begin
         data_peer[d] <= kept_peer[d];
         data_seq[d] <= kept_seq[d];
         data_replay[d] <= kept_replay[d];
         data_granted[d] <= kept_granted[d];
+        data_withdrawn[d] <= kept_withdrawn[d];
       end
     end
   end
 
-  assign data_head_keep = peer_enable[data_peer[0]] && !peer_hold[data_peer[0]];
+  assign data_head_keep = peer_enable[data_peer[0]] && !peer_hold[data_peer[0]] && !data_withdrawn[0];
 
   // Credit requests: a peer whose oldest parked TLP waits for credit counts quarter-RETX_TIMEOUT ticks, and
   // asks after five of them, so the first request goes out between 1 and 1.25 RETX_TIMEOUT and the next
@@ -706,10 +745,11 @@ module teb_tx_sender
 
   assign ring_claim_rx = rx_capture_valid && rx.nak;
   assign ring_claim_expiry = expiry_capture_valid;
-  // A head does not start in the cycle of a replay's send result, which may put that replay ahead of it.
+  // A head does not start in the cycle of a replay's send result, which may put that replay ahead of it, nor
+  // in that of a NAK or expiry result, which may withdraw it.
   logic replay_result;
 
-  assign replay_result = result_valid && result_send && !result_granted;
+  assign replay_result = (result_valid && result_send && !result_granted) || rewind_result;
   assign start_data = data_any && data_head_keep && !next_valid && !issue_active && !replay_result
                    && !ring_claim_rx && !ring_claim_expiry;
   assign data_pop = (next_sent && next_queued) || discard_data;
@@ -751,7 +791,13 @@ module teb_tx_sender
 
   // A grant's frame that is next but has not started yields to the first frame of a replay that enters the
   // queue ahead of it. Its reads stop and its beats are taken back, and it is read again when its turn comes.
-  assign next_yield_now = data_push && !result_granted && head_issued && !next_first && !next_sent && !next_yield;
+  // A next frame of a peer whose NAK or expiry result comes in yields too, unless it is the fast replay still
+  // waiting for its own result. It is withdrawn, or dropped if it was not queued.
+  logic next_withdraw;
+
+  assign next_withdraw = rewind_result && next_valid && next_peer == result_peer && !next_spec;
+  assign next_yield_now = ((data_push && !result_granted && head_issued && !next_first) || next_withdraw)
+                       && !next_sent && !next_yield;
   assign next_cancel = spec_cancel || next_yield;
 
   always_ff @(posedge clk_t) begin
@@ -1149,6 +1195,8 @@ module teb_tx_sender
 
   next_is_head: assert property (@(posedge clk_t) disable iff (rst_t)
                                  next_sent && next_queued |-> data_peer[0] == next_peer && data_seq[0] == next_seq);
+  next_not_withdrawn: assert property (@(posedge clk_t) disable iff (rst_t)
+                                       next_sent && next_queued |-> !data_withdrawn[0]);
   assign candidate_taken = header0 && !select_data;
 
   always_ff @(posedge clk_t) begin
@@ -1226,6 +1274,31 @@ module teb_tx_sender
   assign data_header = header1 && frame_data;
   assign zero_peer = lowest_index(zero_report);
 
+  // A withdrawn frame has moved the peer state's highest sent sequence without leaving, so a replay is also
+  // judged against the sequence after the highest one that left. Both lie within a window of 16 frames,
+  // so 5 bits tell behind from ahead.
+  logic [4:0] line_high [PEERS];
+  logic [4:0] line_ahead;
+  logic line_behind;
+
+  assign line_ahead = 5'(frame_seq) - line_high[frame_peer];
+  assign line_behind = line_ahead[4];
+
+  always_ff @(posedge clk_t) begin
+    if (rst_t) begin
+      for (int p = 0; p < PEERS; p++) begin
+        line_high[p] <= '0;
+      end
+    end else begin
+      if (data_header && !line_behind) begin
+        line_high[frame_peer] <= 5'(frame_seq) + 5'd1;
+      end
+      if (result_valid && result_reset) begin
+        line_high[result_peer] <= '0;
+      end
+    end
+  end
+
   always_ff @(posedge clk_t) begin
     if (rst_t) begin
       sent_valid <= 1'b0;
@@ -1234,7 +1307,7 @@ module teb_tx_sender
     end else begin
       sent_valid <= data_header || zero_report != '0;
       count_sent <= data_header;
-      count_replayed <= data_header && frame_replay;
+      count_replayed <= data_header && frame_replay && line_behind;
     end
   end
 

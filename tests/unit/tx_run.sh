@@ -22,7 +22,6 @@ seeds="1 2 3"
 # passes the runner only while every error in its log is that reason, and fails it once it passes, so that
 # the entry is removed.
 declare -A miss_reason
-miss_reason[replayorder]='^[0-9]+: error: round [0-9]+: after NAK [0-9]+ peer [0-9]+ received [0-9 ]+, expected each of [0-9]+ to [0-9]+ once, in order$'
 gated_tests=" basic replay stall np down restart remote control reset "
 
 rm -rf "$out/obj"
