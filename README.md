@@ -130,7 +130,7 @@ The fourth mends seven defects that simulation at the ports found in release
 | a 3DW TLP of 65 dwords passed the ingress and never passed the receiver | the ingress drops a TLP with more than 64 dwords of data as malformed, and the receiver fails one of more than 17 beats (commit acadd9c) | `tests/tlp_length`, case `oversize` |
 | a table write taken just before both resets landed after them, and a response could follow with nothing outstanding | the CSR takes the cfg reset from its synchronizer as well, without a cfg_clk edge (commit f18e7e8) | `tests/csr_reset`, case `both_resets`; `tools/four_state.sh --netlist` |
 | a table access that a core reset alone met could answer OKAY wrongly | the CSR answers a table or counter access only once the core side has done it, and repeats it otherwise (commit d3fbcdb) | `tests/csr_reset`, case `core_reset` |
-| the sender applied its order only as jobs entered its queue | the next frame is chosen again every cycle until its first header beat leaves, and a replay's first frame enters the data queue ahead of grant frames (commit f56747b) | TX unit bench cases `sendorder`, `replayfirst`, `answerfirst`, `restartstop`; `replayorder` is a listed miss (below) |
+| the sender applied its order only as jobs entered its queue | the next frame is chosen again every cycle until its first header beat leaves, and a replay's first frame enters the data queue ahead of grant frames (commit f56747b). A NAK or an expiry withdraws the peer's frames queued before it, which the replay sends again in sequence (commit 06ed316) | TX unit bench cases `sendorder`, `replayfirst`, `replayorder`, `answerfirst`, `restartstop` |
 
 A four-state run of the synthesized netlist then still went unknown on
 `mac_tx_tvalid`, because a peer's reply deadline, which has no reset, was
@@ -215,11 +215,10 @@ These targets are open on the head:
 | core_clk insertion, every flop and macro | 361.3 ps at SS against 350 in the caca6cc layout (`make clock-report`); the head's clock stage read 352.0 ps | every tree below the taps came out about 10 ps later than in the layout before the channel below the notch corner, since placement moved throughout (the pacer's and CSR's registers spread under the notch); the latest registers are region T's behind bank gates. No attempt to bring it back was made |
 | ACK-only frames' wait on a full line | no bound (specification, ACK-only frames, gives none) | the sender serves ACK-only frames only when no data frame and no other control frame waits, so on a line full of grant frames a receive-only peer's timer can run out |
 
-Two own tests miss their targets on the RTL, and run as listed misses:
+One own test misses its target on the RTL, and its two cases run as listed misses:
 
 | test | figure | what limits it |
 |---|---|---|
-| `tests/unit/tx_run.sh`, case `replayorder` | after a NAK, a grant frame of the same peer that was queued before it leaves after the replay's first frame with its old sequence number, so the peer receives a frame out of order or twice, against the interface document's "the grant is used for the peer's next frame" (Requests that meet) | a replay's first frame enters the data queue ahead of every grant frame, but frames of the same peer already queued keep their sequence numbers; each such frame costs an out-of-order drop and another NAK, and no TLP is lost |
 | `tests/unit/rx_run.sh`, cases `npackwait` and `all` | an ACK request of non-posted egress reaches the transmit side 136 to 140 cycles after the TLP's last beat, against 32 (specification, Non-posted TLPs and credits) | the RX path passes waiting requests by a free-running scan of one peer a cycle, and a request whose turn falls on a frame event waits a whole scan again; at one beat per cycle the frame events can take the same turn of every scan until the frames stop |
 
 On the caca6cc layout's RTL, `tests/frame_limit` fails too (the sender's race
