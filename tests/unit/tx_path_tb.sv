@@ -1617,6 +1617,57 @@ module tx_path_tb;
         end
       end
 
+      // Peer 1 has frame base out, and the held line keeps a long frame in the output and another as the next
+      // frame, so a NAK takes the queued path. A new frame of peer 1 is granted while NAK base arrives, at
+      // offsets that sweep the grant's send across the NAK's way through the peer state. Peer 1 must then
+      // receive base and base + 1, each once and in order.
+      "replaygrant": begin
+        for (int offset = 0; offset < 40; offset++) begin
+          automatic logic [SEQ_W-1:0] base = rx_expected[1];
+          automatic int mark;
+          automatic int next;
+          automatic logic in_order;
+          automatic string seen;
+          rx_event_t fields;
+          ack_hold[1] = 1'b1;
+          queue_tlp(1, 8, 1'b0, 1'b1, 0);
+          wait_idle(2000);
+          ready_percent = 0;
+          queue_tlp(2, 64, 1'b0, 1'b1, 0);
+          queue_tlp(3, 8, 1'b0, 1'b1, 0);
+          wait_cycles(200);
+          if (!txq_valid) begin
+            fail($sformatf("offset %0d: no frame held in the output before the NAK", offset));
+          end
+          mark = sent_order.size();
+          fields = ack_event(1, base);
+          fields.nak = 1'b1;
+          queue_tlp(1, 8, 1'b0, 1'b1, 0);
+          schedule_event(offset, fields);
+          wait_cycles(100);
+          ready_percent = 100;
+          wait_idle(8000);
+          next = int'(base);
+          in_order = 1'b1;
+          seen = "";
+          for (int f = mark; f < sent_order.size(); f++) begin
+            if (sent_order[f].flags[FLAG_DATA] && sent_order[f].peer == 1) begin
+              seen = {seen, $sformatf(" %0d", sent_order[f].seq)};
+              in_order = in_order && sent_order[f].seq == next;
+              next++;
+            end
+          end
+          $display("%0d: offset %0d, NAK %0d: %s", cycle, offset, base, order_from(mark));
+          if (!in_order || next != int'(base) + 2) begin
+            fail($sformatf("offset %0d: after NAK %0d peer 1 received%s, expected %0d and %0d once, in order", offset,
+                           base, seen, base, int'(base) + 1));
+          end
+          ack_hold[1] = 1'b0;
+          schedule_event(1, ack_event(1, rx_expected[1]));
+          wait_idle(4000);
+        end
+      end
+
       // A NAK to peer 2 is raised, then a restart answer to peer 3, while the held line keeps a data frame to
       // peer 1 in the output. The answer must leave before the NAK.
       "answerfirst": begin

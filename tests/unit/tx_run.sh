@@ -14,7 +14,7 @@ sources="rtl/teb_pkg.sv rtl/macro_models/fakeram_256x64.sv rtl/macro_models/fake
 tests=("$@")
 if [ ${#tests[@]} -eq 0 ]; then
   tests=(basic replay stream burst workload stall peers pack window pagecap drops np credit down restart dropopen remote control reset
-    slotreuse expiryrace nakrace resetslots ackreplay sendorder replayfirst replayorder answerfirst restartstop)
+    slotreuse expiryrace nakrace resetslots ackreplay sendorder replayfirst replayorder replaygrant answerfirst restartstop)
 fi
 seeds="1 2 3"
 
