@@ -130,7 +130,7 @@ The fourth mends seven defects that simulation at the ports found in release
 | a 3DW TLP of 65 dwords passed the ingress and never passed the receiver | the ingress drops a TLP with more than 64 dwords of data as malformed, and the receiver fails one of more than 17 beats (commit acadd9c) | `tests/tlp_length`, case `oversize` |
 | a table write taken just before both resets landed after them, and a response could follow with nothing outstanding | the CSR takes the cfg reset from its synchronizer as well, without a cfg_clk edge (commit f18e7e8) | `tests/csr_reset`, case `both_resets`; `tools/four_state.sh --netlist` |
 | a table access that a core reset alone met could answer OKAY wrongly | the CSR answers a table or counter access only once the core side has done it, and repeats it otherwise (commit d3fbcdb) | `tests/csr_reset`, case `core_reset` |
-| the sender applied its order only as jobs entered its queue | the next frame is chosen again every cycle until its first header beat leaves, and a replay's first frame enters the data queue ahead of grant frames (commit f56747b). A NAK or an expiry withdraws the peer's frames queued before it, which the replay sends again in sequence (commit 06ed316) | TX unit bench cases `sendorder`, `replayfirst`, `replayorder`, `answerfirst`, `restartstop` |
+| the sender applied its order only as jobs entered its queue | the next frame is chosen again every cycle until its first header beat leaves, and a replay's first frame enters the data queue ahead of grant frames (commit f56747b). A NAK or an expiry withdraws the peer's frames queued before it, which the replay sends again in sequence (commit 06ed316) | TX unit bench cases `sendorder`, `replayfirst`, `replayorder`, `replaygrant`, `answerfirst`, `restartstop` |
 
 A four-state run of the synthesized netlist then still went unknown on
 `mac_tx_tvalid`, because a peer's reply deadline, which has no reset, was
