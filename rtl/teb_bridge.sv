@@ -111,6 +111,7 @@ module teb_bridge
   logic [TS_W-1:0] now;
   logic [PEERS-1:0] peer_ready;
   logic [PEERS-1:0] peer_unacked;
+  logic [PEERS-1:0] peer_due;
   logic grant_valid;
   logic [PEER_W-1:0] grant_peer;
   logic grant_ready;
@@ -248,6 +249,7 @@ module teb_bridge
     .tbl_rdata        (tbl_rdata),
     .peer_ready       (peer_ready),
     .peer_unacked     (peer_unacked),
+    .peer_due         (peer_due),
     .grant_valid      (grant_valid),
     .grant_peer       (grant_peer),
     .grant_ready      (grant_ready),
@@ -290,6 +292,7 @@ module teb_bridge
     .now              (now),
     .peer_ready       (peer_ready),
     .peer_unacked     (peer_unacked),
+    .peer_due         (peer_due),
     .grant_valid      (grant_valid),
     .grant_peer       (grant_peer),
     .grant_ready      (grant_ready),

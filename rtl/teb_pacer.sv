@@ -8,6 +8,7 @@ module teb_pacer
   output logic [TS_W-1:0]     now,
   input  logic [PEERS-1:0]    peer_ready,
   input  logic [PEERS-1:0]    peer_unacked,
+  output logic [PEERS-1:0]    peer_due,
   output logic                grant_valid,
   output logic [PEER_W-1:0]   grant_peer,
   input  logic                grant_ready,
@@ -34,6 +35,9 @@ module teb_pacer
 
   // a sent report is scheduled four cycles after the cycle it was presented in
   localparam logic [TS_W-1:0] SENT_LATENCY = 16'd4;
+
+  // a peer counts as due this many cycles ahead of its next-send time
+  localparam logic [TS_W-1:0] DUE_LEAD = 16'd32;
 
   // elapsed time is measured two cycles before the expiry pulse leaves
   localparam logic [TS_W-1:0] TIMER_ADVANCE = 16'd2;
@@ -482,6 +486,28 @@ module teb_pacer
 
   // a pace reset captured in the cycle of a grant was presented before the grant, which therefore uses it up
   assign eligible_next = ~grant_hit & (reset_hit | eligible | (reached & armed));
+
+  // A peer is due from DUE_LEAD cycles ahead of its next-send time until it is granted, so that the framer
+  // can close the frame that it is filling for that peer before the grant asks for it.
+  logic [PEERS-1:0] reached_ahead;
+
+  always_ff @(posedge clk_p) begin
+    for (int p = 0; p < PEERS; p++) begin
+      if (rst_p || schedule_hit[p]) begin
+        reached_ahead[p] <= 1'b0;
+      end else begin
+        reached_ahead[p] <= time_reached(now + DUE_LEAD, next_send[p]);
+      end
+    end
+  end
+
+  always_ff @(posedge clk_p) begin
+    if (rst_p) begin
+      peer_due <= '0;
+    end else begin
+      peer_due <= eligible_next | (~grant_hit & armed & reached_ahead);
+    end
+  end
 
   always_ff @(posedge clk_p) begin
     if (rst_p) begin

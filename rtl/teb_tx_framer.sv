@@ -38,6 +38,7 @@ module teb_tx_framer
   input  logic [PEER_W-1:0]      close_peer,
   output logic                   close_done,
   output logic                   close_made,
+  input  logic [PEERS-1:0]       close_ahead,
   input  logic                   drop_valid,
   input  logic [PEER_W-1:0]      drop_peer,
   output logic                   drop_done,
@@ -558,9 +559,31 @@ module teb_tx_framer
   assign engine_taken = engine_event && !writer_event && event_ready;
   assign rollback_frees = rollback ? rollback_count + 2'(allocate) : 2'd0;
 
-  // closing after the last TLP of a full frame, or of a frame that a grant waits for
+  // Closing after the last TLP of a full frame, of a frame that a grant waits for, or of the frame of a
+  // peer that is due and has no other frame to send. The last is judged a cycle late from the sender's
+  // view, which sees a close two cycles after the copies do, so a peer stays out of it for that long.
+  logic ahead_now;
+  logic [1:0] settle_valid;
+  logic [PEER_W-1:0] settle_peer [2];
+  logic close_ahead_current;
+
+  assign ahead_now = close_ahead[current_peer]
+                  && !(flight_valid[0] && flight_peer[0] == current_peer)
+                  && !(flight_valid[1] && flight_peer[1] == current_peer)
+                  && !(flight_valid[2] && flight_peer[2] == current_peer)
+                  && !(settle_valid[0] && settle_peer[0] == current_peer)
+                  && !(settle_valid[1] && settle_peer[1] == current_peer);
+
+  always_ff @(posedge clk_t) begin
+    if (rst_t) begin
+      close_ahead_current <= 1'b0;
+    end else begin
+      close_ahead_current <= ahead_now && !close_taken && !engine_taken;
+    end
+  end
+
   assign close_now = closed_effective(current_peer, closed, flight_valid, flight_peer[0], flight_peer[1], flight_peer[2]) < 5'd15;
-  assign close_wanted = (frame_full || writer_close_request) && close_now;
+  assign close_wanted = (frame_full || writer_close_request || close_ahead_current) && close_now;
   assign close_after = tlp_end && !rollback && close_wanted;
 
   always_comb begin
@@ -1157,8 +1180,10 @@ module teb_tx_framer
   always_ff @(posedge clk_t) begin
     if (rst_t) begin
       flight_valid <= '0;
+      settle_valid <= '0;
     end else begin
       flight_valid <= {flight_valid[1:0], close_taken || engine_taken};
+      settle_valid <= {settle_valid[0], flight_valid[2]};
     end
   end
 
@@ -1166,6 +1191,8 @@ module teb_tx_framer
     flight_peer[0] <= close_taken ? current_peer : engine_peer;
     flight_peer[1] <= flight_peer[0];
     flight_peer[2] <= flight_peer[1];
+    settle_peer[0] <= flight_peer[2];
+    settle_peer[1] <= settle_peer[0];
   end
 
   // per-peer arrays, written through from the working copy

@@ -30,6 +30,7 @@ module teb_tx_path
 
   output logic [PEERS-1:0]      peer_ready,
   output logic [PEERS-1:0]      peer_unacked,
+  input  logic [PEERS-1:0]      peer_due,
   input  logic                  grant_valid,
   input  logic [PEER_W-1:0]     grant_peer,
   output logic                  grant_ready,
@@ -92,6 +93,7 @@ module teb_tx_path
 
   // framer and sender
   logic [PEERS-1:0] open_frame;
+  logic [PEERS-1:0] close_ahead;
   logic [PEERS-1:0] credit_blocked;
   logic close_valid;
   logic [PEER_W-1:0] close_peer;
@@ -251,6 +253,7 @@ module teb_tx_path
     .close_peer         (close_peer),
     .close_done         (close_done),
     .close_made         (close_made),
+    .close_ahead        (close_ahead),
     .drop_valid         (drop_valid),
     .drop_peer          (drop_peer),
     .drop_done          (drop_done),
@@ -342,6 +345,8 @@ module teb_tx_path
     .now                    (now),
     .peer_ready             (peer_ready),
     .peer_unacked           (peer_unacked),
+    .peer_due               (peer_due),
+    .close_ahead            (close_ahead),
     .grant_valid            (grant_valid),
     .grant_peer             (grant_peer),
     .grant_ready            (grant_ready),

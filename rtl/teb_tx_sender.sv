@@ -12,6 +12,8 @@ module teb_tx_sender
   // pacer
   output logic [PEERS-1:0]       peer_ready,
   output logic [PEERS-1:0]       peer_unacked,
+  input  logic [PEERS-1:0]       peer_due,
+  output logic [PEERS-1:0]       close_ahead,
   input  logic                   grant_valid,
   input  logic [PEER_W-1:0]      grant_peer,
   output logic                   grant_ready,
@@ -1591,11 +1593,14 @@ module teb_tx_sender
     if (rst_t) begin
       peer_ready <= '0;
       peer_unacked <= '0;
+      close_ahead <= '0;
     end else begin
       for (int p = 0; p < PEERS; p++) begin
         peer_ready[p] <= peer_enable[p] && !restarting[p] && !down[p] && !peer_hold[p]
                       && (closed[p*4 +: 4] != sent[p*4 +: 4] || (open_frame[p] && closed[p*4 +: 4] != 4'd15));
         peer_unacked[p] <= sent[p*4 +: 4] != '0;
+        close_ahead[p] <= peer_due[p] && peer_enable[p] && !restarting[p] && !down[p] && !peer_hold[p]
+                       && open_frame[p] && closed[p*4 +: 4] == sent[p*4 +: 4];
       end
     end
   end

@@ -48,6 +48,7 @@ module tx_path_tb;
   logic [31:0] tbl_rdata;
   logic [PEERS-1:0] peer_ready;
   logic [PEERS-1:0] peer_unacked;
+  logic [PEERS-1:0] pacer_due;
   logic grant_valid;
   logic [PEER_W-1:0] grant_peer;
   logic model_grant_valid = 1'b0;
@@ -143,6 +144,7 @@ module tx_path_tb;
     .tbl_rdata        (tbl_rdata),
     .peer_ready       (peer_ready),
     .peer_unacked     (peer_unacked),
+    .peer_due         (use_pacer ? pacer_due : '0),
     .grant_valid      (grant_valid),
     .grant_peer       (grant_peer),
     .grant_ready      (grant_ready),
@@ -279,6 +281,7 @@ module tx_path_tb;
     .now              (pacer_now),
     .peer_ready       (use_pacer ? peer_ready : '0),
     .peer_unacked     (use_pacer ? peer_unacked : '0),
+    .peer_due         (pacer_due),
     .grant_valid      (pacer_grant_valid),
     .grant_peer       (pacer_grant_peer),
     .grant_ready      (use_pacer && grant_ready),
