@@ -96,12 +96,14 @@ taken back and the frame closes at the TLP before it. When that TLP was the
 frame's first, no frame is left to close, no sequence number is taken, and the
 grant is answered by a sent report with L = 0 (Pacing).
 
-A peer is due from 32 cycles before its next-send time until it is granted
+A peer is due from 16 cycles before its next-send time until it is granted
 (Pacing). When the framer ends a TLP in the open frame of a due peer that has
-no closed frame waiting, it closes that frame after the TLP, as it would for a
-grant. The grant then finds a closed frame and is sent at once. Without this, a
-peer whose TLPs arrive alone, back to back, had each grant wait for the TLP in
-progress, and the frames of such a stream left gaps on ``mac_tx``.
+no closed frame waiting, and no further TLP for that peer waits at its input,
+it closes that frame after the TLP, as it would for a grant. The grant then
+finds a closed frame and is sent at once. Without this, a peer whose TLPs
+arrive alone had each grant wait for the TLP in progress, and the frames of
+such a stream left gaps on ``mac_tx``. A peer with TLPs waiting keeps its frame
+open, since they fill it at once, and its frames keep their size.
 
 The grant waits for the TLP's last beat for as long as the switch port takes to
 deliver it, since gaps in ``tlp_in_valid`` are allowed. While it waits it holds
@@ -327,7 +329,7 @@ frame of L beats sent to peer p, the pacer sets
 L counts the frame's beats on the line, header and padding included, so it is at
 least 4. Every grant that the sender takes is answered by one sent report, with
 L = 0 when no frame left, and the peer becomes eligible again only after that
-report. A peer is due while it is eligible, and also from 32 cycles before
+report. A peer is due while it is eligible, and also from 16 cycles before
 its next-send time once that time is set, until it is granted. After a core reset every peer is eligible, and a rate entry not written
 since the reset reads as PACE_INIT_INTERVAL and PACE_TARGET. The next-send time
 counts from ``now`` in the cycle of the sent report, is written 4 cycles later,

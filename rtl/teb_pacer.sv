@@ -37,7 +37,7 @@ module teb_pacer
   localparam logic [TS_W-1:0] SENT_LATENCY = 16'd4;
 
   // a peer counts as due this many cycles ahead of its next-send time
-  localparam logic [TS_W-1:0] DUE_LEAD = 16'd32;
+  localparam logic [TS_W-1:0] DUE_LEAD = 16'd16;
 
   // elapsed time is measured two cycles before the expiry pulse leaves
   localparam logic [TS_W-1:0] TIMER_ADVANCE = 16'd2;

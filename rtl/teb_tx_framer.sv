@@ -560,12 +560,14 @@ module teb_tx_framer
   assign rollback_frees = rollback ? rollback_count + 2'(allocate) : 2'd0;
 
   // Closing after the last TLP of a full frame, of a frame that a grant waits for, or of the frame of a
-  // peer that is due and has no other frame to send. The last is judged a cycle late from the sender's
-  // view, which sees a close two cycles after the copies do, so a peer stays out of it for that long.
+  // peer that is due, has no other frame to send and has no further TLP waiting. The due peer is judged a
+  // cycle late from the sender's view, which sees a close two cycles after the copies do, so a peer stays
+  // out of it for that long.
   logic ahead_now;
   logic [1:0] settle_valid;
   logic [PEER_W-1:0] settle_peer [2];
   logic close_ahead_current;
+  logic close_early;
 
   assign ahead_now = close_ahead[current_peer]
                   && !(flight_valid[0] && flight_peer[0] == current_peer)
@@ -583,7 +585,7 @@ module teb_tx_framer
   end
 
   assign close_now = closed_effective(current_peer, closed, flight_valid, flight_peer[0], flight_peer[1], flight_peer[2]) < 5'd15;
-  assign close_wanted = (frame_full || writer_close_request || close_ahead_current) && close_now;
+  assign close_wanted = (frame_full || writer_close_request || close_early) && close_now;
   assign close_after = tlp_end && !rollback && close_wanted;
 
   always_comb begin
@@ -702,6 +704,9 @@ module teb_tx_framer
       candidate_last_full = head_last_full;
     end
   end
+
+  // a due peer's frame stays open while its next TLP is already in view
+  assign close_early = close_ahead_current && !(candidate_valid && candidate_sop && candidate_peer == current_peer);
 
   assign park_pick_current = park_pick_valid
                           && park_valid[park_pick_entry]
