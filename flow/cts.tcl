@@ -396,10 +396,11 @@ dict for {tap gates} $taps {
   }
 }
 
-# The regional gates take a stronger SLVT cell than the RTL's, which drives the tree's root and the macro
-# drivers some 25 ps sooner and leaves room for the bank gates' level below.
+# The regional gates take the strongest SLVT gate, which drives the first level of its tree directly once
+# the tree builder's root buffer is taken out below.
+set regional_gate_cell ICGx8DC_ASAP7_75t_SL
 foreach gate [concat {*}[dict values $taps]] {
-  [sta::sta_to_db_inst $gate] swapMaster [[ord::get_db] findMaster ICGx5_ASAP7_75t_SL]
+  [sta::sta_to_db_inst $gate] swapMaster [[ord::get_db] findMaster $regional_gate_cell]
 }
 
 # The root mux stands at its port and the mac_clk mux at its own.
@@ -533,11 +534,11 @@ estimate_parasitics -placement
 
 # trunk latency
 # Every tap is brought to the planned latency at its gates' clock pins. A tap that comes early gets padding
-# buffers at its gates; the sizes of its buffers, from the tap back, then trim it. The bank gates add a
-# level below region T's gate, so the taps aim 16 ps below the plan's 140 ps, within the 20 ps that the
-# specification allows, and the latest registers keep their margin under the insertion limit. Routing has
-# made the taps 3 to 9 ps later than this estimate, never earlier.
-set tap_latency 124.0
+# buffers at its gates; the sizes of its buffers, from the tap back, then trim it. The taps aim 10 ps below
+# the plan's 140 ps, so that the latest registers keep their margin under the insertion limit, while the
+# routed taps keep some 8 ps from the plan's lower bound of 120 ps. Routing has put the taps 0.4 to 2.2 ps
+# after this estimate.
+set tap_latency 130.0
 set tap_tolerance 3.0
 set pad_step 25.0
 set trim_sizes {BUFx2 BUFx3 BUFx4 BUFx5 BUFx6f BUFx8 BUFx10 BUFx12 BUFx12f BUFx16f BUFx24}
@@ -566,7 +567,7 @@ proc insert_pad {tap} {
   dict lappend trunk $tap $pad
 }
 
-proc trim_stage {tap inst {flavour L}} {
+proc trim_stage {tap inst flavour} {
   global trim_sizes tap_latency
   set best {}
   foreach size $trim_sizes {
@@ -581,7 +582,19 @@ proc trim_stage {tap inst {flavour L}} {
   $inst swapMaster [lindex $best 1]
 }
 
-foreach round {1 2} {
+proc tap_in_tolerance {tap} {
+  global tap_latency tap_tolerance
+  expr {abs([measure_tap $tap] - $tap_latency) <= $tap_tolerance}
+}
+
+# Tap R's trunk wraps under the notch and stays late at every LVT size. A tap still late after its LVT
+# trims takes SLVT cells for its trunk, trimmed from the tap back in the same way: with LVT alone tap R
+# came to 147 ps after routing and its latest register to 352.7 ps at SS. Every first trunk buffer loads
+# the root mux, so a trim of one tap moves the others. After an SLVT trim of tap R's first buffer the
+# other three taps came 3.6 ps early, and tap P reached 118.9 ps routed. The rounds therefore go on
+# until every tap is within its tolerance in one round, and each buffer keeps its flavour when trimmed.
+set tap_rounds 6
+for {set round 1} {$round <= $tap_rounds} {incr round} {
   dict for {tap gates} $taps {
     set latency [measure_tap $tap]
     set step $pad_step
@@ -591,22 +604,26 @@ foreach round {1 2} {
       set step [expr {$padded - $latency}]
       set latency $padded
     }
-    foreach inst [lreverse [dict get $trunk $tap]] {
-      if {abs([measure_tap $tap] - $tap_latency) <= $tap_tolerance} break
-      trim_stage $tap $inst
+    foreach flavour {L SL} {
+      if {$flavour eq "SL" && [measure_tap $tap] <= $tap_latency + $tap_tolerance} break
+      foreach inst [lreverse [dict get $trunk $tap]] {
+        if {[tap_in_tolerance $tap]} break
+        if {$flavour eq "L" && [string match *_SL [[$inst getMaster] getName]]} {
+          trim_stage $tap $inst SL
+        } else {
+          trim_stage $tap $inst $flavour
+        }
+      }
     }
   }
-}
-
-# Tap R's trunk wraps under the notch and stays late at every LVT size. A tap still late after the trims
-# takes SLVT cells for its trunk, whose lower delay brings its gated registers back under the insertion
-# limit: with LVT alone tap R came to 147 ps after routing and its latest register to 352.7 ps at SS.
-dict for {tap gates} $taps {
-  if {[measure_tap $tap] <= $tap_latency + $tap_tolerance} continue
-  foreach inst [lreverse [dict get $trunk $tap]] {
-    if {abs([measure_tap $tap] - $tap_latency) <= $tap_tolerance} break
-    trim_stage $tap $inst SL
+  set missed {}
+  foreach tap [dict keys $taps] {
+    if {![tap_in_tolerance $tap]} {
+      lappend missed $tap
+    }
   }
+  puts "tap trim round $round: [expr {[llength $missed] ? "taps $missed out of tolerance" : "every tap within tolerance"}]"
+  if {![llength $missed]} break
 }
 detailed_placement
 estimate_parasitics -placement
@@ -632,8 +649,86 @@ dict for {tap gates} $taps {
 dict set trees cfg [list cfg_clk $cfg_net]
 dict set trees mac [list mac_clk $mac_net]
 set tree_net_names [lmap {name tree} $trees {[sta::sta_to_db_net [lindex $tree 1]] getName}]
+# The tree builder built the cfg_clk and mac_clk trees 20 to 35 ps slower, with their root buffers far from
+# their muxes, when the regional gates were ICGx8DC during its run. The gates therefore build as ICGx5, the
+# cell that the builder saw before, and take the stronger cell again afterwards, which the taps were
+# trimmed with.
+set tree_gate_cell ICGx5_ASAP7_75t_SL
+foreach gate [concat {*}[dict values $taps]] {
+  [sta::sta_to_db_inst $gate] swapMaster [[ord::get_db] findMaster $tree_gate_cell]
+}
 clock_tree_synthesis -clk_nets $tree_net_names -buf_list $tree_buffers -root_buf $tree_root_buffer \
   -sink_clustering_size $tree_fanout {*}$tree_options
+foreach gate [concat {*}[dict values $taps]] {
+  [sta::sta_to_db_inst $gate] swapMaster [[ord::get_db] findMaster $regional_gate_cell]
+}
+
+# The tree builder puts a root buffer beside each regional gate, which then drives the first level's long
+# wires. Region T's registers cover the whole core from one gate, and that buffer added a sixth level of
+# some 27 ps to its latest registers, which set the insertion of every tree once balanced. The latest
+# tree's gate therefore drives the first level itself, where that brings the tree's mean sooner, and the
+# next latest is judged in its turn. Behind an earlier tree the buffer stays, since the balance below puts
+# delay cells there, and a delay cell would drive the first level's wires slowly.
+proc tree_mean {tree} {
+  lassign $tree clock net
+  mean_latency $clock [sample [tree_sinks $net]]
+}
+
+proc take_out_root_buffer {gate tree} {
+  set net [sta::sta_to_db_net [driven_net $gate]]
+  set loads [net_loads [driven_net $gate]]
+  if {[llength $loads] != 1 || ![is_repeater [get_cells -of_objects $loads]]} {
+    return 0
+  }
+  set buffer [sta::sta_to_db_inst [get_cells -of_objects $loads]]
+  set buffer_net [[$buffer findITerm Y] getNet]
+  set before [tree_mean $tree]
+  set moved {}
+  foreach iterm [$buffer_net getITerms] {
+    if {[$iterm isInputSignal]} {
+      $iterm disconnect
+      $iterm connect $net
+      lappend moved $iterm
+    }
+  }
+  [$buffer findITerm A] disconnect
+  estimate_parasitics -placement
+  set after [tree_mean $tree]
+  if {$after >= $before} {
+    foreach iterm $moved {
+      $iterm disconnect
+      $iterm connect $buffer_net
+    }
+    [$buffer findITerm A] connect $net
+    estimate_parasitics -placement
+    return 0
+  }
+  odb::dbInst_destroy $buffer
+  odb::dbNet_destroy $buffer_net
+  puts [format "root buffer taken out behind %s: tree mean %.1f ps, before %.1f ps" [get_full_name $gate] $after $before]
+  return 1
+}
+
+set gate_trees {}
+dict for {tap gates} $taps {
+  foreach gate $gates {
+    dict set gate_trees [get_full_name $gate] [dict get $trees [string map {u_clock_control. {} .u_cell {}} [get_full_name $gate]]]
+  }
+}
+set root_buffers {}
+while {1} {
+  estimate_parasitics -placement
+  set latest {}
+  dict for {gate_name tree} $gate_trees {
+    set mean [tree_mean $tree]
+    if {![llength $latest] || $mean > [lindex $latest 1]} {
+      set latest [list $gate_name $mean]
+    }
+  }
+  set gate_name [lindex $latest 0]
+  if {$gate_name in $root_buffers || ![take_out_root_buffer [get_cells $gate_name] [dict get $gate_trees $gate_name]]} break
+  lappend root_buffers $gate_name
+}
 if {[llength $synchronizer_net]} {
   dict set trees synchronizer [list core_clk $synchronizer_net]
 }
@@ -692,11 +787,6 @@ dict for {name tree} $trees {
   }
 }
 set core_target [expr {$core_target - $balance_offset}]
-
-proc tree_mean {tree} {
-  lassign $tree clock net
-  mean_latency $clock [sample [tree_sinks $net]]
-}
 
 proc delay_root {name tree target} {
   global balance_tolerance tree_sizes
