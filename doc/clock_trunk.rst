@@ -19,13 +19,20 @@ straight line to the tap, so that the last drives the final stretch into the
 tap's gates. Trunk nets are routed at twice the width and twice the spacing of
 their layer. A tap that comes early gets padding buffers beside its gates, and
 the sizes of its buffers, from the tap back, then trim its latency to its aim
-within 3 ps. The aim is 124 ps, 16 ps below the plan's 140 ps and within the 20
-ps that the specification allows, because the bank gates leave region T's tree
-some 12 ps longer than it was without them. Tap R's trunk wraps under the
-notch and stays late at every LVT size: with LVT alone it came to 147 ps after
-routing, and the latest register behind its gate to 352.7 ps at SS. A tap still
-late after its trims therefore gets SLVT trunk buffers, trimmed from the tap
-back in the same way.
+within 3 ps. The aim is 130 ps, 10 ps below the plan's 140 ps, so that the
+latest registers keep their margin under the insertion limit while the routed
+taps stay some 8 ps above the plan's lower bound of 120 ps. Tap R's trunk wraps
+under the notch and stays late at every LVT size: with LVT alone it came to 147
+ps after routing, and the latest register behind its gate to 352.7 ps at SS. A
+tap still late after its trims therefore gets SLVT trunk buffers, trimmed from
+the tap back in the same way.
+
+The first buffer of every chain loads the root mux, so a trim at one tap moves
+the others. In the layout of commit ca0d396 the SLVT trim of tap R's first
+buffer, made after the other taps had been trimmed, left taps P, T and X 3.6 ps
+early, and tap P came to 118.9 ps routed, below the plan's 120. The trims
+therefore go round the four taps again until all of them lie within 3 ps of
+the aim in one round, and a buffer keeps its flavour when it is trimmed.
 
 The tap places are fixed figures of the frozen floorplan, where the registers
 and macros of each region gathered on the first placed database at the frozen
@@ -52,19 +59,23 @@ midway between the early and the late arrival, as the port budgets count it.
 tap   gates                place (um)   sinks' centre aim     after the tree   routed
                                         away (um)
 ====  ==================== ============ ============= ======= ================ ============
-R     u_gate_r, u_free_r   192.3, 88.2  12.8          124 ps  128.8 ps         131.7 ps
-T     u_gate_t, u_free_t   70.9, 92.7   6.5           124 ps  123.4 ps         126.7 ps
-X     u_gate_x, u_free_x   119.1, 163.8 18.5          124 ps  124.1 ps         125.1 ps
-P     u_free_p             81.4, 117.3  19.9          124 ps  126.7 ps         126.2 ps
+R     u_gate_r, u_free_r   192.3, 88.2  9.7           130 ps  132.3 ps         137.3 ps
+T     u_gate_t, u_free_t   70.9, 92.7   1.8           130 ps  131.8 ps         133.4 ps
+X     u_gate_x, u_free_x   119.1, 163.8 1.6           130 ps  130.0 ps         132.3 ps
+P     u_free_p             81.4, 117.3  31.8          130 ps  127.9 ps         128.4 ps
 ====  ==================== ============ ============= ======= ================ ============
 
 The latencies after the tree come from ``flow/cts.tcl`` with parasitics
 estimated from the placement. The routed latencies are those of ``make
-clock-report`` on the final database of commit caca6cc, with parasitics extracted
-by the flow (record 022 in ``runs/``). Every tap lies within 14.9 ps of the
-plan's 140 ps, and the specification allows 20. Tap R's buffers are three
-BUFx12f in SLVT; the others end in a BUFx16f and a BUFx4 or BUFx10 in LVT
-(``reports/7_cts_taps.txt``).
+clock-report`` on the final database of commit be7255a with the RTL of commit
+ca0d396, with parasitics extracted by the flow (record 023 in ``runs/``). Every
+tap lies within 11.6 ps of the plan's 140 ps, and the specification allows 20.
+Tap R's buffers are three BUFx12f in SLVT; the others start with a BUFx16f and
+end in a BUFx2, BUFx4 or BUFx6f in LVT (``reports/7_cts_taps.txt``). Routing
+put the taps 0.5 to 5.0 ps after the estimate, and the latest register 0.9 ps
+before it, so the estimate at the clock stage is the one to judge the trunk by.
+The clock wire value that ``flow/common.tcl`` sets takes no part in that
+estimate, which follows each net's likely layers.
 
 The plan was 150 ps until the first routed database. There the padded trees
 came out of routing some 5 ps later than the estimate, and the last flops of
@@ -73,8 +84,11 @@ gates, taps at 128 ps left the last flops of region T at 345 ps after the tree,
 and at 124 ps they reached 337.2 ps routed in release 1.2. With the descriptor
 store's 6,177 flops behind region T's gate, its latest register reached 344.6
 ps routed in release 1.3. In the layout of commit caca6cc, whose channel below
-the notch corner moved placement throughout, it reaches 361.3 ps, over the
-limit (record 022).
+the notch corner moved placement throughout, it reached 361.3 ps, over the
+limit, and 350.4 ps with the RTL of commit ca0d396 (record 022). With the
+trims in rounds, taps at 130 ps, the ICGx8DC regional gates and the root buffer
+taken out behind region T's gate, it reaches 341.4 ps on the same placement
+(record 023).
 
 Below the taps
 --------------
@@ -94,8 +108,22 @@ SLVT BUFx12, BUFx16f and BUFx24 with up to 64 sinks on a leaf, registers or bank
 gates, and the stage's hook bounds its skew at 30 ps and aims its slew at 70 ps.
 The bound on skew holds the bank gates' branches near the ungated registers
 beside them; at 60 ps they ended 40 ps apart, and hold repair paid for it. The
-regional gates take ICGx5 in SLVT in place of the RTL's ICGx2, which drives the
-tree's root some 10 ps sooner.
+regional gates take ICGx8DC in SLVT in place of the RTL's ICGx2. The tree
+builder built the cfg_clk and mac_clk trees 20 to 35 ps slower, with their root
+buffers far from their muxes, when the regional gates were ICGx8DC during its
+run, so the gates stand as ICGx5 while the trees are built and take ICGx8DC
+again afterwards, the cell that the taps were trimmed with.
+
+The tree builder puts a root buffer beside each regional gate. Region T's
+registers cover the whole core from one gate, and the tree with the latest mean
+sets the insertion of all trees once they are balanced. The stage therefore
+takes out the root buffer behind the latest tree's gate, so that the gate drives
+the first level itself, and keeps the change only where the tree's mean comes
+sooner: region T's mean came 7.5 ps sooner at the clock stage (331.6 against
+324.1 ps). A tree behind an earlier gate keeps its root buffer, since the
+balance puts delay cells at its root, and one of them would then drive the
+first level's wires with slow edges (187 ps of slew at region X's macro driver
+in a trial).
 
 The tree builder balances each tree alone. Afterwards every core_clk tree,
 gated or free, is brought to within 10 to 15 ps below the mean latency of the
@@ -187,47 +215,49 @@ extracted wires, the functional mode to 0 ps and both modes together to 5 ps.
 The clock stage no longer repairs hold on estimated wires. ``make
 hold-buffers`` counts the hold buffers of the final database by the kind of
 endpoint that they delay: 6,663 on commit e895e68, 6,727 in release 1.2 and
-9,265 in release 1.1 (records 020 and 021).
+9,265 in release 1.1 (records 020 and 021). The layouts of commit ca0d396 and of
+record 023 need 7,897 and 8,022, over the limit of 7,500.
 
 Results
 -------
 
 All figures are midway between early and late arrival, from ``make
-clock-report`` on the final database of commit e895e68 (record 021).
+clock-report`` on the final database of commit be7255a with the RTL of commit
+ca0d396 (record 023).
 
 ================================== ============ ========== ========== ==========
 quantity                           limit        routed SS  routed TT  routed FF
 ================================== ============ ========== ========== ==========
-core_clk insertion, all registers  350 ps       344.6 ps   264.8 ps   223.6 ps
+core_clk insertion, all registers  350 ps       341.4 ps   255.9 ps   218.7 ps
 and macros, latest
-core_clk skew over all regions     80 ps        35.9 ps    33.2 ps    35.8 ps
-cfg_clk insertion, latest          420 ps       359.2 ps   265.9 ps   214.5 ps
-cfg_clk to core_clk at the         80 ps        41.8 ps    23.7 ps    16.5 ps
+core_clk skew over all regions     80 ps        45.6 ps    39.3 ps    46.9 ps
+cfg_clk insertion, latest          420 ps       350.5 ps   262.5 ps   214.0 ps
+cfg_clk to core_clk at the         80 ps        41.8 ps    30.9 ps    24.7 ps
 crossing flops
-mac_clk insertion, latest          350 ps       154.7 ps   119.9 ps   102.3 ps
-mac_clk skew                       80 ps        11.5 ps    9.8 ps     10.1 ps
-divider register                   none         47.4 ps    34.3 ps    26.9 ps
+mac_clk insertion, latest          350 ps       176.8 ps   133.2 ps   111.5 ps
+mac_clk skew                       80 ps        19.7 ps    16.6 ps    16.9 ps
+divider register                   none         47.2 ps    34.2 ps    26.8 ps
 ================================== ============ ========== ========== ==========
 
 The divider register is left out of core_clk's insertion and skew, since it
-hangs on the root by design. The clock-pin slew reaches 49.8 ps at TT, at a
-pool memory's clock pin, against the 60 ps that sign-off allows.
+hangs on the root by design. The clock-pin slew reaches 48.6 ps at TT, at a
+register's clock pin in the sender, against the 60 ps that sign-off allows.
 
 The peer-state memory's read gate is enabled from cfg_clk's side too, by a
 table request, so it stands in the clock report's list of crossings. Its clock
-pin lies a gate delay before the macro's, at 263.6 ps at SS, some 95 ps before
+pin lies a gate delay before the macro's, at 246.8 ps at SS, some 104 ps before
 cfg_clk's latest register. It is no crossing flop: the macro samples on its own
 pin, and the gate's enable is timed as setup against the gate's early clock.
-The report therefore lists it apart and judges the crossing flops alone (1,739
-on core_clk, 151 on cfg_clk at SS).
+The report therefore lists it apart and judges the crossing flops alone (1,546
+on core_clk, 159 on cfg_clk at SS).
 
 Each regional enable is registered one cycle ahead from its region's pending
 work (specification, Regions and clock gates). At SS with 5% OCV against its
 gate's early clock, the enables of u_gate_r, u_gate_t and u_gate_x meet setup
-by 475.2, 394.8 and 476.7 ps in the clock report. The enables of the 3,471 bank
-and macro gates meet setup by 44.9 ps or more on core_clk, the least at the
+by 384.6, 415.7 and 436.4 ps in the clock report. The enables of the 3,630 bank
+and macro gates meet setup by 38.4 ps or more on core_clk, the least at the
 peer-state memory's read gate, whose enable comes through the sender's grant in
-the same cycle, and by 784.8 ps or more on mac_clk. The sign-off times the same
+the same cycle, and by 813.5 ps or more on mac_clk. The sign-off times the same
 checks as setup at the ICG cells' enable pins, within its setup item at SS, and
 ``tests/gating_idle`` shows each gated region stopping within 10 cycles of its
 last work (limit 16), while in the bench's sustained workload run, with the

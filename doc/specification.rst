@@ -1303,9 +1303,10 @@ at the same latency, and padding buffers at the earlier taps bring each to
 140 ps within 3 ps. The plan was 150 ps until the first routed database, where
 the last flops of regions P and T came 2 to 6 ps over the insertion limit. Since
 the bank gates (Register banks behind clock gates), the clock stage aims the taps
-at 124 ps, within the 20 ps allowed: a bank gate stands in place of a leaf
-buffer, but region T's tree still ends some 12 ps later than before. Tap R, the
-furthest, cannot come below about 137 ps.
+at 130 ps, within the 20 ps allowed, because region T's tree, which covers the
+whole core from one gate, takes up to about 210 ps below its tap. Routing has put
+the taps up to 5 ps after the clock stage's estimate, so routed taps keep some
+8 ps above the lower bound of 120 ps.
 
 Below each gate the tree builder makes the region's tree from SLVT BUFx12,
 BUFx16f and BUFx24 cells with up to 64 sinks on a leaf, the bank gates among

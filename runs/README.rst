@@ -26,6 +26,7 @@ run stage reached              WNS core ps TNS ps hold ps overflow DRC    area u
 020 release 1.2 run, whole     +24.6       0      +8.0    0 edges  pass   19,519   020_release_1_2_run.rst
 021 release 1.3 run, whole     +30.4       0      +6.8    0 edges  pass   21,967   021_release_1_3_descriptor_store.rst
 022 seven defects, whole       +47.8       0      +7.8    0 edges  pass   21,905   022_defects_of_release_1_3.rst
+023 clock margin, own checks   +30.1       0      +8.1    0 edges  0      21,958   023_clock_insertion_margin.rst
 === ========================== =========== ====== ======= ======== ====== ======== ================================
 
 Area is the synthesized area, the 14 macros included. Hold is judged only after

@@ -280,12 +280,14 @@ Weaknesses found in review and testing, which no check fails:
   west and south edges, whose pads lie half over the block; without them the
   same grid dropped 3.55% at release 1.0's power, twice today's (record 010,
   integration notes).
-- The core_clk taps aim at 124 ps, 16 ps below the plan's 140 ps, to keep the
-  last registers behind region T's bank gates within the insertion limit: the
-  taps use 16 of the 20 ps that the specification allows, and the latest
-  register is 5.4 ps inside its limit (344.6 ps against 350). Tap R, whose trunk
-  wraps under the notch, stays late at every LVT size, and the clock stage gives
-  it SLVT trunk buffers, which leak more (`doc/clock_trunk.rst`, record 021).
+- The core_clk taps aim at 130 ps, 10 ps below the plan's 140 ps, to keep the
+  last registers of region T's tree, which covers the whole core, within the
+  insertion limit: on the RTL of commit ca0d396 the routed taps read 128.4 to
+  137.3 ps and the latest register 341.4 ps against 350 (record 023). Region T's
+  tree moved by up to 8 ps with small changes at the tree builder's inputs on one
+  placement, so the margin is not a settled one.
+  Tap R, whose trunk wraps under the notch, stays late at every LVT size, and the
+  clock stage gives it SLVT trunk buffers, which leak more (`doc/clock_trunk.rst`).
 - The core_clk taps are fixed places of the frozen floorplan, and placement
   does not keep the regions round them: the sinks' centres lie 3.5 to 31.5 um
   from them in release 1.3 (34 to 85 um in release 1.2), and core_clk skew over
