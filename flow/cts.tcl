@@ -536,7 +536,7 @@ estimate_parasitics -placement
 # Every tap is brought to the planned latency at its gates' clock pins. A tap that comes early gets padding
 # buffers at its gates; the sizes of its buffers, from the tap back, then trim it. The taps aim 10 ps below
 # the plan's 140 ps, so that the latest registers keep their margin under the insertion limit, while the
-# routed taps keep some 8 ps from the plan's lower bound of 120 ps. Routing has put the taps 0.4 to 2.2 ps
+# routed taps keep some 8 ps from the plan's lower bound of 120 ps. Routing has put the taps 0.4 to 5.0 ps
 # after this estimate.
 set tap_latency 130.0
 set tap_tolerance 3.0
@@ -664,11 +664,11 @@ foreach gate [concat {*}[dict values $taps]] {
 }
 
 # The tree builder puts a root buffer beside each regional gate, which then drives the first level's long
-# wires. Region T's registers cover the whole core from one gate, and that buffer added a sixth level of
-# some 27 ps to its latest registers, which set the insertion of every tree once balanced. The latest
-# tree's gate therefore drives the first level itself, where that brings the tree's mean sooner, and the
-# next latest is judged in its turn. Behind an earlier tree the buffer stays, since the balance below puts
-# delay cells there, and a delay cell would drive the first level's wires slowly.
+# wires. Region T's registers cover the whole core from one gate, and its tree's mean sets the balance of
+# every other tree. The latest tree's gate therefore drives the first level itself, where that brings the
+# tree's mean sooner (region T's by 7.5 ps, its latest register by 1.7 ps), and the next latest is judged
+# in its turn. Behind an earlier tree the buffer stays, since the balance below puts delay cells there,
+# and a delay cell would drive the first level's wires slowly.
 proc tree_mean {tree} {
   lassign $tree clock net
   mean_latency $clock [sample [tree_sinks $net]]
