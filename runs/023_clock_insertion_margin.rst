@@ -105,7 +105,12 @@ clock grew. On the routed databases before the ECO stage, at SS, region T's
 sinks read 298.7 to 341.4 ps against the head's 314.6 to 348.9, since the root
 buffer's removal brought region T's early branches 16 ps sooner and its latest
 register only 7.5 ps, and core_clk as a whole read 295.8 to 341.4 ps against
-314.6 to 350.4. No fix for the count was tried, and it stays over its limit.
+314.6 to 350.4. One trial balanced the other trees to region T's mean rather
+than 10 ps below it: core_clk skew fell to 35.0 ps at SS and the insertion read
+341.9 ps, but the hold buffers rose to 8,266 (759 at macro inputs, 3,784
+functional, 3,723 in shift mode), so the offset stays at 10 ps and the count
+stays over its limit. Which launch and capture trees the functional ones sit
+between was not traced.
 
 Not run: the sign-off, the scan shift test and the equivalence check, since
 nothing before the clock stage changed. The final layout will be made on
