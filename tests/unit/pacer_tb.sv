@@ -31,6 +31,7 @@ module pacer_tb;
   logic [TS_W-1:0] now;
   logic [PEERS-1:0] peer_ready = '0;
   logic [PEERS-1:0] peer_unacked = '0;
+  logic [PEERS-1:0] peer_due;
   logic grant_valid;
   logic [PEER_W-1:0] grant_peer;
   logic grant_ready = 1'b0;
@@ -58,6 +59,7 @@ module pacer_tb;
     .now              (now),
     .peer_ready       (peer_ready),
     .peer_unacked     (peer_unacked),
+    .peer_due         (peer_due),
     .grant_valid      (grant_valid),
     .grant_peer       (grant_peer),
     .grant_ready      (grant_ready),
@@ -342,6 +344,30 @@ module pacer_tb;
     end
   end
 
+  // a peer is due while it is eligible, and no longer in the cycle after its grant
+  logic [PEERS-1:0] granted_last = '0;
+  bit reset_last = 1;
+
+  always @(posedge clk) begin
+    reset_last <= rst;
+    if (rst) begin
+      granted_last <= '0;
+    end else begin
+      if ($isunknown(peer_due)) begin
+        check(0, "peer_due is unknown after reset");
+      end
+      for (int p = 0; p < PEERS; p++) begin
+        if (dut.eligible[p] && !peer_due[p]) begin
+          check(0, $sformatf("peer %0d eligible but not due%s", p, reset_last ? " in the first cycle after reset" : ""));
+        end
+        if (granted_last[p] && peer_due[p]) begin
+          check(0, $sformatf("peer %0d still due in the cycle after its grant", p));
+        end
+      end
+      granted_last <= (grant_valid && grant_ready) ? PEERS'(1) << grant_peer : '0;
+    end
+  end
+
   // sender model: reports every taken grant after a delay
   pending_report_t pending_reports [$];
   bit auto_report = 0;
@@ -427,6 +453,61 @@ module pacer_tb;
     step(6);
     check(dut.next_send[peer] == time_sent + TS_W'(delay),
           $sformatf("peer %0d next send %0d, hand value %0d", peer, dut.next_send[peer], time_sent + TS_W'(delay)));
+  endtask
+
+  // The due bit and the eligible bit come from the same two registers after the compare, so both rise two
+  // cycles after now reaches their times, DUE_LEAD cycles apart.
+  localparam int DUE_LEAD = 32;
+  localparam int DUE_LATENCY = 2;
+
+  task automatic wait_grant(input int peer);
+    int waited;
+    waited = 0;
+    peer_ready[peer] = 1'b1;
+    grant_ready = 1'b1;
+    while (!(grant_valid && grant_peer == PEER_W'(peer)) && waited < 10) begin
+      step();
+      waited++;
+    end
+    check(grant_valid && grant_peer == PEER_W'(peer), $sformatf("peer %0d not granted", peer));
+    step();
+    peer_ready[peer] = 1'b0;
+    check(!peer_due[peer], $sformatf("peer %0d still due after its grant", peer));
+  endtask
+
+  task automatic follow_due(input int peer, input logic [TS_W-1:0] next_time, input int limit);
+    logic [TS_W-1:0] rise_now;
+    bit rose;
+    int held;
+    rose = 0;
+    for (int i = 0; i < limit && !rose; i++) begin
+      step();
+      if (peer_due[peer]) begin
+        rose = 1;
+        rise_now = now;
+      end
+    end
+    check(rose, $sformatf("peer %0d never due", peer));
+    check(rose && rise_now == next_time - TS_W'(DUE_LEAD) + TS_W'(DUE_LATENCY),
+          $sformatf("peer %0d due at now %0d, next send %0d", peer, rise_now, next_time));
+    check(!dut.eligible[peer], $sformatf("peer %0d eligible as it became due", peer));
+
+    rose = 0;
+    for (int i = 0; i < DUE_LEAD + 10 && !rose; i++) begin
+      check(peer_due[peer], $sformatf("peer %0d left due before its grant", peer));
+      step();
+      rose = dut.eligible[peer];
+    end
+    check(rose && now == next_time + TS_W'(DUE_LATENCY),
+          $sformatf("peer %0d eligible at now %0d, next send %0d", peer, now, next_time));
+
+    held = 0;
+    for (int i = 0; i < 50; i++) begin
+      held += peer_due[peer];
+      step();
+    end
+    check(held == 50, $sformatf("peer %0d due for %0d of 50 eligible cycles", peer, held));
+    wait_grant(peer);
   endtask
 
   task automatic wait_idle();
@@ -668,6 +749,46 @@ module pacer_tb;
     $display("pacer_tb: idle peer granted %0d cycles after it became ready", waited);
     report(12, 0, time_sent);
     step(10);
+
+    // due peers: a sent report, a second report that moves the time later or earlier, and a grant ahead
+    // of the due window after a pace reset
+    pace_reset(7);
+    step();
+    check(peer_due[7] && dut.eligible[7], "peer 7 not due after its pace reset");
+    wait_grant(7);
+    report(7, 32, time_sent);
+    follow_due(7, time_sent + 16'd200, 400);
+
+    report(7, 32, time_sent);
+    step(50);
+    report(7, 64, time_sent);
+    follow_due(7, time_sent + 16'd400, 600);
+
+    report(7, 94, time_sent);
+    step(50);
+    report(7, 16, time_sent);
+    follow_due(7, time_sent + 16'd100, 300);
+
+    report(7, 94, time_sent);
+    step(40);
+    check(!peer_due[7], "peer 7 due 40 cycles after a report of 587");
+    pace_reset(7);
+    step();
+    check(peer_due[7], "peer 7 not due after its pace reset");
+    wait_grant(7);
+    waited = 0;
+    while (!time_reached(now, time_sent + 16'd600)) begin
+      waited += peer_due[7];
+      step();
+    end
+    check(waited == 0, $sformatf("peer 7 granted ahead of its next-send time was due for %0d cycles", waited));
+    report(7, 0, time_sent);
+    step(10);
+    check(peer_due[7] && dut.eligible[7], "peer 7 not due after a report of no beats");
+    wait_grant(7);
+    report(7, 0, time_sent);
+    step(10);
+    $display("pacer_tb: due window checked");
 
     // a report presented up to five cycles before a grant is taken belongs to an earlier frame
     for (int offset = 0; offset <= 5; offset++) begin
