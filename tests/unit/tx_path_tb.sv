@@ -534,6 +534,41 @@ module tx_path_tb;
     end
     rx_expected[peer] = '0;
   endtask
+
+  // data frames, grants, sent reports and TLP ends, in order
+  typedef struct {
+    int first;
+    int peer;
+    int seq;
+    int beats;
+    int tlps;
+  } frame_record_t;
+
+  frame_record_t frame_log [$];
+  int grant_log [$];
+  int report_log [$];
+  int report_cycle_log [$];
+  int tlp_end_log [$];
+
+  always @(posedge clk) begin
+    if (use_pacer && sent_valid) begin
+      report_log.push_back(int'(sent_beats));
+      report_cycle_log.push_back(cycle);
+    end
+    if (tlp_in_valid && tlp_in_ready && tlp_in_eop) begin
+      tlp_end_log.push_back(cycle);
+    end
+    if (use_pacer && grant_valid && grant_ready) begin
+      grant_log.push_back(cycle);
+      if (race_log) begin
+        $display("%0d: grant peer %0d", cycle, grant_peer);
+      end
+    end
+    if (race_log && sent_valid) begin
+      $display("%0d: sent report peer %0d beats %0d", cycle, sent_peer, sent_beats);
+    end
+  end
+
   int tlps_seen = 0;
   int beats_out = 0;
   int first_beat_cycle = -1;
@@ -704,7 +739,11 @@ module tx_path_tb;
       for (int b = 2; b < length; b++) begin
         history.push_back(frame_beats[b]);
       end
-      check_tlps(peer, length, header1);
+      begin
+        automatic int tlps_before = tlps_seen;
+        check_tlps(peer, length, header1);
+        frame_log.push_back('{first_beat_cycle, peer, seq, beats, tlps_seen - tlps_before});
+      end
       note_descriptor(peer, seq, {frame_keeps[beats - 1], header1[90:76], 7'(length)});
       np_seen += int'(header1[85:81]);
       np_grant[peer] = np_grant[peer] + 12'(header1[85:81]);
@@ -1077,6 +1116,12 @@ module tx_path_tb;
       cfg.pace_shift = 4'd1;
       cfg.retx_timeout = 15'd4096;
     end
+    if (test_name == "closeahead" || test_name == "notdue") begin
+      use_pacer = 1'b1;
+      cfg.pace_min_interval = test_name == "closeahead" ? 12'd22 : 12'd1000;
+      cfg.pace_max_interval = cfg.pace_min_interval;
+      cfg.pace_init_interval = cfg.pace_min_interval;
+    end
     if (test_name == "pagecap") begin
       cfg.page_cap = 8'd4;
     end
@@ -1183,6 +1228,142 @@ module tx_path_tb;
         end
         $display("FIGURE tx_workload_beats_per_cycle %0.3f", real'(beats_out - stream_beats) / real'(cycle - stream_cycles));
         wait_idle(60000);
+      end
+
+      // One peer's TLPs arrive whole, with short gaps, slower than the pacer sends them, so the framer is
+      // writing the open frame for most of every pacing gap. Each grant must find a closed frame, so every
+      // frame leaves the grant's fixed latency after it, and the next frame the pacing gap of its length later.
+      "closeahead": begin
+        int data_grants [$];
+        bit after_zero [$];
+        int latency [$];
+        int excess [$];
+        int latencies [int];
+        int excesses [int];
+        int usual_latency;
+        int usual_excess;
+        int zero_grants;
+        int tlp_count;
+        bit due_end [$];
+        int window_start;
+        int tlp_end_index = 0;
+        int no_due_end = 0;
+        localparam int DUE_LEAD = 32;
+        int warm_frames = 20;
+        race_log = $test$plusargs("race_log");
+        for (int t = 0; t < 600; t++) begin
+          queue_tlp(0, $urandom_range(29, 32), 1'b0, 1'b1, 0);
+          wait_cycles(13);
+        end
+        wait_idle(20000);
+
+        // Each grant has one sent report, and a data frame leaves for every report with beats. A frame is held
+        // to the rule only where a TLP ended at the port while its peer was due, between the write of the
+        // next-send time, or 30 cycles ahead of that time, and 6 cycles ahead of it.
+        if (grant_log.size() != report_log.size()) begin
+          fail($sformatf("%0d grants, %0d sent reports", grant_log.size(), report_log.size()));
+        end
+        zero_grants = 0;
+        for (int g = 0; g < grant_log.size() && g < report_log.size(); g++) begin
+          if (report_log[g] != 0) begin
+            data_grants.push_back(grant_log[g]);
+            after_zero.push_back(g > 0 && report_log[g - 1] == 0);
+            due_end.push_back(g > 0 && report_log[g - 1] == 0);
+            if (g > 0) begin
+              window_start = report_cycle_log[g - 1] + (22 * report_log[g - 1]) / 16 - DUE_LEAD + 2;
+              if (window_start < report_cycle_log[g - 1] + 6) begin
+                window_start = report_cycle_log[g - 1] + 6;
+              end
+              while (tlp_end_index < tlp_end_log.size() && tlp_end_log[tlp_end_index] < window_start) begin
+                tlp_end_index++;
+              end
+              due_end[$] = tlp_end_index < tlp_end_log.size()
+                           && tlp_end_log[tlp_end_index] <= report_cycle_log[g - 1] + (22 * report_log[g - 1]) / 16 - 6;
+            end
+          end else begin
+            zero_grants++;
+          end
+        end
+        if (data_grants.size() != frame_log.size() || frame_log.size() < 100) begin
+          fail($sformatf("%0d grants with a frame, %0d data frames", data_grants.size(), frame_log.size()));
+        end
+
+        // the first frames are left out while the frame size settles
+        for (int f = 0; f < frame_log.size() && f < data_grants.size(); f++) begin
+          latency.push_back(frame_log[f].first - data_grants[f]);
+          excess.push_back(f == 0 ? 0 : frame_log[f].first - frame_log[f - 1].first - (22 * frame_log[f - 1].beats) / 16);
+          if (f >= warm_frames) begin
+            latencies[latency[f]]++;
+            excesses[excess[f]]++;
+          end
+        end
+        usual_latency = 0;
+        usual_excess = 0;
+        foreach (latencies[l]) begin
+          if (!latencies.exists(usual_latency) || latencies[l] > latencies[usual_latency]) begin
+            usual_latency = l;
+          end
+        end
+        foreach (excesses[e]) begin
+          if (!excesses.exists(usual_excess) || excesses[e] > excesses[usual_excess]) begin
+            usual_excess = e;
+          end
+        end
+        for (int f = warm_frames; f < latency.size(); f++) begin
+          if (latency[f] == usual_latency && excess[f] == usual_excess) begin
+            continue;
+          end
+          if (after_zero[f]) begin
+            fail($sformatf("frame %0d left on a second grant, its first was answered with no frame", frame_log[f].seq));
+          end else if (!due_end[f]) begin
+            no_due_end++;
+          end else if (latency[f] == usual_latency && excess[f] > usual_excess && excess[f] <= usual_excess + 2) begin
+            fail($sformatf("frame %0d granted %0d cycles late", frame_log[f].seq, excess[f] - usual_excess));
+          end else begin
+            fail($sformatf("frame %0d left %0d cycles after its grant and %0d over its pacing gap, usually %0d and %0d",
+                           frame_log[f].seq, latency[f], excess[f], usual_latency, usual_excess));
+          end
+        end
+        tlp_count = 0;
+        foreach (frame_log[f]) begin
+          tlp_count += frame_log[f].tlps;
+        end
+        $display("FIGURE tx_closeahead_grant_to_frame_cycles %0d", usual_latency);
+        $display("FIGURE tx_closeahead_gap_over_pacing_cycles %0d", usual_excess);
+        $display("FIGURE tx_closeahead_frames %0d", frame_log.size());
+        $display("FIGURE tx_closeahead_grants_without_frame %0d", zero_grants);
+        $display("FIGURE tx_closeahead_late_frames_without_tlp_end_while_due %0d", no_due_end);
+        $display("FIGURE tx_closeahead_tlps_per_frame %0.2f", real'(tlp_count) / real'(frame_log.size()));
+      end
+
+      // A peer that is not due keeps its open frame: TLPs that arrive right after a frame was sent, long
+      // before the next-send time, all go into the frame that the next grant closes.
+      "notdue": begin
+        int tlps_in_round;
+        int frames_before;
+        queue_tlp(0, 8, 1'b0, 1'b1, 0);
+        wait_idle(20000);
+        for (int round = 0; round < 12; round++) begin
+          frames_before = frame_log.size();
+          tlps_in_round = $urandom_range(2, 4);
+          for (int t = 0; t < tlps_in_round; t++) begin
+            queue_tlp(0, $urandom_range(1, 64), 1'b0, 1'b1, 0);
+          end
+          for (int c = 0; c < 10000 && frame_log.size() == frames_before; c++) begin
+            @(posedge clk);
+          end
+          wait_cycles(500);
+          wait_idle(20000);
+          if (frame_log.size() != frames_before + 1) begin
+            fail($sformatf("round %0d: %0d TLPs left in %0d frames", round, tlps_in_round, frame_log.size() - frames_before));
+          end else if (frame_log[frames_before].tlps != tlps_in_round) begin
+            fail($sformatf("round %0d: frame carries %0d of %0d TLPs", round, frame_log[frames_before].tlps, tlps_in_round));
+          end else if (frame_log[frames_before].first - frame_log[frames_before - 1].first
+                       < (1000 * frame_log[frames_before - 1].beats) / 16) begin
+            fail($sformatf("round %0d: frame left %0d cycles after the last", round,
+                           frame_log[frames_before].first - frame_log[frames_before - 1].first));
+          end
+        end
       end
 
       // a core reset in mid-traffic loses everything but the restart number, and a cfg reset alone changes nothing here

@@ -14,7 +14,8 @@ sources="rtl/teb_pkg.sv rtl/macro_models/fakeram_256x64.sv rtl/macro_models/fake
 tests=("$@")
 if [ ${#tests[@]} -eq 0 ]; then
   tests=(basic replay stream burst workload stall peers pack window pagecap drops np credit down restart dropopen remote control reset
-    slotreuse expiryrace nakrace resetslots ackreplay sendorder replayfirst replayorder replaygrant answerfirst restartstop)
+    slotreuse expiryrace nakrace resetslots ackreplay sendorder replayfirst replayorder replaygrant answerfirst restartstop
+    closeahead notdue)
 fi
 seeds="1 2 3"
 
@@ -22,6 +23,7 @@ seeds="1 2 3"
 # passes the runner only while every error in its log is that reason, and fails it once it passes, so that
 # the entry is removed.
 declare -A miss_reason
+miss_reason[closeahead]='left on a second grant, its first was answered with no frame|granted [12] cycles late$'
 gated_tests=" basic replay stall np down restart remote control reset "
 
 rm -rf "$out/obj"
@@ -57,7 +59,7 @@ for test in "${tests[@]}"; do
           failed=$((failed + 1))
         elif [ "$status" -ne 124 ] && [ -n "$errors" ] && [ "$errors" -gt 0 ] && ! grep -qE '%Error|%Fatal' "$log" \
             && [ "$(grep -cE "$reason" "$log")" = "$errors" ] && [ "$(grep -cE '^[0-9]+: error: ' "$log")" = "$errors" ]; then
-          echo "$test $mode seed $seed: listed miss, $errors replays out of order"
+          echo "$test $mode seed $seed: listed miss, $errors errors of the listed reason"
           missed=$((missed + 1))
         else
           echo "$test $mode seed $seed: FAIL, see $log"
