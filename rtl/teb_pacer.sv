@@ -503,7 +503,7 @@ module teb_pacer
 
   always_ff @(posedge clk_p) begin
     if (rst_p) begin
-      peer_due <= '0;
+      peer_due <= '1;
     end else begin
       peer_due <= eligible_next | (~grant_hit & armed & reached_ahead);
     end

@@ -468,6 +468,8 @@ module teb_tx_sender
   logic grant_flight;
   logic grant_closable;
   logic grant_drop;
+  logic grant_retried;
+  logic [2:0] grant_settle;
 
   assign grant_p = grant_active_peer;
   assign grant_usable = peer_enable[grant_p] && !restarting[grant_p] && !down[grant_p] && !peer_hold[grant_p];
@@ -485,22 +487,29 @@ module teb_tx_sender
   assign grant_replay_wait = replay_pending[grant_p]
                           || (rewind_flight_valid[0] && rewind_flight_peer[0] == grant_p)
                           || (rewind_flight_valid[1] && rewind_flight_peer[1] == grant_p);
-  assign grant_drop = (grant_state == GRANT_DECIDE && !grant_flight
+  assign grant_drop = (grant_state == GRANT_DECIDE && !grant_flight && grant_settle == '0
                        && (!grant_usable || (!grant_unsent && !grant_closable)))
-                   || (grant_state == GRANT_CLOSE && close_done && !close_made);
+                   || (grant_state == GRANT_CLOSE && close_done && !close_made && grant_retried);
 
   always_ff @(posedge clk_t) begin
     if (rst_t) begin
       grant_state <= GRANT_IDLE;
       close_valid <= 1'b0;
+      grant_retried <= 1'b0;
+      grant_settle <= '0;
     end else begin
       case (grant_state)
         GRANT_IDLE: begin
+          grant_retried <= 1'b0;
+          grant_settle <= 3'd4;
           if (grant_capture_valid) begin
             grant_state <= GRANT_DECIDE;
           end
         end
         GRANT_DECIDE: begin
+          if (grant_settle != '0) begin
+            grant_settle <= grant_settle - 1'b1;
+          end
           if (grant_send_now && state_send_ready) begin
             grant_state <= GRANT_IDLE;
           end else if (grant_drop) begin
@@ -510,10 +519,21 @@ module teb_tx_sender
             close_valid <= 1'b1;
           end
         end
+        // A grant that finds no frame may have met the framer's own close of a due peer's frame, which the
+        // copies show up to four cycles later, so it is dropped only after those cycles, and a close that
+        // finds no frame is decided once more.
         GRANT_CLOSE: begin
           if (close_done) begin
             close_valid <= 1'b0;
-            grant_state <= (close_made && !(grant_send_now && state_send_ready)) ? GRANT_SEND : GRANT_IDLE;
+            if (close_made) begin
+              grant_state <= !(grant_send_now && state_send_ready) ? GRANT_SEND : GRANT_IDLE;
+            end else if (!grant_retried) begin
+              grant_state <= GRANT_DECIDE;
+              grant_retried <= 1'b1;
+              grant_settle <= 3'd4;
+            end else begin
+              grant_state <= GRANT_IDLE;
+            end
           end
         end
         default: begin

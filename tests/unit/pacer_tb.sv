@@ -457,7 +457,7 @@ module pacer_tb;
 
   // The due bit and the eligible bit come from the same two registers after the compare, so both rise two
   // cycles after now reaches their times, DUE_LEAD cycles apart.
-  localparam int DUE_LEAD = 32;
+  localparam int DUE_LEAD = 16;
   localparam int DUE_LATENCY = 2;
 
   task automatic wait_grant(input int peer);

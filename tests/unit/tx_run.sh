@@ -23,7 +23,6 @@ seeds="1 2 3"
 # passes the runner only while every error in its log is that reason, and fails it once it passes, so that
 # the entry is removed.
 declare -A miss_reason
-miss_reason[closeahead]='left on a second grant, its first was answered with no frame|granted [12] cycles late$'
 gated_tests=" basic replay stall np down restart remote control reset "
 
 rm -rf "$out/obj"

@@ -215,26 +215,16 @@ These targets are open on the head:
 | core_clk insertion, every flop and macro | 361.3 ps at SS against 350 in the caca6cc layout (`make clock-report`); the head's clock stage read 352.0 ps | every tree below the taps came out about 10 ps later than in the layout before the channel below the notch corner, since placement moved throughout (the pacer's and CSR's registers spread under the notch); the latest registers are region T's behind bank gates. No attempt to bring it back was made |
 | ACK-only frames' wait on a full line | no bound (specification, ACK-only frames, gives none) | the sender serves ACK-only frames only when no data frame and no other control frame waits, so on a line full of grant frames a receive-only peer's timer can run out |
 
-Three own tests miss their targets on the RTL and run as listed misses:
+One own test misses its target on the RTL, and its two cases run as listed misses:
 
 | test | figure | what limits it |
 |---|---|---|
-| `tests/unit/tx_run.sh`, case `closeahead` | 97 to 120 of about 420 grants a seed are answered with no frame (L = 0), and the frame leaves on a second grant 12 cycles later; one frame in three seeds is granted 2 cycles late | the framer's early close of a due peer's frame and the grant's own close are not merged: when the early close lands in the cycle of the grant or up to two cycles after it, the grant's close finds the open frame empty. The late grant follows an early close 6 cycles ahead of the next-send time |
-| `tests/unit/pacer_run.sh`, every seed | every peer is eligible but not due in the first cycle after reset (specification, Pacing: a peer is due while it is eligible) | `peer_due` resets to 0 while the eligible bits reset to 1; no frame is open then, so nothing is lost |
 | `tests/unit/rx_run.sh`, cases `npackwait` and `all` | an ACK request of non-posted egress reaches the transmit side 136 to 140 cycles after the TLP's last beat, against 32 (specification, Non-posted TLPs and credits) | the RX path passes waiting requests by a free-running scan of one peer a cycle, and a request whose turn falls on a frame event waits a whole scan again; at one beat per cycle the frame events can take the same turn of every scan until the frames stop |
 
 On the caca6cc layout's RTL, `tests/frame_limit` fails too (the sender's race
 above), and it passes on the head.
 
-The `closeahead` case sends peer 0 one TLP of 8 to 9 beats every 13 cycles
-through the pacer at interval 22, and holds each frame whose peer saw a TLP end
-while it was due to the most common delay from grant to first beat (9 cycles)
-and over the pacing gap (13 cycles). The figures in the table come from
-`tests/unit/tx_run.sh` and `tests/unit/pacer_run.sh` on commit 075f0bc. Its runner takes a seed as a listed miss only while every
-error is one of the two above. The `notdue` case beside it passes: a peer that
-is not due keeps its open frame until the grant.
-
-The `npackwait` case fills the waiting bits of 1, 3, 8 and 16 peers while ACK-only frames
+The case fills the waiting bits of 1, 3, 8 and 16 peers while ACK-only frames
 arrive back to back. The runner takes the two cases as listed misses only while
 every failure in their logs is a late ACK request, and fails once they pass.
 The delay holds back a raised NP_LIMIT, so a peer's non-posted credit returns
