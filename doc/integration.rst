@@ -129,17 +129,17 @@ latency.
 
 The core_clk latency that the switch port must match is the mean arrival at the
 block's core_clk port registers below. The routed figures come from the final
-database of commit caca6cc (record 022 in ``runs/``), by ``make clock-report``
+database of commit d27f01a (record 024 in ``runs/``), by ``make clock-report``
 (means at the port registers) and the views stage (``cfg_clk_out``, early and
 late after a rising core_clk).
 
 =================================== =============== =============== ===============
 figure, ps                          SS              TT              FF
 =================================== =============== =============== ===============
-core_clk at 305 port registers      345.4           263.9           219.7
-mac_clk at 293 port registers       168.5           129.9           109.3
-cfg_clk at 98 port registers        358.9           265.1           213.4
-``cfg_clk_out`` at the port         326.3 to 383.2  241.7 to 282.6  195.1 to 227.0
+core_clk at 305 port registers      326.8           247.0           204.5
+mac_clk at 293 port registers       153.7           117.5           98.1
+cfg_clk at 98 port registers        364.1           268.4           216.2
+``cfg_clk_out`` at the port         323.0 to 378.7  239.0 to 279.3  192.5 to 223.8
 =================================== =============== =============== ===============
 
 The timing models also carry the earliest and latest insertion over all sinks of
@@ -239,40 +239,41 @@ timing, on a port timed against another clock and on anything that it cannot
 read. The unread inputs (``csr_awaddr[1:0]``, ``csr_araddr[1:0]`` and
 ``mac_rx_tkeep``) have no timing in the models.
 
-The figures below, in ps, come from the final database of commit caca6cc (record
-022 in ``runs/``). Every budget is met.
+The figures below, in ps, come from the final database of commit d27f01a
+(record 024 in ``runs/``). Every budget is met.
 
 =================== ====== ============= ======== =============== ============== ===============
 group               corner inside budget setup in clock to output hold margin in hold margin out
 =================== ====== ============= ======== =============== ============== ===============
-TLP                 SS     461.9         406.5    271.7           32.2           71.2
-TLP                 FF     461.9         229.3    145.9           17.4           32.0
-MAC client          SS     769.2         497.9    235.3           139.1          115.5
-MAC client          FF     769.2         276.2    125.4           68.2           58.0
-AXI4-Lite           SS     744.8         564.3    265.3           159.2          79.1
-AXI4-Lite           FF     744.8         309.8    146.1           78.9           39.8
-scan, chains 0 to 5 SS     595.2         297.7    360.9           75.6           147.8
-scan, chains 0 to 5 FF     595.2         158.7    204.3           29.1           80.3
-scan, chain 6       SS     831.9         325.8    250.6           188.9          199.9
-scan, chain 6       FF     831.9         173.4    147.5           100.6          110.1
-scan, chain 7       SS     1191.4        514.3    281.9           282.2          184.7
-scan, chain 7       FF     1191.4        271.9    150.4           157.1          92.4
+TLP                 SS     461.9         423.6    307.0           43.4           69.3
+TLP                 FF     461.9         237.1    163.8           21.8           36.6
+MAC client          SS     769.2         337.4    246.7           86.8           129.1
+MAC client          FF     769.2         189.1    129.5           41.0           64.4
+AXI4-Lite           SS     744.8         527.6    277.6           149.3          88.9
+AXI4-Lite           FF     744.8         280.1    150.8           77.0           47.7
+scan, chains 0 to 5 SS     595.2         308.2    436.6           93.6           193.7
+scan, chains 0 to 5 FF     595.2         170.4    233.7           41.6           104.6
+scan, chain 6       SS     831.9         260.6    250.0           144.6          202.3
+scan, chain 6       FF     831.9         147.7    150.7           78.2           112.2
+scan, chain 7       SS     1191.4        538.0    272.0           294.8          173.5
+scan, chain 7       FF     1191.4        278.4    145.2           162.1          87.4
 =================== ====== ============= ======== =============== ============== ===============
 
-The tightest margin is the TLP inputs' hold at FF, 17.4
-ps. ``cfg_clk_out`` leaves the block at the cfg_clk registers' mean arrival: its
-buffer hangs on the cfg_clk tree where that edge lands, and the shift-mode output
-budget is met by delay on the scan_clk input of the cfg_clk mux, which shift mode
-alone passes (``doc/clock_trunk.rst``). In release 1.1 delay cells ahead of the
-port met that budget and moved the functional edge some 100 ps after the
-registers, which left the AXI4-Lite outputs 5.9 ps of hold at FF; they now keep
-39.8 ps. The flow takes back the hold buffers that the repairs stack beyond need
-on the AXI4-Lite inputs' paths, which kept their setup time at SS at 479.2 ps
-in release 1.2 against the budget of 744.8 ps (record 020), 696.9 ps in release
-1.3 (record 021), and 564.3 ps in the layout of commit caca6cc (record 022). On record 008's
-database, a timing session on the netlist with the constraints that the models
-are written from read the TLP ports within 8 ps of the models for setup and
-within 15 ps for hold; it was not repeated on the release database.
+The tightest margin is the TLP inputs' hold at FF, 21.8 ps. ``cfg_clk_out``
+leaves the block at the cfg_clk registers' mean arrival: its buffer hangs on the
+cfg_clk tree where that edge lands, and the shift-mode output budget is met by
+delay on the scan_clk input of the cfg_clk mux, which shift mode alone passes
+(``doc/clock_trunk.rst``). In release 1.1 delay cells ahead of the port met that
+budget and moved the functional edge some 100 ps after the registers, which left
+the AXI4-Lite outputs 5.9 ps of hold at FF. In the layout of commit d27f01a they
+keep 47.7 ps. The flow takes back the hold buffers that the repairs stack beyond
+need on the AXI4-Lite inputs' paths, which kept their setup time at SS at 479.2
+ps in release 1.2 against the budget of 744.8 ps (record 020), 696.9 ps in
+release 1.3 (record 021), 564.3 ps in the layout of commit caca6cc (record 022)
+and 527.6 ps in that of commit d27f01a (record 024). On record 008's database, a
+timing session on the netlist with the constraints that the models are written
+from read the TLP ports within 8 ps of the models for setup and within 15 ps for
+hold; it was not repeated on the release database.
 
 Hand-off views
 --------------

@@ -1212,10 +1212,11 @@ real drop, and point sources would overstate it. The limit of 2.5% per rail,
 17.5 mV at the typical 0.7 V, is the block's alone, because no chip grid lies
 between the bumps and the block (integration notes, Supply).
 
-At the sign-off workload the block draws 63.9 mW at the typical corner, 91 mA
-a rail (``runs/``, record 021). The macros take 31.2 mW of it, their Liberty
-power plus the figure that the requirements add for each, and the logic the
-other 32.7 mW over the 35,500 um2 that the macros leave free, 0.9 W/mm2.
+At the sign-off workload the block drew 63.9 mW at the typical corner, 91 mA
+a rail, in release 1.3 (``runs/``, record 021). The macros took 31.2 mW of it,
+their Liberty power plus the figure that the requirements add for each, and the
+logic the other 32.7 mW over the 35,500 um2 that the macros leave free, 0.9
+W/mm2.
 Release 1.2 drew 62.3 mW. The macros' clock gates (Register banks behind clock
 gates) charge each macro's clock power only on the cycles that use it. Up to release 1.1 the block drew 120.7 mW, of
 which the macros took 69.3 mW, and the register files were the densest loads on
@@ -1278,7 +1279,7 @@ These are the figures of release 1.1 (record 018), whose worst place on both
 rails was the pacer's macro at (4.2, 13.9) um. Of its 14.3 mV on VDD, 5.0 mV
 lay between the macro and the logic beside it, in the macro's own straps and
 pins. With the clock gates the block's worst drop was 0.92% on VDD and 0.99% on
-VSS (record 020), and with the descriptor store it is 1.04% on VDD and 0.96% on
+VSS (record 020), and with the descriptor store it was 1.04% on VDD and 0.96% on
 VSS, each at a clock buffer (record 021).
 
 Clock trunk plan
@@ -1344,8 +1345,8 @@ allowed at a tap. A gate enable is launched on the ungated branch at the leaf
 latency and captured at its gate at the tap latency. Its path therefore keeps
 888.9 - 190 - 27 - 42 = 630 ps, where 42 ps is the gate's setup time at SS. With
 the 5% derate on both clock paths, 888.9 + 0.95 x 140 - 1.05 x 330 - 27 - 42 =
-606 ps remain. The routed enables meet setup by 418.7 to 476.7 ps at SS
-(``doc/clock_trunk.rst``).
+606 ps remain. In the layout of commit d27f01a the routed enables meet setup by
+410.1 to 447.7 ps at SS (``runs/``, record 024, and ``doc/clock_trunk.rst``).
 
 The tree run at the trial outline gave tap latencies of 149.4 to 151.2 ps,
 core_clk insertion of 325.9 to 347.7 ps and 21.8 ps of skew over all regions
@@ -1360,15 +1361,15 @@ At the root it stays within its limit of 420 ps. mac_clk enters at the notch's i
 has its own tree to the mac halves of both crossings, which sit at that corner,
 planned within 350 ps of insertion and 80 ps of skew.
 
-The routed latency of each tap, on the final database of the release run
-(``runs/``, record 014), is held within 20 ps of the plan by
-``scripts/clock_report.tcl``:
+``scripts/clock_report.tcl`` fails if a routed tap lies more than 20 ps from
+the plan. On the final database of commit d27f01a (``runs/``, record 024) the
+taps read:
 
 ==== ============ ================
 tap  planned      routed at SS
 ==== ============ ================
-R    140 ps       148.9 ps
-T    140 ps       143.2 ps
-X    140 ps       142.5 ps
-P    140 ps       138.9 ps
+R    140 ps       137.5 ps
+T    140 ps       130.7 ps
+X    140 ps       133.1 ps
+P    140 ps       129.9 ps
 ==== ============ ================
