@@ -173,6 +173,40 @@ puts [format "routed worst slack: setup %.1f ps, hold %.1f ps" $setup_slack $hol
 # functional round
 set before [cell_snapshot]
 global_route -start_incremental
+
+# test enable drivers of the bank gate copies
+# One buffer drives the test enable of every copy of a bank gate (flow/cts.tcl), on a net that the repairs
+# leave alone. In the layout of commit d27f01a the 14 copies of one gate spread that net so far that its
+# pins saw up to 328.9 ps at SS in the sign-off, over the limit of 320 ps. A driver whose worst pin sees
+# more than test_enable_slew takes the next larger size until none does.
+set test_enable_slew 280.0
+set test_enable_sizes {BUFx2_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+  BUFx16f_ASAP7_75t_L}
+set test_enable_nets [get_nets -quiet *_test_enable_net]
+if {![llength $test_enable_nets]} {
+  stage_error "no test enable net of the bank gate copies found"
+}
+foreach net $test_enable_nets {
+  set loads [get_pins -of_objects $net -filter "direction == input"]
+  set driver [get_pins -of_objects $net -filter "direction == output"]
+  if {[llength $driver] != 1 || ![llength $loads]} {
+    stage_error "test enable net [get_full_name $net] has [llength $driver] drivers and [llength $loads] loads"
+  }
+  set inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
+  set start [[$inst getMaster] getName]
+  while {1} {
+    set slew [tcl::mathfunc::max {*}[lmap pin $loads {get_property $pin slew_max}]]
+    set size [lsearch -exact $test_enable_sizes [[$inst getMaster] getName]]
+    if {$slew <= $test_enable_slew} break
+    if {$size < 0 || $size == [llength $test_enable_sizes] - 1} {
+      stage_error [format "test enable net %s keeps %.1f ps with %s" [get_full_name $net] $slew [[$inst getMaster] getName]]
+    }
+    $inst swapMaster [[ord::get_db] findMaster [lindex $test_enable_sizes [expr {$size + 1}]]]
+  }
+  if {[[$inst getMaster] getName] ne $start} {
+    puts [format "test enable net %s: %s to %s, worst pin %.1f ps" [get_full_name $net] $start [[$inst getMaster] getName] $slew]
+  }
+}
 if {$setup_slack < 0} {
   repair_timing -setup -setup_margin $repair_setup_margin
 }
