@@ -33,7 +33,7 @@ buffer, made after the other taps had been trimmed, left taps P, T and X 3.6 ps
 early, and tap P came to 118.9 ps routed, below the plan's 120. The trims
 therefore go round the four taps again, six rounds at most, until all of them
 lie within 3 ps of the aim in one round, and a buffer keeps its flavour when it
-is trimmed. In the layout of commit d27f01a tap R was still 3.5 ps late after
+is trimmed. In the layout of commit 600f5f5 tap R was still 3.5 ps late after
 the sixth round (record 024).
 
 The tap places are fixed figures of the frozen floorplan, where the registers
@@ -67,7 +67,7 @@ X     u_gate_x, u_free_x   119.1, 163.8 6.4           130 ps  129.9 ps         1
 P     u_free_p             81.4, 117.3  21.3          130 ps  130.0 ps         129.9 ps
 ====  ==================== ============ ============= ======= ================ ============
 
-Every figure of the table is of the layout of commit d27f01a (record 024 in
+Every figure of the table is of the layout of commit 600f5f5 (record 024 in
 ``runs/``). The latencies after the tree come from ``flow/cts.tcl`` with
 parasitics estimated from the placement (``reports/7_cts_taps.txt``). The
 routed latencies are those of ``make clock-report`` on the final database, with
@@ -91,7 +91,7 @@ the notch corner moved placement throughout, it reached 361.3 ps, over the
 limit, and 350.4 ps with the RTL of commit ca0d396 (record 022). With the
 trims in rounds, taps at 130 ps, the ICGx8DC regional gates and the root buffer
 taken out behind region T's gate, it reached 341.4 ps on the same placement
-(record 023), and it reaches 340.1 ps in the layout of commit d27f01a (record
+(record 023), and it reaches 340.1 ps in the layout of commit 600f5f5 (record
 024).
 
 Below the taps
@@ -100,11 +100,16 @@ Below the taps
 Before the tree is built, each bank gate is copied until every copy's registers
 lie within 20 um, width plus height, and each copy stands at the middle of its
 registers with the gate's clock, enable and test enable (2,282 copies of 1,288
-gates in the layout of commit d27f01a). Synthesis spreads a bank by bit, so one
+gates in the layout of commit 600f5f5). Synthesis spreads a bank by bit, so one
 gate's registers lay up to 170 um apart, and without the copies region T's tree
 reached 435 ps of slew and 104 ps of skew. A copy drives at most 32 clock pins
 and takes the place of a leaf buffer. The gate and its copies take their test
 enable from one buffer that stands in the gate's place on its scan_en leaf.
+The repairs leave that net alone, so the ECO stage takes every such buffer
+whose worst pin sees more than 280 ps of slew to the next size until none does,
+to stay clear of the sign-off's slew limit. In the layout of commit 600f5f5 two
+of them went from BUFx2 to BUFx4, and their worst pins see 177.1 and 179.8 ps
+(record 024).
 
 The tree builder builds one tree below each regional gate, one below the cfg_clk
 mux and one below the mac_clk mux, and leaves the trunk as it is. Its buffers are
@@ -123,7 +128,7 @@ registers cover the whole core from one gate, and the tree with the latest mean
 sets the insertion of all trees once they are balanced. The stage therefore
 takes out the root buffer behind the latest tree's gate, so that the gate drives
 the first level itself, and keeps the change only where the tree's mean comes
-sooner. In the layout of commit d27f01a region T's mean came 7.9 ps sooner at
+sooner. In the layout of commit 600f5f5 region T's mean came 7.9 ps sooner at
 the clock stage (330.4 against 338.3 ps). A tree behind an earlier gate keeps
 its root buffer, since the balance puts delay cells at its root, and one of
 them would then drive the first level's wires with slow edges (187 ps of slew
@@ -170,7 +175,7 @@ output, so its edge must not lead the registers' mean arrival with the early
 and late derates on its own path, some 40 ps at FF. Where it would, BUFx2
 delay buffers go ahead of the cfg_clk mux's scan_clk input, until the port
 meets hold in shift mode with 10 ps to spare at the clock stage and 5 ps at the
-ECO stage. The layout of commit d27f01a took seven of them at the clock stage
+ECO stage. The layout of commit 600f5f5 took seven of them at the clock stage
 and one at the ECO stage (record 024). They delay the port and the cfg_clk
 registers in shift mode alone, so the port's functional edge stays at the
 registers' mean: no delay cell stands on cfg_clk_out.
@@ -219,7 +224,7 @@ buffer serves every scene whose path it lengthens, and at the ECO stage on the
 extracted wires, the functional mode to 0 ps and both modes together to 5 ps.
 The clock stage no longer repairs hold on estimated wires. ``make
 hold-buffers`` counts the hold buffers of the final database by the kind of
-endpoint that they delay. The layout of commit d27f01a needs 7,142, under the
+endpoint that they delay. The layout of commit 600f5f5 needs 7,142, under the
 limit of 7,500 (record 024):
 
 ============================ ======
@@ -239,16 +244,16 @@ Results
 -------
 
 All figures are midway between early and late arrival, from ``make
-clock-report`` on the final database of commit d27f01a (record 024). The TT and
+clock-report`` on the final database of commit 600f5f5 (record 024). The TT and
 FF insertions are the latest of the report's trees.
 
 ================================== ============ ========== ========== ==========
 quantity                           limit        routed SS  routed TT  routed FF
 ================================== ============ ========== ========== ==========
-core_clk insertion, all registers  350 ps       340.1 ps   265.0 ps   227.2 ps
+core_clk insertion, all registers  350 ps       340.1 ps   265.0 ps   227.1 ps
 and macros, latest
 core_clk skew over all regions     80 ps        32.8 ps    42.6 ps    50.2 ps
-cfg_clk insertion, latest          420 ps       370.8 ps   275.9 ps   224.0 ps
+cfg_clk insertion, latest          420 ps       370.8 ps   276.0 ps   224.0 ps
 cfg_clk to core_clk at the         80 ps        53.8 ps    39.1 ps    31.4 ps
 crossing flops
 mac_clk insertion, latest          350 ps       166.9 ps   127.5 ps   107.2 ps
@@ -273,7 +278,7 @@ on core_clk, 161 on cfg_clk at SS).
 Each regional enable is registered one cycle ahead from its region's pending
 work (specification, Regions and clock gates). At SS with 5% OCV against its
 gate's early clock, the enables of u_gate_r, u_gate_t and u_gate_x meet setup
-by 447.7, 419.7 and 410.1 ps in the clock report of record 024. The enables of
+by 447.6, 419.5 and 410.1 ps in the clock report of record 024. The enables of
 the 3,590 bank and macro gates meet setup by 41.9 ps or more on core_clk, the
 least at the peer-state memory's read gate, whose enable comes through the
 sender's grant in the same cycle, and by 811.2 ps or more on mac_clk. The

@@ -1345,8 +1345,8 @@ allowed at a tap. A gate enable is launched on the ungated branch at the leaf
 latency and captured at its gate at the tap latency. Its path therefore keeps
 888.9 - 190 - 27 - 42 = 630 ps, where 42 ps is the gate's setup time at SS. With
 the 5% derate on both clock paths, 888.9 + 0.95 x 140 - 1.05 x 330 - 27 - 42 =
-606 ps remain. In the layout of commit d27f01a the routed enables meet setup by
-410.1 to 447.7 ps at SS (``runs/``, record 024, and ``doc/clock_trunk.rst``).
+606 ps remain. In the layout of commit 600f5f5 the routed enables meet setup by
+410.1 to 447.6 ps at SS (``runs/``, record 024, and ``doc/clock_trunk.rst``).
 
 The tree run at the trial outline gave tap latencies of 149.4 to 151.2 ps,
 core_clk insertion of 325.9 to 347.7 ps and 21.8 ps of skew over all regions
@@ -1362,7 +1362,7 @@ has its own tree to the mac halves of both crossings, which sit at that corner,
 planned within 350 ps of insertion and 80 ps of skew.
 
 ``scripts/clock_report.tcl`` fails if a routed tap lies more than 20 ps from
-the plan. On the final database of commit d27f01a (``runs/``, record 024) the
+the plan. On the final database of commit 600f5f5 (``runs/``, record 024) the
 taps read:
 
 ==== ============ ================
