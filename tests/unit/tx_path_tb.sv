@@ -1065,6 +1065,19 @@ module tx_path_tb;
     end
   endtask
 
+  // replay jobs written into the data queue's last place, and the deepest the queue got
+  int last_place_writes = 0;
+  int queue_peak = 0;
+
+  always @(posedge clk) begin
+    if (dut.u_sender.data_push && int'(dut.u_sender.insert_place) == 3) begin
+      last_place_writes++;
+    end
+    if (int'(dut.u_sender.data_count) > queue_peak) begin
+      queue_peak = int'(dut.u_sender.data_count);
+    end
+  end
+
   int expected_counts [COUNTERS];
   int only_lead;
   int latency_nak;
@@ -1121,6 +1134,9 @@ module tx_path_tb;
       cfg.pace_min_interval = test_name == "closeahead" ? 12'd22 : 12'd1000;
       cfg.pace_max_interval = cfg.pace_min_interval;
       cfg.pace_init_interval = cfg.pace_min_interval;
+    end
+    if (test_name == "replayfill") begin
+      active_peers = 6;
     end
     if (test_name == "pagecap") begin
       cfg.page_cap = 8'd4;
@@ -2165,6 +2181,86 @@ module tx_path_tb;
           fail($sformatf("restart answer at place %0d, NAK at place %0d", answer_place, nak_place));
         end
         order_log = 1'b0;
+      end
+
+      // The held line keeps the first replayed frame of peer 0 in the output while NAKs, and in the second
+      // round expiries, of peers 1 to 5 queue the first frames of their replays, until peer 5's enters the data
+      // queue's last place. Grants are held back until the line runs, then every peer must receive its
+      // outstanding frames from the window base, each once and in sequence.
+      "replayfill": begin
+        for (int round = 0; round < 2; round++) begin
+          automatic logic use_expiry = round == 1;
+          automatic logic [SEQ_W-1:0] base [PEERS];
+          automatic int outstanding [PEERS];
+          automatic int writes_before;
+          automatic int mark;
+          automatic string kind = "NAK";
+          if (use_expiry) begin
+            kind = "expiry";
+          end
+          for (int p = 0; p < active_peers; p++) begin
+            ack_hold[p] = 1'b1;
+            base[p] = rx_expected[p];
+            outstanding[p] = p == 0 ? 5 : 2 + round;
+            for (int t = 0; t < outstanding[p]; t++) begin
+              queue_tlp(p, 8 * (t + 1) + p, 1'b0, 1'b1, 0);
+              wait_idle(2000);
+            end
+          end
+
+          // pile up
+          grants_enabled = 1'b0;
+          ready_percent = 0;
+          writes_before = last_place_writes;
+          queue_peak = 0;
+          mark = sent_order.size();
+          for (int p = 0; p < active_peers; p++) begin
+            if (use_expiry) begin
+              @(posedge clk);
+              expiry_valid <= 1'b1;
+              expiry_peer <= PEER_W'(p);
+              @(posedge clk);
+              expiry_valid <= 1'b0;
+            end else begin
+              rx_event_t fields;
+              fields = ack_event(p, base[p]);
+              fields.nak = 1'b1;
+              schedule_event(0, fields);
+            end
+            wait_cycles(40);
+          end
+          $display("%0d: round %0d, %s of peers 0 to %0d: queue peak %0d, %0d writes of the last place", cycle, round,
+                   kind, active_peers - 1, queue_peak, last_place_writes - writes_before);
+          if (last_place_writes == writes_before) begin
+            fail($sformatf("round %0d: no replay entered the last data queue place, so the case cannot judge it",
+                           round));
+          end
+
+          // release and check each peer's frames
+          ready_percent = 100;
+          grants_enabled = 1'b1;
+          wait_idle(8000);
+          $display("%0d: round %0d: %s", cycle, round, order_from(mark));
+          for (int p = 0; p < active_peers; p++) begin
+            automatic int next = int'(base[p]);
+            automatic logic in_order = 1'b1;
+            automatic string seen = "";
+            for (int f = mark; f < sent_order.size(); f++) begin
+              if (sent_order[f].flags[FLAG_DATA] && sent_order[f].peer == p) begin
+                seen = {seen, $sformatf(" %0d", sent_order[f].seq)};
+                in_order = in_order && sent_order[f].seq == next;
+                next++;
+              end
+            end
+            if (!in_order || next != int'(base[p]) + outstanding[p]) begin
+              fail($sformatf("round %0d: after the %s peer %0d received%s, expected each of %0d to %0d once, in order",
+                             round, kind, p, seen, base[p], int'(base[p]) + outstanding[p] - 1));
+            end
+            ack_hold[p] = 1'b0;
+            schedule_event(1 + p, ack_event(p, rx_expected[p]));
+          end
+          wait_idle(4000);
+        end
       end
 
       default: begin
