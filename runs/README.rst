@@ -27,16 +27,17 @@ run stage reached              WNS core ps TNS ps hold ps overflow DRC    area u
 021 release 1.3 run, whole     +30.4       0      +6.8    0 edges  pass   21,967   021_release_1_3_descriptor_store.rst
 022 seven defects, whole       +47.8       0      +7.8    0 edges  pass   21,905   022_defects_of_release_1_3.rst
 023 clock margin, own checks   +30.1       0      +8.1    0 edges  0      21,958   023_clock_insertion_margin.rst
+024 line rate, whole           +27.1       0      +4.5    0 edges  pass   22,041   024_line_rate_and_replay_order.rst
 === ========================== =========== ====== ======= ======== ====== ======== ================================
 
 Area is the synthesized area, the 14 macros included. Hold is judged only after
 routing.
-Records 007, 008, 014, 018, 019, 020, 021 and 022 give the sign-off's worst over SS,
+Records 007, 008, 014, 018, 019, 020, 021, 022 and 024 give the sign-off's worst over SS,
 TT and FF and both modes; the others give the flow's own figures. Record 004 holds
 the bench's line-rate attempts, and records 015 and 017 the bench runs that
 catch four more mutants.
 
 ``runs/signoff.csv`` holds the main figures of the sign-off for the final
-database of record 021, written by ``signoff run --record`` on the items that
+database of record 024, written by ``signoff run --record`` on the items that
 yield them (bench, size, placement, routing, power, slack, constrained,
 exceptions). The sign-off's record check compares later runs with it.

@@ -18,17 +18,11 @@ the registers of the four clock regions in their colours, the four core_clk
 taps and the pin edges.
 
 The head mends seven defects that simulation at the ports found in release
-1.3 (RTL freeze, below). Its last whole sign-off, record 022 in `runs/`, is of
-the layout that `make` builds from commit caca6cc, and it ends SIGNOFF FAIL on one check, the goal of the sustained workload's
-transmit line rate, which reads 999 per mille against 1,000. The other 29
-checks passed, and frozen, antenna, levels and record (which wrote
-`runs/signoff.csv`) were not applicable.
-That commit lacks commit 8ba08a5, which mends a race in the sender that the own
-`frame_limit` test found on it: a replay's send result in the cycle that the
-queue head started its reads sent the head's frame twice and lost the replay's
-first frame. The head's own layout, with that mend, was built by the flow
-(record 022 gives its figures), and has had no whole sign-off, so the head is
-not signed off and no release was tagged.
+1.3 (RTL freeze, below), and the sustained workload's transmit line rate
+reaches 1,000 per mille again. Its whole sign-off, record 024 in `runs/`, is
+of the layout that `make` builds from commit 600f5f5, and it ends SIGNOFF
+PASS: 30 checks passed, and frozen, antenna, levels and record (which wrote
+`runs/signoff.csv`) were not applicable. No release was tagged from it.
 
 Release 1.3 is the commit tagged `v1.3` (layout of commit e895e68, record 021,
 SIGNOFF PASS, and the release run too). It keeps the frame descriptors out of
@@ -40,43 +34,43 @@ commit e0876c9 (record 018).
 
 ## Targets and results
 
-Figures are at SS unless a corner is named, from the layout of commit caca6cc
-(record 022), measured by the sign-off command (`signoff`) or by the project's
+Figures are at SS unless a corner is named, from the layout of commit 600f5f5
+(record 024), measured by the sign-off command (`signoff`) or by the project's
 own script or test named in the last column. The last column but one gives
 release 1.3 (record 021).
 
 | target | limit | result | release 1.3 | measured by |
 |---|---|---|---|---|
-| core_clk 1.125 GHz, setup at SS, TT, FF, both modes | slack >= 0 | +47.8 ps worst (func, SS, tlp_in_valid to the classifier) | +30.4 ps worst (func, SS) | `signoff` slack |
-| hold at SS, TT, FF, both modes | slack >= 0 | +7.8 ps worst (func and shift, FF, a scan link in the deframer) | +6.8 ps worst (shift, FF); +8.0 ps in the functional mode | `signoff` slack |
-| power at TT, sustained workload | at most 96 mW | 64.0 mW | 63.9 mW | `signoff` power |
-| hold buffers in the final database | at most 7,500 | 7,165: 873 at macro inputs, 2,950 functional, 3,342 shift-mode | 6,663: 364 at macro inputs, 2,868 functional, 3,431 shift-mode | `make hold-buffers` |
+| core_clk 1.125 GHz, setup at SS, TT, FF, both modes | slack >= 0 | +27.1 ps worst (func, SS, the framer's free-page map to its page register) | +30.4 ps worst (func, SS) | `signoff` slack |
+| hold at SS, TT, FF, both modes | slack >= 0 | +4.5 ps worst (shift, FF, the AXI4-Lite input `csr_wdata[24]`); +8.5 ps in the functional mode (FF, a scan link in the CSR) | +6.8 ps worst (shift, FF); +8.0 ps in the functional mode | `signoff` slack |
+| power at TT, sustained workload | at most 96 mW | 64.5 mW | 63.9 mW | `signoff` power |
+| hold buffers in the final database | at most 7,500 | 7,142: 426 at macro inputs, 3,133 functional, 3,583 shift-mode | 6,663: 364 at macro inputs, 2,868 functional, 3,431 shift-mode | `make hold-buffers` |
 | delay cells on `cfg_clk_out` | none | none | none | `make hold-buffers` |
-| AXI4-Lite outputs' hold margin at FF | at least 20 ps | 39.8 ps | 54.9 ps | `make port-budgets` |
-| core_clk insertion, every flop and macro | 350 ps | **361.3 ps (SS), missed** | 344.6 ps (SS) | `make clock-report` |
-| core_clk skew over all regions, gated or not | 80 ps | 38.5 ps (SS), at most 39.8 ps at any corner | 35.9 ps (SS), at most 35.9 ps at any corner | `make clock-report` |
-| cfg_clk insertion, and within core_clk at the crossing flops | 420 ps, 80 ps | 362.9 ps, at most 27.2 ps | 359.2 ps, at most 41.8 ps | `make clock-report` |
-| mac_clk insertion and skew | 350 ps, 80 ps | 172.4 ps, 7.6 ps | 154.7 ps, 11.5 ps | `make clock-report` |
-| trunk taps against their plan of 140 ps | +-20 ps | 125.1 to 131.7 ps | 123.7 to 133.7 ps | `make clock-report`, `doc/clock_trunk.rst` |
-| clock gate enables against their gate's early clock | slack >= 0 | regional gates 393.1 ps or more; bank and macro gates 44.9 ps or more | regional gates 394.8 ps or more; bank and macro gates 38.3 ps or more | `make clock-report` |
-| clock-pin slew at TT | 60 ps | 47.1 ps | 46.8 ps | `signoff` clocks |
-| port budgets of the timing models, SS and FF | inside budget, hold margin >= 0 | all met, least hold margin 17.4 ps (TLP inputs, FF); AXI4-Lite inputs' setup 564.3 ps against 744.8 | all met, least hold margin 20.3 ps (TLP inputs, FF); AXI4-Lite inputs' setup 696.9 ps against 744.8 | `make port-budgets` |
+| AXI4-Lite outputs' hold margin at FF | at least 20 ps | 47.7 ps | 54.9 ps | `make port-budgets` |
+| core_clk insertion, every flop and macro | 350 ps | 340.1 ps (SS) | 344.6 ps (SS) | `make clock-report` |
+| core_clk skew over all regions, gated or not | 80 ps | 32.8 ps (SS), at most 50.2 ps at any corner | 35.9 ps (SS), at most 35.9 ps at any corner | `make clock-report` |
+| cfg_clk insertion, and within core_clk at the crossing flops | 420 ps, 80 ps | 370.8 ps, at most 53.8 ps | 359.2 ps, at most 41.8 ps | `make clock-report` |
+| mac_clk insertion and skew | 350 ps, 80 ps | 166.9 ps, 18.7 ps | 154.7 ps, 11.5 ps | `make clock-report` |
+| trunk taps against their plan of 140 ps | +-20 ps | 129.9 to 137.5 ps | 123.7 to 133.7 ps | `make clock-report`, `doc/clock_trunk.rst` |
+| clock gate enables against their gate's early clock | slack >= 0 | regional gates 410.1 ps or more; bank and macro gates 41.9 ps or more | regional gates 394.8 ps or more; bank and macro gates 38.3 ps or more | `make clock-report` |
+| clock-pin slew at TT | 60 ps | 47.9 ps | 46.8 ps | `signoff` clocks |
+| port budgets of the timing models, SS and FF | inside budget, hold margin >= 0 | all met, least hold margin 21.9 ps (TLP inputs, FF); AXI4-Lite inputs' setup 527.6 ps against 744.8 | all met, least hold margin 20.3 ps (TLP inputs, FF); AXI4-Lite inputs' setup 696.9 ps against 744.8 | `make port-budgets` |
 | global route, M1 to M7 | no edge over capacity | 0 edges | 0 edges | flow log of `make global-route` |
-| router DRC, GDS DRC and LVS | clean | router 0 violations; DRC pass (101,586 markers in stock rules, not judged); LVS pass | router 0 violations; DRC pass (102,761 markers in stock rules, not judged); LVS pass | `signoff` routing, drc, lvs |
-| static IR drop, each rail, bumps on M9 | 2.5% | VDD 0.72%, VSS 0.93% | VDD 1.04%, VSS 0.96%, each at a clock buffer | `signoff` ir |
+| router DRC, GDS DRC and LVS | clean | router 0 violations; DRC pass (103,009 markers in stock rules, not judged); LVS pass | router 0 violations; DRC pass (102,761 markers in stock rules, not judged); LVS pass | `signoff` routing, drc, lvs |
+| static IR drop, each rail, bumps on M9 | 2.5% | VDD 1.12%, VSS 1.06%, each at a clock buffer | VDD 1.04%, VSS 0.96%, each at a clock buffer | `signoff` ir |
 | die area, frozen outline | 51,901 um2 | 51,900 um2 (233.28 x 222.48 um) | 51,900 um2 (233.28 x 222.48 um) | `signoff` goals, `make check-final` |
-| synthesized cells, cell area | 150,000 cells | 80,530 cells, 19,289 um2 cell area | 81,463 cells, 19,317 um2 placed cell area | `signoff` size, placement |
-| placed utilization of the rows, free row area | at most 56% | 54.4% at the end without the clock tree and hold buffers, 58.6% with them; 184.9 um2 free in the strip | 54.3% and 15,195 um2 free at placement; 54.5% at the end without the clock tree and hold buffers, 58.6% with them | `make check-final`, `make room` |
+| synthesized cells, cell area | 150,000 cells | 81,933 cells, 19,482 um2 cell area | 81,463 cells, 19,317 um2 placed cell area | `signoff` size, placement |
+| placed utilization of the rows, free row area | at most 56% | 54.9% at the end without the clock tree and hold buffers, 59.2% with them; 189.7 um2 free in the strip at global route | 54.3% and 15,195 um2 free at placement; 54.5% at the end without the clock tree and hold buffers, 58.6% with them | `make check-final`, `make room` |
 | scan chains flushed through the routed netlist | 8 | 8 pass | 8 pass | `make scan-shift` |
-| transmit line rate, sustained workload | 1,000 per mille | **999 per mille, missed** | 1,000 per mille | `signoff` goals, bench |
-| same, core period 1% shorter and 1% longer | reported only | not run | 998 and 994 per mille | scratch bench runs of commit 46e29ef (record 021) |
+| transmit line rate, sustained workload | 1,000 per mille | 1,000 per mille | 1,000 per mille | `signoff` goals, bench |
+| same, core period 2% shorter to 2% longer in steps of 0.5% | reported only | 1,000 per mille at 6 of the 8; 998 at 2% shorter, 999 at 0.5% shorter | 998 and 994 per mille at 1% shorter and longer | scratch bench runs of commit d27f01a (record 024) and 46e29ef (record 021) |
 | receive line rate, sustained workload | 1,000 per mille | 1,000 per mille | 1,000 per mille | `signoff` goals, bench |
 | replay latency from NAK or expiry to the first replayed beat | 10 core cycles | 5 | 5 | `tests/replay_latency` |
 | gated region stops after its last work | 16 cycles | 10 | 10 | `tests/gating_idle` |
-| frames at most 1,500 bytes before padding | 1,500 bytes | **fail on caca6cc** (the sender's race); pass on the head | pass | `tests/frame_limit` |
+| frames at most 1,500 bytes before padding | 1,500 bytes | pass | pass | `tests/frame_limit` |
 | control outputs known after reset, four-state | none unknown | none, on the RTL and the synthesized netlist | none | `tools/four_state.sh` |
-| coverage of lines and branches | 90% | 99.08% of lines, 98.57% of branches | 98.92% of lines, 98.40% of branches | `signoff` coverage |
-| mutants caught, all and control | 85% of 30, 70% of 20 | 27 of 30, 18 of 20 and one equivalent; survivors 2, 4, 18, 96 and 102 (control) | 27 of 30, 19 of 20 and one equivalent | `signoff` mutants |
+| coverage of lines and branches | 90% | 99.10% of lines, 98.59% of branches | 98.92% of lines, 98.40% of branches | `signoff` coverage |
+| mutants caught, all and control | 85% of 30, 70% of 20 | 26 of 30, 17 of 20 and one equivalent; survivors 0, 3, 5, 18, 90, 96 and 102 (below) | 27 of 30, 19 of 20 and one equivalent | `signoff` mutants |
 
 `teb_bridge` is one flat level, so the flat timing across a hierarchy that the
 specification asks of hierarchical designs does not apply.
@@ -88,7 +82,7 @@ the notch's inner corner at (140.40, 123.12) um, 42,671 um2 of L
 (`doc/specification.rst`, Utilization and outline). The floorplan takes the die
 and the notch as fixed figures, and the floorplan check fails on any other die.
 
-Four RTL changes followed the freeze. The first was for a failing test. In
+Five RTL changes followed the freeze. The first was for a failing test. In
 the ordering run with two corrupted frames of reads to peer 2, the testbench's frame checker
 reported a frame of 1,504 bytes before padding to peer 9. The framer limited a
 frame by its TLP beats alone, while the specification (Frames) allows 92 TLP
@@ -139,6 +133,17 @@ is now loaded as the handshake begins, which changes no cycle at the ports
 (commit f0bff1e), and the run leaves no control output unknown. `make signoff`
 runs it on the synthesized netlist.
 
+The fifth brings the transmit line rate back to 1,000 per mille. Where one
+peer's TLPs arrived alone, each pacer grant waited for the TLP that the framer
+was writing into that peer's open frame, and the TX crossing ran empty (record
+024). The pacer now marks a peer due from 16 cycles before its next-send time,
+and the framer closes a due peer's open frame after the TLP in progress when no
+closed frame of that peer waits and no further TLP of it is in view
+(specification, Frames; commits 14c00ce, f618519 and d27f01a). The TX unit
+bench's `closeahead` and `notdue` cases and the pacer bench's due checks were
+written from that rule, and `closeahead` found grants that the framer's own
+close had left with no frame, which commit d27f01a mends.
+
 ## Documents
 
 | document | contents |
@@ -186,9 +191,8 @@ that `make views` writes. The sign-off's rebuilt check compares them with the
 ones just built, so after a change of the final database they are copied from
 `build/flow/views/` again. The GDS, netlist and SPEF are built, never
 committed (`doc/integration.rst`, Hand-off views). The committed views and
-`doc/layout.png` are those of the layout of commit caca6cc, whose sign-off is record
-022. The head builds a different layout, so a sign-off of the head must copy
-its views first.
+`doc/layout.png` are those of the layout of commit 600f5f5, whose sign-off is
+record 024.
 
 The test command is
 
@@ -197,22 +201,18 @@ The test command is
 and CI (`.ci/run`) adds the flow through placement, equivalence, the early
 sign-off of the placed design, the floorplan check, the scan shift test of
 the placed netlist and the unit benches (`tests/unit/run.sh`, four runners side
-by side). They took 57 s on an idle machine before the RX bench's `npackwait`
-case, and 3 min 26 s with it, in a clean clone with an empty HOME beside a
-sign-off run of 8 jobs; they were not timed alone since.
+by side). The whole of `.ci/run` passed 7 of 7 steps in 20 min 37 s in a clean
+clone of commit 70ba8a9 with an empty HOME, beside a sign-off run of 10 jobs;
+later commits change documents and the TX unit bench only.
 
 ## Open items and known weaknesses
 
-`signoff/pending` is empty. The sign-off of record 022 fails on the transmit
-line rate goal, which is open below.
+`signoff/pending` is empty.
 
-These targets are open on the head:
+This target is open on the head:
 
 | item | figure | what limits it |
 |---|---|---|
-| transmit line rate, sustained workload | 999 per mille against 1,000 (`signoff` goals, record 022); the head's RTL reads 999 too (`signoff run --only design,bench` on commit 5203358) | the figure moved between 998 and 1,000 from one RTL build to the next during this work with no change to pacing or pool sizing, so it has no margin; no attempt to give it margin was made |
-| whole sign-off of the head's layout | not run | the head's layout (commit ca0d396, with the sender's race mended) came from the flow after the sign-off of record 022 had started, and one whole sign-off takes about two hours |
-| core_clk insertion, every flop and macro | 361.3 ps at SS against 350 in the caca6cc layout (`make clock-report`); the head's clock stage read 352.0 ps | every tree below the taps came out about 10 ps later than in the layout before the channel below the notch corner, since placement moved throughout (the pacer's and CSR's registers spread under the notch); the latest registers are region T's behind bank gates. No attempt to bring it back was made |
 | ACK-only frames' wait on a full line | no bound (specification, ACK-only frames, gives none) | the sender serves ACK-only frames only when no data frame and no other control frame waits, so on a line full of grant frames a receive-only peer's timer can run out |
 
 One own test misses its target on the RTL, and its two cases run as listed misses:
@@ -220,9 +220,6 @@ One own test misses its target on the RTL, and its two cases run as listed misse
 | test | figure | what limits it |
 |---|---|---|
 | `tests/unit/rx_run.sh`, cases `npackwait` and `all` | an ACK request of non-posted egress reaches the transmit side 136 to 140 cycles after the TLP's last beat, against 32 (specification, Non-posted TLPs and credits) | the RX path passes waiting requests by a free-running scan of one peer a cycle, and a request whose turn falls on a frame event waits a whole scan again; at one beat per cycle the frame events can take the same turn of every scan until the frames stop |
-
-On the caca6cc layout's RTL, `tests/frame_limit` fails too (the sender's race
-above), and it passes on the head.
 
 The case fills the waiting bits of 1, 3, 8 and 16 peers while ACK-only frames
 arrive back to back. The runner takes the two cases as listed misses only while
@@ -264,14 +261,17 @@ number 17:
 No own script misses its target. Every check of the sign-off command ran, so no
 own check stands in for one.
 
-The sign-off of record 022 drew the mutants again from the mended RTL, and the
-bar is met, with survivors 2, 4 and 18 as above and two new ones in control
-logic, which have neither a better test nor an argument yet: 96, the sender's
-data queue never taking a new entry at its insertion place
-(`rtl/teb_tx_sender.sv`, `data_push && insert_place == d` stuck at 0), and 102,
-the deframer's `state_moved` never set by a verdict (`rtl/teb_rx_deframer.sv`),
-which is mutant 100 of the earlier draw at its new number. Mutant 100's
-argument above applies to 102.
+The sign-off of record 024 drew the mutants again from the head's RTL, and the
+bar is met: 26 of 30 are caught, and 17 of 20 in control logic with one shown
+equivalent (CI's run of commit 70ba8a9 drew the same). Survivors 3 and 5 are
+mutants 2 and 4 above at new numbers, 18 is as above, and 102 is mutant 100
+above at its new number, whose argument applies. The others:
+
+| mutant | change | status |
+|---|---|---|
+| 0 | the pacer's `reached_ahead` never set, so a peer is due only once it is eligible | caught by the own pacer bench: with the change in a scratch copy, `tests/unit/pacer_run.sh` failed on all 8 seeds, first with "peer 7 due at now 41617, next send 41615". The sign-off's bench passes, since frames still leave, only later, and its line rate is a goal rather than a condition of the bench |
+| 90 (control) | `next_yield` not cleared by the core reset | equivalent at the ports: in reset the peer state's `result_valid` is 0, so `next_yield_now` is 0 and `next_yield` takes 0 at the second reset edge, and the integration notes give every flop at least two edges of reset; `next_valid` is cleared at the first |
+| 96 (control) | the sender's data queue never takes a new entry at its insertion place (`data_push && insert_place == d` stuck at 0) | caught by the TX unit bench's `replayfill` case, in which six peers' replays fill the queue's last place while the MAC holds `mac_tx_tready` low: with the change at that place in a scratch copy, all three seeds failed ("after the NAK peer 5 received 1, expected each of 0 to 1 once, in order"). The sign-off's bench never fills that place |
 
 Weaknesses found in review and testing, which no check fails:
 
@@ -281,10 +281,10 @@ Weaknesses found in review and testing, which no check fails:
   integration notes).
 - The core_clk taps aim at 130 ps, 10 ps below the plan's 140 ps, to keep the
   last registers of region T's tree, which covers the whole core, within the
-  insertion limit: on the RTL of commit ca0d396 the routed taps read 128.4 to
-  137.3 ps and the latest register 341.4 ps against 350 (record 023). Region T's
+  insertion limit: in the layout of commit 600f5f5 the routed taps read 129.9 to
+  137.5 ps and the latest register 340.1 ps against 350 (record 024). Region T's
   tree moved by up to 8 ps with small changes at the tree builder's inputs on one
-  placement, so the margin is not a settled one.
+  placement (record 023), so the margin is not a settled one.
   Tap R, whose trunk wraps under the notch, stays late at every LVT size, and the
   clock stage gives it SLVT trunk buffers, which leak more (`doc/clock_trunk.rst`).
 - The core_clk taps are fixed places of the frozen floorplan, and placement
@@ -292,17 +292,22 @@ Weaknesses found in review and testing, which no check fails:
   from them in release 1.3 (34 to 85 um in release 1.2), and core_clk skew over
   all regions is 35.9 ps at SS, within the 80 ps limit (`doc/clock_trunk.rst`).
 - The peer-state memory's read gate has the least setup slack of the gate
-  enables, 38.3 ps at SS, because its enable comes through the sender's grant
+  enables, 41.9 ps at SS, because its enable comes through the sender's grant
   in the same cycle. A table request from cfg_clk enables it too, and its clock
-  pin stands a gate delay before the macro's (263.6 ps at SS), some 95 ps
+  pin stands a gate delay before the macro's (270.4 ps at SS), some 100 ps
   before cfg_clk's latest register. The clock report lists it apart from the crossing
   flops, whose 80 ps limit it would miss; its enable's setup against its early
   clock is the check that stands for it (record 021).
-- The sign-off's worst slew in the caca6cc layout is 283.3 ps at SS against
-  320, at a scan enable pin of the CSR, where release 1.3 had 315.5 ps at a
-  scan_en buffer; the scan_en tree was not studied. The AXI4-Lite inputs' setup
-  time at SS is 564.3 ps against their budget of 744.8 ps (696.9 ps in release
-  1.3), and the cause of either change was not traced.
+- The sign-off's worst slew is 270.1 ps at SS against 320, at a scan enable
+  pin of the framer, once the ECO stage has sized the test enable drivers of
+  bank gate copies (record 024; the layout before it read 328.9 ps there and
+  failed). Release 1.3 had 315.5 ps at a scan_en buffer, and the scan_en tree
+  was not studied. The AXI4-Lite inputs' setup time at SS is 527.6 ps against
+  their budget of 744.8 ps (696.9 ps in release 1.3), and the cause of the
+  change was not traced.
+- The least hold slack of the sign-off is +4.5 ps, in shift mode at FF at the
+  AXI4-Lite input `csr_wdata[24]`, where the flow's own ECO check read +8.6 ps
+  for its worst path; the functional mode's least is +8.5 ps.
 - The hold repairs at global route and at the ECO stage stack buffer chains on
   shared drivers, so some paths keep far more hold than they need. Why the
   chains overshoot was not found. The flow takes the surplus back only on the
@@ -313,9 +318,9 @@ Weaknesses found in review and testing, which no check fails:
   sign-off; a scan link meets hold at FF by little more than the 8 ps of
   uncertainty, so most of the round's buffers stand on scan links.
 - The strip below and west of the notch, where the descriptor store of record
-  012 overflowed, keeps 184.9 um2 of free rows at the end in the caca6cc
-  layout, and 18 of its global-route edges are at capacity (23 in release 1.3;
-  `make room`, record 022). Each new placement of this RTL moved a few edges one
+  012 overflowed, keeps 189.7 um2 of free rows at global route in the 600f5f5
+  layout, and 8 of its global-route edges are at capacity (23 in release 1.3;
+  `make room`, record 024). Each new placement of this RTL moved a few edges one
   track over somewhere on the die until the corner channel and the fifth
   reserve of record 022, so a change that adds wires has little room left.
 - Two own checks were redefined on the release 1.3 database, each because it
@@ -324,11 +329,30 @@ Weaknesses found in review and testing, which no check fails:
   them 58.6%), and the clock report lists the peer-state memory's read gate
   apart from the crossing flops (record 021).
 - The retransmit pool has 134 bytes of margin over the round trip in the
-  specification's sizing, and partly used pages take some of it. With the
-  descriptors out of the pool the workload run reads 1,000 per mille at the
-  nominal period, 998 with the core period 1% shorter and 994 with it 1%
-  longer (scratch bench runs, record 021), so the line rate has no margin
-  against a slower core clock.
+  specification's sizing, and partly used pages take some of it. The workload
+  run of the head's RTL reads 1,000 per mille at the nominal core period and at
+  six of eight other periods from 2% shorter to 2% longer, and 998 at 2%
+  shorter and 999 at 0.5% shorter (scratch bench runs of commit d27f01a, record
+  024). The idle cycles left there come where a grant finds the first TLP of a
+  peer's new frame still arriving, which no earlier close can help, so the
+  figure keeps little margin against the core clock.
+- A due peer's frame is closed up to 16 cycles before its grant, so a peer
+  whose TLPs arrive one at a time sends shorter frames than before, and more
+  header beats go on the line for the same TLPs. A grant that finds no frame is
+  dropped only after four cycles, and a grant of a peer with a NAK or expiry in
+  the peer-state pipeline or a replay send pending waits for it; other grants
+  wait behind these. The `closeahead` case takes the most common grant-to-line
+  delay of its run as the constant that every frame must meet, so a defect that
+  delayed every grant alike would pass it, and one frame in three seeds was
+  granted 2 cycles late before the mend of commit d27f01a, for a cause that was
+  not found.
+- A frame withdrawn after a NAK loses the pool reads that it had made, and its
+  grant is reported with no beats. The count of FRAMES_REPLAYED judges a frame
+  against the highest sequence that left; a peer reset whose result comes back
+  before an old frame's second header beat leaves would leave that mark stale,
+  and one later withdrawn frame could then count as a replay. No run reached
+  it. The `replaygrant` case sweeps a grant over 40 offsets round a NAK with
+  today's latencies, so it meets the race only through the present timing.
 - The descriptor store's 6,144 slot flops have no reset. After a core reset an
   unwritten slot is reached only by a speculative replay lookup, which its
   peer-state result cancels (`doc/design_review.rst`, row n), and the TX unit
@@ -355,9 +379,10 @@ Weaknesses found in review and testing, which no check fails:
   A shift of the latencies fails the run as unable to judge rather than
   passing it, as the first form of the scenario did in gate simulation
   (record 017).
-- The sender's queue was rebuilt for the stated order (commit f56747b), and
-  the change was not reviewed from the specification alone as the descriptor
-  store was (`doc/design_review.rst` has no rows for it). Only the own
+- The sender's queue was rebuilt for the stated order (commit f56747b) and
+  withdraws frames after a NAK (commit 06ed316), and neither change was
+  reviewed from the specification alone as the descriptor store was
+  (`doc/design_review.rst` has no rows for them). Only the own
   `frame_limit` run caught its race; no directed case for it exists, and the
   assertion `next_is_head` stands for it in every run.
 - A restart answer that is due when a peer goes down still leaves, and a
