@@ -229,8 +229,9 @@ Sending
 ~~~~~~~
 
 The sender serves, in this order: the first frame of a replay, restart and
-restart-answer frames, NAK frames, a data frame for a pacer grant, and ACK-only
-frames whose delay has run out. It chooses the next frame again in every cycle
+restart-answer frames, NAK frames, ACK-only frames whose delay has run out and
+that a data frame has passed since, a data frame for a pacer grant, and the
+other ACK-only frames whose delay has run out. It chooses the next frame again in every cycle
 until the first header beat of that frame leaves, so a frame that waits behind
 the frame being sent, or behind a held line, is passed by a later one that ranks
 above it. Data jobs wait in a queue of four places, and the last place is kept
@@ -240,6 +241,13 @@ frame being sent has issued its own. When the first frame of a replay enters
 ahead of that head, the head's reads stop, its beats are taken back from the
 buffer, and it is read again in its turn. A restart frame is not sent once the
 restart answer has ended the wait.
+
+A restart, a disable or a peer that goes down withdraws every data frame of
+that peer that the sender holds and has not begun to send, the next data frame
+included, whose reads stop and whose beats are taken back. The peer's drop then
+waits only for a frame whose first header beat has left, so no data frame from
+before the restart reaches the peer after it, and the drop of another peer
+never waits behind a frame that restart frames hold back.
 
 For a data frame it takes the start address from the ring and the descriptor
 from the store in one lookup, and reads the frame's TLP beats from the pool,
@@ -265,9 +273,13 @@ a credit request. A pending ACK keeps region T enabled. When no data frame to
 that peer leaves within ACK_DELAY cycles, an ACK-only frame is sent. Its cost on
 the transmit line is one frame of 4 beats for each peer that receives data, at
 most once each ACK_DELAY. With the default of 1,024 cycles and 16 peers that
-receive but never send, this is 8.7% of the line. An ACK-only frame leaves
-only when no data frame and no other control frame waits, so on a line that
-stays full of data frames its wait has no bound.
+receive but never send, this is 8.7% of the line. A due ACK-only frame
+waits behind data frames only until the second header beat of one data frame
+has left after the delay ran out, and then ranks above them. It therefore leaves
+after at most two data frames of up to 94 beats (the one being sent and one
+more), whatever the load, besides the first frames of replays, the restart,
+answer and NAK frames, and the due ACK-only frames of lower-numbered peers. A
+credit request waits in the same way.
 
 Replay
 ~~~~~~
@@ -309,7 +321,7 @@ in TLP_DROPPED_DOWN, and its PEER_DOWN bit is set until software restarts it
 through CTRL.RESTART.
 The DOWN_LIMIT-th expiry starts no replay.
 Frames from a peer that is down are still received, and their TLPs leave the
-egress. Apart from a frame that the sender has already chosen and a restart
+egress. Apart from a data frame whose first header beat has left and a restart
 answer already due, nothing is sent to the peer until software restarts it.
 
 Pacing

@@ -568,7 +568,8 @@ module teb_tx_sender
   // Data jobs from sends. The first frame of a replay enters behind the replays already queued and ahead of
   // every grant. The head stays queued while it is the next frame, until its first header beat leaves.
   // A NAK or an expiry that moves a peer's send pointer back withdraws the peer's queued jobs, which then
-  // leave as discarded heads, because their frames are sent again by the replay in sequence.
+  // leave as discarded heads, because their frames are sent again by the replay in sequence. A restart, a
+  // disable or a peer going down withdraws them too, so that the peer's drop never waits for them.
   logic [PEER_W-1:0] data_peer [DATA_DEPTH];
   logic [SEQ_W-1:0] data_seq [DATA_DEPTH];
   logic [DATA_DEPTH-1:0] data_replay;
@@ -625,6 +626,11 @@ module teb_tx_sender
       end
       if (rewind_result && kept_peer[d] == result_peer) begin
         kept_withdrawn[d] = 1'b1;
+      end
+      // the pacer's reset arms a dropped peer again, so a dropped entry no longer reports its grant
+      if (peer_hold[kept_peer[d]]) begin
+        kept_withdrawn[d] = 1'b1;
+        kept_granted[d] = 1'b0;
       end
     end
     kept_count = data_count - DATA_COUNT_W'(data_pop);
@@ -699,16 +705,31 @@ module teb_tx_sender
   logic [PEERS-1:0] answer_request;
   logic [PEERS-1:0] nak_request;
   logic [PEERS-1:0] ack_request;
+  logic [PEERS-1:0] ack_passed;
+  logic [PEERS-1:0] ack_urgent;
   logic candidate_valid;
   logic [1:0] candidate_kind;
+  logic candidate_urgent;
   logic [PEER_W-1:0] candidate_peer;
   logic candidate_taken;
+  logic data_header;
 
   always_comb begin
     restart_request = restarting & timer_due & peer_enable;
     answer_request = answer_pending & peer_enable;
     nak_request = nak_pending & peer_enable & ~restarting & ~down;
     ack_request = ((ack_pending & timer_due) | credit_pending) & peer_enable & ~restarting & ~down;
+    ack_urgent = ack_request & ack_passed;
+  end
+
+  // A due ACK-only frame or credit request that a data frame has passed goes ahead of the next data frame,
+  // so that a line full of grants delays it by one data frame at most.
+  always_ff @(posedge clk_t) begin
+    if (rst_t) begin
+      ack_passed <= '0;
+    end else begin
+      ack_passed <= ack_request & (ack_passed | {PEERS{data_header}});
+    end
   end
 
   always_ff @(posedge clk_t) begin
@@ -726,10 +747,14 @@ module teb_tx_sender
     end else if (nak_request != '0) begin
       candidate_peer <= lowest_index(nak_request);
       candidate_kind <= CONTROL_NAK;
+    end else if (ack_urgent != '0) begin
+      candidate_peer <= lowest_index(ack_urgent);
+      candidate_kind <= CONTROL_ACK;
     end else begin
       candidate_peer <= lowest_index(ack_request);
       candidate_kind <= CONTROL_ACK;
     end
+    candidate_urgent <= (restart_request | answer_request | nak_request) == '0 && ack_urgent != '0;
   end
 
   // next data frame, the queue head or a fast replay, with the descriptor and tag of its pool reads
@@ -813,11 +838,12 @@ module teb_tx_sender
 
   // A grant's frame that is next but has not started yields to the first frame of a replay that enters the
   // queue ahead of it. Its reads stop and its beats are taken back, and it is read again when its turn comes.
-  // A next frame of a peer whose NAK or expiry result comes in yields too, unless it is the fast replay still
-  // waiting for its own result. It is withdrawn, or dropped if it was not queued.
+  // A next frame of a peer whose NAK or expiry result comes in, or whose peer is held for a drop, yields too,
+  // unless it is the fast replay still waiting for its own result. It is withdrawn, or dropped if it was not
+  // queued.
   logic next_withdraw;
 
-  assign next_withdraw = rewind_result && next_valid && next_peer == result_peer && !next_spec;
+  assign next_withdraw = next_valid && !next_spec && ((rewind_result && next_peer == result_peer) || peer_hold[next_peer]);
   assign next_yield_now = ((data_push && !result_granted && head_issued && !next_first) || next_withdraw)
                        && !next_sent && !next_yield;
   assign next_cancel = spec_cancel || next_yield;
@@ -1018,8 +1044,9 @@ module teb_tx_sender
     end
   end
 
-  // Next frame: the first frame of a replay, then restart, answer and NAK frames, then data frames, then
-  // ACK-only frames. The choice is registered for the header, and the lookup follows the unregistered one.
+  // Next frame: the first frame of a replay, then restart, answer and NAK frames and the ACK-only frames that a
+  // data frame has passed, then data frames, then other ACK-only frames. The choice is registered for the
+  // header, and the lookup follows the unregistered one.
   logic data_waiting;
   logic data_first_waiting;
   logic control_first;
@@ -1027,8 +1054,8 @@ module teb_tx_sender
   logic select_data;
 
   assign data_waiting = next_valid || data_any;
-  assign data_first_waiting = next_valid ? next_first : !data_granted[0];
-  assign control_first = candidate_valid && candidate_kind != CONTROL_ACK;
+  assign data_first_waiting = next_valid ? next_first : !data_granted[0] && !data_withdrawn[0];
+  assign control_first = candidate_valid && (candidate_kind != CONTROL_ACK || candidate_urgent);
   assign select_data_now = data_waiting && (data_first_waiting || !control_first);
 
   always_ff @(posedge clk_t) begin
@@ -1290,7 +1317,6 @@ module teb_tx_sender
 
 
   // reports to the pacer
-  logic data_header;
   logic [PEER_W-1:0] zero_peer;
 
   assign data_header = header1 && frame_data;
@@ -1388,10 +1414,11 @@ module teb_tx_sender
   logic drop_jobs_clear;
   logic drop_start;
 
+  // withdrawn jobs never leave, so the drop waits only for the others and for the next frame's yield
   always_comb begin
-    drop_jobs_clear = !(issue_active && issue_peer == drop_current);
+    drop_jobs_clear = !(issue_active && issue_peer == drop_current) && !(next_valid && next_peer == drop_current);
     for (int d = 0; d < DATA_DEPTH; d++) begin
-      if (32'(data_count) > d && data_peer[d] == drop_current) begin
+      if (32'(data_count) > d && data_peer[d] == drop_current && !data_withdrawn[d]) begin
         drop_jobs_clear = 1'b0;
       end
     end
@@ -1443,7 +1470,7 @@ module teb_tx_sender
       peer_busy[issue_peer] = 1'b1;
     end
     for (int d = 0; d < DATA_DEPTH; d++) begin
-      if (32'(data_count) > d) begin
+      if (32'(data_count) > d && !data_withdrawn[d]) begin
         peer_busy[data_peer[d]] = 1'b1;
       end
     end
