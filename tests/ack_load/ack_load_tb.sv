@@ -13,9 +13,9 @@ module ack_load_tb;
   // about 1,500 core cycles, more than the pool's 1,024 beats cover, and the local line runs at about 62%.
   localparam int REMOTE_ACK_DELAY = 64;
 
-  // four frames of 94 beats at 1.396 core cycles a beat, and 75 core cycles from the MAC through the receive side
+  // two frames of 94 beats at 1.396 core cycles a beat, and 75 core cycles from the MAC through the receive side
   // to the sender and back out through the TX crossing
-  localparam int FRAME_ALLOWANCE = 4 * 132 + 75;
+  localparam int FRAME_ALLOWANCE = 2 * 132 + 75;
 
   localparam logic [47:0] LOCAL_MAC = 48'h02_11_22_33_44_55;
   localparam logic [47:0] REMOTE_MAC = 48'h02_11_22_33_44_66;
