@@ -188,6 +188,7 @@ module tx_path_tb;
   logic mac_rate = 1'b0;
   int crossing_count = 0;
   int mac_credit = 0;
+  int mac_step = 80566;
   int mac_slots = 0;
   int mac_busy = 0;
   logic mac_window = 1'b0;
@@ -198,7 +199,7 @@ module tx_path_tb;
       if (txq_valid && txq_ready) begin
         count++;
       end
-      mac_credit = mac_credit + 80566;
+      mac_credit = mac_credit + mac_step;
       if (mac_credit >= 112500) begin
         mac_credit = mac_credit - 112500;
         if (mac_window) begin
@@ -517,6 +518,7 @@ module tx_path_tb;
   logic [RESTART_W-1:0] last_restart_number;
   logic [RESTART_W-1:0] last_answer_number;
   logic answer_restarts = 1'b1;
+  logic [PEERS-1:0] answer_held = '0;
   int np_seen = 0;
   int max_length = 0;
 
@@ -549,6 +551,18 @@ module tx_path_tb;
   int report_log [$];
   int report_cycle_log [$];
   int tlp_end_log [$];
+
+  // data frames to one watched peer, and whether they carry a TLP queued before the mark
+  typedef struct {
+    int first;
+    int seq;
+    logic stale;
+  } watched_frame_t;
+
+  int watch_peer = -1;
+  int watch_mark = 0;
+  watched_frame_t watched [$];
+  int credit_log [PEERS][$];
 
   always @(posedge clk) begin
     if (use_pacer && sent_valid) begin
@@ -612,6 +626,25 @@ module tx_path_tb;
     errors++;
   endtask
 
+  // A TLP's tag is the low byte of its number in the bench's order, so the mark tells the 128 TLPs before it.
+  function automatic logic frame_stale(input int length);
+    int b;
+    int total;
+    logic [31:0] header0;
+    logic [7:0] tag;
+    b = 2;
+    while (b < length) begin
+      header0 = frame_beats[b][31:0];
+      tag = frame_beats[b][47:40];
+      total = (header0[29] ? 4 : 3) + (header0[30] ? (header0[9:0] == 0 ? 1024 : int'(header0[9:0])) : 0);
+      if (8'(tag - 8'(watch_mark)) >= 8'd128) begin
+        return 1'b1;
+      end
+      b = b + (total + 3) / 4;
+    end
+    return 1'b0;
+  endfunction
+
   task automatic check_frame();
     logic [BEAT_W-1:0] header0;
     logic [BEAT_W-1:0] header1;
@@ -668,7 +701,7 @@ module tx_path_tb;
         fields.restart_ack = 1'b1;
         fields.restart_number = header1[98:91];
         forget_peer(peer);
-        if (answer_restarts) begin
+        if (answer_restarts && !answer_held[peer]) begin
           schedule_event(20, fields);
         end
       end else if (flags[FLAG_RESTART_ACK]) begin
@@ -679,6 +712,7 @@ module tx_path_tb;
         nak_frames++;
       end else if (flags == 4'd0 && header1[85:81] == 5'd1) begin
         credit_requests++;
+        credit_log[peer].push_back(first_beat_cycle);
         schedule_event(20, ack_event(peer, rx_expected[peer]));
       end else if (flags == 4'd0) begin
         ack_frames++;
@@ -703,6 +737,9 @@ module tx_path_tb;
 
     // data frame
     data_frames++;
+    if (peer == watch_peer) begin
+      watched.push_back('{first_beat_cycle, seq, frame_stale(length)});
+    end
     last_frame_seq = seq;
     if (race_log) begin
       $write("%0d: frame peer %0d seq %0d LENGTH %0d P %0d NP %0d CPL %0d keep %h, ", cycle, peer, seq, length,
@@ -1078,6 +1115,28 @@ module tx_path_tb;
     end
   end
 
+  // ends of peer drops, receive events that make an ACK pending, and non-posted TLPs taken at the port
+  int pace_reset_at [PEERS];
+  int receive_log [PEERS][$];
+  int np_accept_log [$];
+  logic np_in_tlp = 1'b0;
+
+  always @(posedge clk) begin
+    automatic logic nonposted = tlp_in_sop ? !tlp_in_data[30] : np_in_tlp;
+    if (pace_reset_valid) begin
+      pace_reset_at[pace_reset_peer] = cycle;
+    end
+    if (rx_event_valid && rx_event.data_accepted) begin
+      receive_log[rx_event.peer].push_back(cycle);
+    end
+    if (tlp_in_valid && tlp_in_ready) begin
+      np_in_tlp = nonposted;
+      if (tlp_in_eop && nonposted) begin
+        np_accept_log.push_back(cycle);
+      end
+    end
+  end
+
   int expected_counts [COUNTERS];
   int only_lead;
   int latency_nak;
@@ -1099,6 +1158,7 @@ module tx_path_tb;
     for (int p = 0; p < PEERS; p++) begin
       rx_expected[p] = '0;
       np_grant[p] = 12'd4;
+      pace_reset_at[p] = -1;
     end
 
     cfg = '0;
@@ -1137,6 +1197,14 @@ module tx_path_tb;
     end
     if (test_name == "replayfill") begin
       active_peers = 6;
+    end
+    if (test_name == "dropnext") begin
+      active_peers = 8;
+    end
+    if (test_name == "ackbound") begin
+      mac_rate = 1'b1;
+      mac_step = 56250;
+      cfg.retx_timeout = 15'd600;
     end
     if (test_name == "pagecap") begin
       cfg.page_cap = 8'd4;
@@ -2261,6 +2329,269 @@ module tx_path_tb;
           end
           wait_idle(4000);
         end
+      end
+
+      // Peers 0 and 1 keep the line full of granted data frames, peer 2 only receives, and peer 3 waits with a
+      // non-posted TLP for credit. The line drains half a beat a core cycle, below the framer's input rate, so
+      // data frames always wait. When an ACK-only frame falls due, one data frame may be on the line and at most
+      // two more may begin ahead of it, so it must leave within ACK_DELAY and three frames of 94 beats (188
+      // cycles each) of its receive event, with a few cycles for the event's way to the header and the
+      // crossing. A credit request has the same bound past the 1.25 RETX_TIMEOUT of its first wait.
+      "ackbound": begin
+        localparam int LOAD_START = 1000;
+        localparam int LOAD_CYCLES = 10000;
+        localparam int EVENT_GAP = 800;
+        localparam int LATE_FRAMES = 2;
+        localparam int PATH_SLACK = 32;
+        int ack_bound;
+        int credit_bound;
+        int feed;
+        int line_permille;
+        int frame_cycles;
+        frame_cycles = (FRAME_BEATS_MAX * 112500 + mac_step - 1) / mac_step;
+        ack_bound = int'(cfg.ack_delay) + (LATE_FRAMES + 1) * frame_cycles + PATH_SLACK;
+        credit_bound = (int'(cfg.retx_timeout) * 5) / 4 + (LATE_FRAMES + 1) * frame_cycles + 2 * PATH_SLACK;
+        feed = 0;
+
+        // steady load, receive events and the blocked TLP
+        for (int c = 0; c < LOAD_CYCLES; c++) begin
+          @(posedge clk);
+          if (send_queue.size() < 40) begin
+            queue_tlp(feed % 2, 64, 1'b0, 1'b1, 0);
+            feed++;
+          end
+          mac_window = c >= LOAD_START;
+          if (c >= LOAD_START && (c - LOAD_START) % EVENT_GAP == 0 && c + EVENT_GAP <= LOAD_CYCLES) begin
+            rx_event_t fields;
+            fields = ack_event(2, rx_expected[2]);
+            fields.data_accepted = 1'b1;
+            schedule_event(0, fields);
+          end
+          if (c == LOAD_START + 200) begin
+            queue_tlp(3, 1, 1'b1, 1'b1, 0);
+          end
+        end
+        mac_window = 1'b0;
+        line_permille = mac_slots == 0 ? 0 : (mac_busy * 1000) / mac_slots;
+        wait_idle(40000);
+
+        $display("FIGURE tx_ackbound_line_permille %0d", line_permille);
+        if (line_permille < 990) begin
+          fail($sformatf("the load kept the mac line busy in %0d of %0d slots, so the case cannot judge the bound",
+                         mac_busy, mac_slots));
+        end
+        if (receive_log[2].size() == 0 || np_accept_log.size() != 1) begin
+          fail($sformatf("%0d receive events of peer 2 and %0d non-posted TLPs taken, so the case cannot judge",
+                         receive_log[2].size(), np_accept_log.size()));
+        end
+
+        // each receive event of peer 2 against the first ACK-only frame to it after the event
+        for (int k = 0; k < receive_log[2].size(); k++) begin
+          automatic int event_cycle = receive_log[2][k];
+          automatic int ack_cycle = -1;
+          automatic int late = 0;
+          for (int f = 0; f < sent_order.size() && ack_cycle < 0; f++) begin
+            if (sent_order[f].cycle > event_cycle && sent_order[f].peer == 2 && sent_order[f].flags == 4'd0) begin
+              ack_cycle = sent_order[f].cycle;
+            end
+          end
+          for (int f = 0; f < sent_order.size(); f++) begin
+            if (sent_order[f].flags[FLAG_DATA] && sent_order[f].cycle > event_cycle + int'(cfg.ack_delay) + PATH_SLACK
+                && (ack_cycle < 0 || sent_order[f].cycle < ack_cycle)) begin
+              late++;
+            end
+          end
+          $display("%0d: receive event of peer 2 at %0d, ACK-only frame at %0d, %0d data frames began after it fell due",
+                   cycle, event_cycle, ack_cycle, late);
+          if (ack_cycle < 0) begin
+            fail($sformatf("no ACK-only frame to peer 2 after its receive event at %0d", event_cycle));
+          end else if (ack_cycle - event_cycle > ack_bound) begin
+            fail($sformatf("ACK-only frame to peer 2 left %0d cycles after its receive event at %0d, bound %0d, behind %0d data frames begun after it fell due",
+                           ack_cycle - event_cycle, event_cycle, ack_bound, late));
+          end else if (late > LATE_FRAMES) begin
+            fail($sformatf("ACK-only frame to peer 2 for the receive event at %0d left behind %0d data frames begun after it fell due",
+                           event_cycle, late));
+          end
+        end
+
+        // the credit request of peer 3
+        if (np_accept_log.size() == 1) begin
+          automatic int request = -1;
+          for (int r = 0; r < credit_log[3].size() && request < 0; r++) begin
+            if (credit_log[3][r] > np_accept_log[0]) begin
+              request = credit_log[3][r];
+            end
+          end
+          $display("%0d: non-posted TLP of peer 3 taken at %0d, first credit request at %0d", cycle, np_accept_log[0],
+                   request);
+          if (request < 0) begin
+            fail($sformatf("no credit request of peer 3 after its TLP was taken at %0d", np_accept_log[0]));
+          end else if (request - np_accept_log[0] > credit_bound) begin
+            fail($sformatf("credit request of peer 3 left %0d cycles after its TLP was taken at %0d, bound %0d",
+                           request - np_accept_log[0], np_accept_log[0], credit_bound));
+          end
+        end
+      end
+
+      // Peers 4 to 7 restart unanswered, so their restart frames keep the sender busy, while a granted frame of
+      // peer 1 waits as the next data frame with its pool reads begun. Peer 1 is then restarted by software, or
+      // disabled and enabled again, or goes down on its DOWN_LIMIT-th expiry and is restarted. Its drop must
+      // end without that frame being sent, and so must the drop of peer 2, restarted just after. From then on
+      // peer 1 may receive only frames of TLPs queued after that point, after the restart answer and in
+      // sequence from 0.
+      "dropnext": begin
+        localparam int TARGET = 1;
+        localparam int OTHER = 2;
+        localparam int DROP_BOUND = 40;
+        localparam int EFFECT_SLACK = 4;
+        automatic string modes [3] = '{"restart", "disable", "down"};
+        cfg.ack_delay = 16'd4;
+        foreach (modes[round]) begin
+          automatic string mode = modes[round];
+          automatic int waited = 0;
+          automatic int effect = -1;
+          automatic int other_write = -1;
+          automatic int answered = -1;
+          automatic int due_seq = 0;
+          automatic int target_drop;
+          automatic int other_drop;
+          automatic string seen = "";
+          automatic int busy_write = -1;
+          watch_peer = TARGET;
+          watched.delete();
+
+          // one frame out and one expiry ahead of the down
+          if (mode == "down") begin
+            cfg.down_limit = 4'd2;
+            ack_hold[TARGET] = 1'b1;
+            queue_tlp(TARGET, 8, 1'b0, 1'b1, 0);
+            wait_idle(2000);
+            @(posedge clk);
+            expiry_valid <= 1'b1;
+            expiry_peer <= PEER_W'(TARGET);
+            @(posedge clk);
+            expiry_valid <= 1'b0;
+            wait_idle(2000);
+          end
+
+          // restart frames keep the sender busy, and the grant's frame waits as the next data frame
+          for (int p = 4; p < 8; p++) begin
+            answer_held[p] = 1'b1;
+            table_write(p, FIELD_CTRL, {15'd0, 1'b1, 2'd0, 6'(p), 7'd0, 1'b1});
+            if (p == 4) begin
+              busy_write = cycle;
+            end
+          end
+          wait_cycles(100);
+          $display("%0d: round %0d (%s): drop of peer 4 with nothing waiting ended %0d cycles after its restart", cycle,
+                   round, mode, pace_reset_at[4] - busy_write);
+          queue_tlp(TARGET, 16, 1'b0, 1'b0, 0);
+          while (!(dut.u_sender.next_valid && dut.u_sender.next_queued && int'(dut.u_sender.next_peer) == TARGET)
+                 && waited < 1000) begin
+            wait_cycles(1);
+            waited++;
+          end
+          wait_cycles(30);
+          if (!(dut.u_sender.next_valid && dut.u_sender.next_queued && int'(dut.u_sender.next_peer) == TARGET)
+              || (!dut.u_sender.issue_active && dut.u_sender.credits == 4'd8) || peer_restarting[7:4] != 4'hf) begin
+            fail($sformatf("round %0d (%s): no frame of peer 1 waits as the next data frame behind restart frames, so the case cannot judge it",
+                           round, mode));
+          end
+
+          // restart, disable or down
+          watch_mark = tag_counter;
+          if (mode == "restart") begin
+            table_write(TARGET, FIELD_CTRL, {15'd0, 1'b1, 2'd0, 6'(TARGET), 7'd0, 1'b1});
+          end else if (mode == "disable") begin
+            table_write(TARGET, FIELD_CTRL, {18'd0, 6'(TARGET), 7'd0, 1'b0});
+          end else begin
+            @(posedge clk);
+            expiry_valid <= 1'b1;
+            expiry_peer <= PEER_W'(TARGET);
+            @(posedge clk);
+            expiry_valid <= 1'b0;
+            for (int c = 0; c < 20 && !peer_down[TARGET]; c++) begin
+              wait_cycles(1);
+            end
+            if (!peer_down[TARGET]) begin
+              fail($sformatf("round %0d (%s): peer 1 not down after its expiry %0d", round, mode, cfg.down_limit));
+            end
+          end
+          effect = cycle;
+          table_write(OTHER, FIELD_CTRL, {15'd0, 1'b1, 2'd0, 6'(OTHER), 7'd0, 1'b1});
+          other_write = cycle;
+          expected_counts[CNT_INFLIGHT_DROPPED] += mode == "down" ? 2 : 1;
+
+          // both drops end while the line stays busy
+          wait_cycles(DROP_BOUND + 20);
+          target_drop = pace_reset_at[TARGET] >= effect - 2 ? pace_reset_at[TARGET] - effect : -1;
+          other_drop = pace_reset_at[OTHER] >= other_write - 2 ? pace_reset_at[OTHER] - other_write : -1;
+          $display("%0d: round %0d (%s): drop of peer 1 ended %0d cycles after the %s, drop of peer 2 %0d cycles after its restart",
+                   cycle, round, mode, target_drop, mode, other_drop);
+          if (target_drop < 0 || target_drop > DROP_BOUND) begin
+            fail($sformatf("round %0d (%s): drop of peer 1 not ended %0d cycles after the %s at %0d, while its frame waits as the next one",
+                           round, mode, DROP_BOUND, mode, effect));
+          end
+          if (other_drop < 0 || other_drop > DROP_BOUND) begin
+            fail($sformatf("round %0d (%s): drop of peer 2 not ended %0d cycles after its restart at %0d",
+                           round, mode, DROP_BOUND, other_write));
+          end
+
+          // the handshake of peer 1 runs to its answer
+          if (mode == "disable") begin
+            table_write(TARGET, FIELD_CTRL, {18'd0, 6'(TARGET), 7'd0, 1'b1});
+          end else if (mode == "down") begin
+            ack_hold[TARGET] = 1'b0;
+            table_write(TARGET, FIELD_CTRL, {15'd0, 1'b1, 2'd0, 6'(TARGET), 7'd0, 1'b1});
+          end
+          for (int c = 0; c < 1000 && answered < 0; c++) begin
+            wait_cycles(1);
+            if (!peer_restarting[TARGET] && c >= 4) begin
+              answered = cycle;
+            end
+          end
+          if (answered < 0) begin
+            fail($sformatf("round %0d (%s): peer 1 still restarting", round, mode));
+          end
+          for (int t = 0; t < 2; t++) begin
+            queue_tlp(TARGET, 8 + 8 * t, 1'b0, 1'b1, 0);
+          end
+          wait_cycles(200);
+          answer_held = '0;
+          wait_idle(8000);
+
+          // data frames of peer 1 begun after the point
+          for (int w = 0; w < watched.size(); w++) begin
+            seen = {seen, $sformatf(" %0d@%0d", watched[w].seq, watched[w].first)};
+            if (watched[w].stale) begin
+              seen = {seen, "(old)"};
+            end
+          end
+          $display("%0d: round %0d (%s) at %0d, answer at %0d, peer 1 received:%s", cycle, round, mode, effect, answered,
+                   seen);
+          for (int w = 0; w < watched.size(); w++) begin
+            if (watched[w].first > effect + EFFECT_SLACK) begin
+              if (watched[w].stale) begin
+                fail($sformatf("round %0d (%s): data frame %0d of peer 1 began at %0d, after the %s at %0d, with TLPs queued before it",
+                               round, mode, watched[w].seq, watched[w].first, mode, effect));
+              end else if (watched[w].first < answered) begin
+                fail($sformatf("round %0d (%s): data frame %0d of peer 1 began at %0d, before the restart answer at %0d",
+                               round, mode, watched[w].seq, watched[w].first, answered));
+              end
+              if (watched[w].seq != due_seq) begin
+                fail($sformatf("round %0d (%s): data frame of peer 1 with sequence %0d began at %0d where %0d was due after the %s",
+                               round, mode, watched[w].seq, watched[w].first, due_seq, mode));
+              end
+              due_seq = watched[w].seq + 1;
+            end
+          end
+          if (due_seq == 0) begin
+            fail($sformatf("round %0d (%s): no data frame of peer 1 after the %s", round, mode, mode));
+          end
+          cfg.down_limit = 4'd8;
+        end
+        watch_peer = -1;
+        cfg.ack_delay = 16'd64;
       end
 
       default: begin

@@ -15,7 +15,7 @@ tests=("$@")
 if [ ${#tests[@]} -eq 0 ]; then
   tests=(basic replay stream burst workload stall peers pack window pagecap drops np credit down restart dropopen remote control reset
     slotreuse expiryrace nakrace resetslots ackreplay sendorder replayfirst replayorder replaygrant answerfirst restartstop
-    closeahead notdue replayfill)
+    closeahead notdue replayfill ackbound dropnext)
 fi
 seeds="1 2 3"
 
