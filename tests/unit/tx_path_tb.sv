@@ -2333,15 +2333,15 @@ module tx_path_tb;
 
       // Peers 0 and 1 keep the line full of granted data frames, peer 2 only receives, and peer 3 waits with a
       // non-posted TLP for credit. The line drains half a beat a core cycle, below the framer's input rate, so
-      // data frames always wait. When an ACK-only frame falls due, one data frame may be on the line and at most
-      // two more may begin ahead of it, so it must leave within ACK_DELAY and three frames of 94 beats (188
-      // cycles each) of its receive event, with a few cycles for the event's way to the header and the
-      // crossing. A credit request has the same bound past the 1.25 RETX_TIMEOUT of its first wait.
+      // data frames always wait. When an ACK-only frame falls due, one data frame may be on the line and one
+      // more may begin ahead of it (specification, ACK-only frames), so it must leave within ACK_DELAY and two
+      // frames of 94 beats (188 cycles each) of its receive event, with a few cycles for the event's way to the
+      // header and the crossing. A credit request has the same bound past the 1.25 RETX_TIMEOUT of its first wait.
       "ackbound": begin
         localparam int LOAD_START = 1000;
         localparam int LOAD_CYCLES = 10000;
         localparam int EVENT_GAP = 800;
-        localparam int LATE_FRAMES = 2;
+        localparam int LATE_FRAMES = 1;
         localparam int PATH_SLACK = 32;
         int ack_bound;
         int credit_bound;
