@@ -33,8 +33,8 @@ buffer, made after the other taps had been trimmed, left taps P, T and X 3.6 ps
 early, and tap P came to 118.9 ps routed, below the plan's 120. The trims
 therefore go round the four taps again, six rounds at most, until all of them
 lie within 3 ps of the aim in one round, and a buffer keeps its flavour when it
-is trimmed. In the layout of commit 600f5f5 tap R was still 3.5 ps late after
-the sixth round (record 024).
+is trimmed. In the layout of commit b850cd9 every tap lay within 3 ps of the
+aim after the first round (record 025).
 
 The tap places are fixed figures of the frozen floorplan, where the registers
 and macros of each region gathered on the first placed database at the frozen
@@ -61,21 +61,21 @@ midway between the early and the late arrival, as the port budgets count it.
 tap   gates                place (um)   sinks' centre aim     after the tree   routed
                                         away (um)
 ====  ==================== ============ ============= ======= ================ ============
-R     u_gate_r, u_free_r   192.3, 88.2  10.6          130 ps  133.5 ps         137.5 ps
-T     u_gate_t, u_free_t   70.9, 92.7   1.5           130 ps  128.8 ps         130.7 ps
-X     u_gate_x, u_free_x   119.1, 163.8 6.4           130 ps  129.9 ps         133.1 ps
-P     u_free_p             81.4, 117.3  21.3          130 ps  130.0 ps         129.9 ps
+R     u_gate_r, u_free_r   192.3, 88.2  11.4          130 ps  132.4 ps         137.2 ps
+T     u_gate_t, u_free_t   70.9, 92.7   7.6           130 ps  132.4 ps         136.5 ps
+X     u_gate_x, u_free_x   119.1, 163.8 21.0          130 ps  130.1 ps         131.1 ps
+P     u_free_p             81.4, 117.3  3.2           130 ps  129.6 ps         127.9 ps
 ====  ==================== ============ ============= ======= ================ ============
 
-Every figure of the table is of the layout of commit 600f5f5 (record 024 in
+Every figure of the table is of the layout of commit b850cd9 (record 025 in
 ``runs/``). The latencies after the tree come from ``flow/cts.tcl`` with
 parasitics estimated from the placement (``reports/7_cts_taps.txt``). The
 routed latencies are those of ``make clock-report`` on the final database, with
-parasitics extracted by the flow. Every tap lies within 10.1 ps of the plan's
+parasitics extracted by the flow. Every tap lies within 12.1 ps of the plan's
 140 ps, and the specification allows 20. Tap R's buffers are three BUFx12f in
-SLVT. The others start with a BUFx16f and end in a BUFx3, BUFx4 or BUFx10 in
-LVT. Routing put taps R, T and X 1.9 to 4.0 ps after the estimate and tap P
-0.1 ps before it, and the latest register 7.9 ps before it, so the estimate at
+SLVT. The others start with a BUFx16f and end in a BUFx4 or BUFx6f in LVT.
+Routing put taps R, T and X 1.0 to 4.8 ps after the estimate and tap P 1.7 ps
+before it, and the latest register 0.6 ps before it, so the estimate at
 the clock stage is the one to judge the trunk by.
 The clock wire value that ``flow/common.tcl`` sets takes no part in that
 estimate, which follows each net's likely layers.
@@ -91,25 +91,24 @@ the notch corner moved placement throughout, it reached 361.3 ps, over the
 limit, and 350.4 ps with the RTL of commit ca0d396 (record 022). With the
 trims in rounds, taps at 130 ps, the ICGx8DC regional gates and the root buffer
 taken out behind region T's gate, it reached 341.4 ps on the same placement
-(record 023), and it reaches 340.1 ps in the layout of commit 600f5f5 (record
-024).
+(record 023), and it reaches 338.9 ps in the layout of commit b850cd9 (record
+025).
 
 Below the taps
 --------------
 
 Before the tree is built, each bank gate is copied until every copy's registers
 lie within 20 um, width plus height, and each copy stands at the middle of its
-registers with the gate's clock, enable and test enable (2,282 copies of 1,288
-gates in the layout of commit 600f5f5). Synthesis spreads a bank by bit, so one
+registers with the gate's clock, enable and test enable (1,951 copies of 1,286
+gates in the layout of commit b850cd9). Synthesis spreads a bank by bit, so one
 gate's registers lay up to 170 um apart, and without the copies region T's tree
 reached 435 ps of slew and 104 ps of skew. A copy drives at most 32 clock pins
 and takes the place of a leaf buffer. The gate and its copies take their test
 enable from one buffer that stands in the gate's place on its scan_en leaf.
 The repairs leave that net alone, so the ECO stage takes every such buffer
 whose worst pin sees more than 280 ps of slew to the next size until none does,
-to stay clear of the sign-off's slew limit. In the layout of commit 600f5f5 two
-of them went from BUFx2 to BUFx4, and their worst pins see 177.1 and 179.8 ps
-(record 024).
+to stay clear of the sign-off's slew limit. In the layout of commit b850cd9
+none of them needed a larger size (record 025).
 
 The tree builder builds one tree below each regional gate, one below the cfg_clk
 mux and one below the mac_clk mux, and leaves the trunk as it is. Its buffers are
@@ -128,8 +127,8 @@ registers cover the whole core from one gate, and the tree with the latest mean
 sets the insertion of all trees once they are balanced. The stage therefore
 takes out the root buffer behind the latest tree's gate, so that the gate drives
 the first level itself, and keeps the change only where the tree's mean comes
-sooner. In the layout of commit 600f5f5 region T's mean came 7.9 ps sooner at
-the clock stage (330.4 against 338.3 ps). A tree behind an earlier gate keeps
+sooner. In the layout of commit b850cd9 region T's mean came 5.5 ps sooner at
+the clock stage (321.1 against 326.6 ps). A tree behind an earlier gate keeps
 its root buffer, since the balance puts delay cells at its root, and one of
 them would then drive the first level's wires with slow edges (187 ps of slew
 at region X's macro driver in a trial).
@@ -166,8 +165,8 @@ core_clk at the crossing flops.
 The forwarded port cfg_clk_out has a buffer of its own beside the port on the
 south edge. The buffer stays out of the tree builder's work, and afterwards
 hangs on the net of the cfg_clk tree, and takes the size, that put its output
-nearest the cfg_clk registers' mean arrival (a net one level below the tree's
-root, 0.6 ps from the mean in the estimate of record 024). On a leaf of the
+nearest the cfg_clk registers' mean arrival (a net two levels below the tree's
+root, 0.1 ps from the mean in the estimate of record 025). On a leaf of the
 tree the port came 30 to 37 ps after the registers, which the AXI4-Lite
 outputs' hold margin and the inputs' setup lost.
 In shift mode the port carries scan_clk and keeps the shift budget of every
@@ -175,8 +174,8 @@ output, so its edge must not lead the registers' mean arrival with the early
 and late derates on its own path, some 40 ps at FF. Where it would, BUFx2
 delay buffers go ahead of the cfg_clk mux's scan_clk input, until the port
 meets hold in shift mode with 10 ps to spare at the clock stage and 5 ps at the
-ECO stage. The layout of commit 600f5f5 took seven of them at the clock stage
-and one at the ECO stage (record 024). They delay the port and the cfg_clk
+ECO stage. The layout of commit b850cd9 took seven of them at the clock stage
+and none at the ECO stage (record 025). They delay the port and the cfg_clk
 registers in shift mode alone, so the port's functional edge stays at the
 registers' mean: no delay cell stands on cfg_clk_out.
 
@@ -224,16 +223,16 @@ buffer serves every scene whose path it lengthens, and at the ECO stage on the
 extracted wires, the functional mode to 0 ps and both modes together to 5 ps.
 The clock stage no longer repairs hold on estimated wires. ``make
 hold-buffers`` counts the hold buffers of the final database by the kind of
-endpoint that they delay. The layout of commit 600f5f5 needs 7,142, under the
-limit of 7,500 (record 024):
+endpoint that they delay. The layout of commit b850cd9 needs 6,975, under the
+limit of 7,500 (record 025):
 
 ============================ ======
 endpoint                     count
 ============================ ======
-macro input                  426
-functional                   3,133
-shift-mode                   3,583
-total                        7,142
+macro input                  1,067
+functional                   2,527
+shift-mode                   3,381
+total                        6,975
 ============================ ======
 
 Earlier final databases needed 6,663 on commit e895e68, 6,727 in release 1.2
@@ -244,45 +243,44 @@ Results
 -------
 
 All figures are midway between early and late arrival, from ``make
-clock-report`` on the final database of commit 600f5f5 (record 024). The TT and
+clock-report`` on the final database of commit b850cd9 (record 025). The TT and
 FF insertions are the latest of the report's trees.
 
 ================================== ============ ========== ========== ==========
 quantity                           limit        routed SS  routed TT  routed FF
 ================================== ============ ========== ========== ==========
-core_clk insertion, all registers  350 ps       340.1 ps   265.0 ps   227.1 ps
+core_clk insertion, all registers  350 ps       338.9 ps   255.1 ps   217.4 ps
 and macros, latest
-core_clk skew over all regions     80 ps        32.8 ps    42.6 ps    50.2 ps
-cfg_clk insertion, latest          420 ps       370.8 ps   276.0 ps   224.0 ps
-cfg_clk to core_clk at the         80 ps        53.8 ps    39.1 ps    31.4 ps
+core_clk skew over all regions     80 ps        38.9 ps    34.9 ps    41.9 ps
+cfg_clk insertion, latest          420 ps       341.7 ps   253.3 ps   204.5 ps
+cfg_clk to core_clk at the         80 ps        32.5 ps    20.2 ps    12.9 ps
 crossing flops
-mac_clk insertion, latest          350 ps       166.9 ps   127.5 ps   107.2 ps
-mac_clk skew                       80 ps        18.7 ps    15.1 ps    14.3 ps
-divider register                   none         48.5 ps    35.1 ps    27.5 ps
+mac_clk insertion, latest          350 ps       165.7 ps   126.1 ps   105.1 ps
+mac_clk skew                       80 ps        13.7 ps    11.1 ps    9.9 ps
+divider register                   none         46.9 ps    33.9 ps    26.6 ps
 ================================== ============ ========== ========== ==========
 
 The divider register is left out of core_clk's insertion and skew, since it
 hangs on the root by design. The latest core_clk sink lies behind region T's
-gate at SS and behind region R's gate at TT and FF. The clock-pin slew reaches
-48.6 ps at TT, at the clock pin of the pool macro u_tx.u_store.u_bank1_hi,
+gate at SS and TT and behind region R's gate at FF. The clock-pin slew reaches
+49.0 ps at TT, at the clock pin of the pool macro u_tx.u_store.u_bank0_hi,
 against the 60 ps that sign-off allows.
 
 The peer-state memory's read gate is enabled from cfg_clk's side too, by a
 table request, so it stands in the clock report's list of crossings. Its clock
-pin lies a gate delay before the macro's, at 270.4 ps at SS, some 100 ps before
+pin lies a gate delay before the macro's, at 249.2 ps at SS, some 90 ps before
 cfg_clk's latest register. It is no crossing flop: the macro samples on its own
 pin, and the gate's enable is timed as setup against the gate's early clock.
-The report therefore lists it apart and judges the crossing flops alone (1,554
-on core_clk, 161 on cfg_clk at SS).
+The report therefore lists it apart and judges the crossing flops alone (1,544
+on core_clk, 158 on cfg_clk at SS).
 
 Each regional enable is registered one cycle ahead from its region's pending
 work (specification, Regions and clock gates). At SS with 5% OCV against its
 gate's early clock, the enables of u_gate_r, u_gate_t and u_gate_x meet setup
-by 447.6, 419.5 and 410.1 ps in the clock report of record 024. The enables of
-the 3,590 bank and macro gates meet setup by 41.9 ps or more on core_clk, the
-least at the peer-state memory's read gate, whose enable comes through the
-sender's grant in the same cycle, and by 811.2 ps or more on mac_clk. The
-sign-off times the same checks as setup at the ICG cells' enable pins, within
-its setup item at SS, and ``tests/gating_idle`` shows each gated region
+by 427.7, 370.8 and 431.7 ps in the clock report of record 025. The enables of
+the 3,257 bank and macro gates meet setup by 64.2 ps or more on core_clk, the
+least at the bank gate ``clockgate$_883``, and by 778.4 ps or more on mac_clk.
+The sign-off times the same checks as setup at the ICG cells' enable pins,
+within its setup item at SS, and ``tests/gating_idle`` shows each gated region
 stopping within 10 cycles of its last work (limit 16), while in the bench's
 sustained workload run, with the same gates, every TLP arrives.

@@ -129,17 +129,17 @@ latency.
 
 The core_clk latency that the switch port must match is the mean arrival at the
 block's core_clk port registers below. The routed figures come from the final
-database of commit 600f5f5 (record 024 in ``runs/``), by ``make clock-report``
+database of commit b850cd9 (record 025 in ``runs/``), by ``make clock-report``
 (means at the port registers) and the views stage (``cfg_clk_out``, early and
 late after a rising core_clk).
 
 =================================== =============== =============== ===============
 figure, ps                          SS              TT              FF
 =================================== =============== =============== ===============
-core_clk at 305 port registers      326.8           247.0           204.5
-mac_clk at 293 port registers       153.7           117.5           98.1
-cfg_clk at 98 port registers        364.1           268.5           216.2
-``cfg_clk_out`` at the port         323.0 to 378.7  239.0 to 279.3  192.5 to 223.8
+core_clk at 305 port registers      322.7           243.2           200.1
+mac_clk at 293 port registers       159.2           120.8           100.2
+cfg_clk at 98 port registers        335.8           248.3           200.0
+``cfg_clk_out`` at the port         305.8 to 358.1  226.2 to 264.1  182.3 to 211.9
 =================================== =============== =============== ===============
 
 The timing models also carry the earliest and latest insertion over all sinks of
@@ -239,38 +239,38 @@ timing, on a port timed against another clock and on anything that it cannot
 read. The unread inputs (``csr_awaddr[1:0]``, ``csr_araddr[1:0]`` and
 ``mac_rx_tkeep``) have no timing in the models.
 
-The figures below, in ps, come from the final database of commit 600f5f5
-(record 024 in ``runs/``). Every budget is met.
+The figures below, in ps, come from the final database of commit b850cd9
+(record 025 in ``runs/``). Every budget is met.
 
 =================== ====== ============= ======== =============== ============== ===============
 group               corner inside budget setup in clock to output hold margin in hold margin out
 =================== ====== ============= ======== =============== ============== ===============
-TLP                 SS     461.9         424.9    308.4           42.2           68.0
-TLP                 FF     461.9         237.0    163.8           21.9           36.7
-MAC client          SS     769.2         337.4    246.6           86.8           129.1
-MAC client          FF     769.2         189.1    129.4           41.0           64.3
-AXI4-Lite           SS     744.8         527.6    277.6           149.3          88.9
-AXI4-Lite           FF     744.8         280.1    150.8           76.9           47.7
-scan, chains 0 to 5 SS     595.2         309.5    437.8           92.4           192.4
-scan, chains 0 to 5 FF     595.2         170.3    233.5           41.7           104.7
-scan, chain 6       SS     831.9         260.6    250.0           144.6          202.3
-scan, chain 6       FF     831.9         147.8    150.7           78.2           112.2
-scan, chain 7       SS     1191.4        537.9    272.1           294.7          173.6
-scan, chain 7       FF     1191.4        278.4    145.2           162.1          87.4
+TLP                 SS     461.9         411.4    317.1           50.3           82.9
+TLP                 FF     461.9         229.5    165.9           18.4           40.3
+MAC client          SS     769.2         383.3    269.5           92.4           123.4
+MAC client          FF     769.2         219.6    142.2           44.5           60.7
+AXI4-Lite           SS     744.8         642.9    264.2           167.4          73.7
+AXI4-Lite           FF     744.8         352.0    149.7           82.5           36.7
+scan, chains 0 to 5 SS     595.2         279.3    422.2           65.6           202.0
+scan, chains 0 to 5 FF     595.2         152.9    221.7           31.3           108.4
+scan, chain 6       SS     831.9         233.9    258.8           108.9          208.0
+scan, chain 6       FF     831.9         134.9    155.4           66.0           117.8
+scan, chain 7       SS     1191.4        515.9    251.0           289.8          157.5
+scan, chain 7       FF     1191.4        270.7    136.0           159.4          80.8
 =================== ====== ============= ======== =============== ============== ===============
 
-The tightest margin is the TLP inputs' hold at FF, 21.9 ps. ``cfg_clk_out``
+The tightest margin is the TLP inputs' hold at FF, 18.4 ps. ``cfg_clk_out``
 leaves the block at the cfg_clk registers' mean arrival: its buffer hangs on the
 cfg_clk tree where that edge lands, and the shift-mode output budget is met by
 delay on the scan_clk input of the cfg_clk mux, which shift mode alone passes
 (``doc/clock_trunk.rst``). In release 1.1 delay cells ahead of the port met that
 budget and moved the functional edge some 100 ps after the registers, which left
-the AXI4-Lite outputs 5.9 ps of hold at FF. In the layout of commit 600f5f5 they
-keep 47.7 ps. The flow takes back the hold buffers that the repairs stack beyond
+the AXI4-Lite outputs 5.9 ps of hold at FF. In the layout of commit b850cd9 they
+keep 36.7 ps. The flow takes back the hold buffers that the repairs stack beyond
 need on the AXI4-Lite inputs' paths, which kept their setup time at SS at 479.2
 ps in release 1.2 against the budget of 744.8 ps (record 020), 696.9 ps in
 release 1.3 (record 021), 564.3 ps in the layout of commit caca6cc (record 022)
-and 527.6 ps in that of commit 600f5f5 (record 024). On record 008's database, a
+and 642.9 ps in that of commit b850cd9 (record 025). On record 008's database, a
 timing session on the netlist with the constraints that the models are written
 from read the TLP ports within 8 ps of the models for setup and within 15 ps for
 hold; it was not repeated on the release database.

@@ -1357,8 +1357,8 @@ allowed at a tap. A gate enable is launched on the ungated branch at the leaf
 latency and captured at its gate at the tap latency. Its path therefore keeps
 888.9 - 190 - 27 - 42 = 630 ps, where 42 ps is the gate's setup time at SS. With
 the 5% derate on both clock paths, 888.9 + 0.95 x 140 - 1.05 x 330 - 27 - 42 =
-606 ps remain. In the layout of commit 600f5f5 the routed enables meet setup by
-410.1 to 447.6 ps at SS (``runs/``, record 024, and ``doc/clock_trunk.rst``).
+606 ps remain. In the layout of commit b850cd9 the routed enables meet setup by
+370.8 to 431.7 ps at SS (``runs/``, record 025, and ``doc/clock_trunk.rst``).
 
 The tree run at the trial outline gave tap latencies of 149.4 to 151.2 ps,
 core_clk insertion of 325.9 to 347.7 ps and 21.8 ps of skew over all regions
@@ -1374,14 +1374,14 @@ has its own tree to the mac halves of both crossings, which sit at that corner,
 planned within 350 ps of insertion and 80 ps of skew.
 
 ``scripts/clock_report.tcl`` fails if a routed tap lies more than 20 ps from
-the plan. On the final database of commit 600f5f5 (``runs/``, record 024) the
+the plan. On the final database of commit b850cd9 (``runs/``, record 025) the
 taps read:
 
 ==== ============ ================
 tap  planned      routed at SS
 ==== ============ ================
-R    140 ps       137.5 ps
-T    140 ps       130.7 ps
-X    140 ps       133.1 ps
-P    140 ps       129.9 ps
+R    140 ps       137.2 ps
+T    140 ps       136.5 ps
+X    140 ps       131.1 ps
+P    140 ps       127.9 ps
 ==== ============ ================
