@@ -28,11 +28,12 @@ run stage reached              WNS core ps TNS ps hold ps overflow DRC    area u
 022 seven defects, whole       +47.8       0      +7.8    0 edges  pass   21,905   022_defects_of_release_1_3.rst
 023 clock margin, own checks   +30.1       0      +8.1    0 edges  0      21,958   023_clock_insertion_margin.rst
 024 line rate, whole           +27.1       0      +4.5    0 edges  pass   22,041   024_line_rate_and_replay_order.rst
+025 ACK bound and drops, whole +48.9       0      +7.6    0 edges  pass   22,057   025_ack_bound_and_drop_withdrawal.rst
 === ========================== =========== ====== ======= ======== ====== ======== ================================
 
 Area is the synthesized area, the 14 macros included. Hold is judged only after
 routing.
-Records 007, 008, 014, 018, 019, 020, 021, 022 and 024 give the sign-off's worst over SS,
+Records 007, 008, 014, 018, 019, 020, 021, 022, 024 and 025 give the sign-off's worst over SS,
 TT and FF and both modes; the others give the flow's own figures. Record 004 holds
 the bench's line-rate attempts, and records 015 and 017 the bench runs that
 catch four more mutants.

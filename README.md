@@ -18,11 +18,13 @@ the registers of the four clock regions in their colours, the four core_clk
 taps and the pin edges.
 
 The head mends seven defects that simulation at the ports found in release
-1.3 (RTL freeze, below), and the sustained workload's transmit line rate
-reaches 1,000 per mille again. Its whole sign-off, record 024 in `runs/`, is
-of the layout that `make` builds from commit 600f5f5, and it ends SIGNOFF
-PASS: 30 checks passed, and frozen, antenna, levels and record (which wrote
-`runs/signoff.csv`) were not applicable. No release was tagged from it.
+1.3 and two regressions of the rebuilt sender (RTL freeze, below), and the
+sustained workload's transmit line rate reaches 1,000 per mille. Its whole
+sign-off, record 025 in `runs/`, is of the layout that `make` builds from
+commit b850cd9. Its first whole run ended SIGNOFF FAIL on the rebuilt check
+alone, since the clone's committed views were still those of the layout
+before; the views were then committed, and the second whole run is pending
+in record 025. No release was tagged from it.
 
 Release 1.3 is the commit tagged `v1.3` (layout of commit e895e68, record 021,
 SIGNOFF PASS, and the release run too). It keeps the frame descriptors out of
@@ -34,43 +36,43 @@ commit e0876c9 (record 018).
 
 ## Targets and results
 
-Figures are at SS unless a corner is named, from the layout of commit 600f5f5
-(record 024), measured by the sign-off command (`signoff`) or by the project's
+Figures are at SS unless a corner is named, from the layout of commit b850cd9
+(record 025), measured by the sign-off command (`signoff`) or by the project's
 own script or test named in the last column. The last column but one gives
 release 1.3 (record 021).
 
 | target | limit | result | release 1.3 | measured by |
 |---|---|---|---|---|
-| core_clk 1.125 GHz, setup at SS, TT, FF, both modes | slack >= 0 | +27.1 ps worst (func, SS, the framer's free-page map to its page register) | +30.4 ps worst (func, SS) | `signoff` slack |
-| hold at SS, TT, FF, both modes | slack >= 0 | +4.5 ps worst (shift, FF, the AXI4-Lite input `csr_wdata[24]`); +8.5 ps in the functional mode (FF, a scan link in the CSR) | +6.8 ps worst (shift, FF); +8.0 ps in the functional mode | `signoff` slack |
-| power at TT, sustained workload | at most 96 mW | 64.5 mW | 63.9 mW | `signoff` power |
-| hold buffers in the final database | at most 7,500 | 7,142: 426 at macro inputs, 3,133 functional, 3,583 shift-mode | 6,663: 364 at macro inputs, 2,868 functional, 3,431 shift-mode | `make hold-buffers` |
+| core_clk 1.125 GHz, setup at SS, TT, FF, both modes | slack >= 0 | +48.9 ps worst (func, SS, the TLP input `tlp_in_valid` to a classifier data register) | +30.4 ps worst (func, SS) | `signoff` slack |
+| hold at SS, TT, FF, both modes | slack >= 0 | +7.6 ps worst (func and shift, FF, a scan link from the sender to the TX peer-state pipeline) | +6.8 ps worst (shift, FF); +8.0 ps in the functional mode | `signoff` slack |
+| power at TT, sustained workload | at most 96 mW | 63.8 mW | 63.9 mW | `signoff` power |
+| hold buffers in the final database | at most 7,500 | 6,975: 1,067 at macro inputs, 2,527 functional, 3,381 shift-mode | 6,663: 364 at macro inputs, 2,868 functional, 3,431 shift-mode | `make hold-buffers` |
 | delay cells on `cfg_clk_out` | none | none | none | `make hold-buffers` |
-| AXI4-Lite outputs' hold margin at FF | at least 20 ps | 47.7 ps | 54.9 ps | `make port-budgets` |
-| core_clk insertion, every flop and macro | 350 ps | 340.1 ps (SS) | 344.6 ps (SS) | `make clock-report` |
-| core_clk skew over all regions, gated or not | 80 ps | 32.8 ps (SS), at most 50.2 ps at any corner | 35.9 ps (SS), at most 35.9 ps at any corner | `make clock-report` |
-| cfg_clk insertion, and within core_clk at the crossing flops | 420 ps, 80 ps | 370.8 ps, at most 53.8 ps | 359.2 ps, at most 41.8 ps | `make clock-report` |
-| mac_clk insertion and skew | 350 ps, 80 ps | 166.9 ps, 18.7 ps | 154.7 ps, 11.5 ps | `make clock-report` |
-| trunk taps against their plan of 140 ps | +-20 ps | 129.9 to 137.5 ps | 123.7 to 133.7 ps | `make clock-report`, `doc/clock_trunk.rst` |
-| clock gate enables against their gate's early clock | slack >= 0 | regional gates 410.1 ps or more; bank and macro gates 41.9 ps or more | regional gates 394.8 ps or more; bank and macro gates 38.3 ps or more | `make clock-report` |
-| clock-pin slew at TT | 60 ps | 47.9 ps | 46.8 ps | `signoff` clocks |
-| port budgets of the timing models, SS and FF | inside budget, hold margin >= 0 | all met, least hold margin 21.9 ps (TLP inputs, FF); AXI4-Lite inputs' setup 527.6 ps against 744.8 | all met, least hold margin 20.3 ps (TLP inputs, FF); AXI4-Lite inputs' setup 696.9 ps against 744.8 | `make port-budgets` |
+| AXI4-Lite outputs' hold margin at FF | at least 20 ps | 36.7 ps | 54.9 ps | `make port-budgets` |
+| core_clk insertion, every flop and macro | 350 ps | 338.9 ps (SS) | 344.6 ps (SS) | `make clock-report` |
+| core_clk skew over all regions, gated or not | 80 ps | 38.9 ps (SS), at most 41.9 ps at any corner | 35.9 ps (SS), at most 35.9 ps at any corner | `make clock-report` |
+| cfg_clk insertion, and within core_clk at the crossing flops | 420 ps, 80 ps | 341.7 ps, at most 32.5 ps | 359.2 ps, at most 41.8 ps | `make clock-report` |
+| mac_clk insertion and skew | 350 ps, 80 ps | 165.7 ps, 13.7 ps | 154.7 ps, 11.5 ps | `make clock-report` |
+| trunk taps against their plan of 140 ps | +-20 ps | 127.9 to 137.2 ps | 123.7 to 133.7 ps | `make clock-report`, `doc/clock_trunk.rst` |
+| clock gate enables against their gate's early clock | slack >= 0 | regional gates 370.8 ps or more; bank and macro gates 64.2 ps or more | regional gates 394.8 ps or more; bank and macro gates 38.3 ps or more | `make clock-report` |
+| clock-pin slew at TT | 60 ps | 46.9 ps | 46.8 ps | `signoff` clocks |
+| port budgets of the timing models, SS and FF | inside budget, hold margin >= 0 | all met, least hold margin 18.4 ps (TLP inputs, FF); AXI4-Lite inputs' setup 642.9 ps against 744.8 | all met, least hold margin 20.3 ps (TLP inputs, FF); AXI4-Lite inputs' setup 696.9 ps against 744.8 | `make port-budgets` |
 | global route, M1 to M7 | no edge over capacity | 0 edges | 0 edges | flow log of `make global-route` |
-| router DRC, GDS DRC and LVS | clean | router 0 violations; DRC pass (103,009 markers in stock rules, not judged); LVS pass | router 0 violations; DRC pass (102,761 markers in stock rules, not judged); LVS pass | `signoff` routing, drc, lvs |
-| static IR drop, each rail, bumps on M9 | 2.5% | VDD 1.12%, VSS 1.06%, each at a clock buffer | VDD 1.04%, VSS 0.96%, each at a clock buffer | `signoff` ir |
+| router DRC, GDS DRC and LVS | clean | router 0 violations; DRC pass (101,718 markers in stock rules, not judged); LVS pass | router 0 violations; DRC pass (102,761 markers in stock rules, not judged); LVS pass | `signoff` routing, drc, lvs |
+| static IR drop, each rail, bumps on M9 | 2.5% | VDD 0.75% at a clock buffer, VSS 0.92% at an input buffer | VDD 1.04%, VSS 0.96%, each at a clock buffer | `signoff` ir |
 | die area, frozen outline | 51,901 um2 | 51,900 um2 (233.28 x 222.48 um) | 51,900 um2 (233.28 x 222.48 um) | `signoff` goals, `make check-final` |
-| synthesized cells, cell area | 150,000 cells | 81,933 cells, 19,482 um2 cell area | 81,463 cells, 19,317 um2 placed cell area | `signoff` size, placement |
-| placed utilization of the rows, free row area | at most 56% | 54.9% at the end without the clock tree and hold buffers, 59.2% with them; 189.7 um2 free in the strip at global route | 54.3% and 15,195 um2 free at placement; 54.5% at the end without the clock tree and hold buffers, 58.6% with them | `make check-final`, `make room` |
+| synthesized cells, cell area | 150,000 cells | 81,941 cells, 19,313 um2 cell area | 81,463 cells, 19,317 um2 placed cell area | `signoff` size, placement |
+| placed utilization of the rows, free row area | at most 56% | 54.7% at the end without the clock tree and hold buffers, 58.6% with them; 197.7 um2 free in the strip at global route | 54.3% and 15,195 um2 free at placement; 54.5% at the end without the clock tree and hold buffers, 58.6% with them | `make check-final`, `make room` |
 | scan chains flushed through the routed netlist | 8 | 8 pass | 8 pass | `make scan-shift` |
 | transmit line rate, sustained workload | 1,000 per mille | 1,000 per mille | 1,000 per mille | `signoff` goals, bench |
-| same, core period 2% shorter to 2% longer in steps of 0.5% | reported only | 1,000 per mille at 6 of the 8; 998 at 2% shorter, 999 at 0.5% shorter | 998 and 994 per mille at 1% shorter and longer | scratch bench runs of commit d27f01a (record 024) and 46e29ef (record 021) |
+| same, core period 2% shorter to 2% longer in steps of 0.5% | reported only | 1,000 per mille at all 8 | 998 and 994 per mille at 1% shorter and longer | scratch bench runs of commit b850cd9 (record 025) and 46e29ef (record 021) |
 | receive line rate, sustained workload | 1,000 per mille | 1,000 per mille | 1,000 per mille | `signoff` goals, bench |
 | replay latency from NAK or expiry to the first replayed beat | 10 core cycles | 5 | 5 | `tests/replay_latency` |
 | gated region stops after its last work | 16 cycles | 10 | 10 | `tests/gating_idle` |
 | frames at most 1,500 bytes before padding | 1,500 bytes | pass | pass | `tests/frame_limit` |
 | control outputs known after reset, four-state | none unknown | none, on the RTL and the synthesized netlist | none | `tools/four_state.sh` |
-| coverage of lines and branches | 90% | 99.10% of lines, 98.59% of branches | 98.92% of lines, 98.40% of branches | `signoff` coverage |
-| mutants caught, all and control | 85% of 30, 70% of 20 | 26 of 30, 17 of 20 and one equivalent; survivors 0, 3, 5, 18, 90, 96 and 102 (below) | 27 of 30, 19 of 20 and one equivalent | `signoff` mutants |
+| coverage of lines and branches | 90% | 99.10% of lines, 98.67% of branches | 98.92% of lines, 98.40% of branches | `signoff` coverage |
+| mutants caught, all and control | 85% of 30, 70% of 20 | 26 of 30, 18 of 20 and one equivalent; survivors 0, 3, 5, 18, 96 and 102 (below) | 27 of 30, 19 of 20 and one equivalent | `signoff` mutants |
 
 `teb_bridge` is one flat level, so the flat timing across a hierarchy that the
 specification asks of hierarchical designs does not apply.
@@ -144,6 +146,15 @@ bench's `closeahead` and `notdue` cases and the pacer bench's due checks were
 written from that rule, and `closeahead` found grants that the framer's own
 close had left with no frame, which commit d27f01a mends.
 
+The sixth mends two regressions of the rebuilt sender, which release 1.3 did
+not have (commit b850cd9, record 025). Each is shown by tests that failed on
+the RTL before the mend and pass now:
+
+| regression | mend | test |
+|---|---|---|
+| on a line full of grant frames no ACK-only frame was sent, because the sender chose a data frame whenever one waited, and a receive-only peer's retransmit timer ran out until the peer declared this side down | a due ACK-only frame or credit request that a data frame has passed since its delay ran out ranks above the grant frames, so it waits for at most the data frame on the line and one more (specification, ACK-only frames) | `tests/ack_load`, runs `full` and `short`; TX unit bench case `ackbound` |
+| a grant frame whose pool reads had begun waited behind restart frames through its peer's restart or disable, left after the handshake with its old sequence number, and made the peer drop the next frame as a duplicate; the drops of other peers waited behind it | a restart, a disable or a peer going down withdraws the peer's queued frames and its next data frame, and the drop waits only for a frame whose first header beat has left (specification, Sending and Replay) | `tests/restart_queue`, seeds 1 and 2; TX unit bench case `dropnext` |
+
 ## Documents
 
 | document | contents |
@@ -191,8 +202,8 @@ that `make views` writes. The sign-off's rebuilt check compares them with the
 ones just built, so after a change of the final database they are copied from
 `build/flow/views/` again. The GDS, netlist and SPEF are built, never
 committed (`doc/integration.rst`, Hand-off views). The committed views and
-`doc/layout.png` are those of the layout of commit 600f5f5, whose sign-off is
-record 024.
+`doc/layout.png` are those of the layout of commit b850cd9, whose sign-off is
+record 025.
 
 The test command is
 
@@ -207,13 +218,7 @@ later commits change documents and the TX unit bench only.
 
 ## Open items and known weaknesses
 
-`signoff/pending` is empty.
-
-This target is open on the head:
-
-| item | figure | what limits it |
-|---|---|---|
-| ACK-only frames' wait on a full line | no bound (specification, ACK-only frames, gives none) | the sender serves ACK-only frames only when no data frame and no other control frame waits, so on a line full of grant frames a receive-only peer's timer can run out |
+`signoff/pending` is empty, and no target is open on the head.
 
 One own test misses its target on the RTL, and its two cases run as listed misses:
 
@@ -261,16 +266,16 @@ number 17:
 No own script misses its target. Every check of the sign-off command ran, so no
 own check stands in for one.
 
-The sign-off of record 024 drew the mutants again from the head's RTL, and the
-bar is met: 26 of 30 are caught, and 17 of 20 in control logic with one shown
-equivalent (CI's run of commit 70ba8a9 drew the same). Survivors 3 and 5 are
-mutants 2 and 4 above at new numbers, 18 is as above, and 102 is mutant 100
-above at its new number, whose argument applies. The others:
+The sign-off of record 025 drew the mutants again from the head's RTL, and the
+bar is met: 26 of 30 are caught, and 18 of 20 in control logic with one shown
+equivalent. Survivors 3 and 5 are mutants 2 and 4 above at new numbers, 18 is
+as above, and 102 is mutant 100 above at its new number, whose argument
+applies. Mutant 90, in the reset of the sender's `next_yield`, survived record
+024's draw and is caught in this one by the bench's ordering run. The others:
 
 | mutant | change | status |
 |---|---|---|
 | 0 | the pacer's `reached_ahead` never set, so a peer is due only once it is eligible | caught by the own pacer bench: with the change in a scratch copy, `tests/unit/pacer_run.sh` failed on all 8 seeds, first with "peer 7 due at now 41617, next send 41615". The sign-off's bench passes, since frames still leave, only later, and its line rate is a goal rather than a condition of the bench |
-| 90 (control) | `next_yield` not cleared by the core reset | equivalent at the ports: in reset the peer state's `result_valid` is 0, so `next_yield_now` is 0 and `next_yield` takes 0 at the second reset edge, and the integration notes give every flop at least two edges of reset; `next_valid` is cleared at the first |
 | 96 (control) | the sender's data queue never takes a new entry at its insertion place (`data_push && insert_place == d` stuck at 0) | caught by the TX unit bench's `replayfill` case, in which six peers' replays fill the queue's last place while the MAC holds `mac_tx_tready` low: with the change at that place in a scratch copy, all three seeds failed ("after the NAK peer 5 received 1, expected each of 0 to 1 once, in order"). The sign-off's bench never fills that place |
 
 Weaknesses found in review and testing, which no check fails:
@@ -281,8 +286,8 @@ Weaknesses found in review and testing, which no check fails:
   integration notes).
 - The core_clk taps aim at 130 ps, 10 ps below the plan's 140 ps, to keep the
   last registers of region T's tree, which covers the whole core, within the
-  insertion limit: in the layout of commit 600f5f5 the routed taps read 129.9 to
-  137.5 ps and the latest register 340.1 ps against 350 (record 024). Region T's
+  insertion limit: in the layout of commit b850cd9 the routed taps read 127.9 to
+  137.2 ps and the latest register 338.9 ps against 350 (record 025). Region T's
   tree moved by up to 8 ps with small changes at the tree builder's inputs on one
   placement (record 023), so the margin is not a settled one.
   Tap R, whose trunk wraps under the notch, stays late at every LVT size, and the
@@ -291,23 +296,24 @@ Weaknesses found in review and testing, which no check fails:
   does not keep the regions round them: the sinks' centres lie 3.5 to 31.5 um
   from them in release 1.3 (34 to 85 um in release 1.2), and core_clk skew over
   all regions is 35.9 ps at SS, within the 80 ps limit (`doc/clock_trunk.rst`).
-- The peer-state memory's read gate has the least setup slack of the gate
-  enables, 41.9 ps at SS, because its enable comes through the sender's grant
-  in the same cycle. A table request from cfg_clk enables it too, and its clock
-  pin stands a gate delay before the macro's (270.4 ps at SS), some 100 ps
-  before cfg_clk's latest register. The clock report lists it apart from the crossing
+- The peer-state memory's read gate is enabled through the sender's grant in
+  the same cycle, and had the least setup slack of the gate enables in earlier
+  layouts (41.9 ps at SS in record 024; in the layout of commit b850cd9 the
+  least is 64.2 ps, at another bank gate). A table request from cfg_clk enables
+  it too, and its clock pin stands a gate delay before the macro's (249.2 ps at
+  SS), some 90 ps before cfg_clk's latest register. The clock report lists it apart from the crossing
   flops, whose 80 ps limit it would miss; its enable's setup against its early
   clock is the check that stands for it (record 021).
-- The sign-off's worst slew is 270.1 ps at SS against 320, at a scan enable
-  pin of the framer, once the ECO stage has sized the test enable drivers of
-  bank gate copies (record 024; the layout before it read 328.9 ps there and
-  failed). Release 1.3 had 315.5 ps at a scan_en buffer, and the scan_en tree
-  was not studied. The AXI4-Lite inputs' setup time at SS is 527.6 ps against
-  their budget of 744.8 ps (696.9 ps in release 1.3), and the cause of the
-  change was not traced.
-- The least hold slack of the sign-off is +4.5 ps, in shift mode at FF at the
-  AXI4-Lite input `csr_wdata[24]`, where the flow's own ECO check read +8.6 ps
-  for its worst path; the functional mode's least is +8.5 ps.
+- The sign-off's worst slew is 239.1 ps at SS against 320, at the test enable
+  of a bank gate copy (record 025). The ECO stage sizes the test enable drivers
+  of bank gate copies up to a slew of 280 ps, which this layout did not need; a
+  layout of commit d27f01a read 328.9 ps there and failed (record 024). The
+  scan_en tree was not studied. The AXI4-Lite inputs' setup time at SS moved
+  from 696.9 ps in release 1.3 to 527.6 ps in record 024 and 642.9 ps now,
+  against their budget of 744.8 ps, and the cause of the moves was not traced.
+- The least hold slack of the sign-off is +7.6 ps, at FF in both modes, on a
+  scan link from the sender's `data_any` register to the TX peer-state
+  pipeline, where the flow's own ECO check read +7.4 ps for its worst path.
 - The hold repairs at global route and at the ECO stage stack buffer chains on
   shared drivers, so some paths keep far more hold than they need. Why the
   chains overshoot was not found. The flow takes the surplus back only on the
@@ -318,9 +324,9 @@ Weaknesses found in review and testing, which no check fails:
   sign-off; a scan link meets hold at FF by little more than the 8 ps of
   uncertainty, so most of the round's buffers stand on scan links.
 - The strip below and west of the notch, where the descriptor store of record
-  012 overflowed, keeps 189.7 um2 of free rows at global route in the 600f5f5
-  layout, and 8 of its global-route edges are at capacity (23 in release 1.3;
-  `make room`, record 024). Each new placement of this RTL moved a few edges one
+  012 overflowed, keeps 197.7 um2 of free rows at global route in the b850cd9
+  layout, and 20 of its global-route edges are at capacity (8 in record 024, 23
+  in release 1.3; `make room`, record 025). Each new placement of this RTL moved a few edges one
   track over somewhere on the die until the corner channel and the fifth
   reserve of record 022, so a change that adds wires has little room left.
 - Two own checks were redefined on the release 1.3 database, each because it
@@ -331,11 +337,12 @@ Weaknesses found in review and testing, which no check fails:
 - The retransmit pool has 134 bytes of margin over the round trip in the
   specification's sizing, and partly used pages take some of it. The workload
   run of the head's RTL reads 1,000 per mille at the nominal core period and at
-  six of eight other periods from 2% shorter to 2% longer, and 998 at 2%
-  shorter and 999 at 0.5% shorter (scratch bench runs of commit d27f01a, record
-  024). The idle cycles left there come where a grant finds the first TLP of a
-  peer's new frame still arriving, which no earlier close can help, so the
-  figure keeps little margin against the core clock.
+  all eight other periods from 2% shorter to 2% longer (scratch bench runs of
+  commit b850cd9, record 025). The RTL of commit d27f01a read 998 at 2% shorter
+  and 999 at 0.5% shorter, where a grant found the first TLP of a peer's new
+  frame still arriving (record 024). Why the mends of commit b850cd9 removed
+  those idle cycles was not traced, so the figure's margin against the core
+  clock is not a settled one.
 - A due peer's frame is closed up to 16 cycles before its grant, so a peer
   whose TLPs arrive one at a time sends shorter frames than before, and more
   header beats go on the line for the same TLPs. A grant that finds no frame is
@@ -379,15 +386,38 @@ Weaknesses found in review and testing, which no check fails:
   A shift of the latencies fails the run as unable to judge rather than
   passing it, as the first form of the scenario did in gate simulation
   (record 017).
-- The sender's queue was rebuilt for the stated order (commit f56747b) and
-  withdraws frames after a NAK (commit 06ed316), and neither change was
-  reviewed from the specification alone as the descriptor store was
-  (`doc/design_review.rst` has no rows for them). Only the own
+- The sender's queue was rebuilt for the stated order (commit f56747b),
+  withdraws frames after a NAK (commit 06ed316) and after a restart, a disable
+  or a peer going down, and ranks a passed ACK-only frame above grant frames
+  (commit b850cd9). None of these changes was reviewed from the specification
+  alone as the descriptor store was (`doc/design_review.rst` has no rows for
+  them). Only the own
   `frame_limit` run caught its race; no directed case for it exists, and the
   assertion `next_is_head` stands for it in every run.
 - A restart answer that is due when a peer goes down still leaves, and a
   restart frame from a peer that is down restarts this side's receive state for
   it, while its transmit side waits for software (specification, Replay).
+- A frame of a restarted peer whose first header beat leaves in the cycle in
+  which the peer's hold begins still leaves, one cycle after the CTRL write
+  reached the core side and before the restart frame. Frames withdrawn by a
+  drop stay in the data queue until they reach its head, where they are
+  discarded; they count against the queue's places meanwhile, but no longer
+  hold off the drop or the page walker.
+- A grant frame's retransmit timer runs from the send that the peer state
+  takes, not from the frame's leaving. In `tests/restart_queue`, where restart
+  frames to seven peers fill the line for up to 4,000 core cycles, the frames
+  after a handshake were sent a second time in 4 of 8 rounds of each seed,
+  some 4,140 core cycles after the answer, as a timer expiry of RETX_TIMEOUT
+  (4,096) from the first send would; the remote slice dropped the copies as
+  duplicates.
+- A due ACK-only frame still waits behind restart, answer and NAK frames and
+  the first frames of replays, which are bounded by events rather than by the
+  load. `tests/ack_load` takes one remote slice for peers 4, 5 and 6, and sets
+  its ACK_DELAY to 64, because at the reset value of 1,024 that slice's ACKs
+  come too late for the local pool to keep the line full (62%). The unit
+  bench's `ackbound` case drains the line at half a beat a cycle, below the
+  real clock ratio, so that data frames always wait, and `dropnext` reaches
+  into the sender's own signals to see that its frame waits as the next one.
 - A CTRL write with RESTART set that a core reset meets after the core side
   took it is done again after the reset, and restarts its peer twice (interface
   document, Requests that meet). The CSR's SLVERR answer for a lost request is
