@@ -127,5 +127,17 @@ line rates, transmit, receive   1,000, 1,000      1,000, 1,000
 The mutant survivors are 0, 3, 5, 18, 96 and 102, each with its test or
 argument in the README; mutant 90 is caught by the bench's ordering run.
 
-A second whole run on a clean clone of the head, with the views committed, is
-pending.
+The second whole run (53 min 56 s) ran on a clean clone of commit ed7554e,
+which holds those views, with the same final database. Every figure equals
+the first run's, and ``runs/signoff.csv`` is its record:
+
+::
+
+    PASS  rebuilt      5 of 5 items passed, 1 s
+    PASS  slack        39 of 39 items passed
+    PASS  mutants      2 of 2 items passed
+    N/A   record       25 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS teb_bridge: 30 passed; not applicable: frozen, antenna, levels, record
+
+``.ci/run`` passed 7 of 7 steps in 18 min 31 s on a clean clone of the same
+commit with an empty HOME, beside that run. No ``--release`` run was made.

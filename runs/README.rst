@@ -39,6 +39,6 @@ the bench's line-rate attempts, and records 015 and 017 the bench runs that
 catch four more mutants.
 
 ``runs/signoff.csv`` holds the main figures of the sign-off for the final
-database of record 024, written by ``signoff run --record`` on the items that
+database of record 025, written by ``signoff run --record`` on the items that
 yield them (bench, size, placement, routing, power, slack, constrained,
 exceptions). The sign-off's record check compares later runs with it.

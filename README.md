@@ -21,10 +21,11 @@ The head mends seven defects that simulation at the ports found in release
 1.3 and two regressions of the rebuilt sender (RTL freeze, below), and the
 sustained workload's transmit line rate reaches 1,000 per mille. Its whole
 sign-off, record 025 in `runs/`, is of the layout that `make` builds from
-commit b850cd9. Its first whole run ended SIGNOFF FAIL on the rebuilt check
-alone, since the clone's committed views were still those of the layout
-before; the views were then committed, and the second whole run is pending
-in record 025. No release was tagged from it.
+commit b850cd9, and its whole run on a clean clone of commit ed7554e ends
+SIGNOFF PASS: 30 checks passed, and frozen, antenna, levels and record (which
+wrote `runs/signoff.csv`) were not applicable. A first run, on a clone that
+still held the views of the layout before, failed on the rebuilt check alone.
+No release was tagged from it.
 
 Release 1.3 is the commit tagged `v1.3` (layout of commit e895e68, record 021,
 SIGNOFF PASS, and the release run too). It keeps the frame descriptors out of
@@ -212,9 +213,9 @@ The test command is
 and CI (`.ci/run`) adds the flow through placement, equivalence, the early
 sign-off of the placed design, the floorplan check, the scan shift test of
 the placed netlist and the unit benches (`tests/unit/run.sh`, four runners side
-by side). The whole of `.ci/run` passed 7 of 7 steps in 20 min 37 s in a clean
-clone of commit 70ba8a9 with an empty HOME, beside a sign-off run of 10 jobs;
-later commits change documents and the TX unit bench only.
+by side). The whole of `.ci/run` passed 7 of 7 steps in 18 min 31 s in a clean
+clone of commit ed7554e with an empty HOME, beside a sign-off run of 10 jobs;
+later commits change documents and run records only.
 
 ## Open items and known weaknesses
 
