@@ -329,8 +329,8 @@ check that fails is listed in ``signoff/pending`` with its figure.
        chain.
      - low
      - None in the RTL, because the page walker keeps off a peer while the
-       sender issues pool reads or holds a data job for it. The
-       specification says so.
+       sender issues pool reads or holds a data job for it that is not
+       withdrawn. The specification says so.
      - ``tests/unit/tx_path_tb.sv`` (ackreplay)
    * - t
      - Gate counts disagreed (256 in the store's table, 257 in the floorplan

@@ -287,8 +287,9 @@ Replay
 A cumulative ACK moves the peer's window base to its value when the value lies
 in the window (from window base to next sequence), and frees every page behind
 the new oldest frame. A page walker frees them, and it keeps off a peer while
-the sender issues pool reads for that peer or holds a data job for it, so a
-frame that an ACK overtakes during its replay is still read from its own pages.
+the sender issues pool reads for that peer or holds a data job for it that is
+not withdrawn, so a frame that an ACK overtakes during its replay is still read
+from its own pages.
 An ACK or NAK outside the window is ignored and counted in RX_ACK_IGNORED. An
 ACK that moves the window base past the send sequence also sets the send
 sequence to the new base. A running side takes ACK and NP_LIMIT from every frame
@@ -301,8 +302,9 @@ meets the replay of the same peer waits until the peer state has taken the send
 of the replay's first frame, and is used for the peer's next frame. A NAK or an
 expiry withdraws the peer's data frames that the sender holds from before it and
 has not begun to send, because the replay sends them again in sequence. A
-withdrawn frame of a grant is answered by a sent report with L = 0, and a frame
-that never left is not counted as a replay when it is sent. From a NAK decoded
+frame of a grant that a NAK or an expiry withdraws is answered by a sent report
+with L = 0, and a frame that never left is not counted as a replay when it is
+sent. From a NAK decoded
 after the RX crossing, or from the expiry registered in the pacer, the first
 replayed beat is written into the TX crossing FIFO within 10 core cycles when
 nothing contends. A replay waits for a frame that is being sent to end.
@@ -339,10 +341,12 @@ frame of L beats sent to peer p, the pacer sets
   next_send(p) = now + (interval(p) x L) / 16
 
 L counts the frame's beats on the line, header and padding included, so it is at
-least 4. Every grant that the sender takes is answered by one sent report, with
-L = 0 when no frame left, and the peer becomes eligible again only after that
-report. A peer is due while it is eligible, and also from 16 cycles before
-its next-send time once that time is set, until it is granted. After a core reset every peer is eligible, and a rate entry not written
+least 4. A grant whose frame a restart, a disable or a peer going down withdraws
+gets no report; the reset of the peer's state makes the peer eligible. Every
+other grant that the sender takes is answered by one sent report, with L = 0
+when no frame left, and the peer becomes eligible again only after that report.
+A peer is due while it is eligible, and also from 16 cycles before its next-send
+time once that time is set, until it is granted. After a core reset every peer is eligible, and a rate entry not written
 since the reset reads as PACE_INIT_INTERVAL and PACE_TARGET. The next-send time
 counts from ``now`` in the cycle of the sent report, is written 4 cycles later,
 and uses the interval stored at the report, so an RTT update still in the rate
